@@ -1,0 +1,167 @@
+=========================
+Sitges-TRP interface
+=========================
+
+This is what the chip sees of ``sitges_trp``: its ports, its registers and what
+happens when two requests meet on one address or resource. The function behind
+them is in the specification (the Sitges-TRP specification).
+
+Ports
+=====
+
+Every output comes from a flop through a buffer, and no input reaches an output
+through logic alone. Budgets count from the mean clock arrival at the port
+registers.
+
+=====================  =====  ======  =========  ==========  ============================================
+Port                   Dir    Width   Clock      Edge        Function
+=====================  =====  ======  =========  ==========  ============================================
+``clk``                in     1                  north       core clock, 7.0 ns
+``axi_clk``            in     1                  north       AXI4-Lite clock, 14.0 ns, aligned with ``clk``
+``rst_n``              in     1       async      north       core reset, low active
+``axi_rst_n``          in     1       async      north       bridge reset, low active
+``up_valid``           in     1       ``clk``    west        upper descriptor valid
+``up_ready``           out    1       ``clk``    west        upper descriptor ready
+``up_data``            in     64      ``clk``    west        upper descriptor
+``lo_valid``           in     1       ``clk``    west        lower descriptor valid
+``lo_ready``           out    1       ``clk``    west        lower descriptor ready
+``lo_data``            in     64      ``clk``    west        lower descriptor
+``raw_in``             in     96      ``clk``    west        raw-line bus in
+``raw_out``            out    96      ``clk``    east        raw-line bus out, two cycles later
+``valve_valid``        out    1       ``clk``    east        valve word valid
+``valve_ready``        in     1       ``clk``    east        valve driver takes the word
+``valve_data``         out    32      ``clk``    east        one bit per valve, bit 0 at ``valve_x0``
+``s_axi_awvalid``      in     1       ``axi_clk`` north
+``s_axi_awready``      out    1       ``axi_clk`` north
+``s_axi_awaddr``       in     12      ``axi_clk`` north
+``s_axi_awprot``       in     3       ``axi_clk`` north      ignored
+``s_axi_wvalid``       in     1       ``axi_clk`` north
+``s_axi_wready``       out    1       ``axi_clk`` north
+``s_axi_wdata``        in     32      ``axi_clk`` north
+``s_axi_wstrb``        in     4       ``axi_clk`` north
+``s_axi_bvalid``       out    1       ``axi_clk`` north
+``s_axi_bready``       in     1       ``axi_clk`` north
+``s_axi_bresp``        out    2       ``axi_clk`` north      OKAY (0) or SLVERR (2)
+``s_axi_arvalid``      in     1       ``axi_clk`` north
+``s_axi_arready``      out    1       ``axi_clk`` north
+``s_axi_araddr``       in     12      ``axi_clk`` north
+``s_axi_arprot``       in     3       ``axi_clk`` north      ignored
+``s_axi_rvalid``       out    1       ``axi_clk`` north
+``s_axi_rready``       in     1       ``axi_clk`` north
+``s_axi_rdata``        out    32      ``axi_clk`` north
+``s_axi_rresp``        out    2       ``axi_clk`` north      OKAY (0) or SLVERR (2)
+``scan_en``            in     1                  north       scan shift enable
+``scan_mode``          in     1                  north       test mode, holds reset synchronizers released
+``scan_in``            in     8                  south       scan chain inputs
+``scan_out``           out    8                  south       scan chain outputs
+=====================  =====  ======  =========  ==========  ============================================
+
+Port timing
+-----------
+
+==============================  =========  ============  ===========================
+Ports                           Clock      Input delay   Output delay
+==============================  =========  ============  ===========================
+``up_*``, ``lo_*``              ``clk``    2.8 ns        2.8 ns
+``valve_*``                     ``clk``    3.2 ns        3.2 ns
+``raw_*``                       ``clk``    3.5 ns        3.5 ns
+``s_axi_*``                     ``axi_clk`` 6.3 ns       6.3 ns
+``scan_*`` in ``func``          ``clk``    3.5 ns        3.5 ns
+every port in ``scan_shift``    40 ns      10 ns         10 ns
+==============================  =========  ============  ===========================
+
+Inputs are driven by sg13g2_buf_4 (sg13g2_buf_8 on the clocks), outputs load
+10 fF (20 fF on ``raw_out``).
+
+Handshakes
+----------
+
+``up_*``, ``lo_*`` and ``valve_*`` are valid/ready links: a transfer happens in
+a cycle with both high. The sender holds valid and data until the transfer.
+Ready may fall without a transfer. The block never makes ``valve_data`` change
+while ``valve_valid`` is high.
+
+AXI4-Lite follows the protocol with one access in flight. The bridge waits
+for both AW and W before it takes a write (``awready`` and ``wready`` rise
+together for one cycle). When a write and a read are both waiting in one cycle,
+the write is taken first. A response waits for its ready, and the next access is
+taken only after it.
+
+Registers
+=========
+
+Addresses are byte addresses of 32-bit registers. ``STATUS`` is answered by
+the bridge and is always available; every other register lives in the core
+and completes with SLVERR, read data zero and writes dropped, while the bridge
+sees the core in reset. Writes honour ``wstrb`` byte by byte. Writes to
+read-only registers and accesses to unlisted addresses complete with OKAY,
+have no effect and read zero.
+
+=======  ===============  ======  ============  ====================================================
+Offset   Name             Access  Reset         Fields
+=======  ===============  ======  ============  ====================================================
+0x000    ``ID``           RO      0x54525031    block identifier
+0x004    ``STATUS``       RO      \-            [0] core in reset (as the bridge sees it)
+0x008    ``PARAM``        RO      \-            [3:0] ``WINDOW_DEPTH``, [7:4] claim lag K (5),
+                                                [8] reset sweep running, [9] drain bound
+0x010    ``FALL``         RW      0x0002_0028   [11:0] ``fall_lines``, [23:16] ``fall_tol``
+0x014    ``DRIFT``        RW      0x0000_0000   [15:0] ``drift_x``, signed Q12.4
+0x018    ``WEIGHTS``      RW      0x0008_0808   [5:0] ``w_drift``, [13:8] ``w_time``, [21:16] ``w_area``
+0x01C    ``MATCH_LIMIT``  RW      0x0000_03FF   [9:0] ``match_limit``
+0x020    ``BAR``          RW      0x0000_0200   [15:0] ``bar_ratio`` Q8.8, [31:16] ``grav_k``
+0x024    ``WIDTH``        RW      0x0040_0100   [15:0] ``len_k``, [31:16] ``thick`` Q12.4
+0x028    ``VALVE_X0``     RW      0x0000_0000   [15:0] ``valve_x0``, Q12.4
+0x02C    ``VALVE_SCALE``  RW      0x0000_0100   [15:0] ``valve_scale``
+0x030    ``EJECT_MASK``   RW      0x0000_FFFE   [15:0] ``eject_mask``, one bit per reject class
+0x034    ``BAR_LEAD``     RW      0x0000_0000   [19:0] ``bar_lead``, lines
+0x038    ``RESYNC_LIMIT`` RW      0x0000_0010   [11:0] ``resync_limit``, lines
+0x03C    ``IDLE_LIMIT``   RW      0x0010_0000   [31:0] ``idle_limit``, cycles, at least 64
+0x040    ``UPPER_COUNT``  RO      0             accepted upper descriptors
+0x044    ``LOWER_COUNT``  RO      0             accepted lower descriptors
+0x048    ``MATCHED``      RO      0             issued lower objects that matched
+0x04C    ``UNMATCHED``    RO      0             issued lower objects that did not
+0x050    ``BOOKED``       RO      0             predictions written to the calendar
+0x054    ``LATE``         RO      0             predictions too late to book
+0x058    ``HORIZON``      RO      0             predictions past the calendar horizon
+0x05C    ``RESYNCS``      RO      0             drain pointer jumps
+0x060    ``SKIPPED_LINES`` RO     0             lines passed over by forward jumps
+0x064    ``FLUSHED``      RO      0             upper objects discarded by the idle flush
+0x068    ``TRACK_COUNT``  RO      0             track records written; the next index is [7:0]
+0x080    ``TRACK_INDEX``  RW      0             [7:0] record to read
+0x084    ``TRACK_LO``     RO      \-            fetches record ``TRACK_INDEX``, returns [31:0]
+0x088    ``TRACK_HI``     RO      0             [63:32] of the record that ``TRACK_LO`` fetched
+=======  ===============  ======  ============  ====================================================
+
+Configuration registers should be written while both links are idle. Each
+pipeline stage reads the current value, so a change in mid-traffic applies to
+the objects that reach each stage after it.
+
+Where requests meet
+===================
+
+==========================================  =================================================================
+Case                                        Outcome
+==========================================  =================================================================
+Object table, ingress write and read of     Cannot happen: an entry becomes readable in the cycle after its
+one entry in one cycle                      write.
+Calendar, booking and drain read of one     Cannot happen: a booking goes only to lines 2 to 255 ahead of the
+line                                        drain pointer in the cycle of the write.
+Calendar, two bookings for one line         Both masks are ORed in, in pipeline order.
+Calendar, booking into a stale line         The word is overwritten whole (valid or lap bit differs).
+Track table, host read meets a record       The read is retried one cycle later, so it returns the new record.
+write to its entry
+Track table, host read during the reset     As above; after the sweep every record reads zero.
+sweep
+AXI, write and read waiting together        The write is taken first.
+AXI, access outstanding at a core reset     Completes with SLVERR, read data zero.
+AXI, access to a core register while the    SLVERR, read data zero, write dropped.
+core is in reset
+AXI, ``STATUS`` read at any time            OKAY with the current state.
+``valve_ready`` low for many lines          The word is held; after acceptance the pointer resyncs to the
+                                            newest reference as the specification says.
+Ingress while its table is full             Ready is low; nothing is dropped.
+Lower object while the window waits for     The object waits at the head; ``lo_ready`` falls only when the
+its candidates                              lower table fills.
+Core reset in mid-traffic                   Everything in the tables and pipeline is lost; the drain binds
+                                            again on the first lower object after the sweep.
+==========================================  =================================================================

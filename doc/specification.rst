@@ -1,0 +1,495 @@
+=========================
+Sitges-TRP specification
+=========================
+
+Sitges-TRP is the free-fall trajectory predictor of the optical chute sorter's
+vision ASIC. Two line-scan camera rows look across the chute at different
+heights. Every object that falls past the upper row is seen again by the lower
+row a fixed number of lines later. The block pairs each lower-row object with
+the upper-row object it fell from, fits the fall, predicts where and when the
+object crosses the ejector bar, and books the valve pulses for that line in an
+ejection calendar that the valve driver drains one line at a time.
+
+The block is one flat IHP SG13G2 macro, ``sitges_trp``, with seven
+RM_IHPSG13_2P_256x32_c2_bm_bist two-port SRAMs, closed at 7.0 ns at the slow
+corner (1.08 V, 125 C) with 5% OCV, and for hold at the fast corner as well.
+Port names, registers and the outcome of every collision are in the interface
+description (the Sitges-TRP interface description). This document gives the function bit-exactly,
+so that the Python reference model and the netlist
+agree on every output word.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Data formats
+============
+
+Every descriptor is a 64-bit word.
+
+========  =======  ==============================================
+Bits      Field    Format
+========  =======  ==============================================
+[63:44]   ``t``    timestamp, 20-bit camera line count (wraps)
+[43:28]   ``x``    centroid across the chute, unsigned Q12.4 pixels
+[27:12]   ``a``    area, unsigned pixels
+[11:4]    ``o``    orientation, 8-bit binary angle (256 = full turn)
+[3:0]     ``c``    reject class
+========  =======  ==============================================
+
+Arithmetic follows these rules everywhere:
+
+* Timestamps are modulo 2\ :sup:`20`. The age of upper object U seen from lower
+  object L is ``age = (t_L - t_U) mod 2^20`` read as a signed 20-bit number.
+* ``>>`` on a signed value is an arithmetic shift, so every product truncates
+  toward minus infinity. ``>>`` on an unsigned value truncates.
+* ``sat(v, lo, hi)`` clamps to the range. Costs are 10-bit and saturate at
+  1023.
+* Arrival line and valve indices round half up: ``(v + 2^(k-1)) >> k``.
+* ``msb(v)`` is the index of the highest set bit of v, and 0 for v of 0 or 1.
+
+The configuration registers named in ``this_font`` below are described in the
+interface description. Each is read as an unsigned number unless noted.
+
+Normal operation
+================
+
+Ingress and object tables
+-------------------------
+
+Each view has an ingress unit and an object table. A descriptor accepted on
+``up_valid``/``up_ready`` (or ``lo_*``) is registered at the pins and written
+into its view's table one cycle later. A table is a 256-entry FIFO of 64-bit
+words on two macros side by side (low word in one, high word in the other).
+Port A of both macros is the ingress write, port B the read. An entry is read
+only from the cycle after its write, so the two ports never meet on one
+address in one cycle.
+
+The lower table is a plain FIFO. An upper entry stays reserved from its write
+until its object retires from the window, because the idle flush (below) may
+read it again. ``up_ready`` and ``lo_ready`` fall when a table cannot take two
+more descriptors, so a descriptor accepted in the cycle that ready falls still
+has room.
+
+Timestamps within a view must not decrease. The configuration must satisfy
+``fall_tol < fall_lines``, ``fall_lines - fall_tol >= 2`` and
+``fall_lines + fall_tol <= 4095``, and every upper descriptor must reach the
+block more than ``fall_lines - fall_tol`` lines before any lower descriptor
+that can be its partner. (The upper row sees an object ``fall_lines`` lines
+before the lower row, so this only bounds the extractors' latency.)
+
+The window
+----------
+
+The window is a register set of ``WINDOW_DEPTH`` (D) upper objects, slot 0
+the oldest. Behind it a prefetch queue of four entries is filled from the
+upper table in the background. Window and queue form one shift structure: in
+one cycle the window drops a prefix of r slots (0 to D), every remaining slot
+moves down by r, and the freed tail slots are filled in order from the queue.
+
+Lower objects are numbered in issue order, L\ :sub:`0`, L\ :sub:`1`, ...
+Only the object at the head of the lower table can issue. While L\ :sub:`n` is
+at the head, the window retires the longest prefix of slots each of which is
+
+* too old for L\ :sub:`n`: ``age > fall_lines + fall_tol``, or
+* marked as claimed.
+
+A slot is marked as claimed when the match result of L\ :sub:`n-K` names its
+object. The result of L\ :sub:`n-K` is applied when L\ :sub:`n` reaches the
+head, before that cycle's retirement. K, the claim lag, is fixed at 5 by the
+pipeline (see `Claim lag`_). A lower object that did not match applies no mark.
+
+L\ :sub:`n` issues in the first cycle in which, after that cycle's retirement
+and refill, the window is full (D valid slots) or every upper object accepted so
+far is in the window (table, read pipeline and queue empty). By the latency
+rule above, every upper object that can be a candidate of L\ :sub:`n` has
+been accepted by then, so the window that L\ :sub:`n` is scored against is
+exactly
+
+    W\ :sub:`n` = the first D upper objects, in arrival order, that are not
+    retired at the issue of L\ :sub:`n`,
+
+whatever the cycle spacing of the traffic. Objects of W\ :sub:`n` that arrived
+later than L\ :sub:`n` are too young to be candidates and do not change the
+result, so the model may include or omit them as long as it keeps the first
+D rule. At most K-1 slots of W\ :sub:`n` can hold objects claimed by the K-1
+objects before L\ :sub:`n` that have not yet retired; the remaining D-K+1 slots
+are the usable candidates. With D = 8 and K = 5 that is four.
+
+Scoring
+-------
+
+Each slot i of W\ :sub:`n` holds upper object U\ :sub:`i`. Its cost unit
+computes, with L = L\ :sub:`n`::
+
+    age_i  = (t_L - t_Ui) mod 2^20, signed
+    range_i = (fall_lines - fall_tol) <= age_i <= (fall_lines + fall_tol)
+    e      = x_L - x_Ui - drift_x                       (signed, Q12.4)
+    dterm  = min(|e| >> 4, 63)                          (whole pixels)
+    tterm  = min(|age_i - fall_lines|, 63)
+    amax   = max(a_L, a_Ui)
+    s      = max(msb(amax) - 4, 0)
+    aterm  = min(|a_L - a_Ui| >> s, 63)
+    cost_i = min(((w_drift*dterm) >> 2) + ((w_time*tterm) >> 2)
+                 + ((w_area*aterm) >> 2), 1023)
+
+``drift_x`` is a signed Q12.4 value. ``aterm`` measures the area difference in
+sixteenths of the larger area's power of two, which keeps the term a ratio
+without a divider. Slot i is eligible when it holds an object, ``range_i``
+holds and ``cost_i < match_limit``.
+
+Match
+-----
+
+A slot is claimed when an earlier lower object took its object. L\ :sub:`n`
+takes the eligible unclaimed slot with the least cost. Among equal costs the
+oldest slot (lowest index) wins. If no slot qualifies, L\ :sub:`n` is
+unmatched and is counted (``UNMATCHED``). An object is taken at most once.
+
+The comparisons are taken out of the loop. The last scoring stage registers,
+for every pair i < j, ``le[i][j] = cost_i <= cost_j``, and each slot's
+eligibility. The match stage then evaluates::
+
+    beats(i, j) = (i < j) ? le[i][j] : !le[j][i]
+    win[i]      = elig[i] & !claim[i] & AND over j != i of
+                  (claim[j] | !elig[j] | beats(i, j))
+    claim'      = shift(claim | win, r_(n+1))
+
+where ``r_(n+1)`` is the number of slots that the window dropped between the
+issue of L\ :sub:`n` and L\ :sub:`n+1`. Claim mask, comparison bits and the
+winner's data converge in this one stage. The loop is single-cycle and has no
+multicycle exception.
+
+Claim lag
+---------
+
+The pipeline is issue (I), three scoring stages (S1 to S3) and match (M). The
+result of L\ :sub:`m` is registered at the end of its M cycle, four cycles after
+its I cycle, and reaches the issue side one cycle later. L\ :sub:`m+5` is at the
+head no earlier than that cycle, so K = 5 is the least lag that works at one
+object per cycle. A result must not be applied earlier even when the traffic
+leaves time for it, because the window, and so the match, would then depend on
+cycle spacing. Each result carries the claimed object's upper-table index;
+indices are unique among the at most D + 4 objects in window and queue.
+
+Fit and extrapolation
+---------------------
+
+A matched pair (U, L) enters the fit pipeline. Every step is exact::
+
+    dt    = (t_L - t_U) mod 2^20                    (2 .. 4095 by the range rule)
+    dx    = x_L - x_U                               (signed 17-bit, Q12.4)
+    dth   = (o_L - o_U) mod 256, signed 8-bit
+    r     = floor(65536 / dt)                       (fall velocity, row gaps per 65536 lines)
+    vx    = (dx * r) >> 16                          (signed, Q12.4 pixels per line)
+    w     = (dth * r) >> 8                          (spin, signed Q8.8 binary angle per line)
+    g     = ((dt * dt) * grav_k) >> 16
+    t2    = sat(dt * bar_ratio - g, 0, 2^20 - 1)    (time to the bar, Q12.8 lines)
+    arr   = (t_L + ((t2 + 128) >> 8)) mod 2^20      (arrival line, rounded half up)
+    xb    = sat(x_L + ((vx * t2) >> 8), 0, 65535)   (lateral position at the bar, Q12.4)
+    ob    = (o_L + ((w * t2) >> 16)) mod 256        (orientation at the bar)
+    ph    = ob mod 128;  if ph > 64 then ph = 128 - ph
+    f     = 256 - ((ph * ph) >> 4)                  (|cos| of ob, 0 .. 256)
+    len   = sat((a_L * len_k) >> 8, 0, 65535)       (object length, Q12.4)
+    wb    = sat(((len * f) >> 8) + thick, 0, 65535) (projected width, Q12.4)
+    left  = xb - (wb >> 1)                          (signed)
+    right = xb + (wb >> 1)
+    vfirst = (((left  - valve_x0) * valve_scale) + 32768) >> 16   (signed)
+    vlast  = (((right - valve_x0) * valve_scale) + 32768) >> 16
+
+``bar_ratio`` (Q8.8) is the distance from the lower row to the bar over the
+row gap, the constant-velocity term, and ``grav_k`` shortens the time for slow
+objects, which gravity has had longer to speed up. ``len_k`` is 4096 over the
+object thickness in pixels and ``thick`` the thickness in Q12.4, so the
+projected width is the length across the bar plus the thickness. ``valve_scale``
+is 65536 over the valve pitch in Q12.4 units.
+
+The valve mask has bits ``max(vfirst, 0)`` to ``min(vlast, 31)`` set, and is
+zero when ``vlast < 0`` or ``vfirst > 31``.
+
+Booking
+-------
+
+The pair is to be ejected when ``eject_mask[c_L]`` is set and the valve mask
+is not zero. Its booking is classified against the lower object's own drain
+reference ``ref = (t_L + bar_lead) mod 2^20`` and against the drain pointer p
+in the cycle of the write::
+
+    d_ref = (arr - ref) mod 2^20, signed
+    d_p   = (arr - p)   mod 2^20, signed
+    late    : d_ref < 2 + resync_limit   or  d_p < 2
+    horizon : otherwise, d_ref > 255     or  d_p > 255
+    booked  : otherwise
+
+A booked prediction ORs its mask into calendar line ``arr mod 256``. Late and
+past-horizon predictions are counted and not written. In normal operation the
+drain pointer stays within ``[ref, ref + resync_limit]`` of every recent lower
+object, so the d_p terms never decide, and the outcome depends only on the
+descriptors. (The model classifies by d_ref alone, and the bench keeps its
+pointer in that band.)
+
+Track table
+-----------
+
+Every matched pair writes one 64-bit record to the track table, round robin
+at index ``TRACK_COUNT mod 256``:
+
+========  ====================================================
+Bits      Field
+========  ====================================================
+[63:44]   arrival line ``arr``
+[43:28]   lateral position at the bar ``xb``
+[27:16]   fall time ``dt``
+[15:6]    match cost
+[5:4]     outcome: 0 not to be ejected, 1 booked, 2 late, 3 past horizon
+[3:0]     reject class ``c_L``
+========  ====================================================
+
+The host reads a record through ``TRACK_INDEX``, ``TRACK_LO`` and ``TRACK_HI``.
+A read of ``TRACK_LO`` fetches both halves in one macro access, returns the low
+word and holds the high word for the next read of ``TRACK_HI``, so a record
+never tears.
+
+Calendar and valve drain
+------------------------
+
+The calendar holds 256 lines of 32 valve bits on one macro. Port A belongs to
+the fit pipeline, which writes with the valve mask as bit mask. Port B belongs
+to the drain, which only reads. Beside the macro a register array keeps, for
+each line, a valid bit and the lap bit (bit 8) of the line it was written for.
+A booking into a line whose valid bit is clear, or whose lap differs, writes
+the whole word (stale bits are overwritten); otherwise it ORs its bits in. The
+drain sends line p's word when the line is valid with lap ``p[8]``, and zero
+otherwise, and then clears the valid bit. So no clearing write is needed, and
+a skip of the pointer leaves nothing stale behind.
+
+The drain pointer p is 20 bits. After each core reset the drain is unbound and
+``valve_valid`` stays low. The first issued lower object binds it:
+``p = t_L + bar_lead``. From then on the drain offers line p's word on
+``valve_data`` with ``valve_valid`` high. The valve driver accepts one transfer
+per ejector line, and each accepted transfer moves p to p + 1.
+
+Every issued lower object renews the reference ``ref = t_L + bar_lead``. When
+a transfer is accepted and a reference arrived since the previous accepted
+transfer, the next pointer p + 1 is compared with the newest reference:
+
+* if ``ref - (p + 1)`` is positive (the drain is behind, after a valve stall),
+  p jumps forward to ref;
+* if ``(p + 1) - ref`` exceeds ``resync_limit`` (the drain is ahead, after a
+  long stop of the whole line, when the signed difference has wrapped), p
+  jumps to ref.
+
+A jump is counted in ``RESYNCS`` and the lines passed over in
+``SKIPPED_LINES`` (a backward jump counts zero). A jump forward by 256 lines or
+more, and any backward jump, also clears every valid bit. The held word is
+never changed while ``valve_valid`` is high, so a jump takes effect only once
+the held transfer is accepted. The fit writes only lines from two to 255 ahead
+of p (the d_p rule), so fit and drain never meet on one calendar address, and
+the line that the drain reads ahead is never written.
+
+Idle flush and timestamp wrap
+-----------------------------
+
+Ages are signed 20-bit differences, which are correct while the window holds
+nothing older than 2\ :sup:`19` lines. A long pause of the lower link breaks
+that. An idle counter counts cycles in which no lower object is in the lower
+table, at the head or in the pipeline, and restarts at every lower object.
+Each time it reaches ``idle_limit`` it takes a mark of the upper table's write
+position. At the second and every later mark of one idle period, the upper
+objects written before the previous mark are discarded from window, queue and
+table and counted in ``FLUSHED``; window and queue are then reloaded from the
+oldest remaining entry, and the claim results still waiting to be applied are
+dropped.
+
+``idle_limit`` must exceed the longest fall time, in cycles, plus the
+extractors' latency, and twice it must stay below 2\ :sup:`19` lines. A
+discarded object has then waited longer than any fall, so it could only have
+retired as too old, and discarding it changes no match. An object that arrives
+during the pause is discarded only after it has waited a whole limit, so the
+first objects after a pause are kept.
+
+Counters
+--------
+
+All counters are 32 bits, wrap, and clear at core reset. ``UPPER_COUNT`` and
+``LOWER_COUNT`` count accepted descriptors, ``MATCHED`` and ``UNMATCHED`` the
+issued lower objects, ``BOOKED``, ``LATE`` and ``HORIZON`` the classified
+predictions of pairs to be ejected, ``TRACK_COUNT`` the records written.
+
+Throughput
+----------
+
+The lower table issues one object per cycle when the window allows it, scoring
+and match accept one per cycle, and the fit pipeline never stalls: its two
+writes go to ports that nobody else writes. The sustained rate is one lower
+object matched and extrapolated per cycle, 1000 per 1000 cycles, whatever
+``WINDOW_DEPTH`` is. The bench's workload run measures it in steady state.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+=========  ========  =======  ===============================================
+Clock      Pin       Period   Logic
+=========  ========  =======  ===============================================
+``clk``    north     7.0 ns   every unit but the AXI4-Lite bridge, all macros
+``axi_clk`` north    14.0 ns  AXI4-Lite bridge
+=========  ========  =======  ===============================================
+
+``axi_clk`` is divided from ``clk``'s root outside the block, and its rising
+edges fall on every other rising edge of ``clk``. The two are timed together
+as one synchronous system, and no synchronizer sits between them. A ``clk``
+event that the bridge must see is a toggle or a level held for at least two
+``clk`` cycles, because a one-cycle pulse can fall between ``axi_clk`` edges.
+
+The bridge sends each access as a toggle of its request bit with address, data
+and strobes held stable, and the register file answers with a toggle of its
+acknowledge bit with read data and response held stable. Each side compares the
+other's toggle with a registered copy.
+
+Resets
+------
+
+``rst_n`` resets the core and ``axi_rst_n`` the bridge. Each is asserted
+asynchronously and released through ``trp_reset_sync`` in its own domain.
+
+The toggle handshake has a reset of its own. The AND of both reset inputs is
+sampled by ``trp_sync`` on ``axi_clk``; the result, ``hs_ok``, is registered
+once more on ``clk``. Both sides clear their handshake flops (toggles, copies,
+payload) synchronously while their view of ``hs_ok`` is low, and the register
+file ignores a request while its view is low. Since both views change only on
+aligned edges and a toggle can only be compared once both sides are clear,
+neither reset can replay, lose or invent an access. The bridge's view of the
+core is ``hs_ok`` delayed by one ``axi_clk`` cycle, so it never sends a request
+that the handshake reset still holds.
+
+Either reset alone:
+
+==========================  ==============================================================
+Event                       Effect
+==========================  ==============================================================
+``rst_n`` alone             Core flops cleared, tables, window and pipeline empty, configuration
+                            back to reset values, drain unbound. ``up_ready``, ``lo_ready`` and
+                            ``valve_valid`` low. An access outstanding in the bridge completes
+                            with SLVERR. Accesses to core registers complete with SLVERR, writes
+                            dropped and read data zero, until the bridge sees the core again.
+                            ``STATUS`` keeps answering. After release a sweep writes zero to all
+                            256 track-table entries and calendar lines (256 cycles) before the
+                            ingress units become ready.
+``axi_rst_n`` alone         Every AXI output low, bridge idle. The core runs on with its
+                            configuration and traffic. A request that the core already took is
+                            completed inside the core but never answered on AXI.
+both                        Both of the above.
+either                      The raw-line bus keeps its two-cycle latency.
+==========================  ==============================================================
+
+Each reset must stay low for at least four ``axi_clk`` cycles (eight ``clk``
+cycles, 56 ns), with both clocks running. That covers the two-flop
+synchronizers of both domains and the handshake reset (two ``axi_clk`` flops
+and one ``clk`` flop). The first access may start in the first ``axi_clk``
+cycle after ``axi_rst_n`` rises. An access to a core register that starts
+before the bridge sees the core again completes with SLVERR, and the first one
+after that completes normally.
+
+Modes
+-----
+
+==============  ===================================  ============================
+Mode            Case analysis                        Clocks
+==============  ===================================  ============================
+``func``        ``scan_en`` = 0, ``scan_mode`` = 0   ``clk`` 7.0 ns, ``axi_clk`` 14.0 ns
+``scan_shift``  ``scan_en`` = 1, ``scan_mode`` = 1   both 40.0 ns (25 MHz)
+==============  ===================================  ============================
+
+Full scan uses mux-D scan flops, swapped in after the floorplan and stitched
+by location after global placement into eight chains on ``scan_in[7:0]`` and
+``scan_out[7:0]``. ``clk`` flops fill chains 0 to 6 and ``axi_clk`` flops
+chain 7, so no chain mixes clocks, and no chain ends on a synchronizer's first
+stage. ``scan_mode`` holds every reset synchronizer's output released. The SRAM
+wrapper holds every macro enable low while ``scan_en`` is high, so shifting
+never writes a macro.
+
+Clock gates are ``trp_clock_gate`` instances (sg13g2_slgcp_1) with ``scan_en``
+on the test enable, one for each pipeline group: the scoring stages, the fit
+stages, the window refill and the configuration registers. A group's enable is
+the valid bit entering it OR its own valid bits. Valid bits, the claim mask and
+the window's control registers stay on the free-running clock, so an idle
+group always restarts.
+
+Units
+=====
+
+=========================  ===================  =====================================================
+Unit                       Module               Function
+=========================  ===================  =====================================================
+Ingress (x2)               ``trp_ingress``      Pin register, table write, ready from occupancy
+Object table (x2)          ``trp_object_table`` 256 x 64 FIFO on two macros, read data registered at the pins
+Window                     ``trp_window``       D slots, prefetch queue, retirement, issue rule, claim marks
+Cost unit (x D)            ``trp_cost``         Three scoring stages of one slot
+Match                      ``trp_match``        Claim mask, pairwise winner, winner's data
+Fit and extrapolation      ``trp_fit``          Reciprocal, velocities, arrival, position, width, valve mask
+Calendar                   ``trp_calendar``     Macro, valid and lap array, booking classification
+Valve drain                ``trp_valve_drain``  Drain pointer, binding and resync, valve port
+Track table                ``trp_track_table``  Records on two macros, host read, reset sweep
+Register file              ``trp_regs``         Configuration and counters, handshake responder
+AXI4-Lite bridge           ``trp_axi_bridge``   AXI4-Lite slave, toggle handshake, ``STATUS``
+Raw-line bus               ``trp_raw_pipe``     Two flop stages, no reset
+Wrappers                   ``trp_sram_2p``, ``trp_clock_gate``, ``trp_reset_sync``, ``trp_sync``
+=========================  ===================  =====================================================
+
+The match stage carries each slot's upper descriptor down the scoring stages
+beside its cost, so the winner's data is selected from the last stage by
+``win`` with no replica of the window. Each issued object carries its
+retirement count ``r`` so that the claim mask shifts with the window.
+
+Floorplan
+=========
+
+The macros set the area. Seven macros of 702.83 by 136.97 um take
+0.674 mm\ :sup:`2`. With the planned 0.53 mm\ :sup:`2` of cells, 54% starting
+utilization gives a core of (0.53 + 0.674) / 0.54 = 2.23 mm\ :sup:`2`, which at
+1.6:1 is about 1890 by 1180 um. The first synthesis sets the cell area and the
+outline is frozen at RTL freeze.
+
+::
+
+    north  | lower object table (2 macros, R0)      | AXI, clocks, resets |
+           | ingress lo  . . . . . bus lane . . . .   AXI bridge, regs    |
+    west   |            window + cost + match  ->  fit  ->  valve drain   | east
+           | ingress up | upper object table pins (MX)        | calendar  |
+           |  scan pins | upper object table (2 macros, MX)   | (R270,    |
+    south  |            | pin channel, track table (MX)       |  pins W)  |
+
+Every macro has its signal pins on one long edge (Metal2) and blocks Metal1 to
+Metal4, so each is turned with that edge toward its logic. The lower table
+lies along the north edge, west-aligned, pins facing south. The upper table
+and under it the track table start about 250 um from the west edge (the
+corner holds the upper ingress), mirrored so that their pins face north, with
+a pin channel of about 60 um between them. The calendar stands in the east
+column, rotated R270 (DEF orientation E) so that its pins face west; R90 would
+turn them to the core edge. Macros keep a 20 um halo and the channels between
+them carry soft blockages.
+
+The match core (window, cost units, match) sits between the pin registers of
+the two object tables, the fit pipeline east of it, the drain beside the
+calendar pins, and the bridge and register file under the north pins. Each SRAM
+read is registered next to its macro with no logic before the flop.
+
+The raw-line bus enters at the middle of the west edge and leaves facing it on
+the east edge. Stage 1 lies within about 150 um of the west pins and stage 2
+within about 150 um of the east pins, and between them the bus keeps a lane in
+the northern third of the middle band on Metal3 and Metal5, away from the match
+core.
+
+Power grid
+==========
+
+Metal1 follow-pin rails feed the cells, Metal5 straps cross the vertical
+Metal4 supply stripes (VDD!, VDDARRAY!, VSS!) of the six unrotated macros, and
+TopMetal1 straps cover the core and are the block's supply pins. The rotated
+calendar's Metal4 stripes run east-west, parallel to Metal5, so it has a macro
+grid of its own: TopMetal1 straps with stacked vias down to its Metal4 stripes,
+at least one over each of its VDD!, VDDARRAY! and VSS! bands. TopMetal2 belongs
+to the chip. Static IR drop stays within 3% on each rail.

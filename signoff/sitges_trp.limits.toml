@@ -1,0 +1,89 @@
+# Sitges-TRP sign-off limits, from the specification
+
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 62000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "TopMetal1"
+top_supply_layer = "TopMetal1"
+
+# Clocks
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 7.0
+uncertainty_ns = [0.05, 0.21]
+
+[[timing.clock]]
+name = ["axi_clk"]
+modes = ["func"]
+period_ns = 14.0
+uncertainty_ns = [0.05, 0.21]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["scan_shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.21]
+
+# Drivers and loads
+[[timing.port]]
+name = ["clk", "axi_clk"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = ["raw_out*"]
+load_ff = 20.0
+
+# Functional port budgets
+[[timing.port]]
+name = ["up_*", "lo_*"]
+modes = ["func"]
+input_ns = [0.0, 2.8]
+output_ns = [0.0, 2.8]
+
+[[timing.port]]
+name = ["valve_*"]
+modes = ["func"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = ["raw_*"]
+modes = ["func"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["s_axi_*"]
+modes = ["func"]
+input_ns = [0.0, 6.3]
+output_ns = [0.0, 6.3]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+# Scan shift budgets
+[[timing.port]]
+name = ["*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Every other port
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+# Sustained throughput of the workload run
+[[goal]]
+figure = "bench_objects_per_kcycle"
+min = 1000
