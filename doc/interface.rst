@@ -95,7 +95,8 @@ the bridge and is always available; every other register lives in the core
 and completes with SLVERR, read data zero and writes dropped, while the bridge
 sees the core in reset. Writes honour ``wstrb`` byte by byte. Writes to
 read-only registers and accesses to unlisted addresses complete with OKAY,
-have no effect and read zero.
+have no effect and read zero. Bits outside the listed fields read zero and
+ignore writes.
 
 =======  ===============  ======  ============  ====================================================
 Offset   Name             Access  Reset         Fields

@@ -84,12 +84,13 @@ The window
 The window is a register set of ``WINDOW_DEPTH`` (D) upper objects, slot 0
 the oldest. Behind it a prefetch queue of four entries is filled from the
 upper table in the background. Window and queue form one shift structure: in
-one cycle the window drops a prefix of r slots (0 to D), every remaining slot
-moves down by r, and the freed tail slots are filled in order from the queue.
+one cycle any set of slots can leave the window, the remaining slots close up
+in order toward slot 0, and the freed tail slots are filled in order from the
+queue.
 
 Lower objects are numbered in issue order, L\ :sub:`0`, L\ :sub:`1`, ...
-Only the object at the head of the lower table can issue. While L\ :sub:`n` is
-at the head, the window retires the longest prefix of slots each of which is
+Only the object at the head of the lower table can issue. In every cycle in
+which L\ :sub:`n` is at the head, each window slot retires whose object is
 
 * too old for L\ :sub:`n`: ``age > fall_lines + fall_tol``, or
 * marked as claimed.
@@ -98,6 +99,8 @@ A slot is marked as claimed when the match result of L\ :sub:`n-K` names its
 object. The result of L\ :sub:`n-K` is applied when L\ :sub:`n` reaches the
 head, before that cycle's retirement. K, the claim lag, is fixed at 5 by the
 pipeline (see `Claim lag`_). A lower object that did not match applies no mark.
+A claimed slot therefore leaves the window K issues after its claim, wherever
+it stands; an unclaimed slot that is not too old stays.
 
 L\ :sub:`n` issues in the first cycle in which, after that cycle's retirement
 and refill, the window is full (D valid slots) or every upper object accepted so
@@ -106,15 +109,24 @@ rule above, every upper object that can be a candidate of L\ :sub:`n` has
 been accepted by then, so the window that L\ :sub:`n` is scored against is
 exactly
 
-    W\ :sub:`n` = the first D upper objects, in arrival order, that are not
-    retired at the issue of L\ :sub:`n`,
+    W\ :sub:`n` = the first D upper objects, in arrival order, that have not
+    retired by the issue of L\ :sub:`n`,
 
 whatever the cycle spacing of the traffic. Objects of W\ :sub:`n` that arrived
 later than L\ :sub:`n` are too young to be candidates and do not change the
 result, so the model may include or omit them as long as it keeps the first
-D rule. At most K-1 slots of W\ :sub:`n` can hold objects claimed by the K-1
-objects before L\ :sub:`n` that have not yet retired; the remaining D-K+1 slots
-are the usable candidates. With D = 8 and K = 5 that is four.
+D rule. Objects claimed by L\ :sub:`n-K` and earlier have retired by then,
+so at most K-1 slots of W\ :sub:`n` hold claimed objects, and at least D-K+1
+slots are usable candidates. With D = 8 and K = 5 that is four.
+
+The window holds the oldest candidates. When the traffic puts more candidates
+in range than there are usable slots (objects per line times ``2 fall_tol + 1``
+above D-K+1), a lower object whose partner stands beyond the window misses it,
+and the partner then occupies a slot until it is too old. Dense traffic must
+therefore run with a narrow tolerance. The bench's workload (four objects per
+line, ``fall_tol`` 1) matches 3092 of 3201 lower objects in the model; with
+``fall_tol`` 3 it matches 1106. This is a limit of the planned window depth,
+not a fault of the rule, and the depth is set by the size target.
 
 Scoring
 -------
@@ -141,24 +153,32 @@ holds and ``cost_i < match_limit``.
 Match
 -----
 
-A slot is claimed when an earlier lower object took its object. L\ :sub:`n`
-takes the eligible unclaimed slot with the least cost. Among equal costs the
-oldest slot (lowest index) wins. If no slot qualifies, L\ :sub:`n` is
-unmatched and is counted (``UNMATCHED``). An object is taken at most once.
+A slot is claimed when its object is the winner of one of the K-1 lower
+objects before L\ :sub:`n` (older claims have retired, see above).
+L\ :sub:`n` takes the eligible unclaimed slot with the least cost. Among
+equal costs the oldest slot (lowest index) wins. If no slot qualifies,
+L\ :sub:`n` is unmatched and is counted (``UNMATCHED``). An object is taken
+at most once.
 
 The comparisons are taken out of the loop. The last scoring stage registers,
 for every pair i < j, ``le[i][j] = cost_i <= cost_j``, and each slot's
-eligibility. The match stage then evaluates::
+eligibility. Every slot carries its object's upper-table index ``id``. The
+match stage keeps the indices of the last K-1 winners and evaluates::
 
+    claim[i]    = OR over the last K-1 winners w of (id_i == w)
     beats(i, j) = (i < j) ? le[i][j] : !le[j][i]
     win[i]      = elig[i] & !claim[i] & AND over j != i of
                   (claim[j] | !elig[j] | beats(i, j))
-    claim'      = shift(claim | win, r_(n+1))
+    winner id   = id of the slot with win set (none if no slot)
 
-where ``r_(n+1)`` is the number of slots that the window dropped between the
-issue of L\ :sub:`n` and L\ :sub:`n+1`. Claim mask, comparison bits and the
-winner's data converge in this one stage. The loop is single-cycle and has no
-multicycle exception.
+The newest winner's index feeds the next object's claim bits in the next
+cycle, so claim bits, comparison bits and the winner's data converge in this
+one stage. The loop is single-cycle and has no multicycle exception. An idle
+flush empties the list of winners. Indices are unique among the objects in
+window and queue. A winner's index is compared with the next K-1 windows only;
+the table could write that entry again in that time only if some 250 younger
+upper objects retired meanwhile, which needs a jump of the lower timestamps
+without an idle flush.
 
 Claim lag
 ---------
@@ -439,10 +459,10 @@ Raw-line bus               ``trp_raw_pipe``     Two flop stages, no reset
 Wrappers                   ``trp_sram_2p``, ``trp_clock_gate``, ``trp_reset_sync``, ``trp_sync``
 =========================  ===================  =====================================================
 
-The match stage carries each slot's upper descriptor down the scoring stages
-beside its cost, so the winner's data is selected from the last stage by
-``win`` with no replica of the window. Each issued object carries its
-retirement count ``r`` so that the claim mask shifts with the window.
+The match stage carries each slot's upper descriptor and index down the
+scoring stages beside its cost, so the winner's data is selected from the last
+stage by ``win``, and the claim bits come from the winners' indices, with no
+replica of the window to keep in step.
 
 Floorplan
 =========

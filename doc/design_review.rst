@@ -1,0 +1,186 @@
+==========================
+Sitges-TRP design review
+==========================
+
+The plan was reviewed before any design work, against the requirements only,
+by working concrete cases through it: ordinary operation, limits, errors and
+mode changes, and the area, timing and power budgets. A second reading of the
+plan added the cases R2-1 to R2-5, and the fixes changed the architecture in
+three places (the calendar's valid and lap array, the window's claim lag, and
+retirement anywhere in the window), which were reviewed the same way (R2-6,
+R2-7). Each row gives the failing case, its
+severity, the fix in the specification (or why there is none) and the bench
+run or flow step that covers it. Bench runs are named by their ``+test``
+argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Four objects per line, fall 50 lines, tolerance 1, eight slots. With
+       the window advanced only at the match stage, line n-2 retires after the
+       first lower object of line n+50 is scored, and its true partners load
+       too late. 192 of 200 objects went unmatched in a model of that rule.
+     - serious
+     - The window retires at issue, by the whole retire count in one cycle,
+       refilled from a prefetch queue, and a lower object waits at issue
+       until its candidates are loaded.
+     - ``burst``, ``workload``
+   * - DR-2
+     - Depth 6, fall 40, tolerance 2. Six uppers of lines 100 to 102 are all
+       claimed by lowers of lines 140 to 142, none is old enough to retire,
+       and the next lower object (line 340) meets six claimed slots.
+     - serious
+     - Claimed head slots retire (after the claim lag of R2-1), and the issue
+       rule of DR-1 holds.
+     - ``burst`` at depth 8, and the project's own runs at depths 6, 8 and 10
+       (tests/run_depths.sh)
+   * - DR-3
+     - After a pause of 600,000 lines the 20-bit age of an old upper reads
+       negative, the claimed head never retires and every later lower object
+       goes unmatched.
+     - serious
+     - Signed age within half the count range, and an idle flush of old
+       objects (changed by R2-2).
+     - ``wrap``
+   * - DR-4
+     - A core reset alone with timestamps near 0x41210 restarts the drain
+       pointer at zero, so every arrival lies past the horizon and no valve
+       fires again. A 300-line ``valve_ready`` stall does the same.
+     - serious
+     - The pointer binds to the first lower timestamp plus ``bar_lead`` after
+       each reset and resyncs to the newest reference (changed by R2-3).
+     - ``core_reset``, ``stall``
+   * - DR-5
+     - A lone ``rst_n`` after an odd number of accesses replays the last
+       access at release, and its answer toggle is taken as the response to
+       the next access.
+     - serious
+     - Either reset clears the handshake on both sides, and an access
+       outstanding at a core reset completes with SLVERR (changed by R2-4 and
+       R2-5).
+     - ``reset_offsets``, ``core_reset``, ``axi_reset``
+   * - DR-6
+     - Netlist simulation fills the macros with ones, so the drain would fire
+       every valve on every line; scan shift writes every macro.
+     - serious
+     - A sweep after each core reset, ingress not ready until it ends, the
+       calendar's valid array (R2-6), and every macro enable held low while
+       ``scan_en`` is high.
+     - sign-off gate simulation from all ones; the scan shift simulation
+   * - DR-7
+     - R90 turns the calendar's pin edge to the core edge in the east column.
+     - serious
+     - R270 (DEF orientation E), pins facing west.
+     - floorplan check in CI, seen to fail on R90
+   * - DR-8
+     - Rotated, the calendar's Metal4 supply stripes run parallel to the
+       Metal5 straps and are never joined.
+     - serious
+     - A macro grid of TopMetal1 straps with stacked vias to its Metal4
+       stripes.
+     - the flow's unconnected-supply check in CI; sign-off grid and macros
+   * - DR-9
+     - The size check allows 1.5 times ``cells``, so 62,000 admits 93,000
+       synthesized cells against the planned 31,000.
+     - serious
+     - Not changed: the locked value is a ceiling at twice the estimate. The
+       size target stays 31,000 placed cells, reported with every layout, and
+       ``WINDOW_DEPTH`` is chosen to come nearest it.
+     - placed cell count in each run record
+   * - DR-10
+     - The host reads the low word of a track record, the fit rewrites the
+       entry, and the high word comes from another object.
+     - moderate
+     - A low-word read fetches both halves and holds the high word.
+     - ``track_race``
+   * - DR-11
+     - After an idle gap a clock gate enabled only by its group's own valid
+       bits stays off and the next object is never captured.
+     - moderate
+     - A group's enable is the valid bit entering it OR its own valid bits;
+       valid bits stay on the free-running clock.
+     - ``gaps``, on RTL and both netlists
+   * - DR-12
+     - The crossings check takes ``clk`` and ``axi_clk`` as unrelated and
+       flags every handshake path.
+     - moderate
+     - ``related_clocks`` in the sign-off configuration, and the SDC times
+       both clocks together.
+     - sign-off crossings check
+   * - R2-1
+     - Depth 8, uppers U0 to U8 all in range of L0 and L1. If L1 issues ten
+       cycles after L0, U0 has retired and L1 sees U8; if it issues in the
+       next cycle it does not. The same descriptors give two results.
+     - serious
+     - The claim of L\ :sub:`n` retires its slot only from the issue of
+       L\ :sub:`n+5` (the claim lag K, set by the pipeline), whatever the
+       spacing, so the window is a function of the descriptors alone. The
+       usable depth is ``WINDOW_DEPTH`` - 4.
+     - ``burst``, ``gaps`` (the same descriptors at other spacings), model
+       unit tests
+   * - R2-2
+     - A flush after a fixed idle time deletes an upper object that arrived
+       during the pause and is still falling, and leaves old entries in the
+       table.
+     - serious
+     - Marks of the upper write position every ``idle_limit`` cycles of idle;
+       only objects older than the previous mark are discarded, from window,
+       queue and table.
+     - ``wrap``
+   * - R2-3
+     - A 5-line stall leaves the pointer 5 lines behind for good, under an
+       8-line skip limit; a 600,000-line stop makes the pointer look ahead in
+       signed arithmetic and every prediction late.
+     - serious
+     - Resync at each new reference when the pointer is behind at all, or
+       ahead by more than ``resync_limit``, applied once the held transfer is
+       accepted.
+     - ``stall``
+   * - R2-4
+     - ``axi_rst_n`` falls just before a ``clk`` edge, the request toggle
+       clears before the edge and its copy after it, and the register file
+       sees a false access.
+     - serious
+     - Handshake flops clear synchronously on one synchronized reset seen by
+       both sides on aligned edges, and requests are ignored while it is
+       active. Zero-delay simulation cannot show the original fault; the
+       structure is in the specification.
+     - ``reset_offsets``
+   * - R2-5
+     - Two synchronizers of ``rst_n`` release one cycle apart; the bridge
+       sends a request that the handshake reset still clears and waits
+       forever.
+     - serious
+     - The bridge's view of the core is the handshake reset's own output,
+       delayed one ``axi_clk`` cycle.
+     - ``reset_offsets``, ``core_reset``
+   * - R2-6
+     - With the pointer jumping, the drain's clearing writes and the fit's
+       bookings can meet on one calendar line, or stale bits of a skipped
+       line can fire a lap later.
+     - serious
+     - A valid bit and a lap bit per calendar line in registers beside the
+       macro; the drain reads only and clears the valid bit, a booking into a
+       stale line writes the whole word.
+     - ``stall``, ``collisions``
+   * - R2-7
+     - Four objects per line, depth 8, ``fall_tol`` 2, one upper without a
+       partner. With retirement only from the head, that upper holds slot 0
+       until it is too old, the claimed slots behind it cannot leave, the next
+       partners fall outside the window and become blockers in turn. In the
+       model, 968 of 3201 lower objects matched, 116 to their true partner.
+     - serious
+     - A claimed slot retires at the claim lag wherever it stands, and the
+       match stage takes claim bits from the last four winners' indices, so no
+       claim mask has to follow the window's moves. The model then matches
+       3092 of 3201 at ``fall_tol`` 1 or 2. Denser candidate sets still
+       exceed the usable depth; the specification states the limit.
+     - ``workload``, ``burst``, model unit test of a claimed slot behind an
+       unclaimed head
