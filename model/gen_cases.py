@@ -94,6 +94,9 @@ class Case:
         self.first_line = first_line
         self.valve_burst = valve_burst or (24 if line_cycles < 8 else 16)
         self.flags = flags
+        # (line, lines): from that line on, the schedule leaves out that many
+        # lines, so a long pause in timestamps costs few cycles
+        self.jump = None
         self.uppers = []
         self.lowers = []
         self.lower_latency = line_cycles + 6
@@ -120,13 +123,18 @@ class Case:
 
     # schedule
 
+    def base_cycle(self, line, latency):
+        if self.jump and line >= self.jump[0]:
+            line -= self.jump[1]
+        return (line - self.first_line) * self.line_cycles + latency
+
     def schedule(self):
         self.uppers.sort(key=lambda item: (item.line, item.x))
         self.lowers.sort(key=lambda item: (item.line, item.min_cycle, item.x))
         for items, latency in ((self.uppers, UPPER_LATENCY), (self.lowers, self.lower_latency)):
             previous = -1
             for item in items:
-                base = (item.line - self.first_line) * self.line_cycles + latency
+                base = self.base_cycle(item.line, latency)
                 item.cycle = max(base, item.min_cycle, previous + 1)
                 previous = item.cycle
 
@@ -142,7 +150,7 @@ class Case:
                 lead = lower.cycle - self.uppers[index].cycle
                 require(lead > fall_min * self.line_cycles + 4,
                         f"{self.name}: upper too late for a lower")
-            base = (lower.line - self.first_line) * self.line_cycles + self.lower_latency
+            base = self.base_cycle(lower.line, self.lower_latency)
             lag = lower.cycle - base
             require(0 <= lag <= 8 * self.line_cycles,
                     f"{self.name}: lower offered {lag} cycles late")
@@ -214,7 +222,8 @@ class Case:
             first_jitter, jitter, valid_delay, spacing, fit = \
                 0, ISSUE_JITTER, VALID_DELAY[0], BURST_SPACING[0], FIT_LATENCY[1]
         issues = []
-        for n, lower in enumerate(self.lowers):
+        lowers = [lower for lower in self.lowers if not self.jump or lower.line < self.jump[0]]
+        for n, lower in enumerate(lowers):
             cycle = lower.cycle + latency + (first_jitter if n == 0 else jitter)
             if issues:
                 cycle = max(cycle, issues[-1] + 1)
@@ -222,10 +231,10 @@ class Case:
         start = issues[0] + valid_delay
         count = (issues[-1] + fit - start) // self.line_cycles + self.valve_burst + 4
         transfers = self.transfer_cycles(start, count, spacing)
-        first = self.lowers[0].line
+        first = lowers[0].line
         at_transfer = []
         at_write = []
-        for lower, issue in zip(self.lowers, issues):
+        for lower, issue in zip(lowers, issues):
             behind = lower.line - first
             at_transfer.append(bisect.bisect_right(transfers, issue) + 1 - behind)
             at_write.append(bisect.bisect_right(transfers, issue + fit) - behind)
@@ -637,11 +646,14 @@ def burst(depth, seed):
 
 
 def wrap():
-    # Traffic crosses the wrap, then the lower link idles for 600,000
-    # lines, more than 2^19, so the 20-bit ages of the leftovers read
-    # negative and only the idle flush removes them. The objects after the
-    # pause carry classes that are not ejected, because their bookings
-    # would put 600,000 words into valve.hex.
+    # Traffic crosses the wrap, then the lower link idles while the
+    # timestamps move on by 600,000 lines, more than 2^19, so the 20-bit
+    # ages of the leftovers read negative and only the idle flush removes
+    # them. The schedule leaves out all but 900 lines of the pause (3600
+    # cycles, over three idle limits), so the drain pointer falls behind the
+    # new reference and resyncs: the bench checks FLUSHED, RESYNCS and
+    # SKIPPED_LINES loosely (flags bit 0). The objects after the pause carry
+    # classes that are not ejected, so valve.hex ends before the pause.
     config = base_config(drift_x=-16, match_limit=100, bar_lead=2, idle_limit=1024,
                          eject_mask=0xDFFE, **CHUTE)
     first = TIME_MOD - 300
@@ -661,6 +673,7 @@ def wrap():
             case.add(**random_object(rng, line, fall, x, config["drift_x"]), lower=False)
 
     restart = stop + 600_000
+    case.jump = (restart - fall - 1, restart - fall - 1 - stop - 900)
     for line in range(restart - fall, restart + 150):
         for x in lane_positions(rng, rng.randint(0, 3)):
             spec = random_object(rng, line, fall + rng.randint(-1, 1), x, config["drift_x"])
