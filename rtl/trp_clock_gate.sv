@@ -1,0 +1,16 @@
+// Clock gate of one register group, on the kit's latch-based gating cell
+module trp_clock_gate (
+    input  logic clk,
+    input  logic en,
+    input  logic test_en,
+    output logic gclk
+);
+
+    sg13g2_slgcp_1 u_cell (
+        .CLK  (clk),
+        .GATE (en),
+        .SCE  (test_en),
+        .GCLK (gclk)
+    );
+
+endmodule
