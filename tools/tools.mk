@@ -1,0 +1,5 @@
+# Tool rules for the top Makefile: synthesis, equivalence, layout, four-state simulation
+
+include tools/synth.mk
+include tools/layout.mk
+-include tools/sim.mk
