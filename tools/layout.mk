@@ -1,0 +1,109 @@
+# Layout on the ORFS flow, run by laypnr (include from the project root)
+
+LAYOUT_WORK ?= build/layout
+SYNTH_NETLIST ?= build/synth/sitges_trp.v
+LAYOUT_SDC ?= constraints/sitges_trp.sdc
+LAYOUT_CORES := 8
+LAYPNR := /usr/local/bin/laypnr
+OPENROAD ?= openroad
+
+LAYOUT_CONFIG := $(abspath flow/config.mk)
+LAYOUT_RESULTS = $(abspath $(LAYOUT_WORK))/results/ihp-sg13g2/sitges_trp/base
+LAYOUT_REPORTS = $(abspath $(LAYOUT_WORK))/reports/ihp-sg13g2/sitges_trp/base
+LAYOUT_FINAL = $(LAYOUT_WORK)/final
+
+# laypnr's tree builder trades skew for slack unless -max_skew bounds it,
+# which would pull the port registers off the mean arrival. CTS_ARGS
+# replaces the flow's own tree options, so they are repeated here.
+LAYOUT_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.15
+
+# The netlist comes from synthesis, so make is told never to rebuild the
+# flow's own synthesis outputs; without -o every call redoes every stage.
+LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(LAYOUT_CONFIG) \
+	WORK_HOME=$(abspath $(LAYOUT_WORK)) \
+	SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) \
+	SDC_FILE=$(abspath $(LAYOUT_SDC)) \
+	CONSTRAINTS_SDC=$(abspath $(LAYOUT_SDC)) \
+	CTS_ARGS="$(LAYOUT_CTS_ARGS)" \
+	OPENROAD_EXE=$(LAYPNR) \
+	NUM_CORES=$(LAYOUT_CORES) \
+	-o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+# laypnr's databases are its own, so every stage also leaves a DEF.
+layout_def = $(LAYOUT_FLOW) $(1).odb.def
+
+# Pictures are drawn by OpenROAD from the DEF.
+LAYOUT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+layout_image = IMAGE_LEFS="$(LAYOUT_LEFS)" IMAGE_DEF=$(1) IMAGE_PNG=$(2) QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -exit -no_init flow/save_image.tcl > $(2:.png=.log) 2>&1 || { tail -20 $(2:.png=.log); exit 1; }
+
+.PHONY: layout-netlist layout-floorplan layout-gp layout-place layout-check-placed layout-cts layout-route \
+	layout-final layout-images layout
+
+layout-netlist:
+	mkdir -p $(LAYOUT_RESULTS)
+	cp $(SYNTH_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
+	cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	$(LAYOUT_FLOW) synth
+
+layout-floorplan:
+	$(LAYOUT_FLOW) floorplan
+	$(call layout_def,2_floorplan)
+
+layout-gp:
+	$(LAYOUT_FLOW) 3_3_place_gp
+	$(call layout_def,3_3_place_gp)
+
+# The placement hook writes the stitched netlist as 3_place.v.
+layout-place: layout-gp
+	$(LAYOUT_FLOW) place
+	$(call layout_def,3_place)
+	test -s $(LAYOUT_RESULTS)/3_place.v
+
+# Checks of the placed database; any failure ends with a non-zero status.
+CHECK_PLACED_ODB ?= $(LAYOUT_RESULTS)/3_place.odb
+CHECK_PLACED_DEF ?=
+CHECK_PLACED_SDC ?= $(LAYOUT_SDC)
+CHECK_PLACED_LOG ?= $(LAYOUT_REPORTS)/3_check_placed.log
+layout-check-placed:
+	mkdir -p $(dir $(CHECK_PLACED_LOG))
+	CHECK_ODB=$(if $(CHECK_PLACED_DEF),,$(abspath $(CHECK_PLACED_ODB))) \
+	CHECK_DEF=$(if $(CHECK_PLACED_DEF),$(abspath $(CHECK_PLACED_DEF))) \
+	CHECK_SDC=$(abspath $(CHECK_PLACED_SDC)) \
+	CHECK_LEFS="$(LAYOUT_LEFS)" \
+	CHECK_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib" \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	$(LAYPNR) -exit -no_init -threads $(LAYOUT_CORES) flow/check_placed.tcl > $(CHECK_PLACED_LOG) 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL)' $(CHECK_PLACED_LOG); \
+	if [ $$status -ne 0 ]; then echo "placed checks failed (status $$status), log in $(CHECK_PLACED_LOG)"; fi; \
+	exit $$status
+
+layout-cts:
+	$(LAYOUT_FLOW) cts
+	$(call layout_def,4_cts)
+
+layout-route:
+	$(LAYOUT_FLOW) grt
+	$(call layout_def,5_1_grt)
+	$(LAYOUT_FLOW) route
+	$(call layout_def,5_route)
+
+# The final DEF and GDS go where the sign-off configuration reads them.
+layout-final:
+	$(LAYOUT_FLOW) finish
+	mkdir -p $(LAYOUT_FINAL)
+	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_FINAL)/sitges_trp.def
+	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_FINAL)/sitges_trp.gds
+	cp $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_FINAL)/sitges_trp.v
+
+layout-images:
+	mkdir -p $(LAYOUT_FINAL)
+	$(call layout_image,$(LAYOUT_RESULTS)/3_place.odb.def,$(LAYOUT_FINAL)/sitges_trp_placed.png)
+	$(call layout_image,$(LAYOUT_FINAL)/sitges_trp.def,$(LAYOUT_FINAL)/sitges_trp_routed.png)
+
+layout: layout-netlist layout-floorplan layout-place layout-check-placed layout-cts layout-route layout-final \
+	layout-images
