@@ -1,0 +1,730 @@
+#!/usr/bin/env python3
+"""Check a placed sitges_trp DEF against the floorplan rules of the specification."""
+
+import argparse
+import json
+import math
+import os
+import re
+import sys
+
+SITE_GRID_UM = 0.005
+SIGNAL_LAYERS = ("Metal2", "Metal3", "Metal4", "Metal5")
+
+# Cells that the flow adds after synthesis, by the names it gives them
+FLOW_CELL = re.compile(
+    r"^(input|output|load_slew|max_cap|max_length|wire|split|rebuffer|place|hold|fanout|clkbuf|clkload|"
+    r"delaybuf|TAP_|FILLER_|PHY_|ANTENNA_)\d*")
+
+MATCH_CORE = re.compile(r"^(u_window|g_cost\\?\[\d+\\?\]|u_match)[./]")
+
+# Macro slots: unit, RAM and the edge its pins must face
+MACRO_SLOTS = (
+    ("u_lower_table", "u_ram_lo", "south", "N"),
+    ("u_lower_table", "u_ram_hi", "south", "N"),
+    ("u_upper_table", "u_ram_lo", "north", "FS"),
+    ("u_upper_table", "u_ram_hi", "north", "FS"),
+    ("u_track_table", "u_ram_lo", "north", "FS"),
+    ("u_track_table", "u_ram_hi", "north", "FS"),
+    ("u_calendar", "u_ram", "west", "E"),
+)
+
+# Direction of an outward edge after each DEF orientation
+ORIENT = {
+    "N": lambda x, y: (x, y),
+    "W": lambda x, y: (-y, x),
+    "S": lambda x, y: (-x, -y),
+    "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y),
+    "FS": lambda x, y: (x, -y),
+    "FW": lambda x, y: (-y, -x),
+    "FE": lambda x, y: (y, x),
+}
+EDGE = {"south": (0, -1), "north": (0, 1), "west": (-1, 0), "east": (1, 0)}
+EDGE_NAME = {vector: name for name, vector in EDGE.items()}
+
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, ok, what, detail=""):
+        print(f"{'PASS' if ok else 'FAIL'}  {what}{': ' + detail if detail else ''}")
+        if not ok:
+            self.failures += 1
+        return ok
+
+    def note(self, text):
+        print(f"      {text}")
+
+
+# Make variables of the design config
+
+def read_config(path):
+    values = {"PDK_ROOT": "/opt/pdk", **os.environ}
+    assignment = re.compile(r"^\s*(?:export\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*(\?=|:=|\+=|=)\s*(.*)$")
+    lines = open(path).read().replace("\\\n", " ").splitlines()
+    settings = {}
+    for line in lines:
+        line = line.split("#", 1)[0].rstrip()
+        match = assignment.match(line)
+        if not match:
+            continue
+        name, operator, value = match.groups()
+        value = expand(value.strip(), {**values, **settings})
+        if operator == "?=" and name in settings:
+            continue
+        if operator == "+=" and name in settings:
+            value = settings[name] + " " + value
+        settings[name] = value
+    return settings
+
+
+def expand(text, values):
+    def substitute(match):
+        return values.get(match.group(1), "")
+    for _ in range(5):
+        text = re.sub(r"\$\(([A-Za-z_][A-Za-z0-9_]*)\)", substitute, text)
+    return text
+
+
+# LEF: sizes, pin directions and pin shapes
+
+def read_lef(path, macros):
+    text = open(path).read()
+    for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+        name, body = match.groups()
+        size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+        macro = {"size": (float(size.group(1)), float(size.group(2))) if size else (0.0, 0.0),
+                 "class": (re.search(r"CLASS\s+(\w+)", body) or [None, ""])[1], "pins": {}}
+        for pin in re.finditer(r"PIN (\S+)(.*?)END \1", body, re.S):
+            pin_name, pin_body = pin.groups()
+            direction = re.search(r"DIRECTION\s+(\w+)", pin_body)
+            use = re.search(r"USE\s+(\w+)", pin_body)
+            rects = [tuple(map(float, r.split())) for r in re.findall(r"RECT\s+([-\d.\s]+);", pin_body)]
+            macro["pins"][pin_name] = {
+                "direction": direction.group(1) if direction else "INPUT",
+                "use": use.group(1) if use else "SIGNAL",
+                "rects": rects,
+            }
+        macros[name] = macro
+
+
+# DEF
+
+def read_def(path):
+    text = open(path).read()
+    design = {"components": {}, "pins": {}, "nets": {}, "blockages": [], "regions": {}, "groups": {},
+              "special_layers": set(), "wire_layers": set()}
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    design["units"] = units
+    die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    design["die"] = tuple(int(v) / units for v in die.groups())
+
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    for entry in section.group(1).split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
+                          entry, re.S)
+        if match:
+            name, master, status, x, y, orient = match.groups()
+            design["components"][name] = {"master": master, "status": status,
+                                          "x": int(x) / units, "y": int(y) / units, "orient": orient}
+        else:
+            match = re.search(r"-\s+(\S+)\s+(\S+)", entry)
+            if match:
+                design["components"][match.group(1)] = {"master": match.group(2), "status": "UNPLACED"}
+
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
+    for entry in section.group(1).split(";\n"):
+        match = re.search(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)", entry)
+        if not match:
+            continue
+        pin = {"net": match.group(2), "layers": re.findall(r"\+\s+LAYER\s+(\S+)", entry)}
+        direction = re.search(r"\+\s+DIRECTION\s+(\w+)", entry)
+        pin["direction"] = direction.group(1) if direction else ""
+        pin["use"] = (re.search(r"\+\s+USE\s+(\w+)", entry) or [None, "SIGNAL"])[1]
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        if place:
+            pin["x"], pin["y"] = int(place.group(2)) / units, int(place.group(3)) / units
+        design["pins"][match.group(1)] = pin
+
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
+    if section:
+        design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW|FIXED|COVER|SHIELD)\s+(\S+)\s+\d+",
+                                                  section.group(1)))
+
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    for entry in section.group(1).split(";\n"):
+        match = re.search(r"-\s+(\S+)", entry)
+        if not match:
+            continue
+        routing = entry.find("+ ROUTED")
+        head = entry if routing < 0 else entry[:routing]
+        if routing >= 0:
+            design["wire_layers"].update(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", entry[routing:]))
+        connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+        design["nets"][match.group(1)] = connections
+
+    section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.S | re.M)
+    if section:
+        for entry in section.group(1).split(";"):
+            if "PLACEMENT" not in entry:
+                continue
+            rect = re.search(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+            if rect:
+                design["blockages"].append({
+                    "rect": tuple(int(v) / units for v in rect.groups()),
+                    "soft": "+ SOFT" in entry,
+                    "partial": "+ PARTIAL" in entry})
+
+    section = re.search(r"^REGIONS \d+ ;(.*?)^END REGIONS", text, re.S | re.M)
+    if section:
+        for entry in section.group(1).split(";"):
+            match = re.search(r"-\s+(\S+)((?:\s*\(\s*-?\d+\s+-?\d+\s*\)\s*\(\s*-?\d+\s+-?\d+\s*\))+)", entry)
+            if match:
+                numbers = [int(v) / units for v in re.findall(r"-?\d+", match.group(2))]
+                design["regions"][match.group(1)] = [tuple(numbers[i:i + 4]) for i in range(0, len(numbers), 4)]
+
+    section = re.search(r"^GROUPS \d+ ;(.*?)^END GROUPS", text, re.S | re.M)
+    if section:
+        for entry in section.group(1).split(";"):
+            match = re.search(r"-\s+(\S+)(.*?)\+\s+REGION\s+(\S+)", entry, re.S)
+            if match:
+                design["groups"][match.group(1)] = {"members": match.group(2).split(), "region": match.group(3)}
+
+    core = re.findall(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
+                      text, re.M)
+    design["rows"] = [tuple(int(v) for v in row) for row in core]
+    return design
+
+
+# Geometry helpers
+
+def box_of(component, macros):
+    width, height = macros[component["master"]]["size"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def overlap(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def gap(a, b):
+    return max(b[0] - a[2], a[0] - b[2], b[1] - a[3], a[1] - b[3])
+
+
+def inside(box, outer, slack=1e-6):
+    return (box[0] >= outer[0] - slack and box[1] >= outer[1] - slack and
+            box[2] <= outer[2] + slack and box[3] <= outer[3] + slack)
+
+
+def on_grid(value):
+    return abs(value / SITE_GRID_UM - round(value / SITE_GRID_UM)) < 1e-6
+
+
+def pin_edge(macro):
+    """Edge of the macro (in R0) that holds every signal pin, or None."""
+    width, height = macro["size"]
+    edges = set()
+    for pin in macro["pins"].values():
+        if pin["use"] in ("POWER", "GROUND") or not pin["rects"]:
+            continue
+        x0 = min(r[0] for r in pin["rects"])
+        y0 = min(r[1] for r in pin["rects"])
+        x1 = max(r[2] for r in pin["rects"])
+        y1 = max(r[3] for r in pin["rects"])
+        distances = {"south": y0, "north": height - y1, "west": x0, "east": width - x1}
+        edges.add(min(distances, key=distances.get))
+    return edges.pop() if len(edges) == 1 else None
+
+
+# Netlist helpers
+
+class Netlist:
+    def __init__(self, design, macros):
+        self.design = design
+        self.macros = macros
+        self.pins_of = {}
+        self.net_of_pin = {}
+        for net, connections in design["nets"].items():
+            for inst, pin in connections:
+                self.pins_of.setdefault(net, []).append((inst, pin))
+                self.net_of_pin[(inst, pin)] = net
+
+    def direction(self, inst, pin):
+        if inst == "PIN":
+            return "OUTPUT" if self.design["pins"].get(pin, {}).get("direction") == "INPUT" else "INPUT"
+        master = self.macros.get(self.design["components"][inst]["master"], {"pins": {}})
+        return master["pins"].get(pin, {}).get("direction", "INPUT")
+
+    def driver(self, net):
+        for inst, pin in self.pins_of.get(net, []):
+            if self.direction(inst, pin) == "OUTPUT":
+                return inst, pin
+        return None
+
+    def loads(self, net):
+        return [(inst, pin) for inst, pin in self.pins_of.get(net, []) if self.direction(inst, pin) != "OUTPUT"]
+
+    def master(self, inst):
+        return self.macros.get(self.design["components"][inst]["master"])
+
+    def signal_pins(self, inst):
+        master = self.master(inst)
+        return [name for name, pin in master["pins"].items() if pin["use"] not in ("POWER", "GROUND")]
+
+    def is_buffer(self, inst):
+        master_name = self.design["components"][inst]["master"]
+        return len(self.signal_pins(inst)) == 2 and "tie" not in master_name
+
+    def output_net(self, inst):
+        for pin in self.signal_pins(inst):
+            if self.master(inst)["pins"][pin]["direction"] == "OUTPUT":
+                return self.net_of_pin.get((inst, pin))
+        return None
+
+    def input_net(self, inst, pin):
+        return self.net_of_pin.get((inst, pin))
+
+    def clock_port(self, net):
+        for _ in range(64):
+            driver = self.driver(net)
+            if driver is None:
+                return None
+            inst, pin = driver
+            if inst == "PIN":
+                return pin
+            master = self.master(inst)
+            if "CLK" in master["pins"]:
+                net = self.input_net(inst, "CLK")
+            elif "A" in master["pins"]:
+                net = self.input_net(inst, "A")
+            else:
+                return None
+            if net is None:
+                return None
+        return None
+
+
+def check_outline(report, config, design, macros):
+    die = design["die"]
+    units = design["units"]
+    config_core = tuple(float(v) for v in config["CORE_AREA"].split())
+    config_die = tuple(float(v) for v in config["DIE_AREA"].split())
+    report.check(all(abs(a - b) < 0.01 for a, b in zip(die, config_die)), "die area as in the config",
+                 f"{die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um")
+    rows = design["rows"]
+    heights = sorted({row[1] for row in rows})
+    row_height = min((b - a for a, b in zip(heights, heights[1:])), default=0) / units
+    row_box = (min(r[0] for r in rows) / units, min(r[1] for r in rows) / units,
+               max(r[0] + r[2] * r[4] for r in rows) / units, max(r[1] for r in rows) / units + row_height)
+    report.check(all(abs(a - b) < 0.01 for a, b in zip(row_box, config_core)), "rows fill the config's core",
+                 " ".join(f"{v:.2f}" for v in row_box))
+    core = config_core
+    width, height = core[2] - core[0], core[3] - core[1]
+    aspect = width / height
+    target_aspect = float(config.get("CORE_ASPECT", "1.6"))
+    report.check(abs(aspect / target_aspect - 1) < 0.01, "core aspect",
+                 f"{width:.2f} x {height:.2f} um, {aspect:.3f}:1 (target {target_aspect}:1)")
+
+    core_area = width * height
+    macro_area = 0.0
+    start_area = 0.0
+    placed_area = 0.0
+    for name, component in design["components"].items():
+        master = macros.get(component["master"])
+        if master is None:
+            continue
+        area = master["size"][0] * master["size"][1]
+        if master["class"] == "BLOCK":
+            macro_area += area
+            continue
+        if re.search(r"fill|decap|tap", component["master"]):
+            continue
+        placed_area += area
+        if FLOW_CELL.match(name):
+            continue
+        plain = re.sub(r"^sg13g2_sdf", "sg13g2_df", component["master"])
+        plain_master = macros.get(plain, master)
+        start_area += plain_master["size"][0] * plain_master["size"][1]
+    target = float(config["TARGET_UTILIZATION"])
+    tolerance = float(config["UTILIZATION_TOLERANCE"])
+    start = 100 * (start_area + macro_area) / core_area
+    placed = 100 * (placed_area + macro_area) / core_area
+    report.check(abs(start - target) <= tolerance, "starting utilization",
+                 f"{start:.1f}% (target {target:.0f} +- {tolerance:.0f}%; synthesized cells, scan flops "
+                 f"counted as plain flops, and macros over the core)")
+    report.note(f"placed utilization {placed:.1f}% with scan flops and the flow's buffers; "
+                f"cells {placed_area / 1e6:.4f} mm2, macros {macro_area / 1e6:.4f} mm2, core {core_area / 1e6:.4f} mm2")
+    return core
+
+
+def check_macros(report, config, design, macros, core, netlist):
+    sram = config["SRAM_NAME"]
+    edge = pin_edge(macros[sram])
+    report.check(edge is not None, "SRAM signal pins on one edge", f"{edge} in R0")
+    halo = float(config["MACRO_PLACE_HALO"].split()[0])
+    placed = {}
+    for name, component in design["components"].items():
+        if component["master"] != sram:
+            continue
+        slot = None
+        for unit, ram, facing, orient in MACRO_SLOTS:
+            if re.match(rf"^{unit}[./]{ram}[./]", name):
+                slot = (unit, ram, facing, orient)
+        if not report.check(slot is not None, f"macro {name} has a floorplan slot"):
+            continue
+        placed[name] = (component, slot)
+    report.check(len(placed) == len(MACRO_SLOTS), "seven macros", f"{len(placed)} found")
+
+    boxes = {}
+    for name, (component, (unit, ram, facing, orient)) in sorted(placed.items()):
+        box = box_of(component, macros)
+        boxes[name] = box
+        turned = EDGE_NAME.get(ORIENT[component["orient"]](*EDGE[edge])) if edge else None
+        report.check(turned == facing, f"{name} pins face {facing}",
+                     f"DEF orientation {component['orient']} turns them {turned}")
+        report.check(component["orient"] == orient, f"{name} orientation {orient}", component["orient"])
+        report.check(component["status"] == "FIXED", f"{name} fixed", component["status"])
+        report.check(on_grid(component["x"]) and on_grid(component["y"]), f"{name} on the manufacturing grid",
+                     f"({component['x']:.3f}, {component['y']:.3f})")
+        report.check(inside(box, core), f"{name} inside the core")
+
+    read_far = []
+    read_count = 0
+    for name, (component, slot) in placed.items():
+        for pin, info in macros[sram]["pins"].items():
+            if info["direction"] != "OUTPUT":
+                continue
+            net = netlist.net_of_pin.get((name, pin))
+            for inst, load in netlist.loads(net) if net else []:
+                if inst == "PIN" or load != "D" or "CLK" not in netlist.master(inst)["pins"]:
+                    continue
+                read_count += 1
+                distance = gap(box_of(design["components"][inst], macros), boxes[name])
+                if distance > halo + 40:
+                    read_far.append(f"{inst} {distance:.0f} um from {name}")
+    report.check(read_count > 0 and not read_far, f"SRAM read registers within {halo + 40:g} um of their macro",
+                 f"{len(read_far)} of {read_count} farther, such as {read_far[0]}" if read_far else
+                 f"{read_count} registers")
+
+    names = sorted(boxes)
+    close = [(a, b, gap(boxes[a], boxes[b])) for i, a in enumerate(names) for b in names[i + 1:]
+             if gap(boxes[a], boxes[b]) < halo - 1e-6]
+    report.check(not close, f"macros at least {halo:g} um apart",
+                 f"{close[0][0]} and {close[0][1]} {close[0][2]:.2f} um" if close else "")
+
+    for name, box in sorted(boxes.items()):
+        ring = (max(box[0] - halo, core[0]), max(box[1] - halo, core[1]),
+                min(box[2] + halo, core[2]), min(box[3] + halo, core[3]))
+        covered = any(inside(ring, blockage["rect"], 0.01) and not blockage["soft"]
+                      for blockage in design["blockages"])
+        report.check(covered, f"{name} has a {halo:g} um halo blockage")
+    return boxes
+
+
+def check_keepouts(report, config, design, macros, boxes, netlist):
+    halo = float(config["MACRO_PLACE_HALO"].split()[0])
+    intruders = []
+    soft_cells = []
+    soft_blockages = [b["rect"] for b in design["blockages"] if b["soft"]]
+    for name, component in design["components"].items():
+        master = macros.get(component["master"])
+        if master is None or master["class"] == "BLOCK" or component.get("status") == "UNPLACED":
+            continue
+        box = box_of(component, macros)
+        for macro, macro_box in boxes.items():
+            if gap(box, macro_box) < halo - 1e-3:
+                intruders.append(f"{name} near {macro}")
+        if not re.match(r"sg13g2_(buf|inv|tie|dlygate)", component["master"]):
+            for rect in soft_blockages:
+                if overlap(box, rect):
+                    soft_cells.append(name)
+                    break
+    report.check(not intruders, "no cell inside a macro halo",
+                 f"{len(intruders)}, such as {intruders[0]}" if intruders else "")
+    report.check(not soft_cells, "channels and the bus lane hold only buffers and tie cells",
+                 f"{len(soft_cells)} other cells, such as {soft_cells[0]}" if soft_cells else
+                 f"{len(soft_blockages)} soft blockages")
+
+    # Raw-line bus
+    reach = float(config.get("RAW_STAGE_REACH", "150"))
+    die = design["die"]
+    groups = design["groups"]
+    for stage, port_prefix, pin_side in (("raw_stage1", "raw_in", "west"), ("raw_stage2", "raw_out", "east")):
+        group = groups.get(stage)
+        if not report.check(group is not None and group["members"], f"{stage} fence holds the stage"):
+            continue
+        far = 0.0
+        for member in group["members"]:
+            component = design["components"].get(member)
+            if component is None:
+                continue
+            box = box_of(component, macros)
+            distance = box[2] - die[0] if pin_side == "west" else die[2] - box[0]
+            far = max(far, distance)
+        report.check(far <= reach, f"{stage} within {reach:g} um of the {pin_side} pins",
+                     f"{len(group['members'])} cells, farthest {far:.1f} um")
+
+    fences = [design["regions"][name][0] for name in ("raw_stage1", "raw_stage2") if name in design["regions"]]
+    if len(fences) == 2:
+        west, east = sorted(fences)
+        lane = (west[2], west[1], east[0], west[3])
+        match_in_lane = []
+        for name, component in design["components"].items():
+            if MATCH_CORE.match(name) and component.get("status") != "UNPLACED":
+                if overlap(box_of(component, macros), lane):
+                    match_in_lane.append(name)
+        report.check(not match_in_lane, "match core off the bus lane",
+                     f"{len(match_in_lane)} cells in it, such as {match_in_lane[0]}" if match_in_lane else
+                     f"lane x {lane[0]:.1f} to {lane[2]:.1f}, y {lane[1]:.1f} to {lane[3]:.1f} um")
+        covered = any(inside(lane, blockage["rect"], 0.01) for blockage in design["blockages"])
+        report.check(covered, "bus lane under a blockage")
+    else:
+        report.check(False, "bus lane found", "the raw-line bus fences are missing")
+
+
+def check_pins(report, config, design, boxes):
+    die = design["die"]
+    width = die[2] - die[0]
+    pins = design["pins"]
+
+    def side(pin):
+        x, y = pin["x"], pin["y"]
+        distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+        return min(distances, key=distances.get)
+
+    groups = (
+        ("up_*", r"^up_", "west"), ("lo_*", r"^lo_", "west"), ("raw_in", r"^raw_in", "west"),
+        ("raw_out", r"^raw_out", "east"), ("valve_*", r"^valve_", "east"),
+        ("s_axi_*", r"^s_axi_", "north"),
+        ("clocks, resets, scan controls", r"^(clk|axi_clk|rst_n|axi_rst_n|scan_en|scan_mode)$", "north"),
+        ("scan_in, scan_out", r"^scan_(in|out)", "south"))
+    signal_pins = {name: pin for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}
+    unplaced = [name for name, pin in signal_pins.items() if "x" not in pin]
+    report.check(not unplaced, "every port has a pin", ", ".join(unplaced[:5]))
+    grouped = set()
+    for label, pattern, expected in groups:
+        members = [name for name in signal_pins if re.match(pattern, name) and "x" in signal_pins[name]]
+        grouped.update(members)
+        wrong = [name for name in members if side(signal_pins[name]) != expected]
+        report.check(members and not wrong, f"{label} on the {expected} edge",
+                     f"{len(members)} pins" + (f", {len(wrong)} elsewhere such as {wrong[0]}" if wrong else ""))
+    stray = [name for name in signal_pins if name not in grouped]
+    report.check(not stray, "every port belongs to a group", ", ".join(stray[:5]))
+
+    def span(pattern):
+        ys = [pin["y"] for name, pin in signal_pins.items() if re.match(pattern, name) and "x" in pin]
+        return (min(ys), max(ys)) if ys else (0.0, 0.0)
+
+    raw = span(r"^raw_in")
+    report.check(span(r"^up_")[1] < raw[0], "up_* south of raw_in")
+    report.check(span(r"^lo_")[0] > raw[1], "lo_* north of raw_in")
+    upper = [box for name, box in boxes.items() if re.match(r"^u_(upper|track)_table", name)]
+    lower = [box for name, box in boxes.items() if name.startswith("u_lower_table")]
+    if upper and lower:
+        halo = float(config["MACRO_PLACE_HALO"].split()[0])
+        band = (max(box[3] for box in upper) + halo, min(box[1] for box in lower) - halo)
+        northern = band[0] + 2 * (band[1] - band[0]) / 3
+        report.check(northern <= raw[0] and raw[1] <= band[1], "raw_in in the northern third of the middle band",
+                     f"y {raw[0]:.1f} to {raw[1]:.1f} um, third from {northern:.1f} to {band[1]:.1f} um")
+        report.check(span(r"^up_")[1] < band[0], "up_* at the south end, beside the upper table",
+                     f"up to y {span(r'^up_')[1]:.1f} um")
+    facing = [name for name, pin in signal_pins.items() if name.startswith("raw_in") and "x" in pin and
+              abs(pin["y"] - signal_pins.get(name.replace("raw_in", "raw_out"), {}).get("y", -1e9)) > 0.5]
+    report.check(not facing, "raw_out facing raw_in bit for bit", f"{len(facing)} off" if facing else "")
+    calendar = [box for name, box in boxes.items() if name.startswith("u_calendar")]
+    if calendar:
+        report.check(span(r"^valve_")[0] > calendar[0][3], "valve_* north of the calendar")
+    north = [pin["x"] for name, pin in signal_pins.items()
+             if re.match(r"^(s_axi_|clk$|axi_clk$|rst_n$|axi_rst_n$|scan_en$|scan_mode$)", name) and "x" in pin]
+    report.check(north and min(north) > die[0] + width / 2, "north pins in the east part",
+                 f"x from {min(north):.1f} um" if north else "")
+    south = [pin["x"] for name, pin in signal_pins.items() if name.startswith("scan_") and "x" in pin
+             and side(pin) == "south"]
+    report.check(south and max(south) < die[0] + width / 4, "scan pins at the west corner",
+                 f"x up to {max(south):.1f} um" if south else "")
+    layers = {layer for pin in signal_pins.values() for layer in pin["layers"]}
+    report.check(layers <= set(SIGNAL_LAYERS), "pins on Metal2 to Metal5", ", ".join(sorted(layers)))
+
+
+def asynchronous_ports(netlist):
+    ports = set()
+    for name, pin in netlist.design["pins"].items():
+        if pin.get("direction") != "INPUT":
+            continue
+        frontier = [pin["net"]]
+        for _ in range(4):
+            following = []
+            for net in frontier:
+                for inst, load in netlist.loads(net):
+                    if inst == "PIN":
+                        continue
+                    if load in ("RESET_B", "SET_B"):
+                        ports.add(name)
+                    master = netlist.master(inst)
+                    if master and master["class"] != "BLOCK" and "CLK" not in master["pins"]:
+                        out = netlist.output_net(inst)
+                        if out:
+                            following.append(out)
+            frontier = following
+    return ports
+
+
+def first_stage(netlist, inst, clock, clock_of, async_ports):
+    frontier = [netlist.input_net(inst, "D")]
+    sources = 0
+    for _ in range(3):
+        following = []
+        for net in frontier:
+            if net is None:
+                continue
+            driver = netlist.driver(net)
+            if driver is None:
+                continue
+            source, pin = driver
+            if source == "PIN":
+                if pin not in async_ports:
+                    return False
+                sources += 1
+                continue
+            master_name = netlist.design["components"][source]["master"]
+            master = netlist.master(source)
+            if "tie" in master_name:
+                sources += 1
+            elif source in clock_of:
+                if clock_of[source] == clock:
+                    return False
+                sources += 1
+            elif "CLK" in master["pins"] or master["class"] == "BLOCK":
+                return False
+            else:
+                following += [netlist.input_net(source, p) for p in netlist.signal_pins(source)
+                              if master["pins"][p]["direction"] == "INPUT"]
+        frontier = following
+    return not [net for net in frontier if net] and sources > 0
+
+
+def check_scan(report, config, design, netlist):
+    clocks = config["SCAN_CLOCKS"].split()
+    report.check(len(clocks) == 8 and clocks[7] == "axi_clk" and set(clocks[:7]) == {"clk"},
+                 "config: 8 chains, 0 to 6 on clk, 7 on axi_clk", " ".join(clocks))
+    flops = {name for name, component in design["components"].items()
+             if component["master"] in netlist.macros and "SCD" in netlist.macros[component["master"]]["pins"]}
+    clock_of = {}
+    for flop in flops:
+        clock_of[flop] = netlist.clock_port(netlist.input_net(flop, "CLK"))
+    async_ports = asynchronous_ports(netlist)
+
+    def scan_loads(net):
+        found = []
+        frontier = [net]
+        for _ in range(16):
+            following = []
+            for current in frontier:
+                for inst, pin in netlist.loads(current):
+                    if inst == "PIN":
+                        found.append(("PIN", pin))
+                    elif pin == "SCD":
+                        found.append((inst, pin))
+                    elif netlist.is_buffer(inst):
+                        following.append(netlist.output_net(inst))
+            frontier = [n for n in following if n]
+        return found
+
+    seen = set()
+    lengths = []
+    for index, clock in enumerate(clocks):
+        start = design["pins"].get(f"scan_in[{index}]")
+        end = f"scan_out[{index}]"
+        if not report.check(start is not None, f"chain {index} has scan_in[{index}]"):
+            continue
+        chain = []
+        net = start["net"]
+        ended = False
+        problem = ""
+        while True:
+            loads = [load for load in scan_loads(net) if load[0] != "PIN" or load[1] == end]
+            flop_loads = [load for load in loads if load[0] != "PIN"]
+            if any(load == ("PIN", end) for load in loads) and not flop_loads:
+                ended = True
+                break
+            if len(flop_loads) != 1:
+                problem = f"{len(flop_loads)} scan inputs after {chain[-1] if chain else 'scan_in'}"
+                break
+            flop = flop_loads[0][0]
+            if flop in seen:
+                problem = f"{flop} is in two chains"
+                break
+            seen.add(flop)
+            chain.append(flop)
+            net = netlist.input_net(flop, "Q")
+        if not report.check(ended, f"chain {index} runs from scan_in[{index}] to {end}", problem):
+            continue
+        mixed = sorted({clock_of[flop] for flop in chain} - {clock})
+        report.check(not mixed, f"chain {index} only on {clock}", f"{len(chain)} flops" +
+                     (f", also {', '.join(str(m) for m in mixed)}" if mixed else ""))
+        last = chain[-1] if chain else None
+        report.check(last is not None and not first_stage(netlist, last, clock, clock_of, async_ports),
+                     f"chain {index} ends on no synchronizer first stage", str(last))
+        lengths.append(len(chain))
+    left = flops - seen
+    report.check(not left, "every scan flop is in a chain", f"{len(left)} left, such as {sorted(left)[0]}" if left else
+                 f"{len(seen)} flops")
+    clk_lengths = lengths[:7]
+    if len(clk_lengths) == 7:
+        report.check(max(clk_lengths) - min(clk_lengths) <= max(2, 0.02 * max(clk_lengths)),
+                     "clk chains balanced", f"{min(clk_lengths)} to {max(clk_lengths)} flops")
+
+
+def check_layers(report, config, design):
+    report.check(config.get("MIN_ROUTING_LAYER") == "Metal2" and config.get("MAX_ROUTING_LAYER") == "Metal5",
+                 "signal routing on Metal2 to Metal5",
+                 f"{config.get('MIN_ROUTING_LAYER')} to {config.get('MAX_ROUTING_LAYER')}")
+    placer_layers = set(config.get("IO_PLACER_H", "").split() + config.get("IO_PLACER_V", "").split())
+    report.check(placer_layers <= set(SIGNAL_LAYERS), "pin placer layers within Metal2 to Metal5",
+                 " ".join(sorted(placer_layers)))
+    uses = [name for name, value in config.items() if "TopMetal2" in value]
+    report.check(not uses, "no setting names TopMetal2", ", ".join(uses))
+    top2 = "TopMetal2" in design["special_layers"] or "TopMetal2" in design["wire_layers"]
+    report.check(not top2, "nothing drawn on TopMetal2")
+    fills = config.get("FILL_CELLS", "").split()
+    report.check(fills and not [cell for cell in fills if "decap" in cell], "fill cells without decap",
+                 " ".join(fills))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file", help="placed DEF")
+    parser.add_argument("config", help="flow/config.mk")
+    parser.add_argument("--lef", action="append", default=[], help="extra LEF (default: platform and SRAM LEFs)")
+    args = parser.parse_args()
+
+    report = Report()
+    config = read_config(args.config)
+    flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+    lefs = [os.path.join(flow_home, "platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef")]
+    lefs += config.get("ADDITIONAL_LEFS", "").split() + args.lef
+    macros = {}
+    for lef in lefs:
+        if not report.check(os.path.exists(lef), f"LEF {lef} readable"):
+            return 1
+        read_lef(lef, macros)
+    design = read_def(args.def_file)
+    netlist = Netlist(design, macros)
+
+    core = check_outline(report, config, design, macros)
+    boxes = check_macros(report, config, design, macros, core, netlist)
+    check_keepouts(report, config, design, macros, boxes, netlist)
+    check_pins(report, config, design, boxes)
+    check_scan(report, config, design, netlist)
+    check_layers(report, config, design)
+
+    print(f"{'FAILED' if report.failures else 'PASSED'}: {report.failures} failure(s)")
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
