@@ -91,9 +91,9 @@ Registers
 =========
 
 Addresses are byte addresses of 32-bit registers. ``STATUS`` is answered by
-the bridge and is always available; every other register lives in the core
-and completes with SLVERR, read data zero and writes dropped, while the bridge
-sees the core in reset. Writes honour ``wstrb`` byte by byte. Writes to
+the bridge and is always available. Every other address, listed or not, is
+decoded in the core and completes with SLVERR, read data zero and writes
+dropped, while the bridge sees the core in reset. Writes honour ``wstrb`` byte by byte. Writes to
 read-only registers and accesses to unlisted addresses complete with OKAY,
 have no effect and read zero. Bits outside the listed fields read zero and
 ignore writes.

@@ -280,8 +280,13 @@ each line, a valid bit and the lap bit (bit 8) of the line it was written for.
 A booking into a line whose valid bit is clear, or whose lap differs, writes
 the whole word (stale bits are overwritten); otherwise it ORs its bits in. The
 drain sends line p's word when the line is valid with lap ``p[8]``, and zero
-otherwise, and then clears the valid bit. So no clearing write is needed, and
-a skip of the pointer leaves nothing stale behind.
+otherwise, and then clears the valid bit. So no clearing write is needed.
+A line that a forward jump passes over keeps its valid bit with the old lap,
+which the drain reads as stale one lap later. Because the next jump could pass
+over the same address again, after every forward jump of fewer than 256 lines
+the drain walks the lines passed over, one per cycle, and clears each valid
+bit whose lap is still that of the skipped line. A booking for the same
+address one lap later carries the other lap bit and is kept.
 
 The drain pointer p is 20 bits. After each core reset the drain is unbound and
 ``valve_valid`` stays low. The first issued lower object binds it:

@@ -99,7 +99,7 @@ module trp_valve_drain (
 
     assign accept = valve_valid & valve_ready;
     assign jump   = accept & (go_forward | go_back);
-    assign flush  = jump & (wide_jump | (behind >= {17'd0, total}));
+    assign flush  = jump & (go_back | (behind >= {17'd0, total}));
 
     // Buffer after this cycle's move
     logic [19:0] pointer_after;
