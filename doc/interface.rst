@@ -145,8 +145,8 @@ Case                                        Outcome
 ==========================================  =================================================================
 Object table, ingress write and read of     Cannot happen: an entry becomes readable in the cycle after its
 one entry in one cycle                      write.
-Calendar, booking and drain read of one     Cannot happen: a booking goes only to lines 2 to 255 ahead of the
-line                                        drain pointer in the cycle of the write.
+Calendar, booking and drain read of one     The drain's read waits one cycle; a booking for a line already read
+line                                        ahead is also ORed into the drain's line buffer.
 Calendar, two bookings for one line         Both masks are ORed in, in pipeline order.
 Calendar, booking into a stale line         The word is overwritten whole (valid or lap bit differs).
 Track table, host read meets a record       The read is retried one cycle later, so it returns the new record.

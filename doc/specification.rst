@@ -286,7 +286,10 @@ which the drain reads as stale one lap later. Because the next jump could pass
 over the same address again, after every forward jump of fewer than 256 lines
 the drain walks the lines passed over, one per cycle, and clears each valid
 bit whose lap is still that of the skipped line. A booking for the same
-address one lap later carries the other lap bit and is kept.
+address one lap later carries the other lap bit and is kept. A forward jump
+made while an earlier walk still runs continues that walk up to the new
+pointer; when 255 lines or more would then be left, it clears every valid bit
+like a jump of 256 lines.
 
 The drain pointer p is 20 bits. After each core reset the drain is unbound and
 ``valve_valid`` stays low. The first issued lower object binds it:
@@ -294,7 +297,8 @@ The drain pointer p is 20 bits. After each core reset the drain is unbound and
 ``valve_data`` with ``valve_valid`` high. The valve driver accepts one transfer
 per ejector line, and each accepted transfer moves p to p + 1.
 
-Every issued lower object renews the reference ``ref = t_L + bar_lead``. When
+Every issued lower object after the one that bound the drain renews the
+reference ``ref = t_L + bar_lead``. When
 a transfer is accepted and a reference arrived since the previous accepted
 transfer, the next pointer p + 1 is compared with the newest reference:
 
@@ -305,12 +309,17 @@ transfer, the next pointer p + 1 is compared with the newest reference:
   jumps to ref.
 
 A jump is counted in ``RESYNCS`` and the lines passed over in
-``SKIPPED_LINES`` (a backward jump counts zero). A jump forward by 256 lines or
-more, and any backward jump, also clears every valid bit. The held word is
+``SKIPPED_LINES`` (a backward jump counts zero). A forward jump that passes over
+255 lines or more (ref - p of 256 or more), and any backward jump, also clears
+every valid bit. The held word is
 never changed while ``valve_valid`` is high, so a jump takes effect only once
 the held transfer is accepted. The fit writes only lines from two to 255 ahead
-of p (the d_p rule), so fit and drain never meet on one calendar address, and
-the line that the drain reads ahead is never written.
+of p (the d_p rule). To offer a word in every cycle the drain reads up to four
+lines ahead (p+1 to p+4) into a small line buffer. A booking for a line that
+is already in the buffer is written to the macro as usual and also ORed into
+the buffer, and a drain read that would meet a booking on one address waits a
+cycle, so the two ports never meet on one address and the words sent are those
+of the rules above.
 
 Idle flush and timestamp wrap
 -----------------------------
