@@ -21,24 +21,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.0, "target_ns": 7.0},
-    {"port": "axi_clk", "period_ns": 14.0, "target_ns": 14.0}
+    {
+      "port": "clk",
+      "period_ns": 7.0,
+      "target_ns": 7.0
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 14.0,
+      "target_ns": 14.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "sitges_trp_tb",
-    "files": ["tb/sitges_trp_tb.sv"],
+    "files": [
+      "tb/sitges_trp_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=basic",
+      "+test=late_horizon",
+      "+test=burst +case=burst_d6",
+      "+test=wrap",
+      "+test=gaps",
+      "+test=stall",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=reset_offsets",
+      "+test=track_race",
+      "+test=collisions"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/trp_model.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/sitges_trp.sdc"]},
-  "goal": {"figure": "bench_objects_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/sitges_trp.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_objects_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

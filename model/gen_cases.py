@@ -84,7 +84,7 @@ def require(condition, message):
 
 
 class Case:
-    def __init__(self, name, seed, line_cycles, config, first_line, window_depth=8,
+    def __init__(self, name, seed, line_cycles, config, first_line, window_depth=6,
                  valve_burst=None, flags=0):
         self.name = name
         self.rng = random.Random(seed)

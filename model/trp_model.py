@@ -165,7 +165,7 @@ def drain_numbering(lowers):
 
 
 class SitgesTrp:
-    def __init__(self, window_depth=8):
+    def __init__(self, window_depth=6):
         if window_depth < CLAIM_LAG:
             raise ValueError("window depth must hold the claim lag")
         self.window_depth = window_depth

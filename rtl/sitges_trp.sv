@@ -1,6 +1,6 @@
 // Sitges-TRP free-fall trajectory predictor, top level
 module sitges_trp #(
-    parameter int WINDOW_DEPTH = 8
+    parameter int WINDOW_DEPTH = 6
 ) (
     input  logic        clk,
     input  logic        axi_clk,

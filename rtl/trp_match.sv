@@ -5,7 +5,7 @@
 // the winner logic and the winner's index. The winner's descriptor, cost and
 // index are registered here.
 module trp_match #(
-    parameter int WINDOW_DEPTH = 8
+    parameter int WINDOW_DEPTH = 6
 ) (
     input  logic                                 clk,
     input  logic                                 rst_n,

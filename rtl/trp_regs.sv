@@ -4,7 +4,7 @@
 // TRACK_LO read first fetches the record from the track table and is
 // acknowledged when the fetch is done.
 module trp_regs #(
-    parameter int WINDOW_DEPTH = 8
+    parameter int WINDOW_DEPTH = 6
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -8,7 +8,7 @@
 // here, one per slot (g_cost[i].u_cost), and the third scoring stage ends in
 // this module with the pairwise comparison of their costs.
 module trp_window #(
-    parameter int WINDOW_DEPTH = 8
+    parameter int WINDOW_DEPTH = 6
 ) (
     input  logic                                 clk,
     input  logic                                 rst_n,
