@@ -12,10 +12,12 @@ LAYOUT_RESULTS = $(abspath $(LAYOUT_WORK))/results/ihp-sg13g2/sitges_trp/base
 LAYOUT_REPORTS = $(abspath $(LAYOUT_WORK))/reports/ihp-sg13g2/sitges_trp/base
 LAYOUT_FINAL = $(LAYOUT_WORK)/final
 
-# laypnr's tree builder trades skew for slack unless -max_skew bounds it,
-# which would pull the port registers off the mean arrival. CTS_ARGS
-# replaces the flow's own tree options, so they are repeated here.
-LAYOUT_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.15
+# laypnr's tree builder and its repair trade skew for slack unless -max_skew
+# bounds it, which pulls port registers off the mean arrival. At 0 neither
+# spends skew on purpose. -max_sink_slew keeps the leaves sharp (its slow
+# corner value, for 150 ps at the typical one). CTS_ARGS replaces the flow's
+# own tree options, so they are repeated here.
+LAYOUT_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0 -max_sink_slew 0.25
 
 # The netlist comes from synthesis, so make is told never to rebuild the
 # flow's own synthesis outputs; without -o every call redoes every stage.
@@ -40,8 +42,8 @@ LAYOUT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 layout_image = IMAGE_LEFS="$(LAYOUT_LEFS)" IMAGE_DEF=$(1) IMAGE_PNG=$(2) QT_QPA_PLATFORM=offscreen \
 	$(OPENROAD) -exit -no_init flow/save_image.tcl > $(2:.png=.log) 2>&1 || { tail -20 $(2:.png=.log); exit 1; }
 
-.PHONY: layout-netlist layout-floorplan layout-gp layout-place layout-check-placed layout-cts layout-route \
-	layout-final layout-images layout
+.PHONY: layout-netlist layout-floorplan layout-gp layout-place layout-check layout-check-placed layout-cts \
+	layout-route layout-final layout-images layout
 
 layout-netlist:
 	mkdir -p $(LAYOUT_RESULTS)
@@ -81,6 +83,10 @@ layout-check-placed:
 	status=$$?; grep -E '^(PASS|FAIL)' $(CHECK_PLACED_LOG); \
 	if [ $$status -ne 0 ]; then echo "placed checks failed (status $$status), log in $(CHECK_PLACED_LOG)"; fi; \
 	exit $$status
+
+# Floorplan rules and the placed-design checks, on the placed layout
+layout-check: layout-check-placed
+	python3 scripts/check_floorplan.py $(LAYOUT_RESULTS)/3_place.odb.def flow/config.mk
 
 layout-cts:
 	$(LAYOUT_FLOW) cts
