@@ -85,6 +85,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_netlist.tcl
 # the repair runs there (cts_repair.tcl). Hold into the SRAM inputs is
 # repaired with 0.1 ns to spare.
 export CTS_CLUSTER_SIZE = 8
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.1
@@ -102,6 +103,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # Finishing
 #
-# Decap cells are left out of the fill because they break rule M1.b.
+# Decap cells are left out of the fill because they break rule M1.b. Metal
+# density fill is left to the chip.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
-export USE_FILL = 1
+export USE_FILL = 0

@@ -158,6 +158,14 @@ foreach a $boxes {
   }
 }
 
+# Rows under the macros
+#
+# The tap stage cuts rows only where no cell is placed yet, and the read
+# registers below are fixed first, so every row that held one kept its
+# full length and its follow-pin rails ran through the macros. The rows are
+# cut here, before any register is placed.
+cut_rows
+
 # Halos
 set keepouts {}
 foreach box $boxes {

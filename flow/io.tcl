@@ -80,7 +80,11 @@ set calendar_top [expr {$core_y0 + $macro_w}]
 # that its lane runs straight across to the facing pins on the east edge.
 set raw_pitch 0.96
 set raw_y0 [expr {$band_y0 + 2.0 * ($band_y1 - $band_y0) / 3.0 + 5.0}]
-place_edge [concat up_valid up_ready [port_names up_data*]] west [expr {$core_y0 + 5.0}] 1.44
+# The upper ingress writes the upper table through its pins on the north
+# edge, so its ports end just below the middle band, beside that edge. Lower
+# down they drew the write data through the pin channel under the table.
+set up_ports [concat up_valid up_ready [port_names up_data*]]
+place_edge $up_ports west [expr {$band_y0 - 5.0 - [llength $up_ports] * 1.44}] 1.44
 set raw_end [place_edge [port_names raw_in*] west $raw_y0 $raw_pitch]
 set lo_end [place_edge [concat lo_valid lo_ready [port_names lo_data*]] west [expr {$raw_end + 5.0}] 1.44]
 if { $lo_end > $band_y1 } {

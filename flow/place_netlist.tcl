@@ -9,14 +9,18 @@ set stream [open $::env(REPORTS_DIR)/3_match_loop.rpt w]
 if { [llength $list_registers] == 0 } {
   puts $stream "match loop: no winner list registers found"
 } else {
-  foreach direction {from to} {
-    set path [find_timing_paths -path_delay max -$direction $list_registers]
+  set list_inputs [get_pins -of_objects $list_registers -filter "direction == input && name == D"]
+  foreach {label options} [list \
+    "from winner list" [list -from $list_registers] \
+    "into winner list" [list -to $list_inputs] \
+    "winner list loop" [list -from $list_registers -to $list_inputs]] {
+    set path [find_timing_paths -path_delay max {*}$options]
     if { [llength $path] == 0 } {
-      puts $stream "match loop $direction winner list: no path"
+      puts $stream "match loop, $label: no path"
       continue
     }
     set path [lindex $path 0]
-    puts $stream [format "match loop %s winner list: slack %.3f ns, %s -> %s" $direction \
+    puts $stream [format "match loop, %s: slack %.3f ns, %s -> %s" $label \
       [get_property $path slack] [get_full_name [get_property $path startpoint]] \
       [get_full_name [get_property $path endpoint]]]
   }

@@ -530,7 +530,7 @@ def check_pins(report, config, design, boxes):
         northern = band[0] + 2 * (band[1] - band[0]) / 3
         report.check(northern <= raw[0] and raw[1] <= band[1], "raw_in in the northern third of the middle band",
                      f"y {raw[0]:.1f} to {raw[1]:.1f} um, third from {northern:.1f} to {band[1]:.1f} um")
-        report.check(span(r"^up_")[1] < band[0], "up_* at the south end, beside the upper table",
+        report.check(span(r"^up_")[1] < band[0], "up_* beside the upper table, below the middle band",
                      f"up to y {span(r'^up_')[1]:.1f} um")
     facing = [name for name, pin in signal_pins.items() if name.startswith("raw_in") and "x" in pin and
               abs(pin["y"] - signal_pins.get(name.replace("raw_in", "raw_out"), {}).get("y", -1e9)) > 0.5]
