@@ -1,0 +1,64 @@
+# sitges_trp: cases, bench, synthesis, layout and sign-off, run from the project root
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+
+CONFIG := signoff/sitges_trp.toml
+CORES ?= 8
+SIGNOFF_OUT := build/signoff
+
+.PHONY: help cases cases-check bench bench-ci depths place check-floorplan eq-placed early ci signoff views
+
+help:
+	@echo "make ci             the CI checks (the README's test command)"
+	@echo "make cases          regenerate tests/cases from the reference model"
+	@echo "make bench          bench on the RTL through the sign-off command"
+	@echo "make depths         burst case at WINDOW_DEPTH 6, 8 and 10"
+	@echo "make place          synthesis and layout through placement"
+	@echo "make signoff        every stage to GDS, then the whole sign-off"
+
+# Reference model and its cases
+cases:
+	python3 model/gen_cases.py
+
+cases-check:
+	python3 -m unittest model.test_model
+	python3 model/gen_cases.py --check
+
+# Bench on the RTL
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench -j $(CORES)
+
+bench-ci:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci -j $(CORES)
+
+depths:
+	tests/run_depths.sh
+
+# Layout through placement, with its checks
+place: synth
+	$(MAKE) layout-netlist layout-floorplan layout-place
+
+check-floorplan:
+	$(MAKE) layout-check
+	scripts/test_check_floorplan.sh $(LAYOUT_RESULTS)/3_place.odb.def
+
+eq-placed:
+	$(MAKE) synth-eq-placed PLACED_NETLIST=$(LAYOUT_RESULTS)/3_place.v
+
+early:
+	signoff run $(CONFIG) --early $(LAYOUT_RESULTS)/3_place.odb.def --out $(SIGNOFF_OUT)/early -j $(CORES)
+
+# Every stage to GDS, the whole sign-off, then the project's own checks
+signoff: synth
+	$(MAKE) layout
+	scripts/signoff.sh
+
+# Hand-off views, from the final layout
+views:
+	$(MAKE) layout-views
+
+ci:
+	scripts/ci.sh

@@ -1,0 +1,32 @@
+#!/usr/bin/env bash
+# CI steps in order; a step that fails is counted and the rest still run.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "--- $name passed ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        echo "--- $name FAILED ($((SECONDS - start)) s)"
+    fi
+}
+
+step cases make cases-check
+step bench make bench-ci
+step synthesis make synth
+step placement make layout-netlist layout-floorplan layout-place
+step placed-design make layout-check-placed
+step floorplan make check-floorplan
+step equivalence make eq-placed
+step early make early
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
