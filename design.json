@@ -47,6 +47,7 @@
   "bench": {
     "top": "sitges_trp_tb",
     "files": [
+      "tb/trp_port_monitor.sv",
       "tb/sitges_trp_tb.sv"
     ],
     "inc": [],

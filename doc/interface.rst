@@ -85,7 +85,13 @@ AXI4-Lite follows the protocol with one access in flight. The bridge waits
 for both AW and W before it takes a write (``awready`` and ``wready`` rise
 together for one cycle). When a write and a read are both waiting in one cycle,
 the write is taken first. A response waits for its ready, and the next access is
-taken only after it.
+taken only after it. While ``s_axi_bvalid`` is low, ``s_axi_bresp`` reads OKAY, and while
+``s_axi_rvalid`` is low, ``s_axi_rdata`` reads zero and ``s_axi_rresp`` OKAY.
+
+After the core's reset synchronizer releases, the reset sweep takes 257
+cycles, and ``up_ready`` and ``lo_ready`` rise within four cycles after it
+ends, so no earlier than 258 and no later than 266 ``clk`` cycles after the
+first ``clk`` edge that sees ``rst_n`` high.
 
 Registers
 =========

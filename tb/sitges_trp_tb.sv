@@ -1,11 +1,4 @@
 // Self-checking top-level testbench of sitges_trp
-//
-// Every input is driven and every output is sampled at the falling edge of
-// clk, half a cycle away from any active edge, so the bench behaves the same
-// on RTL and on zero-delay netlists. The AXI4-Lite master works on the falling
-// clk edges inside the high phase of axi_clk, and the AXI monitor samples at
-// the falling edge of axi_clk. A transfer therefore happens at the next rising
-// edge when valid and ready are both seen high at a sampling point.
 `timescale 1ns/1ps
 
 module sitges_trp_tb;
@@ -148,6 +141,20 @@ module sitges_trp_tb;
     .scan_out(scan_out)
   );
 
+  trp_port_monitor monitor (
+    .clk(clk),
+    .axi_clk(axi_clk),
+    .rst_n(rst_n),
+    .axi_rst_n(axi_rst_n),
+    .up_ready(up_ready),
+    .lo_ready(lo_ready),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp)
+  );
+
   // Clocks
   real period_ns;
 
@@ -250,7 +257,7 @@ module sitges_trp_tb;
     end
   endtask
 
-  task automatic load_case(input string name);
+  task automatic do_load_case(input string name);
     string dir;
     dir = {"tests/cases/", name, "/"};
     case_name = name;
@@ -307,6 +314,11 @@ module sitges_trp_tb;
   endtask
 
   // Descriptor links
+  //
+  // Inputs change and outputs are sampled at the falling edge of clk, half a
+  // cycle away from any active edge, so the bench acts the same on RTL and on
+  // zero-delay netlists. A transfer happens at the next rising edge when valid
+  // and ready are both seen high at the falling edge before it.
   bit up_enable;
   bit lo_enable;
   int up_next;
@@ -521,14 +533,10 @@ module sitges_trp_tb;
     end
   end
 
-  // AXI4-Lite monitor, at the falling edge of axi_clk
+  // AXI4-Lite monitor, at the falling edge of axi_clk where no AXI signal moves
   bit axi_seen_reset;
   int axi_writes_open;
   int axi_reads_open;
-  int axi_aw_cycle;
-  int axi_ar_cycle;
-  int axi_b_cycle;
-  int axi_r_cycle;
   bit b_hold_q;
   logic [1:0] bresp_q;
   bit r_hold_q;
@@ -569,13 +577,11 @@ module sitges_trp_tb;
         assert (axi_writes_open == 0 && axi_reads_open == 0)
           else $error("write taken while another access is in flight");
         axi_writes_open++;
-        axi_aw_cycle = cyc;
       end
       if (s_axi_arvalid && s_axi_arready === 1'b1) begin
         assert (axi_writes_open == 0 && axi_reads_open == 0)
           else $error("read taken while another access is in flight");
         axi_reads_open++;
-        axi_ar_cycle = cyc;
       end
       b_hold_q = s_axi_bvalid === 1'b1 && !s_axi_bready;
       bresp_q = s_axi_bresp;
@@ -583,11 +589,9 @@ module sitges_trp_tb;
       rpayload_q = {s_axi_rresp, s_axi_rdata};
       if (s_axi_bvalid === 1'b1 && s_axi_bready) begin
         axi_writes_open--;
-        axi_b_cycle = cyc;
       end
       if (s_axi_rvalid === 1'b1 && s_axi_rready) begin
         axi_reads_open--;
-        axi_r_cycle = cyc;
       end
     end
   end
@@ -607,8 +611,8 @@ module sitges_trp_tb;
     s_axi_rready <= 1'b0;
   endtask
 
-  task automatic axi_write(input logic [11:0] address, input logic [31:0] data,
-                           input logic [3:0] strobe, output int resp);
+  task automatic do_write(input logic [11:0] address, input logic [31:0] data,
+                          input logic [3:0] strobe, output int resp);
     bit aw_open;
     bit w_open;
     bit aw_now;
@@ -616,8 +620,6 @@ module sitges_trp_tb;
     bit b_now;
     int waited;
     logic [1:0] answer;
-    if (axi_busy) fail("two AXI accesses started at once");
-    axi_busy = 1'b1;
     axi_tick();
     s_axi_awaddr <= address;
     s_axi_awprot <= 3'($urandom);
@@ -672,18 +674,15 @@ module sitges_trp_tb;
         break;
       end
     end
-    axi_busy = 1'b0;
   endtask
 
-  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output int resp);
+  task automatic do_read(input logic [11:0] address, output logic [31:0] data, output int resp);
     bit ar_open;
     bit ar_now;
     bit r_now;
     int waited;
     logic [1:0] answer;
     logic [31:0] value;
-    if (axi_busy) fail("two AXI accesses started at once");
-    axi_busy = 1'b1;
     axi_tick();
     s_axi_araddr <= address;
     s_axi_arprot <= 3'($urandom);
@@ -732,6 +731,50 @@ module sitges_trp_tb;
         break;
       end
     end
+  endtask
+
+  // Every access runs in this one process, so the protocol code exists once.
+  bit axi_request;
+  bit axi_request_write;
+  logic [11:0] axi_request_address;
+  logic [31:0] axi_request_data;
+  logic [3:0] axi_request_strobe;
+  logic [31:0] axi_reply_data;
+  int axi_reply;
+
+  initial begin : axi_master
+    axi_request = 1'b0;
+    forever begin
+      wait (axi_request);
+      if (axi_request_write) do_write(axi_request_address, axi_request_data, axi_request_strobe, axi_reply);
+      else do_read(axi_request_address, axi_reply_data, axi_reply);
+      axi_request = 1'b0;
+    end
+  end
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output int resp);
+    if (axi_busy) fail("two AXI accesses started at once");
+    axi_busy = 1'b1;
+    axi_request_write = 1'b1;
+    axi_request_address = address;
+    axi_request_data = data;
+    axi_request_strobe = strobe;
+    axi_request = 1'b1;
+    wait (!axi_request);
+    resp = axi_reply;
+    axi_busy = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output int resp);
+    if (axi_busy) fail("two AXI accesses started at once");
+    axi_busy = 1'b1;
+    axi_request_write = 1'b0;
+    axi_request_address = address;
+    axi_request = 1'b1;
+    wait (!axi_request);
+    data = axi_reply_data;
+    resp = axi_reply;
     axi_busy = 1'b0;
   endtask
 
@@ -799,7 +842,7 @@ module sitges_trp_tb;
     for (int i = 0; i < 16; i++) config_shadow[i] = reset_value(REG_FALL + 12'(4 * i));
   endtask
 
-  task automatic check_config(input string when, input bit expect_reset);
+  task automatic do_check_config(input string when, input bit expect_reset);
     logic [31:0] value;
     logic [31:0] expected;
     logic [11:0] address;
@@ -822,7 +865,7 @@ module sitges_trp_tb;
     summary("config", bad, when);
   endtask
 
-  task automatic configure_case();
+  task automatic do_configure_case();
     logic [11:0] address;
     logic [31:0] data;
     logic [31:0] value;
@@ -847,7 +890,7 @@ module sitges_trp_tb;
   endtask
 
   // Waits for the bridge to see the core and for the reset sweep to end
-  task automatic wait_core_ready();
+  task automatic do_wait_core_ready();
     logic [31:0] value;
     int polls;
     polls = 0;
@@ -870,7 +913,7 @@ module sitges_trp_tb;
     end
   endtask
 
-  task automatic check_identity(input int depth);
+  task automatic do_check_identity(input int depth);
     logic [31:0] value;
     int bad;
     bad = 0;
@@ -895,6 +938,106 @@ module sitges_trp_tb;
     logic [31:0] value;
     read_reg(REG_PARAM, value);
     depth = int'(value[3:0]);
+  endtask
+
+  // The common steps also run in one process of their own, so that each
+  // exists once in the compiled bench however many runs call it.
+  localparam int STEP_NONE = 0;
+  localparam int STEP_LOAD = 1;
+  localparam int STEP_CONFIGURE = 2;
+  localparam int STEP_READY = 3;
+  localparam int STEP_IDENTITY = 4;
+  localparam int STEP_CONFIG = 5;
+  localparam int STEP_COUNTERS = 6;
+  localparam int STEP_TRACKS = 7;
+  localparam int STEP_VALVE = 8;
+  localparam int STEP_COMPLETE = 9;
+  localparam int STEP_FIT = 10;
+
+  int step;
+  string step_text;
+  int step_number;
+  bit step_flag;
+  logic [19:0] step_line;
+  logic [63:0] fit_upper;
+  logic [63:0] fit_lower;
+  logic [19:0] fit_arr;
+  logic [15:0] fit_xb;
+  logic [11:0] fit_dt;
+  logic [9:0] fit_cost;
+  logic [31:0] fit_mask;
+
+  initial begin : common_steps
+    step = STEP_NONE;
+    forever begin
+      wait (step != STEP_NONE);
+      case (step)
+        STEP_LOAD: do_load_case(step_text);
+        STEP_CONFIGURE: do_configure_case();
+        STEP_READY: do_wait_core_ready();
+        STEP_IDENTITY: do_check_identity(step_number);
+        STEP_CONFIG: do_check_config(step_text, step_flag);
+        STEP_COUNTERS: do_check_counters(step_text);
+        STEP_TRACKS: do_check_tracks(step_text);
+        STEP_VALVE: do_valve_summary(step_text);
+        STEP_COMPLETE: do_check_valve_complete(step_line, step_text);
+        STEP_FIT: fit_pair(fit_upper, fit_lower, settings_now(), fit_arr, fit_xb, fit_dt, fit_cost, fit_mask);
+        default: fail("unknown bench step");
+      endcase
+      step = STEP_NONE;
+    end
+  end
+
+  task automatic run_step(input int what, input string text, input int number, input bit flag,
+                          input logic [19:0] line);
+    step_text = text;
+    step_number = number;
+    step_flag = flag;
+    step_line = line;
+    step = what;
+    wait (step == STEP_NONE);
+  endtask
+
+  task automatic load_case(input string name);
+    run_step(STEP_LOAD, name, 0, 1'b0, 20'h0);
+  endtask
+
+  task automatic configure_case();
+    run_step(STEP_CONFIGURE, "", 0, 1'b0, 20'h0);
+  endtask
+
+  task automatic wait_core_ready();
+    run_step(STEP_READY, "", 0, 1'b0, 20'h0);
+  endtask
+
+  task automatic check_identity(input int depth);
+    run_step(STEP_IDENTITY, "", depth, 1'b0, 20'h0);
+  endtask
+
+  task automatic check_config(input string when, input bit expect_reset);
+    run_step(STEP_CONFIG, when, 0, expect_reset, 20'h0);
+  endtask
+
+  task automatic check_counters(input string what);
+    run_step(STEP_COUNTERS, what, 0, 1'b0, 20'h0);
+  endtask
+
+  task automatic check_tracks(input string what);
+    run_step(STEP_TRACKS, what, 0, 1'b0, 20'h0);
+  endtask
+
+  task automatic valve_summary(input string what);
+    run_step(STEP_VALVE, what, 0, 1'b0, 20'h0);
+  endtask
+
+  task automatic check_valve_complete(input logic [19:0] last_line, input string what);
+    run_step(STEP_COMPLETE, what, 0, 1'b0, last_line);
+  endtask
+
+  task automatic fit(input logic [63:0] upper, input logic [63:0] lower);
+    fit_upper = upper;
+    fit_lower = lower;
+    run_step(STEP_FIT, "", 0, 1'b0, 20'h0);
   endtask
 
   // Traffic
@@ -933,7 +1076,7 @@ module sitges_trp_tb;
     valve_mode <= VALVE_PACED;
   endtask
 
-  task automatic check_valve_complete(input logic [19:0] last_line, input string what);
+  task automatic do_check_valve_complete(input logic [19:0] last_line, input string what);
     logic [19:0] ahead;
     ahead = valve_line - last_line;
     if (!valve_started && valve_accepted == 0) begin
@@ -944,7 +1087,7 @@ module sitges_trp_tb;
     end
   endtask
 
-  task automatic valve_summary(input string what);
+  task automatic do_valve_summary(input string what);
     summary("valve", valve_mismatches,
             $sformatf("%s: %0d words taken, %0d non-zero, %0d mismatches, %0d paced takes late",
                       what, valve_checked, valve_nonzero, valve_mismatches, valve_late_takes));
@@ -955,7 +1098,7 @@ module sitges_trp_tb;
     for (int i = 0; i < 11; i++) read_reg(REG_COUNTERS + 12'(4 * i), value[i]);
   endtask
 
-  task automatic check_counters(input string what);
+  task automatic do_check_counters(input string what);
     logic [31:0] value [0:10];
     string names [0:10];
     int bad;
@@ -1001,7 +1144,7 @@ module sitges_trp_tb;
     record = {high, low};
   endtask
 
-  task automatic check_tracks(input string what);
+  task automatic do_check_tracks(input string what);
     logic [31:0] count;
     logic [63:0] record;
     int first;
@@ -1057,11 +1200,11 @@ module sitges_trp_tb;
     if (measure) report_throughput();
   endtask
 
-  task automatic run_case(input string name);
+  task automatic run_case(input string name, input bit measure);
     load_case(name);
     expect_case_alone();
     wait_core_ready();
-    run_case_body(name, 1'b0);
+    run_case_body(name, measure);
   endtask
 
   bit throughput_ok;
@@ -1083,14 +1226,6 @@ module sitges_trp_tb;
     throughput = (taken * 1000) / (to - from);
     throughput_ok = 1'b1;
     summary("throughput", 0, $sformatf("%0d lower descriptors in cycles %0d to %0d", taken, from, to));
-  endtask
-
-  // Runs
-  task automatic run_workload();
-    load_case("workload");
-    expect_case_alone();
-    wait_core_ready();
-    run_case_body("workload", 1'b1);
   endtask
 
   // Drain pointer bookkeeping
@@ -1115,7 +1250,7 @@ module sitges_trp_tb;
     if (ahead[19]) begin
       expect_counter[C_RESYNCS]++;
       expect_counter[C_SKIPPED] += 32'(newest_ref - next);
-      cleared = (newest_ref - next) >= 20'd256;
+      cleared = (newest_ref - held_line) >= 20'd256;
       next_line = newest_ref;
     end else if (int'(ahead) > resync_limit_now) begin
       expect_counter[C_RESYNCS]++;
@@ -1819,7 +1954,7 @@ module sitges_trp_tb;
     tick(8);
     rst_n <= 1'b1;
     shadow_reset();
-    run_case("gaps");
+    run_case("gaps", 1'b0);
   endtask
 
   // Record reads while the fit writes records at the full rate
@@ -1891,9 +2026,9 @@ module sitges_trp_tb;
     return value < 0 ? -value : value;
   endfunction
 
-  task automatic fit_pair(input logic [63:0] upper, input logic [63:0] lower, output logic [19:0] arr,
-                          output logic [15:0] xb, output logic [11:0] dt_bits, output logic [9:0] cost,
-                          output logic [31:0] mask);
+  task automatic fit_pair(input logic [63:0] upper, input logic [63:0] lower, input logic [383:0] settings,
+                          output logic [19:0] arr, output logic [15:0] xb, output logic [11:0] dt_bits,
+                          output logic [9:0] cost, output logic [31:0] mask);
     longint t_u, t_l, x_u, x_l, a_u, a_l, o_u, o_l;
     longint fall_lines, drift, w_drift, w_time, w_area, bar_ratio, grav_k, len_k, thick, x0, scale;
     longint age, e, dterm, tterm, amax, shift, aterm, total;
@@ -1906,17 +2041,17 @@ module sitges_trp_tb;
     x_l = longint'(lower[43:28]);
     a_l = longint'(lower[27:12]);
     o_l = longint'(lower[11:4]);
-    fall_lines = longint'(config_shadow[0][11:0]);
-    drift = longint'($signed(config_shadow[1][15:0]));
-    w_drift = longint'(config_shadow[2][5:0]);
-    w_time = longint'(config_shadow[2][13:8]);
-    w_area = longint'(config_shadow[2][21:16]);
-    bar_ratio = longint'(config_shadow[4][15:0]);
-    grav_k = longint'(config_shadow[4][31:16]);
-    len_k = longint'(config_shadow[5][15:0]);
-    thick = longint'(config_shadow[5][31:16]);
-    x0 = longint'(config_shadow[6][15:0]);
-    scale = longint'(config_shadow[7][15:0]);
+    fall_lines = longint'(settings[11:0]);
+    drift = longint'($signed(settings[32 +: 16]));
+    w_drift = longint'(settings[64 +: 6]);
+    w_time = longint'(settings[72 +: 6]);
+    w_area = longint'(settings[80 +: 6]);
+    bar_ratio = longint'(settings[128 +: 16]);
+    grav_k = longint'(settings[144 +: 16]);
+    len_k = longint'(settings[160 +: 16]);
+    thick = longint'(settings[176 +: 16]);
+    x0 = longint'(settings[192 +: 16]);
+    scale = longint'(settings[224 +: 16]);
 
     // cost
     age = (t_l - t_u) & 64'hF_FFFF;
@@ -1963,6 +2098,12 @@ module sitges_trp_tb;
     dt_bits = 12'(dt);
   endtask
 
+  function automatic logic [383:0] settings_now();
+    logic [383:0] settings;
+    for (int i = 0; i < 12; i++) settings[32 * i +: 32] = config_shadow[i];
+    return settings;
+  endfunction
+
   function automatic int signed20(input logic [19:0] value);
     return value[19] ? int'(value) - 32'h10_0000 : int'(value);
   endfunction
@@ -1993,18 +2134,11 @@ module sitges_trp_tb;
   logic [19:0] craft_p;
 
   task automatic pair(input logic [19:0] arrival, input logic [15:0] x, input logic [3:0] c);
-    logic [63:0] probe;
-    logic [19:0] arr;
-    logic [15:0] xb;
-    logic [11:0] dt_bits;
-    logic [9:0] cost;
-    logic [31:0] mask;
     logic [19:0] fall;
     fall = 20'(config_shadow[0][11:0]);
-    probe = descriptor(20'h1_0000, x, 16'h0300, 8'h00, c);
-    fit_pair(descriptor(20'h1_0000 - fall, x, 16'h0300, 8'h00, c), probe, arr, xb, dt_bits, cost, mask);
-    pair_lower[pairs] = descriptor(arrival - (arr - 20'h1_0000), x, 16'h0300, 8'h00, c);
-    pair_upper[pairs] = descriptor(arrival - (arr - 20'h1_0000) - fall, x, 16'h0300, 8'h00, c);
+    fit(descriptor(20'h1_0000 - fall, x, 16'h0300, 8'h00, c), descriptor(20'h1_0000, x, 16'h0300, 8'h00, c));
+    pair_lower[pairs] = descriptor(arrival - (fit_arr - 20'h1_0000), x, 16'h0300, 8'h00, c);
+    pair_upper[pairs] = descriptor(arrival - (fit_arr - 20'h1_0000) - fall, x, 16'h0300, 8'h00, c);
     pairs++;
   endtask
 
@@ -2037,7 +2171,12 @@ module sitges_trp_tb;
     logic [3:0] c;
     for (int i = 0; i < pairs; i++) begin
       send_lower(pair_lower[i]);
-      fit_pair(pair_upper[i], pair_lower[i], arr, xb, dt_bits, cost, mask);
+      fit(pair_upper[i], pair_lower[i]);
+      arr = fit_arr;
+      xb = fit_xb;
+      dt_bits = fit_dt;
+      cost = fit_cost;
+      mask = fit_mask;
       c = pair_lower[i][3:0];
       outcome = 2'd0;
       if (config_shadow[8][c] && mask != 0) begin
@@ -2082,6 +2221,9 @@ module sitges_trp_tb;
     valve_take_words(count);
     craft_p = valve_line;
   endtask
+
+  localparam int IDLE_TEST = 400;
+  int ahead_steps [0:3] = '{16, 17, 0, -1};
 
   task automatic run_collisions();
     logic [19:0] base;
@@ -2206,6 +2348,37 @@ module sitges_trp_tb;
     end
     summary("track_write", bad, $sformatf("%0d reads returned the empty entry, %0d the new record, first at offset %0d",
                                           old_seen, new_seen, first_new));
+    craft_accept(last_ref + 20'(bar_lead_now), 48);
+
+    // references at the edges of the resync rule: ahead by the limit and by
+    // one more, level, and one line behind
+    foreach (ahead_steps[k]) begin
+      last_ref = craft_p + 20'd1 - 20'(ahead_steps[k]) - 20'(bar_lead_now);
+      send_unmatched(last_ref);
+      settle();
+      craft_accept(last_ref + 20'(bar_lead_now), 4);
+    end
+
+    // idle flush: an upper kept after 1.8 idle limits, one discarded after 3
+    write_reg(REG_IDLE_LIMIT, 32'(IDLE_TEST));
+    config_shadow[(REG_IDLE_LIMIT - REG_FALL) >> 2] = 32'(IDLE_TEST);
+    for (int k = 0; k < 2; k++) begin
+      send_unmatched(last_ref + 20'd100);
+      while (lo_next < n_lower) tick();
+      pair(last_ref + 20'd300, 16'h0A00, 4'd0);
+      send_uppers_of_pairs();
+      tick(k == 0 ? IDLE_TEST * 9 / 5 : IDLE_TEST * 3);
+      if (k == 0) begin
+        last_ref = pair_lower[0][63:44];
+        send_lowers_of_pairs();
+      end else begin
+        last_ref = pair_lower[0][63:44];
+        send_unmatched(last_ref);
+        pairs = 0;
+        expect_counter[C_FLUSHED]++;
+      end
+      settle();
+    end
     craft_accept(last_ref + 20'(bar_lead_now), 8);
 
     if (valve_nonzero != 4) fail($sformatf("%0d non-zero valve words, the crafted bookings give 4", valve_nonzero));
@@ -2314,20 +2487,25 @@ module sitges_trp_tb;
     string test;
     string burst_case;
     int seed;
+    int depth;
     init_bench();
     if (!$value$plusargs("test=%s", test)) test = "basic";
-    if (!$value$plusargs("case=%s", burst_case)) burst_case = "burst_d8";
+    if (!$value$plusargs("case=%s", burst_case)) burst_case = "";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
     $display("NOTE test %s, seed %0d, clk period %0.3f ns", test, seed, period_ns);
     power_up();
+
+    // the burst case of the block's own depth unless one is named
+    if (test == "burst" && burst_case == "") begin
+      wait_core_ready();
+      block_depth(depth);
+      burst_case = $sformatf("burst_d%0d", depth);
+    end
+
     case (test)
-      "workload": run_workload();
-      "basic": run_case("basic");
-      "late_horizon": run_case("late_horizon");
-      "burst": run_case(burst_case);
-      "wrap": run_case("wrap");
-      "gaps": run_case("gaps");
+      "workload", "basic", "late_horizon", "burst", "wrap", "gaps":
+        run_case(test == "burst" ? burst_case : test, test == "workload");
       "stall": run_stall();
       "core_reset": run_core_reset();
       "axi_reset": run_axi_reset();
