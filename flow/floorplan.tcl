@@ -476,8 +476,25 @@ proc subtract_boxes { outer holes } {
 }
 
 # Port buffers go in here, not at global placement, so that they join the
-# region like the rest.
+# region like the rest. buffer_ports passes over inputs under case analysis
+# (scan_mode), which get theirs by hand. The repairs strip buffers that they
+# find of no use for timing, port buffers too, so each net between a port
+# and its buffer is kept as it stands. The scan ports follow at stitching.
 buffer_ports
+foreach port [get_ports -quiet scan_mode] {
+  insert_buffer -net [get_nets -of_objects $port] -buffer_cell sg13g2_buf_4 -buffer_name port_buffer
+}
+set kept_ports 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} || [string match scan_in* [$bterm getName]]
+       || [string match scan_out* [$bterm getName]] || [$bterm getName] in {clk axi_clk} } {
+    continue
+  }
+  $net setDoNotTouch 1
+  incr kept_ports
+}
+puts "Floorplan: $kept_ports port nets kept with their buffers"
 
 set logic_boxes [subtract_boxes [list $core_x0 $core_y0 $core_x1 $core_y1] $keepouts]
 set region [odb::dbRegion_create $block core_logic]

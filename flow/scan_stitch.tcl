@@ -337,11 +337,19 @@ foreach {index clock chain} $chains {
     set old_net [$input getNet]
     reconnect $input $previous
   } else {
+    # No port buffer yet: one is added between the last flop and the port.
     set old_net $out_net
     if { $out_net ne "NULL" } {
       $out_term disconnect
     }
-    $out_term connect $previous
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "scan_out_buffer_$index"]
+    set port_net [odb::dbNet_create $block "scan_out_port_$index"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm X] connect $port_net
+    $out_term connect $port_net
+    set pin [$out_term getBBox]
+    $buffer setLocation [$pin xMin] [$pin yMin]
+    $buffer setPlacementStatus PLACED
   }
   if { $old_net ne "NULL" } {
     set old_driver [net_driver $old_net]
@@ -349,6 +357,16 @@ foreach {index clock chain} $chains {
       drop_if_dangling [$old_driver getInst]
     }
   }
+
+  # The scan input gets a port buffer of its own, and both port nets are
+  # then kept like the others.
+  set in_net [$in_term getNet]
+  if { [llength [$in_net getITerms]] == 1 && ![is_buffer [[[lindex [$in_net getITerms] 0] getInst] getMaster]] } {
+    insert_buffer -net [get_nets -of_objects [get_ports [$in_term getName]]] -buffer_cell sg13g2_buf_4 \
+      -buffer_name port_buffer
+  }
+  [$in_term getNet] setDoNotTouch 1
+  [$out_term getNet] setDoNotTouch 1
 
   lappend report [dict create index $index clock $clock length [llength $chain] \
     scan_in "scan_in\[$index\]" scan_out "scan_out\[$index\]" \
