@@ -1,4 +1,15 @@
-# Placed netlist and match loop slack
+# Keep-outs soft again, placed netlist and match loop slack
+
+if { [info exists ::soft_keepouts] } {
+  set block [ord::get_db_block]
+  foreach keepout $::soft_keepouts {
+    lassign $keepout corners hard
+    odb::dbBlockage_destroy $hard
+    set blockage [odb::dbBlockage_create $block {*}$corners]
+    $blockage setSoft
+  }
+  puts "Placement: [llength $::soft_keepouts] keep-outs soft again"
+}
 
 write_verilog $::env(RESULTS_DIR)/3_place.v
 

@@ -27,4 +27,22 @@ if { $group ne "NULL" } {
   puts "Placement repair: region core_logic released"
 }
 
+# Keep-outs made hard for legalization
+#
+# The channels and the bus lane carry soft blockages, which the legalizer
+# lets logic cells into once the region is gone. For this one legalization
+# they are hard, so every cell leaves them; afterwards they are soft again
+# (placement hook after detailed placement), and buffers of later steps may
+# use them.
+set ::soft_keepouts {}
+foreach blockage [$block getBlockages] {
+  if { [$blockage isSoft] } {
+    set box [$blockage getBBox]
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBlockage_destroy $blockage
+    lappend ::soft_keepouts [list $corners [odb::dbBlockage_create $block {*}$corners]]
+  }
+}
+puts "Placement repair: [llength $::soft_keepouts] soft keep-outs made hard for legalization"
+
 source [file join [file dirname [info script]] sram_pins.tcl]
