@@ -11,6 +11,9 @@ if { [info exists ::soft_keepouts] } {
   puts "Placement: [llength $::soft_keepouts] keep-outs soft again"
 }
 
+# The scan port buffers come after the grid, so their supply pins are joined here.
+global_connect
+
 write_verilog $::env(RESULTS_DIR)/3_place.v
 
 # The winner list closes a single-cycle loop through the claim bits, so its
