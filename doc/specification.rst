@@ -481,11 +481,15 @@ replica of the window to keep in step.
 Floorplan
 =========
 
-The macros set the area. Seven macros of 702.83 by 136.97 um take
-0.674 mm\ :sup:`2`. With the planned 0.53 mm\ :sup:`2` of cells, 54% starting
-utilization gives a core of (0.53 + 0.674) / 0.54 = 2.23 mm\ :sup:`2`, which at
-1.6:1 is about 1890 by 1180 um. The first synthesis sets the cell area and the
-outline is frozen at RTL freeze.
+The macros set much of the area. Seven macros of 702.83 by 136.97 um take
+0.674 mm\ :sup:`2`. The plan estimated 0.53 mm\ :sup:`2` of cells; the first
+synthesis of the complete RTL (depth 8) gave 0.746 mm\ :sup:`2`, so 54%
+starting utilization needs a core of (0.746 + 0.674) / 0.54 = 2.629
+mm\ :sup:`2`, which at 1.6:1 and on the cell grid (0.48 um sites, 3.78 um
+rows) is 2050.08 by 1281.42 um. The die adds a 10.08 um margin in x and
+11.34 um in y on each side (2070.24 by 1304.10 um). At depth 6 synthesis gives
+0.703 mm\ :sup:`2` of cells, and this outline starts at 52.4%; for 54% it
+would shrink to 2020.32 by 1262.52 um. The outline is frozen at RTL freeze.
 
 ::
 
