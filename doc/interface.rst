@@ -13,62 +13,62 @@ Every output comes from a flop through a buffer, and no input reaches an output
 through logic alone. Budgets count from the mean clock arrival at the port
 registers.
 
-=====================  =====  ======  =========  ==========  ============================================
-Port                   Dir    Width   Clock      Edge        Function
-=====================  =====  ======  =========  ==========  ============================================
-``clk``                in     1                  north       core clock, 7.0 ns
-``axi_clk``            in     1                  north       AXI4-Lite clock, 14.0 ns, aligned with ``clk``
-``rst_n``              in     1       async      north       core reset, low active
-``axi_rst_n``          in     1       async      north       bridge reset, low active
-``up_valid``           in     1       ``clk``    west        upper descriptor valid
-``up_ready``           out    1       ``clk``    west        upper descriptor ready
-``up_data``            in     64      ``clk``    west        upper descriptor
-``lo_valid``           in     1       ``clk``    west        lower descriptor valid
-``lo_ready``           out    1       ``clk``    west        lower descriptor ready
-``lo_data``            in     64      ``clk``    west        lower descriptor
-``raw_in``             in     96      ``clk``    west        raw-line bus in
-``raw_out``            out    96      ``clk``    east        raw-line bus out, two cycles later
-``valve_valid``        out    1       ``clk``    east        valve word valid
-``valve_ready``        in     1       ``clk``    east        valve driver takes the word
-``valve_data``         out    32      ``clk``    east        one bit per valve, bit 0 at ``valve_x0``
-``s_axi_awvalid``      in     1       ``axi_clk`` north
-``s_axi_awready``      out    1       ``axi_clk`` north
-``s_axi_awaddr``       in     12      ``axi_clk`` north
-``s_axi_awprot``       in     3       ``axi_clk`` north      ignored
-``s_axi_wvalid``       in     1       ``axi_clk`` north
-``s_axi_wready``       out    1       ``axi_clk`` north
-``s_axi_wdata``        in     32      ``axi_clk`` north
-``s_axi_wstrb``        in     4       ``axi_clk`` north
-``s_axi_bvalid``       out    1       ``axi_clk`` north
-``s_axi_bready``       in     1       ``axi_clk`` north
-``s_axi_bresp``        out    2       ``axi_clk`` north      OKAY (0) or SLVERR (2)
-``s_axi_arvalid``      in     1       ``axi_clk`` north
-``s_axi_arready``      out    1       ``axi_clk`` north
-``s_axi_araddr``       in     12      ``axi_clk`` north
-``s_axi_arprot``       in     3       ``axi_clk`` north      ignored
-``s_axi_rvalid``       out    1       ``axi_clk`` north
-``s_axi_rready``       in     1       ``axi_clk`` north
-``s_axi_rdata``        out    32      ``axi_clk`` north
-``s_axi_rresp``        out    2       ``axi_clk`` north      OKAY (0) or SLVERR (2)
-``scan_en``            in     1                  north       scan shift enable
-``scan_mode``          in     1                  north       test mode, holds reset synchronizers released
-``scan_in``            in     8                  south       scan chain inputs
-``scan_out``           out    8                  south       scan chain outputs
-=====================  =====  ======  =========  ==========  ============================================
+=================  ===  =====  ===========  =====  ==============================================
+Port               Dir  Width  Clock        Edge   Function
+=================  ===  =====  ===========  =====  ==============================================
+``clk``            in   1                   north  core clock, 7.0 ns
+``axi_clk``        in   1                   north  AXI4-Lite clock, 14.0 ns, aligned with ``clk``
+``rst_n``          in   1      async        north  core reset, low active
+``axi_rst_n``      in   1      async        north  bridge reset, low active
+``up_valid``       in   1      ``clk``      west   upper descriptor valid
+``up_ready``       out  1      ``clk``      west   upper descriptor ready
+``up_data``        in   64     ``clk``      west   upper descriptor
+``lo_valid``       in   1      ``clk``      west   lower descriptor valid
+``lo_ready``       out  1      ``clk``      west   lower descriptor ready
+``lo_data``        in   64     ``clk``      west   lower descriptor
+``raw_in``         in   96     ``clk``      west   raw-line bus in
+``raw_out``        out  96     ``clk``      east   raw-line bus out, two cycles later
+``valve_valid``    out  1      ``clk``      east   valve word valid
+``valve_ready``    in   1      ``clk``      east   valve driver takes the word
+``valve_data``     out  32     ``clk``      east   one bit per valve, bit 0 at ``valve_x0``
+``s_axi_awvalid``  in   1      ``axi_clk``  north
+``s_axi_awready``  out  1      ``axi_clk``  north
+``s_axi_awaddr``   in   12     ``axi_clk``  north
+``s_axi_awprot``   in   3      ``axi_clk``  north  ignored
+``s_axi_wvalid``   in   1      ``axi_clk``  north
+``s_axi_wready``   out  1      ``axi_clk``  north
+``s_axi_wdata``    in   32     ``axi_clk``  north
+``s_axi_wstrb``    in   4      ``axi_clk``  north
+``s_axi_bvalid``   out  1      ``axi_clk``  north
+``s_axi_bready``   in   1      ``axi_clk``  north
+``s_axi_bresp``    out  2      ``axi_clk``  north  OKAY (0) or SLVERR (2)
+``s_axi_arvalid``  in   1      ``axi_clk``  north
+``s_axi_arready``  out  1      ``axi_clk``  north
+``s_axi_araddr``   in   12     ``axi_clk``  north
+``s_axi_arprot``   in   3      ``axi_clk``  north  ignored
+``s_axi_rvalid``   out  1      ``axi_clk``  north
+``s_axi_rready``   in   1      ``axi_clk``  north
+``s_axi_rdata``    out  32     ``axi_clk``  north
+``s_axi_rresp``    out  2      ``axi_clk``  north  OKAY (0) or SLVERR (2)
+``scan_en``        in   1                   north  scan shift enable
+``scan_mode``      in   1                   north  test mode, holds reset synchronizers released
+``scan_in``        in   8                   south  scan chain inputs
+``scan_out``       out  8                   south  scan chain outputs
+=================  ===  =====  ===========  =====  ==============================================
 
 Port timing
 -----------
 
-==============================  =========  ============  ===========================
-Ports                           Clock      Input delay   Output delay
-==============================  =========  ============  ===========================
-``up_*``, ``lo_*``              ``clk``    2.8 ns        2.8 ns
-``valve_*``                     ``clk``    3.2 ns        3.2 ns
-``raw_*``                       ``clk``    3.5 ns        3.5 ns
-``s_axi_*``                     ``axi_clk`` 6.3 ns       6.3 ns
-``scan_*`` in ``func``          ``clk``    3.5 ns        3.5 ns
-every port in ``scan_shift``    40 ns      10 ns         10 ns
-==============================  =========  ============  ===========================
+============================  ===========  ===========  ============
+Ports                         Clock        Input delay  Output delay
+============================  ===========  ===========  ============
+``up_*``, ``lo_*``            ``clk``      2.8 ns       2.8 ns
+``valve_*``                   ``clk``      3.2 ns       3.2 ns
+``raw_*``                     ``clk``      3.5 ns       3.5 ns
+``s_axi_*``                   ``axi_clk``  6.3 ns       6.3 ns
+``scan_*`` in ``func``        ``clk``      3.5 ns       3.5 ns
+every port in ``scan_shift``  40 ns        10 ns        10 ns
+============================  ===========  ===========  ============
 
 Inputs are driven by sg13g2_buf_4 (sg13g2_buf_8 on the clocks), outputs load
 10 fF (20 fF on ``raw_out``).
@@ -104,40 +104,40 @@ read-only registers and accesses to unlisted addresses complete with OKAY,
 have no effect and read zero. Bits outside the listed fields read zero and
 ignore writes.
 
-=======  ===============  ======  ============  ====================================================
-Offset   Name             Access  Reset         Fields
-=======  ===============  ======  ============  ====================================================
-0x000    ``ID``           RO      0x54525031    block identifier
-0x004    ``STATUS``       RO      \-            [0] core in reset (as the bridge sees it)
-0x008    ``PARAM``        RO      \-            [3:0] ``WINDOW_DEPTH``, [7:4] claim lag K (5),
+======  =================  ======  ===========  ========================================================
+Offset  Name               Access  Reset        Fields
+======  =================  ======  ===========  ========================================================
+0x000   ``ID``             RO      0x54525031   block identifier
+0x004   ``STATUS``         RO      \-           [0] core in reset (as the bridge sees it)
+0x008   ``PARAM``          RO      \-           [3:0] ``WINDOW_DEPTH``, [7:4] claim lag K (5),
                                                 [8] reset sweep running, [9] drain bound
-0x010    ``FALL``         RW      0x0002_0028   [11:0] ``fall_lines``, [23:16] ``fall_tol``
-0x014    ``DRIFT``        RW      0x0000_0000   [15:0] ``drift_x``, signed Q12.4
-0x018    ``WEIGHTS``      RW      0x0008_0808   [5:0] ``w_drift``, [13:8] ``w_time``, [21:16] ``w_area``
-0x01C    ``MATCH_LIMIT``  RW      0x0000_03FF   [9:0] ``match_limit``
-0x020    ``BAR``          RW      0x0000_0200   [15:0] ``bar_ratio`` Q8.8, [31:16] ``grav_k``
-0x024    ``WIDTH``        RW      0x0040_0100   [15:0] ``len_k``, [31:16] ``thick`` Q12.4
-0x028    ``VALVE_X0``     RW      0x0000_0000   [15:0] ``valve_x0``, Q12.4
-0x02C    ``VALVE_SCALE``  RW      0x0000_0100   [15:0] ``valve_scale``
-0x030    ``EJECT_MASK``   RW      0x0000_FFFE   [15:0] ``eject_mask``, one bit per reject class
-0x034    ``BAR_LEAD``     RW      0x0000_0000   [19:0] ``bar_lead``, lines
-0x038    ``RESYNC_LIMIT`` RW      0x0000_0010   [11:0] ``resync_limit``, lines
-0x03C    ``IDLE_LIMIT``   RW      0x0010_0000   [31:0] ``idle_limit``, cycles, at least 64
-0x040    ``UPPER_COUNT``  RO      0             accepted upper descriptors
-0x044    ``LOWER_COUNT``  RO      0             accepted lower descriptors
-0x048    ``MATCHED``      RO      0             issued lower objects that matched
-0x04C    ``UNMATCHED``    RO      0             issued lower objects that did not
-0x050    ``BOOKED``       RO      0             predictions written to the calendar
-0x054    ``LATE``         RO      0             predictions too late to book
-0x058    ``HORIZON``      RO      0             predictions past the calendar horizon
-0x05C    ``RESYNCS``      RO      0             drain pointer jumps
-0x060    ``SKIPPED_LINES`` RO     0             lines passed over by forward jumps
-0x064    ``FLUSHED``      RO      0             upper objects discarded by the idle flush
-0x068    ``TRACK_COUNT``  RO      0             track records written; the next index is [7:0]
-0x080    ``TRACK_INDEX``  RW      0             [7:0] record to read
-0x084    ``TRACK_LO``     RO      \-            fetches record ``TRACK_INDEX``, returns [31:0]
-0x088    ``TRACK_HI``     RO      0             [63:32] of the record that ``TRACK_LO`` fetched
-=======  ===============  ======  ============  ====================================================
+0x010   ``FALL``           RW      0x0002_0028  [11:0] ``fall_lines``, [23:16] ``fall_tol``
+0x014   ``DRIFT``          RW      0x0000_0000  [15:0] ``drift_x``, signed Q12.4
+0x018   ``WEIGHTS``        RW      0x0008_0808  [5:0] ``w_drift``, [13:8] ``w_time``, [21:16] ``w_area``
+0x01C   ``MATCH_LIMIT``    RW      0x0000_03FF  [9:0] ``match_limit``
+0x020   ``BAR``            RW      0x0000_0200  [15:0] ``bar_ratio`` Q8.8, [31:16] ``grav_k``
+0x024   ``WIDTH``          RW      0x0040_0100  [15:0] ``len_k``, [31:16] ``thick`` Q12.4
+0x028   ``VALVE_X0``       RW      0x0000_0000  [15:0] ``valve_x0``, Q12.4
+0x02C   ``VALVE_SCALE``    RW      0x0000_0100  [15:0] ``valve_scale``
+0x030   ``EJECT_MASK``     RW      0x0000_FFFE  [15:0] ``eject_mask``, one bit per reject class
+0x034   ``BAR_LEAD``       RW      0x0000_0000  [19:0] ``bar_lead``, lines
+0x038   ``RESYNC_LIMIT``   RW      0x0000_0010  [11:0] ``resync_limit``, lines
+0x03C   ``IDLE_LIMIT``     RW      0x0010_0000  [31:0] ``idle_limit``, cycles, at least 64
+0x040   ``UPPER_COUNT``    RO      0            accepted upper descriptors
+0x044   ``LOWER_COUNT``    RO      0            accepted lower descriptors
+0x048   ``MATCHED``        RO      0            issued lower objects that matched
+0x04C   ``UNMATCHED``      RO      0            issued lower objects that did not
+0x050   ``BOOKED``         RO      0            predictions written to the calendar
+0x054   ``LATE``           RO      0            predictions too late to book
+0x058   ``HORIZON``        RO      0            predictions past the calendar horizon
+0x05C   ``RESYNCS``        RO      0            drain pointer jumps
+0x060   ``SKIPPED_LINES``  RO      0            lines passed over by forward jumps
+0x064   ``FLUSHED``        RO      0            upper objects discarded by the idle flush
+0x068   ``TRACK_COUNT``    RO      0            track records written; the next index is [7:0]
+0x080   ``TRACK_INDEX``    RW      0            [7:0] record to read
+0x084   ``TRACK_LO``       RO      \-           fetches record ``TRACK_INDEX``, returns [31:0]
+0x088   ``TRACK_HI``       RO      0            [63:32] of the record that ``TRACK_LO`` fetched
+======  =================  ======  ===========  ========================================================
 
 Configuration registers should be written while both links are idle. Each
 pipeline stage reads the current value, so a change in mid-traffic applies to

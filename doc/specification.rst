@@ -365,12 +365,12 @@ Clocks, resets and modes
 Clocks
 ------
 
-=========  ========  =======  ===============================================
-Clock      Pin       Period   Logic
-=========  ========  =======  ===============================================
-``clk``    north     7.0 ns   every unit but the AXI4-Lite bridge, all macros
-``axi_clk`` north    14.0 ns  AXI4-Lite bridge
-=========  ========  =======  ===============================================
+===========  =====  =======  ===============================================
+Clock        Pin    Period   Logic
+===========  =====  =======  ===============================================
+``clk``      north  7.0 ns   every unit but the AXI4-Lite bridge, all macros
+``axi_clk``  north  14.0 ns  AXI4-Lite bridge
+===========  =====  =======  ===============================================
 
 ``axi_clk`` is divided from ``clk``'s root outside the block, and its rising
 edges fall on every other rising edge of ``clk``. The two are timed together
@@ -455,23 +455,26 @@ group always restarts.
 Units
 =====
 
-=========================  ===================  =====================================================
-Unit                       Module               Function
-=========================  ===================  =====================================================
-Ingress (x2)               ``trp_ingress``      Pin register, table write, ready from occupancy
-Object table (x2)          ``trp_object_table`` 256 x 64 FIFO on two macros, read data registered at the pins
-Window                     ``trp_window``       D slots, prefetch queue, retirement, issue rule, claim marks
-Cost unit (x D)            ``trp_cost``         Three scoring stages of one slot
-Match                      ``trp_match``        Claim mask, pairwise winner, winner's data
-Fit and extrapolation      ``trp_fit``          Reciprocal, velocities, arrival, position, width, valve mask
-Calendar                   ``trp_calendar``     Macro, valid and lap array, booking classification
-Valve drain                ``trp_valve_drain``  Drain pointer, binding and resync, valve port
-Track table                ``trp_track_table``  Records on two macros, host read, reset sweep
-Register file              ``trp_regs``         Configuration and counters, handshake responder
-AXI4-Lite bridge           ``trp_axi_bridge``   AXI4-Lite slave, toggle handshake, ``STATUS``
-Raw-line bus               ``trp_raw_pipe``     Two flop stages, no reset
-Wrappers                   ``trp_sram_2p``, ``trp_clock_gate``, ``trp_reset_sync``, ``trp_sync``
-=========================  ===================  =====================================================
+=====================  ======================  ============================================================
+Unit                   Module                  Function
+=====================  ======================  ============================================================
+Ingress (x2)           ``trp_ingress``         Pin register, table write, ready from occupancy
+Object table (x2)      ``trp_object_table``    256 x 64 FIFO on two macros, read data registered at the pins
+Window                 ``trp_window``          D slots, prefetch queue, retirement, issue rule, claim marks
+Cost unit (x D)        ``trp_cost``            Three scoring stages of one slot
+Match                  ``trp_match``           Claim bits from the last four winners, pairwise winner
+Fit and extrapolation  ``trp_fit``             Reciprocal, velocities, arrival, position, width, valve mask
+Calendar               ``trp_calendar``        Macro, valid and lap array, booking classification
+Valve drain            ``trp_valve_drain``     Drain pointer, binding, resync and walk, valve port
+Track table            ``trp_track_table``     Records on two macros, host read, reset sweep
+Register file          ``trp_regs``            Configuration and counters, handshake responder
+AXI4-Lite bridge       ``trp_axi_bridge``      AXI4-Lite slave, toggle handshake, ``STATUS``
+Raw-line bus           ``trp_raw_pipe``        Two flop stages, no reset
+SRAM wrapper           ``trp_sram_2p``         Macro with BIST pins tied off, enables held low in scan
+Clock gate             ``trp_clock_gate``      sg13g2_slgcp_1 with ``scan_en`` on its test enable
+Reset synchronizer     ``trp_reset_sync``      Two flops, asynchronous assertion, ``scan_mode`` bypass
+Synchronizer           ``trp_sync``            Two flops
+=====================  ======================  ============================================================
 
 The match stage carries each slot's upper descriptor and index down the
 scoring stages beside its cost, so the winner's data is selected from the last

@@ -11,20 +11,22 @@ around the match stage's winner list (``u_match.list_*``). The run folders
 were under the build cache and are not kept; the records below hold the
 report lines.
 
-======  =====  ==================  ==========  ===========  ==========  ==========  ============  ====  ===========  ======  =======  ==========
-Run     Depth  Stage reached       Setup WNS   Setup TNS    Hold        Overflow    Router DRC    Util  Cell area    Placed  Match    Record
-                                   (ns)        (ns)         (ns)        (tracks)                  (%)   (um2)        cells   loop
-======  =====  ==================  ==========  ===========  ==========  ==========  ============  ====  ===========  ======  =======  ==========
-P1      8      detailed placement  -0.58       -5.9         \-          0.5% est.   \-            61.3  \-           57,946  \-       placement
-L1      8      detailed placement  -1.82       -305         \-          \-          \-            \-    \-           \-      \-       placement
-L3      8      detailed placement  +0.51       0            \-          \-          \-            \-    \-           \-      \-       placement
-L3-8    8      global route        \-          \-           \-          3,500-5,500 \-            \-    \-           \-      \-       routing
-L9      8      detailed route      \-          \-           \-          6           118 shorts    \-    \-           \-      \-       routing
-L10     8      GDS                 \-          \-           \-          \-          0             \-    \-           \-      \-       routing
-L11     6      GDS, sign-off part  \-          \-           \-          \-          0             \-    \-           \-      \-       signoff-l11-l13
-L13     6      GDS, sign-off part  +0.353 (s)  0            -0.012 (s)  1           0             59.5  890,126      54,806  +0.834   signoff-l11-l13
-======  =====  ==================  ==========  ===========  ==========  ==========  ============  ====  ===========  ======  =======  ==========
+====  =====  =====================  ==============  ==============  ==========  =================  ==========  ========  ===============  ============  ===============  ===============
+Run   Depth  Stage reached          Setup WNS (ns)  Setup TNS (ns)  Hold (ns)   Overflow (tracks)  Router DRC  Util (%)  Cell area (um2)  Placed cells  Match loop (ns)  Record
+====  =====  =====================  ==============  ==============  ==========  =================  ==========  ========  ===============  ============  ===============  ===============
+P1    8      detailed placement     -0.58           -5.9            \-          0.5% est.          \-          61.3      \-               57,946        \-               placement
+L1    8      detailed placement     -1.82           -305            \-          \-                 \-          \-        \-               \-            \-               placement
+L3    8      detailed placement     +0.51           0               \-          \-                 \-          \-        \-               \-            \-               placement
+L3-8  8      global route           \-              \-              \-          3,500-5,500        \-          \-        \-               \-            \-               routing
+L9    8      detailed route         \-              \-              \-          6                  118 shorts  \-        \-               \-            \-               routing
+L10   8      GDS                    \-              \-              \-          \-                 0           \-        \-               \-            \-               routing
+L11   6      GDS, partial sign-off  \-              \-              \-          \-                 0           \-        \-               \-            \-               signoff-l11-l13
+L13   6      GDS, partial sign-off  +0.353 (s)      0               -0.012 (s)  1                  0           59.5      890,126          54,806        +0.834 (p)       signoff-l11-l13
+S1    6      GDS, whole sign-off    +0.424 (s)      0               +0.038 (s)  \-                 0           59.5      888,218          54,732        +0.535           signoff-s1
+====  =====  =====================  ==============  ==============  ==========  =================  ==========  ========  ===============  ============  ===============  ===============
 
-(s) sign-off extraction. L13's match loop figure is at placement (winner list
+(s) sign-off extraction; (p) at placement. S1's match loop figure is from
+the final layout (the project's own script, placement wire estimate). L13's
+match loop figure is at placement (winner list
 to itself +0.835 ns, from the list +0.834 ns); after the clock tree the
 project's own measure read +0.213 ns on a depth-8 trial database.

@@ -8,9 +8,9 @@ in a calendar that the valve driver drains line by line. It is one flat IHP
 SG13G2 block, `sitges_trp`, at 7.0 ns, with seven
 RM_IHPSG13_2P_256x32_c2_bm_bist two-port SRAMs.
 
-![Routed layout, run L13](runs/sitges_trp_routed.png)
+![Routed layout, run S1](runs/sitges_trp_routed.png)
 
-The routed layout of run L13: the lower object table along the north edge, the
+The routed layout of run S1: the lower object table along the north edge, the
 upper object table and the track table in the south, the calendar in the east
 column, the match core and fit pipeline in the middle band.
 
@@ -21,29 +21,32 @@ Measured at the commit that adds this table; runs are described in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 210 ps | 7.0 ns, setup slack >= 0 | +0.353 ns | L13, sign-off extraction |
-| AXI4-Lite clock | 14.0 ns, timed with `clk` | included above | L13 |
-| Hold, fast corner | >= 0 | -0.012 ns, 1 of 14,339 endpoints (open) | L13 |
-| Scan shift, 25 MHz | setup and hold >= 0 | +26.86 ns, +0.088 ns | L13 |
-| Port budgets | 2.8 / 3.2 / 3.5 / 6.3 ns | in the SDC through mean arrival, met | L13, early sign-off in CI |
-| Outline | rectangle 1.6:1 | core 2050.08 x 1281.42 um (1.600) | L13 |
-| Starting utilization | 54% | 54.0% at the depth-8 derivation; about 52% at depth 6 (open) | flow/config.mk |
-| Routing layers | Metal2 to Metal5, TopMetal1 for supply | signal wires on Metal2 to Metal5 only | L13 |
-| Static IR drop | <= 3% per rail | not measured yet | \- |
+| Core clock, slow corner, 5% OCV, 210 ps | 7.0 ns, setup slack >= 0 | +0.424 ns | S1, sign-off |
+| AXI4-Lite clock | 14.0 ns, timed with `clk` | included above | S1 |
+| Hold, fast corner | >= 0 | +0.038 ns | S1, sign-off |
+| Scan shift, 25 MHz | setup and hold >= 0 | +26.83 ns, +0.083 ns | S1, sign-off |
+| Port budgets | 2.8 / 3.2 / 3.5 / 6.3 ns | met; port skew 0.062 ns | S1, sign-off |
+| Outline | rectangle 1.6:1 | core 2050.08 x 1281.42 um (1.600) | S1 |
+| Starting utilization | 54% | 52.4% (outline derived at depth 8; open) | S1, own script |
+| Routing layers | Metal2 to Metal5, TopMetal1 for supply | signal wires on Metal2 to Metal5 only | S1 |
+| Static IR drop | <= 3% per rail | 0.11% on VDD and VSS | S1, sign-off |
 | Throughput | >= 1000 lower objects per 1000 cycles | 1000 | bench, workload run |
-| Match loop | single cycle, slack reported | +0.834 ns at placement, no exception | L13 |
-| Size | about 31,000 placed cells | 54,806 (missed, see runs/sizing.rst) | L13 |
+| Match loop | single cycle, slack reported | +0.535 ns, no exception | S1, own script |
+| DRC, LVS | clean | clean | S1, sign-off |
+| Size | about 31,000 placed cells | 54,732 (missed, see runs/sizing.rst) | S1 |
 
 ## Status
 
-The block is **not signed off**. The RTL, testbench, constraints and the flow
-to GDS are in place; the bench passes on the RTL, the layout routes with no
-router violation, and the partial sign-off of L13 passes placement, grid,
-antenna, macros, electrical, clocks and routing. Open: one hold path at the
-fast corner (11.6 ps), the size target, the starting utilization after the
-depth change, IR drop, and the whole sign-off run with DRC, LVS, gate
-simulation, equivalence, crossings and power; see runs/ for each. The RTL is
-not frozen yet.
+The block is **not signed off**. The first whole sign-off from a clean
+checkout (run S1, at commit 4533cbb) passed 27 checks, DRC, LVS, gate
+simulation, equivalence, timing in both modes at every corner and IR drop
+among them, and failed structure, crossings and record. Structure and
+crossings were missing entries of the sign-off configuration, added since and
+passed on S1's build; the record file is added from S1's figures. Open: a
+whole sign-off run on the current commit, the starting utilization (52.4%
+against 54%, so the outline is to be derived again at RTL freeze), the size
+target, and four mutant survivors without a catching test. The RTL is not
+frozen yet. See [runs/signoff-s1.rst](runs/signoff-s1.rst).
 
 ## Running
 
