@@ -30,3 +30,8 @@ the final layout (the project's own script, placement wire estimate). L13's
 match loop figure is at placement (winner list
 to itself +0.835 ns, from the list +0.834 ns); after the clock tree the
 project's own measure read +0.213 ns on a depth-8 trial database.
+
+runs/signoff.csv holds the main figures of S1 for the sign-off's record
+check. It was written by the sign-off command itself (``signoff run
+signoff/sitges_trp.toml --only placement,slack,clocks,power,ir,routing
+--record``) on S1's build.
