@@ -113,3 +113,46 @@ layout-images:
 
 layout: layout-netlist layout-floorplan layout-place layout-check-placed layout-cts layout-route layout-final \
 	layout-images
+
+# Hand-off views of the final layout
+#
+# Each timing model is written in a laypnr session of its own with one
+# corner loaded, since with several the fast model gets slow delays. The
+# parasitics are those of the sign-off extraction, so run after sign-off.
+VIEWS_OUT ?= $(LAYOUT_WORK)/views
+VIEWS_PARASITICS ?= build/signoff/sitges_trp/parasitics
+VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEWS_MODES = func scan_shift
+VIEWS_THREADS = 2
+VIEWS_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+VIEWS_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
+views_libs.slow_1p08V_125C = $(VIEWS_PLATFORM)/sg13g2_stdcell_slow_1p08V_125C.lib $(VIEWS_SRAM)_slow_1p08V_125C.lib
+views_libs.typ_1p20V_25C = $(VIEWS_PLATFORM)/sg13g2_stdcell_typ_1p20V_25C.lib $(VIEWS_SRAM)_typ_1p20V_25C.lib
+views_libs.fast_1p32V_m40C = $(VIEWS_PLATFORM)/sg13g2_stdcell_fast_1p32V_m40C.lib $(VIEWS_SRAM)_fast_1p32V_m55C.lib
+
+# kind, name, corner
+views_session = mkdir -p $(VIEWS_OUT)/logs && \
+	VIEWS_KIND=$(1) VIEWS_NAME=$(2) VIEWS_OUT=$(abspath $(VIEWS_OUT)) \
+	VIEWS_DEF=$(abspath $(LAYOUT_FINAL)/sitges_trp.def) \
+	VIEWS_LEFS="$(LAYOUT_LEFS)" VIEWS_LIBS="$(views_libs.$(3))" \
+	VIEWS_SPEF=$(abspath $(VIEWS_PARASITICS)/$(3).spef) \
+	VIEWS_SDC=$(abspath $(LAYOUT_SDC)) \
+	$(LAYPNR) -exit -no_init -threads $(VIEWS_THREADS) flow/write_views.tcl > $(VIEWS_OUT)/logs/$(1)_$(2).log 2>&1 \
+	|| { tail -20 $(VIEWS_OUT)/logs/$(1)_$(2).log; exit 1; }
+
+.PHONY: layout-views $(addprefix layout-views-model-,$(VIEWS_CORNERS)) \
+	$(addprefix layout-views-constraints-,$(VIEWS_MODES))
+
+$(addprefix layout-views-model-,$(VIEWS_CORNERS)): layout-views-model-%:
+	$(call views_session,model,$*,$*)
+	test -s $(VIEWS_OUT)/sitges_trp_$*.lib
+
+$(addprefix layout-views-constraints-,$(VIEWS_MODES)): layout-views-constraints-%:
+	$(call views_session,constraints,$*,slow_1p08V_125C)
+	test -s $(VIEWS_OUT)/sitges_trp_$*.sdc
+
+layout-views: $(addprefix layout-views-model-,$(VIEWS_CORNERS)) $(addprefix layout-views-constraints-,$(VIEWS_MODES))
+	test -s $(VIEWS_OUT)/sitges_trp.lef
+	cp $(LAYOUT_FINAL)/sitges_trp.gds $(LAYOUT_FINAL)/sitges_trp.def $(VIEWS_OUT)/
+	cp $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_PARASITICS)/$(corner).spef) $(VIEWS_OUT)/
+	cd $(VIEWS_OUT) && sha256sum sitges_trp* *.spef > SHA256SUMS
