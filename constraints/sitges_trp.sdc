@@ -52,8 +52,12 @@ if {$mode eq "scan_shift"} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk axi_clk}]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+# The block's timing views are written without the input drivers, because a
+# timing model counts each port's driving cell into every arc.
+if {![info exists ::env(BLOCK_VIEWS)]} {
+    set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk axi_clk}]
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+}
 set_load 0.020 [get_ports {raw_out[*]}]
 set_load 0.010 [get_ports -filter "direction == output && name !~ raw_out*" *]
 

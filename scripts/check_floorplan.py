@@ -438,14 +438,15 @@ def check_keepouts(report, config, design, macros, boxes, netlist):
         for macro, macro_box in boxes.items():
             if gap(box, macro_box) < halo - 1e-3:
                 intruders.append(f"{name} near {macro}")
-        if not re.match(r"sg13g2_(buf|inv|tie|dlygate)", component["master"]):
+        # Fill and antenna cells of the routed layout carry no logic.
+        if not re.match(r"sg13g2_(buf|inv|tie|dlygate|fill_|antennanp)", component["master"]):
             for rect in soft_blockages:
                 if overlap(box, rect):
                     soft_cells.append(name)
                     break
     report.check(not intruders, "no cell inside a macro halo",
                  f"{len(intruders)}, such as {intruders[0]}" if intruders else "")
-    report.check(not soft_cells, "channels and the bus lane hold only buffers and tie cells",
+    report.check(not soft_cells, "channels and the bus lane hold only buffers, tie, fill and antenna cells",
                  f"{len(soft_cells)} other cells, such as {soft_cells[0]}" if soft_cells else
                  f"{len(soft_blockages)} soft blockages")
 

@@ -1,18 +1,30 @@
 #!/usr/bin/env bash
-# Sign-off of the final layout: the sign-off command, then the project's own checks.
+# Sign-off of the final layout: the sign-off command, then the project's own checks and the hand-off views.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 final=build/layout/final
 reports=build/layout/reports/ihp-sg13g2/sitges_trp/base
+out=build/signoff/sitges_trp
 failed=0
 
-signoff run signoff/sitges_trp.toml --out build/signoff/sitges_trp -j "${CORES:-8}" || failed=1
+signoff run signoff/sitges_trp.toml --out "$out" -j "${CORES:-8}" || failed=1
 
+# Own checks on the routed design
+python3 scripts/check_floorplan.py "$final/sitges_trp.def" flow/config.mk | tee "$final/check_floorplan.log" || failed=1
+make --no-print-directory layout-check-placed CHECK_PLACED_DEF="$final/sitges_trp.def" \
+    CHECK_PLACED_LOG="$final/check_routed.log" || failed=1
 python3 scripts/scan_shift_sim.py "$final/sitges_trp.v" "$reports/scan_chains.json" --work build/scan || failed=1
 make --no-print-directory sim-xprop XPROP_NETLIST="$final/sitges_trp.v" || failed=1
+
+# Layout figures with the sign-off extraction at the slow corner
 MEASURE_DEF="$final/sitges_trp.def" MEASURE_SYNTH=build/synth/sitges_trp.v \
-    openroad -no_init -exit scripts/measure_layout.tcl | tee build/layout/final/measure.log || failed=1
+    MEASURE_SPEF="$out/parasitics/slow_1p08V_125C.spef" \
+    openroad -no_init -exit scripts/measure_layout.tcl | tee "$final/measure.log" || failed=1
+grep -q '^FIGURE match_loop_slack_ns' "$final/measure.log" || { echo "measure: no match loop figure"; failed=1; }
+
+# Hand-off views from the sign-off extraction
+make --no-print-directory layout-views || failed=1
 
 if [ "$failed" -ne 0 ]; then
     echo "sign-off: a check failed or could not run"
