@@ -601,6 +601,10 @@ module sitges_trp_tb;
   int axi_taken_cycle;
   int axi_answer_cycle;
   bit axi_busy;
+
+  // The master keeps bready or rready low for this many axi_clk cycles once
+  // a response is offered, then raises it and takes the response.
+  int axi_response_wait;
   event axi_started;
 
   task automatic axi_idle();
@@ -618,16 +622,18 @@ module sitges_trp_tb;
     bit aw_now;
     bit w_now;
     bit b_now;
+    int b_wait;
     int waited;
     logic [1:0] answer;
     axi_tick();
+    b_wait = axi_response_wait;
     s_axi_awaddr <= address;
     s_axi_awprot <= 3'($urandom);
     s_axi_awvalid <= 1'b1;
     s_axi_wdata <= data;
     s_axi_wstrb <= strobe;
     s_axi_wvalid <= 1'b1;
-    s_axi_bready <= 1'b1;
+    s_axi_bready <= b_wait == 0;
     axi_start_cycle = cyc;
     -> axi_started;
     aw_open = 1'b1;
@@ -662,9 +668,14 @@ module sitges_trp_tb;
       w_now = w_open && s_axi_wready === 1'b1;
       if (aw_now) axi_taken_cycle = cyc + 2;
       if (!aw_open && !w_open && s_axi_bvalid === 1'b1) begin
-        b_now = 1'b1;
-        answer = s_axi_bresp;
-        axi_answer_cycle = cyc + 2;
+        if (b_wait > 0) begin
+          b_wait--;
+        end else begin
+          b_now = 1'b1;
+          answer = s_axi_bresp;
+          axi_answer_cycle = cyc + 2;
+          s_axi_bready <= 1'b1;
+        end
       end
       waited++;
       if (waited > AXI_TIMEOUT) begin
@@ -680,14 +691,16 @@ module sitges_trp_tb;
     bit ar_open;
     bit ar_now;
     bit r_now;
+    int r_wait;
     int waited;
     logic [1:0] answer;
     logic [31:0] value;
     axi_tick();
+    r_wait = axi_response_wait;
     s_axi_araddr <= address;
     s_axi_arprot <= 3'($urandom);
     s_axi_arvalid <= 1'b1;
-    s_axi_rready <= 1'b1;
+    s_axi_rready <= r_wait == 0;
     axi_start_cycle = cyc;
     -> axi_started;
     ar_open = 1'b1;
@@ -718,10 +731,15 @@ module sitges_trp_tb;
       ar_now = ar_open && s_axi_arready === 1'b1;
       if (ar_now) axi_taken_cycle = cyc + 2;
       if (!ar_open && s_axi_rvalid === 1'b1) begin
-        r_now = 1'b1;
-        answer = s_axi_rresp;
-        value = s_axi_rdata;
-        axi_answer_cycle = cyc + 2;
+        if (r_wait > 0) begin
+          r_wait--;
+        end else begin
+          r_now = 1'b1;
+          answer = s_axi_rresp;
+          value = s_axi_rdata;
+          axi_answer_cycle = cyc + 2;
+          s_axi_rready <= 1'b1;
+        end
       end
       waited++;
       if (waited > AXI_TIMEOUT) begin
@@ -1576,6 +1594,36 @@ module sitges_trp_tb;
     summary("release", bad, "STATUS through a reset, writes at assertion and release refused");
     wait_core_ready();
 
+    // responses that wait for a late bready or rready, SLVERR in core reset and OKAY after it
+    bad = 0;
+    axi_response_wait = 3;
+    tick(3);
+    rst_n <= 1'b0;
+    polls = 0;
+    do begin
+      read_reg(REG_STATUS, value);
+      polls++;
+    end while (!value[0] && polls < 64);
+    axi_write(REG_EJECT_MASK, 32'h0000_4321, 4'hF, b_resp);
+    axi_read(REG_ID, s_data, s_resp);
+    if (b_resp != RESP_SLVERR || s_resp != RESP_SLVERR || s_data != 0) begin
+      bad++;
+      fail($sformatf("held responses in core reset: write %s, read %s with %08h", resp_name(b_resp),
+                     resp_name(s_resp), s_data));
+    end
+    rst_n <= 1'b1;
+    wait_core_ready();
+    axi_write(REG_EJECT_MASK, 32'h0000_4321, 4'hF, b_resp);
+    axi_read(REG_EJECT_MASK, value, s_resp);
+    if (b_resp != RESP_OKAY || s_resp != RESP_OKAY || value != 32'h0000_4321) begin
+      bad++;
+      fail($sformatf("held responses after the reset: write %s, read %s with %08h", resp_name(b_resp),
+                     resp_name(s_resp), value));
+    end
+    write_reg(REG_EJECT_MASK, reset_value(REG_EJECT_MASK));
+    axi_response_wait = 0;
+    summary("held_response", bad, "SLVERR and then OKAY held three axi_clk cycles before bready and rready");
+
     // reset_post from an empty block
     load_case("reset_post");
     expect_case_alone();
@@ -1829,6 +1877,34 @@ module sitges_trp_tb;
     write_reg(REG_BAR, 32'h0000_0200);
   endtask
 
+  // Every configuration field and TRACK_INDEX, written first with each bit
+  // turned from its reset value and then with the reset value. All are read
+  // back after each round, so a field that another write reaches also fails.
+  function automatic logic [11:0] field_address(input int index);
+    return index < 12 ? REG_FALL + 12'(4 * index) : REG_TRACK_INDEX;
+  endfunction
+
+  task automatic config_fields(inout int bad);
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [31:0] written;
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i <= 12; i++) begin
+        address = field_address(i);
+        write_reg(address, round == 0 ? ~reset_value(address) : reset_value(address));
+      end
+      for (int i = 0; i <= 12; i++) begin
+        address = field_address(i);
+        written = round == 0 ? ~reset_value(address) : reset_value(address);
+        read_reg(address, value);
+        if (value !== (written & field_mask(address))) begin
+          bad++;
+          fail($sformatf("register %03h reads %08h after writing %08h", address, value, written));
+        end
+      end
+    end
+  endtask
+
   // A write and a read offered together: the write goes first, and the read
   // is taken only after the write's response.
   task automatic write_read_together(inout int bad);
@@ -1927,8 +2003,9 @@ module sitges_trp_tb;
     wait_core_ready();
     bad = 0;
     register_rules(bad);
+    config_fields(bad);
     write_read_together(bad);
-    summary("registers", bad, "unlisted addresses, read-only writes, strobes, write before read");
+    summary("registers", bad, "unlisted addresses, read-only writes, every field, strobes, write before read");
 
     // clean access lengths in clk cycles
     axi_write(REG_BAR, 32'h0000_0200, 4'hF, resp);
@@ -2283,6 +2360,23 @@ module sitges_trp_tb;
     settle();
     craft_accept(last_ref + 20'(bar_lead_now), 12);
 
+    // a booking 252 lines ahead, at calendar address F0, stays valid while
+    // the drain sends the lines from address F4 up to it. A bar ratio of
+    // 1638 puts the arrival 256 lines after the lower, so its reference
+    // stays just behind the drain.
+    valve_take_words(int'(8'hF4 - craft_p[7:0]));
+    craft_p = valve_line;
+    write_reg(REG_BAR, 32'd1638);
+    config_shadow[(REG_BAR - REG_FALL) >> 2] = 32'd1638;
+    pair(craft_p + 20'd252, 16'h0C80, 4'd14);
+    last_ref = pair_lower[0][63:44];
+    send_uppers_of_pairs();
+    send_lowers_of_pairs();
+    settle();
+    craft_accept(last_ref + 20'(bar_lead_now), 256);
+    write_reg(REG_BAR, reset_value(REG_BAR));
+    config_shadow[(REG_BAR - REG_FALL) >> 2] = reset_value(REG_BAR);
+
     // booked at 255 lines ahead, past the horizon at 256, and two lines skipped by a forward resync
     pair(craft_p + 20'd100, 16'h0400, 4'd8);
     pair(craft_p + 20'd120, 16'h0900, 4'd9);
@@ -2381,7 +2475,7 @@ module sitges_trp_tb;
     end
     craft_accept(last_ref + 20'(bar_lead_now), 8);
 
-    if (valve_nonzero != 4) fail($sformatf("%0d non-zero valve words, the crafted bookings give 4", valve_nonzero));
+    if (valve_nonzero != 5) fail($sformatf("%0d non-zero valve words, the crafted bookings give 5", valve_nonzero));
     valve_summary("collisions");
     check_counters("collisions");
     check_tracks("collisions");
@@ -2476,6 +2570,7 @@ module sitges_trp_tb;
     b_hold_q = 1'b0;
     r_hold_q = 1'b0;
     axi_busy = 1'b0;
+    axi_response_wait = 0;
     throughput_ok = 1'b0;
     throughput = 0;
     expect_records = 0;
