@@ -33,17 +33,16 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Floorplan
 #
-# Outline at 54% starting utilization and 1.6:1, frozen here:
-#   cells 0.7457 mm2 from the first synthesis of the complete RTL
-#   (WINDOW_DEPTH 8, 1.4196 mm2 with the macros) plus 7 macros of
-#   702.83 x 136.97 um = 0.6739 mm2, so the core is 1.4196 / 0.54 = 2.6288 mm2,
-#   2051 x 1282 um at 1.6:1.
-#   Snapped to the cell grid: 4271 sites of 0.48 um by 339 rows of 3.78 um
-#   = 2050.08 x 1281.42 um (2.6270 mm2, aspect 1.600, utilization 54.0%).
+# Outline at 54% starting utilization and 1.6:1, frozen with the RTL:
+#   synthesized cells 0.7037 mm2 (WINDOW_DEPTH 6) plus 7 macros of
+#   702.83 x 136.97 um = 0.6739 mm2, so the core is 1.3775 / 0.54 = 2.5510 mm2,
+#   2020 x 1263 um at 1.6:1.
+#   Snapped to the cell grid: 4209 sites of 0.48 um by 334 rows of 3.78 um
+#   = 2020.32 x 1262.52 um (2.5507 mm2, aspect 1.600, utilization 54.0%).
 #   The die adds 10.08 um (21 sites) in x and 11.34 um (3 rows) in y on each
 #   side, so that the core stays on the site and row grid.
-export DIE_AREA = 0 0 2070.24 1304.10
-export CORE_AREA = 10.08 11.34 2060.16 1292.76
+export DIE_AREA = 0 0 2040.48 1285.20
+export CORE_AREA = 10.08 11.34 2030.40 1273.86
 export TARGET_UTILIZATION = 54
 export UTILIZATION_TOLERANCE = 3
 export CORE_ASPECT = 1.6
@@ -98,6 +97,7 @@ export SETUP_SLACK_MARGIN = 0.05
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_prepare.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_cleanup.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 

@@ -3,6 +3,7 @@
 # Pin swaps and rebuilt cones are left out here, so that the placed netlist
 # stays close enough to synthesis for the equivalence check to prove it.
 
+source [file join [file dirname [info script]] corner_rc.tcl]
 estimate_parasitics -placement
 repair_timing_helper -setup -skip_pin_swap
 
