@@ -17,7 +17,8 @@ help:
 	@echo "make bench          bench on the RTL through the sign-off command"
 	@echo "make depths         burst case at WINDOW_DEPTH 6, 8 and 10"
 	@echo "make place          synthesis and layout through placement"
-	@echo "make signoff        every stage to GDS, then the whole sign-off"
+	@echo "make signoff        every stage to GDS, the whole sign-off, own checks and views"
+	@echo "make views          hand-off views again, from the final layout and sign-off"
 
 # Reference model and its cases
 cases:
@@ -32,7 +33,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench -j $(CORES)
 
 bench-ci:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci -j $(CORES)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci -j $(CORES)
 
 depths:
 	tests/run_depths.sh
@@ -56,7 +57,7 @@ signoff: synth
 	$(MAKE) layout
 	scripts/signoff.sh
 
-# Hand-off views, from the final layout
+# Hand-off views, from the final layout and the sign-off extraction
 views:
 	$(MAKE) layout-views
 

@@ -485,14 +485,13 @@ Floorplan
 =========
 
 The macros set much of the area. Seven macros of 702.83 by 136.97 um take
-0.674 mm\ :sup:`2`. The plan estimated 0.53 mm\ :sup:`2` of cells; the first
-synthesis of the complete RTL (depth 8) gave 0.746 mm\ :sup:`2`, so 54%
-starting utilization needs a core of (0.746 + 0.674) / 0.54 = 2.629
-mm\ :sup:`2`, which at 1.6:1 and on the cell grid (0.48 um sites, 3.78 um
-rows) is 2050.08 by 1281.42 um. The die adds a 10.08 um margin in x and
-11.34 um in y on each side (2070.24 by 1304.10 um). At depth 6 synthesis gives
-0.703 mm\ :sup:`2` of cells, and this outline starts at 52.4%; for 54% it
-would shrink to 2020.32 by 1262.52 um. The outline is frozen at RTL freeze.
+0.674 mm\ :sup:`2`. The plan estimated 0.53 mm\ :sup:`2` of cells, and the
+synthesis of the frozen RTL (depth 6) gives 0.704 mm\ :sup:`2`, so 54%
+starting utilization needs a core of (0.704 + 0.674) / 0.54 = 2.551
+mm\ :sup:`2`. At 1.6:1 and on the cell grid (0.48 um sites, 3.78 um rows)
+that is 4209 sites by 334 rows, 2020.32 by 1262.52 um (54.0%). The die adds a
+10.08 um margin in x and 11.34 um in y on each side, 2040.48 by 1285.20 um.
+This outline was frozen with the RTL (see RTL freeze below).
 
 ::
 
@@ -534,3 +533,14 @@ calendar's Metal4 stripes run east-west, parallel to Metal5, so it has a macro
 grid of its own: TopMetal1 straps with stacked vias down to its Metal4 stripes,
 at least one over each of its VDD!, VDDARRAY! and VSS! bands. TopMetal2 belongs
 to the chip. Static IR drop stays within 3% on each rail.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit cdcf11d, the last change to rtl/ (WINDOW_DEPTH 6
+with the self-checking testbench). The first full pass to GDS and sign-off
+called for no RTL change, so the freeze stands at that commit, and the outline
+in the floorplan section is frozen with it. From the freeze on, an RTL change
+needs a reason from a report, a review finding or a failing test, given in the
+commit message and the run record. Coverage of lines and branches runs in CI
+from the freeze on, with the bench and the mutant draw.
