@@ -82,8 +82,8 @@ lines / branches covered       99.7% / 97.9%
 
 The project's own checks ran after the sign-off on the final netlist and DEF:
 
-* scan shift simulation: all eight chains shift through in their length (1,063
-  or so flops on each of chains 0 to 6, 145 on chain 7, 6,983 in all), and no
+* scan shift simulation: all eight chains shift through in their length (976
+  or 977 flops on each of chains 0 to 6, 145 on chain 7, 6,983 in all), and no
   macro enable was high or unknown while shifting;
 * four-state reset check: every control output known from reset on (417
   samples);

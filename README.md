@@ -54,13 +54,33 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It checks the reference model and its cases, runs the bench with mutants
-through the sign-off command, synthesizes, places (floorplan, grid, scan,
-placement), checks the placed design against the floorplan and scan targets,
-proves the placed netlist equal to the RTL, and runs the early sign-off on the
-placed DEF. `make signoff` builds every stage to GDS and runs the whole
-sign-off and the project's own checks (scan shift simulation, reset X
-simulation, layout figures).
+It checks the reference model and its cases, runs the bench with coverage
+and mutants through the sign-off command, synthesizes, places (floorplan,
+grid, scan, placement), checks the placed design against the floorplan and
+scan targets, proves the placed netlist equal to the RTL, and runs the early
+sign-off on the placed DEF. `make signoff` builds every stage to GDS and runs
+the whole sign-off, then the project's own checks (floorplan, scan and
+placed-design checks on the routed DEF, scan shift simulation, reset X
+simulation, layout figures with the sign-off extraction) and writes the
+hand-off views.
+
+## Hand-off views
+
+`make signoff` ends with `make views`, which writes these to
+build/layout/views from the final layout and the sign-off extraction:
+
+| File | Content |
+|---|---|
+| sitges_trp.gds, sitges_trp.def | final layout |
+| sitges_trp.lef | abstract: signal pins on Metal2 and Metal3, supply pins on TopMetal1, Metal1 to TopMetal1 blocked over the die (TopMetal2 is free) |
+| sitges_trp.v, sitges_trp_pg.v | final netlist, without and with supply connections |
+| sitges_trp_slow_1p08V_125C.lib, _typ_1p20V_25C.lib, _fast_1p32V_m40C.lib | timing models, each written with only its corner loaded |
+| slow_1p08V_125C.spef, typ_1p20V_25C.spef, fast_1p32V_m40C.spef | parasitics of the sign-off extraction |
+| sitges_trp_func.sdc, sitges_trp_scan_shift.sdc | constraints of each mode as applied after the clock tree |
+| SHA256SUMS | checksums of the above |
+
+The timing models leave out the input drivers of the constraints, since a
+model would count a driving cell into every arc.
 
 Needed on the machine: the sign-off command `signoff`, the IHP SG13G2 PDK
 (`PDK_ROOT`), OpenROAD-flow-scripts (`FLOW_HOME`), OpenROAD, Verilator,
