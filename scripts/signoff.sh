@@ -8,7 +8,8 @@ reports=build/layout/reports/ihp-sg13g2/sitges_trp/base
 out=build/signoff/sitges_trp
 failed=0
 
-signoff run signoff/sitges_trp.toml --out "$out" -j "${CORES:-8}" || failed=1
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run (never in CI)
+signoff run signoff/sitges_trp.toml --out "$out" -j "${CORES:-8}" ${SIGNOFF_ARGS:-} || failed=1
 
 # Own checks on the routed design
 python3 scripts/check_floorplan.py "$final/sitges_trp.def" flow/config.mk | tee "$final/check_floorplan.log" || failed=1
