@@ -69,9 +69,11 @@ if {[file isfile $spef_file]} {
 
 # Clocks propagate through the tree once there is one. Before the tree a
 # clock net still drives thousands of sinks, so the clocks stay ideal.
+# The fanout of a net counts its loads, not its driver.
 set fanout 0
 foreach net [lsort -unique [get_nets -quiet -of_objects [all_registers -clock_pins]]] {
-    set fanout [expr {max($fanout, [llength [get_pins -quiet -of_objects $net]])}]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set fanout [expr {max($fanout, [llength $loads])}]
 }
 set clock_tree [expr {$fanout <= 64}]
 if {$clock_tree} {
