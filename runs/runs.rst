@@ -23,15 +23,25 @@ L10   8      GDS                    \-              \-              \-          
 L11   6      GDS, partial sign-off  \-              \-              \-          \-                 0           \-        \-               \-            \-               signoff-l11-l13
 L13   6      GDS, partial sign-off  +0.353 (s)      0               -0.012 (s)  1                  0           59.5      890,126          54,806        +0.834 (p)       signoff-l11-l13
 S1    6      GDS, whole sign-off    +0.424 (s)      0               +0.038 (s)  \-                 0           59.5      888,218          54,732        +0.535           signoff-s1
+L14   6      GDS                    +0.59 (f)       \-              \-          \-                 0           \-        \-               \-            \-               signoff-s2
+L15   6      GDS                    \-              \-              \-          \-                 0           \-        \-               \-            \-               signoff-s2
+S2    6      GDS, whole sign-off    \-              \-              -0.038 (s)  \-                 \-          \-        \-               \-            \-               signoff-s2
+L16   6      GDS, partial sign-off  +0.711 (s)      0               +0.057 (s)  \-                 0           \-        \-               \-            \-               signoff-s2
+L17   6      GDS, partial sign-off  +0.701 (s)      0               +0.065 (s)  \-                 0           62.1      910,081          55,675        \-               signoff-s2
+S3    6      GDS, whole sign-off    +0.701 (s)      0               +0.065 (s)  \-                 0           62.1      910,081          55,675        +0.888 (s)       signoff-s3-s4
+S4    6      GDS, whole sign-off    +0.701 (s)      0               +0.065 (s)  \-                 0           62.1      910,081          55,675        +0.888 (s)       signoff-s3-s4
 ====  =====  =====================  ==============  ==============  ==========  =================  ==========  ========  ===============  ============  ===============  ===============
 
-(s) sign-off extraction; (p) at placement. S1's match loop figure is from
-the final layout (the project's own script, placement wire estimate). L13's
-match loop figure is at placement (winner list
-to itself +0.835 ns, from the list +0.834 ns); after the clock tree the
-project's own measure read +0.213 ns on a depth-8 trial database.
+(s) sign-off extraction; (p) at placement; (f) the flow's own final report.
+S1's match loop figure is from the final layout (the project's own script,
+placement wire estimate); from S3 on, that script reads the sign-off
+extraction of the slow corner. L13's match loop figure is at placement
+(winner list to itself +0.835 ns, from the list +0.834 ns); after the clock
+tree the project's own measure read +0.213 ns on a depth-8 trial database.
+L17 is the layout of S3 and S4, built again by each from a clean checkout;
+both gave the same figures.
 
-runs/signoff.csv holds the main figures of S1 for the sign-off's record
-check. It was written by the sign-off command itself (``signoff run
-signoff/sitges_trp.toml --only placement,slack,clocks,power,ir,routing
---record``) on S1's build.
+runs/signoff.csv holds the main figures of S4 for the sign-off's record
+check. It was written by the sign-off command itself during S4 (``make
+signoff`` with ``SIGNOFF_ARGS=--record``, which passes ``--record`` to the
+whole run), so it lists every figure of the record.

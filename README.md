@@ -8,45 +8,61 @@ in a calendar that the valve driver drains line by line. It is one flat IHP
 SG13G2 block, `sitges_trp`, at 7.0 ns, with seven
 RM_IHPSG13_2P_256x32_c2_bm_bist two-port SRAMs.
 
-![Routed layout, run S1](runs/sitges_trp_routed.png)
+![Routed layout, run S4](runs/sitges_trp_routed.png)
 
-The routed layout of run S1: the lower object table along the north edge, the
+The routed layout of run S4: the lower object table along the north edge, the
 upper object table and the track table in the south, the calendar in the east
 column, the match core and fit pipeline in the middle band.
 
 ## Targets
 
-Measured at the commit that adds this table; runs are described in
-[runs/runs.rst](runs/runs.rst).
+Measured in run S4 (`make signoff` from a clean checkout of commit 453c4db,
+with the RTL frozen at cdcf11d); runs are described in
+[runs/runs.rst](runs/runs.rst) and S4 in
+[runs/signoff-s3-s4.rst](runs/signoff-s3-s4.rst).
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 210 ps | 7.0 ns, setup slack >= 0 | +0.424 ns | S1, sign-off |
-| AXI4-Lite clock | 14.0 ns, timed with `clk` | included above | S1 |
-| Hold, fast corner | >= 0 | +0.038 ns | S1, sign-off |
-| Scan shift, 25 MHz | setup and hold >= 0 | +26.83 ns, +0.083 ns | S1, sign-off |
-| Port budgets | 2.8 / 3.2 / 3.5 / 6.3 ns | met; port skew 0.062 ns | S1, sign-off |
-| Outline | rectangle 1.6:1 | core 2050.08 x 1281.42 um (1.600) | S1 |
-| Starting utilization | 54% | 52.4% (outline derived at depth 8; open) | S1, own script |
-| Routing layers | Metal2 to Metal5, TopMetal1 for supply | signal wires on Metal2 to Metal5 only | S1 |
-| Static IR drop | <= 3% per rail | 0.11% on VDD and VSS | S1, sign-off |
+| Core clock, slow corner, 5% OCV, 210 ps | 7.0 ns, setup slack >= 0 | +0.701 ns (typical +1.808, fast +2.439) | sign-off |
+| AXI4-Lite clock | 14.0 ns, timed with `clk` | included above | sign-off |
+| Hold, fast corner | >= 0 | +0.065 ns (typical +0.159, slow +0.217) | sign-off |
+| Scan shift, 25 MHz | setup and hold >= 0 | setup +26.904 ns, hold +0.081 ns (fast) | sign-off |
+| Port budgets | 2.8 / 3.2 / 3.5 / 6.3 ns | met; port skew 0.092 ns | sign-off |
+| Clock trees | fanout <= 8, balanced, port registers near their mean | skew 0.163 ns, latency 1.529 ns; `clk` minus `axi_clk` at the port registers 0.017 ns | sign-off, own script |
+| Outline | rectangle 1.6:1 | core 2020.32 x 1262.52 um (1.600), die 2040.48 x 1285.20 um | own script |
+| Starting utilization | 54% | 54.01% | own script |
+| Routing layers | Metal2 to Metal5, TopMetal1 for supply | signal wires on Metal2 to Metal5 only | sign-off |
+| Static IR drop | <= 3% per rail | 0.133% VSS, 0.092% VDD | sign-off |
 | Throughput | >= 1000 lower objects per 1000 cycles | 1000 | bench, workload run |
-| Match loop | single cycle, slack reported | +0.535 ns, no exception | S1, own script |
-| DRC, LVS | clean | clean | S1, sign-off |
-| Size | about 31,000 placed cells | 54,732 (missed, see runs/sizing.rst) | S1 |
+| Match loop | single cycle, slack reported | +0.888 ns, no exception | own script, sign-off extraction |
+| DRC, LVS | clean | 0 markers of 862 rules; 10 of 10 | sign-off |
+| Coverage | >= 90% lines and branches | 99.7% lines, 98.5% branches | sign-off |
+| Size | about 31,000 placed cells | 55,675 (missed, see runs/sizing.rst) | sign-off |
 
 ## Status
 
-The block is **not signed off**. The first whole sign-off from a clean
-checkout (run S1, at commit 4533cbb) passed 27 checks, DRC, LVS, gate
-simulation, equivalence, timing in both modes at every corner and IR drop
-among them, and failed structure, crossings and record. Structure and
-crossings were missing entries of the sign-off configuration, added since and
-passed on S1's build; the record file is added from S1's figures. Open: a
-whole sign-off run on the current commit, the starting utilization (52.4%
-against 54%, so the outline is to be derived again at RTL freeze), the size
-target, and four mutant survivors without a catching test. The RTL is not
-frozen yet. See [runs/signoff-s1.rst](runs/signoff-s1.rst).
+Run S4 signed the block off: `SIGNOFF PASS` with 29 checks passed and
+frozen, rebuilt, levels, faults and record not applicable (record was
+written by that run). The project's own checks on the routed design passed
+too: floorplan and scan checks, the scan shift simulation through all eight
+chains with no memory enabled while shifting, the four-state reset
+simulation, and the layout figures above.
+
+The RTL is frozen at commit cdcf11d, as the specification's section "RTL
+freeze" says, and the outline with it: core 2020.32 x 1262.52 um, die
+2040.48 x 1285.20 um (2.6224 mm2), for 54% starting utilization. From the
+freeze on, an RTL change needs a reason from a report, a review finding or a
+failing test, and CI runs the bench with coverage and the mutant draw.
+
+Open or missed:
+
+* the size target: about 31,000 placed cells asked, 55,675 placed at the
+  smallest allowed table depth (runs/sizing.rst);
+* three mutants survive the bench (the configuration gate's clock, the
+  calendar's sweep_armed, the acknowledge toggle's clear value); each is
+  listed with its reason in runs/bench.rst;
+* the stricter antenna deck is a probe outside `make signoff` (0 markers on
+  S4's GDS).
 
 ## Running
 
