@@ -87,3 +87,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_objects_per_kcycle"
 min = 1000
+
+# Outline frozen with the RTL: die 2040.48 x 1285.20 um, 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 2622425
