@@ -44,7 +44,7 @@ place: synth
 
 check-floorplan:
 	$(MAKE) layout-check
-	scripts/test_check_floorplan.sh $(LAYOUT_RESULTS)/3_place.odb.def
+	scripts/test_check_floorplan.sh $(LAYOUT_RESULTS)/3_place.odb.def flow/config.mk $(SYNTH_NETLIST)
 
 eq-placed:
 	$(MAKE) synth-eq-placed PLACED_NETLIST=$(LAYOUT_RESULTS)/3_place.v

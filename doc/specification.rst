@@ -493,6 +493,12 @@ that is 4209 sites by 334 rows, 2020.32 by 1262.52 um (54.0%). The die adds a
 10.08 um margin in x and 11.34 um in y on each side, 2040.48 by 1285.20 um.
 This outline was frozen with the RTL (see RTL freeze below).
 
+Starting utilization is the area of the synthesized netlist's cells and
+macros, each at its LEF size, over the core area. Scan replacement, buffers,
+repair, the clock tree and ties are added later and count only in the placed
+utilization. The floorplan check and the layout figures both compute it this
+way from the synthesized netlist, and it must lie within 54 +- 3%.
+
 ::
 
     north  | lower object table (2 macros, R0)      | AXI, clocks, resets |

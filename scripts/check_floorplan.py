@@ -11,11 +11,6 @@ import sys
 SITE_GRID_UM = 0.005
 SIGNAL_LAYERS = ("Metal2", "Metal3", "Metal4", "Metal5")
 
-# Cells that the flow adds after synthesis, by the names it gives them
-FLOW_CELL = re.compile(
-    r"^(input|output|load_slew|max_cap|max_length|wire|split|rebuffer|place|hold|fanout|clkbuf|clkload|"
-    r"delaybuf|TAP_|FILLER_|PHY_|ANTENNA_)\d*")
-
 MATCH_CORE = re.compile(r"^(u_window|g_cost\\?\[\d+\\?\]|u_match)[./]")
 
 # Macro slots: unit, RAM and the edge its pins must face
@@ -111,6 +106,13 @@ def read_lef(path, macros):
 
 
 # DEF
+
+def read_netlist_cells(path):
+    """Masters of the cells in a flat netlist, one entry per instance."""
+    with open(path) as stream:
+        text = stream.read()
+    return re.findall(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+\S", text, re.M)
+
 
 def read_def(path):
     text = open(path).read()
@@ -308,7 +310,7 @@ class Netlist:
         return None
 
 
-def check_outline(report, config, design, macros):
+def check_outline(report, config, design, macros, netlist_cells):
     die = design["die"]
     units = design["units"]
     config_core = tuple(float(v) for v in config["CORE_AREA"].split())
@@ -331,7 +333,6 @@ def check_outline(report, config, design, macros):
 
     core_area = width * height
     macro_area = 0.0
-    start_area = 0.0
     placed_area = 0.0
     for name, component in design["components"].items():
         master = macros.get(component["master"])
@@ -340,23 +341,34 @@ def check_outline(report, config, design, macros):
         area = master["size"][0] * master["size"][1]
         if master["class"] == "BLOCK":
             macro_area += area
+        elif not re.search(r"fill|decap|tap", component["master"]):
+            placed_area += area
+
+    # Starting utilization is defined on the synthesized netlist: its cells
+    # and macros at their LEF sizes, over the core.
+    start_area = 0.0
+    start_macro_area = 0.0
+    unknown = set()
+    for master_name in netlist_cells:
+        master = macros.get(master_name)
+        if master is None:
+            unknown.add(master_name)
             continue
-        if re.search(r"fill|decap|tap", component["master"]):
-            continue
-        placed_area += area
-        if FLOW_CELL.match(name):
-            continue
-        plain = re.sub(r"^sg13g2_sdf", "sg13g2_df", component["master"])
-        plain_master = macros.get(plain, master)
-        start_area += plain_master["size"][0] * plain_master["size"][1]
+        area = master["size"][0] * master["size"][1]
+        if master["class"] == "BLOCK":
+            start_macro_area += area
+        else:
+            start_area += area
+    report.check(netlist_cells and not unknown, "synthesized netlist read",
+                 f"{len(netlist_cells)} cells" + (f", no LEF for {' '.join(sorted(unknown))}" if unknown else ""))
     target = float(config["TARGET_UTILIZATION"])
     tolerance = float(config["UTILIZATION_TOLERANCE"])
-    start = 100 * (start_area + macro_area) / core_area
+    start = 100 * (start_area + start_macro_area) / core_area
     placed = 100 * (placed_area + macro_area) / core_area
     report.check(abs(start - target) <= tolerance, "starting utilization",
-                 f"{start:.1f}% (target {target:.0f} +- {tolerance:.0f}%; synthesized cells, scan flops "
-                 f"counted as plain flops, and macros over the core)")
-    report.note(f"placed utilization {placed:.1f}% with scan flops and the flow's buffers; "
+                 f"{start:.2f}% (target {target:.0f} +- {tolerance:.0f}%; synthesized cells "
+                 f"{start_area / 1e6:.4f} mm2 and macros {start_macro_area / 1e6:.4f} mm2 over the core)")
+    report.note(f"placed utilization {placed:.1f}% with scan flops and the flow's cells; "
                 f"cells {placed_area / 1e6:.4f} mm2, macros {macro_area / 1e6:.4f} mm2, core {core_area / 1e6:.4f} mm2")
     return core
 
@@ -700,6 +712,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed DEF")
     parser.add_argument("config", help="flow/config.mk")
+    parser.add_argument("netlist", help="synthesized netlist")
     parser.add_argument("--lef", action="append", default=[], help="extra LEF (default: platform and SRAM LEFs)")
     args = parser.parse_args()
 
@@ -716,7 +729,7 @@ def main():
     design = read_def(args.def_file)
     netlist = Netlist(design, macros)
 
-    core = check_outline(report, config, design, macros)
+    core = check_outline(report, config, design, macros, read_netlist_cells(args.netlist))
     boxes = check_macros(report, config, design, macros, core, netlist)
     check_keepouts(report, config, design, macros, boxes, netlist)
     check_pins(report, config, design, boxes)

@@ -12,7 +12,7 @@ failed=0
 signoff run signoff/sitges_trp.toml --out "$out" -j "${CORES:-8}" ${SIGNOFF_ARGS:-} || failed=1
 
 # Own checks on the routed design
-python3 scripts/check_floorplan.py "$final/sitges_trp.def" flow/config.mk | tee "$final/check_floorplan.log" || failed=1
+python3 scripts/check_floorplan.py "$final/sitges_trp.def" flow/config.mk build/synth/sitges_trp.v | tee "$final/check_floorplan.log" || failed=1
 make --no-print-directory layout-check-placed CHECK_PLACED_DEF="$final/sitges_trp.def" \
     CHECK_PLACED_LOG="$final/check_routed.log" || failed=1
 python3 scripts/scan_shift_sim.py "$final/sitges_trp.v" "$reports/scan_chains.json" --work build/scan || failed=1
