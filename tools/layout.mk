@@ -86,7 +86,7 @@ layout-check-placed:
 
 # Floorplan rules and the placed-design checks, on the placed layout
 layout-check: layout-check-placed
-	python3 scripts/check_floorplan.py $(LAYOUT_RESULTS)/3_place.odb.def flow/config.mk
+	python3 scripts/check_floorplan.py $(LAYOUT_RESULTS)/3_place.odb.def flow/config.mk $(SYNTH_NETLIST)
 
 layout-cts:
 	$(LAYOUT_FLOW) cts
