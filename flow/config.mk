@@ -103,7 +103,8 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # Finishing
 #
-# Decap cells are left out of the fill because they break rule M1.b. Metal
+# Decap cells take every gap of four sites or more, and fill cells the rest.
+# Signal routing starts on Metal2, so the decaps' Metal1 meets no wire. Metal
 # density fill is left to the chip.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_decap_4 sg13g2_decap_8
 export USE_FILL = 0

@@ -32,8 +32,8 @@ ORIENT = {
     "E": lambda x, y: (y, -x),
     "FN": lambda x, y: (-x, y),
     "FS": lambda x, y: (x, -y),
-    "FW": lambda x, y: (-y, -x),
-    "FE": lambda x, y: (y, x),
+    "FW": lambda x, y: (y, x),
+    "FE": lambda x, y: (-y, -x),
 }
 EDGE = {"south": (0, -1), "north": (0, 1), "west": (-1, 0), "east": (1, 0)}
 EDGE_NAME = {vector: name for name, vector in EDGE.items()}
@@ -450,15 +450,15 @@ def check_keepouts(report, config, design, macros, boxes, netlist):
         for macro, macro_box in boxes.items():
             if gap(box, macro_box) < halo - 1e-3:
                 intruders.append(f"{name} near {macro}")
-        # Fill and antenna cells of the routed layout carry no logic.
-        if not re.match(r"sg13g2_(buf|inv|tie|dlygate|fill_|antennanp)", component["master"]):
+        # Fill, decap and antenna cells of the routed layout carry no logic.
+        if not re.match(r"sg13g2_(buf|inv|tie|dlygate|fill_|decap_|antennanp)", component["master"]):
             for rect in soft_blockages:
                 if overlap(box, rect):
                     soft_cells.append(name)
                     break
     report.check(not intruders, "no cell inside a macro halo",
                  f"{len(intruders)}, such as {intruders[0]}" if intruders else "")
-    report.check(not soft_cells, "channels and the bus lane hold only buffers, tie, fill and antenna cells",
+    report.check(not soft_cells, "channels and the bus lane hold only buffers, tie, fill, decap and antenna cells",
                  f"{len(soft_cells)} other cells, such as {soft_cells[0]}" if soft_cells else
                  f"{len(soft_blockages)} soft blockages")
 
@@ -704,8 +704,7 @@ def check_layers(report, config, design):
     top2 = "TopMetal2" in design["special_layers"] or "TopMetal2" in design["wire_layers"]
     report.check(not top2, "nothing drawn on TopMetal2")
     fills = config.get("FILL_CELLS", "").split()
-    report.check(fills and not [cell for cell in fills if "decap" in cell], "fill cells without decap",
-                 " ".join(fills))
+    report.check([cell for cell in fills if "decap" in cell], "fill with decap cells", " ".join(fills))
 
 
 def main():

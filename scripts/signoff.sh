@@ -24,6 +24,9 @@ MEASURE_DEF="$final/sitges_trp.def" MEASURE_SYNTH=build/synth/sitges_trp.v \
     openroad -no_init -exit scripts/measure_layout.tcl | tee "$final/measure.log" || failed=1
 grep -q '^FIGURE match_loop_slack_ns' "$final/measure.log" || { echo "measure: no match loop figure"; failed=1; }
 
+# Decap capacitance placed by the fill
+python3 scripts/decap_capacitance.py "$final/sitges_trp.def" | tee "$final/decap.log" || failed=1
+
 # Hand-off views from the sign-off extraction
 make --no-print-directory layout-views || failed=1
 
