@@ -759,7 +759,9 @@ def generate(root, verbose):
 
 
 def files_below(root):
-    return {path.relative_to(root) for path in root.rglob("*") if path.is_file()}
+    # tests/cases/scripts holds hand-written inputs of the script tests
+    return {path.relative_to(root) for path in root.rglob("*")
+            if path.is_file() and path.relative_to(root).parts[0] != "scripts"}
 
 
 def compare(reference, candidate):
