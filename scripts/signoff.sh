@@ -27,8 +27,10 @@ grep -q '^FIGURE match_loop_slack_ns' "$final/measure.log" || { echo "measure: n
 # Decap capacitance placed by the fill
 python3 scripts/decap_capacitance.py "$final/sitges_trp.def" | tee "$final/decap.log" || failed=1
 
-# Hand-off views from the sign-off extraction
+# Hand-off views from the sign-off extraction, each read back, and the
+# read-back seen to fail on bad views
 make --no-print-directory layout-views || failed=1
+make --no-print-directory layout-views-read-test || failed=1
 
 if [ "$failed" -ne 0 ]; then
     echo "sign-off: a check failed or could not run"
