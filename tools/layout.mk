@@ -155,4 +155,7 @@ layout-views: $(addprefix layout-views-model-,$(VIEWS_CORNERS)) $(addprefix layo
 	test -s $(VIEWS_OUT)/sitges_trp.lef
 	cp $(LAYOUT_FINAL)/sitges_trp.gds $(LAYOUT_FINAL)/sitges_trp.def $(VIEWS_OUT)/
 	cp $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_PARASITICS)/$(corner).spef) $(VIEWS_OUT)/
+	python3 scripts/pin_order.py $(LAYOUT_FINAL)/sitges_trp.def $(VIEWS_OUT)/sitges_trp_pins.txt \
+	    $(VIEWS_OUT)/sitges_trp_pins.csv
 	cd $(VIEWS_OUT) && sha256sum sitges_trp* *.spef > SHA256SUMS
+	$(MAKE) --no-print-directory layout-views-read

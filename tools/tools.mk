@@ -2,4 +2,5 @@
 
 include tools/synth.mk
 include tools/layout.mk
+include tools/views.mk
 -include tools/sim.mk
