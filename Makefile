@@ -9,7 +9,7 @@ CONFIG := signoff/sitges_trp.toml
 CORES ?= 8
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help cases cases-check bench bench-ci depths place check-floorplan eq-placed early ci signoff views
+.PHONY: help cases cases-check bench bench-ci depths place check-floorplan eq-placed early ci signoff views size script-tests
 
 help:
 	@echo "make ci             the CI checks (the README's test command)"
@@ -19,6 +19,7 @@ help:
 	@echo "make place          synthesis and layout through placement"
 	@echo "make signoff        every stage to GDS, the whole sign-off, own checks and views"
 	@echo "make views          hand-off views again, from the final layout and sign-off"
+	@echo "make size           cells by unit, cells added by the flow, recoverable hold cells"
 
 # Reference model and its cases
 cases:
@@ -60,6 +61,17 @@ signoff: synth
 # Hand-off views, from the final layout and the sign-off extraction
 views:
 	$(MAKE) layout-views
+
+# Block size by unit and by kind of added cell, after make signoff
+size:
+	$(MAKE) synth-units
+	scripts/size_report.sh
+
+# Tests of the project's own scripts on small hand-written inputs
+script-tests:
+	scripts/test_pin_order.sh
+	scripts/test_size_by_unit.sh
+	scripts/test_flow_cells.sh
 
 ci:
 	scripts/ci.sh

@@ -20,6 +20,7 @@ step() {
 }
 
 step cases make cases-check
+step scripts make script-tests
 step bench make bench-ci
 step synthesis make synth
 step placement make layout-netlist layout-floorplan layout-place

@@ -1,0 +1,322 @@
+#!/usr/bin/env python3
+"""Cells that the layout flow added to the synthesized netlist of sitges_trp, by kind."""
+
+import argparse
+import os
+import re
+import sys
+from collections import Counter, defaultdict
+
+# Kinds of added cells by instance name, as the flow and the repairs name them.
+# Ties (by the pins that they drive), antenna diodes and latches are taken out
+# first, and what no rule names is Other.
+NAMED_KINDS = [
+    ("sram_hold", "Hold delay cells at SRAM inputs", ("sram_hold",)),
+    ("hold", "Other hold cells", ("hold",)),
+    ("rebuffer", "Setup repair buffers and inverters", ("rebuffer",)),
+    ("remap", "Gates remapped by repair", ("remap",)),
+    ("design_rules", "Design-rule repair buffers", ("fanout", "load_slew", "max_cap", "split")),
+    ("clock_tree", "Clock tree buffers", ("clkbuf", "clkload")),
+    ("clock_balance", "Clock tree balance delay cells", ("clock_balance",)),
+    ("ports", "Port buffers", ("input", "output")),
+    ("scan_ports", "Scan and test port buffers", ("port_buffer", "scan_out_buffer")),
+]
+MASTER_KINDS = [
+    ("tie_sram", "Ties at SRAM pins"),
+    ("tie_reset", "Ties at flop reset pins"),
+    ("tie_data", "Ties at flop data pins"),
+    ("tie_other", "Ties at other pins"),
+    ("antenna", "Antenna diodes"),
+    ("lockup", "Lockup latches"),
+    ("other", "Other"),
+]
+KIND_TITLES = {key: title for key, title, _ in NAMED_KINDS}
+KIND_TITLES.update(MASTER_KINDS)
+ORDER = [key for key, _, _ in NAMED_KINDS] + [key for key, _ in MASTER_KINDS]
+
+EXCLUDED = [("fill", re.compile(r"^sg13g2_fill_")),
+            ("decap", re.compile(r"^sg13g2_decap_")),
+            ("tap", re.compile(r"^sg13g2_tap|tapcell", re.IGNORECASE))]
+TIE_MASTER = re.compile(r"^sg13g2_tie(hi|lo)$")
+ANTENNA_MASTER = re.compile(r"^sg13g2_antenna")
+LATCH_MASTER = re.compile(r"^sg13g2_dl[hl]")
+MACRO_MASTER = re.compile(r"^RM_IHPSG13_")
+FLOP_MASTER = re.compile(r"^sg13g2_s?df")
+RESET_PINS = {"RESET_B", "SET_B"}
+
+COMPONENT = re.compile(r"^-\s+(\S+)\s+([A-Za-z_][\w$]*)((?:\s+\+\s+.*)?)\s*;$")
+PLACEMENT = re.compile(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*-?\d+\s+-?\d+\s*\)\s+[NSEFW]{1,2}\b")
+NETLIST_CELL = re.compile(r"^\s+(sg13g2_\w+|RM_IHPSG13_\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+
+
+class FlowCellError(Exception):
+    pass
+
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        current = None
+        with open(path) as stream:
+            for line in stream:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    current = words[1]
+                elif current and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                    sizes[current] = float(words[1]) * float(words[3].rstrip(";"))
+                elif current and len(words) >= 2 and words[0] == "END" and words[1] == current:
+                    current = None
+    if not sizes:
+        raise FlowCellError("no cell size in " + ", ".join(paths))
+    return sizes
+
+
+def read_def(path):
+    """Placed components {name: master} and the pins of every net."""
+    components = {}
+    nets = []
+    declared = None
+    section = None
+    statement = []
+    start = None
+    with open(path) as stream:
+        for number, raw in enumerate(stream, 1):
+            line = raw.strip()
+            if section is None:
+                match = re.match(r"^COMPONENTS\s+(\d+)\s*;$", line)
+                if match:
+                    declared = int(match.group(1))
+                    section = "END COMPONENTS"
+                elif re.match(r"^NETS\s+\d+\s*;$", line):
+                    section = "END NETS"
+                continue
+
+            if not statement:
+                if line == section:
+                    section = None
+                    continue
+                if not line.startswith("- "):
+                    raise FlowCellError(f"{path}:{number}: cannot parse: {line}")
+                start = number
+            statement.append(line)
+            if not line.endswith(";"):
+                continue
+            text = " ".join(statement)
+            statement = []
+
+            if section == "END COMPONENTS":
+                parsed = COMPONENT.match(text)
+                if not parsed:
+                    raise FlowCellError(f"{path}:{start}: cannot parse: {text}")
+                name, master, options = unescape(parsed.group(1)), parsed.group(2), parsed.group(3)
+                if not PLACEMENT.search(options):
+                    raise FlowCellError(f"{path}:{start}: component {name} is not placed")
+                if name in components:
+                    raise FlowCellError(f"{path}:{start}: component {name} appears twice")
+                components[name] = master
+            else:
+                head = text.split(" + ", 1)[0].rstrip(" ;")
+                words = head.split(None, 2)
+                if len(words) < 2:
+                    raise FlowCellError(f"{path}:{start}: cannot parse net: {text[:80]}")
+                pins = CONNECTION.findall(words[2]) if len(words) > 2 else []
+                nets.append([(unescape(cell), pin) for cell, pin in pins])
+    if section is not None:
+        raise FlowCellError(f"{path}: no {section} line")
+    if declared is None:
+        raise FlowCellError(f"{path}: no COMPONENTS section")
+    if len(components) != declared:
+        raise FlowCellError(f"{path}: COMPONENTS declares {declared}, {len(components)} found")
+    if not nets:
+        raise FlowCellError(f"{path}: no NETS section")
+    return components, nets
+
+
+def read_netlist(path):
+    cells = {}
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            match = NETLIST_CELL.match(line)
+            if match:
+                name = match.group(2).lstrip("\\")
+                if name in cells:
+                    raise FlowCellError(f"{path}:{number}: cell {name} appears twice")
+                cells[name] = match.group(1)
+    if not cells:
+        raise FlowCellError(f"{path}: no library cell found")
+    return cells
+
+
+def tie_kinds(components, nets):
+    """Kind of each tie cell, by the pins that it drives."""
+    loads = defaultdict(list)
+    for pins in nets:
+        drivers = [cell for cell, _ in pins if TIE_MASTER.match(components.get(cell, ""))]
+        for driver in drivers:
+            loads[driver].extend((cell, pin) for cell, pin in pins if cell != driver)
+    kinds = {}
+    for cell, master in components.items():
+        if not TIE_MASTER.match(master):
+            continue
+        driven = loads.get(cell, [])
+        if driven and all(MACRO_MASTER.match(components.get(load, "")) for load, _ in driven):
+            kinds[cell] = "tie_sram"
+        elif driven and all(pin in RESET_PINS for _, pin in driven):
+            kinds[cell] = "tie_reset"
+        elif driven and all(FLOP_MASTER.match(components.get(load, "")) for load, _ in driven):
+            kinds[cell] = "tie_data"
+        else:
+            kinds[cell] = "tie_other"
+    return kinds
+
+
+def has_prefix(name, prefixes):
+    return any(re.match(re.escape(prefix) + r"(_|\d|$)", name) for prefix in prefixes)
+
+
+def kind_of(name, master, ties):
+    if name in ties:
+        return ties[name]
+    if ANTENNA_MASTER.match(master) or has_prefix(name, ("ANTENNA",)):
+        return "antenna"
+    if LATCH_MASTER.match(master) or has_prefix(name, ("lockup",)):
+        return "lockup"
+    for key, _, prefixes in NAMED_KINDS:
+        if has_prefix(name, prefixes):
+            return key
+    return "other"
+
+
+def removed_kind(master):
+    if re.match(r"^sg13g2_buf_", master):
+        return "buffers"
+    if re.match(r"^sg13g2_inv_", master):
+        return "inverters"
+    if TIE_MASTER.match(master):
+        return "ties"
+    return "logic gates"
+
+
+def main():
+    flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+    pdk_root = os.environ.get("PDK_ROOT", "/opt/pdk")
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", default="build/layout/final/sitges_trp.def")
+    parser.add_argument("--netlist", default="build/synth/sitges_trp.v")
+    parser.add_argument("--lef", action="append", default=None,
+                        help="cell LEF for the areas (repeat); the platform's cells and the SRAM by default")
+    parser.add_argument("--examples", type=int, default=5)
+    args = parser.parse_args()
+    lefs = args.lef or [f"{flow_home}/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+                        f"{pdk_root}/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef"]
+
+    try:
+        sizes = read_lef_sizes(lefs)
+        synthesized = read_netlist(args.netlist)
+        components, nets = read_def(args.def_file)
+        for master in set(components.values()) | set(synthesized.values()):
+            if master not in sizes:
+                raise FlowCellError(f"cell {master} has no size in the LEF files")
+    except (OSError, FlowCellError) as error:
+        print(f"flow_cells: {error}", file=sys.stderr)
+        return 1
+
+    # Excluded cells and macros
+    excluded = Counter()
+    excluded_area = Counter()
+    placed = {}
+    macros = 0
+    for name, master in components.items():
+        for key, pattern in EXCLUDED:
+            if pattern.search(master) or (key == "tap" and name.startswith("TAP_")):
+                excluded[key] += 1
+                excluded_area[key] += sizes[master]
+                break
+        else:
+            if MACRO_MASTER.match(master):
+                macros += 1
+            else:
+                placed[name] = master
+    standard = {name: master for name, master in synthesized.items() if not MACRO_MASTER.match(master)}
+    synthesized_macros = len(synthesized) - len(standard)
+
+    # Added and removed cells
+    ties = tie_kinds(components, nets)
+    added = Counter()
+    added_area = Counter()
+    examples = defaultdict(list)
+    for name, master in placed.items():
+        if name in standard:
+            continue
+        key = kind_of(name, master, ties)
+        added[key] += 1
+        added_area[key] += sizes[master]
+        if len(examples[key]) < args.examples:
+            examples[key].append(f"{name} ({master})")
+    removed = Counter()
+    removed_area = Counter()
+    for name, master in standard.items():
+        if name not in placed:
+            key = removed_kind(master)
+            removed[key] += 1
+            removed_area[key] += sizes[master]
+    resized = [(standard[name], master) for name, master in placed.items()
+               if name in standard and standard[name] != master]
+    resized_area = sum(sizes[new] - sizes[old] for old, new in resized)
+    scan_swaps = sum(1 for old, new in resized if not old.startswith("sg13g2_s") and new.startswith("sg13g2_sdf"))
+
+    # Report
+    print(f"{'Kind':<38} {'Cells':>7} {'Area um2':>11}")
+    for key in ORDER:
+        print(f"{KIND_TITLES[key]:<38} {added[key]:>7} {added_area[key]:>11.1f}")
+    added_total = sum(added.values())
+    print(f"{'Added':<38} {added_total:>7} {sum(added_area.values()):>11.1f}")
+    if added["other"]:
+        print("other: " + ", ".join(examples["other"]))
+    for key in ("tie_data", "tie_other", "lockup"):
+        if added[key]:
+            print(f"{key}: " + ", ".join(examples[key]))
+    print()
+    for key in ("buffers", "inverters", "ties", "logic gates"):
+        print(f"{'Removed ' + key:<38} {removed[key]:>7} {removed_area[key]:>11.1f}")
+    removed_total = sum(removed.values())
+    print(f"{'Removed':<38} {removed_total:>7} {sum(removed_area.values()):>11.1f}")
+    print(f"{'Resized in place':<38} {len(resized):>7} {resized_area:>+11.1f}  "
+          f"({scan_swaps} of them scan flops)")
+    print()
+    for key, _ in EXCLUDED:
+        print(f"{'Excluded ' + key:<38} {excluded[key]:>7} {excluded_area[key]:>11.1f}")
+    print(f"{'SRAM macros':<38} {macros:>7}")
+
+    # Balance against the DEF's own count
+    declared_standard = len(components) - sum(excluded.values()) - macros
+    expected = len(standard) + added_total - removed_total
+    synthesized_area = sum(sizes[master] for master in standard.values())
+    placed_area = sum(sizes[master] for master in placed.values())
+    expected_area = synthesized_area + sum(added_area.values()) - sum(removed_area.values()) + resized_area
+    print()
+    print(f"balance: {len(standard)} synthesized + {added_total} added - {removed_total} removed = "
+          f"{expected}, placed {declared_standard}")
+    print(f"area: {synthesized_area:.1f} synthesized + {sum(added_area.values()):.1f} added - "
+          f"{sum(removed_area.values()):.1f} removed {resized_area:+.1f} resized = {expected_area:.1f} um2, "
+          f"placed {placed_area:.1f} um2")
+    failed = False
+    if expected != declared_standard or len(placed) != declared_standard:
+        print("flow_cells: the cell counts do not balance", file=sys.stderr)
+        failed = True
+    if abs(expected_area - placed_area) > 0.01:
+        print("flow_cells: the cell areas do not balance", file=sys.stderr)
+        failed = True
+    if macros != synthesized_macros:
+        print(f"flow_cells: {synthesized_macros} macros synthesized, {macros} placed", file=sys.stderr)
+        failed = True
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
