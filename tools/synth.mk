@@ -64,3 +64,21 @@ synth-eq-placed: $(SYNTH_OUT)/sitges_trp.v $(SYNTH_OUT)/reference_noscan.v
 
 synth-clean:
 	rm -rf $(SYNTH_OUT)
+
+# Report-only synthesis with the units kept as modules, for cells and area by
+# unit. Its netlist is never laid out.
+SYNTH_UNITS_OUT ?= build/synth_units
+
+.PHONY: synth-units
+
+synth-units: $(SYNTH_SOURCES) $(SYNTH_SDC) tools/synth_units.tcl scripts/size_by_unit.py
+	@test -n "$(PDK_ROOT)" || { echo "synthesis: PDK_ROOT is not set"; exit 1; }
+	@test -n "$(SYNTH_SOURCES)" || { echo "synthesis: no sources in $(SYNTH_RTL)"; exit 1; }
+	mkdir -p $(SYNTH_UNITS_OUT)
+	gatesyn tools/synth_units.tcl $(SYNTH_UNITS_OUT) $(SYNTH_RTL) $(SYNTH_THREADS) > $(SYNTH_UNITS_OUT)/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_UNITS_OUT)/synth.log; exit 1; }
+	grep -E 'FLOW-040' $(SYNTH_UNITS_OUT)/synth.log
+	python3 scripts/size_by_unit.py --report $(SYNTH_UNITS_OUT)/cells.txt \
+	    --netlist $(SYNTH_UNITS_OUT)/sitges_trp_units.v --flat $(SYNTH_OUT)/cells.txt \
+	    > $(SYNTH_UNITS_OUT)/size_by_unit.txt
+	cat $(SYNTH_UNITS_OUT)/size_by_unit.txt
