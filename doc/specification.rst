@@ -481,6 +481,180 @@ scoring stages beside its cost, so the winner's data is selected from the last
 stage by ``win``, and the claim bits come from the winners' indices, with no
 replica of the window to keep in step.
 
+Block size
+==========
+
+The requirements estimated about 31,000 placed cells. The frozen RTL
+(commit cdcf11d, depth 6, the smallest allowed) gives 45,595 synthesized
+cells, and run S4 places 55,675 standard cells beside the seven SRAM macros
+(fill excluded): the synthesized cells plus 10,080 net from the layout
+flow, which adds 14,040 cells and removes 3,960. These figures are the
+planned size from the freeze on, and they replace the estimate. Placed cells
+are 1.221 times the synthesized ones, against the ratio of 1.165 that the
+depth trial (runs/sizing.rst) took from the first placement at depth 8. The
+function sets the size, as the table by unit shows, and no logic is padded or
+cut to meet a number.
+
+Cells by unit
+-------------
+
+The frozen synthesis is flat, so a second build keeps each unit of the
+section "Units" as a module. It uses the settings of the frozen build and
+is only read for this report, never laid out. No logic is merged across
+the kept borders, so it comes out 491 cells (1.1%) and 7,749 um\ :sup:`2`
+above the flat netlist. Counts are standard cells with the macros apart,
+and areas are the Liberty areas of the slow corner. Shares are of the
+kept build's total.
+
+==============================  =======  =====  =====  ===========  =====
+Unit                            Cells    Share  Flops  Area (um2)   Share
+==============================  =======  =====  =====  ===========  =====
+Ingress, upper                  72       0.2%   66     3,289.5      0.5%
+Ingress, lower                  72       0.2%   66     3,287.7      0.5%
+Object table, upper             288      0.6%   105    6,908.4      1.0%
+Object table, lower             182      0.4%   93     5,477.6      0.8%
+Window, without cost units      9,578    20.8%  1,537  150,190.5    21.1%
+Cost units (6)                  8,178    17.7%  1,362  132,038.6    18.6%
+Match                           1,923    4.2%   246    27,829.9     3.9%
+Fit and extrapolation           14,941   32.4%  1,516  202,663.5    28.5%
+Calendar                        4,489    9.7%   624    66,579.1     9.4%
+Valve drain                     1,710    3.7%   265    26,293.2     3.7%
+Track table                     258      0.6%   94     6,195.6      0.9%
+Register file                   3,089    6.7%   670    56,482.0     7.9%
+AXI4-Lite bridge                507      1.1%   141    10,032.5     1.4%
+Raw-line bus                    192      0.4%   192    9,405.9      1.3%
+SRAM wrappers (7)               275      0.6%   0      2,021.2      0.3%
+Clock gates (4)                 4        0.0%   0      123.4        0.0%
+Synchronizers (3)               10       0.0%   6      332.0        0.0%
+Top level                       318      0.7%   0      2,030.3      0.3%
+Total, units kept               46,086   100%   6,983  711,181.1    100%
+Flat frozen netlist             45,595          6,983  703,431.8
+==============================  =======  =====  =====  ===========  =====
+
+The object tables exclude their SRAM wrappers, and the fit, window and
+register file exclude their clock gates. The two reset synchronizers and
+the handshake synchronizer form one row. Each cost unit holds 1,354 to
+1,371 cells. The seven macros add 673,866.4 um\ :sup:`2`.
+
+Two parts make up most of the block. The match core (window, cost units and
+match) holds 19,679 cells and 43.6% of the cell area, and the fit pipeline
+14,941 cells and 28.5%. The window alone is larger than the six cost units
+together. It holds the D slots and the prefetch queue of 64-bit descriptors
+with their indexes (1,537 flops) and the shift structure that closes them
+up.
+
+Cells added by the layout flow
+------------------------------
+
+Every placed cell of run S4's final layout whose instance name is not in
+the synthesized netlist counts as added, and every synthesized cell whose
+name is no longer placed counts as removed. Kinds follow the names that the
+flow and the repairs give, and tie cells follow the pins that they drive.
+Areas are the cells' footprints from the LEF.
+
+==================================  ==========================================  ======  ==========
+Kind                                Instance names                              Cells   Area (um2)
+==================================  ==========================================  ======  ==========
+Hold delay cells at SRAM inputs     ``sram_hold*``                              544     7,898.1
+Other hold cells                    ``hold*``                                   715     8,886.9
+Setup repair buffers and inverters  ``rebuffer*``                               5,985   46,802.4
+Gates remapped by repair            ``remap*``                                  1,574   16,255.2
+Design-rule repair buffers          ``fanout*``, ``load_slew*``, ``max_cap*``   1,006   8,264.6
+Clock tree buffers                  ``clkbuf_*``                                1,206   22,543.9
+Clock tree balance delay cells      ``clock_balance*``                          2       30.8
+Port buffers                        ``input*``, ``output*``                     463     3,414.7
+Scan and test port buffers          ``port_buffer*``, ``scan_out_buffer_*``     17      221.4
+Ties at SRAM pins                   tie cells                                   1,760   12,773.4
+Ties at flop reset pins             tie cells                                   760     5,515.8
+Ties at flop data pins              tie cells                                   7       50.8
+Antenna diodes                      ``ANTENNA_*``                               1       5.4
+Lockup latches                                                                  0       0.0
+Other                                                                           0       0.0
+Added                                                                           14,040  132,663.5
+Removed buffers                                                                 1,074   10,108.0
+Removed inverters                                                               1,490   8,972.2
+Removed ties                                                                    2       14.5
+Removed logic gates                                                             1,394   14,382.7
+Removed                                                                         3,960   33,477.5
+==================================  ==========================================  ======  ==========
+
+The count balances exactly: 45,595 synthesized plus 14,040 added minus
+3,960 removed gives the 55,675 placed cells. Another 8,951 cells keep their
+names with a new master, 6,983 of them the flops that the scan step swaps
+for scan flops, and these add 107,225.6 um\ :sup:`2`. With them the
+footprints balance too, 703,669.7 plus 132,663.5 minus 33,477.5 plus
+107,225.6 giving the 910,081.3 um\ :sup:`2` placed. The layout holds 77,786
+fill cells (794,456.8 um\ :sup:`2`) and no decap or tap cells. From run S5
+on, decap cells take the fill's wider gaps, which changes none of the
+counts above.
+
+Setup repair is the largest share of the added area (35%). Every buffer of
+the synthesized netlist is removed, and repair builds its own. Tie cells
+come next. Each tied SRAM pin has a tie of its own at the pin, 1,760 pins
+on seven macros: the BIST inputs (1,078), the unused write data and masks
+of port B (448), the full write masks of port A on the six table macros
+(192), the fixed read and write enables (28) and the delay selects (14).
+Each flop reset tie serves up to eight ``RESET_B`` pins of flops without a
+reset (5,350 pins). The seven data ties feed flops whose input is constant
+in the RTL, such as the first stage of each reset synchronizer, and one of
+them also serves seven reset pins.
+
+Recoverable hold area
+---------------------
+
+Run S4 holds 1,259 hold cells of 16,785 um\ :sup:`2`, 1.8% of the placed
+cell area. We checked each of them against the sign-off extraction of S4
+at the fast and the slow corner, in the ``func`` and the ``scan_shift``
+mode. The four sessions reproduce the sign-off slacks (hold +0.065 ns fast
+and +0.217 ns slow in ``func``, +0.081 ns fast in ``scan_shift``, setup
++0.701 ns slow). A cell could go where, in every session that times it, the
+hold slack through it exceeds its own delay plus the flow's margin of
+0.1 ns. Its delay is the later of the rising and falling edges, so that a
+removal is never credited with less than it takes away.
+
+Counted alone, this overstates what can be taken out, because removing one
+cell changes the others. Hold cells often stand in series at one pin (303
+groups of two or more, up to five deep at the SRAM inputs), and then share
+one slack. The second estimate therefore joins cells that drive each other
+or lie on one worst hold path, and takes a group's cells out, the shortest
+delay first, while the group's least slack still covers the delays removed
+plus the margin. Cells on parallel paths can fall into one group, so this
+estimate errs low.
+
+===========  ===========  ==========  ===========  ==========
+Where        Hold cells   Area (um2)  Free alone   Free in
+                                                   groups
+===========  ===========  ==========  ===========  ==========
+SRAM inputs  544          7,898.1     494          273
+                                      (7,172.3)    (3,964.5)
+Elsewhere    715          8,886.9     266          180
+                                      (2,594.6)    (1,440.6)
+Total        1,259        16,785.0    760          453
+                                      (9,766.9)    (5,405.1)
+===========  ===========  ==========  ===========  ==========
+
+Between 453 and 760 cells could go, 5,405 to 9,767 um\ :sup:`2` (0.6% to
+1.1% of the placed cell area). That would bring the block to between 54,915
+and 55,222 placed cells, so the hold cells do not explain the size.
+
+Setup does not limit the removal. No hold cell lies on a path with less than
+1.0 ns of setup slack in any session (the room that the SRAM hold step
+keeps), and the least setup slack among the cells that are free alone is
+1.104 ns at the slow corner. Taking a cell out only shortens its setup
+path. One hold cell (a buffer at a scan enable pin) is timed in neither
+mode, since case analysis holds ``scan_en`` in both. It is counted with
+the cells but not as free.
+
+This is an estimate for a later recovery. Nothing was changed in the
+layout, and a recovery must be closed by the router's own hold repair and a
+new sign-off. The typical corner was not checked. At sign-off its worst
+hold slack (+0.159 ns) lies between those of the fast and slow corners.
+
+The figures are made again by ``make synth-units`` (cells by unit), by
+``scripts/flow_cells.py`` on the final DEF and the synthesized netlist, and
+by ``scripts/hold_cells.tcl``, run in OpenROAD once for each corner and mode
+with the tables of the earlier sessions handed to the last.
+
 Floorplan
 =========
 

@@ -20,8 +20,10 @@ Depth    Cells       Without buffers and ties   Flops  Cell area     Placed esti
 Depth 6 comes nearest, so the RTL uses it. No depth comes near 31,000: the fit
 pipeline alone is about 14,700 cells (its multipliers and the reciprocal
 divider) and the front end about 17,500 at depth 6, against the plan's estimate
-of 0.53 mm2 for all cells. The size target is missed, and neither padding nor
-cutting function is used to move it. All depths stay under the synthesized
+of 0.53 mm2 for all cells. The estimate of 31,000 placed cells does not hold
+for this function, and neither padding nor cutting function is used to move
+it. The specification's section "Block size" replaces it with the frozen
+design's figures, by unit and by kind of cell that the layout adds. All depths stay under the synthesized
 ceiling of 1.5 times the locked ``cells`` (93,000 logic cells).
 
 Depth 6 leaves two usable candidates per lower object (D - K + 1 with the claim
