@@ -30,6 +30,8 @@ L16   6      GDS, partial sign-off  +0.711 (s)      0               +0.057 (s)  
 L17   6      GDS, partial sign-off  +0.701 (s)      0               +0.065 (s)  \-                 0           62.1      910,081          55,675        \-               signoff-s2
 S3    6      GDS, whole sign-off    +0.701 (s)      0               +0.065 (s)  \-                 0           62.1      910,081          55,675        +0.888 (s)       signoff-s3-s4
 S4    6      GDS, whole sign-off    +0.701 (s)      0               +0.065 (s)  \-                 0           62.1      910,081          55,675        +0.888 (s)       signoff-s3-s4
+D1    6      GDS, DRC and LVS       \-              \-              \-          \-                 0           62.1      910,081          55,675        \-               signoff-s5
+S5    6      GDS, whole sign-off    +0.701 (s)      0               +0.065 (s)  \-                 0           62.1      910,081          55,675        +0.888 (s)       signoff-s5
 ====  =====  =====================  ==============  ==============  ==========  =================  ==========  ========  ===============  ============  ===============  ===============
 
 (s) sign-off extraction; (p) at placement; (f) the flow's own final report.
@@ -41,7 +43,11 @@ tree the project's own measure read +0.213 ns on a depth-8 trial database.
 L17 is the layout of S3 and S4, built again by each from a clean checkout;
 both gave the same figures.
 
-runs/signoff.csv holds the main figures of S4 for the sign-off's record
-check. It was written by the sign-off command itself during S4 (``make
+D1 is S4's routed database filled again with decap cells, checked by the
+sign-off command's DRC and LVS alone; S5 is the whole sign-off with decap in
+the fill.
+
+runs/signoff.csv holds the main figures of S5 for the sign-off's record
+check. It was written by the sign-off command itself during S5 (``make
 signoff`` with ``SIGNOFF_ARGS=--record``, which passes ``--record`` to the
 whole run), so it lists every figure of the record.

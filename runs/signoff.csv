@@ -9,7 +9,7 @@ sitges_trp,exceptions,6
 sitges_trp,hold_slack_ns,0.064737
 sitges_trp,max_delays_ns,47
 sitges_trp,period_ns,7
-sitges_trp,power_mw,60.655
+sitges_trp,power_mw,60.7006
 sitges_trp,setup_slack_ns,0.700964
 sitges_trp,synth_cells,45595
 sitges_trp,timed_endpoints,30293
