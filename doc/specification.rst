@@ -491,7 +491,8 @@ cells, and run S4 places 55,675 standard cells beside the seven SRAM macros
 flow, which adds 14,040 cells and removes 3,960. These figures are the
 planned size from the freeze on, and they replace the estimate. Placed cells
 are 1.221 times the synthesized ones, against the ratio of 1.165 that the
-depth trial (runs/sizing.rst) took from the first placement at depth 8. The
+depth trial (the run record "Window depth and block size") took from the
+first placement at depth 8. The
 function sets the size, as the table by unit shows, and no logic is padded or
 cut to meet a number.
 
