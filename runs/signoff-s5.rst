@@ -138,4 +138,5 @@ What was not checked
 * The SRAM is the kit's black box in LVS.
 * Power is from activity of a run without cell delays, so glitch power is
   left out.
-* The stricter antenna deck is a probe outside ``make signoff``.
+* The stricter antenna deck is a probe outside ``make signoff``. It ran on
+  S5's GDS in 14.4 minutes on one core and found no marker.

@@ -39,15 +39,18 @@ with the RTL frozen at cdcf11d); runs are described in
 | Coverage | >= 90% lines and branches | 99.7% lines, 98.5% branches | sign-off |
 | Size | about 31,000 placed cells (an estimate) | 45,595 synthesized, 55,675 placed; the specification's section "Block size" replaces the estimate with these figures | sign-off, own scripts |
 
-## Status
+## Release 1.0
 
-Run S5 signed the block off: `SIGNOFF PASS` with 29 checks passed, the die
-area goal among them, and frozen, rebuilt, levels, faults and record not
-applicable (record was written by that run). The project's own checks on the
-routed design passed too: floorplan and scan checks, the scan shift
-simulation through all eight chains with no memory enabled while shifting,
-the four-state reset simulation, and the layout figures above. The fill
-places 61,686 decap cells (2.048 nF at the typical corner).
+Release 1.0 hands the frozen design to chip integration. Run S5 signed it
+off: `SIGNOFF PASS` with 29 checks passed, the die area goal among them, and
+frozen, rebuilt, levels, faults and record not applicable (record was
+written by that run). The project's own checks on the routed design passed
+too: floorplan and scan checks, the scan shift simulation through all eight
+chains with no memory enabled while shifting, the four-state reset
+simulation and the layout figures above. The read-back of every hand-off
+view, run on S5's views after it, passed as well. Every figure in this README is from run S5 (commit e713006) unless it
+names another run. The fill places 61,686 decap cells (2.048 nF at the
+typical corner).
 
 The RTL is frozen at commit cdcf11d, as the specification's section "RTL
 freeze" says, and the outline with it: core 2020.32 x 1262.52 um, die
@@ -64,7 +67,14 @@ Open:
 * between 453 and 760 hold cells (5,405 to 9,767 um2) could go with hold
   still met, an estimate in the specification's section "Block size"; their
   recovery is later work;
-* the stricter antenna deck is a probe outside `make signoff`.
+* the stricter antenna deck is a probe outside `make signoff` (no marker
+  on S5's GDS).
+
+Not checked: timing is static only, with no gate-level simulation on
+back-annotated delays; the SRAM is the kit's black box in LVS; power leaves
+out glitch power. The integration notes
+([doc/integration.rst](doc/integration.rst)) give the caveats of the timing
+models.
 
 ## Running
 
