@@ -10,13 +10,14 @@ These notes give what the chip needs to place, power, clock, reset and test
 it. Port functions and registers are in the Sitges-TRP interface
 description, the function in the Sitges-TRP specification.
 
-Every figure here is from run S5 (``make signoff`` from a clean checkout,
-recorded in the run record "D1 and S5: decap in the fill, and re-sign-off")
-unless it names another run. Runs are listed in the project's run table. Timing figures of the ports and clocks come
-from the read-back of S5's hand-off views (``make views``, files
-``readback/summary_*`` in the views folder), which times the written models
-in a chip-level session beside the routed block with the sign-off
-extraction.
+Every figure here is from run S6, the release run of 1.0 (``make signoff``
+from a clean checkout, recorded in the run record "S6: release run of 1.0"),
+unless it names another run. S6 gave the same figures as S5, the first run
+with decap in the fill. Runs are listed in the project's run table. Timing
+figures of the ports and clocks come from the read-back of S6's hand-off
+views (``make views``, files ``readback/summary_*`` in the views folder),
+which times the written models in a chip-level session beside the routed
+block with the sign-off extraction.
 
 Views
 =====

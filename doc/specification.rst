@@ -651,10 +651,12 @@ layout, and a recovery must be closed by the router's own hold repair and a
 new sign-off. The typical corner was not checked. At sign-off its worst
 hold slack (+0.159 ns) lies between those of the fast and slow corners.
 
-The figures are made again by ``make synth-units`` (cells by unit), by
-``scripts/flow_cells.py`` on the final DEF and the synthesized netlist, and
-by ``scripts/hold_cells.tcl``, run in OpenROAD once for each corner and mode
-with the tables of the earlier sessions handed to the last.
+``make size`` makes these figures again after ``make signoff``: the build
+with the units kept, then ``scripts/flow_cells.py`` on the final DEF and the
+synthesized netlist, and ``scripts/hold_cells.tcl`` once for each corner and
+mode, with the tables of the earlier sessions handed to the last. On the
+build of run S6, the release run, it gave every figure of this section
+again.
 
 Floorplan
 =========

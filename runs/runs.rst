@@ -32,6 +32,7 @@ S3    6      GDS, whole sign-off    +0.701 (s)      0               +0.065 (s)  
 S4    6      GDS, whole sign-off    +0.701 (s)      0               +0.065 (s)  \-                 0           62.1      910,081          55,675        +0.888 (s)       signoff-s3-s4
 D1    6      GDS, DRC and LVS       \-              \-              \-          \-                 0           62.1      910,081          55,675        \-               signoff-s5
 S5    6      GDS, whole sign-off    +0.701 (s)      0               +0.065 (s)  \-                 0           62.1      910,081          55,675        +0.888 (s)       signoff-s5
+S6    6      GDS, whole sign-off    +0.701 (s)      0               +0.065 (s)  \-                 0           62.1      910,081          55,675        +0.888 (s)       signoff-s6
 ====  =====  =====================  ==============  ==============  ==========  =================  ==========  ========  ===============  ============  ===============  ===============
 
 (s) sign-off extraction; (p) at placement; (f) the flow's own final report.
@@ -45,9 +46,11 @@ both gave the same figures.
 
 D1 is S4's routed database filled again with decap cells, checked by the
 sign-off command's DRC and LVS alone; S5 is the whole sign-off with decap in
-the fill.
+the fill. S6 is the release run of 1.0, on the release commit, with the
+views read back inside ``make signoff``.
 
 runs/signoff.csv holds the main figures of S5 for the sign-off's record
 check. It was written by the sign-off command itself during S5 (``make
 signoff`` with ``SIGNOFF_ARGS=--record``, which passes ``--record`` to the
-whole run), so it lists every figure of the record.
+whole run), so it lists every figure of the record. S6, also run with
+``--record``, wrote the same file.

@@ -8,18 +8,19 @@ in a calendar that the valve driver drains line by line. It is one flat IHP
 SG13G2 block, `sitges_trp`, at 7.0 ns, with seven
 RM_IHPSG13_2P_256x32_c2_bm_bist two-port SRAMs.
 
-![Routed layout, run S5](runs/sitges_trp_routed.png)
+![Routed layout, run S6](runs/sitges_trp_routed.png)
 
-The routed layout of run S5: the lower object table along the north edge, the
-upper object table and the track table in the south, the calendar in the east
-column, the match core and fit pipeline in the middle band.
+The routed layout of run S6, the release run: the lower object table along
+the north edge, the upper object table and the track table in the south, the
+calendar in the east column, the match core and fit pipeline in the middle
+band.
 
 ## Targets
 
-Measured in run S5 (`make signoff` from a clean checkout of commit e713006,
-with the RTL frozen at cdcf11d); runs are described in
-[runs/runs.rst](runs/runs.rst) and S5 in
-[runs/signoff-s5.rst](runs/signoff-s5.rst).
+Measured in run S6, the release run (`make signoff` from a clean checkout of
+the release commit 29b9837, with the RTL frozen at cdcf11d); runs are
+described in [runs/runs.rst](runs/runs.rst) and S6 in
+[runs/signoff-s6.rst](runs/signoff-s6.rst).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -41,16 +42,19 @@ with the RTL frozen at cdcf11d); runs are described in
 
 ## Release 1.0
 
-Release 1.0 hands the frozen design to chip integration. Run S5 signed it
-off: `SIGNOFF PASS` with 29 checks passed, the die area goal among them, and
-frozen, rebuilt, levels, faults and record not applicable (record was
-written by that run). The project's own checks on the routed design passed
-too: floorplan and scan checks, the scan shift simulation through all eight
-chains with no memory enabled while shifting, the four-state reset
-simulation and the layout figures above. The read-back of every hand-off
-view, run on S5's views after it, passed as well. Every figure in this README is from run S5 (commit e713006) unless it
-names another run. The fill places 61,686 decap cells (2.048 nF at the
-typical corner).
+Release 1.0 is commit 29b9837, which hands the frozen design to chip
+integration. Its release run S6 signed it off: `SIGNOFF PASS` with 29 checks
+passed, the die area goal among them, and frozen, rebuilt, levels, faults
+and record not applicable (record was written by that run). The project's
+own checks on the routed design passed too: floorplan and scan checks, the
+scan shift simulation through all eight chains with no memory enabled while
+shifting, the four-state reset simulation, the layout figures above and the
+read-back of every hand-off view, with its failure test. Every figure in
+this README is from run S6 unless it names another run, and S6 gave the same
+figures as S5, the first run with decap in the fill. The fill places 61,686
+decap cells (2.048 nF at the typical corner). The checksums of the hand-off
+views that S6 wrote are in its record. CI (`make ci`) passed 9 of 9 steps on
+a clean checkout of 29b9837 with an empty home folder.
 
 The RTL is frozen at commit cdcf11d, as the specification's section "RTL
 freeze" says, and the outline with it: core 2020.32 x 1262.52 um, die
@@ -68,7 +72,7 @@ Open:
   still met, an estimate in the specification's section "Block size"; their
   recovery is later work;
 * the stricter antenna deck is a probe outside `make signoff` (no marker
-  on S5's GDS).
+  on S5's GDS, whose geometry equals S6's).
 
 Not checked: timing is static only, with no gate-level simulation on
 back-annotated delays; the SRAM is the kit's black box in LVS; power leaves
