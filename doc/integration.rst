@@ -174,6 +174,12 @@ Caveats of the models:
   their delay arcs do not. The chip must apply its derate to the model as to
   any cell; without it, clock-to-output reads about 5% short (max) and 5%
   long (min).
+* Their clock-tree figures (``min_clock_tree_path`` and
+  ``max_clock_tree_path``) read 1.335 and 1.498 ns for ``clk`` and 1.481 and
+  1.488 ns for ``axi_clk`` at the slow corner and zero input slew. They do
+  not follow the block's early and late insertion in the clock table above,
+  which the read-back measured on the routed block; the chip's tree should
+  be balanced to that table.
 * The SRAMs are timed by the kit's Liberty views, whose fast view is at
   -55 C beside the cells' -40 C. The SRAMs' inside is not in these models
   beyond their pin timing.
@@ -276,6 +282,8 @@ What was not checked
 * Timing is static only. No gate-level simulation with back-annotated delays
   was run.
 * The SRAM is the kit's black box in LVS, and its inside is not checked.
-* Power leaves out glitch power and rests on the typical corner.
+* Power and, with it, the static IR drop are estimates: the activity comes
+  from an RTL simulation of one workload without cell delays, so glitch
+  power is left out, and only the typical corner was analysed.
 * Figures that rest on the SRAM's typical-only view: none. The kit ships
   slow, typical and fast views of the SRAM, and each corner uses its own.
