@@ -145,6 +145,7 @@ module sitges_trp #(
     trp_ingress u_upper_ingress (
         .clk         (clk),
         .rst_n       (rst_core_n),
+        .scan_en     (scan_en),
         .sweep_busy  (st_sweep_busy),
         .in_valid    (up_valid),
         .in_ready    (up_ready),
@@ -158,6 +159,7 @@ module sitges_trp #(
     trp_ingress u_lower_ingress (
         .clk         (clk),
         .rst_n       (rst_core_n),
+        .scan_en     (scan_en),
         .sweep_busy  (st_sweep_busy),
         .in_valid    (lo_valid),
         .in_ready    (lo_ready),
@@ -289,6 +291,7 @@ module sitges_trp #(
     ) u_match (
         .clk          (clk),
         .rst_n        (rst_core_n),
+        .scan_en      (scan_en),
         .flush        (flush),
         .sc_valid     (sc_valid),
         .sc_le        (sc_le),
@@ -410,6 +413,7 @@ module sitges_trp #(
     trp_valve_drain u_drain (
         .clk              (clk),
         .rst_n            (rst_core_n),
+        .scan_en          (scan_en),
         .sweep_busy       (st_sweep_busy),
         .iss_valid        (iss_valid),
         .iss_t            (iss_t),

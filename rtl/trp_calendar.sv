@@ -126,17 +126,41 @@ module trp_calendar (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            line_valid <= '0;
-            line_lap   <= '0;
-        end else begin
-            for (int line = 0; line < 256; line++) begin
-                if (booked && book_line == 8'(line)) begin
-                    line_valid[line] <= 1'b1;
-                    line_lap[line]   <= bk_arr[8];
-                end else if (dr_clear_all || walk_clear[line] || (dr_sent && dr_sent_line == 8'(line))) begin
-                    line_valid[line] <= 1'b0;
+    // The array is clocked in banks of 32 lines. A bank's gate opens for a
+    // booking, a walk or a sent line that falls in it, or a clear, each taken
+    // from registers ahead of the classification so that the enable is short.
+    localparam int BANKS = 8;
+    localparam int BANK_LINES = 256 / BANKS;
+
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+        logic bank_clk;
+        logic bank_en;
+
+        assign bank_en = dr_clear_all
+                       | (bk_valid && bk_eject && bk_arr[7:5] == 3'(bank))
+                       | (dr_walk && dr_walk_line[7:5] == 3'(bank))
+                       | (dr_sent && dr_sent_line[7:5] == 3'(bank));
+
+        trp_clock_gate u_bank_gate (
+            .clk     (clk),
+            .en      (bank_en),
+            .test_en (scan_en),
+            .gclk    (bank_clk)
+        );
+
+        always_ff @(posedge bank_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                line_valid[bank*BANK_LINES +: BANK_LINES] <= '0;
+                line_lap[bank*BANK_LINES +: BANK_LINES]   <= '0;
+            end else begin
+                for (int offset = 0; offset < BANK_LINES; offset++) begin
+                    if (booked && book_line == 8'(bank * BANK_LINES + offset)) begin
+                        line_valid[bank*BANK_LINES + offset] <= 1'b1;
+                        line_lap[bank*BANK_LINES + offset]   <= bk_arr[8];
+                    end else if (dr_clear_all || walk_clear[bank*BANK_LINES + offset]
+                                 || (dr_sent && dr_sent_line == 8'(bank * BANK_LINES + offset))) begin
+                        line_valid[bank*BANK_LINES + offset] <= 1'b0;
+                    end
                 end
             end
         end
@@ -201,7 +225,17 @@ module trp_calendar (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // The word is only used when read_fresh_2 is set, so it loads only then
+    logic read_clk;
+
+    trp_clock_gate u_read_gate (
+        .clk     (clk),
+        .en      (read_fresh_1),
+        .test_en (scan_en),
+        .gclk    (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
         read_data <= b_rdata;
     end
 
@@ -222,7 +256,16 @@ module trp_calendar (
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic record_clk;
+
+    trp_clock_gate u_record_gate (
+        .clk     (clk),
+        .en      (bk_valid),
+        .test_en (scan_en),
+        .gclk    (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
         rec_data <= {bk_arr, bk_xb, bk_dt, bk_cost, outcome, bk_class};
     end
 

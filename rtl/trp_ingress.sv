@@ -2,6 +2,7 @@
 module trp_ingress (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        sweep_busy,
 
     input  logic        in_valid,
@@ -19,9 +20,19 @@ module trp_ingress (
 
     assign accept = in_valid & in_ready;
 
-    // Pin register. The data flops take the pins every cycle, so nothing sits
-    // in front of them; the word is written only in the cycle after a transfer.
-    always_ff @(posedge clk) begin
+    // Pin register. Nothing sits in front of the data flops. Their clock is
+    // gated by the transfer, and the word is written only in the cycle after
+    // one.
+    logic data_clk;
+
+    trp_clock_gate u_data_gate (
+        .clk     (clk),
+        .en      (accept),
+        .test_en (scan_en),
+        .gclk    (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
         wr_data <= in_data;
     end
 

@@ -9,6 +9,7 @@ module trp_match #(
 ) (
     input  logic                                 clk,
     input  logic                                 rst_n,
+    input  logic                                 scan_en,
     input  logic                                 flush,
 
     input  logic                                 sc_valid,
@@ -125,11 +126,21 @@ module trp_match #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (sc_valid) begin
-            list_index <= {list_index[WINNERS-2:0], win_index};
-            list_time  <= {list_time[WINNERS-2:0], win_upper[63:44]};
-        end
+    // The winner list and the result fields load only with a scored head.
+    // The list closes the match loop, so the gate's enable is the register
+    // sc_valid itself.
+    logic score_clk;
+
+    trp_clock_gate u_result_gate (
+        .clk     (clk),
+        .en      (sc_valid),
+        .test_en (scan_en),
+        .gclk    (score_clk)
+    );
+
+    always_ff @(posedge score_clk) begin
+        list_index <= {list_index[WINNERS-2:0], win_index};
+        list_time  <= {list_time[WINNERS-2:0], win_upper[63:44]};
     end
 
     // Result registers
@@ -151,13 +162,11 @@ module trp_match #(
     // those are the fields kept here; area and class read zero.
     logic [43:0] m_fields;
 
-    always_ff @(posedge clk) begin
-        if (sc_valid) begin
-            m_fields <= {win_upper[63:28], win_upper[11:4]};
-            m_lower  <= sc_lower;
-            m_cost   <= win_cost;
-            m_index  <= win_index;
-        end
+    always_ff @(posedge score_clk) begin
+        m_fields <= {win_upper[63:28], win_upper[11:4]};
+        m_lower  <= sc_lower;
+        m_cost   <= win_cost;
+        m_index  <= win_index;
     end
 
     assign m_upper = {m_fields[43:8], 16'd0, m_fields[7:0], 4'd0};

@@ -148,9 +148,18 @@ module trp_object_table #(
     end
 
     // The macro's clock-to-output takes most of the cycle, so its read data
-    // goes straight into these flops. The macro holds its output between
-    // reads, which lets them load every cycle.
-    always_ff @(posedge clk) begin
+    // goes straight into these flops, which are clocked only in the cycle
+    // after a read starts.
+    logic data_clk;
+
+    trp_clock_gate u_data_gate (
+        .clk     (clk),
+        .en      (rd_busy),
+        .test_en (scan_en),
+        .gclk    (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
         rd_data <= {ram_hi_rdata, ram_lo_rdata};
     end
 

@@ -351,11 +351,21 @@ module trp_regs #(
         counter_step[9] = {23'h000000, ev_flushed_count};
     end
 
+    // Each counter has a clock gate of its own, opened by its event
     for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
-        always_ff @(posedge clk or negedge rst_n) begin
+        logic count_clk;
+
+        trp_clock_gate u_count_gate (
+            .clk     (clk),
+            .en      (counter_event[index]),
+            .test_en (scan_en),
+            .gclk    (count_clk)
+        );
+
+        always_ff @(posedge count_clk or negedge rst_n) begin
             if (!rst_n) begin
                 counters[index] <= 32'h0;
-            end else if (counter_event[index]) begin
+            end else begin
                 counters[index] <= counters[index] + counter_step[index];
             end
         end

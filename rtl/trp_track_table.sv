@@ -129,7 +129,16 @@ module trp_track_table (
     );
 
     // Read data straight from the macros, held until the next read
-    always_ff @(posedge clk) begin
+    logic data_clk;
+
+    trp_clock_gate u_data_gate (
+        .clk     (clk),
+        .en      (read_step),
+        .test_en (scan_en),
+        .gclk    (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
         trk_rd_data <= b_rdata;
     end
 

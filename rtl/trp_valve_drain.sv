@@ -7,6 +7,7 @@
 module trp_valve_drain (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        sweep_busy,
 
     input  logic        iss_valid,
@@ -204,7 +205,18 @@ module trp_valve_drain (
 
     // A line issued in this cycle starts from any booking forwarded to it now, and the
     // macro's word is ORed in when it arrives.
-    always_ff @(posedge clk) begin
+    // The line buffer changes only with a read, an arrival or a forwarded
+    // booking.
+    logic line_clk;
+
+    trp_clock_gate u_line_gate (
+        .clk     (clk),
+        .en      (read_en | read2_valid | cal_fw_valid),
+        .test_en (scan_en),
+        .gclk    (line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
         for (int slot = 0; slot < 4; slot++) begin
             line_word[slot] <= ((read_en && read_line[1:0] == 2'(slot)) ? '0 : line_word[slot])
                              | ((arrival && read2_slot == 2'(slot)) ? cal_rd_word : '0)

@@ -98,16 +98,34 @@ module trp_window #(
     end
 
     // Clock gates
-    logic refill_clk;
+    logic slot_clk;
+    logic head_clk;
+    logic pend_clk;
     logic score_clk;
-    logic refill_en;
+    logic slot_en;
+    logic head_en;
+    logic pend_en;
     logic score_en;
 
-    trp_clock_gate u_refill_gate (
+    trp_clock_gate u_slot_gate (
         .clk     (clk),
-        .en      (refill_en),
+        .en      (slot_en),
         .test_en (scan_en),
-        .gclk    (refill_clk)
+        .gclk    (slot_clk)
+    );
+
+    trp_clock_gate u_head_gate (
+        .clk     (clk),
+        .en      (head_en),
+        .test_en (scan_en),
+        .gclk    (head_clk)
+    );
+
+    trp_clock_gate u_pend_gate (
+        .clk     (clk),
+        .en      (pend_en),
+        .test_en (scan_en),
+        .gclk    (pend_clk)
     );
 
     trp_clock_gate u_score_gate (
@@ -279,7 +297,7 @@ module trp_window #(
         end
     end
 
-    always_ff @(posedge refill_clk) begin
+    always_ff @(posedge slot_clk) begin
         for (int i = 0; i < N; i++) begin
             ent_data[i]  <= fill[i] ? up_rd_data[63:4] : sh_data[i];
             ent_index[i] <= fill[i] ? up_rd_index : sh_index[i];
@@ -357,7 +375,7 @@ module trp_window #(
             assign next_data = head_data[i];
         end
 
-        always_ff @(posedge refill_clk) begin
+        always_ff @(posedge head_clk) begin
             head_data[i] <= head_fill[i] ? lo_rd_data : next_data;
         end
     end
@@ -365,7 +383,7 @@ module trp_window #(
     assign read_limit = lo_rd_data[63:44] - {7'd0, range_high} - 20'd1;
     assign next_limit = head_data[1][63:44] - {7'd0, range_high} - 20'd1;
 
-    always_ff @(posedge refill_clk) begin
+    always_ff @(posedge head_clk) begin
         if (head_fill[0]) begin
             head_limit <= read_limit;
         end else if (issue) begin
@@ -444,7 +462,7 @@ module trp_window #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pend_clk) begin
         pend_matched <= pd_matched;
         pend_index   <= pd_index;
         pend_time    <= pd_time;
@@ -548,9 +566,15 @@ module trp_window #(
     assign iss_valid = s1_valid;
     assign iss_t     = s1_lower[63:44];
 
-    // Gate enables: the valid entering each group or the group's own valids
-    assign refill_en = up_rd_valid | ent_valid[0] | lo_rd_valid | head_valid[0];
-    assign score_en  = head_valid[0] | s1_valid | s2_valid | s3_valid;
+    // Gate enables, all from registers
+    // Slots, head entries and pending results move only with a head present
+    // (drops, issue, marks), with a table read arriving, or with a result.
+    // The slots and pending results close the match loop, so their enables
+    // must stay registered.
+    assign slot_en  = up_rd_valid | head_valid[0];
+    assign head_en  = lo_rd_valid | head_valid[0];
+    assign pend_en  = m_valid | head_valid[0];
+    assign score_en = head_valid[0] | s1_valid | s2_valid | s3_valid;
 
     // Cost units
     logic [D-1:0][9:0] s3_cost;
