@@ -133,8 +133,10 @@ module trp_calendar (
     localparam int BANK_LINES = 256 / BANKS;
 
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-        logic bank_clk;
-        logic bank_en;
+        logic                  bank_clk;
+        logic                  bank_en;
+        logic [BANK_LINES-1:0] bank_valid;
+        logic [BANK_LINES-1:0] bank_lap;
 
         assign bank_en = dr_clear_all
                        | (bk_valid && bk_eject && bk_arr[7:5] == 3'(bank))
@@ -150,20 +152,23 @@ module trp_calendar (
 
         always_ff @(posedge bank_clk or negedge rst_n) begin
             if (!rst_n) begin
-                line_valid[bank*BANK_LINES +: BANK_LINES] <= '0;
-                line_lap[bank*BANK_LINES +: BANK_LINES]   <= '0;
+                bank_valid <= '0;
+                bank_lap   <= '0;
             end else begin
                 for (int offset = 0; offset < BANK_LINES; offset++) begin
                     if (booked && book_line == 8'(bank * BANK_LINES + offset)) begin
-                        line_valid[bank*BANK_LINES + offset] <= 1'b1;
-                        line_lap[bank*BANK_LINES + offset]   <= bk_arr[8];
+                        bank_valid[offset] <= 1'b1;
+                        bank_lap[offset]   <= bk_arr[8];
                     end else if (dr_clear_all || walk_clear[bank*BANK_LINES + offset]
                                  || (dr_sent && dr_sent_line == 8'(bank * BANK_LINES + offset))) begin
-                        line_valid[bank*BANK_LINES + offset] <= 1'b0;
+                        bank_valid[offset] <= 1'b0;
                     end
                 end
             end
         end
+
+        assign line_valid[bank*BANK_LINES +: BANK_LINES] = bank_valid;
+        assign line_lap[bank*BANK_LINES +: BANK_LINES]   = bank_lap;
     end
 
     // Macro
