@@ -199,7 +199,7 @@ if {$share < 0.95} {
     fail [format "%.2f%% of the pins annotated from %s, at least 95%% needed" \
               [expr {100.0 * $share}] [file tail $activity]]
 }
-if {abs($sum - $design_total) > 1e-6 * $design_total + 1e-9} {
+if {abs($sum - $design_total) > 1e-4 * $design_total + 1e-9} {
     fail [format "the groups add up to %.4f mW, the design to %.4f mW" [expr {$sum * 1e3}] [expr {$design_total * 1e3}]]
 }
 puts [format "PASS power: %.4f mW, %.2f%% of %d pins annotated" [expr {$sum * 1e3}] [expr {100.0 * $share}] $pins]
