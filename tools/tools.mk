@@ -4,3 +4,5 @@ include tools/synth.mk
 include tools/layout.mk
 include tools/views.mk
 -include tools/sim.mk
+include tools/clock.mk
+-include tools/power.mk

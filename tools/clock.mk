@@ -1,0 +1,20 @@
+# Clock tree report of the final layout, one laypnr session a corner (include after layout.mk)
+
+CLOCK_OUT ?= build/clock
+CLOCK_PARASITICS ?= build/signoff/sitges_trp/parasitics
+
+.PHONY: clock-report clock-report-test $(addprefix clock-report-,$(VIEWS_CORNERS))
+
+$(addprefix clock-report-,$(VIEWS_CORNERS)): clock-report-%:
+	mkdir -p $(CLOCK_OUT)
+	CLOCK_CORNER=$* CLOCK_DEF=$(abspath $(LAYOUT_FINAL)/sitges_trp.def) \
+	CLOCK_SPEF=$(abspath $(CLOCK_PARASITICS)/$*.spef) CLOCK_SDC=$(abspath $(LAYOUT_SDC)) \
+	$(LAYPNR) -exit -no_init -threads 1 flow/clock_report.tcl > $(CLOCK_OUT)/clock_tree_$*.log 2>&1 \
+	    || { tail -5 $(CLOCK_OUT)/clock_tree_$*.log; exit 1; }
+
+clock-report: $(addprefix clock-report-,$(VIEWS_CORNERS))
+	python3 scripts/clock_tree_table.py $(foreach corner,$(VIEWS_CORNERS),$(CLOCK_OUT)/clock_tree_$(corner).log) \
+	    | tee $(CLOCK_OUT)/clock_tree.rst
+
+clock-report-test:
+	OPENROAD=$(LAYPNR) scripts/test_clock_report.sh
