@@ -658,6 +658,203 @@ mode, with the tables of the earlier sessions handed to the last. On the
 build of run S6, the release run, it gave every figure of this section
 again.
 
+Power
+=====
+
+The block's power is mostly clock. In run S6 (release 1.0), the sign-off's
+power check on the workload test, func mode, typical corner, gave 60.70 mW,
+and its instance table splits it as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 12 14 10
+
+   * - Group
+     - Cells
+     - Power
+     - Share
+   * - Flip-flops (4,800 plain, 2,182 with an enable, 1 other)
+     - 6,983
+     - 29.36 mW
+     - 48.4%
+   * - SRAM macros
+     - 7
+     - 14.16 mW
+     - 23.3%
+   * - Clock tree buffers and the 4 clock gates
+     - 1,210
+     - 11.93 mW
+     - 19.6%
+   * - Repair and port buffers
+     - 7,444
+     - 2.68 mW
+     - 4.4%
+   * - Other logic
+     - 36,795
+     - 2.08 mW
+     - 3.4%
+   * - Hold buffers
+     - 715
+     - 0.45 mW
+     - 0.7%
+
+Of the flops' 29.36 mW, 27.8 mW is internal power, nearly all of it at the
+clock pin. By unit the flops drew 10.83 mW in the window (2,899 flops),
+3.57 mW in the calendar (624), 3.21 mW in the fit (1,516), 2.56 mW in the
+register file (670), 2.27 mW in the raw-line bus (192), 1.61 mW in the
+drain (265) and 1.54 mW in the match unit (246). Four clock gates served
+6,983 flops. The window's refill gate stayed open in 96% of the workload's
+cycles, since its enable held on any valid slot, and 4,800 flops took every
+clock edge whether or not they changed. Combinational logic is 3.4% of the
+total, so the gain lies in the clocks.
+
+Activity
+--------
+
+A flop needs its clock only in cycles in which it may change. We measured
+that from the RTL: each bank's enable is the OR of the registered events
+that can change it, and its duty is the share of clk edges at which the
+enable is high (scripts/gate_duty.py on a simulation dump). The workload is
+the bench's workload test. The idle case (tests/idle_tb.sv) runs both
+clocks with both resets released, after the 256-cycle sweep, with no
+descriptor, no AXI access, valves ready and the raw lines held, for 2,000
+clk cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 26 12 6
+
+   * - Bank (gate instance)
+     - Flops
+     - Enable
+     - Workload
+     - Idle
+   * - Window slots (``u_window.u_slot_gate``)
+     - 680
+     - ``up_rd_valid | head_valid[0]``
+     - 0.241
+     - 0
+   * - Window head entries (``u_window.u_head_gate``)
+     - 276
+     - ``lo_rd_valid | head_valid[0]``
+     - 0.240
+     - 0
+   * - Pending claim results (``u_window.u_pend_gate``)
+     - 145
+     - ``m_valid | head_valid[0]``
+     - 0.241
+     - 0
+   * - Scoring stages and cost units (``u_window.u_score_gate``)
+     - 1,673
+     - ``head_valid[0]`` or a stage valid
+     - 0.241
+     - 0
+   * - Fit pipeline (``u_fit.u_gate``)
+     - 1,504
+     - a new pair or any stage valid
+     - 0.242
+     - 0
+   * - Winner list and match results (``u_match.u_result_gate``)
+     - 238
+     - ``sc_valid``
+     - 0.240
+     - 0
+   * - Calendar valid and lap bits, 8 banks of 32 lines (``u_calendar.g_bank[k].u_bank_gate``)
+     - 8 x 64
+     - a booking, walk or sent line in the bank, or a clear
+     - 0.054 to 0.063
+     - 0
+   * - Calendar read word (``u_calendar.u_read_gate``)
+     - 32
+     - ``read_fresh_1``
+     - 0.240
+     - 0
+   * - Track record (``u_calendar.u_record_gate``)
+     - 64
+     - ``bk_valid``
+     - 0.231
+     - 0
+   * - Drain line buffer (``u_drain.u_line_gate``)
+     - 128
+     - a read, an arrival or a forwarded booking
+     - 0.474
+     - 0
+   * - Event counters, one gate each (``u_regs.g_counter[k].u_count_gate``)
+     - 11 x 32
+     - the counter's event
+     - 0 to 0.240
+     - 0
+   * - Configuration (``u_regs.u_config_gate``)
+     - 248
+     - a register write
+     - 0.020
+     - 0
+   * - Table read words (``u_upper_table.u_data_gate``, ``u_lower_table.u_data_gate``)
+     - 60, 64
+     - ``rd_busy``
+     - 0.240
+     - 0
+   * - Track table read word (``u_track_table.u_data_gate``)
+     - 64
+     - ``read_step``
+     - 0.019
+     - 0
+   * - Ingress pin registers (``u_upper_ingress.u_data_gate``, ``u_lower_ingress.u_data_gate``)
+     - 64, 64
+     - a transfer (``in_valid & in_ready``)
+     - 0.240
+     - 0
+
+With these gates 6,168 flops sit behind 34 gates and 815 take every edge:
+the raw-line bus (192, which is not ours to change), the bridge on
+``axi_clk`` (141), and control registers (valids, pointers, the idle
+counter and the synchronizers). In the workload 30.4% of the flops are
+clocked in an average cycle (about 61% in run S6), and when idle 11.7%.
+
+Gating rules
+------------
+
+A gate is an instance of trp_clock_gate on the kit's latch-based gating
+cell, one gate per bank, and its test enable is ``scan_en``, so every gate
+is transparent in scan shift and the eight chains shift as before. A gate
+left closed draws 2.2 uW at the typical corner (the cell's own clock pin),
+and a flop that takes every edge about 4 uW with its share of the tree's
+leaf buffers, so even a small bank pays for its gate at the workload's duty
+of 0.24. We still keep banks to at least 32 flops, because each gate adds a
+subtree to the clock tree and at that size the closed gate draws under 2%
+of what its bank drew ungated. The smallest banks are the counters, the
+calendar's read word and the table read words.
+
+An enable comes from registers wherever it can. The slots, the pending
+results and the winner list close the match loop, so their enables are
+registers themselves (``up_rd_valid``, ``head_valid[0]``, ``m_valid``,
+``sc_valid``), and the loop stays single-cycle with no exception. The drain's
+line buffer and the ingress pin registers take a short combinational enable
+(a transfer, a read start, a forwarded booking), which the clock gating
+check times. A bank's enable may be wider than the events that change it,
+never narrower, so the RTL's behaviour is unchanged at every output. The
+fit and the scoring stages keep one gate each, because their stage valids
+are high together (each object passes all stages in consecutive cycles),
+so splitting them gains nothing.
+
+Results
+-------
+
+Idle power is measured by the project's own power run (make power-idle) on
+the final layout and the sign-off extraction at the typical corner, with
+the activity of tests/idle_tb.sv simulated on the final netlist. It runs in
+the router's timing session and again in OpenROAD, whose report_power the
+sign-off's power check uses. The two read the flops' clock pins
+differently (OpenROAD counts about twice the energy), so both are given.
+
+========================  ==============  ===============
+Figure                    Run S6 (1.0)    Release 1.1
+========================  ==============  ===============
+Workload, sign-off        60.70 mW        @WORKLOAD@
+Idle, router's session    16.44 mW        @IDLE_ROUTER@
+Idle, OpenROAD            24.25 mW        @IDLE_OPENROAD@
+========================  ==============  ===============
+
 Floorplan
 =========
 
@@ -674,7 +871,9 @@ Starting utilization is the area of the synthesized netlist's cells and
 macros, each at its LEF size, over the core area. Scan replacement, buffers,
 repair, the clock tree and ties are added later and count only in the placed
 utilization. The floorplan check and the layout figures both compute it this
-way from the synthesized netlist, and it must lie within 54 +- 3%.
+way from the synthesized netlist, and it must lie within 54 +- 3%. On the
+netlist of release 1.1 (clock gates per bank, 44,966 cells, 0.699 mm\ :sup:`2`)
+the same outline gives 53.83%.
 
 ::
 
@@ -720,10 +919,19 @@ to the chip. Static IR drop stays within 3% on each rail.
 RTL freeze
 ==========
 
-The RTL is frozen at commit cdcf11d, the last change to rtl/ (WINDOW_DEPTH 6
-with the self-checking testbench). The first full pass to GDS and sign-off
-called for no RTL change, so the freeze stands at that commit, and the outline
-in the floorplan section is frozen with it. From the freeze on, an RTL change
-needs a reason from a report, a review finding or a failing test, given in the
-commit message and the run record. Coverage of lines and branches runs in CI
-from the freeze on, with the bench and the mutant draw.
+The RTL was first frozen at commit cdcf11d (WINDOW_DEPTH 6 with the
+self-checking testbench), and the outline in the floorplan section was frozen
+with it. Release 1.0 was built from that RTL. From the freeze on, an RTL
+change needs a reason from a report, a review finding or a failing test,
+given in the commit message and the run record. Coverage of lines and
+branches runs in CI from the freeze on, with the bench and the mutant draw.
+
+Release 1.1 changes the RTL after the freeze, and its reason is the power
+report of run S6 (section "Power"): the clocks and clocked cells made 68% of
+the workload's power, and 4,800 flops took every edge. The registers are
+unchanged; banks of them move behind clock gates of their own (commits
+3117618 and 71c5ec1). The RTL is frozen again at commit 71c5ec1. The outline
+stays that of the first freeze, and its starting utilization on the new
+netlist is given in the floorplan section. The testbench is held unchanged
+for the whole change, and the reference model is untouched, so the bench
+still checks every output against the model bit for bit.

@@ -198,6 +198,24 @@ foreach node $nodes {
         lappend slews $slew
         lappend levels $level
     }
+    # Distance from the gate (or the clock port) to the middle of its sinks
+    if {$kind eq "gate"} {
+        set origin [[$block findInst $node] getLocation]
+    } else {
+        set box [[$block findBTerm $node] getBBox]
+        set origin [list [$box xMin] [$box yMin]]
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $sinks($node) {
+        set location [[$block findInst [get_full_name [get_cells -of_objects [lindex $sink 0]]]] getLocation]
+        set sum_x [expr {$sum_x + [lindex $location 0]}]
+        set sum_y [expr {$sum_y + [lindex $location 1]}]
+    }
+    set microns [$block getDbUnitsPerMicron]
+    set offset [expr {hypot($sum_x / [llength $sinks($node)] - [lindex $origin 0], \
+                            $sum_y / [llength $sinks($node)] - [lindex $origin 1]) / $microns}]
+
     set count [llength $arrivals]
     set low [tcl::mathfunc::min {*}$arrivals]
     set high [tcl::mathfunc::max {*}$arrivals]
@@ -214,7 +232,8 @@ foreach node $nodes {
         insertion_mean_ns [format %.3f [expr {[tcl::mathop::+ {*}$arrivals] / $count}]] \
         insertion_min_ns [format %.3f $low] \
         insertion_max_ns [format %.3f $high] \
-        slew_max_ns [format %.3f [tcl::mathfunc::max {*}$slews]]]
+        slew_max_ns [format %.3f [tcl::mathfunc::max {*}$slews]] \
+        offset_um [format %.1f $offset]]
     figure_line $fields
     lappend rows $fields
 }

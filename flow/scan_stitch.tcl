@@ -411,3 +411,7 @@ close $stream
 puts "Scan chains: [llength $report] chains, [dict size $first_stages] first stages, [dict size $follower] pairs kept together, report in $report_file"
 
 estimate_parasitics -placement
+
+# Shared ties and the reset trees, on the stitched global placement
+source [file join [file dirname [info script]] tie_share.tcl]
+source [file join [file dirname [info script]] reset_tree.tcl]

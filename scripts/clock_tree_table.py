@@ -20,10 +20,11 @@ NODE_FIELDS = {
     "insertion_min_ns": float,
     "insertion_max_ns": float,
     "slew_max_ns": float,
+    "offset_um": float,
 }
 END_FIELDS = {"corner": str, "nodes": int}
 # Figures that depend on the netlist alone must agree between the corners.
-SHARED = ("kind", "clock", "sinks", "gates", "levels_min", "levels_max")
+SHARED = ("kind", "clock", "sinks", "gates", "levels_min", "levels_max", "offset_um")
 
 
 class TableError(Exception):
@@ -119,12 +120,12 @@ def rst_table(order, by_corner):
         levels = f"{record['levels_min']}-{record['levels_max']}"
         if record["levels_min"] == record["levels_max"]:
             levels = str(record["levels_min"])
-        row = [node, record["clock"], str(record["sinks"]), levels]
+        row = [node, record["clock"], str(record["sinks"]), f"{record['offset_um']:.0f}", levels]
         row += [f"{by_corner[kind][node]['skew_ns']:.3f}" for kind in CORNERS]
         row += [f"{by_corner[kind][node]['insertion_mean_ns']:.3f}" for kind in CORNERS]
         rows.append(row)
 
-    heading = ["Clock or gate", "Clock", "Sinks", "Levels"]
+    heading = ["Clock or gate", "Clock", "Sinks", "To sinks (um)", "Levels"]
     heading += [f"Skew {kind} (ns)" for kind in CORNERS]
     heading += [f"Mean insertion {kind} (ns)" for kind in CORNERS]
     widths = [max(len(heading[column]), *(len(row[column]) for row in rows)) for column in range(len(heading))]

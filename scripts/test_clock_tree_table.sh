@@ -43,9 +43,9 @@ expect_fail() {
 
 # Good logs, given in any order
 run_table "$fast" "$slow" "$typ"
-expect_pass '^clk  *clk  *40  *3-4  *0\.120  *0\.080  *0\.060  *1\.500  *0\.950  *0\.640$' "clock root row"
-expect_pass '^u_fit\.u_gate\.u_cell  *clk  *24  *4  *0\.060  *0\.040  *0\.030  *1\.530  *0\.970  *0\.655$' "clock gate row"
-expect_pass '^axi_clk  *axi_clk  *8  *2 ' "second clock row"
+expect_pass '^clk  *clk  *40  *12  *3-4  *0\.120  *0\.080  *0\.060  *1\.500  *0\.950  *0\.640$' "clock root row"
+expect_pass '^u_fit\.u_gate\.u_cell  *clk  *24  *12  *4  *0\.060  *0\.040  *0\.030  *1\.530  *0\.970  *0\.655$' "clock gate row"
+expect_pass '^axi_clk  *axi_clk  *8  *12  *2 ' "second clock row"
 rows=$(grep -c '^[a-z]' "$work/out.txt")
 [ "$rows" -eq 3 ] && status=0 || status=1
 expect_pass 'Clock or gate' "three rows (found $rows)"

@@ -1,0 +1,217 @@
+# Reset release trees: size, slew and recovery/removal slack
+
+set reset_synchronizers {core u_core_reset axi u_axi_reset}
+
+proc reset_is_buffer { master } {
+  return [regexp {^sg13g2_(buf|dlygate)} [$master getName]]
+}
+
+# Release net behind a synchronizer's OR gate, traced through its buffers.
+# An inverter or a port on the way stops the script, because the tree would
+# then carry the wrong polarity or leave the block.
+proc reset_tree_of { synchronizer } {
+  set block [ord::get_db_block]
+  set stage [$block findNet "$synchronizer.stages\\\[1\\\]"]
+  if { $stage eq "NULL" } {
+    utl::error FLW 60 "Reset synchronizer $synchronizer has no net stages\[1\]."
+  }
+  set gate ""
+  foreach iterm [$stage getITerms] {
+    if { [$iterm getIoType] eq "INPUT" && [string match sg13g2_or2_* [[[$iterm getInst] getMaster] getName]] } {
+      set gate [$iterm getInst]
+    }
+  }
+  if { $gate eq "" } {
+    utl::error FLW 61 "Reset synchronizer $synchronizer: stages\[1\] drives no OR gate."
+  }
+  set root [[$gate findITerm X] getNet]
+  if { $root eq "NULL" } {
+    utl::error FLW 62 "Reset synchronizer $synchronizer: the OR gate [$gate getName] drives no net."
+  }
+
+  set nets {}
+  set buffers {}
+  set sinks {}
+  set depth 0
+  set frontier [list $root]
+  while { [llength $frontier] > 0 } {
+    if { $depth > 64 } {
+      utl::error FLW 63 "Reset tree of $synchronizer is deeper than 64 buffers; the net loops."
+    }
+    set next {}
+    foreach net $frontier {
+      lappend nets $net
+      if { [llength [$net getBTerms]] > 0 } {
+        utl::error FLW 64 "Reset net [$net getName] of $synchronizer reaches a port."
+      }
+      foreach iterm [$net getITerms] {
+        if { [$iterm getIoType] ne "INPUT" } {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if { [reset_is_buffer $master] } {
+          lappend buffers $inst
+          set output [$inst findITerm X]
+          if { $output ne "NULL" && [$output getNet] ne "NULL" } {
+            lappend next [$output getNet]
+          }
+        } elseif { [string match sg13g2_inv* [$master getName]] } {
+          utl::error FLW 65 "Reset net [$net getName] of $synchronizer passes the inverter [$inst getName]."
+        } else {
+          lappend sinks $iterm
+        }
+      }
+    }
+    if { [llength $next] > 0 } {
+      incr depth
+    }
+    set frontier $next
+  }
+  return [dict create gate $gate root $root nets $nets buffers $buffers sinks $sinks depth $depth]
+}
+
+proc reset_pin_name { iterm } {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# The procedures alone are wanted when the tree builder sources this file.
+if { [info exists ::reset_report_procs_only] && $::reset_report_procs_only } {
+  return
+}
+
+# Design, when the script runs on its own
+#
+# RESET_REPORT_ODB (or RESET_REPORT_DEF with RESET_REPORT_LEFS) names the
+# layout and RESET_REPORT_SDC its constraints, RESET_REPORT_CORNERS the
+# corners, and RESET_REPORT_LIBS_<corner> and RESET_REPORT_SPEF_<corner> each
+# corner's libraries and parasitics. Without parasitics the wires are
+# estimated from the placement. RESET_REPORT_PROPAGATED=1 is for a database
+# with a clock tree.
+if { [ord::get_db_block] eq "NULL" } {
+  set corners $::env(RESET_REPORT_CORNERS)
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $::env(RESET_REPORT_LIBS_$corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+  if { [info exists ::env(RESET_REPORT_DEF)] && $::env(RESET_REPORT_DEF) ne "" } {
+    foreach lef $::env(RESET_REPORT_LEFS) {
+      read_lef $lef
+    }
+    read_def $::env(RESET_REPORT_DEF)
+  } else {
+    read_db $::env(RESET_REPORT_ODB)
+  }
+  # A database with a clock tree is timed on propagated clocks, and the
+  # constraints then count the port budgets from the built tree.
+  set propagated [expr {[info exists ::env(RESET_REPORT_PROPAGATED)] && $::env(RESET_REPORT_PROPAGATED)}]
+  set ::clock_tree_built $propagated
+  read_sdc $::env(RESET_REPORT_SDC)
+  if { $propagated } {
+    set_propagated_clock [all_clocks]
+  }
+  set spef_corners {}
+  foreach corner $corners {
+    if { [info exists ::env(RESET_REPORT_SPEF_$corner)] && $::env(RESET_REPORT_SPEF_$corner) ne "" } {
+      lappend spef_corners $corner
+    }
+  }
+  if { [llength $spef_corners] == 0 } {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+  } elseif { [llength $spef_corners] != [llength $corners] } {
+    utl::error FLW 66 "Parasitics were given for [llength $spef_corners] of [llength $corners] corners."
+  } else {
+    foreach corner $corners {
+      read_spef -corner $corner $::env(RESET_REPORT_SPEF_$corner)
+    }
+  }
+} else {
+  set corners [lmap corner [sta::corners] {$corner name}]
+}
+
+# Figures per tree
+#
+# Every sink must end a recovery and a removal check at every corner; a sink
+# without one is counted, and the script then fails, since an untimed reset
+# pin would otherwise pass unseen.
+set untimed_total 0
+foreach {name synchronizer} $reset_synchronizers {
+  set tree [reset_tree_of $synchronizer]
+  set sinks [dict get $tree sinks]
+  set buffers [dict get $tree buffers]
+  set fanout 0
+  foreach net [dict get $tree nets] {
+    set fanout [expr {max($fanout, [llength [$net getITerms]] - 1)}]
+  }
+  set sink_pins [get_pins [lmap iterm $sinks {reset_pin_name $iterm}]]
+  set reset_pins {}
+  foreach iterm $sinks {
+    if { [[$iterm getMTerm] getName] in {RESET_B SET_B} } {
+      lappend reset_pins [reset_pin_name $iterm]
+    }
+  }
+  set reset_pins [get_pins $reset_pins]
+  set tree_pins $sink_pins
+  foreach inst $buffers {
+    lappend tree_pins {*}[get_pins [list "[$inst getName]/A" "[$inst getName]/X"]]
+  }
+  puts "FIGURE reset_${name}_sinks [llength $sinks]"
+  puts "FIGURE reset_${name}_reset_pins [llength $reset_pins]"
+  puts "FIGURE reset_${name}_buffers [llength $buffers]"
+  puts "FIGURE reset_${name}_depth [dict get $tree depth]"
+  puts "FIGURE reset_${name}_max_fanout $fanout"
+
+  foreach corner $corners {
+    utl::redirectStringBegin
+    foreach pin $tree_pins {
+      report_slews -corner $corner -digits 3 $pin
+    }
+    set slews [utl::redirectStringEnd]
+    set worst 0.0
+    set worst_pin ""
+    set read 0
+    foreach line [split $slews \n] {
+      if { [regexp {^(\S+)\s+\^\s+\S+:(\S+)\s+v\s+\S+:(\S+)} $line -> pin rise fall] } {
+        if { max($rise, $fall) > $worst } {
+          set worst [expr {max($rise, $fall)}]
+          set worst_pin $pin
+        }
+        incr read
+      }
+    }
+    if { $read != [llength $tree_pins] } {
+      utl::error FLW 67 "Slews of $read of [llength $tree_pins] pins of the $name reset tree read at $corner."
+    }
+    puts [format "FIGURE reset_%s_slew_%s_ns %.3f (%s)" $name $corner $worst $worst_pin]
+
+    foreach {check delay} {recovery max removal min} {
+      set paths [find_timing_paths -path_delay $delay -corner $corner -to $reset_pins \
+        -group_path_count [llength $reset_pins] -endpoint_path_count 1]
+      set worst ""
+      set worst_pin ""
+      foreach path $paths {
+        set slack [get_property $path slack]
+        if { $worst eq "" || $slack < $worst } {
+          set worst $slack
+          set worst_pin [get_full_name [get_property $path endpoint]]
+        }
+      }
+      set untimed [expr {[llength $reset_pins] - [llength $paths]}]
+      incr untimed_total $untimed
+      if { $worst eq "" } {
+        puts "FIGURE reset_${name}_${check}_slack_${corner}_ns none"
+      } else {
+        puts [format "FIGURE reset_%s_%s_slack_%s_ns %.3f (%s)" $name $check $corner $worst $worst_pin]
+      }
+      if { $untimed > 0 } {
+        puts "FIGURE reset_${name}_${check}_untimed_${corner} $untimed"
+      }
+    }
+  }
+}
+if { $untimed_total > 0 } {
+  utl::error FLW 68 "$untimed_total reset pin checks are untimed."
+}
