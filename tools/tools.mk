@@ -6,3 +6,4 @@ include tools/views.mk
 -include tools/sim.mk
 include tools/clock.mk
 -include tools/power.mk
+include tools/reset.mk
