@@ -6,20 +6,36 @@ proc reset_is_buffer { master } {
   return [regexp {^sg13g2_(buf|dlygate)} [$master getName]]
 }
 
-# Release net behind a synchronizer's OR gate, traced through its buffers.
-# An inverter or a port on the way stops the script, because the tree would
-# then carry the wrong polarity or leave the block.
+# Release net behind a synchronizer's OR gate, traced through its buffers
+# and inverters. The repairs may leave inverter pairs on it. A sink behind
+# an odd number of inverters, or a port on the way, stops the script,
+# because a tree of buffers would then give it the wrong polarity or leave
+# the block.
 proc reset_tree_of { synchronizer } {
   set block [ord::get_db_block]
   set stage [$block findNet "$synchronizer.stages\\\[1\\\]"]
   if { $stage eq "NULL" } {
     utl::error FLW 60 "Reset synchronizer $synchronizer has no net stages\[1\]."
   }
+  # The repairs may put a buffer between the flop and the gate.
   set gate ""
-  foreach iterm [$stage getITerms] {
-    if { [$iterm getIoType] eq "INPUT" && [string match sg13g2_or2_* [[[$iterm getInst] getMaster] getName]] } {
-      set gate [$iterm getInst]
+  set search [list $stage]
+  for { set step 0 } { $step < 4 && $gate eq "" && [llength $search] > 0 } { incr step } {
+    set further {}
+    foreach net $search {
+      foreach iterm [$net getITerms] {
+        if { [$iterm getIoType] ne "INPUT" } {
+          continue
+        }
+        set inst [$iterm getInst]
+        if { [string match sg13g2_or2_* [[$inst getMaster] getName]] } {
+          set gate $inst
+        } elseif { [reset_is_buffer [$inst getMaster]] && [[$inst findITerm X] getNet] ne "NULL" } {
+          lappend further [[$inst findITerm X] getNet]
+        }
+      }
     }
+    set search $further
   }
   if { $gate eq "" } {
     utl::error FLW 61 "Reset synchronizer $synchronizer: stages\[1\] drives no OR gate."
@@ -33,13 +49,14 @@ proc reset_tree_of { synchronizer } {
   set buffers {}
   set sinks {}
   set depth 0
-  set frontier [list $root]
+  set frontier [list [list $root 0]]
   while { [llength $frontier] > 0 } {
     if { $depth > 64 } {
       utl::error FLW 63 "Reset tree of $synchronizer is deeper than 64 buffers; the net loops."
     }
     set next {}
-    foreach net $frontier {
+    foreach item $frontier {
+      lassign $item net inverted
       lappend nets $net
       if { [llength [$net getBTerms]] > 0 } {
         utl::error FLW 64 "Reset net [$net getName] of $synchronizer reaches a port."
@@ -50,14 +67,15 @@ proc reset_tree_of { synchronizer } {
         }
         set inst [$iterm getInst]
         set master [$inst getMaster]
-        if { [reset_is_buffer $master] } {
+        set inverter [string match sg13g2_inv* [$master getName]]
+        if { [reset_is_buffer $master] || $inverter } {
           lappend buffers $inst
-          set output [$inst findITerm X]
+          set output [$inst findITerm [expr {$inverter ? "Y" : "X"}]]
           if { $output ne "NULL" && [$output getNet] ne "NULL" } {
-            lappend next [$output getNet]
+            lappend next [list [$output getNet] [expr {$inverted ^ $inverter}]]
           }
-        } elseif { [string match sg13g2_inv* [$master getName]] } {
-          utl::error FLW 65 "Reset net [$net getName] of $synchronizer passes the inverter [$inst getName]."
+        } elseif { $inverted } {
+          utl::error FLW 65 "Reset net [$net getName] of $synchronizer reaches [reset_pin_name $iterm] through an odd number of inverters."
         } else {
           lappend sinks $iterm
         }
