@@ -72,6 +72,10 @@ script-tests:
 	scripts/test_pin_order.sh
 	scripts/test_size_by_unit.sh
 	scripts/test_flow_cells.sh
+	scripts/test_power_groups.sh
+	scripts/test_clock_tree_table.sh
+	scripts/test_eco_edits.sh
+	$(MAKE) --no-print-directory clock-report-test
 
 ci:
 	scripts/ci.sh

@@ -6,6 +6,57 @@ proc reset_is_buffer { master } {
   return [regexp {^sg13g2_(buf|dlygate)} [$master getName]]
 }
 
+# Loads of a net, through its buffers and inverters, and the cells and nets
+# on the way. A sink behind an odd number of inverters stops it unless such
+# sinks are allowed, and so does a port.
+proc reset_trace_net { root label { through_inverters 1 } { allow_inverted 0 } } {
+  set nets {}
+  set buffers {}
+  set sinks {}
+  set inverted_sinks {}
+  set depth 0
+  set frontier [list [list $root 0]]
+  while { [llength $frontier] > 0 } {
+    if { $depth > 64 } {
+      utl::error FLW 63 "Reset tree of $label is deeper than 64 buffers; the net loops."
+    }
+    set next {}
+    foreach item $frontier {
+      lassign $item net inverted
+      lappend nets $net
+      if { [llength [$net getBTerms]] > 0 && $net ne $root } {
+        utl::error FLW 64 "Reset net [$net getName] of $label reaches a port."
+      }
+      foreach iterm [$net getITerms] {
+        if { [$iterm getIoType] ne "INPUT" } {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set inverter [expr {$through_inverters && [string match sg13g2_inv* [$master getName]]}]
+        if { [reset_is_buffer $master] || $inverter } {
+          lappend buffers $inst
+          set output [$inst findITerm [expr {$inverter ? "Y" : "X"}]]
+          if { $output ne "NULL" && [$output getNet] ne "NULL" } {
+            lappend next [list [$output getNet] [expr {$inverted ^ $inverter}]]
+          }
+        } elseif { $inverted && $allow_inverted } {
+          lappend inverted_sinks $iterm
+        } elseif { $inverted } {
+          utl::error FLW 65 "Reset net [$net getName] of $label reaches [reset_pin_name $iterm] through an odd number of inverters."
+        } else {
+          lappend sinks $iterm
+        }
+      }
+    }
+    if { [llength $next] > 0 } {
+      incr depth
+    }
+    set frontier $next
+  }
+  return [dict create root $root nets $nets buffers $buffers sinks $sinks inverted_sinks $inverted_sinks depth $depth]
+}
+
 # Release net behind a synchronizer's OR gate, traced through its buffers
 # and inverters. The repairs may leave inverter pairs on it. A sink behind
 # an odd number of inverters, or a port on the way, stops the script,
@@ -45,48 +96,7 @@ proc reset_tree_of { synchronizer } {
     utl::error FLW 62 "Reset synchronizer $synchronizer: the OR gate [$gate getName] drives no net."
   }
 
-  set nets {}
-  set buffers {}
-  set sinks {}
-  set depth 0
-  set frontier [list [list $root 0]]
-  while { [llength $frontier] > 0 } {
-    if { $depth > 64 } {
-      utl::error FLW 63 "Reset tree of $synchronizer is deeper than 64 buffers; the net loops."
-    }
-    set next {}
-    foreach item $frontier {
-      lassign $item net inverted
-      lappend nets $net
-      if { [llength [$net getBTerms]] > 0 } {
-        utl::error FLW 64 "Reset net [$net getName] of $synchronizer reaches a port."
-      }
-      foreach iterm [$net getITerms] {
-        if { [$iterm getIoType] ne "INPUT" } {
-          continue
-        }
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        set inverter [string match sg13g2_inv* [$master getName]]
-        if { [reset_is_buffer $master] || $inverter } {
-          lappend buffers $inst
-          set output [$inst findITerm [expr {$inverter ? "Y" : "X"}]]
-          if { $output ne "NULL" && [$output getNet] ne "NULL" } {
-            lappend next [list [$output getNet] [expr {$inverted ^ $inverter}]]
-          }
-        } elseif { $inverted } {
-          utl::error FLW 65 "Reset net [$net getName] of $synchronizer reaches [reset_pin_name $iterm] through an odd number of inverters."
-        } else {
-          lappend sinks $iterm
-        }
-      }
-    }
-    if { [llength $next] > 0 } {
-      incr depth
-    }
-    set frontier $next
-  }
-  return [dict create gate $gate root $root nets $nets buffers $buffers sinks $sinks depth $depth]
+  return [dict merge [reset_trace_net $root $synchronizer] [dict create gate $gate]]
 }
 
 proc reset_pin_name { iterm } {

@@ -1,4 +1,4 @@
-# Reset release trees, built by location after global placement
+# Reset release and scan enable trees, built by location after global placement
 
 set ::reset_report_procs_only 1
 source [file join [file dirname [info script]] reset_report.tcl]
@@ -6,7 +6,7 @@ unset ::reset_report_procs_only
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set reset_group_size 8
+set ::reset_group_size 8
 
 # Recursive bisection of nodes {x y item} into groups of at most the size.
 # Each cut splits the count in proportion to the groups on either side, so
@@ -51,16 +51,16 @@ proc reset_clear_of_macros { x y macros halo } {
   return [list $x $y]
 }
 
-set macros {}
+set ::reset_macros {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
     set box [$inst getBBox]
-    lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend ::reset_macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-set macro_halo [expr {2 * $dbu}]
+set ::reset_macro_halo [expr {2 * $dbu}]
 
-set reset_gate_reach [expr {100 * $dbu}]
+set ::reset_gate_reach [expr {100 * $dbu}]
 set ::reset_masters [lmap cell {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {[ord::get_db] findMaster $cell}]
 set ::reset_tree_buffers {}
 set ::reset_tree_nets {}
@@ -87,26 +87,11 @@ proc reset_add_buffer { name x y loads } {
   return [$buffer findITerm A]
 }
 
-foreach {name synchronizer} $reset_synchronizers {
-  set tree [reset_tree_of $synchronizer]
-  set root [dict get $tree root]
-  set sinks [dict get $tree sinks]
-  set removed [llength [dict get $tree buffers]]
-
-  # Old buffers out
-  foreach iterm $sinks {
-    $iterm disconnect
-  }
-  foreach inst [dict get $tree buffers] {
-    odb::dbInst_destroy $inst
-  }
-  foreach net [dict get $tree nets] {
-    if { $net ne $root } {
-      odb::dbNet_destroy $net
-    }
-  }
-
-  # Levels from the sinks up, a buffer at each group's centroid
+# Levels of buffers from the sinks up, a buffer at each group's centroid,
+# and one more beside the driver where the top stands far from it. Returns
+# the top buffer's input and the count of levels and buffers.
+proc reset_tree_levels { name sinks driver_x driver_y } {
+  global reset_group_size reset_macros reset_macro_halo reset_gate_reach
   set nodes {}
   foreach iterm $sinks {
     lappend nodes [list {*}[reset_center [$iterm getBBox]] $iterm]
@@ -126,29 +111,95 @@ foreach {name synchronizer} $reset_synchronizers {
       }
       set x [expr {$sum_x / [llength $group]}]
       set y [expr {$sum_y / [llength $group]}]
-      lassign [reset_clear_of_macros $x $y $macros $macro_halo] x y
-      set input [reset_add_buffer "${name}_reset_${level}_$index" $x $y [lmap node $group {lindex $node 2}]]
+      lassign [reset_clear_of_macros $x $y $reset_macros $reset_macro_halo] x y
+      set input [reset_add_buffer "${name}_${level}_$index" $x $y [lmap node $group {lindex $node 2}]]
       lappend parents [list $x $y $input]
       incr index
       incr created
     }
     set nodes $parents
   }
-
-  # The OR gate is a small cell. Where the top buffer stands far from it,
-  # one more buffer beside the gate drives the long wire.
   lassign [lindex $nodes 0] top_x top_y top
-  lassign [reset_center [[dict get $tree gate] getBBox]] gate_x gate_y
-  if { abs($top_x - $gate_x) + abs($top_y - $gate_y) > $reset_gate_reach } {
+  if { abs($top_x - $driver_x) + abs($top_y - $driver_y) > $reset_gate_reach } {
     incr level
-    set top [reset_add_buffer "${name}_reset_${level}_0" $gate_x $gate_y [list $top]]
+    set top [reset_add_buffer "${name}_${level}_0" $driver_x $driver_y [list $top]]
     incr created
   }
+  return [list $top $level $created]
+}
+
+# Tree of buffers in place of a traced net's buffers and inverters. Sinks
+# that took the inverted signal get a tree of their own behind one inverter
+# beside the driver (the OR gate or the port).
+proc reset_build_tree { name tree } {
+  set root [dict get $tree root]
+  set sinks [dict get $tree sinks]
+  set inverted [dict get $tree inverted_sinks]
+  set removed [llength [dict get $tree buffers]]
+
+  # Old buffers out. The port buffering keeps a port's net and buffer
+  # under dont_touch, which the tree takes over.
+  foreach net [dict get $tree nets] {
+    $net setDoNotTouch 0
+  }
+  foreach inst [dict get $tree buffers] {
+    $inst setDoNotTouch 0
+  }
+  foreach iterm [concat $sinks $inverted] {
+    $iterm disconnect
+  }
+  foreach inst [dict get $tree buffers] {
+    odb::dbInst_destroy $inst
+  }
+  foreach net [dict get $tree nets] {
+    if { $net ne $root } {
+      odb::dbNet_destroy $net
+    }
+  }
+
+  lassign [reset_center [[dict get $tree gate] getBBox]] driver_x driver_y
+  lassign [reset_tree_levels $name $sinks $driver_x $driver_y] top level created
   $top connect $root
   lappend ::reset_tree_nets $root
-  puts [format "Reset tree %s: %d sinks, %d buffers removed, %d placed in %d levels" \
-    $name [llength $sinks] $removed $created $level]
+
+  if { [llength $inverted] > 0 } {
+    lassign [reset_tree_levels ${name}_inverted $inverted $driver_x $driver_y] inverted_top inverted_level extra
+    set block [ord::get_db_block]
+    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_4] "${name}_inverter"]
+    set net [odb::dbNet_create $block "${name}_inverted"]
+    [$inverter findITerm A] connect $root
+    [$inverter findITerm Y] connect $net
+    $inverted_top connect $net
+    $inverter setLocation [expr {int($driver_x)}] [expr {int($driver_y)}]
+    $inverter setPlacementStatus PLACED
+    lappend ::reset_tree_buffers $inverter
+    lappend ::reset_tree_nets $net
+    incr created [expr {$extra + 1}]
+    set level [expr {max($level, $inverted_level + 1)}]
+  }
+  puts [format "Tree %s: %d sinks (%d inverted), %d cells removed, %d placed in %d levels" \
+    $name [expr {[llength $sinks] + [llength $inverted]}] [llength $inverted] $removed $created $level]
 }
+
+foreach {name synchronizer} $reset_synchronizers {
+  reset_build_tree ${name}_reset [reset_tree_of $synchronizer]
+}
+
+# Scan enable tree
+#
+# scan_en reaches every scan flop and clock gate. It is held constant in
+# both sign-off modes, so its tree needs only the kit's limits, which the
+# repairs met with over 1,600 buffers where about 1,000 serve.
+set scan_port [$block findBTerm scan_en]
+if { $scan_port eq "NULL" || [$scan_port getNet] eq "NULL" } {
+  utl::error FLW 67 "The design has no connected scan_en port."
+}
+
+# The repairs drive it partly through inverters, and some logic takes it
+# inverted. The port's own buffer goes with the rest, and the tree's top, or
+# the buffer beside the port, takes its place.
+set scan_tree [reset_trace_net [$scan_port getNet] scan_en 1 1]
+reset_build_tree scan_enable [dict merge $scan_tree [dict create gate $scan_port]]
 
 # Drive strength
 #
@@ -160,6 +211,9 @@ foreach {name synchronizer} $reset_synchronizers {
 estimate_parasitics -placement
 set strengthened 0
 foreach buffer $::reset_tree_buffers {
+  if { [$buffer findITerm X] eq "NULL" } {
+    continue
+  }
   set pins {}
   foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
     lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -174,7 +228,7 @@ foreach buffer $::reset_tree_buffers {
   }
 }
 estimate_parasitics -placement
-puts "Reset trees: [llength $::reset_tree_buffers] buffers, $strengthened steps to a stronger one"
+puts "Reset and scan enable trees: [llength $::reset_tree_buffers] buffers, $strengthened steps to a stronger one"
 
 # Kept from later repairs
 #
