@@ -98,9 +98,11 @@ layout-route:
 	$(LAYOUT_FLOW) route
 	$(call layout_def,5_route)
 
-# The final DEF and GDS go where the sign-off configuration reads them.
+# The final DEF and GDS go where the sign-off configuration reads them. The
+# final steps are called by name, so that they always read the ECO stage's
+# database and never remake the route from the older stages' files.
 layout-final:
-	$(LAYOUT_FLOW) finish
+	$(LAYOUT_FLOW) do-finish do-gds
 	mkdir -p $(LAYOUT_FINAL)
 	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_FINAL)/sitges_trp.def
 	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_FINAL)/sitges_trp.gds
@@ -111,8 +113,8 @@ layout-images:
 	$(call layout_image,$(LAYOUT_RESULTS)/3_place.odb.def,$(LAYOUT_FINAL)/sitges_trp_placed.png)
 	$(call layout_image,$(LAYOUT_FINAL)/sitges_trp.def,$(LAYOUT_FINAL)/sitges_trp_routed.png)
 
-layout: layout-netlist layout-floorplan layout-place layout-check-placed layout-cts layout-route layout-final \
-	layout-images
+layout: layout-netlist layout-floorplan layout-place layout-check-placed layout-cts layout-route layout-eco \
+	layout-final layout-images
 
 # Hand-off views of the final layout
 #
