@@ -18,6 +18,7 @@ NAMED_KINDS = [
     ("design_rules", "Design-rule repair buffers", ("fanout", "load_slew", "max_cap", "split")),
     ("clock_tree", "Clock tree buffers", ("clkbuf", "clkload")),
     ("clock_balance", "Clock tree balance delay cells", ("clock_balance",)),
+    ("trees", "Reset and scan enable tree buffers", ("core_reset", "axi_reset", "scan_enable")),
     ("ports", "Port buffers", ("input", "output")),
     ("scan_ports", "Scan and test port buffers", ("port_buffer", "scan_out_buffer")),
 ]

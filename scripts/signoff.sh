@@ -27,6 +27,14 @@ grep -q '^FIGURE match_loop_slack_ns' "$final/measure.log" || { echo "measure: n
 # Decap capacitance placed by the fill
 python3 scripts/decap_capacitance.py "$final/sitges_trp.def" | tee "$final/decap.log" || failed=1
 
+# Clock and reset trees at each corner, and the reset report's failure test
+make --no-print-directory clock-report || failed=1
+make --no-print-directory reset-report || failed=1
+make --no-print-directory reset-report-test || failed=1
+
+# Idle power with the sign-off extraction
+make --no-print-directory power-idle || failed=1
+
 # Hand-off views from the sign-off extraction, each read back, and the
 # read-back seen to fail on bad views
 make --no-print-directory layout-views || failed=1
