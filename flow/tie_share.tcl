@@ -56,8 +56,8 @@ foreach master_name {sg13g2_tiehi sg13g2_tielo} {
   # Ties whose loads may be shared
   #
   # Flop pins share ties across the core. SRAM pins share ties only with
-  # other pins of the same macro, so that a tie stays at its macro's pin
-  # edge. Ties under dont_touch or fixed are left as they stand.
+  # other pins of the same unturned macro, so that a tie stays at its
+  # macro's pin edge. Ties under dont_touch or fixed are left as they stand.
   set ties {}
   set nodes [dict create]
   set kept 0
@@ -78,7 +78,16 @@ foreach master_name {sg13g2_tiehi sg13g2_tielo} {
           continue
         }
         set load_inst [$iterm getInst]
-        lappend owners [expr {[[$load_inst getMaster] isBlock] ? [$load_inst getName] : "core"}]
+        if { ![[$load_inst getMaster] isBlock] } {
+          lappend owners core
+        } elseif { [$load_inst getOrient] in {R0 R180 MX MY} } {
+          lappend owners [$load_inst getName]
+        } else {
+          # A turned macro's pins stand side by side on Metal2 across the
+          # wire's direction, and a tie net joining neighbours left a notch
+          # at the pins under the deck's M2.b; each keeps a tie of its own.
+          lappend owners [$load_inst getName]/[[$iterm getMTerm] getName]
+        }
         lappend loads $iterm
       }
     }
