@@ -24,10 +24,12 @@ help:
 # Reference model and its cases
 cases:
 	python3 model/gen_cases.py
+	python3 tests/gen_extra_cases.py
 
 cases-check:
 	python3 -m unittest model.test_model
 	python3 model/gen_cases.py --check
+	python3 tests/gen_extra_cases.py --check
 
 # Bench on the RTL
 bench:

@@ -759,9 +759,13 @@ def generate(root, verbose):
 
 
 def files_below(root):
-    # tests/cases/scripts holds hand-written inputs of the script tests
-    return {path.relative_to(root) for path in root.rglob("*")
-            if path.is_file() and path.relative_to(root).parts[0] != "scripts"}
+    # tests/cases/scripts and eco hold hand-written inputs of the script
+    # tests, and extra_* the extra bench's cases, which tests/gen_extra_cases.py
+    # writes and checks
+    def own(path):
+        top = path.relative_to(root).parts[0]
+        return top not in ("scripts", "eco") and not top.startswith("extra_")
+    return {path.relative_to(root) for path in root.rglob("*") if path.is_file() and own(path)}
 
 
 def compare(reference, candidate):

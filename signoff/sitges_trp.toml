@@ -53,3 +53,12 @@ from = ["axi_rst_n", "rst_n"]
 to = ["u_handshake_sync.meta"]
 modes = ["func"]
 reason = "the AND of both resets is sampled by a two-flop synchronizer on axi_clk; its output clears the toggle handshake synchronously on both sides"
+
+# A second bench of the same top, for cases that the locked bench does not
+# reach: a calendar line whose bank is clocked for another lap before the
+# drain reads it, and the word offered in the cycle after a short forward
+# resync
+[[extra_bench]]
+top = "sitges_trp_extra_tb"
+files = ["tests/sitges_trp_extra_tb.sv"]
+plusargs = ["+test=lap", "+test=jump"]
