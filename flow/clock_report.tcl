@@ -126,6 +126,9 @@ proc walk {node clock net level} {
             set ::gates($gate) {}
             lappend ::gates($node) $gate
             walk $gate $clock [output_net $cell] [expr {$level + 1}]
+        } elseif {[string match sg13g2_antenna* [get_property $cell ref_name]]} {
+            # The router's antenna diodes hang on some clock nets and carry nothing on.
+            continue
         } elseif {[is_stage $cell]} {
             walk $node $clock [output_net $cell] [expr {$level + 1}]
         } else {
