@@ -184,3 +184,90 @@ argument.
        exceed the usable depth; the specification states the limit.
      - ``workload``, ``burst``, model unit test of a claimed slot behind an
        unclaimed head
+
+Power and area review of release 1.0
+====================================
+
+The reports of run S6 (release 1.0) were read for power and area before
+release 1.1. Each finding below gives the case, its severity, the fix and
+the run or test that closes it. Figures are of run S6 before the fix and of
+run S8 after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Closed by
+   * - P-1
+     - Four clock gates for 6,983 flops. The window's refill gate was open
+       in 96% of the workload's cycles, because its enable held on any valid
+       slot, and 4,800 flops took every clock edge. Flops drew 29.36 mW and
+       the clock tree 11.93 mW of 60.70 mW.
+     - major
+     - A gate per register bank through trp_clock_gate, 34 in all, each
+       opened by the registered events that change its bank (specification,
+       section "Power"). 6,168 flops sit behind gates; 30% of the flops are
+       clocked in an average workload cycle.
+     - power check of run S8 (40.70 mW); ``make power-idle``
+       (6.06 mW idle, against 16.44 mW); the bench, coverage and
+       mutant draw on the gated RTL
+   * - P-2
+     - Clocks and clocked cells made 68% of the power, and the gates stood
+       where the placer left them: in the first layout of the gated RTL the
+       fit's gate was 339 um from the middle of its registers.
+     - moderate
+     - Each gate moves to the middle of its registers before the tree is
+       built, and the tree is built below it.
+     - ``make clock-report`` in run S8: sinks, levels, skew, insertion
+       and gate-to-sinks distance per clock and gate at each corner
+   * - P-3
+     - The worst recovery path ran from ``u_core_reset.stages[1]`` through
+       an OR gate and 23 buffers in series (slews up to 0.29 ns) to
+       ``u_upper_table.wr_ptr[2]/RESET_B`` (+1.255 ns, slow). A repair
+       chain, not a designed distribution.
+     - moderate
+     - Both release nets get a buffer tree after global placement, built
+       by location, at most 8 loads a buffer, sized for 0.15 ns of slew and
+       kept from the repairs (flow/reset_tree.tcl).
+     - ``make reset-report`` in run S8 (depth, slew, recovery and
+       removal per tree and corner); ``make reset-report-test``
+   * - P-4
+     - The requirements list ECO scripts among the deliverables, and the
+       flow had no ECO stage.
+     - moderate
+     - flow/eco.tcl between detailed routing and the final stage: edits
+       from a file, removal of hold and repair buffers that the extracted
+       design no longer needs, smaller drives, incremental route, mending
+       of what the new wires miss, its own database.
+     - the ECO log of run S8 (each kind of edit counted);
+       scripts/test_eco_edits.sh in CI
+   * - P-5
+     - 2,527 tie cells, one per constant pin: the floorplan ties each pin
+       apart, and the design repair merged only the flops' ties, leaving
+       1,540 ties at SRAM pins, one each.
+     - minor
+     - Ties are shared after global placement, at most 8 loads each and
+       SRAM pins only within their macro, and the shared nets are kept
+       from the repair, which split them again (flow/tie_share.tcl).
+     - ``make size`` on run S8: 1,252 ties
+   * - P-6
+     - 1,259 hold cells, of which 453 to 760 could go with hold still met
+       (an estimate from S6's sessions).
+     - minor
+     - The ECO stage tries each hold cell and SRAM delay cell on the
+       extracted design and removes those that hold no longer needs.
+     - ECO log of run S8; hold slack of run S8 at every corner and
+       mode
+   * - P-7
+     - The repairs put 1,679 buffers and inverters on ``scan_en``, which
+       both sign-off modes hold constant, and 5,985 setup repair buffers
+       stood at a final slack of +0.701 ns.
+     - minor
+     - A designed scan enable tree (1,009 buffers) like the reset trees,
+       and the ECO's removal of repair buffers with slack to spare.
+     - ``make size`` and the ECO log of run S8; setup slack of run
+       S8 at least 0.35 ns

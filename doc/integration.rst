@@ -10,14 +10,15 @@ These notes give what the chip needs to place, power, clock, reset and test
 it. Port functions and registers are in the Sitges-TRP interface
 description, the function in the Sitges-TRP specification.
 
-Every figure here is from run S6, the release run of 1.0 (``make signoff``
-from a clean checkout, recorded in the run record "S6: release run of 1.0"),
-unless it names another run. S6 gave the same figures as S5, the first run
-with decap in the fill. Runs are listed in the project's run table. Timing
-figures of the ports and clocks come from the read-back of S6's hand-off
-views (``make views``, files ``readback/summary_*`` in the views folder),
-which times the written models in a chip-level session beside the routed
-block with the sign-off extraction.
+Every figure here is from run S9, the release run of 1.1 (``make signoff``
+from a clean checkout, recorded in the run record "S7 to S9: release runs
+of 1.1"), unless it names another run. Runs are listed in the project's run
+table. Timing figures of the ports and clocks come from the read-back of
+S9's hand-off views (``make views``, files ``readback/summary_*`` in the
+views folder), which times the written models in a chip-level session
+beside the routed block with the sign-off extraction. Release 1.1 changed
+the layout inside the same outline and pins, so the views of 1.0 must not
+be mixed with these.
 
 Views
 =====
@@ -59,33 +60,37 @@ as in the models, 50 ps hold and 210 ps setup uncertainty already included):
 ===============  ==========================  =========  ===========================================
 Check, corner    Path                        Slack      Allows
 ===============  ==========================  =========  ===========================================
-hold, fast       ``axi_clk`` to ``clk``      +0.259 ns  ``clk`` up to 0.259 ns later than ``axi_clk``
-hold, fast       ``clk`` to ``axi_clk``      +0.192 ns  ``clk`` up to 0.192 ns earlier than ``axi_clk``
-setup, slow      ``axi_clk`` to ``clk``      +1.246 ns  ``clk`` up to 1.246 ns earlier
-setup, slow      ``clk`` to ``axi_clk``      +3.680 ns  ``clk`` up to 3.680 ns later
+hold, fast       ``axi_clk`` to ``clk``      +0.265 ns  ``clk`` up to 0.265 ns later than ``axi_clk``
+hold, fast       ``clk`` to ``axi_clk``      +0.172 ns  ``clk`` up to 0.172 ns earlier than ``axi_clk``
+setup, slow      ``axi_clk`` to ``clk``      +0.366 ns  ``clk`` up to 0.366 ns earlier
+setup, slow      ``clk`` to ``axi_clk``      +3.566 ns  ``clk`` up to 3.566 ns later
 ===============  ==========================  =========  ===========================================
 
 Hold at the fast corner binds, so ``clk`` must arrive at its pin between
-0.192 ns before and 0.259 ns after ``axi_clk``, at every corner and including
-the chip tree's own variation. The worst hold paths are the handshake
-toggles (``u_regs.ack_toggle`` to ``u_bridge.ack_copy`` and
-``u_bridge.req_toggle`` to ``u_regs.req_copy``).
+0.172 ns before and 0.265 ns after ``axi_clk``, at every corner and including
+the chip tree's own variation. The worst hold paths are the read data of the
+register file (``u_regs.ack_rdata`` to ``u_bridge.s_axi_rdata``) and the
+request toggle (``u_bridge.req_toggle`` to ``u_regs.req_copy``). Setup from
+``axi_clk`` to ``clk`` leaves 0.366 ns, against 1.246 ns in release 1.0, so
+an early ``clk`` now has little more room than hold gives.
 
 Each clock pin drives the block's own tree. ``clk`` has its root buffer
-about 840 um of wire away from the pin, so its pin load is large:
+far from the pin, so its pin load is large. Below the root, 34 clock gates
+(sg13g2_slgcp_1) each feed a subtree of their own register bank:
 
 =============  ===========  ====================================  ====================================
 Clock          Pin load     Insertion to registers, slow          Insertion to registers, fast
 =============  ===========  ====================================  ====================================
-``clk``        112.2 fF     1.402 to 1.572 ns, mean 1.498 ns      0.604 to 0.699 ns, mean 0.659 ns
-``clk`` SRAMs               1.426 to 1.561 ns, mean 1.482 ns      0.604 to 0.679 ns, mean 0.641 ns
-``axi_clk``    3.2 fF       1.555 to 1.562 ns, mean 1.558 ns      0.647 to 0.653 ns, mean 0.650 ns
+``clk``        130.1 fF     1.533 to 1.718 ns, mean 1.613 ns      0.662 to 0.748 ns, mean 0.706 ns
+``clk`` SRAMs               1.567 to 1.629 ns, mean 1.588 ns      0.675 to 0.714 ns, mean 0.693 ns
+``axi_clk``    3.8 fF       1.694 to 1.702 ns, mean 1.698 ns      0.718 to 0.724 ns, mean 0.722 ns
 =============  ===========  ====================================  ====================================
 
 Insertion is the late arrival of the rising edge at the register clock pins
 from the block's pin, over 6,852 ``clk`` registers, the 14 SRAM clock pins and
-145 ``axi_clk`` registers. The pin load at the fast corner is 94.0 fF on
-``clk`` and 3.0 fF on ``axi_clk``. The port budgets below count from the mean
+145 ``axi_clk`` registers. The pin load at the fast corner is 103.3 fF on
+``clk`` and 3.8 fF on ``axi_clk``. The gated registers count with the rest,
+since each gate's subtree is balanced into the tree. The port budgets below count from the mean
 arrival at the port registers, so the chip's tree should deliver the clocks of
 the registers that talk to the block about one insertion delay after the
 block's clock pins.
@@ -116,9 +121,11 @@ Reset                         At the ports
 either                        The raw-line bus keeps its two-cycle latency.
 ============================  ==================================================================
 
-The reset inputs are timed as recovery and removal against their clocks
-(their worst slack is at least +0.287 ns). The timing models give
-them recovery arcs only.
+The reset inputs are timed as recovery and removal against their clocks,
+and each synchronizer's release reaches its registers through a buffer tree
+of its own (the core's 224 buffers in 5 levels, the bridge's 16 in 4). Their
+worst slack is at least +0.465 ns. The timing models give them recovery
+arcs only.
 
 Ports
 =====
@@ -148,17 +155,17 @@ inside them), with no input driver and the constraints' output loads (10 fF,
 Interface        Setup   Hold    Out max   Out min   Setup   Hold    Out max   Out min
 \                slow    slow    slow      slow      fast    fast    fast      fast
 ===============  ======  ======  ========  ========  ======  ======  ========  ========
-``up_*``         -0.108  0.925   2.939     2.534     -0.155  0.429   1.187     1.031
-``lo_*``         -0.240  1.005   2.511     2.214     -0.154  0.450   1.009     0.893
-``raw_in``       -0.527  0.988                       -0.256  0.438
-``raw_out``                      2.365     1.803                     0.999     0.792
-``valve_*``      1.340   0.833   2.955     2.133     0.477   0.402   1.175     0.898
-``s_axi_*``      0.701   1.041   2.205     1.896     0.239   0.441   0.905     0.786
+``up_*``         0.355   1.067   3.005     2.619     -0.018  0.489   1.209     1.062
+``lo_*``         0.037   1.078   2.782     2.447     -0.096  0.484   1.139     1.008
+``raw_in``       -0.617  1.095                       -0.305  0.487
+``raw_out``                      2.531     1.993                     1.061     0.866
+``valve_*``      1.215   0.674   3.057     2.366     0.415   0.336   1.230     0.984
+``s_axi_*``      0.772   1.255   2.414     2.028     0.263   0.537   0.997     0.852
 ===============  ======  ======  ========  ========  ======  ======  ========  ========
 
 A negative setup means that data may arrive after the clock edge at the
 pin. Hold is about 1 ns at the slow corner because the block's clock
-insertion (1.5 ns) is longer than the short path from an input pin to its
+insertion (1.6 ns) is longer than the short path from an input pin to its
 register. Timed against a chip clock that arrives with the block's insertion,
 as the budgets assume, the inputs need no hold beyond the budget's minimum
 delay of zero. Each model arc lies within 5% (at least 10 ps) of
@@ -175,8 +182,8 @@ Caveats of the models:
   any cell; without it, clock-to-output reads about 5% short (max) and 5%
   long (min).
 * Their clock-tree figures (``min_clock_tree_path`` and
-  ``max_clock_tree_path``) read 1.335 and 1.498 ns for ``clk`` and 1.481 and
-  1.488 ns for ``axi_clk`` at the slow corner and zero input slew. They do
+  ``max_clock_tree_path``) read 1.460 and 1.636 ns for ``clk`` and 1.613 and
+  1.621 ns for ``axi_clk`` at the slow corner and zero input slew. They do
   not follow the block's early and late insertion in the clock table above,
   which the read-back measured on the routed block; the chip's tree should
   be balanced to that table.
@@ -219,22 +226,29 @@ rules, and a stricter form of the kit's antenna deck found no marker on run
 S5's GDS (a probe outside ``make signoff``). Nets that the chip routes to
 the pins are the chip's to protect.
 
-The fill puts decap cells in every gap of four sites or more: 53,691
-sg13g2_decap_8 and 7,995 sg13g2_decap_4, 2.048 nF between VDD and VSS at the
+The fill puts decap cells in every gap of four sites or more: 55,791
+sg13g2_decap_8 and 8,293 sg13g2_decap_4, 2.128 nF between VDD and VSS at the
 typical corner (SPICE AC analysis of the kit's cell netlists at 1.2 V).
 
 Power
 =====
 
 Power at the bench's workload (four objects per camera line, one lower object
-matched per cycle) is 60.70 mW at the typical corner, from the activity of
-an RTL simulation without cell delays, so glitch power is left out. The clock network takes
-11.94 mW, the SRAMs 14.16 mW and leakage 0.06 mW.
+matched per cycle) is 40.70 mW at the typical corner, from the activity of
+an RTL simulation without cell delays, so glitch power is left out. The
+clock network takes 6.40 mW, the SRAMs 13.57 mW and leakage 0.06 mW. At rest
+(clocks running, both resets released, no descriptor or AXI traffic) the
+block draws 6.06 mW by the router's timing session and 8.35 mW by OpenROAD's
+report_power, which the sign-off's power check uses; most of it is the clock
+tree down to the gates and the 815 flops that are never gated, the raw-line
+bus among them.
 
-Static IR drop at that power, with every TopMetal1 strap held at the supply
-along its length, is 0.147% (1.76 mV) on VDD and 0.111% (1.34 mV) on VSS.
-Of the 3% rail budget that leaves 2.85% on VDD and 2.89% on VSS to the chip's
-grid down to the straps.
+Static IR drop at the workload's power, with every TopMetal1 strap held at
+the supply along its length, is 0.068% (0.82 mV) on VDD and 0.067% (0.80
+mV) on VSS. Of the 3% rail budget that leaves 2.93% on each rail to the
+chip's grid down to the straps. The figure moved between layouts with the
+same grid (0.169% on VDD in run S7), so the chip should not count on the
+last digits.
 
 Test
 ====
@@ -250,9 +264,10 @@ The chains hold all 6,983 flops, mux-D scan flops stitched by location. No
 chain mixes clocks. ``scan_en`` high selects the scan inputs; ``scan_mode``
 high holds every reset synchronizer's output released, so the flops shift
 while ``rst_n`` and ``axi_rst_n`` are in any state. Shift is timed at 25 MHz
-(40 ns on both clocks; worst slack +26.904 ns setup at the slow corner and
-+0.081 ns hold at the fast corner). The four clock gates (sg13g2_slgcp_1)
-pass the clock while ``scan_en`` is high. The SRAMs are not in the chains.
+(40 ns on both clocks; worst slack +26.814 ns setup at the slow corner and
++0.071 ns hold at the fast corner). The 34 clock gates (sg13g2_slgcp_1)
+pass the clock while ``scan_en`` is high, and ``scan_en`` reaches the flops
+and gates through a buffer tree of its own. The SRAMs are not in the chains.
 Their BIST ports are tied off inside the SRAM wrapper, and every macro enable
 is held low while ``scan_en`` is high, so shifting never writes a macro. The scan shift
 simulation shifted a pattern through all eight chains with no macro enable

@@ -658,6 +658,63 @@ mode, with the tables of the earlier sessions handed to the last. On the
 build of run S6, the release run, it gave every figure of this section
 again.
 
+
+Release 1.1
+-----------
+
+Release 1.1 changes the RTL (clock gates per bank, section "Power") and
+the flow. The gated netlist has 44,959 synthesized cells (44,966 with the
+seven macros, as synthesis reports them). The flow's excess
+was taken away where it arose:
+
+* Ties. The floorplan gives every constant pin its own tie, 7,122 in all,
+  and the design repair merged only the flops' ties. Ties are now shared
+  after global placement, at most eight loads each, SRAM pins only within
+  their macro and never on the turned calendar (whose shared ties left
+  Metal2 notches at its pins in run S7), and the shared nets are kept from
+  the repair, which split them again. 1,252 ties stay, against 2,527.
+* The scan enable. The repairs put 1,679 buffers and inverters on
+  ``scan_en``, which both sign-off modes hold constant. A designed tree of
+  1,009 buffers replaces them, like the two reset trees.
+* Hold cells. The placement keeps its hold margin of 0.1 ns, which the SRAM
+  inputs need on the placement estimate. The ECO stage then tries every
+  hold cell and SRAM delay cell on the extracted design and removes those
+  that hold no longer needs.
+* Setup and design-rule repair. The ECO stage removes the repair buffers
+  whose paths keep 0.35 ns of setup slack and every limit, and then makes
+  cells smaller where slack is spare.
+
+Cells added by the flow in run S8, against run S6 (in S6 the reset and scan
+enable buffers count among the repair buffers):
+
+==================================  ========  =============  ========  =============
+Kind                                S6 cells  S6 area (um2)  S8 cells  S8 area (um2)
+==================================  ========  =============  ========  =============
+Hold delay cells at SRAM inputs     544       7,898.1        210       3,050.0
+Other hold cells                    715       8,886.9        531       7,527.9
+Setup repair buffers and inverters  5,985     46,802.4       3,537     23,991.8
+Gates remapped by repair            1,574     16,255.2       0         0.0
+Design-rule repair buffers          1,006     8,264.6        308       2,665.4
+Clock tree buffers                  1,206     22,543.9       1,274     23,387.6
+Clock tree balance delay cells      2         30.8           4         52.6
+Reset and scan enable trees         \-        \-             1,249     19,709.8
+Port buffers                        463       3,414.7        462       3,391.1
+Scan and test port buffers          17        221.4          17        226.8
+Ties at SRAM pins                   1,760     12,773.4       452       3,280.4
+Ties at flop reset pins             760       5,515.8        792       5,748.0
+Ties at flop data pins              7         50.8           8         58.1
+Antenna diodes                      1         5.4            1         5.4
+Added                               14,040    132,663.5      8,845     93,095.0
+Removed                             3,960     33,477.5       2,128     15,286.3
+Placed                              55,675    910,081.3      51,676    879,339.9
+==================================  ========  =============  ========  =============
+
+The ECO stage of run S8 took the routed design from 53,630 cells to 51,676:
+it removed 594 hold and delay cells and 1,414 repair buffers, made 701
+cells smaller, and its mending round put back or resized 171 cells where
+the new wires cost setup. Placed cells are 1.149 times the synthesized
+ones (1.221 in S6).
+
 Power
 =====
 
@@ -847,13 +904,22 @@ the router's timing session and again in OpenROAD, whose report_power the
 sign-off's power check uses. The two read the flops' clock pins
 differently (OpenROAD counts about twice the energy), so both are given.
 
-========================  ==============  ===============
-Figure                    Run S6 (1.0)    Release 1.1
-========================  ==============  ===============
-Workload, sign-off        60.70 mW        @WORKLOAD@
-Idle, router's session    16.44 mW        @IDLE_ROUTER@
-Idle, OpenROAD            24.25 mW        @IDLE_OPENROAD@
-========================  ==============  ===============
+========================  ==============  ====================
+Figure                    Run S6 (1.0)    Run S8 (release 1.1)
+========================  ==============  ====================
+Workload, sign-off        60.70 mW        40.70 mW
+Idle, router's session    16.44 mW        6.06 mW
+Idle, OpenROAD            24.25 mW        8.35 mW
+========================  ==============  ====================
+
+The workload power falls by a third. Flops draw 16.69 mW (29.36 in S6) and
+the clock network 6.40 mW (11.94), while the SRAMs stay at 13.57 mW, a third
+of the total now. By unit, the window's flops fall from 10.83 to 6.31 mW and
+the calendar's from 3.57 to 0.45 mW. Idle, the block draws 37% of S6's idle
+figure in the router's session (34% in OpenROAD's). What is left is mostly
+the clock tree down to the gates, the 815 ungated flops (the raw-line bus
+alone draws 0.58 mW) and the SRAMs' clock pins, which the kit's model
+prices at 0.81 mW for the seven macros with no access.
 
 Floorplan
 =========

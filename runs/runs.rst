@@ -33,6 +33,11 @@ S4    6      GDS, whole sign-off    +0.701 (s)      0               +0.065 (s)  
 D1    6      GDS, DRC and LVS       \-              \-              \-          \-                 0           62.1      910,081          55,675        \-               signoff-s5
 S5    6      GDS, whole sign-off    +0.701 (s)      0               +0.065 (s)  \-                 0           62.1      910,081          55,675        +0.888 (s)       signoff-s5
 S6    6      GDS, whole sign-off    +0.701 (s)      0               +0.065 (s)  \-                 0           62.1      910,081          55,675        +0.888 (s)       signoff-s6
+G1    6      GDS, partial sign-off  +0.765 (s)      0               +0.015 (s)  \-                 0           \-        \-               54,899        \-               signoff-s7-s9
+G2    6      GDS, partial sign-off  +0.469 (s)      0               +0.073 (s)  \-                 0           60.9      878,469          51,624        \-               signoff-s7-s9
+S7    6      GDS, whole sign-off    +0.469 (s)      0               +0.073 (s)  \-                 4 (deck)    60.9      878,469          51,624        +0.577 (s)       signoff-s7-s9
+S8    6      GDS, whole sign-off    +0.386 (s)      0               +0.032 (s)  \-                 0           60.9      879,340          51,676        +0.459 (s)       signoff-s7-s9
+S9    6      GDS, whole sign-off    +0.386 (s)      0               +0.032 (s)  \-                 0           60.9      879,340          51,676        +0.459 (s)       signoff-s7-s9
 ====  =====  =====================  ==============  ==============  ==========  =================  ==========  ========  ===============  ============  ===============  ===============
 
 (s) sign-off extraction; (p) at placement; (f) the flow's own final report.
@@ -49,8 +54,18 @@ sign-off command's DRC and LVS alone; S5 is the whole sign-off with decap in
 the fill. S6 is the release run of 1.0, on the release commit, with the
 views read back inside ``make signoff``.
 
+G1 is the first layout of the gated RTL (commit 3117618), with the
+sign-off's slack, clocks and power checks alone (41.24 mW); G2 adds the
+reset and scan enable trees, shared ties, the gates moved among their
+registers and the ECO stage (40.84 mW), with slack, electrical, clocks,
+power and equivalence. S7 to S9 are the release runs of 1.1: S7 failed the
+DRC deck on four Metal2 notches at the turned calendar's shared ties, S8
+passed the sign-off but its clock tree report stopped on an antenna diode,
+and S9, on commit 00ac6a3, is the release run.
+
 runs/signoff.csv holds the main figures of S5 for the sign-off's record
 check. It was written by the sign-off command itself during S5 (``make
 signoff`` with ``SIGNOFF_ARGS=--record``, which passes ``--record`` to the
 whole run), so it lists every figure of the record. S6, also run with
-``--record``, wrote the same file.
+``--record``, wrote the same file. From S9 on it holds S9's figures, written
+by that run.

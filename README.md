@@ -8,37 +8,91 @@ in a calendar that the valve driver drains line by line. It is one flat IHP
 SG13G2 block, `sitges_trp`, at 7.0 ns, with seven
 RM_IHPSG13_2P_256x32_c2_bm_bist two-port SRAMs.
 
-![Routed layout, run S6](runs/sitges_trp_routed.png)
+![Routed layout, run S9](runs/sitges_trp_routed.png)
 
-The routed layout of run S6, the release run: the lower object table along
+The routed layout of run S9, the release run of 1.1: the lower object table along
 the north edge, the upper object table and the track table in the south, the
 calendar in the east column, the match core and fit pipeline in the middle
 band.
 
 ## Targets
 
-Measured in run S6, the release run (`make signoff` from a clean checkout of
-the release commit 29b9837, with the RTL frozen at cdcf11d); runs are
-described in [runs/runs.rst](runs/runs.rst) and S6 in
-[runs/signoff-s6.rst](runs/signoff-s6.rst).
+Measured in run S9, the release run of 1.1 (`make signoff` from a clean
+checkout of the release commit 00ac6a3, with the RTL frozen at 71c5ec1);
+runs are described in [runs/runs.rst](runs/runs.rst) and S9 in
+[runs/signoff-s7-s9.rst](runs/signoff-s7-s9.rst). Release 1.0's figures
+(run S6) are in its own section below.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 210 ps | 7.0 ns, setup slack >= 0 | +0.701 ns (typical +1.808, fast +2.439) | sign-off |
+| Core clock, slow corner, 5% OCV, 210 ps | 7.0 ns, setup slack >= 0 | +0.386 ns (typical +1.771, fast +2.428) | sign-off |
 | AXI4-Lite clock | 14.0 ns, timed with `clk` | included above | sign-off |
-| Hold, fast corner | >= 0 | +0.065 ns (typical +0.159, slow +0.217) | sign-off |
-| Scan shift, 25 MHz | setup and hold >= 0 | setup +26.904 ns, hold +0.081 ns (fast) | sign-off |
-| Port budgets | 2.8 / 3.2 / 3.5 / 6.3 ns | met; port skew 0.092 ns | sign-off |
-| Clock trees | fanout <= 8, balanced, port registers near their mean | skew 0.163 ns, latency 1.529 ns; `clk` minus `axi_clk` at the port registers 0.017 ns | sign-off, own script |
+| Hold, fast corner | >= 0 | +0.032 ns (typical +0.138, slow +0.238) | sign-off |
+| Scan shift, 25 MHz | setup and hold >= 0 | setup +26.814 ns, hold +0.071 ns (fast) | sign-off |
+| Port budgets | 2.8 / 3.2 / 3.5 / 6.3 ns | met; port skew 0.076 ns | sign-off |
+| Clock trees | fanout <= 8, balanced, port registers near their mean | skew 0.177 ns, latency 1.636 ns; `clk` minus `axi_clk` at the port registers 0.005 ns; per gate in the run record | sign-off, own script |
 | Outline | rectangle 1.6:1, die area at most 2,622,425 um2 (frozen) | core 2020.32 x 1262.52 um (1.600), die 2040.48 x 1285.20 um = 2,622,425 um2 | sign-off goal, own script |
-| Starting utilization | 54% | 54.01% | own script |
+| Starting utilization | 54% | 53.83% | own script |
 | Routing layers | Metal2 to Metal5, TopMetal1 for supply | signal wires on Metal2 to Metal5 only | sign-off |
-| Static IR drop | <= 3% per rail | 0.111% VSS, 0.147% VDD | sign-off |
+| Static IR drop | <= 3% per rail | 0.068% VDD, 0.067% VSS | sign-off |
 | Throughput | >= 1000 lower objects per 1000 cycles | 1000 | bench, workload run |
-| Match loop | single cycle, slack reported | +0.888 ns, no exception | own script, sign-off extraction |
+| Match loop | single cycle, slack reported | +0.459 ns, no exception | own script, sign-off extraction |
 | DRC, LVS | clean | 0 markers of 862 rules; 10 of 10 | sign-off |
 | Coverage | >= 90% lines and branches | 99.7% lines, 98.5% branches | sign-off |
-| Size | about 31,000 placed cells (an estimate) | 45,595 synthesized, 55,675 placed; the specification's section "Block size" replaces the estimate with these figures | sign-off, own scripts |
+| Power | estimate | 40.70 mW workload, 6.06 mW idle (typical) | sign-off, own run |
+| Size | about 31,000 placed cells (an estimate) | 44,959 synthesized, 51,676 placed; the specification's section "Block size" replaces the estimate with these figures | sign-off, own scripts |
+
+## Release 1.1
+
+Release 1.1 is commit 00ac6a3, the block's first power and area recovery on
+the frozen outline, and its release run is S9 (`make signoff` from a clean
+checkout of that commit, recorded in
+[runs/signoff-s7-s9.rst](runs/signoff-s7-s9.rst)). Register banks sit
+behind 34 clock gates of their own, each opened by the registered events
+that change its bank (the specification's section "Power"); the gates stand
+among their registers with the tree built below them; both reset release
+nets and the scan enable get designed buffer trees; ties are shared; and an
+ECO stage on the routed database removes the hold and repair cells that the
+extracted design no longer needs. The RTL change has its reason in the
+power report of run S6, and the RTL is frozen again at 71c5ec1. The locked
+testbench is unchanged and passes with coverage and the mutant draw.
+
+| Figure | S6 (1.0) | Target of 1.1 | S9 (1.1) |
+|---|---|---|---|
+| Power, workload, typical (sign-off) | 60.70 mW | at most 55.0 mW | 40.70 mW |
+| Power, idle, typical (own run, router's session) | 16.44 mW | at most 8.22 mW (half of S6) | 6.06 mW (37%) |
+| Power, idle, typical (own run, OpenROAD) | 24.25 mW | at most 12.13 mW | 8.35 mW (34%) |
+| Placed cells | 55,675 | at most 52,000 | 51,676 |
+| Setup, slow, func | +0.701 ns | at least +0.35 ns | +0.386 ns |
+| Hold, every corner, both modes | +0.065 ns (fast) | at least 0 | +0.032 ns (func, fast); scan_shift +0.071 ns |
+| Match loop | +0.888 ns, single cycle | single cycle, no exception, slack at least 0 | +0.459 ns, single cycle, no exception |
+| Die area | 2,622,425 um2 | unchanged (locked goal) | 2,622,425 um2; starting utilization 53.83% on the gated netlist |
+| Throughput | 1000 per kcycle | 1000 per kcycle (locked goal) | 1000 |
+
+Every target is met, so signoff/pending has no row. The idle figure comes
+from the project's own power run (`make power-idle`): tests/idle_tb.sv on
+the final netlist in the simulator, then the final layout with the sign-off
+extraction at the typical corner, in the router's timing session and again
+in OpenROAD, whose report_power the sign-off's power check uses and which
+counts about twice the flops' clock-pin energy. The before-and-after tables
+(cells by kind, cell area, power by group, slack by mode and corner,
+recovery and removal, IR drop, clock and reset trees) are in the run
+record.
+
+Open in 1.1:
+
+* three mutants survive both benches (runs/bench.rst): the calendar's
+  `sweep_armed`, the acknowledge toggle's clear value, and a STATUS access
+  also sent to the register file, which no port shows;
+* the second bench's `+test=jump` rests on the specification's aim of a
+  word in every cycle, read as "the word after a held one is on offer in
+  the next cycle"; the specification gives no cycle count;
+* the ECO stage judged hold at the SRAM inputs on its own extraction and
+  kept 0.1 ns there; the sign-off read the worst of them lower (+0.032 ns at
+  the fast corner), so its SRAM floor has little to spare;
+* the stage is redone by date within one build folder: rebuilding a stage
+  after a change to a hook needs that stage's results removed, or a fresh
+  build folder, as `make signoff` from a clean checkout has.
 
 ## Release 1.0
 
@@ -50,20 +104,20 @@ own checks on the routed design passed too: floorplan and scan checks, the
 scan shift simulation through all eight chains with no memory enabled while
 shifting, the four-state reset simulation, the layout figures above and the
 read-back of every hand-off view, with its failure test. Every figure in
-this README is from run S6 unless it names another run, and S6 gave the same
+this section is from run S6 unless it names another run, and S6 gave the same
 figures as S5, the first run with decap in the fill. The fill places 61,686
 decap cells (2.048 nF at the typical corner). The checksums of the hand-off
 views that S6 wrote are in its record. CI (`make ci`) passed 9 of 9 steps on
 a clean checkout of 29b9837 with an empty home folder.
 
-The RTL is frozen at commit cdcf11d, as the specification's section "RTL
-freeze" says, and the outline with it: core 2020.32 x 1262.52 um, die
+The RTL of 1.0 was frozen at commit cdcf11d, as the specification's section
+"RTL freeze" says, and the outline with it: core 2020.32 x 1262.52 um, die
 2040.48 x 1285.20 um (2.6224 mm2), for 54% starting utilization as the
 specification defines it (synthesized cells and macros over the core). From
 the freeze on, an RTL change needs a reason from a report, a review finding
 or a failing test, and CI runs the bench with coverage and the mutant draw.
 
-Open:
+Open at 1.0:
 
 * three mutants survive the bench (the configuration gate's clock, the
   calendar's sweep_armed, the acknowledge toggle's clear value); each is
@@ -90,11 +144,15 @@ It checks the reference model and its cases, runs the bench with coverage
 and mutants through the sign-off command, synthesizes, places (floorplan,
 grid, scan, placement), checks the placed design against the floorplan and
 scan targets, proves the placed netlist equal to the RTL, and runs the early
-sign-off on the placed DEF. `make signoff` builds every stage to GDS and runs
-the whole sign-off, then the project's own checks (floorplan, scan and
-placed-design checks on the routed DEF, scan shift simulation, reset X
-simulation, layout figures with the sign-off extraction) and writes the
-hand-off views.
+sign-off on the placed DEF. `make signoff` builds every stage to GDS, with
+the ECO stage on the routed database before the final stage
+(flow/eco.tcl, edits from `ECO_EDITS`, each kind of edit counted in its
+log), and runs the whole sign-off, then the project's own checks
+(floorplan, scan and placed-design checks on the routed DEF, scan shift
+simulation, reset X simulation, layout figures with the sign-off
+extraction, clock and reset tree reports, the idle power run) and writes
+the hand-off views. `make size` gives cells by unit and the cells that the
+flow added, by kind.
 
 ## Hand-off views
 
