@@ -15,6 +15,7 @@
     "rtl/trp_calendar.sv",
     "rtl/trp_valve_drain.sv",
     "rtl/trp_track_table.sv",
+    "rtl/trp_metal_rev.sv",
     "rtl/trp_regs.sv",
     "rtl/trp_axi_bridge.sv",
     "rtl/sitges_trp.sv"

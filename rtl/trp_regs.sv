@@ -87,6 +87,20 @@ module trp_regs #(
 
     localparam logic [3:0] DEPTH_FIELD = WINDOW_DEPTH[3:0];
 
+    // Metal revision, set by TRP_METAL_REV for a build after a metal-only fix
+`ifdef TRP_METAL_REV
+    localparam logic [3:0] METAL_REV = 4'(`TRP_METAL_REV);
+`else
+    localparam logic [3:0] METAL_REV = 4'd0;
+`endif
+    logic [3:0] metal_rev;
+
+    trp_metal_rev #(
+        .REVISION (METAL_REV)
+    ) u_metal_rev (
+        .revision (metal_rev)
+    );
+
     logic        hs_ok_core;
     logic        req_copy;
     logic        pending;
@@ -181,6 +195,7 @@ module trp_regs #(
                 read_word[7:4] = CLAIM_LAG;
                 read_word[8]   = st_sweep_busy;
                 read_word[9]   = st_drain_bound;
+                read_word[15:12] = metal_rev;
             end
             ADDR_FALL: begin
                 read_word[11:0]  = cfg_fall_lines;

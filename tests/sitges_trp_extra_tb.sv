@@ -1,4 +1,4 @@
-// Directed testbench of sitges_trp for calendar laps and short drain resyncs
+// Directed testbench of sitges_trp for calendar laps, short drain resyncs and the metal revision
 `timescale 1ns/1ps
 
 module sitges_trp_extra_tb;
@@ -12,6 +12,7 @@ module sitges_trp_extra_tb;
   localparam int WATCHDOG_CYCLES = 20000;
 
   localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_PARAM = 12'h008;
   localparam logic [11:0] REG_COUNTERS = 12'h040;
   localparam logic [11:0] REG_TRACK_INDEX = 12'h080;
   localparam logic [11:0] REG_TRACK_LO = 12'h084;
@@ -19,6 +20,14 @@ module sitges_trp_extra_tb;
   localparam logic [31:0] ID_VALUE = 32'h5452_5031;
   localparam int C_MATCHED = 2;
   localparam int C_UNMATCHED = 3;
+  localparam logic [3:0] CLAIM_LAG = 4'd5;
+
+  // Metal revision that the build was made for
+`ifdef TRP_EXPECT_METAL_REV
+  localparam int EXPECT_METAL_REV = `TRP_EXPECT_METAL_REV;
+`else
+  localparam int EXPECT_METAL_REV = 0;
+`endif
 
   // Ports
   logic clk = 1'b0;
@@ -481,6 +490,27 @@ module sitges_trp_extra_tb;
     check_tracks();
   endtask
 
+  // Metal revision
+  // The claim lag is checked as well, because an address that decodes to
+  // nothing also reads zero and would pass for revision 0.
+  task automatic check_revision();
+    logic [31:0] value;
+    if (EXPECT_METAL_REV < 0 || EXPECT_METAL_REV > 15) begin
+      fail($sformatf("expected metal revision %0d is not a 4-bit value", EXPECT_METAL_REV));
+      finish_bench();
+    end
+    power_up();
+    axi_read(REG_ID, value);
+    if (value !== ID_VALUE) fail($sformatf("ID reads %08h", value));
+    axi_read(REG_PARAM, value);
+    $display("NOTE PARAM reads %08h, metal revision %0d expected", value, EXPECT_METAL_REV);
+    if (value[7:4] !== CLAIM_LAG) fail($sformatf("PARAM claim lag is %h, expected %h", value[7:4], CLAIM_LAG));
+    if (value[11:10] !== 2'b00) fail($sformatf("PARAM[11:10] reads %b", value[11:10]));
+    if (value[15:12] !== 4'(EXPECT_METAL_REV))
+      fail($sformatf("metal revision reads %0d, expected %0d", value[15:12], EXPECT_METAL_REV));
+    if (value[31:16] !== 16'h0) fail($sformatf("PARAM[31:16] reads %04h", value[31:16]));
+  endtask
+
   initial begin : main
     string test;
     if (!$value$plusargs("test=%s", test)) test = "";
@@ -488,6 +518,7 @@ module sitges_trp_extra_tb;
     case (test)
       "lap": run_case("extra_lap");
       "jump": run_case("extra_jump");
+      "revision": check_revision();
       default: fail({"unknown test ", test});
     endcase
     finish_bench();
