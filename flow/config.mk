@@ -52,6 +52,9 @@ export TABLE_WEST_OFFSET = 250
 export PIN_CHANNEL = 60
 export RAW_STAGE_REACH = 150
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+# The metal revision's tie cells are made dont_touch before the floorplan's
+# dead-logic and tie clean-up, which would remove or split them.
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/metal_rev.tcl
 # The floorplan script buffers the ports itself.
 export DONT_BUFFER_PORTS = 1
 export IO_CONSTRAINTS = $(FLOW_DIR)/io.tcl

@@ -47,3 +47,6 @@ foreach blockage [$block getBlockages] {
 puts "Placement repair: [llength $::soft_keepouts] soft keep-outs made hard for legalization"
 
 source [file join [file dirname [info script]] sram_pins.tcl]
+
+# Metal revision ties beside their loads, before legalization
+source [file join [file dirname [info script]] metal_rev_place.tcl]
