@@ -35,7 +35,13 @@ set_keep_registers
 # Design
 # The sources are those that design.json lists, taken from RTL_DIR by name so
 # that a changed copy of the RTL can stand in.
-set handle [open $project/design.json]
+# SYNTH_DESIGN names another design file, such as a metal fix's, whose
+# defines are passed on.
+set design_file $project/design.json
+if {[info exists ::env(SYNTH_DESIGN)] && $::env(SYNTH_DESIGN) ne ""} {
+    set design_file [file normalize $::env(SYNTH_DESIGN)]
+}
+set handle [open $design_file]
 set design [read $handle]
 close $handle
 if {![regexp {"files"\s*:\s*\[([^\]]*)\]} $design -> listed]} {
@@ -45,7 +51,13 @@ set sources {}
 foreach {quoted name} [regexp -all -inline {"([^"]+)"} $listed] {
     lappend sources [file join $rtl_dir [file tail $name]]
 }
-read_rtl -top sitges_trp $sources
+set defines {}
+if {[regexp {"defines"\s*:\s*\[([^\]]*)\]} $design -> listed_defines]} {
+    foreach {quoted name} [regexp -all -inline {"([^"]+)"} $listed_defines] {
+        lappend defines -define $name
+    }
+}
+read_rtl -top sitges_trp {*}$defines $sources
 read_sdc -read_dir /opt/signoff $project/constraints/sitges_trp.sdc
 
 # Keep the instantiated clock gates, also one whose enable is constant, which
@@ -63,6 +75,20 @@ if {[llength $clock_gates]} {
 } else {
     flow_warning "no instantiated clock gate (sg13g2_slgcp_1) found"
 }
+
+# Keep the metal revision's tie cells and bit nets, so that the read
+# multiplexer reads each bit from its own tie net and a metal fix can move it.
+set revision_cells {}
+set revision_nets {}
+foreach cell [get_cells -hierarchical *u_metal_rev*] {
+    if {[get_property $cell ref_name] in {sg13g2_tiehi sg13g2_tielo}} {
+        lappend revision_cells $cell
+    }
+}
+if {[llength $revision_cells] != 8} {
+    error "metal revision: [llength $revision_cells] tie cells found, 8 expected"
+}
+set_dont_touch $revision_cells
 
 synthesize -stages $out_dir/stages
 

@@ -3,6 +3,7 @@
 include tools/synth.mk
 include tools/layout.mk
 include tools/eco.mk
+include tools/eco_metal.mk
 include tools/views.mk
 -include tools/sim.mk
 include tools/clock.mk
