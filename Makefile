@@ -20,6 +20,7 @@ help:
 	@echo "make signoff        every stage to GDS, the whole sign-off, own checks and views"
 	@echo "make views          hand-off views again, from the final layout and sign-off"
 	@echo "make size           cells by unit, cells added by the flow, recoverable hold cells"
+	@echo "make eco-dry-run    metal-only fix of the released layout (revision 0 to 1), and its sign-off"
 
 # Reference model and its cases
 cases:
@@ -77,6 +78,7 @@ script-tests:
 	scripts/test_power_groups.sh
 	scripts/test_clock_tree_table.sh
 	scripts/test_eco_edits.sh
+	scripts/test_eco_patch.sh
 	$(MAKE) --no-print-directory clock-report-test
 
 ci:

@@ -381,7 +381,7 @@ class Patch:
         """Move each revision bit whose tie differs to the other tie of its pair."""
         old_bits = revision_ties(self.old)
         new_bits = revision_ties(self.new)
-        if sorted(old_bits) != sorted(new_bits) or len(old_bits) != 4:
+        if sorted(old_bits) != sorted(new_bits) or not old_bits:
             raise PatchError("the metal revision ties differ between the netlists")
         for bit in sorted(old_bits):
             old_master, old_instance = self.driving_tie(self.old, old_bits[bit])
