@@ -110,7 +110,8 @@ Offset  Name               Access  Reset        Fields
 0x000   ``ID``             RO      0x54525031   block identifier
 0x004   ``STATUS``         RO      \-           [0] core in reset (as the bridge sees it)
 0x008   ``PARAM``          RO      \-           [3:0] ``WINDOW_DEPTH``, [7:4] claim lag K (5),
-                                                [8] reset sweep running, [9] drain bound
+                                                [8] reset sweep running, [9] drain bound,
+                                                [15:12] metal revision (0 in release 1.2)
 0x010   ``FALL``           RW      0x0002_0028  [11:0] ``fall_lines``, [23:16] ``fall_tol``
 0x014   ``DRIFT``          RW      0x0000_0000  [15:0] ``drift_x``, signed Q12.4
 0x018   ``WEIGHTS``        RW      0x0008_0808  [5:0] ``w_drift``, [13:8] ``w_time``, [21:16] ``w_area``
@@ -138,6 +139,11 @@ Offset  Name               Access  Reset        Fields
 0x084   ``TRACK_LO``       RO      \-           fetches record ``TRACK_INDEX``, returns [31:0]
 0x088   ``TRACK_HI``       RO      0            [63:32] of the record that ``TRACK_LO`` fetched
 ======  =================  ======  ===========  ========================================================
+
+The metal revision in ``PARAM`` [15:12] tells the host which metal-only fix
+of the layout a die carries. It reads 0 on the layout of release 1.2 and is
+raised by one with each metal fix, which sets it by moving tie connections
+alone (specification, section "ECO readiness").
 
 Configuration registers should be written while both links are idle. Each
 pipeline stage reads the current value, so a change in mid-traffic applies to

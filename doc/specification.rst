@@ -1001,3 +1001,11 @@ stays that of the first freeze, and its starting utilization on the new
 netlist is given in the floorplan section. The testbench is held unchanged
 for the whole change, and the reference model is untouched, so the bench
 still checks every output against the model bit for bit.
+
+Release 1.2 changes the RTL once more, for the metal revision field (design
+review row E-2). Without it the host cannot tell a die with a metal-only fix
+from the first one, because ``ID`` and ``PARAM`` were constants of the RTL.
+The field is ``PARAM`` [15:12], read from four tie nets of module
+``trp_metal_rev``, and its value comes from the define ``TRP_METAL_REV`` (0
+when it is not given). No register or other field changes, and the locked
+testbench is unchanged. The RTL is frozen again at commit 0ef0c4a.
