@@ -19,18 +19,48 @@ LAYOUT_FINAL = $(LAYOUT_WORK)/final
 # own tree options, so they are repeated here.
 LAYOUT_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0 -max_sink_slew 0.25
 
+# Command-line settings of the flow, which the stage stamps read too
+LAYOUT_FLOW_SETTINGS = SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) \
+	SDC_FILE=$(abspath $(LAYOUT_SDC)) \
+	CONSTRAINTS_SDC=$(abspath $(LAYOUT_SDC))
+
 # The netlist comes from synthesis, so make is told never to rebuild the
-# flow's own synthesis outputs; without -o every call redoes every stage.
-LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# flow's own synthesis outputs. The stages call the flow's do- targets,
+# which run a step without looking at file dates, because the stamps below
+# decide what runs. LAYOUT_STAND_IN names a command that replaces the flow
+# in the rebuild test.
+LAYOUT_FLOW_COMMAND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
+ifneq ($(LAYOUT_STAND_IN),)
+LAYOUT_FLOW_COMMAND = $(LAYOUT_STAND_IN)
+endif
+LAYOUT_FLOW = $(LAYOUT_FLOW_COMMAND) \
 	DESIGN_CONFIG=$(LAYOUT_CONFIG) \
 	WORK_HOME=$(abspath $(LAYOUT_WORK)) \
-	SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) \
-	SDC_FILE=$(abspath $(LAYOUT_SDC)) \
-	CONSTRAINTS_SDC=$(abspath $(LAYOUT_SDC)) \
+	$(LAYOUT_FLOW_SETTINGS) \
 	CTS_ARGS="$(LAYOUT_CTS_ARGS)" \
 	OPENROAD_EXE=$(LAYPNR) \
 	NUM_CORES=$(LAYOUT_CORES) \
 	-o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+# Stage stamps
+#
+# A stage runs when the content of its inputs or the stamp of the stage
+# before it changed, or a result of its own is missing. stage_begin then
+# removes the results of that stage and every later one and leaves a pending
+# stamp, which the stage's commands test for. stage_end keeps the stamp once
+# they all passed. A build folder without stamps is built once from the start.
+LAYOUT_LOGS = $(abspath $(LAYOUT_WORK))/logs/ihp-sg13g2/sitges_trp/base
+LAYOUT_STAMPS = $(abspath $(LAYOUT_WORK))/stamps
+LAYOUT_STAGE_ARGS = --config $(LAYOUT_CONFIG) --stamps $(LAYOUT_STAMPS) \
+	--results $(LAYOUT_RESULTS) --logs $(LAYOUT_LOGS) --reports $(LAYOUT_REPORTS) \
+	--final $(abspath $(LAYOUT_FINAL)) \
+	$(addprefix --define ,$(LAYOUT_FLOW_SETTINGS)) \
+	--define PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	--setting "cts:CTS_ARGS=$(LAYOUT_CTS_ARGS)"
+LAYOUT_STAGE = python3 scripts/stage_inputs.py $(LAYOUT_STAGE_ARGS)
+stage_begin = @$(LAYOUT_STAGE) begin $(1)
+stage_run = test ! -e $(LAYOUT_STAMPS)/$(1).pending ||
+stage_end = @$(LAYOUT_STAGE) end $(1)
 
 # laypnr's databases are its own, so every stage also leaves a DEF.
 layout_def = $(LAYOUT_FLOW) $(1).odb.def
@@ -43,27 +73,40 @@ layout_image = IMAGE_LEFS="$(LAYOUT_LEFS)" IMAGE_DEF=$(1) IMAGE_PNG=$(2) QT_QPA_
 	$(OPENROAD) -exit -no_init flow/save_image.tcl > $(2:.png=.log) 2>&1 || { tail -20 $(2:.png=.log); exit 1; }
 
 .PHONY: layout-netlist layout-floorplan layout-gp layout-place layout-check layout-check-placed layout-cts \
-	layout-route layout-final layout-images layout
+	layout-route layout-final layout-images layout layout-stage-table
 
+# Inputs of each stage as the stamps see them
+layout-stage-table:
+	@$(LAYOUT_STAGE) table
+
+# The copies keep their date when the content is the same.
 layout-netlist:
 	mkdir -p $(LAYOUT_RESULTS)
-	cp $(SYNTH_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
-	cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
-	$(LAYOUT_FLOW) synth
+	cmp -s $(SYNTH_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v || cp $(SYNTH_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
+	cmp -s $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc || cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	$(call stage_begin,netlist)
+	$(call stage_run,netlist) $(LAYOUT_FLOW) do-1_synth
+	$(call stage_end,netlist)
 
 layout-floorplan:
-	$(LAYOUT_FLOW) floorplan
-	$(call layout_def,2_floorplan)
+	$(call stage_begin,floorplan)
+	$(call stage_run,floorplan) $(LAYOUT_FLOW) do-floorplan
+	$(call stage_run,floorplan) $(call layout_def,2_floorplan)
+	$(call stage_end,floorplan)
 
 layout-gp:
-	$(LAYOUT_FLOW) 3_3_place_gp
-	$(call layout_def,3_3_place_gp)
+	$(call stage_begin,gp)
+	$(call stage_run,gp) $(LAYOUT_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call stage_run,gp) $(call layout_def,3_3_place_gp)
+	$(call stage_end,gp)
 
 # The placement hook writes the stitched netlist as 3_place.v.
 layout-place: layout-gp
-	$(LAYOUT_FLOW) place
-	$(call layout_def,3_place)
-	test -s $(LAYOUT_RESULTS)/3_place.v
+	$(call stage_begin,place)
+	$(call stage_run,place) $(LAYOUT_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call stage_run,place) $(call layout_def,3_place)
+	$(call stage_run,place) test -s $(LAYOUT_RESULTS)/3_place.v
+	$(call stage_end,place)
 
 # Checks of the placed database; any failure ends with a non-zero status.
 CHECK_PLACED_ODB ?= $(LAYOUT_RESULTS)/3_place.odb
@@ -89,24 +132,30 @@ layout-check: layout-check-placed
 	python3 scripts/check_floorplan.py $(LAYOUT_RESULTS)/3_place.odb.def flow/config.mk $(SYNTH_NETLIST)
 
 layout-cts:
-	$(LAYOUT_FLOW) cts
-	$(call layout_def,4_cts)
+	$(call stage_begin,cts)
+	$(call stage_run,cts) $(LAYOUT_FLOW) do-cts
+	$(call stage_run,cts) $(call layout_def,4_cts)
+	$(call stage_end,cts)
 
 layout-route:
-	$(LAYOUT_FLOW) grt
-	$(call layout_def,5_1_grt)
-	$(LAYOUT_FLOW) route
-	$(call layout_def,5_route)
+	$(call stage_begin,route)
+	$(call stage_run,route) $(LAYOUT_FLOW) do-5_1_grt
+	$(call stage_run,route) $(call layout_def,5_1_grt)
+	$(call stage_run,route) $(LAYOUT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call stage_run,route) $(call layout_def,5_route)
+	$(call stage_end,route)
 
 # The final DEF and GDS go where the sign-off configuration reads them. The
 # final steps are called by name, so that they always read the ECO stage's
 # database and never remake the route from the older stages' files.
 layout-final:
-	$(LAYOUT_FLOW) do-finish do-gds
+	$(call stage_begin,final)
+	$(call stage_run,final) $(LAYOUT_FLOW) do-finish do-gds
 	mkdir -p $(LAYOUT_FINAL)
-	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_FINAL)/sitges_trp.def
-	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_FINAL)/sitges_trp.gds
-	cp $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_FINAL)/sitges_trp.v
+	$(call stage_run,final) cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_FINAL)/sitges_trp.def
+	$(call stage_run,final) cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_FINAL)/sitges_trp.gds
+	$(call stage_run,final) cp $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_FINAL)/sitges_trp.v
+	$(call stage_end,final)
 
 layout-images:
 	mkdir -p $(LAYOUT_FINAL)
