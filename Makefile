@@ -79,6 +79,9 @@ script-tests:
 	scripts/test_clock_tree_table.sh
 	scripts/test_eco_edits.sh
 	scripts/test_eco_patch.sh
+	scripts/test_feed_points.sh
+	scripts/test_ir_share.sh
+	scripts/test_rebuild.sh
 	$(MAKE) --no-print-directory clock-report-test
 
 ci:

@@ -11,6 +11,19 @@ failed=0
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run (never in CI)
 signoff run signoff/sitges_trp.toml --out "$out" -j "${CORES:-8}" ${SIGNOFF_ARGS:-} || failed=1
 
+# Static drop with the chip's TopMetal2 straps at twice the stated pitch, in
+# the background while the own checks run
+signoff run signoff/sitges_trp.toml -D feed_pitch=200 --only power,ir --out build/signoff/ir_pitch200 -j 2 \
+    > build/signoff/ir_pitch200.log 2>&1 &
+ir_pitch200=$!
+
+# The block's share of the supply drop, at the stated pitch
+python3 scripts/feed_points.py "$final/sitges_trp.def" --pitch 100 --width 15 --offset VDD=25 --offset VSS=75 \
+    -o signoff/feed_points_100.toml --check || failed=1
+python3 scripts/feed_points.py "$final/sitges_trp.def" --pitch 200 --width 15 --offset VDD=25 --offset VSS=125 \
+    -o signoff/feed_points_200.toml --check || failed=1
+python3 scripts/ir_share.py "$out/report.json" --limit 1.5 || failed=1
+
 # Own checks on the routed design
 python3 scripts/check_floorplan.py "$final/sitges_trp.def" flow/config.mk build/synth/sitges_trp.v | tee "$final/check_floorplan.log" || failed=1
 make --no-print-directory layout-check-placed CHECK_PLACED_DEF="$final/sitges_trp.def" \
@@ -39,6 +52,10 @@ make --no-print-directory power-idle || failed=1
 # read-back seen to fail on bad views
 make --no-print-directory layout-views || failed=1
 make --no-print-directory layout-views-read-test || failed=1
+
+wait "$ir_pitch200" || { tail -5 build/signoff/ir_pitch200.log; failed=1; }
+echo "IR drop at twice the pitch:"
+python3 scripts/ir_share.py build/signoff/ir_pitch200/report.json --limit 1.5 || failed=1
 
 if [ "$failed" -ne 0 ]; then
     echo "sign-off: a check failed or could not run"

@@ -1,5 +1,9 @@
 # Sign-off configuration of sitges_trp: paths and lists that follow the implementation
-include = ["signoff/sitges_trp.limits.toml", "signoff/sitges_trp.common.toml"]
+
+# The supplies are fed where the chip's TopMetal2 straps cross ours, at the
+# pitch of the integration notes (100 um); -D feed_pitch=200 takes twice it.
+include = ["signoff/sitges_trp.limits.toml", "signoff/sitges_trp.common.toml",
+           "signoff/feed_points_$feed_pitch.toml"]
 design = "design.json"
 
 [files]
@@ -17,3 +21,6 @@ top = "sitges_trp_extra_tb"
 files = ["tests/sitges_trp_extra_tb.sv"]
 plusargs = ["+test=lap", "+test=jump", "+test=revision"]
 defines = ["TRP_EXPECT_METAL_REV=0"]
+
+[vars]
+feed_pitch = "100"

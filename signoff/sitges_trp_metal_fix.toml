@@ -1,6 +1,10 @@
 # Sign-off configuration of a metal-only fix of sitges_trp, started from the
 # released final layout (make eco-dry-run)
-include = ["signoff/sitges_trp.limits.toml", "signoff/sitges_trp.common.toml"]
+
+# The supplies are fed where the chip's TopMetal2 straps cross ours, at the
+# pitch of the integration notes (100 um); -D feed_pitch=200 takes twice it.
+include = ["signoff/sitges_trp.limits.toml", "signoff/sitges_trp.common.toml",
+           "signoff/feed_points_$feed_pitch.toml"]
 name = "sitges_trp_metal_fix"
 design = "build/metal_fix/design.json"
 
@@ -23,3 +27,6 @@ top = "sitges_trp_extra_tb"
 files = ["tests/sitges_trp_extra_tb.sv"]
 plusargs = ["+test=lap", "+test=jump", "+test=revision"]
 defines = ["TRP_EXPECT_METAL_REV=1"]
+
+[vars]
+feed_pitch = "100"
