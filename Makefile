@@ -82,6 +82,7 @@ script-tests:
 	scripts/test_feed_points.sh
 	scripts/test_ir_share.sh
 	scripts/test_rebuild.sh
+	scripts/test_spare_reach.sh
 	$(MAKE) --no-print-directory clock-report-test
 
 ci:

@@ -412,6 +412,14 @@ puts "Scan chains: [llength $report] chains, [dict size $first_stages] first sta
 
 estimate_parasitics -placement
 
-# Shared ties and the reset trees, on the stitched global placement
+# Spares, shared ties and the reset trees, on the stitched global placement
+source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] tie_share.tcl]
+
+# Spare gates kept from the repairs, now that their inputs are on shared ties
+foreach inst $::spare_gates {
+  $inst setDoNotTouch 1
+}
+puts "Spares: [llength $::spare_gates] gates kept from the repairs"
+
 source [file join [file dirname [info script]] reset_tree.tcl]

@@ -57,7 +57,10 @@ foreach master_name {sg13g2_tiehi sg13g2_tielo} {
   #
   # Flop pins share ties across the core. SRAM pins share ties only with
   # other pins of the same unturned macro, so that a tie stays at its
-  # macro's pin edge. Ties under dont_touch or fixed are left as they stand.
+  # macro's pin edge. Each group of spare cells shares ties only within
+  # itself, which keeps them beside it. Ties under dont_touch or fixed are
+  # left as they stand, and so are the ties and loads of the metal revision
+  # field, since a revision change edits exactly those nets.
   set ties {}
   set nodes [dict create]
   set kept 0
@@ -69,7 +72,7 @@ foreach master_name {sg13g2_tiehi sg13g2_tielo} {
     set output [tie_output $inst]
     set net [expr {$output eq "" ? "NULL" : [$output getNet]}]
     set shared [expr {$net ne "NULL" && ![$inst isDoNotTouch] && ![$net isDoNotTouch] && ![$inst isFixed]
-                      && [llength [$net getBTerms]] == 0}]
+                      && [llength [$net getBTerms]] == 0 && ![string match *u_metal_rev* [$inst getName]]}]
     set loads {}
     set owners {}
     if { $shared } {
@@ -78,7 +81,11 @@ foreach master_name {sg13g2_tiehi sg13g2_tielo} {
           continue
         }
         set load_inst [$iterm getInst]
-        if { ![[$load_inst getMaster] isBlock] } {
+        if { [string match *u_metal_rev* [$load_inst getName]] } {
+          set shared 0
+        } elseif { [regexp {^(spare_g[0-9]+)_} [$load_inst getName] -> spare_group] } {
+          lappend owners $spare_group
+        } elseif { ![[$load_inst getMaster] isBlock] } {
           lappend owners core
         } elseif { [$load_inst getOrient] in {R0 R180 MX MY} } {
           lappend owners [$load_inst getName]
@@ -114,6 +121,7 @@ foreach master_name {sg13g2_tiehi sg13g2_tielo} {
     incr load_count [llength $owner_nodes]
   }
   set index 0
+  set shared_ties {}
   foreach group $groups {
     set cx 0.0
     set cy 0.0
@@ -152,15 +160,21 @@ foreach master_name {sg13g2_tiehi sg13g2_tielo} {
         $iterm connect $net
       }
     }
-    # The design repair splits a tie net that spans a few pins into one tie
-    # per pin again, so the shared nets are kept as they are.
-    $net setDoNotTouch 1
-    $best setDoNotTouch 1
+    lappend shared_ties $best
     set left [expr {int($cx - [$master getWidth] / 2.0)}]
     set bottom [expr {int($cy - [$master getHeight] / 2.0)}]
     $best setLocation $left $bottom
     $best setPlacementStatus PLACED
     incr index
+  }
+
+  # The design repair splits a tie net that spans a few pins into one tie
+  # per pin again, so the shared nets are kept as they are. They are marked
+  # only now, because a tie net of the spares feeds several groups and a pin
+  # on a dont_touch net cannot be moved.
+  foreach tie $shared_ties {
+    [[tie_output $tie] getNet] setDoNotTouch 1
+    $tie setDoNotTouch 1
   }
 
   # Ties left without loads

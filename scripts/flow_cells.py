@@ -9,7 +9,8 @@ from collections import Counter, defaultdict
 
 # Kinds of added cells by instance name, as the flow and the repairs name them.
 # Ties (by the pins that they drive), antenna diodes and latches are taken out
-# first, and what no rule names is Other.
+# first, and what no rule names is Other. Spare cells are no logic: they are
+# counted apart, like fill, and the placed logic cells leave them out.
 NAMED_KINDS = [
     ("sram_hold", "Hold delay cells at SRAM inputs", ("sram_hold",)),
     ("hold", "Other hold cells", ("hold",)),
@@ -23,6 +24,7 @@ NAMED_KINDS = [
     ("scan_ports", "Scan and test port buffers", ("port_buffer", "scan_out_buffer")),
 ]
 MASTER_KINDS = [
+    ("tie_spare", "Ties at spare cells"),
     ("tie_sram", "Ties at SRAM pins"),
     ("tie_reset", "Ties at flop reset pins"),
     ("tie_data", "Ties at flop data pins"),
@@ -38,6 +40,7 @@ ORDER = [key for key, _, _ in NAMED_KINDS] + [key for key, _ in MASTER_KINDS]
 EXCLUDED = [("fill", re.compile(r"^sg13g2_fill_")),
             ("decap", re.compile(r"^sg13g2_decap_")),
             ("tap", re.compile(r"^sg13g2_tap|tapcell", re.IGNORECASE))]
+SPARE_PREFIX = "spare_"
 TIE_MASTER = re.compile(r"^sg13g2_tie(hi|lo)$")
 ANTENNA_MASTER = re.compile(r"^sg13g2_antenna")
 LATCH_MASTER = re.compile(r"^sg13g2_dl[hl]")
@@ -165,7 +168,9 @@ def tie_kinds(components, nets):
         if not TIE_MASTER.match(master):
             continue
         driven = loads.get(cell, [])
-        if driven and all(MACRO_MASTER.match(components.get(load, "")) for load, _ in driven):
+        if driven and all(load.startswith(SPARE_PREFIX) for load, _ in driven):
+            kinds[cell] = "tie_spare"
+        elif driven and all(MACRO_MASTER.match(components.get(load, "")) for load, _ in driven):
             kinds[cell] = "tie_sram"
         elif driven and all(pin in RESET_PINS for _, pin in driven):
             kinds[cell] = "tie_reset"
@@ -227,12 +232,18 @@ def main():
         print(f"flow_cells: {error}", file=sys.stderr)
         return 1
 
-    # Excluded cells and macros
+    # Excluded cells, spares and macros
     excluded = Counter()
     excluded_area = Counter()
+    spares = Counter()
+    spare_area = 0.0
     placed = {}
     macros = 0
     for name, master in components.items():
+        if name.startswith(SPARE_PREFIX):
+            spares[master] += 1
+            spare_area += sizes[master]
+            continue
         for key, pattern in EXCLUDED:
             if pattern.search(master) or (key == "tap" and name.startswith("TAP_")):
                 excluded[key] += 1
@@ -292,10 +303,13 @@ def main():
     print()
     for key, _ in EXCLUDED:
         print(f"{'Excluded ' + key:<38} {excluded[key]:>7} {excluded_area[key]:>11.1f}")
+    print(f"{'Spare cells (' + SPARE_PREFIX + '*)':<38} {sum(spares.values()):>7} {spare_area:>11.1f}")
+    for master, count in sorted(spares.items()):
+        print(f"{'  ' + master:<38} {count:>7}")
     print(f"{'SRAM macros':<38} {macros:>7}")
 
     # Balance against the DEF's own count
-    declared_standard = len(components) - sum(excluded.values()) - macros
+    declared_standard = len(components) - sum(excluded.values()) - sum(spares.values()) - macros
     expected = len(standard) + added_total - removed_total
     synthesized_area = sum(sizes[master] for master in standard.values())
     placed_area = sum(sizes[master] for master in placed.values())
@@ -303,6 +317,7 @@ def main():
     print()
     print(f"balance: {len(standard)} synthesized + {added_total} added - {removed_total} removed = "
           f"{expected}, placed {declared_standard}")
+    print(f"placed logic cells {declared_standard}, spares {sum(spares.values())} apart")
     print(f"area: {synthesized_area:.1f} synthesized + {sum(added_area.values()):.1f} added - "
           f"{sum(removed_area.values()):.1f} removed {resized_area:+.1f} resized = {expected_area:.1f} um2, "
           f"placed {placed_area:.1f} um2")

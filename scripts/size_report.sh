@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Block size figures of the final layout: added cells by kind, and the hold
-# cells that could go. Run after make signoff (reads its extraction).
+# Block size figures of the final layout: added cells by kind, the hold cells
+# that could go, and the spare cells. Run after make signoff (reads its
+# extraction).
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -20,3 +21,6 @@ for session in "fast scan_shift" "slow func" "slow scan_shift"; do
 done
 HOLD_CORNER=fast HOLD_MODE=func HOLD_TABLE="$out/hold_fast_func.tsv" HOLD_MERGE="${tables[*]}" \
     openroad -no_init -exit -threads 2 scripts/hold_cells.tcl | tee "$out/hold_cells.txt"
+
+# Spare cells by kind and their reach over the logic
+python3 scripts/spare_reach.py build/layout/final/sitges_trp.def --limit 150 | tee "$out/spare_reach.txt"

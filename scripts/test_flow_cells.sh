@@ -46,6 +46,21 @@ for row in 'Hold delay cells at SRAM inputs *1 ' 'Other hold cells *1 ' 'Ties at
     expect_pass "$row" "row: $row"
 done
 
+# Spares and their tie are counted apart from the logic cells
+sed -e 's/^COMPONENTS 11 ;$/COMPONENTS 14 ;/' -e 's/^NETS 3 ;$/NETS 4 ;/' \
+    -e 's/^END COMPONENTS$/    - spare_g000_nand2_0 sg13g2_nand2_1 + PLACED ( 80160 11340 ) N ;\
+    - spare_g000_flop_0 sg13g2_dfrbp_1 + PLACED ( 82080 11340 ) N ;\
+    - tie_spare_g000 sg13g2_tielo + PLACED ( 80160 15120 ) FS ;\
+END COMPONENTS/' \
+    -e 's/^END NETS$/    - tie_spare_g000 ( tie_spare_g000 L_LO ) ( spare_g000_nand2_0 A ) ( spare_g000_flop_0 CLK ) ;\
+END NETS/' "$cases/flow_cells_good.def" > "$work/spares.def"
+run_count "$work/spares.def" "$cases/flow_cells_netlist.v"
+expect_pass '^balance: 4 synthesized + 7 added - 1 removed = 10, placed 10$' "spares stay out of the balance"
+for row in 'Spare cells (spare_\*) *2 *59.9$' '^  sg13g2_dfrbp_1 *1$' 'Ties at spare cells *1 ' \
+    '^placed logic cells 10, spares 2 apart$'; do
+    expect_pass "$row" "row: $row"
+done
+
 # Component without a master
 run_count "$cases/flow_cells_bad_component.def" "$cases/flow_cells_netlist.v"
 expect_fail 'flow_cells_bad_component.def:9: cannot parse' "an unparsable component is refused"
