@@ -5,6 +5,7 @@ include tools/layout.mk
 include tools/eco.mk
 include tools/eco_metal.mk
 include tools/views.mk
+include tools/gls.mk
 -include tools/sim.mk
 include tools/clock.mk
 -include tools/power.mk
