@@ -31,6 +31,11 @@ make --no-print-directory layout-check-placed CHECK_PLACED_DEF="$final/sitges_tr
 python3 scripts/scan_shift_sim.py "$final/sitges_trp.v" "$reports/scan_chains.json" --work build/scan || failed=1
 make --no-print-directory sim-xprop XPROP_NETLIST="$final/sitges_trp.v" || failed=1
 
+# Gate-level cases with the sign-off extraction's delays, and their failure test
+make --no-print-directory gls-sdf || failed=1
+make --no-print-directory gls || failed=1
+make --no-print-directory gls-test || failed=1
+
 # Layout figures with the sign-off extraction at the slow corner
 MEASURE_DEF="$final/sitges_trp.def" MEASURE_SYNTH=build/synth/sitges_trp.v \
     MEASURE_SPEF="$out/parasitics/slow_1p08V_125C.spef" \
