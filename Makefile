@@ -20,6 +20,9 @@ help:
 	@echo "make signoff        every stage to GDS, the whole sign-off, own checks and views"
 	@echo "make views          hand-off views again, from the final layout and sign-off"
 	@echo "make size           cells by unit, cells added by the flow, recoverable hold cells"
+	@echo "make gls-sdf        SDF of the final netlist, func and scan_shift, slow and fast"
+	@echo "make gls            gate-level cases without and with the SDF, compared cycle by cycle"
+	@echo "make gls-test       the comparison seen to fail on slowed SDF copies and a wrong chain length"
 	@echo "make eco-dry-run    metal-only fix of the released layout (revision 0 to 1), and its sign-off"
 
 # Reference model and its cases
@@ -83,6 +86,7 @@ script-tests:
 	scripts/test_ir_share.sh
 	scripts/test_rebuild.sh
 	scripts/test_spare_reach.sh
+	scripts/test_eco_correlation.sh
 	$(MAKE) --no-print-directory clock-report-test
 
 ci:

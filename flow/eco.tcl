@@ -60,15 +60,20 @@ if { [setting ECO_PARSE_ONLY 0] } {
 
 # Inputs
 foreach variable {ECO_INPUT ECO_OUTPUT ECO_DEF ECO_DRC_REPORT CONSTRAINTS_SDC RCX_RULES FILL_CELLS CORNERS SLOW_LIB_FILES
-    FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLATFORM_DIR} {
+    FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLATFORM_DIR TECH_LEF SC_LEF} {
   if { [setting $variable ""] eq "" } {
     fail "$variable is not set"
   }
 }
-foreach path [list $::env(ECO_INPUT) $::env(CONSTRAINTS_SDC) $::env(RCX_RULES)] {
+set lefs [list $::env(TECH_LEF) $::env(SC_LEF) {*}[setting ADDITIONAL_LEFS ""]]
+foreach path [list $::env(ECO_INPUT) $::env(CONSTRAINTS_SDC) $::env(RCX_RULES) {*}$lefs] {
   if { ![file isfile $path] } {
     fail "$path is missing"
   }
+}
+set extractor [setting ECO_EXTRACTOR openroad]
+if { [auto_execok $extractor] eq "" } {
+  fail "no extractor $extractor on the path"
 }
 set hold_margin [setting ECO_HOLD_MARGIN 0.03]
 set setup_floor [setting ECO_SETUP_FLOOR 0.35]
@@ -92,6 +97,13 @@ foreach corner $::env(CORNERS) {
 }
 read_db $::env(ECO_INPUT)
 set ::clock_tree_built 1
+# The stage times the func mode, as sign-off does. The flow's own mode leaves
+# scan_en free and so also times it at the functional clock, which no
+# sign-off mode asks for. On sign-off's parasitics that path (scan_en to an
+# SRAM's A_MEN) is the worst at slow, below the setup floor, and every setup
+# floor would have dropped to it. Sign-off's scan_shift hold ends are all
+# among func's, at the same slack.
+set ::SIGNOFF_MODE func
 source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] route_prepare.tcl]
@@ -136,53 +148,66 @@ proc report_timing_summary {title summary} {
     [dict get $summary slew] [dict get $summary cap] [dict get $summary fanout]]
 }
 
-# Parasitics at sign-off's scale
-# Sign-off extracts the slow corner at 1.12 and the fast corner at 0.88 times
-# the rules' nominal capacitance, as corner_rc.tcl does for the estimates.
-# Each corner reads its own scaled copy of the extraction, because with
-# nominal wires a weak driver on a long net read up to 0.2 ns better than
-# at sign-off.
-proc scale_spef {source target scale} {
-  set in [open $source]
-  set out [open $target w]
-  set section ""
-  while { [gets $in line] >= 0 } {
-    switch -glob -- $line {
-      {\*D_NET *} {
-        lassign $line keyword net total
-        set line "*D_NET $net [format %.6g [expr {$total * $scale}]]"
-      }
-      {\*CAP*} {
-        set section cap
-      }
-      {\*RES*} - {\*END*} - {\*CONN*} {
-        set section ""
-      }
-      default {
-        if { $section eq "cap" && $line ne "" } {
-          set fields [split $line " "]
-          lset fields end [format %.6g [expr {[lindex $fields end] * $scale}]]
-          set line [join $fields " "]
-        }
-      }
-    }
-    puts $out $line
-  }
-  close $in
-  close $out
-}
-
+# Parasitics as sign-off extracts them
+# OpenROAD extracts a DEF of the current layout with the flow's rules and the
+# technology LEF's via resistance, as sign-off does, and each corner reads the
+# result with its capacitance unit scaled, 1.12 for slow and 0.88 for fast.
+# The router's own extraction took each via at the 2 ohm that the
+# platform's RC script leaves in the database, a tenth of the LEF's, and read
+# the capacitance about 3% higher than OpenROAD. On S9 its clock reached the
+# worst SRAM input 63 ps early and the launching flop 46 ps early, so hold
+# there read 15 ps better than at sign-off.
 proc read_parasitics {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set stem [file rootname $::env(ECO_OUTPUT)]
-  write_spef ${stem}_nominal.spef
+  set stem [file rootname $::env(ECO_OUTPUT)]_extract
+  write_def $stem.def
+  set stream [open $stem.tcl w]
+  puts $stream [list foreach lef $::lefs {read_lef $lef}]
+  puts $stream [list read_def $stem.def]
+  puts $stream [list define_process_corner -ext_model_index 0 X]
+  puts $stream [list extract_parasitics -ext_model_file $::env(RCX_RULES)]
+  puts $stream [list write_spef $stem.spef]
+  close $stream
+  file delete $stem.spef
+  if { [catch {exec $::extractor -no_init -no_splash -threads $::stage_threads -exit $stem.tcl >& $stem.log}]
+       || ![file isfile $stem.spef] || [file size $stem.spef] == 0 } {
+    fail "extraction failed, see $stem.log"
+  }
+  set stream [open $stem.spef]
+  set text [read $stream]
+  close $stream
+  if { ![regexp -line -indices {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $text unit_line value unit] } {
+    fail "no *C_UNIT line in $stem.spef"
+  }
+  set value [string range $text {*}$value]
+  set unit [string range $text {*}$unit]
   foreach {corner scale} {slow 1.12 fast 0.88} {
-    scale_spef ${stem}_nominal.spef ${stem}_$corner.spef $scale
+    set stream [open ${stem}_$corner.spef w]
+    puts -nonewline $stream [string replace $text {*}$unit_line "*C_UNIT [expr {$value * $scale}] $unit"]
+    close $stream
     read_spef -corner $corner ${stem}_$corner.spef
     file delete ${stem}_$corner.spef
   }
-  file delete ${stem}_nominal.spef
+  file delete $stem.def $stem.spef
 }
+
+# Spare cells and metal revision ties
+# The next release's spare cells (spare_*) and the metal revision ties
+# (*u_metal_rev*) must stay where and as they are for a later metal fix, so
+# no step of the stage removes, resizes or moves them. The spare gates come
+# dont_touch and the spare flops do not, so after the functional edits every
+# one is made dont_touch for the repairs and gets its own flag back before
+# the database is written.
+proc is_protected {name} {
+  expr {[string match spare_* $name] || [string match *u_metal_rev* $name]}
+}
+set protected {}
+foreach inst [$block getInsts] {
+  if { [is_protected [$inst getName]] } {
+    dict set protected [$inst getName] \
+      [list [[$inst getMaster] getName] [$inst getOrigin] [$inst getPlacementStatus] [$inst isDoNotTouch]]
+  }
+}
+puts "ECO: protected cells [dict size $protected]"
 
 read_parasitics
 set before [timing]
@@ -317,6 +342,23 @@ proc drives_port {inst} {
   return 0
 }
 
+# The router keeps a buffer whose net reaches a dont_touch cell, so a buffer
+# next to a protected cell is no candidate.
+proc next_to_protected {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if { [dict exists $::protected [[$other getInst] getName]] } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc restore_buffer {undo name} {
   lassign $undo master loads x y
   set pins {}
@@ -340,6 +382,9 @@ foreach edit $edits {
     switch $verb {
       remove_buffer {
         set inst [find_inst [lindex $args 0]]
+        if { [is_protected [lindex $args 0]] } {
+          error "[lindex $args 0] is a spare cell or metal revision tie"
+        }
         if { ![is_buffer $inst] } {
           error "[lindex $args 0] is no buffer"
         }
@@ -354,6 +399,9 @@ foreach edit $edits {
       resize {
         lassign $args name cell
         set inst [find_inst $name]
+        if { [is_protected $name] } {
+          error "$name is a spare cell or metal revision tie"
+        }
         set lib_cell [sta::find_liberty_cell $cell]
         if { $lib_cell eq "NULL" || $lib_cell eq "" } {
           error "no library cell $cell"
@@ -418,6 +466,10 @@ foreach corner {slow fast} {
   }
 }
 
+dict for {name state} $protected {
+  [$block findInst $name] setDoNotTouch 1
+}
+
 set current $after_edits
 set rejected {}
 
@@ -462,8 +514,8 @@ proc hold_spare {in_pin out_pin} {
 set candidates {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { ![regexp {^(sram_)?hold[0-9]+$} $name] || [dict exists $changed_insts $name] || ![is_buffer $inst]
-       || [drives_port $inst] } {
+  if { ![regexp {^(sram_)?hold[0-9]+$} $name] || [dict exists $changed_insts $name] || [dict exists $protected $name]
+       || ![is_buffer $inst] || [drives_port $inst] || [next_to_protected $inst] } {
     continue
   }
   set in_pin [sta::find_pin $name/[[[lindex [input_iterm $inst] 0] getMTerm] getName]]
@@ -597,8 +649,8 @@ proc on_clock {inst} {
 set candidates {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { ![regexp {^(rebuffer|fanout|load_slew)[0-9]+$} $name] || [dict exists $changed_insts $name] || ![is_buffer $inst]
-       || [drives_port $inst] } {
+  if { ![regexp {^(rebuffer|fanout|load_slew)[0-9]+$} $name] || [dict exists $changed_insts $name]
+       || [dict exists $protected $name] || ![is_buffer $inst] || [drives_port $inst] || [next_to_protected $inst] } {
     continue
   }
   set input [lindex [input_iterm $inst] 0]
@@ -677,7 +729,8 @@ set dont_use [setting DONT_USE_CELLS ""]
 set sizing {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $changed_insts $name] || [$inst isFixed] || [is_filler $inst] || [on_clock $inst] } {
+  if { [dict exists $changed_insts $name] || [dict exists $protected $name] || [$inst isFixed] || [is_filler $inst]
+       || [on_clock $inst] } {
     continue
   }
   set master [[$inst getMaster] getName]
@@ -740,8 +793,9 @@ set locked {}
 set origins {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $changed_insts $name] || [$inst getPlacementStatus] ne "PLACED" } {
-    if { [dict exists $changed_insts $name] } {
+  set movable [expr {[dict exists $changed_insts $name] && ![dict exists $protected $name]}]
+  if { $movable || [$inst getPlacementStatus] ne "PLACED" } {
+    if { $movable } {
       dict set origins $name [$inst getOrigin]
     }
     continue
@@ -837,7 +891,8 @@ for { set round 1 } { $round <= 2 && [llength [misses $after]] } { incr round } 
   set mended 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if { ![dict exists $cells_then $name] || [dict get $cells_then $name] ne [[$inst getMaster] getName] } {
+    if { (![dict exists $cells_then $name] || [dict get $cells_then $name] ne [[$inst getMaster] getName])
+         && ![dict exists $protected $name] } {
       touch_inst $inst
       incr mended
       continue
@@ -874,6 +929,37 @@ lassign [count_cells] cells_after logic_after
 report_timing_summary after $after
 puts "ECO: cells after $logic_after (with fill $cells_after)"
 
+# Endpoint slacks for the comparison with sign-off
+set stream [open [file rootname $::env(ECO_OUTPUT)]_endpoints.tsv w]
+foreach corner {slow fast} {
+  foreach side {max min} {
+    foreach end [find_timing_paths -path_delay $side -corner $corner -group_path_count 10000000 -endpoint_path_count 1] {
+      puts $stream [join [list $corner $side [get_full_name [get_property $end endpoint]] \
+        [format %.6f [get_property $end slack]]] \t]
+    }
+  }
+}
+close $stream
+
+# Protected cells as they came
+set protected_changed {}
+dict for {name state} $protected {
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    lappend protected_changed "$name removed"
+    continue
+  }
+  lassign $state master origin status dont_touch
+  if { [[$inst getMaster] getName] ne $master } {
+    lappend protected_changed "$name resized"
+  }
+  if { [$inst getOrigin] ne $origin || [$inst getPlacementStatus] ne $status } {
+    lappend protected_changed "$name moved"
+  }
+  $inst setDoNotTouch $dont_touch
+}
+puts "ECO: protected cells changed [llength $protected_changed] of [dict size $protected]"
+
 # The router's report is empty when it is clean, so a report with text but
 # no violation in it is taken as unread rather than as zero.
 set drc_report [file rootname $::env(ECO_DRC_REPORT)]_check.rpt
@@ -897,6 +983,7 @@ set failures [misses $after]
 if { $drc_count > 0 } {
   lappend failures "$drc_count DRC violations"
 }
+lappend failures {*}$protected_changed
 if { [llength $failures] } {
   write_db [file rootname $::env(ECO_OUTPUT)]_failed.odb
   fail "not written, fails [join $failures {, }]; the result is in [file rootname $::env(ECO_OUTPUT)]_failed.odb"
