@@ -78,7 +78,7 @@ if { [auto_execok $extractor] eq "" } {
 set hold_margin [setting ECO_HOLD_MARGIN 0.03]
 set setup_floor [setting ECO_SETUP_FLOOR 0.35]
 set hold_guard [setting ECO_HOLD_GUARD 0.03]
-set setup_guard [setting ECO_SETUP_GUARD 0.12]
+set setup_guard [setting ECO_SETUP_GUARD 0.25]
 set removal_spare [setting ECO_SETUP_SPARE 0.2]
 set hold_room [setting ECO_HOLD_ROOM 0.2]
 set sram_hold_floor [setting ECO_SRAM_HOLD_FLOOR 0.1]
@@ -219,9 +219,11 @@ puts "ECO: cells before $logic_before (with fill $cells_before)"
 # Hold must keep the margin, and setup the floor, at both corners, unless
 # the routed design already stood below them; no limit may break anew.
 # While edits are judged, a changed net keeps the extracted wire of its
-# driver side only, and new nets have none. After the route, setup came out
-# up to 70 ps and hold up to 25 ps below what the edits were judged on, so
-# both targets carry a guard band until then.
+# driver side only, and new nets have none. With the sign-off's via
+# resistance, setup came out more than 0.12 ns below what the edits were
+# judged on (0.47 judged, under 0.35 routed, and the mend then added 612
+# buffers), and hold up to 60 ps, so both targets carry a guard band until
+# then.
 set targets {}
 set floors {}
 foreach corner {slow fast} {
@@ -466,8 +468,12 @@ foreach corner {slow fast} {
   }
 }
 
+# FIRM as well, since a legalization moved a spare that was only locked
+# around it by one site.
 dict for {name state} $protected {
-  [$block findInst $name] setDoNotTouch 1
+  set inst [$block findInst $name]
+  $inst setDoNotTouch 1
+  $inst setPlacementStatus FIRM
 }
 
 set current $after_edits
@@ -850,6 +856,7 @@ check_placement
 # Results
 read_parasitics
 set after [timing]
+report_timing_summary routed $after
 
 # Mending after the route
 # Rerouted nets can take hold below its margin, or a load over its limit,
@@ -884,7 +891,7 @@ for { set round 1 } { $round <= 2 && [llength [misses $after]] } { incr round } 
   global_route -start_incremental
   repair_design
   if { [lsearch -glob [misses $after] "setup at *"] >= 0 } {
-    repair_timing -setup -setup_margin [expr {$setup_floor + 0.03}]
+    repair_timing -setup -setup_margin [expr {$setup_floor + 0.01}]
   }
   repair_timing -hold -hold_margin [expr {$hold_margin + 0.005}] -setup_margin $setup_floor
   set locked {}
@@ -953,9 +960,10 @@ dict for {name state} $protected {
   if { [[$inst getMaster] getName] ne $master } {
     lappend protected_changed "$name resized"
   }
-  if { [$inst getOrigin] ne $origin || [$inst getPlacementStatus] ne $status } {
+  if { [$inst getOrigin] ne $origin } {
     lappend protected_changed "$name moved"
   }
+  $inst setPlacementStatus $status
   $inst setDoNotTouch $dont_touch
 }
 puts "ECO: protected cells changed [llength $protected_changed] of [dict size $protected]"
