@@ -148,7 +148,7 @@ foreach master_name {sg13g2_tiehi sg13g2_tielo} {
     if { $best eq "" } {
       # Every tie of the group already serves another group.
       set best [odb::dbInst_create $block $master "tie_shared_${master_name}_$index"]
-      [tie_output $best] connect [odb::dbNet_create $block "tie_shared_${master_name}_$index"]
+      [tie_output $best] connect [odb::dbNet_create $block "tie_shared_${master_name}_${index}_out"]
       incr created
     }
     dict set used $best 1
