@@ -464,7 +464,7 @@ foreach group [lsort -integer -index 1 [lsort -integer -index 0 $groups]] {
   set spare_layout [lindex $layouts $layout]
   set label [format "g%03d" $index]
   set tie [odb::dbInst_create $block $tie_master "tie_spare_$label"]
-  set tie_net [odb::dbNet_create $block "tie_spare_$label"]
+  set tie_net [odb::dbNet_create $block "tie_spare_${label}_out"]
   [$tie findITerm L_LO] connect $tie_net
   $tie setLocation $x $y
   $tie setPlacementStatus PLACED
