@@ -271,3 +271,95 @@ run S8 after it.
        and the ECO's removal of repair buffers with slack to spare.
      - ``make size`` and the ECO log of run S8; setup slack of run
        S8 at least 0.35 ns
+
+ECO readiness review of release 1.1
+===================================
+
+Release 1.1 (run S9) was read as a block about to go to tape-out, for what a
+fix after tape-out and the chip's integration would need. Each finding
+gives the case, its severity, the fix and the run or test that closes it.
+Run S10 is the release run of 1.2 and run M1 its metal-only dry run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Closed by
+   * - E-1
+     - No spare cells. A logic fix after tape-out needed new base layers,
+       because the ECO stage adds, removes and resizes placed cells.
+     - major
+     - Spare groups of eleven cells (specification, section "ECO
+       readiness") after global placement, inputs tied, outputs open,
+       gates dont_touch, flops with a tied clock; a metal-only ECO path
+       (scripts/eco_patch.py, flow/eco_metal.tcl) that changes
+       connections only.
+     - scripts/spare_reach.py on the final DEF of run S10 (limit 150 um);
+       scripts/test_spare_reach.sh and scripts/test_eco_patch.sh in CI;
+       run M1
+   * - E-2
+     - No metal revision. ``ID`` and ``PARAM`` are constants of the RTL,
+       so the host cannot tell a metal-fixed die from the first one.
+     - major
+     - ``PARAM`` [15:12], four tie nets, each with a tie-high and a
+       tie-low cell side by side, set by ``TRP_METAL_REV`` (RTL frozen
+       again at 0ef0c4a).
+     - ``+test=revision`` of the second bench, which fails on a wrong
+       expected revision; run M1 (revision 1 by a tie swap, under the
+       frozen check)
+   * - E-3
+     - IR drop was the best case: every TopMetal1 strap was held at the
+       supply along its length, the sign-off's default without feed
+       points, and the block's share of the 3% was not stated. The figure
+       also moved from 0.169% (S7) to 0.068% (S9) untraced.
+     - moderate
+     - The crossings of an assumed chip TopMetal2 grid are the power
+       sources (integration notes, section "Power"); the block's share is
+       1.5% a rail. The S7 to S9 move came from the placement of the
+       raw-line bus repeaters: in S7 they sat on one VDD rail between x
+       537 and 717 um, whose via stack carried 194 uA (1.75 mV through
+       about 9 ohm), while in S9 they share two rails and the largest
+       stack current is 82 uA.
+     - ir check of run S10 at 100 um and at 200 um pitch;
+       scripts/ir_share.py in make signoff; scripts/test_feed_points.sh
+       and scripts/test_ir_share.sh in CI
+   * - E-4
+     - Timing was static only. The 34 latch-based clock gates, both reset
+       releases, the reset sweep and scan shift had never run on
+       back-annotated delays.
+     - moderate
+     - SDF from the sign-off extraction for func at the slow and fast
+       corners and for scan_shift; four gate-level cases compared with the
+       zero-delay run cycle by cycle, with every timing check on.
+     - ``make gls`` in make signoff of run S10; ``make gls-test`` (a
+       slowed clock gate and SRAM fail it)
+   * - E-5
+     - Layout stages were redone by file date. Within one build folder a
+       changed hook needed results removed by hand, and an equal netlist
+       copied again redid every stage.
+     - minor
+     - Per-stage stamps of the inputs' content (netlist, SDC, hooks and
+       the files they source, the stage's settings, the ECO edits), and a
+       changed stamp clears that stage and every later one.
+     - scripts/test_rebuild.sh in CI
+   * - E-6
+     - The ECO stage read hold at the SRAM inputs higher than sign-off: it
+       judged them with 0.1 ns to spare where sign-off read +0.032 ns at
+       the fast corner.
+     - moderate
+     - The stage's own extraction took each via at the 2 ohm that the
+       platform's RC script leaves in the database, not the technology
+       LEF's 20 ohm, so its clock nets came out fast, the capture side
+       more than the launch. The stage now has OpenROAD extract the layout
+       with the LEF's via resistance, as sign-off does, scales the
+       capacitance per corner and times the func mode. On S9's layout its
+       slack then agrees with sign-off within 3 ps at the 20 worst hold
+       and setup endpoints of both corners, except fast setup at port
+       paths, where a two-corner session shares one reference register
+       between the corners and reads 22 ps optimistic at 2.4 ns of slack.
+     - scripts/eco_correlation.py on S9's layout (tables in
+       runs/signoff-s10.rst); scripts/test_eco_correlation.sh in CI
