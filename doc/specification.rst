@@ -982,6 +982,100 @@ grid of its own: TopMetal1 straps with stacked vias down to its Metal4 stripes,
 at least one over each of its VDD!, VDDARRAY! and VSS! bands. TopMetal2 belongs
 to the chip. Static IR drop stays within 3% on each rail.
 
+The 3% is shared between the chip's grid and the block's. The block's share
+is at most 1.5% on each rail, counted from the points where the chip's
+TopMetal2 straps cross our TopMetal1 straps down to the cells, and the rest
+belongs to the chip. The TopMetal2 grid that the chip is assumed to have
+(15 um straps across ours, 100 um apart on each net) is given in the
+integration notes, section "Power", and the drop is also measured at twice
+that pitch.
+
+ECO readiness
+=============
+
+A logic fix after tape-out must be possible on the metal layers alone, so
+the block carries spare cells, a metal revision field and a metal-only ECO
+path. The spare kinds follow the block's own cell usage: most of the logic
+is two-input NAND and NOR, inverters, AOI21 and OAI21 gates and XOR/XNOR
+(4,415, 2,797, 5,454, 2,405, 4,309 and 3,725 cells of the drive strength 1
+in release 1.1), and every register is a flop with an asynchronous reset.
+
+Spare cells
+-----------
+
+Spares sit in groups of eleven cells, each in two rows of 40 sites, or in
+one row of 80 where only one free row is left.
+
+=========================  ==================  =========
+Kind                       Cell                Per group
+=========================  ==================  =========
+NAND2                      sg13g2_nand2_1      2
+NOR2                       sg13g2_nor2_1       1
+Inverter                   sg13g2_inv_1        2
+AOI21                      sg13g2_a21oi_1      1
+OAI21                      sg13g2_o21ai_1      1
+MUX2                       sg13g2_mux2_1       1
+XOR2                       sg13g2_xor2_1       1
+Buffer                     sg13g2_buf_2        1
+Flop, asynchronous reset   sg13g2_dfrbp_1      1
+=========================  ==================  =========
+
+Every logic cell (a placed standard cell other than a spare, fill, decap,
+tap or tie) must lie within 150 um, Manhattan and centre to centre, of a
+spare of each kind in the final layout, and spares may make up at most 3% of
+the placed logic cells. The groups are placed on a staggered lattice with a
+reach of 120 um, which leaves room for the group's own width and for
+legalization. The match core, the fit pipeline, the calendar and the
+register file, where registers are densest, get extra groups in the
+lattice's holes, and further groups go wherever a cell is still out of
+reach. No group stands over a macro or its halo, in the channels between
+the macros, in the raw-line bus lane or in the raw stages' fences. The
+regions come from the database (rows, macros, blockages and the placed
+cells of each unit), so the script (flow/spares.tcl) holds no coordinates.
+
+Spares are created after the first global placement, once the scan chains
+are stitched and before the ties are shared, and the legalizer places them
+with the rest. Every input, the flop's data, clock and reset included, is
+tied low through the group's own shared ties, and every output is left
+open, so nothing in a group toggles and the flop holds 0. The gates are
+dont_touch. The flops are not, because the tree builder stops at a
+dont_touch flop; their clock is tied rather than on the tree, which costs
+no clock power, and a fix that uses one connects its clock pin to a nearby
+clock leaf net in metal. Spares are named ``spare_gNNN_KIND_N``, stay out of
+the scan chains, the repairs and the ECO stage's removals, and are counted
+apart from the logic cells by ``make size``. Their leakage at the typical
+corner is about 0.2 uW.
+
+Metal revision
+--------------
+
+``PARAM`` [15:12] reads the metal revision (interface
+document, section "Registers"). Each bit is a net of its own, driven by one of a tie-high and a
+tie-low cell that stand side by side next to the bit's load in the register
+file's read multiplexer. A fix sets a bit by moving its net to the other
+tie, which changes only wires and vias. Release 1.2 is revision 0.
+
+Metal-only ECO
+--------------
+
+A fix starts from changed RTL, which is synthesized again with the frozen
+settings. scripts/eco_patch.py compares that netlist with the released one
+at every register input, macro input and output port. Registers, macros
+and ports keep their names in both, while gates and nets do not, so each
+net is compared by a signature from simulating both netlists on the same
+32,768 random inputs at the named points. A revision bit whose tie differs
+becomes a tie swap. Any other changed input is rebuilt from the released
+layout's nets where a net of equal signature exists, and from spares of the
+same cell otherwise. Signatures can miss a change that random inputs never
+reach; the sign-off's equivalence check, which is formal, then fails the
+fix. flow/eco_metal.tcl applies the edits to the released final database,
+changing connections only, removes the wires of the touched nets and
+routes them again, and refuses a result in which any cell was added,
+removed, moved or resized, or the router or the antenna check finds a
+fault. Fill and decap stay as released. The fix is signed off with
+signoff/sitges_trp_metal_fix.toml, whose frozen check keeps the base
+layers, the pins, their order, the outline and the supply straps' layers.
+
 RTL freeze
 ==========
 
