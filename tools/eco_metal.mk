@@ -49,4 +49,4 @@ metal-layout: metal-patch
 	cp $(METAL_RESULTS)/6_final.v $(METAL_WORK)/final/sitges_trp.v
 
 eco-dry-run: metal-layout
-	signoff run $(METAL_CONFIG) --out build/signoff/sitges_trp_metal_fix -j $(CORES)
+	signoff run $(METAL_CONFIG) --out build/signoff/sitges_trp_metal_fix -j $(CORES) $(SIGNOFF_ARGS)
