@@ -1,16 +1,16 @@
 name,figure,value
 sitges_trp,bench_cycles,13361
 sitges_trp,bench_objects_per_kcycle,1000
-sitges_trp,cell_area_um2,879340
+sitges_trp,cell_area_um2,902194
 sitges_trp,core_area_um2,2.55069e+06
 sitges_trp,die_area_um2,2.62242e+06
 sitges_trp,excepted_endpoints,16
 sitges_trp,exceptions,6
-sitges_trp,hold_slack_ns,0.031665
+sitges_trp,hold_slack_ns,0.082588
 sitges_trp,max_delays_ns,47
 sitges_trp,period_ns,7
-sitges_trp,power_mw,40.7003
-sitges_trp,setup_slack_ns,0.386484
-sitges_trp,synth_cells,44959
+sitges_trp,power_mw,40.9556
+sitges_trp,setup_slack_ns,0.370387
+sitges_trp,synth_cells,44962
 sitges_trp,timed_endpoints,30353
-sitges_trp,wire_length_um,3.19772e+06
+sitges_trp,wire_length_um,3.13001e+06
