@@ -3,6 +3,7 @@
 # Edits file (ECO_METAL_EDITS), one edit a line, '#' lines skipped:
 #   connect INST PIN REF                  put INST/PIN on the net of REF
 #   move_loads FROM FROM_PIN TO TO_PIN    the net of FROM/FROM_PIN moves to TO/TO_PIN
+#   swap_pins A A_PIN B B_PIN             A/A_PIN and B/B_PIN exchange their nets
 # REF is INST/PIN (the net on that pin) or port:NAME. No cell is added,
 # removed, moved or resized, fill and decap stay, and only the nets whose
 # pins change lose their wires and are routed again.
@@ -36,7 +37,7 @@ foreach line [split [read $stream] \n] {
     continue
   }
   set words [regexp -all -inline {\S+} $text]
-  set arity [dict create connect 3 move_loads 4]
+  set arity [dict create connect 3 move_loads 4 swap_pins 4]
   set verb [lindex $words 0]
   if { ![dict exists $arity $verb] || [llength $words] - 1 != [dict get $arity $verb] } {
     fail "$::env(ECO_METAL_EDITS):$number: cannot parse '$text'"
@@ -142,6 +143,31 @@ foreach edit $edits {
         }
         $target setDoNotTouch $target_kept
       }
+      swap_pins {
+        lassign $args first first_pin second second_pin
+        set one [find_iterm $first $first_pin]
+        set other [find_iterm $second $second_pin]
+        set one_net [$one getNet]
+        set other_net [$other getNet]
+        if { $one_net eq "NULL" || $other_net eq "NULL" } {
+          error "$first/$first_pin or $second/$second_pin is on no net"
+        }
+        touch $one_net
+        touch $other_net
+        foreach {iterm net} [list $one $other_net $other $one_net] {
+          with_free_inst $iterm {
+            $iterm disconnect
+          }
+        }
+        foreach {iterm net} [list $one $other_net $other $one_net] {
+          set net_kept [$net isDoNotTouch]
+          $net setDoNotTouch 0
+          with_free_inst $iterm {
+            $iterm connect $net
+          }
+          $net setDoNotTouch $net_kept
+        }
+      }
       move_loads {
         lassign $args from from_pin to to_pin
         set source [find_iterm $from $from_pin]
@@ -187,6 +213,19 @@ foreach edit $edits {
   incr applied
 }
 puts "METAL ECO: edits applied $applied"
+
+# No touched net may drive more loads than the kit's fanout limit
+set max_fanout [expr {[info exists ::env(ECO_METAL_MAX_FANOUT)] ? $::env(ECO_METAL_MAX_FANOUT) : 8}]
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    continue
+  }
+  set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+  if { $loads > $max_fanout } {
+    fail "net $name drives $loads loads after the edits, over $max_fanout"
+  }
+}
 
 # Routing of the touched nets alone
 set destroyed 0

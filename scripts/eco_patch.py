@@ -10,7 +10,9 @@ netlist lacks is taken from spare cells of the same kind. The result is an
 edits file for the metal-only ECO stage, which changes connections only.
 
 With --rebuild N, N gates of the design are also rebuilt from spares of
-their kind without a change of function, to exercise the spares.
+their kind without a change of function, to exercise the spares: the spare
+and the gate exchange their inputs and outputs, so the gate is left tied
+as a spare in its turn.
 """
 
 import argparse
@@ -491,8 +493,9 @@ def rebuild_gates(old, places, masters, spares, count, edits, counts):
     for distance, instance, master, out in chosen:
         spare = spares.take(master, places[instance])
         edits.append(f"# {instance} ({master}) rebuilt from {spare}, {distance:.1f} um apart")
+        # The gate takes the spare's tied inputs, so that no net gains a load
         for pin in old.input_pins(instance):
-            edits.append(f"connect {spare} {pin} {instance}/{pin}")
+            edits.append(f"swap_pins {spare} {pin} {instance} {pin}")
         edits.append(f"move_loads {instance} {out} {spare} {out}")
         counts["gates rebuilt"] += 1
         counts["spares used"] += 1
