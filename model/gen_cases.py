@@ -759,12 +759,14 @@ def generate(root, verbose):
 
 
 def files_below(root):
-    # tests/cases/scripts and eco hold hand-written inputs of the script
-    # tests, and extra_* the extra bench's cases, which tests/gen_extra_cases.py
-    # writes and checks
+    # These folders hold hand-written inputs of the script tests, and extra_*
+    # the extra bench's cases, which tests/gen_extra_cases.py writes and checks
+    hand_written = ("scripts", "eco", "eco_correlation", "eco_patch", "feed_points", "ir_share",
+                    "rebuild", "spare_reach")
+
     def own(path):
         top = path.relative_to(root).parts[0]
-        return top not in ("scripts", "eco") and not top.startswith("extra_")
+        return top not in hand_written and not top.startswith("extra_")
     return {path.relative_to(root) for path in root.rglob("*") if path.is_file() and own(path)}
 
 
