@@ -10,15 +10,18 @@ These notes give what the chip needs to place, power, clock, reset and test
 it. Port functions and registers are in the Sitges-TRP interface
 description, the function in the Sitges-TRP specification.
 
-Every figure here is from run S9, the release run of 1.1 (``make signoff``
-from a clean checkout, recorded in the run record "S7 to S9: release runs
-of 1.1"), unless it names another run. Runs are listed in the project's run
-table. Timing figures of the ports and clocks come from the read-back of
-S9's hand-off views (``make views``, files ``readback/summary_*`` in the
-views folder), which times the written models in a chip-level session
-beside the routed block with the sign-off extraction. Release 1.1 changed
-the layout inside the same outline and pins, so the views of 1.0 must not
-be mixed with these.
+The power and IR figures here are from run S10, the release run of 1.2
+(``make signoff`` from a clean checkout, recorded in the run record "S10
+and M1, M2"). The clock, reset, port and test figures are from run S9, the
+release run of 1.1 (run record "S7 to S9: release runs of 1.1"), and were
+not derived again for S10. Release 1.2 added spare cells and the metal
+revision ties inside the same outline and pins, which moved the clock tree
+and the port paths by some picoseconds (worst setup +0.370 ns against
++0.386 ns, fast hold +0.083 ns against +0.032 ns), so the chip should take
+the port arcs from the models of S10's hand-off views, whose read-back
+(``make views``, files ``readback/summary_*`` in the views folder) times
+them in a chip-level session beside the routed block with the sign-off
+extraction. Runs are listed in the project's run table.
 
 Views
 =====
@@ -234,21 +237,60 @@ Power
 =====
 
 Power at the bench's workload (four objects per camera line, one lower object
-matched per cycle) is 40.70 mW at the typical corner, from the activity of
+matched per cycle) is 40.96 mW at the typical corner, from the activity of
 an RTL simulation without cell delays, so glitch power is left out. The
-clock network takes 6.40 mW, the SRAMs 13.57 mW and leakage 0.06 mW. At rest
+clock network takes 6.70 mW, the SRAMs 13.57 mW and leakage 0.06 mW. At rest
 (clocks running, both resets released, no descriptor or AXI traffic) the
-block draws 6.06 mW by the router's timing session and 8.35 mW by OpenROAD's
+block draws 6.30 mW by the router's timing session and 8.58 mW by OpenROAD's
 report_power, which the sign-off's power check uses; most of it is the clock
-tree down to the gates and the 815 flops that are never gated, the raw-line
-bus among them.
+tree down to the gates and the flops that are never gated, the raw-line bus
+among them. The 1,430 spare cells only leak (about 0.2 uW).
 
-Static IR drop at the workload's power, with every TopMetal1 strap held at
-the supply along its length, is 0.068% (0.82 mV) on VDD and 0.067% (0.80
-mV) on VSS. Of the 3% rail budget that leaves 2.93% on each rail to the
-chip's grid down to the straps. The figure moved between layouts with the
-same grid (0.169% on VDD in run S7), so the chip should not count on the
-last digits.
+The block's supply pins are its TopMetal1 straps (vertical, 4 um wide, 60 um
+apart on each net). Static IR drop is computed with the chip's supply
+assumed to reach them from a TopMetal2 grid across them, so the straps are
+held at the supply only where the two cross, and the drop is counted from
+there down to the cells.
+
+======================  ===========================================================
+Item                    Assumed chip grid
+======================  ===========================================================
+Straps                  TopMetal2, horizontal, 15 um wide
+Pitch                   100 um on each net, VDD and VSS alternating 50 um apart
+Offset                  first VDD centre 25 um, first VSS centre 75 um above the
+                        block's lower edge
+Via at each crossing    TopVia2 array of 2 by 7 cuts, 0.9 um square at 1.96 um pitch
+Crossings in the block  431 on VDD, 432 on VSS
+======================  ===========================================================
+
+The grid keeps to the kit's TopMetal2 rules (SG13G2 layout rules). Lines
+wider than 5 um over a parallel run of more than 50 um must be 5 um apart
+(TM2.bR), and these are 35 um apart. Two 15 um straps in every 100 um cover
+30% of TopMetal2, within its global density of 25% to 70% (TM2.c, TM2.d),
+and a 15 um line needs no slits. The vias follow the TopVia2 rules: 0.9 um
+cuts (TV2.a) spaced 1.06 um (TV2.b), enclosed by 0.5 um of TopMetal1 (TV2.c)
+and of TopMetal2 (TV2.d), so a 4 um strap takes two cuts across it. The
+crossings are generated from the final DEF by scripts/feed_points.py into
+signoff/feed_points_100.toml (and _200.toml for twice the pitch), which the
+sign-off reads as its power sources.
+
+The specification gives the block 1.5% of the 3% rail budget, and the
+chip keeps the rest for its own grid down to the crossings.
+
+=============================  =================  =================
+Feed (run S10)                 VDD                VSS
+=============================  =================  =================
+Crossings at 100 um pitch      0.137% (1.64 mV)           0.130% (1.56 mV)
+Crossings at 200 um pitch      0.138% (1.65 mV)           0.130% (1.56 mV)
+=============================  =================  =================
+
+Most of the drop lies in the stacked vias from the Metal1 rails up to
+TopMetal1 (about 9 ohm a stack) under the raw-line bus repeaters, which
+toggle nearly every cycle, so doubling the chip's pitch adds little. The
+figures leave out the TopVia2 arrays (0.16 ohm each) and the chip's own
+grid. They depend on how the placer spreads those repeaters over the rails:
+in run S7 a string of them on one VDD rail read 0.169% with the whole
+straps held at the supply.
 
 Test
 ====

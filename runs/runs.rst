@@ -38,6 +38,11 @@ G2    6      GDS, partial sign-off  +0.469 (s)      0               +0.073 (s)  
 S7    6      GDS, whole sign-off    +0.469 (s)      0               +0.073 (s)  \-                 4 (deck)    60.9      878,469          51,624        +0.577 (s)       signoff-s7-s9
 S8    6      GDS, whole sign-off    +0.386 (s)      0               +0.032 (s)  \-                 0           60.9      879,340          51,676        +0.459 (s)       signoff-s7-s9
 S9    6      GDS, whole sign-off    +0.386 (s)      0               +0.032 (s)  \-                 0           60.9      879,340          51,676        +0.459 (s)       signoff-s7-s9
+R1    6      GDS, metal-fix trial   \-              \-              \-          \-                 0           \-        \-               \-            \-               signoff-s10
+R2    6      GDS, partial sign-off  +0.370 (s)      0               +0.083 (s)  \-                 0           61.8      902,194          52,115        \-               signoff-s10
+S10   6      GDS, whole sign-off    +0.370 (s)      0               +0.083 (s)  \-                 0           61.8      902,194          52,115        +0.429 (s)       signoff-s10
+M1    6      metal fix, sign-off    \-              \-              \-          \-                 0           61.8      \-               52,115        \-               signoff-s10
+M2    6      metal fix, sign-off    +0.370 (s)      0               +0.083 (s)  \-                 0           61.8      \-               52,115        \-               signoff-s10
 ====  =====  =====================  ==============  ==============  ==========  =================  ==========  ========  ===============  ============  ===============  ===============
 
 (s) sign-off extraction; (p) at placement; (f) the flow's own final report.
@@ -63,9 +68,18 @@ DRC deck on four Metal2 notches at the turned calendar's shared ties, S8
 passed the sign-off but its clock tree report stopped on an antenna diode,
 and S9, on commit 00ac6a3, is the release run.
 
+R1 and R2 are trial builds of release 1.2 in a working folder: R1 with
+the metal revision and no spares, on which the metal-only ECO first passed
+the frozen check; R2 with spares, whose partial sign-off (22 checks) found
+the tie names that stopped the netlist reader. S10 is the release run of
+1.2 on commit 3370000. M1 and M2 are ``make eco-dry-run`` on S10's release
+database: M1 failed electrical (a net at 9 loads) and was stopped, M2 on
+commit 1638e10 is the dry run of record. From R2 on, placed cells are
+logic cells with the spares apart.
+
 runs/signoff.csv holds the main figures of S5 for the sign-off's record
 check. It was written by the sign-off command itself during S5 (``make
 signoff`` with ``SIGNOFF_ARGS=--record``, which passes ``--record`` to the
 whole run), so it lists every figure of the record. S6, also run with
 ``--record``, wrote the same file. From S9 on it holds S9's figures, written
-by that run.
+by that run; S10 renewed it, and M2 added the metal fix's own rows.

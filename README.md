@@ -8,39 +8,120 @@ in a calendar that the valve driver drains line by line. It is one flat IHP
 SG13G2 block, `sitges_trp`, at 7.0 ns, with seven
 RM_IHPSG13_2P_256x32_c2_bm_bist two-port SRAMs.
 
-![Routed layout, run S9](runs/sitges_trp_routed.png)
+![Routed layout, run S10](runs/sitges_trp_routed.png)
 
-The routed layout of run S9, the release run of 1.1: the lower object table along
+The routed layout of run S10, the release run of 1.2: the lower object table along
 the north edge, the upper object table and the track table in the south, the
 calendar in the east column, the match core and fit pipeline in the middle
 band.
 
 ## Targets
 
-Measured in run S9, the release run of 1.1 (`make signoff` from a clean
-checkout of the release commit 00ac6a3, with the RTL frozen at 71c5ec1);
-runs are described in [runs/runs.rst](runs/runs.rst) and S9 in
-[runs/signoff-s7-s9.rst](runs/signoff-s7-s9.rst). Release 1.0's figures
-(run S6) are in its own section below.
+Measured in run S10, the release run of 1.2 (`make signoff` from a clean
+checkout of the release commit 3370000, with the RTL frozen at 0ef0c4a);
+runs are described in [runs/runs.rst](runs/runs.rst) and S10 in
+[runs/signoff-s10.rst](runs/signoff-s10.rst). Earlier releases' figures are
+in their own sections below.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 210 ps | 7.0 ns, setup slack >= 0 | +0.386 ns (typical +1.771, fast +2.428) | sign-off |
+| Core clock, slow corner, 5% OCV, 210 ps | 7.0 ns, setup slack >= 0 | +0.370 ns (typical +1.773, fast +2.405) | sign-off |
 | AXI4-Lite clock | 14.0 ns, timed with `clk` | included above | sign-off |
-| Hold, fast corner | >= 0 | +0.032 ns (typical +0.138, slow +0.238) | sign-off |
-| Scan shift, 25 MHz | setup and hold >= 0 | setup +26.814 ns, hold +0.071 ns (fast) | sign-off |
+| Hold, fast corner | >= 0 | +0.083 ns (typical +0.156, slow +0.258) | sign-off |
+| Scan shift, 25 MHz | setup and hold >= 0 | setup +26.845 ns, hold +0.083 ns (fast) | sign-off |
 | Port budgets | 2.8 / 3.2 / 3.5 / 6.3 ns | met; port skew 0.076 ns | sign-off |
-| Clock trees | fanout <= 8, balanced, port registers near their mean | skew 0.177 ns, latency 1.636 ns; `clk` minus `axi_clk` at the port registers 0.005 ns; per gate in the run record | sign-off, own script |
+| Clock trees | fanout <= 8, balanced, port registers near their mean | skew 0.165 ns, latency 1.553 ns; `clk` minus `axi_clk` at the port registers -0.079 ns | sign-off, own script |
 | Outline | rectangle 1.6:1, die area at most 2,622,425 um2 (frozen) | core 2020.32 x 1262.52 um (1.600), die 2040.48 x 1285.20 um = 2,622,425 um2 | sign-off goal, own script |
-| Starting utilization | 54% | 53.83% | own script |
+| Starting utilization | 54% | 53.82% | own script |
 | Routing layers | Metal2 to Metal5, TopMetal1 for supply | signal wires on Metal2 to Metal5 only | sign-off |
-| Static IR drop | <= 3% per rail | 0.068% VDD, 0.067% VSS | sign-off |
+| Static IR drop | <= 3% per rail, 1.5% the block's share | 0.137% VDD, 0.130% VSS, fed at the chip's TopMetal2 crossings | sign-off, own script |
 | Throughput | >= 1000 lower objects per 1000 cycles | 1000 | bench, workload run |
-| Match loop | single cycle, slack reported | +0.459 ns, no exception | own script, sign-off extraction |
-| DRC, LVS | clean | 0 markers of 862 rules; 10 of 10 | sign-off |
+| Match loop | single cycle, slack reported | +0.429 ns, no exception | own script, sign-off extraction |
+| DRC, LVS | clean | 0 markers; 10 of 10 | sign-off |
 | Coverage | >= 90% lines and branches | 99.7% lines, 98.5% branches | sign-off |
-| Power | estimate | 40.70 mW workload, 6.06 mW idle (typical) | sign-off, own run |
-| Size | about 31,000 placed cells (an estimate) | 44,959 synthesized, 51,676 placed; the specification's section "Block size" replaces the estimate with these figures | sign-off, own scripts |
+| Power | estimate | 40.96 mW workload, 6.30 mW idle (typical) | sign-off, own run |
+| Size | about 31,000 placed cells (an estimate) | 44,962 synthesized, 52,115 placed logic cells and 1,430 spares; the specification's section "Block size" replaces the estimate | sign-off, own scripts |
+
+## Release 1.2
+
+Release 1.2 is commit 3370000, which readies the block for a metal-only fix
+after tape-out, and its release run is S10 (`make signoff` from a clean
+checkout of that commit, `SIGNOFF PASS` with 29 checks, 51 min 17 s,
+recorded in [runs/signoff-s10.rst](runs/signoff-s10.rst)). It adds:
+
+* spare cells, 130 groups of eleven (NAND2, NOR2, inverters, AOI21, OAI21,
+  MUX2, XOR2, a buffer and a reset flop), placed after global placement by
+  flow/spares.tcl, inputs tied, outputs open (specification, section "ECO
+  readiness");
+* a metal revision in `PARAM` [15:12], four tie nets each with a tie-high
+  and a tie-low cell side by side (RTL frozen again at 0ef0c4a for it);
+* a metal-only ECO path: `make eco-dry-run` synthesizes the changed RTL
+  with the frozen settings, derives the patch against the released netlist
+  (scripts/eco_patch.py: tie swaps, spares), applies it to the released
+  final database changing connections only (flow/eco_metal.tcl), and signs
+  the fix off with signoff/sitges_trp_metal_fix.toml, whose frozen check
+  keeps the base layers, pins, pin order, outline and supply straps;
+* IR drop fed at the crossings of an assumed chip TopMetal2 grid
+  (integration notes, section "Power"), with the block's share of 1.5% a
+  rail;
+* a gate-level simulation with SDF from the sign-off extraction (`make
+  gls`, in `make signoff`) and its failure test;
+* layout stages redone by the content of their inputs;
+* an ECO stage that extracts as sign-off does (design review row E-6).
+
+The metal-fix scripts were qualified by run M2 (`make eco-dry-run` on
+commit 1638e10 on top of S10's release database). The released database
+is revision 0; the dry run is not a release.
+
+| Figure | S9 (1.1) | Target of 1.2 | Measured | Run |
+|---|---|---|---|---|
+| Setup, slow, func | +0.386 ns | at least +0.35 ns | +0.370 ns | S10 |
+| Hold, every corner, both modes | +0.032 ns (fast) | at least 0 | +0.083 ns (func and scan_shift, fast) | S10 |
+| Match loop | +0.459 ns, single cycle | single cycle, no exception, slack at least 0 | +0.429 ns, single cycle, no exception | S10 |
+| Workload power, typical, sign-off | 40.70 mW | at most 42.0 mW | 40.96 mW | S10 |
+| Placed logic cells (spares apart) | 51,676 | at most 52,000; spares at most 3% of that | 52,115 (missed, pending row); 1,430 spares, 2.74% | S10 |
+| Spare reach, final DEF, own script | no spares | every logic cell within 150 um of a spare of every kind | worst 131.9 um (buffer) | S10 |
+| IR drop with the stated feed points | 0.068% (whole straps) | at most 1.5% per rail | 0.137% VDD, 0.130% VSS at 100 um; 0.138% and 0.130% at 200 um | S10 |
+| Die area | 2,622,425 um2 | unchanged | 2,622,425 um2 | S10 |
+| Throughput | 1000 per kcycle | 1000 per kcycle | 1000 | S10 |
+| ECO dry run | none | SIGNOFF PASS under `[frozen]`; 0 cells added, removed, moved or resized | SIGNOFF PASS, 30 checks with frozen; 0 cells added, removed, resized or moved, 13 nets rerouted | M2 |
+| Timing-annotated gate-level simulation | none | no timing-check violation, outputs equal to the zero-delay run, slow and fast | 0 of 128,648 checks violated, traces equal, 4 cases at both corners | S10 |
+
+signoff/pending has two rows, both the project's own:
+
+* `release_1.2:placed_logic_cells`: 52,115 placed logic cells against the
+  target of 52,000, after three ECO settings (52,670, 52,669, 52,115). The
+  390 ties of the spare groups count as logic cells, and the ECO stage's
+  trial view, which keeps only the driver side of a changed net's wire,
+  read setup up to 0.36 ns better than the routed result, so buffers that
+  the trials removed came back in the mend;
+* `release_1.2:ir_block_share` (a 'tool:' row): the sign-off refuses
+  `[limits] ir_drop_pct = 1.5` over the included limits ("already set, to
+  another value, by an included file"), although its help says that a bar
+  may be tightened. scripts/ir_share.py holds each rail's fed drop from the
+  sign-off report to 1.5% in `make signoff` instead, and its test sees it
+  fail on a drop over the share, on whole-strap feeding and on a missing
+  check.
+
+Open in 1.2:
+
+* at the fast corner the ECO stage reads port paths from `valve_ready` 12
+  ps better than sign-off, because its two-corner session shares one
+  reference register of the port budget; the other three tables agree
+  within 3 ps (runs/signoff-s10.rst);
+* the patch derivation compares nets by signatures from 32,768 random
+  inputs, so a change that random inputs never reach goes unseen by it
+  (the sign-off's equivalence check, which is formal, would then fail the
+  fix); logic that the spare kinds cannot build stops it;
+* the gate-level SDF has no OCV derate or clock uncertainty, and the 180
+  wires into the output ports are not annotated;
+* the IR drop rose from 0.070% (S9's layout, same feed) to 0.137% on S10's,
+  not traced beyond its worst point in the raw-line bus band;
+* three mutants survive both benches (runs/bench.rst); the second bench's
+  `+test=revision` counts in coverage and the mutant draw but, as an extra
+  bench, not at a release;
+* timing is static and gate-level with delays only in the four cases; power
+  has no glitch.
 
 ## Release 1.1
 
@@ -89,7 +170,9 @@ Open in 1.1:
   the next cycle"; the specification gives no cycle count;
 * the ECO stage judged hold at the SRAM inputs on its own extraction and
   kept 0.1 ns there; the sign-off read the worst of them lower (+0.032 ns at
-  the fast corner), so its SRAM floor has little to spare;
+  the fast corner), so its SRAM floor has little to spare (release 1.2
+  found that the stage had not kept 0.1 ns even in its own final view,
+  which read +0.047 ns; design review row E-6);
 * the stage is redone by date within one build folder: rebuilding a stage
   after a change to a hook needs that stage's results removed, or a fresh
   build folder, as `make signoff` from a clean checkout has.
@@ -150,9 +233,14 @@ the ECO stage on the routed database before the final stage
 log), and runs the whole sign-off, then the project's own checks
 (floorplan, scan and placed-design checks on the routed DEF, scan shift
 simulation, reset X simulation, layout figures with the sign-off
-extraction, clock and reset tree reports, the idle power run) and writes
-the hand-off views. `make size` gives cells by unit and the cells that the
-flow added, by kind.
+extraction, clock and reset tree reports, the idle power run, the
+gate-level cases with delays, the block's IR share at both pitches) and
+writes the hand-off views. `make size` gives cells by unit, the cells that
+the flow added, by kind, and the spares' reach. `make eco-dry-run`, after
+`make signoff`, runs the metal-only fix of revision 0 to 1 and its
+sign-off. Layout stages are redone when the content of their inputs
+changes (netlist, constraints, hooks, their settings, the ECO edits), and
+then only that stage and those after it.
 
 ## Hand-off views
 
