@@ -9,6 +9,7 @@ METAL_WORK ?= build/metal_fix
 METAL_REVISION ?= 1
 METAL_REBUILD ?= 3
 METAL_CONFIG ?= signoff/sitges_trp_metal_fix.toml
+METAL_CONFIG_154 ?= signoff/sitges_trp_metal_fix_154.toml
 METAL_RESULTS = $(abspath $(METAL_WORK))/layout/results/ihp-sg13g2/sitges_trp/base
 METAL_LOGS = $(abspath $(METAL_WORK))/layout/logs/ihp-sg13g2/sitges_trp/base
 METAL_FLOW = $(LAYOUT_FLOW) WORK_HOME=$(abspath $(METAL_WORK))/layout
@@ -20,7 +21,7 @@ metal-synth:
 	mkdir -p $(METAL_WORK)
 	python3 scripts/metal_fix_design.py design.json --revision $(METAL_REVISION) -o $(METAL_WORK)/design.json
 	rm -rf $(METAL_WORK)/synth
-	SYNTH_DESIGN=$(METAL_WORK)/design.json gatesyn tools/synth.tcl $(METAL_WORK)/synth $(SYNTH_RTL) $(SYNTH_THREADS) \
+	SYNTH_DESIGN=$(METAL_WORK)/design.json TRP_GRADE=$(SYNTH_GRADE) gatesyn tools/synth.tcl $(METAL_WORK)/synth $(SYNTH_RTL) $(SYNTH_THREADS) \
 	    > $(METAL_WORK)/synth.log 2>&1 || { tail -20 $(METAL_WORK)/synth.log; exit 1; }
 	grep -E 'FLOW-040' $(METAL_WORK)/synth.log
 
@@ -48,5 +49,9 @@ metal-layout: metal-patch
 	cp $(METAL_RESULTS)/6_final.gds $(METAL_WORK)/final/sitges_trp.gds
 	cp $(METAL_RESULTS)/6_final.v $(METAL_WORK)/final/sitges_trp.v
 
+# Both speed grades, one after the other; the second runs even when the first fails.
 eco-dry-run: metal-layout
-	signoff run $(METAL_CONFIG) --out build/signoff/sitges_trp_metal_fix -j $(CORES) $(SIGNOFF_ARGS)
+	status=0; \
+	signoff run $(METAL_CONFIG) --out build/signoff/sitges_trp_metal_fix -j $(CORES) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(METAL_CONFIG_154) --out build/signoff/sitges_trp_metal_fix_154 -j $(CORES) $(SIGNOFF_ARGS) || status=1; \
+	exit $$status

@@ -4,6 +4,8 @@ SYNTH_OUT ?= build/synth
 SYNTH_RTL ?= rtl
 SYNTH_THREADS ?= 8
 SYNTH_SDC ?= constraints/sitges_trp.sdc
+# Speed grade whose clock synthesis maps for
+SYNTH_GRADE ?= 154
 
 # Equivalence work folders, each holding its job file and its inputs in in/
 EQ_SYNTH_DIR ?= $(SYNTH_OUT)/eq_synth
@@ -27,7 +29,7 @@ $(SYNTH_OUT)/sitges_trp.v: $(SYNTH_SOURCES) $(SYNTH_SDC) tools/synth.tcl
 	@test -n "$(SYNTH_SOURCES)" || { echo "synthesis: no sources in $(SYNTH_RTL)"; exit 1; }
 	mkdir -p $(SYNTH_OUT)
 	rm -rf $(SYNTH_OUT)/stages
-	gatesyn tools/synth.tcl $(SYNTH_OUT) $(SYNTH_RTL) $(SYNTH_THREADS) > $(SYNTH_OUT)/synth.log 2>&1 \
+	TRP_GRADE=$(SYNTH_GRADE) gatesyn tools/synth.tcl $(SYNTH_OUT) $(SYNTH_RTL) $(SYNTH_THREADS) > $(SYNTH_OUT)/synth.log 2>&1 \
 	    || { tail -20 $(SYNTH_OUT)/synth.log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(SYNTH_OUT)/synth.log
 
