@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 CONFIG := signoff/sitges_trp.toml
+CONFIG_154 := signoff/sitges_trp_154.toml
 CORES ?= 8
 SIGNOFF_OUT := build/signoff
 
@@ -17,7 +18,7 @@ help:
 	@echo "make bench          bench on the RTL through the sign-off command"
 	@echo "make depths         burst case at WINDOW_DEPTH 6, 8 and 10"
 	@echo "make place          synthesis and layout through placement"
-	@echo "make signoff        every stage to GDS, the whole sign-off, own checks and views"
+	@echo "make signoff        every stage to GDS, the whole sign-off of both grades, own checks and views"
 	@echo "make views          hand-off views again, from the final layout and sign-off"
 	@echo "make size           cells by unit, cells added by the flow, recoverable hold cells"
 	@echo "make gls-sdf        SDF of the final netlist, func and scan_shift, slow and fast"
@@ -58,6 +59,7 @@ eq-placed:
 
 early:
 	signoff run $(CONFIG) --early $(LAYOUT_RESULTS)/3_place.odb.def --out $(SIGNOFF_OUT)/early -j $(CORES)
+	signoff run $(CONFIG_154) --early $(LAYOUT_RESULTS)/3_place.odb.def --out $(SIGNOFF_OUT)/early_154 -j $(CORES)
 
 # Every stage to GDS, the whole sign-off, then the project's own checks
 signoff: synth
@@ -83,7 +85,7 @@ script-tests:
 	scripts/test_eco_edits.sh
 	scripts/test_eco_patch.sh
 	scripts/test_feed_points.sh
-	scripts/test_ir_share.sh
+	scripts/test_release_floorplan.sh
 	scripts/test_rebuild.sh
 	scripts/test_spare_reach.sh
 	scripts/test_eco_correlation.sh

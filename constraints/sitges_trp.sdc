@@ -1,4 +1,4 @@
-# Sitges-TRP timing constraints, modes func and scan_shift
+# Sitges-TRP timing constraints, modes func and scan_shift, speed grades 143 and 154
 
 # Sign-off sets SIGNOFF_MODE. Without it the flow gets func with scan_en left
 # free, so that the shift paths are timed and take part in hold repair.
@@ -13,8 +13,30 @@ if {$mode ni {func scan_shift flow}} {
     error "sitges_trp.sdc: unknown mode '$mode'"
 }
 
-set clk_period 7.0
-set axi_clk_period 14.0
+# Speed grades: 143 is the 142.9 MHz part, 154 the 153.8 MHz part. One
+# layout serves both and is closed at 154, which is therefore the default.
+# Sign-off names the grade of each run.
+if {[info exists ::TRP_GRADE]} {
+    set grade $::TRP_GRADE
+} elseif {[info exists ::env(TRP_GRADE)]} {
+    set grade $::env(TRP_GRADE)
+} else {
+    set grade 154
+}
+switch -- $grade {
+    143 {
+        set clk_period 7.0
+    }
+    154 {
+        set clk_period 6.5
+    }
+    default {
+        error "sitges_trp.sdc: unknown speed grade '$grade'"
+    }
+}
+
+# axi_clk is clk divided by two
+set axi_clk_period [expr {2 * $clk_period}]
 if {$mode eq "scan_shift"} {
     set clk_period 40.0
     set axi_clk_period 40.0

@@ -1,17 +1,9 @@
-# Sign-off settings that the release and a metal fix share
+# Sign-off settings that both speed grades, the release and a metal fix share
 # axi_clk is divided from clk's root outside the block, rising edges aligned
 related_clocks = [["clk", "axi_clk"]]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/sitges_trp.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc = ["constraints/sitges_trp.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -4,8 +4,10 @@ kind = "block"
 kit = "ihp-sg13g2"
 cells = 62000
 
+# The block's share of the 3% static drop a rail; the chip's TopMetal2 grid
+# above it takes the rest (specification, section "Power")
 [limits]
-ir_drop_pct = 3
+ir_drop_pct = 1.5
 
 [routing]
 top_layer = "TopMetal1"

@@ -1,32 +1,20 @@
-# Sign-off configuration of a metal-only fix of sitges_trp, started from the
-# released final layout (make eco-dry-run)
+# Sign-off of a metal-only fix of sitges_trp, 142.9 MHz speed grade
 
 # The supplies are fed where the chip's TopMetal2 straps cross ours, at the
 # pitch of the integration notes (100 um); -D feed_pitch=200 takes twice it.
 include = ["signoff/sitges_trp.limits.toml", "signoff/sitges_trp.common.toml",
-           "signoff/feed_points_$feed_pitch.toml"]
+           "signoff/sitges_trp_metal_fix.common.toml", "signoff/feed_points_$feed_pitch.toml"]
 name = "sitges_trp_metal_fix"
-design = "build/metal_fix/design.json"
 
-[files]
-synth = "build/metal_fix/synth/sitges_trp.v"
-def = "build/metal_fix/final/sitges_trp.def"
-gds = "build/metal_fix/final/sitges_trp.gds"
+[[mode]]
+name = "func"
+sdc = ["constraints/sitges_trp.sdc"]
+vars = { TRP_GRADE = "143" }
 
-# A metal fix may change the signal layers, Metal1 to Metal5 and their vias.
-# Every cell stays where the release put it, fill and decap included, and
-# the supply straps' layers listed here stay as released.
-[frozen]
-start = "build/layout/final/sitges_trp.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a metal-only fix keeps the base layers, the block's pins, its outline and the supply straps"
-
-[[extra_bench]]
-top = "sitges_trp_extra_tb"
-files = ["tests/sitges_trp_extra_tb.sv"]
-plusargs = ["+test=lap", "+test=jump", "+test=revision"]
-defines = ["TRP_EXPECT_METAL_REV=1"]
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/sitges_trp.sdc"]
+vars = { TRP_GRADE = "143" }
 
 [vars]
 feed_pitch = "100"

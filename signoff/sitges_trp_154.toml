@@ -1,0 +1,19 @@
+# Sign-off of sitges_trp, 153.8 MHz speed grade (core clock 6.5 ns), on the same layout
+
+# The supplies are fed where the chip's TopMetal2 straps cross ours, at the
+# pitch of the integration notes (100 um); -D feed_pitch=200 takes twice it.
+include = ["signoff/sitges_trp_154.limits.toml", "signoff/sitges_trp.common.toml",
+           "signoff/sitges_trp.release.toml", "signoff/feed_points_$feed_pitch.toml"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sitges_trp.sdc"]
+vars = { TRP_GRADE = "154" }
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/sitges_trp.sdc"]
+vars = { TRP_GRADE = "154" }
+
+[vars]
+feed_pitch = "100"
