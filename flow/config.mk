@@ -104,6 +104,13 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_cleanup.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
+# ECO stage
+#
+# The ECO stage after routing takes back repair cells while setup at the
+# slow corner stays at this floor or at what routing left, whichever is
+# lower.
+export ECO_SETUP_FLOOR = 0.35
+
 # Finishing
 #
 # Decap cells take every gap of four sites or more, and fill cells the rest.

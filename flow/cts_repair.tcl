@@ -6,6 +6,39 @@ set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] corner_rc.tcl]
 estimate_parasitics -placement
 
+# Root fanout
+#
+# The tree builder may hang every leaf buffer of a small tree straight on
+# the clock port's net (axi_clk once had 19), past the kit's fanout limit
+# of 8. The leaves are then split by position into groups of at most eight,
+# each behind a buffer of the leaves' own cell placed at the group's middle.
+foreach clock_port {clk axi_clk} {
+  set root [get_nets -of_objects [get_ports $clock_port]]
+  set loads [get_pins -quiet -of_objects $root -filter "direction == input"]
+  set count [llength $loads]
+  if { $count <= 8 } {
+    continue
+  }
+  set placed {}
+  foreach pin $loads {
+    set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+    lassign [$inst getLocation] x y
+    lappend placed [list $x $y $pin [[$inst getMaster] getName]]
+  }
+  set placed [lsort -integer -index 0 $placed]
+  set groups [expr {($count + 7) / 8}]
+  set size [expr {($count + $groups - 1) / $groups}]
+  for {set first 0} {$first < $count} {incr first $size} {
+    set group [lrange $placed $first [expr {$first + $size - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 0}]] / [llength $group] / 1000.0}]
+    set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group] / 1000.0}]
+    insert_buffer -buffer_cell [lindex $group 0 3] -load_pins [lmap entry $group {lindex $entry 2}] \
+      -location [list $x $y] -buffer_name clock_root_$clock_port -net_name clock_root_$clock_port
+  }
+  puts "Root fanout: $clock_port had $count loads, now $groups buffers of up to $size"
+}
+estimate_parasitics -placement
+
 # Tree balance
 #
 # axi_clk is timed with clk as one system, but its tree holds 145 registers

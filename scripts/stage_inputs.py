@@ -20,6 +20,7 @@ HEADINGS = {
     "placement": "gp",
     "clock tree": "cts",
     "routing": "route",
+    "eco stage": "eco",
     "finishing": "final",
 }
 
