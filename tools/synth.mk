@@ -4,8 +4,10 @@ SYNTH_OUT ?= build/synth
 SYNTH_RTL ?= rtl
 SYNTH_THREADS ?= 8
 SYNTH_SDC ?= constraints/sitges_trp.sdc
-# Speed grade whose clock synthesis maps for
-SYNTH_GRADE ?= 154
+# Speed grade whose clock synthesis maps for. Both grades share the netlist
+# mapped for 7.0 ns, which the layout closes at 6.5 ns: mapped for 6.5 ns it
+# came out 0.31 ns slower at the ECO stage (runs.rst, rows L18 and L19).
+SYNTH_GRADE ?= 143
 
 # Equivalence work folders, each holding its job file and its inputs in in/
 EQ_SYNTH_DIR ?= $(SYNTH_OUT)/eq_synth
