@@ -33,6 +33,11 @@ read_spef $::env(VIEWS_SPEF)
 # A timing model counts each input's driving cell into every arc, so the
 # model sessions read the constraints without the drivers.
 set ::clock_tree_built 1
+set stem sitges_trp_$name
+if {[info exists ::env(VIEWS_GRADE)] && $::env(VIEWS_GRADE) ne ""} {
+    set ::env(TRP_GRADE) $::env(VIEWS_GRADE)
+    append stem _$::env(VIEWS_GRADE)
+}
 if {$kind eq "model"} {
     set ::env(SIGNOFF_MODE) func
     set ::env(BLOCK_VIEWS) 1
@@ -49,9 +54,9 @@ if {$kind eq "model"} {
     exit
 }
 
-# Constraints of one mode, and in func the abstract and the netlist
-write_sdc -digits 4 $out/sitges_trp_$name.sdc
-if {$name eq "func"} {
+# Constraints of one mode and grade, and with them once the abstract and the netlist
+write_sdc -digits 4 $out/$stem.sdc
+if {[info exists ::env(VIEWS_ABSTRACT)] && $::env(VIEWS_ABSTRACT)} {
     write_abstract_lef -bloat_occupied_layers $out/sitges_trp.lef
     write_verilog $out/sitges_trp.v
     write_verilog -include_pwr_gnd $out/sitges_trp_pg.v

@@ -120,17 +120,17 @@ run_make layout-views-read-model-$slow "$work/cut.log" VIEWS_READ_OUT="$work/cut
 result $? "a model cut short is refused where it is read and leaves no table (status $status)"
 
 # Constraint views, as written and with the core clock's period changed
-run_make layout-views-read-constraints-func "$work/func.log" VIEWS_READ_OUT="$work/func"
+run_make layout-views-read-constraints-func-154 "$work/func.log" VIEWS_READ_OUT="$work/func"
 [ "$status" -eq 0 ]
-result $? "the func constraints reproduce the final layout's worst paths (status $status)"
+result $? "the func constraints of the 153.8 MHz grade reproduce the final layout's worst paths (status $status)"
 mkdir -p "$work/period"
-sed 's/^create_clock -name clk -period 7.0000 /create_clock -name clk -period 7.5000 /' \
-    "$views/sitges_trp_func.sdc" > "$work/period/sitges_trp_func.sdc"
-run_make layout-views-read-constraints-func "$work/period.log" VIEWS_READ_OUT="$work/period" \
+sed 's/^create_clock -name clk -period 6.5000 /create_clock -name clk -period 7.0000 /' \
+    "$views/sitges_trp_func_154.sdc" > "$work/period/sitges_trp_func_154.sdc"
+run_make layout-views-read-constraints-func-154 "$work/period.log" VIEWS_READ_OUT="$work/period" \
     VIEWS_READ_CONSTRAINTS="$work/period"
-! cmp -s "$views/sitges_trp_func.sdc" "$work/period/sitges_trp_func.sdc" && [ "$status" -ne 0 ] \
+! cmp -s "$views/sitges_trp_func_154.sdc" "$work/period/sitges_trp_func_154.sdc" && [ "$status" -ne 0 ] \
     && grep -q '^FAIL func worst path' "$work/period.log" && grep -q '^FAIL func constraints' "$work/period.log"
-result $? "func constraints with a 7.5 ns clk fail on the worst paths (status $status)"
+result $? "func constraints of the 153.8 MHz grade with a 7.0 ns clk fail on the worst paths (status $status)"
 grep -m 3 '^FAIL' "$work/period.log"
 
 # Copies of the layout and extraction
