@@ -181,28 +181,34 @@ views_libs.slow_1p08V_125C = $(VIEWS_PLATFORM)/sg13g2_stdcell_slow_1p08V_125C.li
 views_libs.typ_1p20V_25C = $(VIEWS_PLATFORM)/sg13g2_stdcell_typ_1p20V_25C.lib $(VIEWS_SRAM)_typ_1p20V_25C.lib
 views_libs.fast_1p32V_m40C = $(VIEWS_PLATFORM)/sg13g2_stdcell_fast_1p32V_m40C.lib $(VIEWS_SRAM)_fast_1p32V_m55C.lib
 
-# kind, name, corner
+# kind, name, corner, then the session's own variables
 views_session = mkdir -p $(VIEWS_OUT)/logs && \
-	VIEWS_KIND=$(1) VIEWS_NAME=$(2) VIEWS_OUT=$(abspath $(VIEWS_OUT)) \
+	VIEWS_KIND=$(1) VIEWS_NAME=$(2) VIEWS_OUT=$(abspath $(VIEWS_OUT)) $(4) \
 	VIEWS_DEF=$(abspath $(LAYOUT_FINAL)/sitges_trp.def) \
 	VIEWS_LEFS="$(LAYOUT_LEFS)" VIEWS_LIBS="$(views_libs.$(3))" \
 	VIEWS_SPEF=$(abspath $(VIEWS_PARASITICS)/$(3).spef) \
 	VIEWS_SDC=$(abspath $(LAYOUT_SDC)) \
-	$(LAYPNR) -exit -no_init -threads $(VIEWS_THREADS) flow/write_views.tcl > $(VIEWS_OUT)/logs/$(1)_$(2).log 2>&1 \
-	|| { tail -20 $(VIEWS_OUT)/logs/$(1)_$(2).log; exit 1; }
+	$(LAYPNR) -exit -no_init -threads $(VIEWS_THREADS) flow/write_views.tcl > $(VIEWS_OUT)/logs/$(1)_$(2)$(5).log 2>&1 \
+	|| { tail -20 $(VIEWS_OUT)/logs/$(1)_$(2)$(5).log; exit 1; }
+
+VIEWS_GRADES = 143 154
+VIEWS_CONSTRAINTS = $(foreach mode,$(VIEWS_MODES),$(foreach grade,$(VIEWS_GRADES),$(mode)-$(grade)))
 
 .PHONY: layout-views $(addprefix layout-views-model-,$(VIEWS_CORNERS)) \
-	$(addprefix layout-views-constraints-,$(VIEWS_MODES))
+	$(addprefix layout-views-constraints-,$(VIEWS_CONSTRAINTS))
 
 $(addprefix layout-views-model-,$(VIEWS_CORNERS)): layout-views-model-%:
 	$(call views_session,model,$*,$*)
 	test -s $(VIEWS_OUT)/sitges_trp_$*.lib
 
-$(addprefix layout-views-constraints-,$(VIEWS_MODES)): layout-views-constraints-%:
-	$(call views_session,constraints,$*,slow_1p08V_125C)
-	test -s $(VIEWS_OUT)/sitges_trp_$*.sdc
+# Constraints of each mode at each speed grade; the func session of the
+# faster grade also writes the abstract and the netlists.
+$(addprefix layout-views-constraints-,$(VIEWS_CONSTRAINTS)): layout-views-constraints-%:
+	$(call views_session,constraints,$(word 1,$(subst -, ,$*)),slow_1p08V_125C,\
+	  VIEWS_GRADE=$(word 2,$(subst -, ,$*)) VIEWS_ABSTRACT=$(if $(filter func-154,$*),1,0),_$(word 2,$(subst -, ,$*)))
+	test -s $(VIEWS_OUT)/sitges_trp_$(subst -,_,$*).sdc
 
-layout-views: $(addprefix layout-views-model-,$(VIEWS_CORNERS)) $(addprefix layout-views-constraints-,$(VIEWS_MODES))
+layout-views: $(addprefix layout-views-model-,$(VIEWS_CORNERS)) $(addprefix layout-views-constraints-,$(VIEWS_CONSTRAINTS))
 	test -s $(VIEWS_OUT)/sitges_trp.lef
 	cp $(LAYOUT_FINAL)/sitges_trp.gds $(LAYOUT_FINAL)/sitges_trp.def $(VIEWS_OUT)/
 	cp $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_PARASITICS)/$(corner).spef) $(VIEWS_OUT)/

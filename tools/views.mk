@@ -23,7 +23,7 @@ views_read_session = mkdir -p $(VIEWS_READ_OUT)/logs && \
 	exit $$status
 
 .PHONY: layout-views-read layout-views-read-gds layout-views-read-copies layout-views-read-test \
-	$(addprefix layout-views-read-constraints-,$(VIEWS_MODES)) \
+	$(addprefix layout-views-read-constraints-,$(VIEWS_CONSTRAINTS)) \
 	$(addprefix layout-views-read-model-,$(VIEWS_CORNERS)) \
 	$(addprefix layout-views-read-block-,$(VIEWS_CORNERS)) \
 	$(addprefix layout-views-read-compare-,$(VIEWS_CORNERS))
@@ -68,16 +68,21 @@ VIEWS_READ_CONSTRAINTS ?= $(VIEWS_OUT)
 views_netlist.func = $(VIEWS_READ_NETLIST)
 views_netlist.scan_shift = $(VIEWS_OUT)/sitges_trp_pg.v
 
-$(addprefix layout-views-read-constraints-,$(VIEWS_MODES)): layout-views-read-constraints-%:
+# Each mode at each speed grade, as mode-grade
+views_mode = $(word 1,$(subst -, ,$(1)))
+views_grade = $(word 2,$(subst -, ,$(1)))
+
+$(addprefix layout-views-read-constraints-,$(VIEWS_CONSTRAINTS)): layout-views-read-constraints-%:
 	rm -f $(VIEWS_READ_OUT)/reference_$*.slacks $(VIEWS_READ_OUT)/views_$*.slacks
 	$(call views_read_session,flow/read_constraints.tcl,reference_$*, \
-	  VIEWS_KIND=reference VIEWS_MODE=$* VIEWS_LEFS="$(LAYOUT_LEFS)" VIEWS_LIBS="$(views_libs.slow_1p08V_125C)" \
+	  TRP_GRADE=$(call views_grade,$*) \
+	  VIEWS_KIND=reference VIEWS_MODE=$(call views_mode,$*) VIEWS_LEFS="$(LAYOUT_LEFS)" VIEWS_LIBS="$(views_libs.slow_1p08V_125C)" \
 	  VIEWS_DEF=$(abspath $(VIEWS_READ_DEF)) VIEWS_SPEF=$(abspath $(VIEWS_PARASITICS)/slow_1p08V_125C.spef) \
 	  VIEWS_SDC=$(abspath $(LAYOUT_SDC)) VIEWS_TABLE=$(abspath $(VIEWS_READ_OUT))/reference_$*.slacks)
 	$(call views_read_session,flow/read_constraints.tcl,views_$*, \
-	  VIEWS_KIND=views VIEWS_MODE=$* VIEWS_LEFS="$(LAYOUT_LEFS)" VIEWS_LIBS="$(views_libs.slow_1p08V_125C)" \
-	  VIEWS_NETLIST=$(abspath $(views_netlist.$*)) VIEWS_SPEF=$(abspath $(VIEWS_OUT)/slow_1p08V_125C.spef) \
-	  VIEWS_SDC=$(abspath $(VIEWS_READ_CONSTRAINTS)/sitges_trp_$*.sdc) \
+	  VIEWS_KIND=views VIEWS_MODE=$(call views_mode,$*) VIEWS_LEFS="$(LAYOUT_LEFS)" VIEWS_LIBS="$(views_libs.slow_1p08V_125C)" \
+	  VIEWS_NETLIST=$(abspath $(views_netlist.$(call views_mode,$*))) VIEWS_SPEF=$(abspath $(VIEWS_OUT)/slow_1p08V_125C.spef) \
+	  VIEWS_SDC=$(abspath $(VIEWS_READ_CONSTRAINTS)/sitges_trp_$(subst -,_,$*).sdc) \
 	  VIEWS_REFERENCE=$(abspath $(VIEWS_READ_OUT))/reference_$*.slacks \
 	  VIEWS_TABLE=$(abspath $(VIEWS_READ_OUT))/views_$*.slacks)
 
@@ -88,7 +93,7 @@ layout-views-read-copies:
 	@echo "PASS copies: the DEF and $(words $(VIEWS_CORNERS)) extractions in $(VIEWS_OUT) equal their sources"
 
 layout-views-read: $(addprefix layout-views-read-compare-,$(VIEWS_CORNERS)) layout-views-read-gds \
-	$(addprefix layout-views-read-constraints-,$(VIEWS_MODES)) layout-views-read-copies
+	$(addprefix layout-views-read-constraints-,$(VIEWS_CONSTRAINTS)) layout-views-read-copies
 
 layout-views-read-test:
 	scripts/test_views_read.sh $(VIEWS_OUT)
