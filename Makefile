@@ -86,6 +86,7 @@ script-tests:
 	scripts/test_eco_patch.sh
 	scripts/test_feed_points.sh
 	scripts/test_release_floorplan.sh
+	scripts/test_port_arrival.sh
 	scripts/test_rebuild.sh
 	scripts/test_spare_reach.sh
 	scripts/test_eco_correlation.sh

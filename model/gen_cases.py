@@ -761,7 +761,7 @@ def generate(root, verbose):
 def files_below(root):
     # These folders hold hand-written inputs of the script tests, and extra_*
     # the extra bench's cases, which tests/gen_extra_cases.py writes and checks
-    hand_written = ("scripts", "eco", "eco_correlation", "eco_patch", "feed_points", "release_floorplan",
+    hand_written = ("scripts", "eco", "eco_correlation", "eco_patch", "feed_points", "release_floorplan", "port_arrival",
                     "rebuild", "spare_reach")
 
     def own(path):
