@@ -12,9 +12,15 @@ $(addprefix clock-report-,$(VIEWS_CORNERS)): clock-report-%:
 	$(LAYPNR) -exit -no_init -threads 1 flow/clock_report.tcl > $(CLOCK_OUT)/clock_tree_$*.log 2>&1 \
 	    || { tail -5 $(CLOCK_OUT)/clock_tree_$*.log; exit 1; }
 
+# The port registers' mean arrival from the sign-off, beside release 1.2's
+CLOCK_SIGNOFF_REPORT ?= build/signoff/sitges_trp/report.json
+
 clock-report: $(addprefix clock-report-,$(VIEWS_CORNERS))
 	python3 scripts/clock_tree_table.py $(foreach corner,$(VIEWS_CORNERS),$(CLOCK_OUT)/clock_tree_$(corner).log) \
 	    | tee $(CLOCK_OUT)/clock_tree.rst
+	python3 scripts/port_arrival.py $(CLOCK_SIGNOFF_REPORT) --reference signoff/release_1.2_clock_arrival.json \
+	    > $(CLOCK_OUT)/port_arrival.rst; status=$$?; cat $(CLOCK_OUT)/port_arrival.rst; \
+	    cat $(CLOCK_OUT)/port_arrival.rst >> $(CLOCK_OUT)/clock_tree.rst; exit $$status
 
 clock-report-test:
 	OPENROAD=$(LAYPNR) scripts/test_clock_report.sh
