@@ -26,7 +26,42 @@ class Failure(Exception):
 
 def early_corner(corner):
     """The hold corner takes the early delays of its SDF, the others the late ones."""
-    return "min" if corner == "fast" else "max"
+    return "min" if corner.split("_")[0] == "fast" else "max"
+
+
+# Timing of the SDF session: periods, derates and uncertainty of the constraints
+
+TIMING_NAMES = ("clk_period", "axi_clk_period", "early", "late", "setup_uncertainty", "hold_uncertainty",
+                "setup_slack", "hold_slack", "setup_slack_one_factor", "hold_slack_one_factor")
+
+
+def read_timing(path, mode):
+    if not os.path.isfile(path):
+        raise Failure(f"{path} is missing")
+    values = {}
+    with open(path) as stream:
+        for line in stream:
+            fields = line.split()
+            if len(fields) != 2:
+                raise Failure(f"{path}: line unparsed: {line.strip()[:80]}")
+            values[fields[0]] = fields[1]
+    try:
+        timing = {name: float(values[name]) for name in TIMING_NAMES}
+    except (KeyError, ValueError):
+        raise Failure(f"{path} lacks one of {', '.join(TIMING_NAMES)}")
+    # The bench makes axi_clk from clk: half its rate in func, the same in scan shift.
+    ratio = 2.0 if mode == "func" else 1.0
+    if abs(timing["axi_clk_period"] - ratio * timing["clk_period"]) > 1e-6:
+        raise Failure(f"{path}: axi_clk {timing['axi_clk_period']} ns and clk {timing['clk_period']} ns, "
+                      f"the bench runs axi_clk at {ratio:g} times the clk period")
+    return timing
+
+
+def corner_period(timing, corner):
+    """Views with the derated SDF run at the period less the setup uncertainty."""
+    if corner.endswith("_ocv"):
+        return round(timing["clk_period"] - timing["setup_uncertainty"], 4)
+    return timing["clk_period"]
 
 
 # SDF contents, counted without the simulator
@@ -285,7 +320,9 @@ def main():
     parser.add_argument("--bench", default="tests/gls_tb.sv")
     parser.add_argument("--workload", default="tests/cases/workload")
     parser.add_argument("--traffic-cycles", type=int, default=1000)
-    parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
+    parser.add_argument("--corners", nargs="+", default=["slow", "fast", "slow_ocv", "fast_ocv"],
+                        choices=["slow", "fast", "slow_ocv", "fast_ocv"],
+                        help="SDF as written, or its copy with derates and hold uncertainty (_ocv)")
     parser.add_argument("--cases", nargs="+", default=list(CASES), choices=CASES)
     parser.add_argument("--timeout", type=float, default=1800.0, help="wall seconds a run")
     args = parser.parse_args()
@@ -298,6 +335,7 @@ def main():
     if not gates:
         raise Failure(f"the netlist has no {GATE_CELL}")
     sdfs = {}
+    timings = {}
     for case in args.cases:
         for corner in args.corners:
             path = os.path.join(args.sdf_dir, f"{MODE[case]}_{corner}.sdf")
@@ -305,9 +343,22 @@ def main():
                 raise Failure(f"{path} is missing")
             if path not in sdfs:
                 sdfs[path] = count_sdf(path)
+            name = f"{MODE[case]}_{corner.split('_')[0]}"
+            if name not in timings:
+                timings[name] = read_timing(os.path.join(args.sdf_dir, f"{name}.timing"), MODE[case])
     for path, counts in sorted(sdfs.items()):
         print(f"SDF   {os.path.basename(path)}: {counts['cells']} cells, {counts['paths']} paths, "
               f"{counts['wires']} wires ({counts['port_wires']} to output ports), {counts['checks']} timing checks")
+    for name, timing in sorted(timings.items()):
+        print(f"timer {name}: clk {timing['clk_period']:g} ns, setup slack {timing['setup_slack']:.3f} ns "
+              f"({timing['setup_slack_one_factor']:.3f} with x{timing['late']:g} on both clock paths), "
+              f"hold slack {timing['hold_slack']:.3f} ns "
+              f"({timing['hold_slack_one_factor']:.3f} with x{timing['early']:g} on both clock paths)")
+    if any(corner.endswith("_ocv") for corner in args.corners):
+        timing = next(iter(timings.values()))
+        print(f"      _ocv views: delays x{timing['early']:g} (min) and x{timing['late']:g} (max), "
+              f"hold and removal limits +{timing['hold_uncertainty']:g} ns, "
+              f"period less {timing['setup_uncertainty']:g} ns")
 
     extra = {
         "workload": [f"case_dir={os.path.abspath(args.workload)}", f"traffic_cycles={args.traffic_cycles}"],
@@ -324,7 +375,9 @@ def main():
         # Zero-delay reference of the case
         work = os.path.join(args.work, case, "zero")
         activity = os.path.join(work, "activity.saif") if case == "workload" else None
-        zero = simulate(args.simulate, "zero", args, case, work, activity=activity, extra=extra.get(case, ()))
+        nominal = next(timing for name, timing in timings.items() if name.startswith(MODE[case] + "_"))
+        zero = simulate(args.simulate, "zero", args, case, work, activity=activity,
+                        extra=[*extra.get(case, ()), f"period_ns={nominal['clk_period']:g}"])
         faults = zero["errors"] + bench_faults(work, case)
         zero_trace = read_trace(os.path.join(work, "trace.txt")) if not faults else []
         if not faults and case == "scan":
@@ -351,8 +404,9 @@ def main():
         for corner in args.corners:
             sdf = os.path.join(args.sdf_dir, f"{MODE[case]}_{corner}.sdf")
             work = os.path.join(args.work, case, corner)
+            period = corner_period(timings[f"{MODE[case]}_{corner.split('_')[0]}"], corner)
             timed = simulate(args.simulate, "timed", args, case, work, sdf=sdf, delays=early_corner(corner),
-                             extra=extra.get(case, ()))
+                             extra=[*extra.get(case, ()), f"period_ns={period:g}"])
             faults = timed["errors"] + bench_faults(work, case)
             faults += annotation_faults(timed["annotation"], sdfs[sdf])
             if zero_trace and not timed["errors"]:
@@ -367,17 +421,23 @@ def main():
                 faults.append(f"{violation.get('check')} at {violation.get('instance')} ({violation.get('cell')}), "
                               f"{violation.get('time_ps')} ps, short by {violation.get('short_ps')} ps")
             annotation = timed["annotation"] or {}
-            rows.append((case, corner, zero["seconds"], timed["seconds"], annotation.get("paths_applied"),
-                         annotation.get("wires_applied"), annotation.get("checks_applied"),
+            counts = sdfs[sdf]
+            port_wires = (annotation["wires_applied"] - counts["wires"] + counts["port_wires"]
+                          if "wires_applied" in annotation else None)
+            rows.append((case, corner, f"{period:g}", zero["seconds"], timed["seconds"],
+                         annotation.get("paths_applied"), annotation.get("wires_applied"), port_wires,
+                         annotation.get("checks_applied"),
                          len(timed["violations"]) if not timed["errors"] else "-", len(zero_trace)))
-            verdict(f"{case} {corner} ({MODE[case]}, {early_corner(corner)} delays, {timed['seconds']} s)", faults)
+            verdict(f"{case} {corner} ({MODE[case]}, {early_corner(corner)} delays, {period:g} ns, "
+                    f"{timed['seconds']} s)", faults)
 
     print()
-    print(f"{'case':10} {'corner':6} {'zero s':>7} {'timed s':>8} {'paths':>8} {'wires':>8} "
-          f"{'checks':>8} {'violated':>8} {'trace lines':>11}")
+    widths = (7, 7, 8, 8, 8, 10, 8, 8, 11)
+    print(f"{'case':10} {'corner':8} " + " ".join(
+        f"{title:>{width}}" for title, width in zip(("period", "zero s", "timed s", "paths", "wires", "port wires",
+                                                     "checks", "violated", "trace lines"), widths)))
     for row in rows:
-        print(f"{row[0]:10} {row[1]:6} " + " ".join(f"{str(value):>{width}}" for value, width in
-                                                    zip(row[2:], (7, 8, 8, 8, 8, 8, 11))))
+        print(f"{row[0]:10} {row[1]:8} " + " ".join(f"{str(value):>{width}}" for value, width in zip(row[2:], widths)))
     passed = sum(results)
     print(f"gls: {passed} passed, {len(results) - passed} failed")
     return 0 if all(results) else 1

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Gate-level comparison on the slow SDF as written, with one clock gate and one SRAM made too slow, and on a wrong chain length
+# Gate-level comparison on the derated slow SDF, with one clock gate and one SRAM made too slow, a wider hold limit, a shorter period, and a wrong chain length
 set -uo pipefail
 
 netlist=$(realpath "${1:-build/layout/final/sitges_trp.v}")
@@ -12,6 +12,10 @@ cd "$(dirname "$0")/.."
 gate=${GLS_BAD_GATE:-u_fit.u_gate.u_cell}
 sram=${GLS_BAD_SRAM:-u_upper_table.u_ram_lo.u_macro}
 extra=${GLS_BAD_DELAY:-1.5}
+
+# Hold limit increase and setup uncertainty in ns, each far over the slack
+hold_margin=${GLS_BAD_HOLD_MARGIN:-0.3}
+setup_uncertainty=${GLS_BAD_SETUP_UNCERTAINTY:-2.0}
 : "${GLS_SIMULATE:?GLS_SIMULATE names the simulation command of the make include}"
 
 passed=0
@@ -26,11 +30,12 @@ result() {
     fi
 }
 
-# Copy of func_slow.sdf with every path of one instance longer by $extra
+# Copy of func_slow_ocv.sdf with every path of one instance longer by $extra
 slowed_copy() {
     local instance=$1 pins=$2 folder=$3
     mkdir -p "$folder"
-    python3 - "$sdf_dir/func_slow.sdf" "$folder/func_slow.sdf" "$instance" "$pins" "$extra" <<'EOF'
+    ln -s "$sdf_dir/func_slow.timing" "$folder/func_slow.timing"
+    python3 - "$sdf_dir/func_slow_ocv.sdf" "$folder/func_slow_ocv.sdf" "$instance" "$pins" "$extra" <<'EOF'
 import re, sys
 source, target, instance, pins, extra = sys.argv[1:]
 escaped = re.sub(r"([.\[\]$])", r"\\\1", instance)
@@ -53,22 +58,34 @@ EOF
 }
 
 compare() {
-    local folder=$1 log=$2
+    local folder=$1 log=$2 case=${3:-workload} corner=${4:-slow_ocv}
     python3 scripts/gls_compare.py --simulate "$GLS_SIMULATE" --netlist "$netlist" --chains "$chains" \
-        --sdf-dir "$folder" --work "$folder/runs" --cases workload --corners slow > "$log" 2>&1
+        --sdf-dir "$folder" --work "$folder/runs" --cases "$case" --corners "$corner" > "$log" 2>&1
+}
+
+# Fails on a comparison that passed, or whose timed run failed for none of the given reasons
+failed_on() {
+    local status=$1 log=$2 view=$3 reasons=$4
+    [ "$status" -ne 0 ] && grep "^FAIL  $view " "$log" | grep -Eq "$reasons"
 }
 
 rm -rf "$work"
 mkdir -p "$work/good"
-test -f "$sdf_dir/func_slow.sdf" || { echo "FAIL: $sdf_dir/func_slow.sdf is missing"; echo "0 passed, 1 failed"; exit 1; }
+for file in func_slow.sdf func_slow_ocv.sdf func_slow.timing func_fast.sdf func_fast.timing scan_shift_slow.sdf \
+    scan_shift_slow.timing; do
+    test -f "$sdf_dir/$file" || { echo "FAIL: $sdf_dir/$file is missing"; echo "0 passed, 1 failed"; exit 1; }
+done
 
-# The SDF as written passes
-ln -s "$sdf_dir/func_slow.sdf" "$work/good/func_slow.sdf"
+# The derated SDF passes
+ln -s "$sdf_dir/func_slow_ocv.sdf" "$sdf_dir/func_slow.timing" "$work/good/"
 compare "$work/good" "$work/good.log"
-result $? "workload at the slow corner passes on the SDF as written"
+result $? "workload on the derated slow SDF passes"
 grep -E '^(PASS|FAIL)' "$work/good.log" | sed 's/^/    /'
 
-# A slow clock gate and a slow SRAM each fail on their timing checks
+# A slow clock gate and a slow SRAM each fail on their timing checks or on
+# their traces. An SRAM read that ends after the hold window of the capturing
+# edge violates no check: the flop takes the previous output, X before the
+# first read, and only the traces show it.
 for kind in gate sram; do
     if [ "$kind" = gate ]; then
         instance=$gate pins="CLK GCLK"
@@ -83,17 +100,57 @@ for kind in gate sram; do
     status=0
     compare "$work/$kind" "$work/$kind.log" || status=$?
     grep -E '^(PASS|FAIL)' "$work/$kind.log" | sed 's/^/    /' | cut -c1-400
-    if [ "$status" -ne 0 ] && grep -q '^FAIL  workload slow' "$work/$kind.log" \
-        && grep '^FAIL  workload slow' "$work/$kind.log" | grep -Eq ' (setup|hold|recovery|removal|width) at '; then
+    if failed_on "$status" "$work/$kind.log" "workload slow_ocv" " (setup|hold|recovery|removal|width) at "; then
         result 0 "$kind: the runner fails on violated timing checks"
+    elif failed_on "$status" "$work/$kind.log" "workload slow_ocv" ": traces differ at "; then
+        result 0 "$kind: the runner fails on traces that differ, with no timing check violated"
     else
-        result 1 "$kind: the runner did not fail on its timing checks (status $status)"
+        result 1 "$kind: the runner did not fail on its timing checks or traces (status $status)"
     fi
 done
 
+# Hold limits far wider than the uncertainty fail the reset case at the fast corner
+mkdir -p "$work/hold"
+ln -s "$sdf_dir/func_fast.timing" "$work/hold/"
+status=0
+python3 scripts/sdf_derate.py "$sdf_dir/func_fast.sdf" "$work/hold/func_fast_ocv.sdf" --timing "$sdf_dir/func_fast.timing" \
+    --hold-margin "$hold_margin" > "$work/hold.edit" 2>&1 || status=$?
+sed 's/^/    /' "$work/hold.edit"
+if [ "$status" -eq 0 ]; then
+    compare "$work/hold" "$work/hold.log" reset fast_ocv || status=$?
+    grep -E '^(PASS|FAIL)' "$work/hold.log" | sed 's/^/    /' | cut -c1-300
+    failed_on "$status" "$work/hold.log" "reset fast_ocv" " (hold|removal) at "
+    result $? "hold: limits $hold_margin ns wider fail on hold checks"
+else
+    result 1 "hold: the derated copy could not be written"
+fi
+
+# A setup uncertainty far over the slack shortens the period and fails the reset case
+mkdir -p "$work/setup"
+ln -s "$sdf_dir/func_slow_ocv.sdf" "$work/setup/"
+sed "s/^setup_uncertainty .*/setup_uncertainty $setup_uncertainty/" "$sdf_dir/func_slow.timing" > "$work/setup/func_slow.timing"
+status=0
+compare "$work/setup" "$work/setup.log" reset slow_ocv || status=$?
+grep -E '^(PASS|FAIL)' "$work/setup.log" | sed 's/^/    /' | cut -c1-300
+grep -q "^setup_uncertainty $setup_uncertainty\$" "$work/setup/func_slow.timing" \
+    && failed_on "$status" "$work/setup.log" "reset slow_ocv" " (setup|recovery) at "
+result $? "setup: a period shorter by $setup_uncertainty ns fails on setup checks"
+
+# A cell path with a single delay value, which the derating cannot split, stops it
+mkdir -p "$work/unread"
+row=$(grep -n -m1 '(IOPATH ' "$sdf_dir/func_slow.sdf" | cut -d: -f1)
+sed "${row}s/(\([-0-9.]*\)::[-0-9.]*)/(\1)/" "$sdf_dir/func_slow.sdf" > "$work/unread/func_slow.sdf"
+status=0
+python3 scripts/sdf_derate.py "$work/unread/func_slow.sdf" "$work/unread/func_slow_ocv.sdf" \
+    --timing "$sdf_dir/func_slow.timing" > "$work/unread.log" 2>&1 || status=$?
+sed 's/^/    /' "$work/unread.log"
+! cmp -s "$sdf_dir/func_slow.sdf" "$work/unread/func_slow.sdf" && [ "$status" -ne 0 ] \
+    && grep -q ":$row: " "$work/unread.log"
+result $? "derating: a single delay value at line $row stops it"
+
 # A chain report one flop off fails the shift check
 mkdir -p "$work/chains"
-ln -s "$sdf_dir/scan_shift_slow.sdf" "$work/chains/scan_shift_slow.sdf"
+ln -s "$sdf_dir/scan_shift_slow.sdf" "$sdf_dir/scan_shift_slow.timing" "$work/chains/"
 python3 -c '
 import json, sys
 report = json.load(open(sys.argv[1]))

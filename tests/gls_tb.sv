@@ -86,7 +86,7 @@ module gls_tb;
     if (!$value$plusargs("shifts=%d", shifts)) shifts = 1100;
     if (!$value$plusargs("max_cycles=%d", max_cycles)) max_cycles = 20000;
     shift_mode = test_case == "scan";
-    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = shift_mode ? 40.0 : 7.0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = shift_mode ? 40.0 : 6.5;
     trace = $fopen(trace_path, "w");
     if (trace == 0) begin
       $display("ERROR cannot write %s", trace_path);
