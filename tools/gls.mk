@@ -8,6 +8,7 @@ GLS_CHAINS ?= $(GLS_BUILD)/layout/reports/ihp-sg13g2/sitges_trp/base/scan_chains
 GLS_SDF_DIR ?= $(GLS_OUT)/sdf
 GLS_BENCH ?= tests/gls_tb.sv
 GLS_THREADS ?= 2
+GLS_GRADE ?= 154
 GLS_MODES = func scan_shift
 GLS_CORNERS = slow fast
 gls_corner.slow = slow_1p08V_125C
@@ -22,15 +23,18 @@ GLS_MODELS = $(GLS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 
 .PHONY: gls-sdf gls gls-test gls-run
 
-# SDF, one laypnr session a mode and corner, so that no two corners are loaded together
+# SDF, one laypnr session a mode and corner, so that no two corners are loaded
+# together, then its copy with the constraints' derates and hold uncertainty
 define gls_sdf_session
 	SDF_NETLIST=$(abspath $(GLS_NETLIST)) SDF_LIBS="$(views_libs.$(gls_corner.$(2)))" \
 	    SDF_SPEF=$(abspath $(GLS_PARASITICS)/$(gls_corner.$(2)).spef) SDF_SDC=$(abspath $(LAYOUT_SDC)) \
-	    SDF_MODE=$(1) SDF_OUT=$(abspath $(GLS_SDF_DIR))/$(1)_$(2).sdf \
+	    SDF_MODE=$(1) SDF_OUT=$(abspath $(GLS_SDF_DIR))/$(1)_$(2).sdf TRP_GRADE=$(GLS_GRADE) \
 	    $(LAYPNR) -exit -no_init -threads $(GLS_THREADS) flow/write_sdf.tcl > $(GLS_SDF_DIR)/$(1)_$(2).log 2>&1 \
 	    || { tail -20 $(GLS_SDF_DIR)/$(1)_$(2).log; exit 1; }
-	@grep -E '^worst slack' $(GLS_SDF_DIR)/$(1)_$(2).log | sed 's/^/SDF $(1) $(2): /'
 	test -s $(GLS_SDF_DIR)/$(1)_$(2).sdf
+	@echo "SDF $(1) $(2): $$(tr '\n' ' ' < $(GLS_SDF_DIR)/$(1)_$(2).timing)"
+	python3 scripts/sdf_derate.py $(GLS_SDF_DIR)/$(1)_$(2).sdf $(GLS_SDF_DIR)/$(1)_$(2)_ocv.sdf \
+	    --timing $(GLS_SDF_DIR)/$(1)_$(2).timing
 
 endef
 
@@ -41,7 +45,8 @@ gls-sdf:
 	mkdir -p $(GLS_SDF_DIR)
 	$(foreach mode,$(GLS_MODES),$(foreach corner,$(GLS_CORNERS),$(call gls_sdf_session,$(mode),$(corner))))
 
-# Every case without delays and at each corner, compared cycle by cycle
+# Every case without delays and at each corner, on the SDF as written and on
+# its derated copy, compared cycle by cycle
 GLS_RUN = $(MAKE) --no-print-directory -s -f $(firstword $(MAKEFILE_LIST)) gls-run
 GLS_COMPARE_ARGS ?=
 
@@ -50,7 +55,9 @@ gls:
 	    --netlist $(GLS_NETLIST) --chains $(GLS_CHAINS) --sdf-dir $(GLS_SDF_DIR) --work $(GLS_OUT)/runs \
 	    $(GLS_COMPARE_ARGS)
 
-# Fails on the slow SDF with one clock gate or one SRAM slowed, and on a wrong chain length
+# Fails on the derated slow SDF with one clock gate or one SRAM slowed, on
+# wider hold limits, on a shorter period, on an SDF row that the derating
+# cannot read, and on a wrong chain length
 gls-test:
 	GLS_SIMULATE="$(GLS_RUN)" scripts/test_gls.sh $(GLS_NETLIST) $(GLS_CHAINS) $(GLS_SDF_DIR) $(GLS_OUT)/test
 
@@ -63,13 +70,19 @@ gls-test:
 # With -tchk_report poppy only reports a violation and leaves the notifiers
 # at rest, so a violation fails the run through the report and the traces
 # stay comparable. -neg_tchk lets the kit's negative hold and SRAM setup
-# limits act instead of clamping them to zero.
+# limits act instead of clamping them to zero. -sdf_port_wires applies the
+# wires into the block's output ports, which poppy leaves out by default. It
+# still leaves out 6 of the 180 without naming them (s_axi_arready,
+# s_axi_wready, s_axi_bvalid, s_axi_rvalid and both bits of s_axi_bresp,
+# found by annotating each port group alone, 0.3 ps each), so the comparison
+# only asks for every wire inside the block.
 GLS_RUN_TIMEOUT ?= 1800
 gls_sim = poppy sim $(abspath $(GLS_BENCH)) $(abspath $(GLS_NETLIST)) $(GLS_MODELS) --top gls_tb --seed 1 \
 	--threads $(GLS_THREADS) --build-threads $(GLS_THREADS) \
 	$(if $(GLS_RUN_ACTIVITY),--activity $(GLS_RUN_ACTIVITY) --activity-scope gls_tb.dut)
 gls_sim.zero = $(gls_sim) -nospecify
-gls_sim.timed = $(gls_sim) -sdf_mtm $(GLS_RUN_DELAYS) -sdf gls_tb.dut=$(GLS_RUN_SDF) -neg_tchk -tchk_report checks.tsv
+gls_sim.timed = $(gls_sim) -sdf_mtm $(GLS_RUN_DELAYS) -sdf gls_tb.dut=$(GLS_RUN_SDF) -sdf_port_wires -neg_tchk \
+	-tchk_report checks.tsv
 
 # poppy's annotation summary and timing-check count, as "name value" lines
 gls_annotation.cells = s/^\[sdf\] .*: cells ([0-9]+)\/([0-9]+) matched \(([0-9]+) not found, ([0-9]+) CELLTYPE mismatch\).*/cells_matched \1\ncells \2\ncells_not_found \3\ncells_mismatched \4/p
