@@ -174,6 +174,6 @@ if {$report_file ne ""} {
             [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     }
     close $stream
-    report_checks -path_delay $delay -group_path_count $worst_count -endpoint_path_count 1 \
+    report_checks -path_delay $delay -group_path_count $worst_count -endpoint_path_count 1 -sort_by_slack \
         -fields {slew cap input_pins fanout} -digits 3 >> $report_file
 }
