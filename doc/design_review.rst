@@ -325,8 +325,8 @@ Run S10 is the release run of 1.2 and run M1 its metal-only dry run.
        about 9 ohm), while in S9 they share two rails and the largest
        stack current is 82 uA.
      - ir check of run S10 at 100 um and at 200 um pitch;
-       scripts/ir_share.py in make signoff; scripts/test_feed_points.sh
-       and scripts/test_ir_share.sh in CI
+       scripts/test_feed_points.sh in CI; the 1.5% share became a locked
+       limit in release 1.3 (SG-3)
    * - E-4
      - Timing was static only. The 34 latch-based clock gates, both reset
        releases, the reset sweep and scan shift had never run on
@@ -363,3 +363,64 @@ Run S10 is the release run of 1.2 and run M1 its metal-only dry run.
        between the corners and reads 22 ps optimistic at 2.4 ns of slack.
      - scripts/eco_correlation.py on S9's layout (tables in
        runs/signoff-s10.rst); scripts/test_eco_correlation.sh in CI
+
+Speed grade review of release 1.3
+=================================
+
+The plan for a 153.8 MHz grade on the release 1.2 layout (core clock 6.5 ns,
+same outline, pins, macros and port delays outside the block) was reviewed
+against the requirements and the plan only, before the grade's work. Run T0
+is release 1.2's layout timed at 6.5 ns, runs L18 to L21 the closure, S11
+the release run of 1.3 and M3 its metal-only dry run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Closed by
+   * - SG-1
+     - The claim loop starts short at 6.5 ns, and useful skew cannot help
+       it, because it starts and ends on the claim register. The plan's
+       estimate was -0.071 ns for the loop and -0.130 ns for the worst
+       path.
+     - serious
+     - Close it by sizing and placement at 6.5 ns, or else by an RTL
+       change under review that keeps it single-cycle. T0 read the loop
+       at -0.017 ns and the worst path (a fit multiply) at -0.130 ns.
+       Placement, sizing and buffering at 6.5 ns from the same netlist
+       closed every class, so no RTL change was made.
+     - match loop slack at 6.5 ns in every run record (runs T0, L21,
+       S11); slack check of ``sitges_trp_154``
+   * - SG-2
+     - A 45.0 mW cap at 6.5 ns leaves 0.9 mW above S10's 40.96 mW scaled
+       by 7.0/6.5 (44.1 mW).
+     - moderate
+     - Caps of 46.0 mW at 6.5 ns and 43.0 mW at 7.0 ns, with placed logic
+       cells at most 54,000 and cell area at most 935,000 um2, the same 4%
+       of switched capacitance.
+     - power of both sign-offs in run S11; scripts/flow_cells.py in
+       make size
+   * - SG-3
+     - With the lock at 3% a rail, a drop of 1.4% passes both grades
+       though it breaks the block's 1.5% share.
+     - moderate
+     - Both locked limits files hold ``ir_drop_pct = 1.5``, so the
+       sign-off holds the share itself, and the project's own share
+       check goes.
+     - ir check of both sign-offs in run S11 at the 100 um feed pitch,
+       and at 200 um under the faster grade
+   * - SG-4
+     - The chip times its neighbours against the block's insertion delay,
+       so a rebuilt tree that lands 0.15 ns later costs the valve driver
+       0.15 ns and the abutted inputs as much hold.
+     - moderate
+     - No useful skew at the port registers: the tree is built with no
+       skew on purpose (``-max_skew 0``), as in release 1.2, and the
+       closure used none. Their mean insertion stays within 50 ps of
+       release 1.2's at the slow and fast corners.
+     - scripts/port_arrival.py in the clock tree report of run S11,
+       against run S10's figures; scripts/test_port_arrival.sh in CI

@@ -11,8 +11,10 @@ object crosses the ejector bar, and books the valve pulses for that line in an
 ejection calendar that the valve driver drains one line at a time.
 
 The block is one flat IHP SG13G2 macro, ``sitges_trp``, with seven
-RM_IHPSG13_2P_256x32_c2_bm_bist two-port SRAMs, closed at 7.0 ns at the slow
+RM_IHPSG13_2P_256x32_c2_bm_bist two-port SRAMs, closed at 6.5 ns at the slow
 corner (1.08 V, 125 C) with 5% OCV, and for hold at the fast corner as well.
+It is signed off at 7.0 ns (142.9 MHz, the mission's grade) and at 6.5 ns
+(153.8 MHz) on the same layout.
 Port names, registers and the outcome of every collision are in the interface
 description (the Sitges-TRP interface description). This document gives the function bit-exactly,
 so that the Python reference model and the netlist
@@ -365,12 +367,24 @@ Clocks, resets and modes
 Clocks
 ------
 
-===========  =====  =======  ===============================================
-Clock        Pin    Period   Logic
-===========  =====  =======  ===============================================
-``clk``      north  7.0 ns   every unit but the AXI4-Lite bridge, all macros
-``axi_clk``  north  14.0 ns  AXI4-Lite bridge
-===========  =====  =======  ===============================================
+===========  =====  ===========  ===========  ===============================================
+Clock        Pin    142.9 MHz    153.8 MHz    Logic
+===========  =====  ===========  ===========  ===============================================
+``clk``      north  7.0 ns       6.5 ns       every unit but the AXI4-Lite bridge, all macros
+``axi_clk``  north  14.0 ns      13.0 ns      AXI4-Lite bridge
+===========  =====  ===========  ===========  ===============================================
+
+The block comes in two speed grades from one layout. The 142.9 MHz grade is
+the mission's, and the 153.8 MHz grade runs ``clk`` at 6.5 ns. Everything
+else is the same in both: corners, 5% OCV, clock uncertainty (0.21 ns setup,
+0.05 ns hold), scan shift at 40 ns, and the port delays outside the block in
+nanoseconds (2.8 on the descriptor links, 3.2 on the valve port, 3.5 on the
+raw-line bus, 6.3 on AXI4-Lite), since the neighbours do not get faster with
+our clock. At 6.5 ns the block's own share of a port path is therefore 0.5 ns
+shorter (1.0 ns on AXI4-Lite). The layout is closed at 6.5 ns, so the slower
+grade has about 0.5 ns more setup slack on every internal path, and hold
+does not depend on the period. The constraints take the grade as
+``TRP_GRADE`` (143 or 154), and each sign-off configuration names its own.
 
 ``axi_clk`` is divided from ``clk``'s root outside the block, and its rising
 edges fall on every other rising edge of ``clk``. The two are timed together
@@ -430,12 +444,12 @@ after that completes normally.
 Modes
 -----
 
-==============  ===================================  ============================
+==============  ===================================  ================================================
 Mode            Case analysis                        Clocks
-==============  ===================================  ============================
-``func``        ``scan_en`` = 0, ``scan_mode`` = 0   ``clk`` 7.0 ns, ``axi_clk`` 14.0 ns
-``scan_shift``  ``scan_en`` = 1, ``scan_mode`` = 1   both 40.0 ns (25 MHz)
-==============  ===================================  ============================
+==============  ===================================  ================================================
+``func``        ``scan_en`` = 0, ``scan_mode`` = 0   ``clk`` 7.0 or 6.5 ns, ``axi_clk`` twice that
+``scan_shift``  ``scan_en`` = 1, ``scan_mode`` = 1   both 40.0 ns (25 MHz) at either grade
+==============  ===================================  ================================================
 
 Full scan uses mux-D scan flops, swapped in after the floorplan and stitched
 by location after global placement into eight chains on ``scan_in[7:0]`` and
@@ -1106,3 +1120,10 @@ The field is ``PARAM`` [15:12], read from four tie nets of module
 ``trp_metal_rev``, and its value comes from the define ``TRP_METAL_REV`` (0
 when it is not given). No register or other field changes, and the locked
 testbench is unchanged. The RTL is frozen again at commit 0ef0c4a.
+
+Release 1.3 adds the 153.8 MHz speed grade without an RTL change. Timed at
+6.5 ns, the release 1.2 layout missed by 0.130 ns at 81 endpoints (run T0),
+and every class of path closed by placement, sizing and buffering at 6.5 ns
+from the same synthesized netlist (runs L18 to L21). The RTL therefore stays
+frozen at commit 0ef0c4a, and the match loop stays single-cycle with the
+claim lag unchanged.

@@ -107,3 +107,74 @@ Draw    Mutant                                                                 W
                                                                                one ``axi_clk`` cycle, and each reset must
                                                                                stay low for four (draw 94 of release 1.0)
 ======  ====================================================================  ==========================================
+
+Release 1.2
+===========
+
+Release 1.2 adds the metal revision field, ``PARAM`` [15:12], with one
+tie-high and tie-low pair a bit (the specification's section "ECO
+readiness"). The second bench reads it back in ``+test=revision`` against
+the revision that the build is for. It checks the claim lag in the same
+word as well, because an address that decodes to nothing reads zero and
+would pass for revision 0.
+
+The table below comes from ``signoff run signoff/sitges_trp.toml --only
+lock,design,bench,coverage,mutants -j 4``, the checks of ``make bench-ci``,
+run on 2026-12-24 on commit 0efebd5. The draw with both benches caught 28 of
+30 over all modules (93.3%, bar 85) and 19 of 20 in control logic (95%, bar
+70). The locked bench alone caught 28 of 30 and 17 of 20 (85%). Draws 21 and
+109 were proved equivalent, and 6, 13, 93 and 100 were set aside by the
+sign-off's rule for RAM pins and scan mode and redrawn. The twelve bench runs
+passed in 1.8 s of simulation, coverage read 99.7% of lines and 98.5% of
+branches, and the whole run took 3 minutes. Its lock check failed, because
+the locked limits file differs from the repository's and a second locked
+limits file is missing from it. The other four checks do not read them.
+
+======  ====================================================================  ==========================================
+Draw    Mutant                                                                 Why no test catches it
+======  ====================================================================  ==========================================
+8       ``trp_calendar``: ``sweep_armed`` inverted                             the reset sweep then stops after line 0,
+                                                                               but no line is read before it is booked,
+                                                                               since the valid bits clear at reset
+                                                                               (draw 8 of release 1.1, 25 of 1.0)
+31      ``trp_regs``: bit 0 of ``ADDR_PARAM`` inverted in the read             metal revision bits 1 and 0 are then read
+        multiplexer's compare for ``PARAM`` [13:12]                            at 0x00C instead of 0x008, and at
+                                                                               revision 0 both addresses read zero there
+96      ``trp_regs``: clear value of the acknowledge toggle inverted           it matters only for a handshake reset of
+                                                                               one ``axi_clk`` cycle, and each reset must
+                                                                               stay low for four (draw 96 of release
+                                                                               1.1, 94 of 1.0)
+======  ====================================================================  ==========================================
+
+Draw 31 is new. The sign-off reads the read multiplexer as one decode for
+each group of bits that the case items assign alike, and the drawn compare
+is the one that selects ``PARAM`` [13:12], which hold metal revision bits 1
+and 0. The rest of the word keeps its own compare, so ``PARAM`` still reads
+0x00000056 at 0x008. With the change, bits 13 and 12 are answered at 0x00C, an unlisted
+address, and read zero at 0x008. At revision 0 they are zero at both, so no
+port shows the mutant. A Yosys equivalence run of ``trp_regs`` and a copy
+with the change, with the tie cells modelled, proved every output equal at
+revision 0 and left ``read_word`` [12] unproven at revision 1. The
+sign-off's own proof cuts out the tie cells and so leaves the mutant
+undecided. A bench cannot raise the revision, which comes from the build's
+define.
+
+The mutant shows on a metal-fix build. The sign-off of the metal fix
+(``signoff/sitges_trp_metal_fix.toml`` with ``TRP_METAL_REV=1``, ``--only
+design,bench,mutants``, the same day) made the same draw and caught draw 31
+with ``+test=revision``, for 29 of 30 (96.7%) and 19 of 20. A scratch copy
+of ``trp_regs`` with the change made by hand passed ``+test=revision`` at
+revision 0 and failed it at revision 1::
+
+    NOTE PARAM reads 00000056, metal revision 1 expected
+    ERROR cycle 295: metal revision reads 0, expected 1
+    BENCH FAIL (1 errors)
+
+A copy that moves the whole ``PARAM`` word to 0x00C fails at revision 0 on
+the claim lag (``PARAM claim lag is 0, expected 5``).
+
+Draw 96 was checked again in a scratch bench that pulled ``rst_n`` low
+during a core read, for one to five ``axi_clk`` cycles at twelve offsets.
+The mutant answered OKAY where the design answers SLVERR only with a
+one-cycle reset (7 of the 12 offsets). With two cycles or more every
+response was the same.
