@@ -88,25 +88,19 @@ set route_threads [setting ECO_ROUTE_THREADS 4]
 set stage_threads [setting NUM_CORES 2]
 set started [clock seconds]
 
-# Design, corners and constraints
-define_corners {*}$::env(CORNERS)
+# Design and corners
+# Each corner is the one scene of a mode named after it, so that each reads
+# the constraints for itself (below).
 foreach corner $::env(CORNERS) {
   foreach lib $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty -corner $corner $lib
+    read_liberty $lib
   }
 }
 read_db $::env(ECO_INPUT)
-set ::clock_tree_built 1
-# The stage times the func mode, as sign-off does. The flow's own mode leaves
-# scan_en free and so also times it at the functional clock, which no
-# sign-off mode asks for. On sign-off's parasitics that path (scan_en to an
-# SRAM's A_MEN) is the worst at slow, below the setup floor, and every setup
-# floor would have dropped to it. Sign-off's scan_shift hold ends are all
-# among func's, at the same slack.
-set ::SIGNOFF_MODE func
-source $::env(CONSTRAINTS_SDC)
-set_propagated_clock [all_clocks]
-source [file join [file dirname [info script]] route_prepare.tcl]
+foreach corner $::env(CORNERS) {
+  set_mode $corner
+  define_scene $corner -mode $corner -liberty $::env([string toupper $corner]_LIB_FILES)
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -210,6 +204,47 @@ foreach inst [$block getInsts] {
 puts "ECO: protected cells [dict size $protected]"
 
 read_parasitics
+
+# Constraints
+# The stage times the func mode, as sign-off does. The flow's own mode leaves
+# scan_en free and so also times it at the functional clock, which no
+# sign-off mode asks for. On sign-off's parasitics that path (scan_en to an
+# SRAM's A_MEN) is the worst at slow, below the setup floor, and every setup
+# floor would have dropped to it. Sign-off's scan_shift hold ends are all
+# among func's, at the same slack.
+#
+# Port budgets count from the register nearest the mean clock arrival. The
+# constraints' helper measures it at every scene of the session and takes
+# one register for all, while sign-off times each corner in a session of its
+# own and takes each corner's own. Each mode therefore reads the constraints
+# while the modes read before it have ideal clocks, at which every register
+# has the same latency, so that only its own corner ranks them. They are
+# read after the extraction, as at sign-off. Read before it, on L21, the clk
+# reference launched the valve_ready paths 20 ps late at slow and 2.3 ps late
+# at fast.
+set ::clock_tree_built 1
+set ::SIGNOFF_MODE func
+set constrained {}
+foreach corner $::env(CORNERS) {
+  foreach other $constrained {
+    set_mode $other
+    unset_propagated_clock [all_clocks]
+  }
+  set_mode $corner
+  source $::env(CONSTRAINTS_SDC)
+  set_propagated_clock [all_clocks]
+  foreach clock [all_clocks] {
+    set reference [lindex [at_mean_arrival [get_name $clock]] 3]
+    puts "ECO: port reference $corner [get_name $clock] [expr {$reference eq "" ? "none" : [get_full_name $reference]}]"
+  }
+  foreach other $constrained {
+    set_mode $other
+    set_propagated_clock [all_clocks]
+  }
+  lappend constrained $corner
+}
+source [file join [file dirname [info script]] route_prepare.tcl]
+
 set before [timing]
 lassign [count_cells] cells_before logic_before
 report_timing_summary before $before

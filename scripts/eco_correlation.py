@@ -49,8 +49,11 @@ def read_eco(path):
 
 
 def read_signoff(path, corner):
-    """The sign-off's sta.tsv: 'slack side role port slack endpoint startpoint' lines, closed by 'end'."""
+    """The sign-off's sta.tsv: 'slack side role port slack endpoint startpoint' and
+    'port name direction ...' lines, closed by 'end'."""
     slacks = {}
+    starts = {}
+    inputs = set()
     ended = False
     try:
         stream = open(path, encoding="utf-8")
@@ -61,16 +64,49 @@ def read_signoff(path, corner):
             fields = line.rstrip("\n").split("\t")
             if fields[0] == "end":
                 ended = True
+            if fields[0] == "port":
+                if len(fields) < 3 or not fields[1]:
+                    raise ReportError(f"{path}:{number}: cannot parse '{line.rstrip()}'")
+                if fields[2] == "input":
+                    inputs.add(fields[1])
+                continue
             if fields[0] != "slack":
                 continue
-            if len(fields) < 6 or fields[1] not in SIDES or not fields[5]:
+            if len(fields) < 7 or fields[1] not in SIDES or not fields[5] or not fields[6]:
                 raise ReportError(f"{path}:{number}: cannot parse '{line.rstrip()}'")
-            keep_worst(slacks, (corner, fields[1], fields[5]), parse_slack(fields[4], path, number))
+            key = (corner, fields[1], fields[5])
+            slack = parse_slack(fields[4], path, number)
+            if key not in slacks or slack < slacks[key]:
+                slacks[key] = slack
+                starts[key] = fields[6]
     if not ended:
         raise ReportError(f"{path}: no 'end' line, the report is incomplete")
     if not slacks:
         raise ReportError(f"{path}: no slack line")
-    return slacks
+    if not inputs:
+        raise ReportError(f"{path}: no input port line")
+    return slacks, {key: start in inputs for key, start in starts.items()}
+
+
+def compare(title, ranked, eco, key, args, problems):
+    corner, side = key
+    shown = min(args.count, len(ranked))
+    print(f"\n{title}: {shown} worst endpoint{'' if shown == 1 else 's'} at sign-off (ns)\n")
+    print(f"{'endpoint':<56} {'ECO':>9} {'sign-off':>9} {'difference':>10}")
+    differences = []
+    for slack, endpoint in ranked[:args.count]:
+        found = eco.get((corner, side, endpoint))
+        if found is None:
+            print(f"{endpoint:<56} {'-':>9} {slack:>+9.4f} {'-':>10}")
+            problems.append(f"{title}: {endpoint} is not in the ECO report")
+            continue
+        difference = found - slack
+        differences.append(difference)
+        print(f"{endpoint:<56} {found:>+9.4f} {slack:>+9.4f} {difference:>+10.4f}")
+        if args.limit is not None and abs(difference) > args.limit + 1e-9:
+            problems.append(f"{title}: {endpoint} differs by {difference:+.4f} ns")
+    if differences:
+        print(f"ECO minus sign-off from {min(differences):+.4f} to {max(differences):+.4f} ns")
 
 
 def main():
@@ -87,13 +123,16 @@ def main():
     try:
         eco = read_eco(args.eco)
         signoff = {}
+        from_input = {}
         corners = []
         for item in args.signoff:
             corner, sep, path = item.partition("=")
             if not sep or not corner or not path:
                 raise ReportError(f"--signoff '{item}' is not CORNER=PATH")
             corners.append(corner)
-            signoff.update(read_signoff(path, corner))
+            slacks, starts = read_signoff(path, corner)
+            signoff.update(slacks)
+            from_input.update(starts)
     except ReportError as error:
         print(f"ERROR eco_correlation: {error}")
         return 1
@@ -106,18 +145,18 @@ def main():
             if not ranked:
                 problems.append(f"{corner} {check}: sign-off has no endpoint")
                 continue
-            print(f"\n{corner} {check}: {min(args.count, len(ranked))} worst endpoints at sign-off (ns)\n")
-            print(f"{'endpoint':<56} {'ECO':>9} {'sign-off':>9} {'difference':>10}")
-            for slack, endpoint in ranked[:args.count]:
-                found = eco.get((corner, side, endpoint))
-                if found is None:
-                    print(f"{endpoint:<56} {'-':>9} {slack:>+9.4f} {'-':>10}")
-                    problems.append(f"{corner} {check}: {endpoint} is not in the ECO report")
-                    continue
-                difference = found - slack
-                print(f"{endpoint:<56} {found:>+9.4f} {slack:>+9.4f} {difference:>+10.4f}")
-                if args.limit is not None and abs(difference) > args.limit + 1e-9:
-                    problems.append(f"{corner} {check}: {endpoint} differs by {difference:+.4f} ns")
+            compare(f"{corner} {check}", ranked, eco, (corner, side), args, problems)
+
+    # Paths from input ports count from the port budget's reference register,
+    # and seldom reach the worst endpoints, so they get tables of their own.
+    for corner in corners:
+        for side, check in SIDES.items():
+            ranked = sorted((slack, endpoint) for (c, s, endpoint), slack in signoff.items()
+                            if c == corner and s == side and from_input[(c, s, endpoint)])
+            if not ranked:
+                problems.append(f"{corner} {check}: sign-off has no endpoint reached from an input port")
+                continue
+            compare(f"{corner} {check} from input ports", ranked, eco, (corner, side), args, problems)
 
     print()
     for problem in problems:

@@ -1,6 +1,7 @@
 #!/bin/sh
-# The ECO correlation table must pass on agreeing reports and fail on a missing,
-# truncated or unparsed report, a missing endpoint or a difference over the limit.
+# The ECO correlation tables must pass on agreeing reports and fail on a missing,
+# truncated or unparsed report, a missing endpoint or a difference over the limit,
+# also at an endpoint reached from an input port outside the worst.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -45,11 +46,19 @@ compare $good_eco $good_slow $good_fast
 expect pass "u_bridge.access_addr[9]\$_DFFE_PP0P_/D                      +0.2480   +0.2481    -0.0001" \
     "worst of two lines for one endpoint"
 
+compare $good_eco $good_slow $good_fast --limit 0.010
+expect pass "u_axi_reset.stages[0]\$_DFF_PP0_/RESET_B                    +4.6558   +4.6562    -0.0004" \
+    "agreeing reports, input port table row"
+
 compare $cases/eco_far.tsv $good_slow $good_fast --limit 0.010
 expect fail "FAIL fast hold: u_lower_table.u_ram_hi.u_macro/A_DIN[31] differs by +0.0153 ns" "difference over the limit"
 
 compare $cases/eco_far.tsv $good_slow $good_fast
 expect pass "PASS ECO slack against sign-off" "no limit given"
+
+compare $cases/eco_port_far.tsv $good_slow $good_fast --limit 0.010
+expect fail "FAIL slow setup from input ports: u_axi_reset.stages[0]\$_DFF_PP0_/RESET_B differs by -0.0204 ns" \
+    "input port endpoint over the limit, outside the worst"
 
 compare "$work/absent.tsv" $good_slow $good_fast
 expect fail "cannot read $work/absent.tsv" "missing ECO report"
@@ -72,6 +81,12 @@ expect fail "the report is incomplete" "sign-off report without its end line"
 
 compare $good_eco $good_slow $cases/signoff_fast_bad_slack.tsv
 expect fail "signoff_fast_bad_slack.tsv:2: slack '2.43x911' is no number" "sign-off slack that is no number"
+
+compare $good_eco $good_slow $cases/signoff_fast_no_ports.tsv
+expect fail "signoff_fast_no_ports.tsv: no input port line" "sign-off report without port lines"
+
+compare $good_eco $good_slow $cases/signoff_fast_no_startpoint.tsv
+expect fail "signoff_fast_no_startpoint.tsv:4: cannot parse" "sign-off slack line without its startpoint"
 
 compare $good_eco $cases/signoff_slow_no_slack.tsv $good_fast
 expect fail "signoff_slow_no_slack.tsv: no slack line" "sign-off report with no slack"
