@@ -15,5 +15,9 @@ name = "scan_shift"
 sdc = ["constraints/sitges_trp.sdc"]
 vars = { TRP_GRADE = "154" }
 
+# The workload's activity at this grade's period (axi_clk follows at twice it)
+[power]
+workload = "test=workload +period_ns=6.5"
+
 [vars]
 feed_pitch = "100"
