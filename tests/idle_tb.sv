@@ -51,11 +51,20 @@ module idle_tb;
 
     sitges_trp dut (.*);
 
-    // Clocks, rising edges aligned
-    initial forever #3.5 clk = ~clk;
+    // Clocks, rising edges aligned, axi_clk at half the rate of clk
+    // (+period_ns=7.0 for the 142.9 MHz grade)
+    real period_ns = 6.5;
+
     initial begin
-        #3.5 axi_clk = 1'b1;
-        forever #7.0 axi_clk = ~axi_clk;
+        void'($value$plusargs("period_ns=%f", period_ns));
+        $display("clk period %0.3f ns", period_ns);
+        fork
+            forever #(period_ns / 2.0) clk = ~clk;
+            begin
+                #(period_ns / 2.0) axi_clk = 1'b1;
+                forever #(period_ns) axi_clk = ~axi_clk;
+            end
+        join
     end
 
     // Reset, settle, window
