@@ -3,25 +3,30 @@ Sitges-TRP integration notes
 ==============================
 
 ``sitges_trp`` is a flat IHP SG13G2 hard block, 2040.48 by 1285.20 um, with
-seven RM_IHPSG13_2P_256x32_c2_bm_bist SRAMs inside. It runs at 7.0 ns on
-``clk`` and 14.0 ns on ``axi_clk`` and is closed at the slow corner (1.08 V,
-125 C) with 5% on-chip variation, and for hold at the fast corner as well.
-These notes give what the chip needs to place, power, clock, reset and test
-it. Port functions and registers are in the Sitges-TRP interface
-description, the function in the Sitges-TRP specification.
+seven RM_IHPSG13_2P_256x32_c2_bm_bist SRAMs inside. It comes in two speed
+grades from one layout: 142.9 MHz (7.0 ns on ``clk``, 14.0 ns on
+``axi_clk``) and 153.8 MHz (6.5 ns and 13.0 ns). The layout is closed at
+6.5 ns at the slow corner (1.08 V, 125 C) with 5% on-chip variation, and for
+hold at the fast corner as well. These notes give what the chip needs to
+place, power, clock, reset and test it. Port functions and registers are in
+the Sitges-TRP interface description, the function in the Sitges-TRP
+specification.
 
-The power and IR figures here are from run S10, the release run of 1.2
-(``make signoff`` from a clean checkout, recorded in the run record "S10
-and M1, M2"). The clock, reset, port and test figures are from run S9, the
-release run of 1.1 (run record "S7 to S9: release runs of 1.1"), and were
-not derived again for S10. Release 1.2 added spare cells and the metal
-revision ties inside the same outline and pins, which moved the clock tree
-and the port paths by some picoseconds (worst setup +0.370 ns against
-+0.386 ns, fast hold +0.083 ns against +0.032 ns), so the chip should take
-the port arcs from the models of S10's hand-off views, whose read-back
-(``make views``, files ``readback/summary_*`` in the views folder) times
-them in a chip-level session beside the routed block with the sign-off
-extraction. Runs are listed in the project's run table.
+Every figure here is from run S11, the release run of 1.3 (``make signoff``
+from a clean checkout of the release commit). S11 signs the one layout off
+twice, as configuration ``sitges_trp`` at 142.9 MHz and as ``sitges_trp_154``
+at 153.8 MHz, with ``SIGNOFF PASS`` for both. The worst setup slack at the
+slow corner is +0.742 ns at 142.9 MHz and +0.242 ns at 153.8 MHz, and the
+worst hold slack is +0.077 ns at the fast corner for both. Where a figure
+depends on the grade (the margins between the clocks, the reset recovery and
+the power and IR figures), both are given. Clock insertion, the reset trees,
+the port arcs, scan and the physical figures are the same for both. A few
+figures were derived from S11's build after the run, with the project's own
+scripts and nothing rebuilt, and each says so where it appears. The chip
+should take the port arcs from the models of S11's hand-off views, whose
+read-back (``make views``, files ``readback/summary_*`` in the views folder)
+times them in a chip-level session beside the routed block with the
+sign-off extraction. Runs are listed in the project's run table.
 
 Views
 =====
@@ -32,20 +37,63 @@ Views
 File                                       Content
 =========================================  ==========================================================
 ``sitges_trp.gds``                         final layout, top cell ``sitges_trp``
+``sitges_trp.def``                         final layout as DEF
 ``sitges_trp.lef``                         abstract
 ``sitges_trp.v``, ``sitges_trp_pg.v``      final netlist, without and with supply connections
 ``sitges_trp_slow_1p08V_125C.lib``         timing model, slow corner
 ``sitges_trp_typ_1p20V_25C.lib``           timing model, typical corner
 ``sitges_trp_fast_1p32V_m40C.lib``         timing model, fast corner
+``sitges_trp_*.checks``                    worst path of each timing group, as each model was written
 ``*.spef``                                 parasitics of the sign-off extraction, one per corner
-``sitges_trp_func.sdc``                    constraints of the functional mode, after the clock tree
-``sitges_trp_scan_shift.sdc``              constraints of the shift mode
+``sitges_trp_func_143.sdc``                constraints of the functional mode at 142.9 MHz, after the
+                                           clock tree
+``sitges_trp_func_154.sdc``                constraints of the functional mode at 153.8 MHz, after the
+                                           clock tree
+``sitges_trp_scan_shift_143.sdc``          constraints of the shift mode at 142.9 MHz
+``sitges_trp_scan_shift_154.sdc``          constraints of the shift mode at 153.8 MHz
 ``sitges_trp_pins.txt``, ``.csv``          pin order
 ``SHA256SUMS``                             checksums of the above
 =========================================  ==========================================================
 
+The Liberty models, the abstract, the netlists, the extractions and the GDS
+are those of the one layout and serve both grades. Only the constraints come
+per grade. The two functional files differ only in the clock periods and in
+the maximum delay from the reset inputs, which is one ``clk`` period. Shift
+runs at 40 ns at either grade, so the two shift files are equal. The models
+were written under the 153.8 MHz constraints, and so were the ``.checks``
+files. Their port arcs do not depend on the period (see Ports below).
+
 Each view is read back once in the tool that would consume it before the
 target passes (see Checks of the views below).
+
+S11 wrote these checksums (``SHA256SUMS`` of its views folder), against
+which a rebuild can be compared::
+
+    c4fbd32d216073c8ce63fd7a78a997acf297b680c7c7781fa6e71de249097b14  sitges_trp.def
+    0193a13cce98d0cc3c64c237d8c6b591dc81847479d1a8081a7184afabc748cb  sitges_trp.gds
+    d8f9f0c79c0980eac33e0b272e8e4954d277813a38057cd74c71b5152efc02ab  sitges_trp.lef
+    8438482afe6913a7bab386435dd12b6245c7f42897806149059e6f4259c94ce3  sitges_trp.v
+    a711db661efc115b0320e072da9afc242b1718f7b2a5b1e940d02e77fd64f4df  sitges_trp_fast_1p32V_m40C.checks
+    ed45dacac78278e9681d8fb647330bdadd23959e6ce18934714370e378f05d1d  sitges_trp_fast_1p32V_m40C.lib
+    68c2fd78b1a2a60c2e7cea38d5e7318de7a26b50eda9a0ad0faf4504307c47b8  sitges_trp_func_143.sdc
+    b9825f6153ef5e35663ac71d61eeafd1a8d8179d515ce8808f697a6c26abe73b  sitges_trp_func_154.sdc
+    eb901ca896e31180de068e5c52d775150955db5e90bd0aec61d731bae7ebb10f  sitges_trp_pg.v
+    62dcae213ca6d92c6b0c424d886213bebd07a59f54d1f29e04988f7a143bb1cb  sitges_trp_pins.csv
+    80fa7f6c8197e706719bad8e7aea0721793caeefff4b8c89454017de07a097cb  sitges_trp_pins.txt
+    918f58ac63926ed89c373ff85f5729988c342dab2323def4af354a596f2b1a9a  sitges_trp_scan_shift_143.sdc
+    918f58ac63926ed89c373ff85f5729988c342dab2323def4af354a596f2b1a9a  sitges_trp_scan_shift_154.sdc
+    bad3928a31c6e9a1d0a9e81dd0321b16aa74f9ea64e33f7093c3e92b38830044  sitges_trp_slow_1p08V_125C.checks
+    10d3e9e448602124fa377c1c23352187e229b1d0903e25dcbcbc0ec3594e32f0  sitges_trp_slow_1p08V_125C.lib
+    7c1e35db730d7db165978c14982e79e0c4bf7dbf3ac0ba8189fd2915b1e197ec  sitges_trp_typ_1p20V_25C.checks
+    52cbc232343c0d4b01f376d6db6417dc32bc5d71988c1ddee882dc4da589d712  sitges_trp_typ_1p20V_25C.lib
+    20b8b63591c3ed9ebb0ab0b9ceb605d84612a3af33477c79cf21a6976497a600  fast_1p32V_m40C.spef
+    b07050097b7a83d21dee2fd5c8a22fd8365a1ad8347ee123435f9e066cd6583e  slow_1p08V_125C.spef
+    6b2146a0ae651e1edc28f7272221d0563129c3d7ddc98f78a3cb5f8fef3876dd  typ_1p20V_25C.spef
+
+Note that the GDS header and the ``*DATE`` line of each extraction hold the
+time of the build, so a rebuild's GDS and extractions differ from these
+checksums even when the layout is the same. Compare those four by content
+(KLayout's layout comparison, and the extractions without their date line).
 
 Clocks
 ======
@@ -58,45 +106,56 @@ pins.
 
 The skew that the block tolerates between the two pins follows from the
 worst paths between them (func mode, sign-off extraction, no input drivers
-as in the models, 50 ps hold and 210 ps setup uncertainty already included):
+as in the models, 50 ps hold and 210 ps setup uncertainty already included).
+The read-back summaries of S11 give them at 153.8 MHz. The 142.9 MHz column
+comes from the same read-back of S11's views and extraction under the
+142.9 MHz constraints (``TRP_GRADE=143``), run after S11, which gives the same
+paths with 0.500 ns more setup slack and the same hold slack:
 
-===============  ==========================  =========  ===========================================
-Check, corner    Path                        Slack      Allows
-===============  ==========================  =========  ===========================================
-hold, fast       ``axi_clk`` to ``clk``      +0.265 ns  ``clk`` up to 0.265 ns later than ``axi_clk``
-hold, fast       ``clk`` to ``axi_clk``      +0.172 ns  ``clk`` up to 0.172 ns earlier than ``axi_clk``
-setup, slow      ``axi_clk`` to ``clk``      +0.366 ns  ``clk`` up to 0.366 ns earlier
-setup, slow      ``clk`` to ``axi_clk``      +3.566 ns  ``clk`` up to 3.566 ns later
-===============  ==========================  =========  ===========================================
+===============  ==========================  ==========  ==========  ===========================================
+Check, corner    Path                        142.9 MHz   153.8 MHz   Allows
+===============  ==========================  ==========  ==========  ===========================================
+hold, fast       ``axi_clk`` to ``clk``      +0.250 ns   +0.250 ns   ``clk`` up to 0.250 ns later than ``axi_clk``
+hold, fast       ``clk`` to ``axi_clk``      +0.191 ns   +0.191 ns   ``clk`` up to 0.191 ns earlier than ``axi_clk``
+setup, slow      ``axi_clk`` to ``clk``      +0.917 ns   +0.417 ns   ``clk`` up to that much earlier
+setup, slow      ``clk`` to ``axi_clk``      +3.640 ns   +3.140 ns   ``clk`` up to that much later
+===============  ==========================  ==========  ==========  ===========================================
 
-Hold at the fast corner binds, so ``clk`` must arrive at its pin between
-0.172 ns before and 0.265 ns after ``axi_clk``, at every corner and including
-the chip tree's own variation. The worst hold paths are the read data of the
-register file (``u_regs.ack_rdata`` to ``u_bridge.s_axi_rdata``) and the
-request toggle (``u_bridge.req_toggle`` to ``u_regs.req_copy``). Setup from
-``axi_clk`` to ``clk`` leaves 0.366 ns, against 1.246 ns in release 1.0, so
-an early ``clk`` now has little more room than hold gives.
+Hold at the fast corner binds at both grades, so ``clk`` must arrive at its
+pin between 0.191 ns before and 0.250 ns after ``axi_clk``, at every corner
+and including the chip tree's own variation. The worst hold paths are the
+read data of the register file (``u_regs.ack_rdata`` to
+``u_bridge.s_axi_rdata``) and the request toggle (``u_bridge.req_toggle`` to
+``u_regs.req_copy``). At 153.8 MHz setup from ``axi_clk`` to ``clk`` leaves
+0.417 ns (``u_bridge.req_addr`` to ``u_regs.cfg_match_limit``), so an early
+``clk`` has little more room there than hold gives. At 142.9 MHz it leaves
+0.917 ns.
 
 Each clock pin drives the block's own tree. ``clk`` has its root buffer
 far from the pin, so its pin load is large. Below the root, 34 clock gates
-(sg13g2_slgcp_1) each feed a subtree of their own register bank:
+(sg13g2_slgcp_1) each feed a subtree of their own register bank. The tree
+does not depend on the grade:
 
 =============  ===========  ====================================  ====================================
 Clock          Pin load     Insertion to registers, slow          Insertion to registers, fast
 =============  ===========  ====================================  ====================================
-``clk``        130.1 fF     1.533 to 1.718 ns, mean 1.613 ns      0.662 to 0.748 ns, mean 0.706 ns
-``clk`` SRAMs               1.567 to 1.629 ns, mean 1.588 ns      0.675 to 0.714 ns, mean 0.693 ns
-``axi_clk``    3.8 fF       1.694 to 1.702 ns, mean 1.698 ns      0.718 to 0.724 ns, mean 0.722 ns
+``clk``        111.0 fF     1.394 to 1.594 ns, mean 1.470 ns      0.618 to 0.688 ns, mean 0.652 ns
+``clk`` SRAMs               1.418 to 1.511 ns, mean 1.469 ns      0.620 to 0.682 ns, mean 0.651 ns
+``axi_clk``    4.0 fF       1.569 to 1.606 ns, mean 1.594 ns      0.642 to 0.658 ns, mean 0.652 ns
 =============  ===========  ====================================  ====================================
 
 Insertion is the late arrival of the rising edge at the register clock pins
 from the block's pin, over 6,852 ``clk`` registers, the 14 SRAM clock pins and
-145 ``axi_clk`` registers. The pin load at the fast corner is 103.3 fF on
-``clk`` and 3.8 fF on ``axi_clk``. The gated registers count with the rest,
-since each gate's subtree is balanced into the tree. The port budgets below count from the mean
-arrival at the port registers, so the chip's tree should deliver the clocks of
-the registers that talk to the block about one insertion delay after the
-block's clock pins.
+145 ``axi_clk`` registers (S11's read-back summaries). The pin load at the
+fast corner is 93.1 fF on ``clk`` and 3.9 fF on ``axi_clk``. The gated
+registers count with the rest, since each gate's subtree is balanced into the
+tree. The port budgets below count from the mean arrival at the port
+registers, so the chip's tree should deliver the clocks of the registers that
+talk to the block about one insertion delay after the block's clock pins.
+With the constraints' clock drivers, the sign-off reads that mean arrival as
+1.497 ns on ``clk`` and 1.532 ns on ``axi_clk`` at the slow corner and 0.646
+and 0.625 ns at the fast corner. That is within 24 ps of release 1.2's
+(``port_arrival.rst`` in S11's clock tree report).
 
 Resets
 ======
@@ -105,9 +164,9 @@ Resets
 low active, asserted asynchronously and released through a two-flop
 synchronizer in their own clock domain, so the release may come at any time.
 Each must be held low for at least four ``axi_clk`` cycles (eight ``clk``
-cycles, 56 ns at the nominal clocks) with both clocks running, because the
-synchronizers and the handshake reset between the two domains must be
-cleared.
+cycles, 56 ns at 142.9 MHz and 52 ns at 153.8 MHz) with both clocks running,
+because the synchronizers and the handshake reset between the two domains
+must be cleared.
 
 ============================  ==================================================================
 Reset                         At the ports
@@ -126,9 +185,12 @@ either                        The raw-line bus keeps its two-cycle latency.
 
 The reset inputs are timed as recovery and removal against their clocks,
 and each synchronizer's release reaches its registers through a buffer tree
-of its own (the core's 224 buffers in 5 levels, the bridge's 16 in 4). Their
-worst slack is at least +0.465 ns. The timing models give them recovery
-arcs only.
+of its own (the core's 224 buffers in 5 levels, the bridge's 16 in 4, from
+S11's reset report). The worst slack is removal at the fast corner, +0.460 ns
+on the bridge's tree at both grades, since removal does not depend on the
+period. Recovery at the slow corner leaves at least +4.808 ns at 142.9 MHz
+and +4.308 ns at 153.8 MHz (slack checks of the two sign-offs). The timing
+models give the resets recovery arcs only.
 
 Ports
 =====
@@ -149,6 +211,10 @@ Interface        Clock        Input delay  Output delay  Edge
 ``s_axi_*``      ``axi_clk``  6.3 ns       6.3 ns        north
 ===============  ===========  ===========  ============  ======
 
+The budgets are the same at both grades, because the neighbours do not get
+faster with the block's clock. At 153.8 MHz the block's own share of each
+port path is therefore 0.5 ns shorter (1.0 ns on AXI4-Lite).
+
 The written models give these arcs, worst over each interface, in ns, from an
 ideal clock edge at the block's clock pin (so the block's insertion is
 inside them), with no input driver and the constraints' output loads (10 fF,
@@ -158,22 +224,25 @@ inside them), with no input driver and the constraints' output loads (10 fF,
 Interface        Setup   Hold    Out max   Out min   Setup   Hold    Out max   Out min
 \                slow    slow    slow      slow      fast    fast    fast      fast
 ===============  ======  ======  ========  ========  ======  ======  ========  ========
-``up_*``         0.355   1.067   3.005     2.619     -0.018  0.489   1.209     1.062
-``lo_*``         0.037   1.078   2.782     2.447     -0.096  0.484   1.139     1.008
-``raw_in``       -0.617  1.095                       -0.305  0.487
-``raw_out``                      2.531     1.993                     1.061     0.866
-``valve_*``      1.215   0.674   3.057     2.366     0.415   0.336   1.230     0.984
-``s_axi_*``      0.772   1.255   2.414     2.028     0.263   0.537   0.997     0.852
+``up_*``         0.333   0.943   3.591     3.062     0.011   0.434   1.388     1.192
+``lo_*``         0.169   0.955   2.725     2.398     -0.045  0.441   1.115     0.986
+``raw_in``       -0.455  0.924                       -0.245  0.429
+``raw_out``                      2.337     1.846                     0.971     0.797
+``valve_*``      1.245   0.571   2.940     2.197     0.447   0.284   1.181     0.922
+``s_axi_*``      0.449   1.159   2.330     1.953     0.154   0.469   0.936     0.795
 ===============  ======  ======  ========  ========  ======  ======  ========  ========
 
 A negative setup means that data may arrive after the clock edge at the
-pin. Hold is about 1 ns at the slow corner because the block's clock
-insertion (1.6 ns) is longer than the short path from an input pin to its
-register. Timed against a chip clock that arrives with the block's insertion,
-as the budgets assume, the inputs need no hold beyond the budget's minimum
-delay of zero. Each model arc lies within 5% (at least 10 ps) of
-the routed block's own timing at its corner, over all 1,315 arcs and 492 port
-loads.
+pin. Hold reaches about 1 ns at the slow corner because the block's clock
+insertion (about 1.5 ns) is longer than the short path from an input pin to
+its register. Timed against a chip clock that arrives with the block's
+insertion, as the budgets assume, the inputs need no hold beyond the
+budget's minimum delay of zero. Each model arc lies within 5% (at least
+10 ps) of the routed block's own timing at its corner, over all 1,315 arcs
+and 492 port loads, at each of the three corners. ``make views`` reads the
+models back under the 153.8 MHz constraints. Read back under the 142.9 MHz
+constraints after S11, the same models and block give the same arcs and
+pin loads, within 1 ps, so the table holds for both grades.
 
 Caveats of the models:
 
@@ -185,11 +254,11 @@ Caveats of the models:
   any cell; without it, clock-to-output reads about 5% short (max) and 5%
   long (min).
 * Their clock-tree figures (``min_clock_tree_path`` and
-  ``max_clock_tree_path``) read 1.460 and 1.636 ns for ``clk`` and 1.613 and
-  1.621 ns for ``axi_clk`` at the slow corner and zero input slew. They do
-  not follow the block's early and late insertion in the clock table above,
-  which the read-back measured on the routed block; the chip's tree should
-  be balanced to that table.
+  ``max_clock_tree_path``) read 1.327 and 1.518 ns for ``clk`` and 1.494 and
+  1.529 ns for ``axi_clk`` at the slow corner and zero input slew (rising
+  edge). They do not follow the block's early and late insertion in the
+  clock table above, which the read-back measured on the routed block; the
+  chip's tree should be balanced to that table.
 * The SRAMs are timed by the kit's Liberty views, whose fast view is at
   -55 C beside the cells' -40 C. The SRAMs' inside is not in these models
   beyond their pin timing.
@@ -224,27 +293,47 @@ quarter of the south edge. That is 228 pins west, 118 north, 130 east and
 The chip connects to the block's supply from TopMetal2 with vias onto the
 TopMetal1 straps.
 
-Antennas pass the sign-off command's check, which reads the technology LEF's
-rules, and a stricter form of the kit's antenna deck found no marker on run
-S5's GDS (a probe outside ``make signoff``). Nets that the chip routes to
-the pins are the chip's to protect.
+Antennas pass the sign-off command's check in S11, which reads the
+technology LEF's rules. The stricter probe with a form of the kit's antenna
+deck, run outside ``make signoff`` on run S5's GDS, was not repeated on
+S11's GDS, so S11 has no figure from it. Nets that the chip routes to the
+pins are the chip's to protect.
 
-The fill puts decap cells in every gap of four sites or more: 55,791
-sg13g2_decap_8 and 8,293 sg13g2_decap_4, 2.128 nF between VDD and VSS at the
-typical corner (SPICE AC analysis of the kit's cell netlists at 1.2 V).
+The fill puts decap cells in every gap of four sites or more: 53,224
+sg13g2_decap_8 and 7,964 sg13g2_decap_4, 2.031 nF between VDD and VSS at the
+typical corner (SPICE AC analysis of the kit's cell netlists at 1.2 V,
+``decap.log`` of S11's final layout).
 
 Power
 =====
 
 Power at the bench's workload (four objects per camera line, one lower object
-matched per cycle) is 40.96 mW at the typical corner, from the activity of
-an RTL simulation without cell delays, so glitch power is left out. The
-clock network takes 6.70 mW, the SRAMs 13.57 mW and leakage 0.06 mW. At rest
-(clocks running, both resets released, no descriptor or AXI traffic) the
-block draws 6.30 mW by the router's timing session and 8.58 mW by OpenROAD's
-report_power, which the sign-off's power check uses; most of it is the clock
-tree down to the gates and the flops that are never gated, the raw-line bus
-among them. The 1,430 spare cells only leak (about 0.2 uW).
+matched per cycle) is given at the typical corner, from the activity of an
+RTL simulation without cell delays, so glitch power is left out. Each
+sign-off runs the workload at its own period. At rest (clocks running, both
+resets released, no descriptor or AXI traffic) the block draws the idle
+figures below, once by the router's timing session and once by OpenROAD's
+report_power, which the sign-off's power check uses:
+
+==================================  ==========  ==========
+Figure (typical corner)             142.9 MHz   153.8 MHz
+==================================  ==========  ==========
+Workload, total                     41.11 mW    44.26 mW
+Workload, clock network             6.72 mW     7.24 mW
+Workload, SRAMs                     13.57 mW    14.62 mW
+Workload, leakage                   0.06 mW     0.06 mW
+Idle, router's timing session       6.26 mW     6.74 mW
+Idle, OpenROAD's report_power       8.55 mW     9.20 mW
+==================================  ==========  ==========
+
+The workload figures come from the power checks of the two sign-offs. The
+workload takes the same energy at both grades (3.845 uJ), so its power
+follows the clock. The idle run in ``make signoff`` is at 153.8 MHz only.
+The 142.9 MHz idle figures come from the same idle run on S11's final layout
+and typical extraction with ``POWER_GRADE=143``, made after S11. At rest most
+of the power is the clock tree down to the gates and the flops that are never
+gated, the raw-line bus among them. The 1,419 spare cells (129 groups of
+eleven) only leak (about 0.2 uW).
 
 The block's supply pins are its TopMetal1 straps (vertical, 4 um wide, 60 um
 apart on each net). Static IR drop is computed with the chip's supply
@@ -271,26 +360,37 @@ and a 15 um line needs no slits. The vias follow the TopVia2 rules: 0.9 um
 cuts (TV2.a) spaced 1.06 um (TV2.b), enclosed by 0.5 um of TopMetal1 (TV2.c)
 and of TopMetal2 (TV2.d), so a 4 um strap takes two cuts across it. The
 crossings are generated from the final DEF by scripts/feed_points.py into
-signoff/feed_points_100.toml (and _200.toml for twice the pitch), which the
-sign-off reads as its power sources.
+signoff/feed_points_100.toml (and _200.toml for twice the pitch, with the
+first VSS centre at 125 um, which gives 232 crossings on VDD and 200 on VSS),
+which the sign-off reads as its power sources.
 
 The specification gives the block 1.5% of the 3% rail budget, and the
-chip keeps the rest for its own grid down to the crossings.
+chip keeps the rest for its own grid down to the crossings. Both sign-offs
+check that share.
 
-=============================  =================  =================
-Feed (run S10)                 VDD                VSS
-=============================  =================  =================
-Crossings at 100 um pitch      0.137% (1.64 mV)           0.130% (1.56 mV)
-Crossings at 200 um pitch      0.138% (1.65 mV)           0.130% (1.56 mV)
-=============================  =================  =================
+==========================================  =================  =================
+Feed (run S11)                              VDD                VSS
+==========================================  =================  =================
+Crossings at 100 um pitch, 142.9 MHz        0.101% (1.21 mV)   0.136% (1.64 mV)
+Crossings at 100 um pitch, 153.8 MHz        0.109% (1.30 mV)   0.147% (1.76 mV)
+Crossings at 200 um pitch, 153.8 MHz        0.110% (1.32 mV)   0.149% (1.79 mV)
+==========================================  =================  =================
 
-Most of the drop lies in the stacked vias from the Metal1 rails up to
-TopMetal1 (about 9 ohm a stack) under the raw-line bus repeaters, which
-toggle nearly every cycle, so doubling the chip's pitch adds little. The
-figures leave out the TopVia2 arrays (0.16 ohm each) and the chip's own
-grid. They depend on how the placer spreads those repeaters over the rails:
-in run S7 a string of them on one VDD rail read 0.169% with the whole
-straps held at the supply.
+The drop at 200 um pitch was computed at the faster grade only, which draws
+the larger current. It was not derived at 142.9 MHz.
+
+The worst VDD point lies among the raw-line bus repeaters
+(``rebuffer8596_kept31812`` at 675.9, 975.0 um), which toggle nearly every
+cycle. Most of its drop is in the stacked vias from the Metal1 rail up to
+TopMetal1 (about 9 ohm a stack). At 153.8 MHz the stack west of it carries
+132 uA (1.19 mV) and the next one east only 61 uA, because the repeaters
+crowd that stretch of the rail. The worst VSS point is an input buffer at the
+west edge (``input8122`` at 12.9, 963.7 um). It lies west of the first VSS
+strap (x = 86.95 um), so its rail is fed from one side only. Doubling the
+chip's pitch adds at most 0.03 mV. The figures leave out the TopVia2 arrays
+(0.16 ohm each) and the chip's own grid, and they follow where the placer
+puts the bus repeaters. The stack currents come from scripts/ir_stacks.py on
+the outputs of S11's ir checks, run after S11.
 
 Test
 ====
@@ -306,14 +406,14 @@ The chains hold all 6,983 flops, mux-D scan flops stitched by location. No
 chain mixes clocks. ``scan_en`` high selects the scan inputs; ``scan_mode``
 high holds every reset synchronizer's output released, so the flops shift
 while ``rst_n`` and ``axi_rst_n`` are in any state. Shift is timed at 25 MHz
-(40 ns on both clocks; worst slack +26.814 ns setup at the slow corner and
-+0.071 ns hold at the fast corner). The 34 clock gates (sg13g2_slgcp_1)
-pass the clock while ``scan_en`` is high, and ``scan_en`` reaches the flops
-and gates through a buffer tree of its own. The SRAMs are not in the chains.
-Their BIST ports are tied off inside the SRAM wrapper, and every macro enable
-is held low while ``scan_en`` is high, so shifting never writes a macro. The scan shift
-simulation shifted a pattern through all eight chains with no macro enable
-high or unknown in 1,105 shifts.
+at either grade (40 ns on both clocks; worst slack +27.023 ns setup at the
+slow corner and +0.077 ns hold at the fast corner). The 34 clock gates
+(sg13g2_slgcp_1) pass the clock while ``scan_en`` is high, and ``scan_en``
+reaches the flops and gates through a buffer tree of its own. The SRAMs are
+not in the chains. Their BIST ports are tied off inside the SRAM wrapper, and
+every macro enable is held low while ``scan_en`` is high, so shifting never
+writes a macro. The scan shift simulation of S11 shifted a pattern through
+all eight chains with no macro enable high or unknown in 1,105 shifts.
 
 In functional operation the chip must tie ``scan_en`` and ``scan_mode`` low.
 
@@ -325,19 +425,27 @@ Checks of the views
 * the abstract and each timing model in a chip-level timing session (a
   wrapper that instantiates the block), against the routed block with the
   sign-off extraction at the same corner, over every port arc;
-* each mode's constraints with the hand-off netlist and slow extraction,
-  which must give the final layout's worst paths;
+* each mode's constraints at each grade with the hand-off netlist and slow
+  extraction, which must give the final layout's worst paths (in S11 the
+  read-back's own session found func setup +0.741 ns at 142.9 MHz and
+  +0.241 ns at 153.8 MHz with hold +0.243 ns, and scan_shift setup
+  +27.023 ns with hold +0.243 ns, all at the slow corner);
 * the GDS in KLayout: one top cell, the die outline, every expected layer,
   nothing on TopMetal2.
 
-A test script sees each comparison fail once on a bad view, among them the
-slow model compared at the fast corner.
+A test script sees each comparison fail once on a bad view (18 cases in
+S11), among them the slow model compared at the fast corner and the
+153.8 MHz functional constraints with a 7.0 ns ``clk``.
 
 What was not checked
 ====================
 
-* Timing is static only. No gate-level simulation with back-annotated delays
-  was run.
+* Gate-level simulation with back-annotated delays (``make gls`` in S11:
+  reset, sweep, workload and scan, at the slow and fast corners and on the
+  derated copies, 20 of 20 passed) ran the functional cases at the
+  153.8 MHz period only (6.5 ns, and 6.29 ns on the derated copies). The
+  142.9 MHz grade was checked by static timing alone, since its longer
+  period only adds setup margin.
 * The SRAM is the kit's black box in LVS, and its inside is not checked.
 * Power and, with it, the static IR drop are estimates: the activity comes
   from an RTL simulation of one workload without cell delays, so glitch
