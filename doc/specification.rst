@@ -1058,10 +1058,11 @@ no clock power, and a fix that uses one connects its clock pin to a nearby
 clock leaf net in metal. Spares are named ``spare_gNNN_KIND_N``, stay out of
 the scan chains, the repairs and the ECO stage's removals, and are counted
 apart from the logic cells by ``make size``. Their leakage at the typical
-corner is about 0.2 uW. In run S10 (release 1.2) the layout has 130 groups,
-1,430 spares with 390 ties of their own, 2.74% of the 52,115 placed logic
-cells, and the worst distance from a logic cell to a spare of one kind is
-131.9 um (the buffer).
+corner is about 0.2 uW. In run S11 (release 1.3) the layout has 129 groups,
+1,419 spares with 387 ties of their own, 2.65% of the 53,635 placed logic
+cells (2.73% of the 51,966 that the reach script counts, ties apart), and
+the worst distance from a logic cell to a spare of one kind is 134.9 um (the
+NOR2). Run S10 (release 1.2) had 130 groups and 131.9 um.
 
 Metal revision
 --------------

@@ -178,3 +178,13 @@ during a core read, for one to five ``axi_clk`` cycles at twelve offsets.
 The mutant answered OKAY where the design answers SLVERR only with a
 one-cycle reset (7 of the 12 offsets). With two cycles or more every
 response was the same.
+
+Release 1.3 keeps the RTL, and its release run S11 made the same draw under
+both grades, with the same figures (28 of 30, 19 of 20) and the same three
+survivors. A further extra bench entry built with ``TRP_METAL_REV=15`` and
+``TRP_EXPECT_METAL_REV=15`` passed the bench check, so the defines reach the
+RTL there, but the mutant check failed it before any mutant ("with no
+mutant on, run test=revision ... does not pass on the RTL as Yosys reads
+it"): that check builds the RTL with the design's own defines, at revision
+0. It was not kept, and draw 31 stays a survivor of the release draw.
+
