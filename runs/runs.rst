@@ -43,9 +43,21 @@ R2    6      GDS, partial sign-off  +0.370 (s)      0               +0.083 (s)  
 S10   6      GDS, whole sign-off    +0.370 (s)      0               +0.083 (s)  \-                 0           61.8      902,194          52,115        +0.429 (s)       signoff-s10
 M1    6      metal fix, sign-off    \-              \-              \-          \-                 0           61.8      \-               52,115        \-               signoff-s10
 M2    6      metal fix, sign-off    +0.370 (s)      0               +0.083 (s)  \-                 0           61.8      \-               52,115        \-               signoff-s10
+T0    6      S10 timed at 6.5 ns    -0.130 (s)      -3.757          +0.083 (s)  \-                 0           61.8      902,194          52,115        -0.071 (s)       signoff-s11
+L18   6      GDS, partial sign-off  +0.267 (s)      0               +0.078 (s)  \-                 0           \-        \-               \-            \-               signoff-s11
+L19   6      ECO stage, stopped     -0.392 (e)      \-              \-          \-                 \-          \-        \-               \-            \-               signoff-s11
+L20   6      ECO stage, failed      -0.273 (e)      \-              +0.078 (e)  \-                 0           \-        \-               \-            \-               signoff-s11
+L21   6      GDS, partial sign-off  +0.240 (s)      0               +0.077 (s)  \-                 0           62.3      916,098          53,606        +0.459 (s)       signoff-s11
+T1    6      GDS, trial sign-off    +0.240 (s)      0               +0.077 (s)  \-                 0           62.3      916,098          53,606        +0.459 (s)       signoff-s11
+L22   6      GDS, partial sign-off  +0.242 (s)      0               +0.077 (s)  \-                 0           \-        916,321          53,635        \-               signoff-s11
+S11   6      GDS, whole sign-off    +0.242 (s)      0               +0.077 (s)  \-                 0           62.3      916,321          53,635        +0.458 (s)       signoff-s11
+M3    6      metal fix, sign-off    +0.242 (s)      0               +0.077 (s)  \-                 0           62.3      \-               53,635        \-               signoff-s11
 ====  =====  =====================  ==============  ==============  ==========  =================  ==========  ========  ===============  ============  ===============  ===============
 
-(s) sign-off extraction; (p) at placement; (f) the flow's own final report.
+(s) sign-off extraction; (p) at placement; (f) the flow's own final report;
+(e) the ECO stage's own extraction. From T0 on, setup and the match loop are
+at 6.5 ns (``sitges_trp_154``), the grade that binds, and cell area counts
+the spares in.
 S1's match loop figure is from the final layout (the project's own script,
 placement wire estimate); from S3 on, that script reads the sign-off
 extraction of the slow corner. L13's match loop figure is at placement
@@ -83,3 +95,18 @@ signoff`` with ``SIGNOFF_ARGS=--record``, which passes ``--record`` to the
 whole run), so it lists every figure of the record. S6, also run with
 ``--record``, wrote the same file. From S9 on it holds S9's figures, written
 by that run; S10 renewed it, and M2 added the metal fix's own rows.
+
+T0 is release 1.2's layout (S10, rebuilt from a clean checkout of 0efebd5)
+timed at 6.5 ns by the sign-off's timing checks. L18 to L22 close the
+153.8 MHz grade in a working folder: L18 lays out release 1.2's netlist at
+6.5 ns (slack met, one clock net over its fanout limit), L19 synthesizes for
+6.5 ns as well and was stopped at the ECO stage, L20 splits the clock port
+net and lowers the ECO stage's setup floor and failed at that stage, L21
+keeps the split with the floor as before, and L22 adds the ECO stage's
+timing by mode. T1 is ``make signoff`` on L21 in the working folder: it
+passed every check of ``sitges_trp`` but the record (no ``--record``),
+and its ``sitges_trp_154`` run was stopped when the power check asked for
+the workload at 6.5 ns; the fix was checked on L22 (``--only power,ir``,
+44.26 mW). S11 is the release run of 1.3, M3 its metal-only dry run.
+S11 and M3, run with ``--record``, renewed runs/signoff.csv with the rows of
+both grades.

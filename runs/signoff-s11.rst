@@ -216,7 +216,7 @@ IR drop at 100 um, VDD and VSS            0.137% and 0.130%           0.101% and
 IR drop at 200 um, VDD and VSS            0.138% and 0.130%           \-                          0.110% and 0.149%
 Placed logic cells, spares apart          52,115                      53,635                      same layout
 Cell area, spares in                      902,194 um2                 916,321 um2                 same layout
-Spares                                    1,430 (2.74%), 131.9 um     1,419 (2.73%), 134.9 um     same layout
+Spares                                    1,430 (2.74%), 131.9 um     1,419 (2.65%), 134.9 um     same layout
 Clock skew and latency                    0.165 and 1.553 ns          0.191 and 1.532 ns          same
 Port skew                                 0.076 ns                    0.077 ns                    same
 Utilization                               61.8%                       62.3%                       same
@@ -282,6 +282,36 @@ The two scan-shift constraint views are the same file, since shift runs at
 40 ns at either grade. The GDS header and the SPEF ``*DATE`` lines hold the
 build time, so those files differ from a rebuild's; the others were written
 from content alone.
+
+Metal-only dry run M3
+=====================
+
+M3 is ``make eco-dry-run`` in S11's clone after S11, on S11's release
+database, with ``SIGNOFF_ARGS=--record``: 58 min 58 s, exit 0. The design
+file sets ``TRP_METAL_REV=1``, the RTL is synthesized again with the frozen
+settings (mapped for the 142.9 MHz grade, as the release), and the patch
+is the same as M2's::
+
+    eco patch: changed endpoints 1
+    eco patch: tie swaps 1
+    eco patch: spares used 3
+    eco patch: gates rebuilt 3
+    METAL ECO: edits applied 10
+    METAL ECO: nets touched 17
+    METAL ECO: antenna violations 0
+    METAL ECO: router DRC violations 0
+
+and its sign-off under both grades::
+
+    SIGNOFF PASS sitges_trp_metal_fix: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS sitges_trp_metal_fix_154: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The frozen check found 0 changes to the base layers, pins, pin order,
+outline and TopVia1 to TopMetal2, with cells_added, cells_removed,
+cells_resized and cells_moved all 0 and 14 nets rerouted, at both grades.
+Setup +0.742 ns at 7.0 ns and +0.242 ns at 6.5 ns, hold +0.077 ns, power
+41.11 and 44.26 mW, as the release. The dry run is not a release; the
+released database is revision 0.
 
 Gate-level simulation at 6.5 ns
 ===============================

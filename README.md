@@ -5,42 +5,125 @@ vision ASIC. It pairs every object seen by the lower line-scan camera row with
 the upper-row object it fell from, fits the fall, predicts the line, position
 and width at which the object crosses the ejector bar, and books valve pulses
 in a calendar that the valve driver drains line by line. It is one flat IHP
-SG13G2 block, `sitges_trp`, at 7.0 ns, with seven
-RM_IHPSG13_2P_256x32_c2_bm_bist two-port SRAMs.
+SG13G2 block, `sitges_trp`, with seven RM_IHPSG13_2P_256x32_c2_bm_bist
+two-port SRAMs, in two speed grades from one layout: 142.9 MHz (`clk` 7.0
+ns) and 153.8 MHz (`clk` 6.5 ns).
 
-![Routed layout, run S10](runs/sitges_trp_routed.png)
+![Routed layout, run S11](runs/sitges_trp_routed.png)
 
-The routed layout of run S10, the release run of 1.2: the lower object table along
+The routed layout of run S11, the release run of 1.3: the lower object table along
 the north edge, the upper object table and the track table in the south, the
 calendar in the east column, the match core and fit pipeline in the middle
 band.
 
 ## Targets
 
-Measured in run S10, the release run of 1.2 (`make signoff` from a clean
-checkout of the release commit 3370000, with the RTL frozen at 0ef0c4a);
-runs are described in [runs/runs.rst](runs/runs.rst) and S10 in
-[runs/signoff-s10.rst](runs/signoff-s10.rst). Earlier releases' figures are
-in their own sections below.
+Measured in run S11, the release run of 1.3 (`make signoff` from a clean
+checkout of the release commit 6fd5102, with the RTL frozen at 0ef0c4a),
+which signs the one layout off under both grades: `sitges_trp` (142.9 MHz)
+and `sitges_trp_154` (153.8 MHz). Runs are described in
+[runs/runs.rst](runs/runs.rst) and S11 in
+[runs/signoff-s11.rst](runs/signoff-s11.rst). Earlier releases' figures
+are in their own sections below.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 210 ps | 7.0 ns, setup slack >= 0 | +0.370 ns (typical +1.773, fast +2.405) | sign-off |
-| AXI4-Lite clock | 14.0 ns, timed with `clk` | included above | sign-off |
-| Hold, fast corner | >= 0 | +0.083 ns (typical +0.156, slow +0.258) | sign-off |
-| Scan shift, 25 MHz | setup and hold >= 0 | setup +26.845 ns, hold +0.083 ns (fast) | sign-off |
-| Port budgets | 2.8 / 3.2 / 3.5 / 6.3 ns | met; port skew 0.076 ns | sign-off |
-| Clock trees | fanout <= 8, balanced, port registers near their mean | skew 0.165 ns, latency 1.553 ns; `clk` minus `axi_clk` at the port registers -0.079 ns | sign-off, own script |
-| Outline | rectangle 1.6:1, die area at most 2,622,425 um2 (frozen) | core 2020.32 x 1262.52 um (1.600), die 2040.48 x 1285.20 um = 2,622,425 um2 | sign-off goal, own script |
-| Starting utilization | 54% | 53.82% | own script |
-| Routing layers | Metal2 to Metal5, TopMetal1 for supply | signal wires on Metal2 to Metal5 only | sign-off |
-| Static IR drop | <= 3% per rail, 1.5% the block's share | 0.137% VDD, 0.130% VSS, fed at the chip's TopMetal2 crossings | sign-off, own script |
-| Throughput | >= 1000 lower objects per 1000 cycles | 1000 | bench, workload run |
-| Match loop | single cycle, slack reported | +0.429 ns, no exception | own script, sign-off extraction |
-| DRC, LVS | clean | 0 markers; 10 of 10 | sign-off |
-| Coverage | >= 90% lines and branches | 99.7% lines, 98.5% branches | sign-off |
-| Power | estimate | 40.96 mW workload, 6.30 mW idle (typical) | sign-off, own run |
-| Size | about 31,000 placed cells (an estimate) | 44,962 synthesized, 52,115 placed logic cells and 1,430 spares; the specification's section "Block size" replaces the estimate | sign-off, own scripts |
+| Target | Specification | 142.9 MHz (`sitges_trp`) | 153.8 MHz (`sitges_trp_154`) | Source |
+|---|---|---|---|---|
+| Core clock, slow corner, 5% OCV, 210 ps | 7.0 / 6.5 ns, setup slack >= 0 | +0.742 ns (typical +1.886, fast +2.474) | +0.242 ns (typical +1.386, fast +1.974) | sign-off |
+| AXI4-Lite clock | 14.0 / 13.0 ns, timed with `clk` | included above | included above | sign-off |
+| Hold, fast corner | >= 0 | +0.077 ns (typical +0.145, slow +0.243) | same | sign-off |
+| Scan shift, 25 MHz | setup and hold >= 0 | setup +27.023 ns, hold +0.077 ns (fast) | same | sign-off |
+| Port budgets | 2.8 / 3.2 / 3.5 / 6.3 ns outside the block | met; port skew 0.077 ns | met | sign-off |
+| Clock trees | fanout <= 8, balanced, port registers near their mean | skew 0.191 ns, latency 1.532 ns; `clk` minus `axi_clk` at the port registers -0.029 ns | same | sign-off, own script |
+| Port registers' mean clock arrival | within 50 ps of release 1.2's | `clk` 1.497 ns slow, 0.646 ns fast (+0.4 and -1.0 ps); `axi_clk` 1.532 and 0.625 ns (-21.1 and -23.5 ps) | same | sign-off, own script |
+| Outline | rectangle 1.6:1, die area at most 2,622,425 um2 (frozen) | core 2020.32 x 1262.52 um (1.600), die 2040.48 x 1285.20 um = 2,622,425 um2; pins, pin order and macros equal to release 1.2's | same | sign-off goal, own script |
+| Starting utilization | 54% | 53.82% | same | own script |
+| Routing layers | Metal2 to Metal5, TopMetal1 for supply | signal wires on Metal2 to Metal5 only | same | sign-off |
+| Static IR drop | <= 3% per rail; the block's share 1.5% (locked) | 0.101% VDD, 0.136% VSS, fed at the chip's TopMetal2 crossings | 0.109% VDD, 0.147% VSS; 0.110% and 0.149% at twice the feed pitch | sign-off |
+| Throughput | >= 1000 lower objects per 1000 cycles | 1000 | 1000 | bench, workload run |
+| Match loop | single cycle, slack reported | +0.958 ns, no exception | +0.458 ns, no exception | own script, sign-off extraction |
+| DRC, LVS | clean | 0 markers (862 rules); LVS 10 of 10 | same | sign-off |
+| Coverage | >= 90% lines and branches | 99.7% lines, 98.5% branches | same | sign-off |
+| Power | estimate; release caps 43.0 / 46.0 mW | 41.11 mW workload (typical) | 44.26 mW workload; 6.74 mW idle (own run) | sign-off, own run |
+| Size | about 31,000 placed cells (an estimate) | 44,962 synthesized, 53,635 placed logic cells and 1,419 spares; the specification's section "Block size" replaces the estimate | same layout | sign-off, own scripts |
+
+## Release 1.3
+
+Release 1.3 is commit 6fd5102, which adds the 153.8 MHz speed grade
+(`clk` 6.5 ns, `axi_clk` 13.0 ns, port delays outside the block unchanged)
+on release 1.2's outline, pins, pin order and macro positions. One layout
+is closed at 6.5 ns and signed off under both grades. Its release run is S11
+(`make signoff` from a clean checkout, 76 min 5 s, `SIGNOFF PASS` under
+`sitges_trp` and under `sitges_trp_154`, recorded in
+[runs/signoff-s11.rst](runs/signoff-s11.rst)), and its metal-only dry run
+M3 (`make eco-dry-run` after it) passed the frozen check under both grades.
+The RTL is unchanged, frozen at 0ef0c4a; the match loop stays single-cycle.
+
+The work, by commit: constraints by mode and grade (`TRP_GRADE` 143 or 154)
+with configurations signoff/sitges_trp_154.toml and
+signoff/sitges_trp_metal_fix_154.toml (c8f57b8, 23e0dc3); the locked 1.5%
+IR share in both limits files, which replaces the project's own share check
+and its 'tool:' row (c8f57b8); synthesis keeps the netlist mapped for 7.0
+ns, since mapped for 6.5 ns it came out 0.31 ns slower (4c6d974); the clock
+port net split over eight loads, which the tree builder left at 19 on
+`axi_clk` at 6.5 ns (8583541); constraint views for each mode and grade
+(b208e03); the port registers' arrival against release 1.2's (978e8e3);
+the release floorplan check against release 1.2 (c8f57b8); gate-level runs
+at 6.5 ns with derated views (a1842b7); and the ECO stage timing each
+corner in a mode of its own (665f100). The flow's placement, clock tree and
+ECO repairs closed every class at 6.5 ns from the netlist of 1.2, without
+useful skew and without an RTL change.
+
+| Figure | S10 (1.2) | Target of 1.3 | Measured | Run |
+|---|---|---|---|---|
+| Setup, slow, func, at 6.5 ns (`sitges_trp_154`) | -0.130 ns, 81 endpoints (T0) | at least +0.05 ns | +0.242 ns (typical +1.386, fast +1.974) | S11 |
+| Setup, slow, func, at 7.0 ns (`sitges_trp`) | +0.370 ns | at least +0.35 ns | +0.742 ns (typical +1.886, fast +2.474) | S11 |
+| Hold, every corner, both modes | +0.083 ns (fast) | at least 0 | +0.077 ns (func and scan_shift, fast), both grades | S11 |
+| Match loop at 6.5 ns | -0.071 ns at 6.5 ns (T0); +0.429 ns at 7.0 ns | single cycle, no exception, slack at least 0 | +0.458 ns, no exception | S11 |
+| Workload power, typical, sign-off, 6.5 ns | 44.1 mW (S10's scaled) | at most 46.0 mW | 44.26 mW | S11 |
+| Workload power, typical, sign-off, 7.0 ns | 40.96 mW | at most 43.0 mW | 41.11 mW | S11 |
+| Idle power, own run, 6.5 ns | 6.30 mW at 7.0 ns | reported, with S10's | 6.74 mW in the router's session and 9.20 mW in OpenROAD's (S10: 6.30 and 8.58 mW at 7.0 ns) | S11 |
+| Placed logic cells, spares apart | 52,115 | at most 54,000 | 53,635 | S11 |
+| Cell area, spares in | 902,194 um2 | at most 935,000 um2 | 916,321 um2 (897,596 um2 without the spares) | S11 |
+| Spares | 1,430, 2.74%, reach 131.9 um | at most 3%; every logic cell within 150 um of a spare of every kind | 1,419 in 129 groups, 2.65% of the placed logic cells; worst reach 134.9 um (NOR2) | S11 |
+| Port registers' mean clock arrival (`clock_arrival_clk_func_*`) | 1.497 ns slow, 0.647 ns fast | within 50 ps of S10's | 1.497 ns slow (+0.4 ps), 0.646 ns fast (-1.0 ps); `axi_clk` 21 to 24 ps earlier | S11 |
+| IR drop at the feed points | 0.137% / 0.130% | at most 1.5% a rail (locked), under both grades | 0.109% VDD, 0.147% VSS at 6.5 ns; 0.101% and 0.136% at 7.0 ns; 0.110% and 0.149% at 200 um (6.5 ns) | S11 |
+| Die area, pins, pin order, macro positions | 1.2's | unchanged (own check) | unchanged: die 2,622,425 um2, 494 pins, 492 in order, 7 macros (scripts/release_floorplan.py) | S11 |
+| Throughput | 1000 per kcycle | 1000 per kcycle (locked goal) | 1000 | S11 |
+| Metal-fix dry run on the 1.3 database | M2: PASS under `[frozen]` | SIGNOFF PASS under `[frozen]` at both grades; 0 cells added, removed, moved or resized | SIGNOFF PASS under both grades, 30 checks each with frozen; 0 cells added, removed, resized or moved, 14 nets rerouted | M3 |
+| Gate-level simulation with SDF | 0 violations at 7.0 ns | 0 violations at 6.5 ns, slow and fast; traces equal to zero delay | 0 of 128,639 checks violated in 16 timed runs (4 cases, slow and fast, and derated at 6.29 ns), every trace equal to zero delay | S11 |
+| ECO stage against sign-off | 3 of 4 tables within 10 ps | 4 of 4 within 10 ps | 4 of 4 within 1.7 ps; the 4 tables from input ports within 2.6 ps | S11 |
+
+signoff/pending has no row. The 1.2 cell-count row went with its target, which
+1.3 replaces, and the IR share is a locked limit, so its 'tool:' row was not
+needed: the sign-off reports `ir_drop_pct` as a figure and now holds the
+share itself.
+
+Open in 1.3:
+
+* three mutants survive both benches in the draw of release 1.2's RTL, which
+  1.3 keeps (runs/bench.rst): the calendar's `sweep_armed` (8) and the
+  acknowledge toggle's clear value (96), which no port shows under the
+  interface, and the `PARAM` decode of metal revision bits 1 and 0 (31),
+  which reads zero at either address at revision 0 and is caught by
+  `+test=revision` on a metal-fix build only, because the mutant check
+  builds the RTL with the design's defines; the second bench counts in
+  coverage and the mutant draw but, as an extra bench, not at a release;
+* the gate-level runs give both clock paths of a check one derate, so the
+  difference between launch and capture under OCV (35 ps of setup at slow,
+  37 ps of hold at fast by the timer) is not simulated, and six AXI output
+  wires (0.3 ps each) stay unannotated;
+* the ECO stage reads output-port paths 50 to 150 ps pessimistic against
+  sign-off, because its timer takes the reference register's early arrival
+  where sign-off takes the late one; these paths have 0.9 ns or more of
+  slack;
+* before routing, the placement estimate read setup -0.88 ns where the
+  routed extraction read +0.24 ns, so the repairs add cells that the ECO
+  stage takes back in part;
+* the IR rise from S9 to S10 is traced to where the timing repair after the
+  clock tree left the raw-line bus repeaters; how the spares changed that
+  repair's course was not isolated by a run;
+* timing is static and gate-level with delays only in the four cases; power
+  has no glitch.
 
 ## Release 1.2
 
@@ -87,7 +170,8 @@ is revision 0; the dry run is not a release.
 | ECO dry run | none | SIGNOFF PASS under `[frozen]`; 0 cells added, removed, moved or resized | SIGNOFF PASS, 30 checks with frozen; 0 cells added, removed, resized or moved, 13 nets rerouted | M2 |
 | Timing-annotated gate-level simulation | none | no timing-check violation, outputs equal to the zero-delay run, slow and fast | 0 of 128,648 checks violated, traces equal, 4 cases at both corners | S10 |
 
-signoff/pending has two rows, both the project's own:
+At release 1.2 signoff/pending had two rows, both the project's own (both
+went in release 1.3):
 
 * `release_1.2:placed_logic_cells`: 52,115 placed logic cells against the
   target of 52,000, after three ECO settings (52,670, 52,669, 52,115). The
@@ -227,18 +311,19 @@ It checks the reference model and its cases, runs the bench with coverage
 and mutants through the sign-off command, synthesizes, places (floorplan,
 grid, scan, placement), checks the placed design against the floorplan and
 scan targets, proves the placed netlist equal to the RTL, and runs the early
-sign-off on the placed DEF. `make signoff` builds every stage to GDS, with
+sign-off on the placed DEF under both grades. `make signoff` builds every stage to GDS, with
 the ECO stage on the routed database before the final stage
 (flow/eco.tcl, edits from `ECO_EDITS`, each kind of edit counted in its
-log), and runs the whole sign-off, then the project's own checks
+log), and runs the whole sign-off under each grade, one after the other,
+then the project's own checks
 (floorplan, scan and placed-design checks on the routed DEF, scan shift
 simulation, reset X simulation, layout figures with the sign-off
 extraction, clock and reset tree reports, the idle power run, the
-gate-level cases with delays, the block's IR share at both pitches) and
-writes the hand-off views. `make size` gives cells by unit, the cells that
+gate-level cases with delays, the release floorplan against release 1.2,
+the IR drop at twice the feed pitch) and writes the hand-off views. `make size` gives cells by unit, the cells that
 the flow added, by kind, and the spares' reach. `make eco-dry-run`, after
 `make signoff`, runs the metal-only fix of revision 0 to 1 and its
-sign-off. Layout stages are redone when the content of their inputs
+sign-off under both grades. Layout stages are redone when the content of their inputs
 changes (netlist, constraints, hooks, their settings, the ECO edits), and
 then only that stage and those after it.
 
@@ -254,7 +339,7 @@ build/layout/views from the final layout and the sign-off extraction:
 | sitges_trp.v, sitges_trp_pg.v | final netlist, without and with supply connections |
 | sitges_trp_slow_1p08V_125C.lib, _typ_1p20V_25C.lib, _fast_1p32V_m40C.lib | timing models, each written with only its corner loaded |
 | slow_1p08V_125C.spef, typ_1p20V_25C.spef, fast_1p32V_m40C.spef | parasitics of the sign-off extraction |
-| sitges_trp_func.sdc, sitges_trp_scan_shift.sdc | constraints of each mode as applied after the clock tree |
+| sitges_trp_func_143.sdc, sitges_trp_func_154.sdc, sitges_trp_scan_shift_143.sdc, sitges_trp_scan_shift_154.sdc | constraints of each mode at each speed grade, as applied after the clock tree |
 | sitges_trp_pins.txt, sitges_trp_pins.csv | pin order: signal pins by edge and along it, supply straps |
 | SHA256SUMS | checksums of the above |
 
