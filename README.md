@@ -93,6 +93,10 @@ useful skew and without an RTL change.
 | Gate-level simulation with SDF | 0 violations at 7.0 ns | 0 violations at 6.5 ns, slow and fast; traces equal to zero delay | 0 of 128,639 checks violated in 16 timed runs (4 cases, slow and fast, and derated at 6.29 ns), every trace equal to zero delay | S11 |
 | ECO stage against sign-off | 3 of 4 tables within 10 ps | 4 of 4 within 10 ps | 4 of 4 within 1.7 ps; the 4 tables from input ports within 2.6 ps | S11 |
 
+CI (`.ci/run`, which calls `make ci`) passed 9 of 9 steps in 4 min 44 s on a
+clean checkout of 7c9f806 (the release commit with its records) with an empty
+home folder.
+
 signoff/pending has no row. The 1.2 cell-count row went with its target, which
 1.3 replaces, and the IR share is a locked limit, so its 'tool:' row was not
 needed: the sign-off reports `ir_drop_pct` as a figure and now holds the
