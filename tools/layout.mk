@@ -208,10 +208,16 @@ $(addprefix layout-views-constraints-,$(VIEWS_CONSTRAINTS)): layout-views-constr
 	  VIEWS_GRADE=$(word 2,$(subst -, ,$*)) VIEWS_ABSTRACT=$(if $(filter func-154,$*),1,0),_$(word 2,$(subst -, ,$*)))
 	test -s $(VIEWS_OUT)/sitges_trp_$(subst -,_,$*).sdc
 
+# The GDS and the extractions carry their build time in the header, so
+# their hand-off copies are written without it and a rebuild of the same
+# layout repeats every checksum. Sign-off keeps the flow's own GDS, and the
+# read-back compares the copies with it and with the extraction.
 layout-views: $(addprefix layout-views-model-,$(VIEWS_CORNERS)) $(addprefix layout-views-constraints-,$(VIEWS_CONSTRAINTS))
 	test -s $(VIEWS_OUT)/sitges_trp.lef
-	cp $(LAYOUT_FINAL)/sitges_trp.gds $(LAYOUT_FINAL)/sitges_trp.def $(VIEWS_OUT)/
-	cp $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_PARASITICS)/$(corner).spef) $(VIEWS_OUT)/
+	cp $(LAYOUT_FINAL)/sitges_trp.def $(VIEWS_OUT)/
+	$(VIEWS_PYTHON) scripts/handoff_gds.py $(LAYOUT_FINAL)/sitges_trp.gds $(VIEWS_OUT)/sitges_trp.gds
+	$(foreach corner,$(VIEWS_CORNERS),python3 scripts/handoff_spef.py \
+	  $(VIEWS_PARASITICS)/$(corner).spef $(VIEWS_OUT)/$(corner).spef &&) true
 	python3 scripts/pin_order.py $(LAYOUT_FINAL)/sitges_trp.def $(VIEWS_OUT)/sitges_trp_pins.txt \
 	    $(VIEWS_OUT)/sitges_trp_pins.csv
 	cd $(VIEWS_OUT) && sha256sum sitges_trp* *.spef > SHA256SUMS

@@ -22,7 +22,7 @@ views_read_session = mkdir -p $(VIEWS_READ_OUT)/logs && \
 	  echo "views read-back: $(2) failed (status $$status), log in $(VIEWS_READ_OUT)/logs/$(2).log"; fi; \
 	exit $$status
 
-.PHONY: layout-views-read layout-views-read-gds layout-views-read-copies layout-views-read-test \
+.PHONY: layout-views-read layout-views-read-gds layout-views-read-xor layout-views-read-copies layout-views-read-test \
 	$(addprefix layout-views-read-constraints-,$(VIEWS_CONSTRAINTS)) \
 	$(addprefix layout-views-read-model-,$(VIEWS_CORNERS)) \
 	$(addprefix layout-views-read-block-,$(VIEWS_CORNERS)) \
@@ -86,14 +86,25 @@ $(addprefix layout-views-read-constraints-,$(VIEWS_CONSTRAINTS)): layout-views-r
 	  VIEWS_REFERENCE=$(abspath $(VIEWS_READ_OUT))/reference_$*.slacks \
 	  VIEWS_TABLE=$(abspath $(VIEWS_READ_OUT))/views_$*.slacks)
 
-# The other copies are byte for byte the files that the sessions above read.
+# The other copies are the files that the sessions above read: the DEF
+# byte for byte, each extraction but for its blank date.
 layout-views-read-copies:
 	cmp $(VIEWS_OUT)/sitges_trp.def $(VIEWS_READ_DEF)
-	$(foreach corner,$(VIEWS_CORNERS),cmp $(VIEWS_OUT)/$(corner).spef $(VIEWS_PARASITICS)/$(corner).spef &&) true
+	$(foreach corner,$(VIEWS_CORNERS),python3 scripts/handoff_spef.py --check \
+	  $(VIEWS_PARASITICS)/$(corner).spef $(VIEWS_OUT)/$(corner).spef &&) true
 	@echo "PASS copies: the DEF and $(words $(VIEWS_CORNERS)) extractions in $(VIEWS_OUT) equal their sources"
 
+# The hand-off GDS against the one that sign-off read, layer by layer
+VIEWS_READ_GDS_SIGNOFF ?= $(LAYOUT_FINAL)/sitges_trp.gds
+VIEWS_XOR_THREADS ?= 4
+layout-views-read-xor:
+	mkdir -p $(VIEWS_READ_OUT)/logs
+	$(VIEWS_PYTHON) scripts/gds_xor.py $(VIEWS_READ_GDS_SIGNOFF) $(VIEWS_READ_GDS) --threads $(VIEWS_XOR_THREADS) \
+	  > $(VIEWS_READ_OUT)/logs/gds_xor.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|ERROR|NOTE)' $(VIEWS_READ_OUT)/logs/gds_xor.log; exit $$status
+
 layout-views-read: $(addprefix layout-views-read-compare-,$(VIEWS_CORNERS)) layout-views-read-gds \
-	$(addprefix layout-views-read-constraints-,$(VIEWS_CONSTRAINTS)) layout-views-read-copies
+	layout-views-read-xor $(addprefix layout-views-read-constraints-,$(VIEWS_CONSTRAINTS)) layout-views-read-copies
 
 layout-views-read-test:
 	scripts/test_views_read.sh $(VIEWS_OUT)
