@@ -36,7 +36,7 @@ Views
 =========================================  ==========================================================
 File                                       Content
 =========================================  ==========================================================
-``sitges_trp.gds``                         final layout, top cell ``sitges_trp``
+``sitges_trp.gds``                         final layout, top cell ``sitges_trp``, without timestamps
 ``sitges_trp.def``                         final layout as DEF
 ``sitges_trp.lef``                         abstract
 ``sitges_trp.v``, ``sitges_trp_pg.v``      final netlist, without and with supply connections
@@ -44,7 +44,8 @@ File                                       Content
 ``sitges_trp_typ_1p20V_25C.lib``           timing model, typical corner
 ``sitges_trp_fast_1p32V_m40C.lib``         timing model, fast corner
 ``sitges_trp_*.checks``                    worst path of each timing group, as each model was written
-``*.spef``                                 parasitics of the sign-off extraction, one per corner
+``*.spef``                                 parasitics of the sign-off extraction, one per corner,
+                                           with a blank ``*DATE``
 ``sitges_trp_func_143.sdc``                constraints of the functional mode at 142.9 MHz, after the
                                            clock tree
 ``sitges_trp_func_154.sdc``                constraints of the functional mode at 153.8 MHz, after the
@@ -66,34 +67,22 @@ files. Their port arcs do not depend on the period (see Ports below).
 Each view is read back once in the tool that would consume it before the
 target passes (see Checks of the views below).
 
-S11 wrote these checksums (``SHA256SUMS`` of its views folder), against
-which a rebuild can be compared::
+The checksums of release 1.3's views are kept in
+signoff/release_1.3_views.sha256, and ``make release-views-check`` compares
+a build's views folder with them. ``make eco-dry-run`` runs that check
+first, because the metal fix patches the released database and must start
+from it.
 
-    c4fbd32d216073c8ce63fd7a78a997acf297b680c7c7781fa6e71de249097b14  sitges_trp.def
-    0193a13cce98d0cc3c64c237d8c6b591dc81847479d1a8081a7184afabc748cb  sitges_trp.gds
-    d8f9f0c79c0980eac33e0b272e8e4954d277813a38057cd74c71b5152efc02ab  sitges_trp.lef
-    8438482afe6913a7bab386435dd12b6245c7f42897806149059e6f4259c94ce3  sitges_trp.v
-    a711db661efc115b0320e072da9afc242b1718f7b2a5b1e940d02e77fd64f4df  sitges_trp_fast_1p32V_m40C.checks
-    ed45dacac78278e9681d8fb647330bdadd23959e6ce18934714370e378f05d1d  sitges_trp_fast_1p32V_m40C.lib
-    68c2fd78b1a2a60c2e7cea38d5e7318de7a26b50eda9a0ad0faf4504307c47b8  sitges_trp_func_143.sdc
-    b9825f6153ef5e35663ac71d61eeafd1a8d8179d515ce8808f697a6c26abe73b  sitges_trp_func_154.sdc
-    eb901ca896e31180de068e5c52d775150955db5e90bd0aec61d731bae7ebb10f  sitges_trp_pg.v
-    62dcae213ca6d92c6b0c424d886213bebd07a59f54d1f29e04988f7a143bb1cb  sitges_trp_pins.csv
-    80fa7f6c8197e706719bad8e7aea0721793caeefff4b8c89454017de07a097cb  sitges_trp_pins.txt
-    918f58ac63926ed89c373ff85f5729988c342dab2323def4af354a596f2b1a9a  sitges_trp_scan_shift_143.sdc
-    918f58ac63926ed89c373ff85f5729988c342dab2323def4af354a596f2b1a9a  sitges_trp_scan_shift_154.sdc
-    bad3928a31c6e9a1d0a9e81dd0321b16aa74f9ea64e33f7093c3e92b38830044  sitges_trp_slow_1p08V_125C.checks
-    10d3e9e448602124fa377c1c23352187e229b1d0903e25dcbcbc0ec3594e32f0  sitges_trp_slow_1p08V_125C.lib
-    7c1e35db730d7db165978c14982e79e0c4bf7dbf3ac0ba8189fd2915b1e197ec  sitges_trp_typ_1p20V_25C.checks
-    52cbc232343c0d4b01f376d6db6417dc32bc5d71988c1ddee882dc4da589d712  sitges_trp_typ_1p20V_25C.lib
-    20b8b63591c3ed9ebb0ab0b9ceb605d84612a3af33477c79cf21a6976497a600  fast_1p32V_m40C.spef
-    b07050097b7a83d21dee2fd5c8a22fd8365a1ad8347ee123435f9e066cd6583e  slow_1p08V_125C.spef
-    6b2146a0ae651e1edc28f7272221d0563129c3d7ddc98f78a3cb5f8fef3876dd  typ_1p20V_25C.spef
-
-Note that the GDS header and the ``*DATE`` line of each extraction hold the
-time of the build, so a rebuild's GDS and extractions differ from these
-checksums even when the layout is the same. Compare those four by content
-(KLayout's layout comparison, and the extractions without their date line).
+S11 wrote its GDS and its extractions with the build time in their headers
+(the date fields of the GDS library and of every structure, and the
+``*DATE`` line), so a rebuild of the same layout could not repeat those four
+checksums. ``make views`` now writes the hand-off GDS again through
+KLayout's writer with its timestamps off, which leaves zeros in every date
+field, and copies each extraction with ``*DATE ""``. The list holds the
+values of S11's layout written this way, each beside the checksum that S11
+recorded, and S11's own checksums for the other 16 views. Sign-off still
+reads the GDS that the layout flow wrote. The hand-off copy must equal it
+layer by layer, which the read-back checks (see Checks of the views below).
 
 Clocks
 ======
@@ -431,11 +420,19 @@ Checks of the views
   +0.241 ns at 153.8 MHz with hold +0.243 ns, and scan_shift setup
   +27.023 ns with hold +0.243 ns, all at the slow corner);
 * the GDS in KLayout: one top cell, the die outline, every expected layer,
-  nothing on TopMetal2.
+  nothing on TopMetal2;
+* the GDS against the one that sign-off read, by an XOR of every layer in
+  KLayout, each of which must be empty, and a comparison of every label (33
+  layers and 2,713,243 labels on S11's layout);
+* each extraction against the sign-off's own, line by line, the date line
+  apart.
 
 A test script sees each comparison fail once on a bad view (18 cases in
 S11), among them the slow model compared at the fast corner and the
-153.8 MHz functional constraints with a 7.0 ns ``clk``.
+153.8 MHz functional constraints with a 7.0 ns ``clk``. The XOR and the
+extraction copies are tested on small layouts and extractions of their own
+(``make script-tests``), where a wire moved by 5 nm, a shape moved in a cell
+that is placed twice, a missing or extra layer and a moved label each fail.
 
 What was not checked
 ====================

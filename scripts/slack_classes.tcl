@@ -83,6 +83,10 @@ puts "CLASS_INPUT grade=[setting TRP_GRADE 154] corner=$corner check=$check spef
 # (launched by a macro), SRAM write (captured by a macro), match loop (from
 # and to the match unit's registers), fit (captured in the fit pipeline),
 # window (captured in the window or its cost units), then other.
+proc is_flop {cell} {
+    return [expr {[$cell find_pin CLK] ne "NULL" && [$cell find_pin Q] ne "NULL"}]
+}
+
 proc cell_name {pin} {
     set cell [$pin instance]
     if {$cell eq "" || $cell eq "NULL"} {
@@ -141,29 +145,33 @@ foreach class $classes {
     set failing($class) 0
 }
 
+proc count_path {class slack} {
+    if {$::worst($class) eq "" || $slack < $::worst($class)} {
+        set ::worst($class) $slack
+    }
+    if {$slack < 0} {
+        set ::total($class) [expr {$::total($class) + $slack}]
+        incr ::failing($class)
+    }
+}
+
 # Every endpoint's worst path; the failing ones add to the class figures
 set paths [find_timing_paths -path_delay $delay -group_path_count 200000 -endpoint_path_count 1 -sort_by_slack]
 if {![llength $paths]} {
     fail "no timed path"
 }
+set endpoint_count [llength $paths]
 foreach path $paths {
-    set slack [get_property $path slack]
     set class [path_class $path]
-    if {$worst($class) eq "" || $slack < $worst($class)} {
-        set worst($class) $slack
+    if {$class ne "match_loop"} {
+        count_path $class [get_property $path slack]
     }
-    if {$slack < 0} {
-        set total($class) [expr {$total($class) + $slack}]
-        incr failing($class)
-    }
-}
-puts "CLASS_ENDPOINTS [llength $paths]"
-foreach class $classes {
-    set value [expr {$worst($class) eq "" ? "none" : [format %.3f $worst($class)]}]
-    puts [format "CLASS %-12s worst %8s  total %9.3f  failing %5d" $class $value $total($class) $failing($class)]
 }
 
 # Worst paths with their cells and wires
+#
+# Each search frees the paths of the one before, so the worst paths are
+# written before the loop's own search below.
 if {$report_file ne ""} {
     set worst_paths [lrange $paths 0 [expr {$worst_count - 1}]]
     set stream [open $report_file w]
@@ -176,4 +184,39 @@ if {$report_file ne ""} {
     close $stream
     report_checks -path_delay $delay -group_path_count $worst_count -endpoint_path_count 1 -sort_by_slack \
         -fields {slew cap input_pins fanout} -digits 3 >> $report_file
+}
+unset paths
+
+# Match loop
+#
+# The loop row takes every path from and to the match unit's registers, the
+# selection of the layout measure's loop figure, and each loop endpoint's
+# worst such path. An endpoint whose worst path comes from outside the loop
+# (the window's head into the match fields, say) would otherwise leave the
+# loop row, so it is counted there and under the class of its worst path.
+set loop_registers [lmap cell [get_cells -quiet u_match.*] {expr {[is_flop $cell] ? $cell : [continue]}}]
+if {![llength $loop_registers]} {
+    fail "no registers named u_match.*"
+}
+set loop_paths [find_timing_paths -path_delay $delay -from $loop_registers -to $loop_registers \
+    -group_path_count 200000 -endpoint_path_count 1 -sort_by_slack]
+if {![llength $loop_paths]} {
+    fail "no timed path from and to the match registers"
+}
+foreach path $loop_paths {
+    count_path match_loop [get_property $path slack]
+}
+set loop_worst [lindex $loop_paths 0]
+
+puts "CLASS_ENDPOINTS $endpoint_count"
+puts "CLASS_LOOP_REGISTERS [llength $loop_registers] endpoints [llength $loop_paths]"
+puts [format "CLASS_LOOP_WORST %.3f %s -> %s" [get_property $loop_worst slack] \
+    [get_full_name [get_property $loop_worst startpoint]] [get_full_name [get_property $loop_worst endpoint]]]
+foreach class $classes {
+    if {$worst($class) eq ""} {
+        set value none
+    } else {
+        set value [format %.3f $worst($class)]
+    }
+    puts [format "CLASS %-12s worst %8s  total %9.3f  failing %5d" $class $value $total($class) $failing($class)]
 }

@@ -326,7 +326,9 @@ extraction, clock and reset tree reports, the idle power run, the
 gate-level cases with delays, the release floorplan against release 1.2,
 the IR drop at twice the feed pitch) and writes the hand-off views. `make size` gives cells by unit, the cells that
 the flow added, by kind, and the spares' reach. `make eco-dry-run`, after
-`make signoff`, runs the metal-only fix of revision 0 to 1 and its
+`make signoff`, checks that the hand-off views equal release 1.3's
+(`make release-views-check`, against signoff/release_1.3_views.sha256),
+then runs the metal-only fix of revision 0 to 1 and its
 sign-off under both grades. Layout stages are redone when the content of their inputs
 changes (netlist, constraints, hooks, their settings, the ECO edits), and
 then only that stage and those after it.
@@ -338,11 +340,11 @@ build/layout/views from the final layout and the sign-off extraction:
 
 | File | Content |
 |---|---|
-| sitges_trp.gds, sitges_trp.def | final layout |
+| sitges_trp.gds, sitges_trp.def | final layout; the GDS written again without timestamps |
 | sitges_trp.lef | abstract: signal pins on Metal2 and Metal3, supply pins on TopMetal1, Metal1 to TopMetal1 blocked over the die (TopMetal2 is free) |
 | sitges_trp.v, sitges_trp_pg.v | final netlist, without and with supply connections |
 | sitges_trp_slow_1p08V_125C.lib, _typ_1p20V_25C.lib, _fast_1p32V_m40C.lib | timing models, each written with only its corner loaded |
-| slow_1p08V_125C.spef, typ_1p20V_25C.spef, fast_1p32V_m40C.spef | parasitics of the sign-off extraction |
+| slow_1p08V_125C.spef, typ_1p20V_25C.spef, fast_1p32V_m40C.spef | parasitics of the sign-off extraction, with a blank `*DATE` |
 | sitges_trp_func_143.sdc, sitges_trp_func_154.sdc, sitges_trp_scan_shift_143.sdc, sitges_trp_scan_shift_154.sdc | constraints of each mode at each speed grade, as applied after the clock tree |
 | sitges_trp_pins.txt, sitges_trp_pins.csv | pin order: signal pins by edge and along it, supply straps |
 | SHA256SUMS | checksums of the above |
@@ -351,9 +353,11 @@ The timing models leave out the input drivers of the constraints, since a
 model would count a driving cell into every arc. `make views` then reads
 each view back in a fresh session: the abstract and each model in a
 chip-level timing session against the routed block at that corner, each
-mode's constraints with the hand-off netlist, and the GDS in KLayout; a test
-sees each comparison fail on a bad view. The chip team's notes are in
-[doc/integration.rst](doc/integration.rst).
+mode's constraints with the hand-off netlist, and the GDS in KLayout, where
+each layer's XOR against the GDS that sign-off read must be empty; a test
+sees each comparison fail on a bad view. Without the build time in the GDS
+and the extractions, a rebuild of the same layout repeats every checksum.
+The chip team's notes are in [doc/integration.rst](doc/integration.rst).
 
 Needed on the machine: the sign-off command `signoff`, the IHP SG13G2 PDK
 (`PDK_ROOT`), OpenROAD-flow-scripts (`FLOW_HOME`), OpenROAD, Verilator,
