@@ -1064,6 +1064,19 @@ cells (2.73% of the 51,966 that the reach script counts, ties apart), and
 the worst distance from a logic cell to a spare of one kind is 134.9 um (the
 NOR2). Run S10 (release 1.2) had 130 groups and 131.9 um.
 
+A spare that a metal fix uses becomes a logic cell and keeps its name. The
+fix's list of used spares (``eco/rev1/spares.csv`` for revision 1, one row for
+each instance with the gate it builds and its RTL register) is the only record
+of which spares are used. ``make size``, the reach script and the chain checks
+(the floorplan check and the scan shift simulation) read it with
+``--used-spares``. Each of them fails when a spare is wired into the logic but
+is not listed, or is listed but still tied, and without a list every spare
+must be free. The reach is then measured from every logic cell, the used
+spares included, to the nearest free spare of each kind. A used spare flop
+may join a chain through a multiplexer on its D pin that scan_en selects,
+while a free one never may. A used spare flop outside the chains is named in
+a warning, because its register is lost to the scan test.
+
 Metal revision
 --------------
 

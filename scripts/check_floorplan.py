@@ -8,6 +8,8 @@ import os
 import re
 import sys
 
+from spare_use import SpareError, SpareUse, TIE_MASTER, is_spare
+
 SITE_GRID_UM = 0.005
 SIGNAL_LAYERS = ("Metal2", "Metal3", "Metal4", "Metal5")
 
@@ -42,6 +44,7 @@ EDGE_NAME = {vector: name for name, vector in EDGE.items()}
 class Report:
     def __init__(self):
         self.failures = 0
+        self.warnings = 0
 
     def check(self, ok, what, detail=""):
         print(f"{'PASS' if ok else 'FAIL'}  {what}{': ' + detail if detail else ''}")
@@ -51,6 +54,10 @@ class Report:
 
     def note(self, text):
         print(f"      {text}")
+
+    def warn(self, what, detail=""):
+        print(f"WARN  {what}{': ' + detail if detail else ''}")
+        self.warnings += 1
 
 
 # Make variables of the design config
@@ -289,6 +296,25 @@ class Netlist:
 
     def input_net(self, inst, pin):
         return self.net_of_pin.get((inst, pin))
+
+    def scan_select(self, inst):
+        """Data pin that a multiplexer passes while scan_en is high, or None."""
+        net = self.input_net(inst, "S")
+        inverted = False
+        for _ in range(16):
+            driver = self.driver(net) if net else None
+            if driver is None:
+                return None
+            source, pin = driver
+            if source == "PIN":
+                return ("A0" if inverted else "A1") if pin == "scan_en" else None
+            if not self.is_buffer(source):
+                return None
+            inverted ^= self.design["components"][source]["master"].startswith("sg13g2_inv")
+            inputs = [name for name in self.signal_pins(source)
+                      if self.master(source)["pins"][name]["direction"] == "INPUT"]
+            net = self.input_net(source, inputs[0])
+        return None
 
     def clock_port(self, net):
         for _ in range(64):
@@ -620,7 +646,21 @@ def first_stage(netlist, inst, clock, clock_of, async_ports):
     return not [net for net in frontier if net] and sources > 0
 
 
-def check_scan(report, config, design, netlist):
+def spare_use(design, list_path):
+    tie_nets = {net for net, connections in design["nets"].items()
+                if any(inst != "PIN" and TIE_MASTER.match(design["components"].get(inst, {}).get("master", ""))
+                       for inst, _ in connections)}
+    pins = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if is_spare(inst):
+                pins.setdefault(inst, {})[pin] = net
+    spares = {name: (component["master"], pins.get(name, {})) for name, component in design["components"].items()
+              if is_spare(name)}
+    return SpareUse(spares, tie_nets, list_path)
+
+
+def check_scan(report, config, design, netlist, spares):
     clocks = config["SCAN_CLOCKS"].split()
     report.check(len(clocks) == 8 and clocks[7] == "axi_clk" and set(clocks[:7]) == {"clk"},
                  "config: 8 chains, 0 to 6 on clk, 7 on axi_clk", " ".join(clocks))
@@ -630,6 +670,10 @@ def check_scan(report, config, design, netlist):
     for flop in flops:
         clock_of[flop] = netlist.clock_port(netlist.input_net(flop, "CLK"))
     async_ports = asynchronous_ports(netlist)
+
+    # A flop without a scan input joins a chain through a multiplexer on its
+    # D pin that scan_en switches to the chain.
+    path_cells = set()
 
     def scan_loads(net):
         found = []
@@ -644,6 +688,13 @@ def check_scan(report, config, design, netlist):
                         found.append((inst, pin))
                     elif netlist.is_buffer(inst):
                         following.append(netlist.output_net(inst))
+                    elif pin in ("A0", "A1") and "S" in netlist.master(inst)["pins"] \
+                            and netlist.scan_select(inst) == pin:
+                        muxed = [(flop, load) for flop, load in netlist.loads(netlist.output_net(inst))
+                                 if flop != "PIN" and load == "D" and "CLK" in netlist.master(flop)["pins"]]
+                        found += muxed
+                        if muxed:
+                            path_cells.add(inst)
             frontier = [n for n in following if n]
         return found
 
@@ -673,6 +724,8 @@ def check_scan(report, config, design, netlist):
                 break
             seen.add(flop)
             chain.append(flop)
+            if flop not in clock_of:
+                clock_of[flop] = netlist.clock_port(netlist.input_net(flop, "CLK"))
             net = netlist.input_net(flop, "Q")
         if not report.check(ended, f"chain {index} runs from scan_in[{index}] to {end}", problem):
             continue
@@ -690,6 +743,25 @@ def check_scan(report, config, design, netlist):
     if len(clk_lengths) == 7:
         report.check(max(clk_lengths) - min(clk_lengths) <= max(2, 0.02 * max(clk_lengths)),
                      "clk chains balanced", f"{min(clk_lengths)} to {max(clk_lengths)} flops")
+
+    # Spares in the chains
+    # A used spare flop may stand in a chain and a free spare never may. A
+    # used spare flop out of every chain is no fault of the layout, but its
+    # register is lost to the scan test, so each one is named.
+    for error in spares.errors:
+        report.check(False, "used-spare list agrees with the layout", error)
+    if not spares.errors:
+        report.check(True, "used-spare list agrees with the layout",
+                     f"{len(spares.used)} used, {len(spares.free)} free ({spares.source()})")
+    free_in_chains = sorted(name for name in seen | path_cells if name in spares.free)
+    report.check(not free_in_chains, "no free spare in a chain",
+                 f"{len(free_in_chains)}, such as {free_in_chains[0]}" if free_in_chains else "")
+    used_flops = sorted(name for name in spares.used if "CLK" in netlist.master(name)["pins"])
+    chained = [name for name in used_flops if name in seen]
+    report.note(f"used spare flops: {len(used_flops)}, {len(chained)} of them in a chain")
+    for name in used_flops:
+        if name not in seen:
+            report.warn(f"{name} is not in a chain", f"used spare flop {spares.describe(name)}")
 
 
 def check_layers(report, config, design):
@@ -713,6 +785,9 @@ def main():
     parser.add_argument("config", help="flow/config.mk")
     parser.add_argument("netlist", help="synthesized netlist")
     parser.add_argument("--lef", action="append", default=[], help="extra LEF (default: platform and SRAM LEFs)")
+    parser.add_argument("--used-spares", metavar="FILE",
+                        help="used-spare list (instance,function,register); without it every spare must be free")
+    parser.add_argument("--only", choices=("scan",), help="run only this group of checks")
     args = parser.parse_args()
 
     report = Report()
@@ -727,15 +802,22 @@ def main():
         read_lef(lef, macros)
     design = read_def(args.def_file)
     netlist = Netlist(design, macros)
+    try:
+        spares = spare_use(design, args.used_spares)
+    except SpareError as error:
+        report.check(False, "used-spare list read", str(error))
+        return 1
 
-    core = check_outline(report, config, design, macros, read_netlist_cells(args.netlist))
-    boxes = check_macros(report, config, design, macros, core, netlist)
-    check_keepouts(report, config, design, macros, boxes, netlist)
-    check_pins(report, config, design, boxes)
-    check_scan(report, config, design, netlist)
-    check_layers(report, config, design)
+    if args.only != "scan":
+        core = check_outline(report, config, design, macros, read_netlist_cells(args.netlist))
+        boxes = check_macros(report, config, design, macros, core, netlist)
+        check_keepouts(report, config, design, macros, boxes, netlist)
+        check_pins(report, config, design, boxes)
+    check_scan(report, config, design, netlist, spares)
+    if args.only != "scan":
+        check_layers(report, config, design)
 
-    print(f"{'FAILED' if report.failures else 'PASSED'}: {report.failures} failure(s)")
+    print(f"{'FAILED' if report.failures else 'PASSED'}: {report.failures} failure(s), {report.warnings} warning(s)")
     return 1 if report.failures else 0
 
 

@@ -7,10 +7,13 @@ import re
 import sys
 from collections import Counter, defaultdict
 
+from spare_use import SpareError, SpareUse
+
 # Kinds of added cells by instance name, as the flow and the repairs name them.
 # Ties (by the pins that they drive), antenna diodes and latches are taken out
-# first, and what no rule names is Other. Spare cells are no logic: they are
-# counted apart, like fill, and the placed logic cells leave them out.
+# first, and what no rule names is Other. Free spare cells are no logic: they
+# are counted apart, like fill. Spares that the used-spare list names are logic
+# cells, added by the fix.
 NAMED_KINDS = [
     ("sram_hold", "Hold delay cells at SRAM inputs", ("sram_hold",)),
     ("hold", "Other hold cells", ("hold",)),
@@ -24,7 +27,8 @@ NAMED_KINDS = [
     ("scan_ports", "Scan and test port buffers", ("port_buffer", "scan_out_buffer")),
 ]
 MASTER_KINDS = [
-    ("tie_spare", "Ties at spare cells"),
+    ("spare_used", "Spare cells used as logic"),
+    ("tie_spare", "Ties at free spare cells"),
     ("tie_sram", "Ties at SRAM pins"),
     ("tie_reset", "Ties at flop reset pins"),
     ("tie_data", "Ties at flop data pins"),
@@ -156,7 +160,21 @@ def read_netlist(path):
     return cells
 
 
-def tie_kinds(components, nets):
+def spare_use(components, nets, list_path):
+    tie_nets = set()
+    pins = defaultdict(dict)
+    for index, net in enumerate(nets):
+        if any(TIE_MASTER.match(components.get(cell, "")) for cell, _ in net):
+            tie_nets.add(index)
+        for cell, pin in net:
+            if cell.startswith(SPARE_PREFIX):
+                pins[cell][pin] = index
+    spares = {name: (master, pins.get(name, {})) for name, master in components.items()
+              if name.startswith(SPARE_PREFIX)}
+    return SpareUse(spares, tie_nets, list_path)
+
+
+def tie_kinds(components, nets, free_spares):
     """Kind of each tie cell, by the pins that it drives."""
     loads = defaultdict(list)
     for pins in nets:
@@ -168,7 +186,7 @@ def tie_kinds(components, nets):
         if not TIE_MASTER.match(master):
             continue
         driven = loads.get(cell, [])
-        if driven and all(load.startswith(SPARE_PREFIX) for load, _ in driven):
+        if driven and all(load in free_spares for load, _ in driven):
             kinds[cell] = "tie_spare"
         elif driven and all(MACRO_MASTER.match(components.get(load, "")) for load, _ in driven):
             kinds[cell] = "tie_sram"
@@ -185,7 +203,9 @@ def has_prefix(name, prefixes):
     return any(re.match(re.escape(prefix) + r"(_|\d|$)", name) for prefix in prefixes)
 
 
-def kind_of(name, master, ties):
+def kind_of(name, master, ties, used_spares):
+    if name in used_spares:
+        return "spare_used"
     if name in ties:
         return ties[name]
     if ANTENNA_MASTER.match(master) or has_prefix(name, ("ANTENNA",)):
@@ -216,6 +236,8 @@ def main():
     parser.add_argument("--netlist", default="build/synth/sitges_trp.v")
     parser.add_argument("--lef", action="append", default=None,
                         help="cell LEF for the areas (repeat); the platform's cells and the SRAM by default")
+    parser.add_argument("--used-spares", metavar="FILE",
+                        help="used-spare list (instance,function,register); without it every spare must be free")
     parser.add_argument("--examples", type=int, default=5)
     args = parser.parse_args()
     lefs = args.lef or [f"{flow_home}/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
@@ -225,24 +247,25 @@ def main():
         sizes = read_lef_sizes(lefs)
         synthesized = read_netlist(args.netlist)
         components, nets = read_def(args.def_file)
+        spares = spare_use(components, nets, args.used_spares)
         for master in set(components.values()) | set(synthesized.values()):
             if master not in sizes:
                 raise FlowCellError(f"cell {master} has no size in the LEF files")
-    except (OSError, FlowCellError) as error:
+    except (OSError, FlowCellError, SpareError) as error:
         print(f"flow_cells: {error}", file=sys.stderr)
         return 1
 
-    # Excluded cells, spares and macros
+    # Excluded cells, free spares and macros
     excluded = Counter()
     excluded_area = Counter()
-    spares = Counter()
-    spare_area = 0.0
+    free_spares = 0
+    free_area = 0.0
     placed = {}
     macros = 0
     for name, master in components.items():
-        if name.startswith(SPARE_PREFIX):
-            spares[master] += 1
-            spare_area += sizes[master]
+        if name in spares.free:
+            free_spares += 1
+            free_area += sizes[master]
             continue
         for key, pattern in EXCLUDED:
             if pattern.search(master) or (key == "tap" and name.startswith("TAP_")):
@@ -258,14 +281,14 @@ def main():
     synthesized_macros = len(synthesized) - len(standard)
 
     # Added and removed cells
-    ties = tie_kinds(components, nets)
+    ties = tie_kinds(components, nets, spares.free)
     added = Counter()
     added_area = Counter()
     examples = defaultdict(list)
     for name, master in placed.items():
         if name in standard:
             continue
-        key = kind_of(name, master, ties)
+        key = kind_of(name, master, ties, spares.used)
         added[key] += 1
         added_area[key] += sizes[master]
         if len(examples[key]) < args.examples:
@@ -303,13 +326,20 @@ def main():
     print()
     for key, _ in EXCLUDED:
         print(f"{'Excluded ' + key:<38} {excluded[key]:>7} {excluded_area[key]:>11.1f}")
-    print(f"{'Spare cells (' + SPARE_PREFIX + '*)':<38} {sum(spares.values()):>7} {spare_area:>11.1f}")
-    for master, count in sorted(spares.items()):
-        print(f"{'  ' + master:<38} {count:>7}")
+    print(f"{'Free spare cells (' + SPARE_PREFIX + '*)':<38} {free_spares:>7} {free_area:>11.1f}")
     print(f"{'SRAM macros':<38} {macros:>7}")
+    print()
+
+    # Spares by kind, after the used-spare list
+    print(f"Spares by kind ({spares.source()})")
+    print(f"{'Master':<38} {'Free':>7} {'Used':>7}")
+    counts = spares.by_master()
+    for master, (free, used) in sorted(counts.items()):
+        print(f"{'  ' + master:<38} {free:>7} {used:>7}")
+    print(f"{'Spares':<38} {sum(f for f, _ in counts.values()):>7} {sum(u for _, u in counts.values()):>7}")
 
     # Balance against the DEF's own count
-    declared_standard = len(components) - sum(excluded.values()) - sum(spares.values()) - macros
+    declared_standard = len(components) - sum(excluded.values()) - free_spares - macros
     expected = len(standard) + added_total - removed_total
     synthesized_area = sum(sizes[master] for master in standard.values())
     placed_area = sum(sizes[master] for master in placed.values())
@@ -317,11 +347,15 @@ def main():
     print()
     print(f"balance: {len(standard)} synthesized + {added_total} added - {removed_total} removed = "
           f"{expected}, placed {declared_standard}")
-    print(f"placed logic cells {declared_standard}, spares {sum(spares.values())} apart")
+    print(f"placed logic cells {declared_standard} with {len(spares.used)} used spares, "
+          f"{free_spares} free spares apart")
     print(f"area: {synthesized_area:.1f} synthesized + {sum(added_area.values()):.1f} added - "
           f"{sum(removed_area.values()):.1f} removed {resized_area:+.1f} resized = {expected_area:.1f} um2, "
           f"placed {placed_area:.1f} um2")
     failed = False
+    for error in spares.errors:
+        print(f"flow_cells: {error}", file=sys.stderr)
+        failed = True
     if expected != declared_standard or len(placed) != declared_standard:
         print("flow_cells: the cell counts do not balance", file=sys.stderr)
         failed = True

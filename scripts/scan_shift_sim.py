@@ -10,6 +10,8 @@ import shutil
 import subprocess
 import sys
 
+from spare_use import SpareError, SpareUse, TIE_MASTER, is_spare
+
 TOP = "sitges_trp"
 CHAIN_COUNT = 8
 PERIOD_NS = 40.0
@@ -23,6 +25,8 @@ PASS_CELLS = (
     (re.compile(r"^sg13g2_inv_\d+$"), "A", "Y", True),
 )
 FLOP_OUTPUTS = {"Q": False, "Q_N": True}
+MUX_CELL = re.compile(r"^sg13g2_mux2_\d+$")
+CONSTANT = re.compile(r"^\d*'[bB][01]$")
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d*'[bBoOdDhH][0-9a-fA-FxXzZ_]+|\d+|\S")
 
@@ -168,7 +172,29 @@ def is_scan_flop(cell, pins):
     return "SCD" in pins and ("Q" in pins or "Q_N" in pins)
 
 
-def scan_source(nets, instances, net):
+def scan_input(nets, instances, name):
+    """Net of a flop's scan path: its SCD pin, or the data pin of a multiplexer
+    on its D pin that scan_en selects. None for a flop outside the scan."""
+    cell, pins = instances[name]
+    if is_scan_flop(cell, pins):
+        return pins["SCD"][0]
+    if "CLK" not in pins or "D" not in pins or not ("Q" in pins or "Q_N" in pins):
+        return None
+    driver = nets.drivers.get(nets.find(pins["D"][0]))
+    if driver is None:
+        return None
+    mux, _ = driver
+    mux_cell, mux_pins = instances[mux]
+    if not MUX_CELL.match(mux_cell) or "S" not in mux_pins:
+        return None
+    select, inverted = scan_source(nets, instances, mux_pins["S"][0], set())
+    if select != ("port", "scan_en"):
+        return None
+    chosen = mux_pins.get("A0" if inverted else "A1")
+    return chosen[0] if chosen else None
+
+
+def scan_source(nets, instances, net, scan_flops):
     """Walk back from a net through buffers to a flop output or a port."""
     inverted = False
     for _ in range(64):
@@ -178,7 +204,7 @@ def scan_source(nets, instances, net):
             return ("port", net), inverted
         name, pin = driver
         cell, pins = instances[name]
-        if pin in FLOP_OUTPUTS and is_scan_flop(cell, pins):
+        if pin in FLOP_OUTPUTS and name in scan_flops:
             return ("flop", name), inverted ^ FLOP_OUTPUTS[pin]
         through = pass_cell(cell)
         if through is None or pin != through[1]:
@@ -189,18 +215,22 @@ def scan_source(nets, instances, net):
 
 
 def trace_chains(ports, instances, aliases):
-    """Follow each chain from scan_in[i] through the SCD pins to scan_out[i]."""
+    """Follow each chain from scan_in[i] through the scan inputs to scan_out[i]."""
     nets = Nets(instances, aliases)
+    inputs = {}
+    for name in instances:
+        net = scan_input(nets, instances, name)
+        if net is not None:
+            inputs[name] = net
     successors = {}
-    for name, (cell, pins) in instances.items():
-        if is_scan_flop(cell, pins):
-            source, inverted = scan_source(nets, instances, pins["SCD"][0])
-            successors.setdefault(source, []).append((name, inverted))
+    for name, net in inputs.items():
+        source, inverted = scan_source(nets, instances, net, inputs)
+        successors.setdefault(source, []).append((name, inverted))
 
     chains = {}
     for index in range(CHAIN_COUNT):
         errors = []
-        out_source, out_inverted = scan_source(nets, instances, f"scan_out[{index}]")
+        out_source, out_inverted = scan_source(nets, instances, f"scan_out[{index}]", inputs)
         flops = []
         inverted = False
         current = ("port", nets.find(f"scan_in[{index}]"))
@@ -218,6 +248,21 @@ def trace_chains(ports, instances, aliases):
             current = ("flop", name)
         chains[index] = {"flops": flops, "inverted": inverted ^ out_inverted, "errors": errors}
     return chains
+
+
+def spare_use(instances, aliases, list_path):
+    nets = Nets(instances, aliases)
+    tie_nets = set()
+    for name, (cell, pins) in instances.items():
+        if TIE_MASTER.match(cell):
+            tie_nets.update(nets.find(bits[0]) for bits in pins.values() if len(bits) == 1)
+    spares = {}
+    for name, (cell, pins) in instances.items():
+        if is_spare(name):
+            connected = {pin: nets.find(bits[0]) for pin, bits in pins.items() if len(bits) == 1}
+            spares[name] = (cell, connected)
+            tie_nets.update(net for net in connected.values() if CONSTANT.match(net))
+    return SpareUse(spares, tie_nets, list_path)
 
 
 # Bench
@@ -328,6 +373,8 @@ def main():
     parser.add_argument("--work", default="build/scan_shift", help="build folder of the bench")
     parser.add_argument("--margin", type=int, default=128, help="shifts beyond the longest chain")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--used-spares", metavar="FILE",
+                        help="used-spare list (instance,function,register); without it every spare must be free")
     args = parser.parse_args()
 
     failures = []
@@ -364,6 +411,29 @@ def main():
         order = next((i for i, (a, b) in enumerate(zip(listed, chain["flops"])) if a != b), None)
         check(order is None, f"chain {index} order", "" if order is None else
               f"flop {order} is {chain['flops'][order]} in the netlist, {listed[order]} in the report")
+
+    # Spares in the chains
+    # A used spare flop may stand in a chain and a free spare never may. A
+    # used spare flop out of every chain is named, as its register is lost
+    # to the scan test.
+    try:
+        spares = spare_use(instances, aliases, args.used_spares)
+    except SpareError as error:
+        raise Failure(str(error))
+    for error in spares.errors:
+        check(False, "used-spare list agrees with the netlist", error)
+    if not spares.errors:
+        check(True, "used-spare list agrees with the netlist",
+              f"{len(spares.used)} used, {len(spares.free)} free ({spares.source()})")
+    chained = {name: index for index, chain in traced.items() for name in chain["flops"]}
+    free_in_chains = sorted(name for name in chained if name in spares.free)
+    check(not free_in_chains, "no free spare in a chain",
+          ", ".join(f"{name} in chain {chained[name]}" for name in free_in_chains))
+    used_flops = sorted(name for name in spares.used if "CLK" in instances[name][1])
+    print(f"      used spare flops: {len(used_flops)}, {sum(name in chained for name in used_flops)} of them in a chain")
+    for name in used_flops:
+        if name not in chained:
+            print(f"WARN  {name} is not in a chain: used spare flop {spares.describe(name)}")
 
     # Stimulus and bench
     work = os.path.abspath(args.work)

@@ -1,6 +1,7 @@
 #!/bin/sh
-# The added-cell count must balance on a small layout and be refused for an
-# unparsable component, a wrong component count or a missing netlist.
+# The added-cell count must balance on a small layout, count the used spares
+# as logic after the list, and be refused for a list that disagrees with the
+# layout, an unparsable component, a wrong component count or a missing netlist.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -12,7 +13,7 @@ failed=0
 
 run_count() {
     status=0
-    python3 scripts/flow_cells.py --def "$1" --netlist "$2" > "$work/out.txt" 2> "$work/err.txt" || status=$?
+    python3 scripts/flow_cells.py --def "$@" > "$work/out.txt" 2> "$work/err.txt" || status=$?
 }
 
 expect_pass() {
@@ -39,7 +40,7 @@ expect_fail() {
 }
 
 # Good layout: every kind of the case found, and the count balances
-run_count "$cases/flow_cells_good.def" "$cases/flow_cells_netlist.v"
+run_count "$cases/flow_cells_good.def" --netlist "$cases/flow_cells_netlist.v"
 expect_pass '^balance: 4 synthesized + 6 added - 1 removed = 9, placed 9$' "the small layout balances"
 for row in 'Hold delay cells at SRAM inputs *1 ' 'Other hold cells *1 ' 'Ties at SRAM pins *1 ' \
     'Ties at flop reset pins *1 ' '^other: spare9 (sg13g2_buf_1)$' 'Resized in place *2 '; do
@@ -54,24 +55,48 @@ sed -e 's/^COMPONENTS 11 ;$/COMPONENTS 14 ;/' -e 's/^NETS 3 ;$/NETS 4 ;/' \
 END COMPONENTS/' \
     -e 's/^END NETS$/    - tie_spare_g000 ( tie_spare_g000 L_LO ) ( spare_g000_nand2_0 A ) ( spare_g000_flop_0 CLK ) ;\
 END NETS/' "$cases/flow_cells_good.def" > "$work/spares.def"
-run_count "$work/spares.def" "$cases/flow_cells_netlist.v"
+run_count "$work/spares.def" --netlist "$cases/flow_cells_netlist.v"
 expect_pass '^balance: 4 synthesized + 7 added - 1 removed = 10, placed 10$' "spares stay out of the balance"
-for row in 'Spare cells (spare_\*) *2 *59.9$' '^  sg13g2_dfrbp_1 *1$' 'Ties at spare cells *1 ' \
-    '^placed logic cells 10, spares 2 apart$'; do
+for row in 'Free spare cells (spare_\*) *2 *59.9$' '^  sg13g2_dfrbp_1 *1 *0$' 'Ties at free spare cells *1 ' \
+    '^placed logic cells 10 with 0 used spares, 2 free spares apart$'; do
     expect_pass "$row" "row: $row"
 done
 
+# Used spares
+#
+# Two spares of the layout are wired in place of the inverter's input: they
+# are added logic after the list, and the other two stay free.
+used="$cases/flow_cells_spares.def --netlist $cases/flow_cells_netlist.v --used-spares"
+run_count $used "$cases/flow_cells_used.csv"
+expect_pass '^balance: 4 synthesized + 9 added - 1 removed = 12, placed 12$' "used spares are in the balance"
+for row in 'Spare cells used as logic *2 *12.7$' 'Free spare cells (spare_\*) *2 *59.9$' 'Ties at free spare cells *1 ' \
+    '^  sg13g2_nand2_1 *1 *1$' '^  sg13g2_inv_1 *0 *1$' '^Spares *2 *2$' \
+    '^placed logic cells 12 with 2 used spares, 2 free spares apart$'; do
+    expect_pass "$row" "row: $row"
+done
+run_count $used "$cases/flow_cells_used_missing.csv"
+expect_fail 'spare_g000_inv_0 is wired into the logic but not in the used-spare list' \
+    "a list that leaves out a used spare is refused"
+run_count $used "$cases/flow_cells_used_extra.csv"
+expect_fail 'spare_g000_nand2_1 is listed as used (spare_pass (nand2)) but is not wired into the logic' \
+    "a list that names a free spare is refused"
+run_count "$cases/flow_cells_spares.def" --netlist "$cases/flow_cells_netlist.v"
+expect_fail 'spare_g000_nand2_0 is wired into the logic but not in the used-spare list' \
+    "used spares without a list are refused"
+run_count $used "$work/no_such.csv"
+expect_fail 'used-spare list: .*No such file' "a missing list is refused"
+
 # Component without a master
-run_count "$cases/flow_cells_bad_component.def" "$cases/flow_cells_netlist.v"
+run_count "$cases/flow_cells_bad_component.def" --netlist "$cases/flow_cells_netlist.v"
 expect_fail 'flow_cells_bad_component.def:9: cannot parse' "an unparsable component is refused"
 
 # Component count that the section does not hold
 sed 's/^COMPONENTS 11 ;$/COMPONENTS 12 ;/' "$cases/flow_cells_good.def" > "$work/count.def"
-run_count "$work/count.def" "$cases/flow_cells_netlist.v"
+run_count "$work/count.def" --netlist "$cases/flow_cells_netlist.v"
 expect_fail 'COMPONENTS declares 12, 11 found' "a wrong component count is refused"
 
 # Netlist missing
-run_count "$cases/flow_cells_good.def" "$work/no_such_netlist.v"
+run_count "$cases/flow_cells_good.def" --netlist "$work/no_such_netlist.v"
 expect_fail 'No such file' "a missing netlist is refused"
 
 echo "$passed passed, $failed failed"

@@ -1,6 +1,7 @@
 #!/bin/sh
 # Spare reach on small layouts: the worst distances of a hand-checked group,
-# the grid index against a full search, and every input that must fail.
+# used spares taken as logic, the grid index against a full search, and every
+# input that must fail.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -31,14 +32,15 @@ expect() {
 # around it. The tie, fill, decap and macro lie farther out and must not count.
 run_reach "$cases/group.def" --limit 250
 expect 0 '^PASS$' out.txt "the group is within 250 um"
-for row in 'sg13g2_nand2_1 *1 *200.0  logic_b$' 'sg13g2_inv_1 *1 *180.0  logic_b$' \
-    'sg13g2_o21ai_1 *1 *200.0  logic_c$' 'sg13g2_dfrbp_1 *1 *240.0  logic_c$' \
-    '^spares 9, logic cells 3,'; do
+for row in 'sg13g2_nand2_1 *1 *0 *200.0  logic_b$' 'sg13g2_inv_1 *1 *0 *180.0  logic_b$' \
+    'sg13g2_o21ai_1 *1 *0 *200.0  logic_c$' 'sg13g2_dfrbp_1 *1 *0 *240.0  logic_c$' \
+    '^spares 9, 9 free and 0 used; logic cells 3 ' '^Cells beyond 250 um of a free spare: 0 cells'; do
     expect 0 "$row" out.txt "row: $row"
 done
 
 run_reach "$cases/group.def" --limit 200
-expect 1 'sg13g2_xor2_1: logic_c is 220.0 um from the nearest spare' err.txt "a kind beyond the limit fails"
+expect 1 'sg13g2_xor2_1: logic_c is 220.0 um from the nearest free spare' err.txt "a kind beyond the limit fails"
+expect 1 '^  sg13g2_xor2_1 *1  logic_c 220.0$' out.txt "the cells beyond the limit are listed"
 expect 1 '^FAIL$' out.txt "the verdict is FAIL"
 if grep -q 'sg13g2_o21ai_1:' "$work/err.txt"; then
     echo "FAIL: a kind exactly at the limit is reported"
@@ -51,13 +53,50 @@ fi
 # Spares removed
 grep -v ' - spare_' "$cases/group.def" | sed 's/^COMPONENTS 16 ;$/COMPONENTS 7 ;/' > "$work/no_spares.def"
 run_reach "$work/no_spares.def" --limit 1000
-expect 1 'sg13g2_nand2_1: no spare' err.txt "a layout without spares fails"
-expect 1 'sg13g2_dfrbp_1: no spare' err.txt "every kind is reported missing"
+expect 1 'sg13g2_nand2_1: no free spare' err.txt "a layout without spares fails"
+expect 1 'sg13g2_dfrbp_1: no free spare' err.txt "every kind is reported missing"
 
 # One kind missing
 grep -v ' - spare_g000_mux2_0 ' "$cases/group.def" | sed 's/^COMPONENTS 16 ;$/COMPONENTS 15 ;/' > "$work/no_mux.def"
 run_reach "$work/no_mux.def" --limit 1000
-expect 1 'sg13g2_mux2_1: no spare' err.txt "a missing kind fails"
+expect 1 'sg13g2_mux2_1: no free spare' err.txt "a missing kind fails"
+
+# Used spares, after the list
+#
+# Of three nand2 spares one is wired to logic_a, so the reach is measured from
+# logic_a and from that spare to the two free ones, 100 and 240 um.
+run_reach "$cases/used.def" --kinds sg13g2_nand2_1 --limit 250 --used-spares "$cases/used.csv"
+expect 0 '^PASS$' out.txt "the used spare passes with the list"
+expect 0 'sg13g2_nand2_1 *2 *1 *240.0  spare_g000_nand2_0$' out.txt "the used spare counts as logic"
+expect 0 '^spares 3, 2 free and 1 used; logic cells 2 ' out.txt "row: spares free and used"
+run_reach "$cases/used.def" --kinds sg13g2_nand2_1 --limit 200 --used-spares "$cases/used.csv" \
+    --beyond "$work/beyond.csv"
+expect 1 '^Cells beyond 200 um of a free spare: 1 cells, 1 cell and kind pairs$' out.txt "a used spare out of reach is counted"
+if grep -qx 'sg13g2_nand2_1,240.0,spare_g000_nand2_0' "$work/beyond.csv"; then
+    echo "PASS: the used spare is in the list of cells beyond the limit"
+    passed=$((passed + 1))
+else
+    cat "$work/beyond.csv"
+    echo "FAIL: the used spare is not in the list of cells beyond the limit"
+    failed=$((failed + 1))
+fi
+run_reach "$cases/used.def" --kinds sg13g2_nand2_1 --limit 250
+expect 1 'spare_g000_nand2_0 is wired into the logic but not in the used-spare list' err.txt \
+    "a used spare fails without the list"
+run_reach "$cases/used.def" --kinds sg13g2_nand2_1 --limit 250 --used-spares "$cases/used_missing.csv"
+expect 1 'spare_g000_nand2_0 is wired into the logic but not in the used-spare list' err.txt \
+    "a list that leaves out a used spare fails"
+run_reach "$cases/used.def" --kinds sg13g2_nand2_1 --limit 250 --used-spares "$cases/used_extra.csv"
+expect 1 'spare_g001_nand2_0 is listed as used (spare_loop (nand2)) but is not wired into the logic' err.txt \
+    "a list that names a free spare fails"
+sed 's/^spare_g000_nand2_0,loop (nand2)/spare_g000_nand2_0,loop (nor2)/' "$cases/used.csv" > "$work/kind.csv"
+run_reach "$cases/used.def" --kinds sg13g2_nand2_1 --limit 250 --used-spares "$work/kind.csv"
+expect 1 "spare_g000_nand2_0 is a nand2 spare, listed as 'loop (nor2)'" err.txt "a list entry of another kind fails"
+sed 's/^spare_g000_nand2_0,/spare_g009_nand2_0,/' "$cases/used.csv" > "$work/absent.csv"
+run_reach "$cases/used.def" --kinds sg13g2_nand2_1 --limit 250 --used-spares "$work/absent.csv"
+expect 1 'spare_g009_nand2_0 is listed as used but the layout has no such spare' err.txt "a listed spare missing from the layout fails"
+run_reach "$cases/used.def" --kinds sg13g2_nand2_1 --limit 250 --used-spares "$work/no_such.csv"
+expect 2 'used-spare list: .*No such file' err.txt "a missing list is refused"
 
 # A spare of a kind that is not listed
 sed 's/- logic_a sg13g2_nand2_1 /- spare_g001_nand3_0 sg13g2_nand3_1 /' "$cases/group.def" > "$work/odd_kind.def"
@@ -76,6 +115,9 @@ run_reach "$work/unplaced.def" --limit 250
 expect 2 'component spare_g000_inv_0 is not placed' err.txt "an unplaced spare is refused"
 run_reach "$work/no_such.def" --limit 250
 expect 2 'No such file' err.txt "a missing DEF is refused"
+sed '/^NETS /,/^END NETS/d' "$cases/used.def" > "$work/no_nets.def"
+run_reach "$work/no_nets.def" --kinds sg13g2_nand2_1 --limit 250 --used-spares "$cases/used.csv"
+expect 2 'no complete NETS section' err.txt "a DEF without nets is refused"
 
 # Grid index against a full search, on 3,000 cells and 40 spares of each kind
 python3 - "$work/random.def" "$work/expected.txt" <<'EOF'
@@ -102,7 +144,7 @@ with open(sys.argv[1], "w") as stream:
     stream.write(f"COMPONENTS {len(cells)} ;\n")
     for name, master, x, y, orient in cells:
         stream.write(f"    - {name} {master} + PLACED ( {x} {y} ) {orient} ;\n")
-    stream.write("END COMPONENTS\nEND DESIGN\n")
+    stream.write("END COMPONENTS\nNETS 0 ;\nEND NETS\nEND DESIGN\n")
 
 def centre(cell):
     return cell[2] / 1000 + widths[cell[1]] / 2, cell[3] / 1000 + 1.89
@@ -115,7 +157,7 @@ with open(sys.argv[2], "w") as stream:
         stream.write(f"{kind} {worst:.1f}\n")
 EOF
 run_reach "$work/random.def" --limit 10000
-awk 'NR > 1 && /^sg13g2_/ { print $1, $3 }' "$work/out.txt" > "$work/measured.txt"
+awk '/^sg13g2_/ { print $1, $4 }' "$work/out.txt" > "$work/measured.txt"
 if [ "$status" -eq 0 ] && [ -s "$work/measured.txt" ] && cmp -s "$work/expected.txt" "$work/measured.txt"; then
     echo "PASS: the grid index finds the full search's worst distance for every kind"
     passed=$((passed + 1))
