@@ -10,21 +10,26 @@ CONFIG_154 := signoff/sitges_trp_154.toml
 CORES ?= 8
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help cases cases-check bench bench-ci depths place check-floorplan eq-placed early ci signoff views size script-tests
+.PHONY: help cases cases-check bench bench-ci depths place check-floorplan eq-placed early ci signoff views size script-tests \
+        metal-source bench-metal-ci release-views-check size-metal-fix
 
 help:
 	@echo "make ci             the CI checks (the README's test command)"
 	@echo "make cases          regenerate tests/cases from the reference model"
 	@echo "make bench          bench on the RTL through the sign-off command"
+	@echo "make bench-metal-ci bench, coverage and mutants of the metal fix on the revision 1 sources"
 	@echo "make depths         burst case at WINDOW_DEPTH 6, 8 and 10"
 	@echo "make place          synthesis and layout through placement"
 	@echo "make signoff        every stage to GDS, the whole sign-off of both grades, own checks and views"
 	@echo "make views          hand-off views again, from the final layout and sign-off"
+	@echo "make release-views-check  hand-off views against release 1.3's checksums"
 	@echo "make size           cells by unit, cells added by the flow, recoverable hold cells"
+	@echo "make size-metal-fix the same figures of the metal fix, after make metal-fix"
 	@echo "make gls-sdf        SDF of the final netlist, func and scan_shift, slow and fast"
 	@echo "make gls            gate-level cases without and with the SDF, compared cycle by cycle"
 	@echo "make gls-test       the comparison seen to fail on slowed SDF copies and a wrong chain length"
 	@echo "make eco-dry-run    metal-only fix of the released layout (revision 0 to 1), and its sign-off"
+	@echo "make metal-source   revision 1 sources in $(METAL_SOURCE): the release with eco/rev1/*.patch applied"
 
 # Reference model and its cases
 cases:
@@ -36,12 +41,38 @@ cases-check:
 	python3 model/gen_cases.py --check
 	python3 tests/gen_extra_cases.py --check
 
+# Revision 1 sources
+# A copy of the released sources with every patch of eco/rev1 applied, its
+# own cases from the patched model, and a design description that points
+# into the copy and carries the metal revision.
+METAL_SOURCE := build/metal_fix/src
+
+metal-source:
+	rm -rf $(METAL_SOURCE)
+	mkdir -p $(METAL_SOURCE)
+	cp -r rtl tb model tests design.json $(METAL_SOURCE)/
+	for fix in eco/rev1/*.patch; do \
+	    echo "applying $$fix"; \
+	    patch -p1 --no-backup-if-mismatch --batch --fuzz=0 -d $(METAL_SOURCE) < $$fix \
+	        || { echo "metal source: $$fix does not apply"; exit 1; }; \
+	done
+	cd $(METAL_SOURCE) && python3 -m unittest -q model.test_model
+	python3 $(METAL_SOURCE)/model/gen_cases.py
+	python3 $(METAL_SOURCE)/tests/gen_extra_cases.py
+	python3 scripts/metal_fix_design.py $(METAL_SOURCE)/design.json --revision 1 --root $(METAL_SOURCE) \
+	    -o $(METAL_SOURCE)/design.json
+
 # Bench on the RTL
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench -j $(CORES)
 
 bench-ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci -j $(CORES)
+
+# The metal fix's bench, coverage and mutants on the revision 1 sources
+bench-metal-ci: metal-source
+	signoff run signoff/sitges_trp_metal_fix_154.toml --only lock,design,bench,coverage,mutants \
+	    --out $(SIGNOFF_OUT)/metal_fix_ci -j $(CORES)
 
 depths:
 	tests/run_depths.sh
@@ -70,10 +101,28 @@ signoff: synth
 views:
 	$(MAKE) layout-views
 
+# Hand-off views against the release's checksums. The metal fix patches the
+# released database, so it starts only from a build whose views are the
+# release's.
+RELEASE_VIEWS := signoff/release_1.3_views.sha256
+release-views-check:
+	python3 scripts/release_views.py check $(VIEWS_OUT) --list $(RELEASE_VIEWS)
+
+metal-synth: release-views-check
+
 # Block size by unit and by kind of added cell, after make signoff
 size:
 	$(MAKE) synth-units
 	scripts/size_report.sh
+
+# The metal fix keeps the released cells, so its figures take the released
+# synthesis and count the spares that the used-spare list names as logic.
+USED_SPARES := eco/rev1/spares.csv
+
+size-metal-fix:
+	SIZE_DEF=$(METAL_WORK)/final/sitges_trp.def SIZE_SPARES=$(USED_SPARES) \
+	    SIZE_SPEF_DIR=build/signoff/sitges_trp_metal_fix/parasitics SIZE_OUT=build/size_metal_fix \
+	    scripts/size_report.sh
 
 # Tests of the project's own scripts on small hand-written inputs
 script-tests:
@@ -89,7 +138,11 @@ script-tests:
 	scripts/test_port_arrival.sh
 	scripts/test_rebuild.sh
 	scripts/test_spare_reach.sh
+	scripts/test_floorplan_spares.sh
+	scripts/test_scan_shift_spares.sh
 	scripts/test_eco_correlation.sh
+	scripts/test_handoff_copies.sh
+	scripts/test_release_views.sh
 	$(MAKE) --no-print-directory clock-report-test
 
 ci:

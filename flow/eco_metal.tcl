@@ -4,7 +4,8 @@
 #   connect INST PIN REF                  put INST/PIN on the net of REF
 #   move_loads FROM FROM_PIN TO TO_PIN    the net of FROM/FROM_PIN moves to TO/TO_PIN
 #   swap_pins A A_PIN B B_PIN             A/A_PIN and B/B_PIN exchange their nets
-# REF is INST/PIN (the net on that pin) or port:NAME. No cell is added,
+#   net NAME INST PIN                     a new net NAME on the output INST/PIN
+# REF is INST/PIN (the net on that pin), port:NAME or net:NAME. No cell is added,
 # removed, moved or resized, fill and decap stay, and only the nets whose
 # pins change lose their wires and are routed again.
 
@@ -37,7 +38,7 @@ foreach line [split [read $stream] \n] {
     continue
   }
   set words [regexp -all -inline {\S+} $text]
-  set arity [dict create connect 3 move_loads 4 swap_pins 4]
+  set arity [dict create connect 3 move_loads 4 swap_pins 4 net 3]
   set verb [lindex $words 0]
   if { ![dict exists $arity $verb] || [llength $words] - 1 != [dict get $arity $verb] } {
     fail "$::env(ECO_METAL_EDITS):$number: cannot parse '$text'"
@@ -67,8 +68,18 @@ proc cell_signature {} {
 }
 set cells_before [cell_signature]
 
+# The database keeps the netlist's escapes, so a name is tried as written
+# and with its brackets escaped.
+proc find_named {kind name} {
+  set found [$::block find$kind $name]
+  if { $found eq "NULL" } {
+    set found [$::block find$kind [string map {[ \\[ ] \\]} $name]]
+  }
+  return $found
+}
+
 proc find_iterm {inst_name pin} {
-  set inst [$::block findInst $inst_name]
+  set inst [find_named Inst $inst_name]
   if { $inst eq "NULL" } {
     error "no instance $inst_name"
   }
@@ -80,6 +91,13 @@ proc find_iterm {inst_name pin} {
 }
 
 proc reference_net {ref} {
+  if { [string match net:* $ref] } {
+    set net [find_named Net [string range $ref 4 end]]
+    if { $net eq "NULL" } {
+      error "no net [string range $ref 4 end]"
+    }
+    return $net
+  }
   if { [string match port:* $ref] } {
     set bterm [$::block findBTerm [string range $ref 5 end]]
     if { $bterm eq "NULL" } {
@@ -142,6 +160,25 @@ foreach edit $edits {
           $iterm connect $target
         }
         $target setDoNotTouch $target_kept
+      }
+      net {
+        lassign $args net_name inst_name pin
+        if { [find_named Net $net_name] ne "NULL" } {
+          error "net $net_name exists already"
+        }
+        set iterm [find_iterm $inst_name $pin]
+        if { ![$iterm isOutputSignal] } {
+          error "$inst_name/$pin is not an output"
+        }
+        touch [$iterm getNet]
+        set created [odb::dbNet_create $::block $net_name]
+        with_free_inst $iterm {
+          if { [$iterm getNet] ne "NULL" } {
+            $iterm disconnect
+          }
+          $iterm connect $created
+        }
+        touch $created
       }
       swap_pins {
         lassign $args first first_pin second second_pin
@@ -225,6 +262,17 @@ foreach name [dict keys $touched] {
   if { $loads > $max_fanout } {
     fail "net $name drives $loads loads after the edits, over $max_fanout"
   }
+}
+
+# A planning run stops here with the patched netlist and database, unrouted
+if { [info exists ::env(ECO_METAL_PLAN)] && $::env(ECO_METAL_PLAN) ne "" } {
+  if { [cell_signature] ne $cells_before } {
+    fail "cells were added, removed, moved or resized"
+  }
+  write_verilog $::env(ECO_METAL_PLAN).v
+  write_db $::env(ECO_METAL_PLAN).odb
+  puts "METAL ECO: plan written to $::env(ECO_METAL_PLAN)"
+  exit 0
 }
 
 # Routing of the touched nets alone

@@ -1,6 +1,6 @@
-# Sign-off inputs of a metal-only fix of sitges_trp, started from the
-# released final layout (make eco-dry-run), the same for both speed grades
-design = "build/metal_fix/design.json"
+# Sign-off inputs of revision 1, the metal-only fix of sitges_trp on the
+# released final layout (make metal-fix), the same for both speed grades
+design = "build/metal_fix/src/design.json"
 
 [files]
 synth = "build/metal_fix/synth/sitges_trp.v"

@@ -20,5 +20,26 @@ vars = { TRP_GRADE = "154" }
 [power]
 workload = "test=workload +period_ns=6.5"
 
+# Targets of revision 1 at this grade
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.05
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0
+
+[[goal]]
+figure = "power_mw"
+max = 46.0
+
+[[goal]]
+figure = "lines_percent"
+min = 90
+
+[[goal]]
+figure = "branches_percent"
+min = 90
+
 [vars]
 feed_pitch = "100"
