@@ -69,7 +69,7 @@ metal-plan-timing: metal-plan
 	  $(LAYPNR) -exit -no_init -threads 4 flow/metal_plan_timing.tcl > $(METAL_PLAN)/timing_$${db}_$${corner}_$$grade.log 2>&1 \
 	  || { tail -5 $(METAL_PLAN)/timing_$${db}_$${corner}_$$grade.log; exit 1; }; \
 	done; done; done
-	python3 scripts/metal_plan_table.py $(METAL_PLAN)
+	python3 scripts/metal_plan_table.py $(METAL_PLAN) --guard s10_edges
 
 # The patched netlist against the copy's RTL, scan outputs and scan enable
 # held as in the released netlist's own proof

@@ -7,6 +7,7 @@ GLS_PARASITICS ?= $(GLS_BUILD)/signoff/sitges_trp/parasitics
 GLS_CHAINS ?= $(GLS_BUILD)/layout/reports/ihp-sg13g2/sitges_trp/base/scan_chains.json
 GLS_SDF_DIR ?= $(GLS_OUT)/sdf
 GLS_BENCH ?= tests/gls_tb.sv
+GLS_WORKLOAD ?= tests/cases/workload
 GLS_THREADS ?= 2
 GLS_GRADE ?= 154
 GLS_MODES = func scan_shift
@@ -53,13 +54,13 @@ GLS_COMPARE_ARGS ?=
 gls:
 	python3 scripts/gls_compare.py --simulate "$(GLS_RUN)" --bench $(GLS_BENCH) \
 	    --netlist $(GLS_NETLIST) --chains $(GLS_CHAINS) --sdf-dir $(GLS_SDF_DIR) --work $(GLS_OUT)/runs \
-	    $(GLS_COMPARE_ARGS)
+	    --workload $(GLS_WORKLOAD) $(GLS_COMPARE_ARGS)
 
 # Fails on the derated slow SDF with one clock gate or one SRAM slowed, on
 # wider hold limits, on a shorter period, on an SDF row that the derating
 # cannot read, and on a wrong chain length
 gls-test:
-	GLS_SIMULATE="$(GLS_RUN)" scripts/test_gls.sh $(GLS_NETLIST) $(GLS_CHAINS) $(GLS_SDF_DIR) $(GLS_OUT)/test
+	GLS_SIMULATE="$(GLS_RUN)" GLS_WORKLOAD=$(GLS_WORKLOAD) scripts/test_gls.sh $(GLS_NETLIST) $(GLS_CHAINS) $(GLS_SDF_DIR) $(GLS_OUT)/test
 
 # One run for scripts/gls_compare.py: GLS_RUN_KIND (zero or timed),
 # GLS_RUN_WORK, for timed runs GLS_RUN_SDF and GLS_RUN_DELAYS (min or max),
