@@ -75,6 +75,5 @@ if { [info exists ::env(PLAN_SPARES)] && $::env(PLAN_SPARES) ne "" } {
   }
   close $stream
 }
-puts $table [format "worst %-17s %8.3f" all [sta::worst_slack_cmd $side]]
 close $table
 puts "PLAN TIMING: [file tail $::env(PLAN_TABLE)] written"

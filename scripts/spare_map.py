@@ -76,7 +76,13 @@ def main():
         if len(members) - 1 >= MAX_FANOUT:
             return False
         if sort == "leaf":
-            return bool(re.match(rf"^clknet_leaf_\d+_{re.escape(value)}$", name))
+            # A register leaf of the tree: every load is a flop's clock pin,
+            # so a new flop there sees the clock as its neighbours do
+            if not re.match(rf"^clknet_leaf_\d+_{re.escape(value)}$", name):
+                return False
+            loads = [m for m in members if m[0] in cells and m[1] not in ("X", "Y", "GCLK")]
+            return bool(loads) and all(pin == "CLK" and re.match(r"^sg13g2_s?df", cells[inst][0])
+                                       for inst, pin in loads)
         if sort == "tie":
             heads = [m for m in members if m[0] in cells and cells[m[0]][0] == "sg13g2_tiehi"]
             return bool(heads) and "u_metal_rev" not in heads[0][0] and value == "hi"

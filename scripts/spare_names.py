@@ -47,6 +47,14 @@ def main():
 
     with open(arguments.netlist) as stream:
         text = stream.read()
+
+    # Every spare flop that the patch wired must be in the list, or the
+    # proof would take it for a register of the released design
+    for instance, clock in re.findall(r"sg13g2_dfrbp_1\s+(spare_g\d+_flop_\d+)\s*\((?:[^;]*?)\.CLK\(([^()]*)\)", text):
+        if not clock.strip().startswith("tie_") and instance not in names:
+            print(f"spare names: {instance} is wired (clock {clock.strip()}) but not in {arguments.spares}",
+                  file=sys.stderr)
+            return 1
     for instance, name in names.items():
         text, count = re.subn(rf"(\s){re.escape(instance)} \(", lambda m: m.group(1) + name + "(", text)
         if count != 1:

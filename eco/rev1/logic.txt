@@ -28,30 +28,30 @@ read_select_n inv  A=eco_read_select_far Y=eco_read_select_n @g121,g113,g114,g11
 field_reset  buf   A=core_reset_1_71 X=eco_field_reset | u_regs.cfg_min_width
 
 # Field flops with their hold path
-field0       flop  D=eco_field_d_0 CLK=clknet_leaf_11_clk RESET_B=eco_field_reset Q=eco_min_width_0 Q_N=eco_min_width_n_0 @g073,g074,g086,g087,g085,g072,g075,g102 | u_regs.cfg_min_width[0]
-field0_write nand2 A=eco_write_enable_low B=u_bridge.req_wdata[0] Y=eco_field_write_n_0 @g073,g074,g086,g087,g085,g072,g075,g102 | u_regs.cfg_min_width[0]
-field0_hold  o21ai A1=eco_write_enable_low A2=eco_min_width_n_0 B1=eco_field_write_n_0 Y=eco_field_next_0 @g073,g074,g086,g087,g085,g072,g075,g102 | u_regs.cfg_min_width[0]
-field1       flop  D=eco_field_d_1 CLK=clknet_leaf_8_clk RESET_B=eco_field_reset Q=eco_min_width_1 Q_N=eco_min_width_n_1 @g073,g074,g086,g087,g085,g072,g075,g102 | u_regs.cfg_min_width[1]
-field1_write nand2 A=eco_write_enable_low B=u_bridge.req_wdata[1] Y=eco_field_write_n_1 @g073,g074,g086,g087,g085,g072,g075,g102 | u_regs.cfg_min_width[1]
-field1_hold  o21ai A1=eco_write_enable_low A2=eco_min_width_n_1 B1=eco_field_write_n_1 Y=eco_field_next_1 @g073,g074,g086,g087,g085,g072,g075,g102 | u_regs.cfg_min_width[1]
-field2       flop  D=eco_field_d_2 CLK=clknet_leaf_7_clk RESET_B=eco_field_reset Q=eco_min_width_2 Q_N=eco_min_width_n_2 @g073,g074,g086,g087,g085,g072,g075,g102 | u_regs.cfg_min_width[2]
-field2_write nand2 A=eco_write_enable_low B=u_bridge.req_wdata[2] Y=eco_field_write_n_2 @g073,g074,g086,g087,g085,g072,g075,g102 | u_regs.cfg_min_width[2]
-field2_hold  o21ai A1=eco_write_enable_low A2=eco_min_width_n_2 B1=eco_field_write_n_2 Y=eco_field_next_2 @g073,g074,g086,g087,g085,g072,g075,g102 | u_regs.cfg_min_width[2]
-field3       flop  D=eco_field_d_3 CLK=clknet_leaf_114_clk RESET_B=eco_field_reset Q=eco_min_width_3 Q_N=eco_min_width_n_3 @g073,g074,g086,g087,g085,g072,g075,g102 | u_regs.cfg_min_width[3]
-field3_write nand2 A=eco_write_enable_low B=u_bridge.req_wdata[3] Y=eco_field_write_n_3 @g073,g074,g086,g087,g085,g072,g075,g102 | u_regs.cfg_min_width[3]
-field3_hold  o21ai A1=eco_write_enable_low A2=eco_min_width_n_3 B1=eco_field_write_n_3 Y=eco_field_next_3 @g073,g074,g086,g087,g085,g072,g075,g102 | u_regs.cfg_min_width[3]
-field4       flop  D=eco_field_d_4 CLK=clknet_leaf_37_clk RESET_B=eco_field_reset Q=eco_min_width_4 Q_N=eco_min_width_n_4 @g073,g074,g086,g087,g085,g072,g075,g102 | u_regs.cfg_min_width[4]
-field4_write nand2 A=eco_write_enable_high B=u_bridge.req_wdata[4] Y=eco_field_write_n_4 @g073,g074,g086,g087,g085,g072,g075,g102 | u_regs.cfg_min_width[4]
-field4_hold  o21ai A1=eco_write_enable_high A2=eco_min_width_n_4 B1=eco_field_write_n_4 Y=eco_field_next_4 @g073,g074,g086,g087,g085,g072,g075,g102 | u_regs.cfg_min_width[4]
-field5       flop  D=eco_field_d_5 CLK=clknet_leaf_35_clk RESET_B=eco_field_reset Q=eco_min_width_5 Q_N=eco_min_width_n_5 @g073,g074,g086,g087,g085,g072,g075,g102 | u_regs.cfg_min_width[5]
-field5_write nand2 A=eco_write_enable_high B=u_bridge.req_wdata[5] Y=eco_field_write_n_5 @g073,g074,g086,g087,g085,g072,g075,g102 | u_regs.cfg_min_width[5]
-field5_hold  o21ai A1=eco_write_enable_high A2=eco_min_width_n_5 B1=eco_field_write_n_5 Y=eco_field_next_5 @g073,g074,g086,g087,g085,g072,g075,g102 | u_regs.cfg_min_width[5]
-field6       flop  D=eco_field_d_6 CLK=clknet_leaf_40_clk RESET_B=eco_field_reset Q=eco_min_width_6 Q_N=eco_min_width_n_6 @g073,g074,g086,g087,g085,g072,g075,g102 | u_regs.cfg_min_width[6]
-field6_write nand2 A=eco_write_enable_high B=u_bridge.req_wdata[6] Y=eco_field_write_n_6 @g073,g074,g086,g087,g085,g072,g075,g102 | u_regs.cfg_min_width[6]
-field6_hold  o21ai A1=eco_write_enable_high A2=eco_min_width_n_6 B1=eco_field_write_n_6 Y=eco_field_next_6 @g073,g074,g086,g087,g085,g072,g075,g102 | u_regs.cfg_min_width[6]
-field7       flop  D=eco_field_d_7 CLK=clknet_leaf_11_clk RESET_B=eco_field_reset Q=eco_min_width_7 Q_N=eco_min_width_n_7 @g073,g074,g086,g087,g085,g072,g075,g102 | u_regs.cfg_min_width[7]
-field7_write nand2 A=eco_write_enable_high B=u_bridge.req_wdata[7] Y=eco_field_write_n_7 @g073,g074,g086,g087,g085,g072,g075,g102 | u_regs.cfg_min_width[7]
-field7_hold  o21ai A1=eco_write_enable_high A2=eco_min_width_n_7 B1=eco_field_write_n_7 Y=eco_field_next_7 @g073,g074,g086,g087,g085,g072,g075,g102 | u_regs.cfg_min_width[7]
+field0       flop  D=eco_field_d_0 CLK=clknet_leaf_39_clk RESET_B=eco_field_reset Q=eco_min_width_0 Q_N=eco_min_width_n_0 @g101 | u_regs.cfg_min_width[0]
+field0_write nand2 A=eco_write_enable_low B=u_bridge.req_wdata[0] Y=eco_field_write_n_0 @g101 | u_regs.cfg_min_width[0]
+field0_hold  o21ai A1=eco_write_enable_low A2=eco_min_width_n_0 B1=eco_field_write_n_0 Y=eco_field_next_0 @g101 | u_regs.cfg_min_width[0]
+field1       flop  D=eco_field_d_1 CLK=clknet_leaf_40_clk RESET_B=eco_field_reset Q=eco_min_width_1 Q_N=eco_min_width_n_1 @g102 | u_regs.cfg_min_width[1]
+field1_write nand2 A=eco_write_enable_low B=u_bridge.req_wdata[1] Y=eco_field_write_n_1 @g102 | u_regs.cfg_min_width[1]
+field1_hold  o21ai A1=eco_write_enable_low A2=eco_min_width_n_1 B1=eco_field_write_n_1 Y=eco_field_next_1 @g102 | u_regs.cfg_min_width[1]
+field2       flop  D=eco_field_d_2 CLK=clknet_leaf_114_clk RESET_B=eco_field_reset Q=eco_min_width_2 Q_N=eco_min_width_n_2 @g074 | u_regs.cfg_min_width[2]
+field2_write nand2 A=eco_write_enable_low B=u_bridge.req_wdata[2] Y=eco_field_write_n_2 @g074 | u_regs.cfg_min_width[2]
+field2_hold  o21ai A1=eco_write_enable_low A2=eco_min_width_n_2 B1=eco_field_write_n_2 Y=eco_field_next_2 @g074 | u_regs.cfg_min_width[2]
+field3       flop  D=eco_field_d_3 CLK=clknet_leaf_115_clk RESET_B=eco_field_reset Q=eco_min_width_3 Q_N=eco_min_width_n_3 @g075 | u_regs.cfg_min_width[3]
+field3_write nand2 A=eco_write_enable_low B=u_bridge.req_wdata[3] Y=eco_field_write_n_3 @g075 | u_regs.cfg_min_width[3]
+field3_hold  o21ai A1=eco_write_enable_low A2=eco_min_width_n_3 B1=eco_field_write_n_3 Y=eco_field_next_3 @g075 | u_regs.cfg_min_width[3]
+field4       flop  D=eco_field_d_4 CLK=clknet_leaf_37_clk RESET_B=eco_field_reset Q=eco_min_width_4 Q_N=eco_min_width_n_4 @g092 | u_regs.cfg_min_width[4]
+field4_write nand2 A=eco_write_enable_high B=u_bridge.req_wdata[4] Y=eco_field_write_n_4 @g092 | u_regs.cfg_min_width[4]
+field4_hold  o21ai A1=eco_write_enable_high A2=eco_min_width_n_4 B1=eco_field_write_n_4 Y=eco_field_next_4 @g092 | u_regs.cfg_min_width[4]
+field5       flop  D=eco_field_d_5 CLK=clknet_leaf_37_clk RESET_B=eco_field_reset Q=eco_min_width_5 Q_N=eco_min_width_n_5 @g073 | u_regs.cfg_min_width[5]
+field5_write nand2 A=eco_write_enable_high B=u_bridge.req_wdata[5] Y=eco_field_write_n_5 @g073 | u_regs.cfg_min_width[5]
+field5_hold  o21ai A1=eco_write_enable_high A2=eco_min_width_n_5 B1=eco_field_write_n_5 Y=eco_field_next_5 @g073 | u_regs.cfg_min_width[5]
+field6       flop  D=eco_field_d_6 CLK=clknet_leaf_35_clk RESET_B=eco_field_reset Q=eco_min_width_6 Q_N=eco_min_width_n_6 @g085 | u_regs.cfg_min_width[6]
+field6_write nand2 A=eco_write_enable_high B=u_bridge.req_wdata[6] Y=eco_field_write_n_6 @g085 | u_regs.cfg_min_width[6]
+field6_hold  o21ai A1=eco_write_enable_high A2=eco_min_width_n_6 B1=eco_field_write_n_6 Y=eco_field_next_6 @g085 | u_regs.cfg_min_width[6]
+field7       flop  D=eco_field_d_7 CLK=clknet_leaf_35_clk RESET_B=eco_field_reset Q=eco_min_width_7 Q_N=eco_min_width_n_7 @g072 | u_regs.cfg_min_width[7]
+field7_write nand2 A=eco_write_enable_high B=u_bridge.req_wdata[7] Y=eco_field_write_n_7 @g072 | u_regs.cfg_min_width[7]
+field7_hold  o21ai A1=eco_write_enable_high A2=eco_min_width_n_7 B1=eco_field_write_n_7 Y=eco_field_next_7 @g072 | u_regs.cfg_min_width[7]
 
 # Read data, ORed into each acknowledge register's input, which is zero at
 # this word in revision 0. Bits 0 to 3 with an AOI21, bits 4 to 7 with an
@@ -106,7 +106,7 @@ wide         inv   A=eco_wide_n Y=eco_wide | u_fit.s10_wide
 
 # Width result at stages 10 and 11, on the fit's gated clock without reset
 stage10      flop  D=eco_wide_d CLK=clknet_leaf_196__00505_ RESET_B=net2350 Q=eco_s10_wide | u_fit.s10_wide
-stage11      flop  D=eco_s10_wide CLK=clknet_leaf_199__00505_ RESET_B=net2350 Q=eco_s11_wide Q_N=eco_s11_wide_n | u_fit.s11_wide
+stage11      flop  D=eco_s11_d CLK=clknet_leaf_199__00505_ RESET_B=net2350 Q=eco_s11_wide Q_N=eco_s11_wide_n | u_fit.s11_wide
 
 # The width bit gates the class's eject bit ahead of the mask-empty term: each
 # half of the eject mask multiplexer is selected by class bit 3 and the width
@@ -116,17 +116,20 @@ move _73170_ B1 eco_eject_low
 move _73176_ B1 eco_eject_high
 
 # Scan. Each new flop joins a chain through a spare MUX2 on scan enable,
-# between two flops of that chain beside it. Stage 11 takes stage 10 in
-# both modes, so it follows stage 10 in the chain without a multiplexer.
+# between two flops of that chain beside it. The field flops follow a flop
+# of the configuration bank's gated clock and end before a flop on the free
+# clock, as their own clock is.
 scan_field   buf   A=scan_enable_4_1 X=eco_scan_enable_field | u_regs.cfg_min_width
-field4_scan  mux2  A0=eco_field_next_4 A1=u_regs.cfg_bar_lead[18] S=eco_scan_enable_field X=eco_field_d_4 | u_regs.cfg_min_width[4]
-field5_scan  mux2  A0=eco_field_next_5 A1=eco_min_width_4 S=eco_scan_enable_field X=eco_field_d_5 | u_regs.cfg_min_width[5]
-field7_scan  mux2  A0=eco_field_next_7 A1=eco_min_width_5 S=eco_scan_enable_field X=eco_field_d_7 | u_regs.cfg_min_width[7]
-field6_scan  mux2  A0=eco_field_next_6 A1=eco_min_width_7 S=eco_scan_enable_field X=eco_field_d_6 | u_regs.cfg_min_width[6]
-field0_scan  mux2  A0=eco_field_next_0 A1=eco_min_width_6 S=eco_scan_enable_field X=eco_field_d_0 | u_regs.cfg_min_width[0]
-field1_scan  mux2  A0=eco_field_next_1 A1=eco_min_width_0 S=eco_scan_enable_field X=eco_field_d_1 | u_regs.cfg_min_width[1]
-field2_scan  mux2  A0=eco_field_next_2 A1=eco_min_width_1 S=eco_scan_enable_field X=eco_field_d_2 | u_regs.cfg_min_width[2]
-field3_scan  mux2  A0=eco_field_next_3 A1=eco_min_width_2 S=eco_scan_enable_field X=eco_field_d_3 | u_regs.cfg_min_width[3]
-move u_regs.cfg_bar_lead[17]$_DFFE_PP0P_ SCD eco_min_width_3
+field4_scan  mux2  A0=eco_field_next_4 A1=u_regs.cfg_bar_lead[13] S=eco_scan_enable_field X=eco_field_d_4 @g092 | u_regs.cfg_min_width[4]
+field5_scan  mux2  A0=eco_field_next_5 A1=eco_min_width_4 S=eco_scan_enable_field X=eco_field_d_5 @g073 | u_regs.cfg_min_width[5]
+field7_scan  mux2  A0=eco_field_next_7 A1=eco_min_width_5 S=eco_scan_enable_field X=eco_field_d_7 @g072 | u_regs.cfg_min_width[7]
+field6_scan  mux2  A0=eco_field_next_6 A1=eco_min_width_7 S=eco_scan_enable_field X=eco_field_d_6 @g085 | u_regs.cfg_min_width[6]
+field0_scan  mux2  A0=eco_field_next_0 A1=eco_min_width_6 S=eco_scan_enable_field X=eco_field_d_0 @g101 | u_regs.cfg_min_width[0]
+field1_scan  mux2  A0=eco_field_next_1 A1=eco_min_width_0 S=eco_scan_enable_field X=eco_field_d_1 @g102 | u_regs.cfg_min_width[1]
+field2_scan  mux2  A0=eco_field_next_2 A1=eco_min_width_1 S=eco_scan_enable_field X=eco_field_d_2 @g074 | u_regs.cfg_min_width[2]
+field3_scan  mux2  A0=eco_field_next_3 A1=eco_min_width_2 S=eco_scan_enable_field X=eco_field_d_3 @g075 | u_regs.cfg_min_width[3]
+move u_regs.track_owned$_DFFE_PP0P_ SCD eco_min_width_3
 stage10_scan mux2  A0=eco_wide A1=u_fit.s8_length[0] S=scan_enable_3_13 X=eco_wide_d | u_fit.s10_wide
-move u_fit.s2_length[8]$_DFF_P_ SCD eco_s11_wide
+move u_fit.s2_length[8]$_DFF_P_ SCD eco_s10_wide
+stage11_scan mux2  A0=eco_s10_wide A1=u_fit.s2_length[8] S=scan_enable_2_109 X=eco_s11_d | u_fit.s11_wide
+move u_fit.s8_length[1]$_DFF_P_ SCD eco_s11_wide

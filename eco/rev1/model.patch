@@ -32,7 +32,7 @@
      # behind it starve the next lines
      config = base_config(fall_tol=1, drift_x=32, w_drift=8, w_time=12, w_area=6,
 -                         match_limit=80, bar_lead=8, eject_mask=0xFFFE, **CHUTE)
-+                         match_limit=80, bar_lead=8, eject_mask=0xFFFE, min_width=24, **CHUTE)
++                         match_limit=80, bar_lead=8, eject_mask=0xFFFE, min_width=0, **CHUTE)
      case = Case("workload", 101, 4, config, first_line=0x1_0000)
      rng = case.rng
      fall = config["fall_lines"]
