@@ -11,7 +11,8 @@ CORES ?= 8
 SIGNOFF_OUT := build/signoff
 
 .PHONY: help cases cases-check bench bench-ci depths place check-floorplan eq-placed early ci signoff views size script-tests \
-        metal-source bench-metal-ci release-views-check size-metal-fix
+        metal-source bench-metal-ci release-views-check size-metal-fix metal-views metal-masks \
+        metal-ports gls-metal-chains gls-metal-sdf gls-metal gls-metal-test
 
 help:
 	@echo "make ci             the CI checks (the README's test command)"
@@ -20,15 +21,20 @@ help:
 	@echo "make bench-metal-ci bench, coverage and mutants of the metal fix on the revision 1 sources"
 	@echo "make depths         burst case at WINDOW_DEPTH 6, 8 and 10"
 	@echo "make place          synthesis and layout through placement"
-	@echo "make signoff        every stage to GDS, the whole sign-off of both grades, own checks and views"
+	@echo "make signoff        every stage to GDS, the whole sign-off of both grades, own checks and views,"
+	@echo "                    then revision 1 (the metal fix) and its sign-off of both grades"
 	@echo "make views          hand-off views again, from the final layout and sign-off"
 	@echo "make release-views-check  hand-off views against release 1.3's checksums"
+	@echo "make metal-views    hand-off views of the metal fix, from its final layout and sign-off"
+	@echo "make metal-masks    GDS layers that the metal fix changed, failing on any base layer"
+	@echo "make metal-ports    port arcs and checks of the metal fix's timing models against the release's"
 	@echo "make size           cells by unit, cells added by the flow, recoverable hold cells"
 	@echo "make size-metal-fix the same figures of the metal fix, after make metal-fix"
 	@echo "make gls-sdf        SDF of the final netlist, func and scan_shift, slow and fast"
 	@echo "make gls            gate-level cases without and with the SDF, compared cycle by cycle"
 	@echo "make gls-test       the comparison seen to fail on slowed SDF copies and a wrong chain length"
-	@echo "make eco-dry-run    metal-only fix of the released layout (revision 0 to 1), and its sign-off"
+	@echo "make gls-metal-sdf, gls-metal, gls-metal-test  the same on the metal fix, after make metal-fix and its sign-off"
+	@echo "make eco-dry-run    revision 2 on the fixed layout (ties only), and its sign-off of both grades"
 	@echo "make metal-source   revision 1 sources in $(METAL_SOURCE): the release with eco/rev1/*.patch applied"
 
 # Reference model and its cases
@@ -110,6 +116,45 @@ release-views-check:
 
 metal-synth: release-views-check
 
+# Hand-off views of the metal fix, by the recipes of make views on the fixed
+# layout and the extraction of its 142.9 MHz sign-off, as for the release.
+METAL_VIEWS_OUT := $(METAL_WORK)/views
+METAL_PARASITICS := build/signoff/sitges_trp_metal_fix/parasitics
+
+metal-views:
+	@test -s $(METAL_WORK)/final/sitges_trp.gds || { echo "metal views: no fixed layout, run make metal-fix first"; exit 1; }
+	$(MAKE) --no-print-directory layout-views LAYOUT_FINAL=$(METAL_WORK)/final VIEWS_OUT=$(METAL_VIEWS_OUT) \
+	    VIEWS_PARASITICS=$(METAL_PARASITICS) VIEWS_READ_LAYOUT="revision $(METAL_REVISION), final layout of $(METAL_WORK)/final"
+
+# Masks that the metal fix changed, from the release's hand-off GDS to the
+# fix's, layer by layer. A metal fix redraws Metal1 to Metal5 and their vias
+# alone, so a difference on any other layer fails, base layers and top metal alike.
+METAL_MASK_LAYERS := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
+METAL_MASKS_REFERENCE ?= $(VIEWS_OUT)/sitges_trp.gds
+METAL_MASKS_CANDIDATE ?= $(METAL_VIEWS_OUT)/sitges_trp.gds
+METAL_MASKS_OUT ?= $(METAL_WORK)/masks
+
+metal-masks: release-views-check
+	mkdir -p $(METAL_MASKS_OUT)
+	$(VIEWS_PYTHON) scripts/gds_xor.py $(METAL_MASKS_REFERENCE) $(METAL_MASKS_CANDIDATE) \
+	    --layers $(VIEWS_READ_LAYERS) --may-change $(METAL_MASK_LAYERS) --threads $(VIEWS_XOR_THREADS) \
+	    --table $(METAL_MASKS_OUT)/changed_layers.csv > $(METAL_MASKS_OUT)/gds_xor.log 2>&1; \
+	status=$$?; grep -E '^(CHANGED|PASS|FAIL|ERROR|NOTE)' $(METAL_MASKS_OUT)/gds_xor.log; exit $$status
+
+# Port timing of the metal fix against the release, every arc and check of
+# the timing models at each corner. The fix changed no port logic, so a port
+# arc that moves by more than the limit (10 ps unless given) fails.
+METAL_PORTS_OUT ?= $(METAL_WORK)/ports
+METAL_PORTS_LIMIT ?=
+
+metal-ports: release-views-check
+	mkdir -p $(METAL_PORTS_OUT)
+	python3 scripts/compare_liberty.py $(VIEWS_OUT) $(METAL_VIEWS_OUT) $(addprefix --corner ,$(VIEWS_CORNERS)) \
+	    $(if $(METAL_PORTS_LIMIT),--limit $(METAL_PORTS_LIMIT)) --summary $(METAL_PORTS_OUT)/port_timing.rst \
+	    > $(METAL_PORTS_OUT)/compare.log 2>&1; \
+	status=$$?; grep -E '^(largest|NOTE|ERROR|PASS)|^FAIL [A-Za-z0-9_]+: [0-9]+ tables' $(METAL_PORTS_OUT)/compare.log; \
+	test ! -s $(METAL_PORTS_OUT)/port_timing.rst || cat $(METAL_PORTS_OUT)/port_timing.rst; exit $$status
+
 # Block size by unit and by kind of added cell, after make signoff
 size:
 	$(MAKE) synth-units
@@ -123,6 +168,31 @@ size-metal-fix:
 	SIZE_DEF=$(METAL_WORK)/final/sitges_trp.def SIZE_SPARES=$(USED_SPARES) \
 	    SIZE_SPEF_DIR=build/signoff/sitges_trp_metal_fix/parasitics SIZE_OUT=build/size_metal_fix \
 	    scripts/size_report.sh
+
+# Gate-level cases of the metal fix
+# The rules of make gls on the fixed netlist, the 6.5 ns sign-off extraction
+# of the fix and the copy's basic case in place of the workload, since the
+# workload keeps MIN_WIDTH at 0 for the power figure and the basic case sets
+# it to 40 through its register writes. No stitching step ran on the fixed netlist, so its chains
+# are traced from the scan ports and held against the released report.
+GLS_METAL_OUT := $(METAL_WORK)/gls
+GLS_METAL_CHAINS := $(GLS_METAL_OUT)/scan_chains.json
+GLS_METAL_PARASITICS ?= build/signoff/sitges_trp_metal_fix_154/parasitics
+GLS_METAL = GLS_NETLIST=$(METAL_WORK)/final/sitges_trp.v GLS_PARASITICS=$(GLS_METAL_PARASITICS) \
+	GLS_CHAINS=$(GLS_METAL_CHAINS) GLS_WORKLOAD=$(METAL_SOURCE)/tests/cases/basic GLS_OUT=$(GLS_METAL_OUT)
+
+gls-metal-chains:
+	python3 scripts/chain_report.py $(METAL_WORK)/final/sitges_trp.v --base $(LAYOUT_REPORTS)/scan_chains.json \
+	    -o $(GLS_METAL_CHAINS)
+
+gls-metal-sdf:
+	$(MAKE) --no-print-directory $(GLS_METAL) gls-sdf
+
+gls-metal: gls-metal-chains
+	$(MAKE) --no-print-directory $(GLS_METAL) gls
+
+gls-metal-test: gls-metal-chains
+	$(MAKE) --no-print-directory $(GLS_METAL) gls-test
 
 # Tests of the project's own scripts on small hand-written inputs
 script-tests:
@@ -140,8 +210,12 @@ script-tests:
 	scripts/test_spare_reach.sh
 	scripts/test_floorplan_spares.sh
 	scripts/test_scan_shift_spares.sh
+	scripts/test_chain_report.sh
+	scripts/test_spare_patch.sh
 	scripts/test_eco_correlation.sh
 	scripts/test_handoff_copies.sh
+	scripts/test_gds_masks.sh
+	scripts/test_compare_liberty.sh
 	scripts/test_release_views.sh
 	$(MAKE) --no-print-directory clock-report-test
 

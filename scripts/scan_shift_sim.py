@@ -52,6 +52,22 @@ def kit_models():
     return models
 
 
+def delayed_cells(path, work):
+    """Run-time copy of the cell models whose flop and latch outputs change
+    10 ps after the clock. With zero delays a flop on a deeper leaf of the
+    tree samples its neighbour's new value, so a chain link from a shallow
+    leaf to a deep one loses a bit in simulation though its hold is met."""
+    with open(path) as stream:
+        text = stream.read()
+    text, outputs = re.subn(r"\bbuf \((Q|Q_N), (int_fwire_IQN?)\);", r"buf #0.01 (\1, \2);", text)
+    if outputs == 0:
+        raise Failure(f"no flop output found in {path}")
+    copy = os.path.join(work, "cells_delayed.v")
+    with open(copy, "w") as stream:
+        stream.write(text)
+    return copy
+
+
 # Netlist
 
 def strip_comments(text):
@@ -396,22 +412,6 @@ def main():
     ports, instances, aliases = read_netlist(args.netlist)
     traced = trace_chains(ports, instances, aliases)
 
-    # Chains in the netlist against the report
-    for index in range(CHAIN_COUNT):
-        chain = traced[index]
-        check(not chain["errors"], f"chain {index} traced", "; ".join(chain["errors"]))
-        entry = report.get(index)
-        if entry is None:
-            check(False, f"chain {index} in the report")
-            continue
-        listed = [name.replace("\\", "") for name in entry["flops"]]
-        check(entry["length"] == len(listed) == len(chain["flops"]),
-              f"chain {index} length",
-              f"report {entry['length']}, list {len(listed)}, netlist {len(chain['flops'])}")
-        order = next((i for i, (a, b) in enumerate(zip(listed, chain["flops"])) if a != b), None)
-        check(order is None, f"chain {index} order", "" if order is None else
-              f"flop {order} is {chain['flops'][order]} in the netlist, {listed[order]} in the report")
-
     # Spares in the chains
     # A used spare flop may stand in a chain and a free spare never may. A
     # used spare flop out of every chain is named, as its register is lost
@@ -435,9 +435,42 @@ def main():
         if name not in chained:
             print(f"WARN  {name} is not in a chain: used spare flop {spares.describe(name)}")
 
-    # Stimulus and bench
+    # Chains in the netlist against the report. Against the released report,
+    # the used spare flops that a metal fix put into a chain are taken out
+    # before the comparison, so the released flops must keep their chains and
+    # order; the shift then counts the netlist's own lengths.
+    inserted = set(name for name in spares.used if "CLK" in instances[name][1])
+    for index in range(CHAIN_COUNT):
+        chain = traced[index]
+        check(not chain["errors"], f"chain {index} traced", "; ".join(chain["errors"]))
+        entry = report.get(index)
+        if entry is None:
+            check(False, f"chain {index} in the report")
+            continue
+        listed = [name.replace("\\", "") for name in entry["flops"]]
+        # A report of the fixed chains names the spares itself
+        if any(name in inserted for name in listed):
+            released = chain["flops"]
+        else:
+            released = [name for name in chain["flops"] if name not in inserted]
+        added = len(chain["flops"]) - len(released)
+        check(entry["length"] == len(listed) == len(released),
+              f"chain {index} length",
+              f"report {entry['length']}, list {len(listed)}, netlist {len(chain['flops'])}"
+              + (f" with {added} used spare flops" if added else ""))
+        order = next((i for i, (a, b) in enumerate(zip(listed, released)) if a != b), None)
+        check(order is None, f"chain {index} order", "" if order is None else
+              f"flop {order} is {released[order]} in the netlist, {listed[order]} in the report")
+        if not chain["errors"]:
+            entry["length"] = len(chain["flops"])
     work = os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
+    with open(os.path.join(work, "chains.json"), "w") as stream:
+        json.dump({"chains": [{"index": index, "length": len(traced[index]["flops"]),
+                               "flops": traced[index]["flops"]} for index in range(CHAIN_COUNT)]},
+                  stream, indent=1)
+
+    # Stimulus and bench
     longest = max([entry["length"] for entry in report.values()] + [1])
     cycles = longest + args.margin
     generator = random.Random(args.seed)
@@ -450,6 +483,7 @@ def main():
     print(f"      {cycles} shifts at {PERIOD_NS:g} ns, {len(enables)} memory enables watched")
 
     # Simulation
+    models = [delayed_cells(models[0], work)] + models[1:]
     netlist = os.path.abspath(args.netlist)
     run(["iverilog", "-g2012", "-DFUNCTIONAL", "-o", "scan_shift.vvp", "-s", "scan_shift_tb",
          "scan_shift_tb.v", netlist] + models, os.path.join(work, "compile.log"), work)

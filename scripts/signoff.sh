@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Sign-off of the final layout: the sign-off command, then the project's own checks and the hand-off views.
+# Sign-off of the final layout: the sign-off command, then the project's own checks and the hand-off views, then the metal fix.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -66,6 +66,9 @@ make --no-print-directory layout-views-read-test || failed=1
 wait "$ir_pitch200" || failed=1
 echo "IR drop at twice the pitch:"
 tail -3 build/signoff/ir_pitch200.log
+
+# Revision 1, the metal fix of this layout, and its sign-off
+scripts/signoff_metal.sh || failed=1
 
 if [ "$failed" -ne 0 ]; then
     echo "sign-off: a check failed or could not run"

@@ -6,6 +6,7 @@ netlist=$(realpath "${1:-build/layout/final/sitges_trp.v}")
 chains=$(realpath "${2:-build/layout/reports/ihp-sg13g2/sitges_trp/base/scan_chains.json}")
 sdf_dir=$(realpath "${3:-build/gls/sdf}")
 work=$(realpath -m "${4:-build/gls/test}")
+workload=$(realpath "${GLS_WORKLOAD:-tests/cases/workload}")
 cd "$(dirname "$0")/.."
 
 # Slowed instances and their extra delay in ns
@@ -60,7 +61,7 @@ EOF
 compare() {
     local folder=$1 log=$2 case=${3:-workload} corner=${4:-slow_ocv}
     python3 scripts/gls_compare.py --simulate "$GLS_SIMULATE" --netlist "$netlist" --chains "$chains" \
-        --sdf-dir "$folder" --work "$folder/runs" --cases "$case" --corners "$corner" > "$log" 2>&1
+        --sdf-dir "$folder" --work "$folder/runs" --workload "$workload" --cases "$case" --corners "$corner" > "$log" 2>&1
 }
 
 # Fails on a comparison that passed, or whose timed run failed for none of the given reasons

@@ -329,7 +329,10 @@ the flow added, by kind, and the spares' reach. `make eco-dry-run`, after
 `make signoff`, checks that the hand-off views equal release 1.3's
 (`make release-views-check`, against signoff/release_1.3_views.sha256),
 then runs the metal-only fix of revision 0 to 1 and its
-sign-off under both grades. Layout stages are redone when the content of their inputs
+sign-off under both grades. After it, `make gls-metal-sdf gls-metal
+gls-metal-test` runs the gate-level cases on the fixed netlist with the
+6.5 ns extraction of the fix and the revision 1 workload, which sets
+MIN_WIDTH. Layout stages are redone when the content of their inputs
 changes (netlist, constraints, hooks, their settings, the ECO edits), and
 then only that stage and those after it.
 
@@ -358,6 +361,21 @@ each layer's XOR against the GDS that sign-off read must be empty; a test
 sees each comparison fail on a bad view. Without the build time in the GDS
 and the extractions, a rebuild of the same layout repeats every checksum.
 The chip team's notes are in [doc/integration.rst](doc/integration.rst).
+
+After a metal fix, `make metal-views` writes the same views of the fixed
+layout to build/metal_fix/views, from build/metal_fix/final and the
+extraction of the fix's 142.9 MHz sign-off, and reads them back in the same
+way. `make metal-masks` compares the release's hand-off GDS with the fix's
+layer by layer and lists every layer whose XOR is not empty, with its area,
+in build/metal_fix/masks/changed_layers.csv. Only Metal1 to Metal5 and
+Via1 to Via4 may differ, so a difference on any other layer fails, from the
+device layers (Activ, GatPoly, Cont, NWell, pSD, nSD) up to TopMetal1.
+`make metal-ports` compares every arc, check and pin load of the two
+revisions' timing models at each corner and writes the largest change of
+each port group to build/metal_fix/ports/port_timing.rst. The fix changes no
+port logic, so a port arc that moves by more than 10 ps or a pin load that
+moves by more than 0.1 fF fails. The period check of a clock is the block's
+worst internal path and is only reported.
 
 Needed on the machine: the sign-off command `signoff`, the IHP SG13G2 PDK
 (`PDK_ROOT`), OpenROAD-flow-scripts (`FLOW_HOME`), OpenROAD, Verilator,
