@@ -424,3 +424,93 @@ the release run of 1.3 and M3 its metal-only dry run.
        release 1.2's at the slow and fast corners.
      - scripts/port_arrival.py in the clock tree report of run S11,
        against run S10's figures; scripts/test_port_arrival.sh in CI
+
+Metal fix, revision 1 (release 1.4)
+===================================
+
+Revision 1 adds the minimum width for ejection to the release 1.3 layout on
+the metal layers alone (specification, section "Revision 1, minimum width for
+ejection"). The fix was reviewed before its sign-off for what a metal-only
+change may touch, how its gates reach the spare cells and how it is proved.
+Each finding gives the case, its severity, the fix and the test or run that
+closes it. The release 1.4 sign-off is the sign-off of
+``sitges_trp_metal_fix`` and ``sitges_trp_metal_fix_154`` on the fixed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Closed by
+   * - MF-1
+     - The fix edited the frozen RTL and the bench in place, where the
+       changes of an ECO belong in patches applied to a copy.
+     - serious
+     - The frozen RTL, model, bench and scripts stay as released.
+       Revision 1's changes are patches in ``eco/rev1``, applied to a copy
+       (``make metal-source``). The views of release 1.3 are checked
+       against their checksums before the fix starts. The copy's bench,
+       coverage and mutant draw run in the fix's sign-off configurations
+       and in CI.
+     - ``make signoff`` for the release, then the fix (``make metal-fix``,
+       ``make metal-signoff``); the CI step ``metal-fix-bench``
+   * - MF-2
+     - The patch script cannot map new registers, or cones built from the
+       whole library, onto the nine spare kinds.
+     - serious
+     - The gates are written for the spare kinds in
+       ``eco/rev1/logic.txt``, and each is taken by the spare that
+       ``eco/rev1/spares.csv`` names. The flop rows of that list are the
+       map of new registers to spare flops. The patched netlist is proved
+       equal to the revision 1 RTL before routing (``make metal-eq``), and
+       the sign-off's formal equivalence check decides.
+     - ``make metal-eq``; the equivalence check of
+       ``sitges_trp_metal_fix`` and ``sitges_trp_metal_fix_154`` in the
+       release 1.4 sign-off
+   * - MF-3
+     - The compare loads the stage 9 flops that feed the valve multiplies,
+       and a metal fix cannot resize them.
+     - serious
+     - The stage 9 flops were first timed on S11 at 6.5 ns. The worst path
+       that starts at one of ``s9_wb[4]`` to ``s9_wb[15]`` had +1.97 ns of
+       slack, and the fit's tightest class of paths lies elsewhere. The compare taps the flops directly,
+       with one XOR2 and one MUX2 input a bit, and the planned loads are
+       timed before routing (``make metal-plan-timing``). The width bit
+       joins the eject-mask select (the two o21ai gates that pick each half
+       by class bit 3), not the data pin of the decision.
+     - slack of the compare and of the eject decision at both grades in
+       the run record; the release 1.4 sign-off of
+       ``sitges_trp_metal_fix_154``
+   * - MF-4
+     - A group holds one MUX2 and one flop, so a field built from a MUX2
+       hold path and a flop a bit drains both kinds around the register
+       file.
+     - moderate
+     - The hold path is a NAND2 and an OAI21 on the flop's inverted output
+       (no MUX2), and the field flops stand between the register file and
+       the compare. The spares are counted again by kind and reach after
+       the fix.
+     - scripts/spare_reach.py on the fixed layout (``make
+       size-metal-fix``); the revision 2 dry run (``make eco-dry-run``)
+   * - MF-5
+     - A used spare keeps its name, so the size, reach and chain checks
+       would count it as free.
+     - moderate
+     - One committed used-spare list, read by the patch, the equivalence
+       run, ``make size``, the reach count and the chain checks. Each of
+       them fails when the list leaves out a used spare.
+     - scripts/test_spare_patch.sh, test_flow_cells.sh,
+       test_spare_reach.sh, test_floorplan_spares.sh and
+       test_scan_shift_spares.sh
+   * - MF-6
+     - "Both links idle" does not mean that the pipeline is empty, so the
+       outcome of a directed test depended on AXI timing.
+     - moderate
+     - ``MIN_WIDTH`` is written with the block empty, which the host sees
+       as ``LOWER_COUNT`` equal to ``MATCHED`` plus ``UNMATCHED`` and the
+       last track record written. The directed test waits for that.
+     - the ``min_width`` test of the revision 1 bench (``MIN_WIDTH``
+       changed from 100 to 101 and back between objects)

@@ -111,7 +111,8 @@ Offset  Name               Access  Reset        Fields
 0x004   ``STATUS``         RO      \-           [0] core in reset (as the bridge sees it)
 0x008   ``PARAM``          RO      \-           [3:0] ``WINDOW_DEPTH``, [7:4] claim lag K (5),
                                                 [8] reset sweep running, [9] drain bound,
-                                                [15:12] metal revision (0 in release 1.2)
+                                                [15:12] metal revision (0 in releases 1.2 and 1.3,
+                                                1 in release 1.4)
 0x010   ``FALL``           RW      0x0002_0028  [11:0] ``fall_lines``, [23:16] ``fall_tol``
 0x014   ``DRIFT``          RW      0x0000_0000  [15:0] ``drift_x``, signed Q12.4
 0x018   ``WEIGHTS``        RW      0x0008_0808  [5:0] ``w_drift``, [13:8] ``w_time``, [21:16] ``w_area``
@@ -135,19 +136,57 @@ Offset  Name               Access  Reset        Fields
 0x060   ``SKIPPED_LINES``  RO      0            lines passed over by forward jumps
 0x064   ``FLUSHED``        RO      0            upper objects discarded by the idle flush
 0x068   ``TRACK_COUNT``    RO      0            track records written; the next index is [7:0]
+0x06C   ``MIN_WIDTH``      RW      0x0000_0000  [7:0] ``min_width``, whole pixels (revision 1 only)
 0x080   ``TRACK_INDEX``    RW      0            [7:0] record to read
 0x084   ``TRACK_LO``       RO      \-           fetches record ``TRACK_INDEX``, returns [31:0]
 0x088   ``TRACK_HI``       RO      0            [63:32] of the record that ``TRACK_LO`` fetched
 ======  =================  ======  ===========  ========================================================
 
 The metal revision in ``PARAM`` [15:12] tells the host which metal-only fix
-of the layout a die carries. It reads 0 on the layout of release 1.2 and is
-raised by one with each metal fix, which sets it by moving tie connections
-alone (specification, section "ECO readiness").
+of the layout a die carries. It reads 0 on the layouts of releases 1.2 and
+1.3 and 1 on release 1.4, and it is raised by one with each metal fix, which
+sets it by moving tie connections alone (specification, section "ECO
+readiness").
 
-Configuration registers should be written while both links are idle. Each
-pipeline stage reads the current value, so a change in mid-traffic applies to
-the objects that reach each stage after it.
+Configuration registers should be written with the block empty. The host
+sees that as ``LOWER_COUNT`` equal to ``MATCHED`` plus ``UNMATCHED`` and the
+last track record written (``TRACK_COUNT`` equal to ``MATCHED``). Idle links
+are not enough, because a lower object that was taken shortly before can
+still be in the match or fit pipeline. Each pipeline stage reads the current
+value, so a change in mid-traffic applies to the objects that reach each
+stage after it.
+
+Ejection and outcome
+--------------------
+
+A matched pair is to be ejected when its class's bit of ``eject_mask`` is
+set and its valve mask is not zero. Revision 1 adds a width rule, so that a
+pair must also be at least ``min_width`` pixels wide at the bar
+(``wb >= 16 * min_width``, with ``wb`` the projected width in Q12.4, as in
+the specification, section "Revision 1, minimum width for ejection"). A pair
+to be ejected is classified as booked, late or past the horizon, gets that
+outcome (1, 2 or 3) in its track record and counts in ``BOOKED``, ``LATE``
+or ``HORIZON``. Any other matched pair gets outcome 0 and counts in none of
+the three. Every matched pair counts in ``MATCHED`` and ``TRACK_COUNT``.
+
+=========================  =====================================  =========================================
+Item                       Revision 0 (releases 1.2 and 1.3)      Revision 1 (release 1.4)
+=========================  =====================================  =========================================
+``PARAM`` [15:12]          0                                      1
+Address 0x06C              unused, reads zero, ignores writes     ``MIN_WIDTH``, [7:0] written with
+                                                                  ``wstrb[0]``, reset 0
+Pair to be ejected         class bit set, valve mask not zero     class bit set, valve mask not zero,
+                                                                  ``wb >= 16 * min_width``
+Narrow pair                no width rule                          outcome 0, no ``BOOKED``, ``LATE`` or
+(``wb < 16 * min_width``)                                         ``HORIZON`` count
+``min_width`` 0            \-                                     function of revision 0
+=========================  =====================================  =========================================
+
+The width is compared in sixteenths of a pixel, so a pair exactly as wide
+as the minimum is ejected. With ``MIN_WIDTH`` at 52, a pair of ``wb`` 832
+(52.0 pixels) is ejected and one of 831 is not. A host that serves both
+revisions reads ``PARAM`` first. On a revision 0 die 0x06C is an unlisted
+address, so a write there completes with OKAY and has no effect.
 
 Where requests meet
 ===================

@@ -233,8 +233,9 @@ Booking
 -------
 
 The pair is to be ejected when ``eject_mask[c_L]`` is set and the valve mask
-is not zero. Its booking is classified against the lower object's own drain
-reference ``ref = (t_L + bar_lead) mod 2^20`` and against the drain pointer p
+is not zero. (Revision 1 adds a width condition, see section "Revision 1,
+minimum width for ejection".) Its booking is classified against the lower
+object's own drain reference ``ref = (t_L + bar_lead) mod 2^20`` and against the drain pointer p
 in the cycle of the write::
 
     d_ref = (arr - ref) mod 2^20, signed
@@ -360,6 +361,108 @@ and match accept one per cycle, and the fit pipeline never stalls: its two
 writes go to ports that nobody else writes. The sustained rate is one lower
 object matched and extrapolated per cycle, 1000 per 1000 cycles, whatever
 ``WINDOW_DEPTH`` is. The bench's workload run measures it in steady state.
+
+Revision 1, minimum width for ejection
+======================================
+
+Revision 1 is a function change made on the metal layers alone, on the layout
+of release 1.3, and it is released as 1.4. It lets the host keep pairs that
+are narrower than a set width at the bar off the valves. Everything in the
+section "Normal operation" holds for revision 1 as well, apart from the
+eject rule below.
+
+Function
+--------
+
+The new register ``MIN_WIDTH`` holds one field, ``min_width``, in whole
+pixels (interface description, section "Registers"). At revision 1 the pair
+is to be ejected when all three of these hold:
+
+* ``eject_mask[c_L]`` is set,
+* the valve mask is not zero,
+* ``wb >= 16 * min_width``.
+
+``wb`` is the projected width of section "Fit and extrapolation", in Q12.4,
+so the width is compared in sixteenths of a pixel and a pair exactly as wide
+as the minimum is ejected. With ``min_width`` 52, for example, a pair of
+``wb`` 832 (52.0 pixels) is ejected and one of 831 is not. A width of 256
+pixels or more (``wb`` of 4096 and up) passes every setting, and
+``min_width`` 0 passes every pair, so at its reset value the register gives
+revision 0's function.
+
+A pair that fails only the width rule is handled like a pair of a class that
+is not ejected. Its track record is written with outcome 0, nothing is
+booked, and it counts in none of ``BOOKED``, ``LATE`` and ``HORIZON``. It
+still counts in ``MATCHED`` and ``TRACK_COUNT``. A pair that passes the width
+rule is classified and booked as in section "Booking".
+
+Register
+--------
+
+``MIN_WIDTH`` is the word at byte address 0x06C (word 0x01B). It is read and
+write, resets to 0 with the core, holds its field in bits [7:0] and reads
+zero in the others, which ignore writes. Like every register it honours the
+byte strobes, so the field changes only on a write with ``wstrb[0]`` set.
+
+The register has an address of its own rather than the free bits of
+``EJECT_MASK``. A host may write those bits today, and on a revision 1 die
+that would then change the function. At revision 0 the address 0x06C is
+unused, so it reads zero and ignores writes, and a host that writes
+``MIN_WIDTH`` on a die of release 1.2 or 1.3 gets revision 0's function.
+
+Pipeline placement
+------------------
+
+The fit pipeline registers ``wb`` at stage 9. At revision 1 a comparator reads
+that register and ``min_width``, and its one-bit result is carried through
+stages 10 and 11 (``s10_wide``, ``s11_wide``) to stage 12, where it gates the
+class's eject-mask bit ahead of the mask-empty term::
+
+    bk_eject = eject_mask[c_L] & s11_wide & ~mask_empty
+
+No stage is added. The fit's latency, its rate of one pair per cycle and the
+match loop are those of revision 0.
+
+Configuration rule
+------------------
+
+``MIN_WIDTH`` follows the rule of every configuration register. It is written
+with the block empty, which the host sees as ``LOWER_COUNT`` equal to
+``MATCHED`` plus ``UNMATCHED`` and the last track record written
+(``TRACK_COUNT`` equal to ``MATCHED``). Idle descriptor and AXI links do not
+show that, because a lower object taken just before still has its match and
+twelve fit stages ahead of it. A write in mid-traffic applies to the pairs
+that reach the width compare at stage 9 after it.
+
+Revision field
+--------------
+
+``PARAM`` [15:12] reads 1 at revision 1. The layout sets it by moving the net
+of bit 12 from its tie-low to its tie-high cell (section "Metal revision").
+Releases 1.2 and 1.3 read 0. A host that serves both revisions reads the
+field first and writes ``MIN_WIDTH`` only at revision 1.
+
+Implementation on spares
+------------------------
+
+The fix takes 91 spare cells, 10 of them flops, and adds, removes, moves or
+resizes no cell (section "ECO readiness"). The eight field flops run on
+register leaves of ``clk``, where every load is a flop's clock pin, so they
+see the clock as their neighbours do; their reset is the core reset through
+a spare buffer. Each holds its value through a NAND2 and an OAI21 on its
+inverted output, so its hold path takes no MUX2. The read data is ORed into
+the inputs of the register file's acknowledge registers, which hold zero at
+this address in revision 0. The compare is a chain from the least
+significant bit up, one XOR2 and one MUX2 a bit. The carry out of a bit is
+the ``wb`` bit where the two bits differ and the carry in where they agree,
+and the carry into bit 0 is tied high, so equal values compare as wide. The
+stage 10 and 11 flops sit on the fit's gated clock without reset, like the
+fit's other data registers. Each new flop joins a scan chain through a spare
+MUX2 on scan enable. The field flops stand between
+``u_regs.cfg_bar_lead[13]`` and ``u_regs.track_owned`` in chain 4, in the
+bit order 4, 5, 7, 6, 0, 1, 2, 3, which makes that chain 985 flops long. The
+stage 10 flop follows ``u_fit.s8_length[0]`` and the stage 11 flop follows
+``u_fit.s2_length[8]`` in chain 6, which becomes 979 flops long.
 
 Clocks, resets and modes
 ========================
@@ -1084,7 +1187,9 @@ Metal revision
 document, section "Registers"). Each bit is a net of its own, driven by one of a tie-high and a
 tie-low cell that stand side by side next to the bit's load in the register
 file's read multiplexer. A fix sets a bit by moving its net to the other
-tie, which changes only wires and vias. Release 1.2 is revision 0.
+tie, which changes only wires and vias. Releases 1.2 and 1.3 are revision
+0, and release 1.4 is revision 1 (section "Revision 1, minimum width for
+ejection").
 
 Metal-only ECO
 --------------
@@ -1106,6 +1211,16 @@ removed, moved or resized, or the router or the antenna check finds a
 fault. Fill and decap stay as released. The fix is signed off with
 signoff/sitges_trp_metal_fix.toml, whose frozen check keeps the base
 layers, the pins, their order, the outline and the supply straps' layers.
+
+Revision 1 needs new registers and logic built from the nine spare kinds,
+which the signature match cannot map. Its gates are therefore written for
+the spare kinds in ``eco/rev1/logic.txt``, each taken by the spare that the
+used-spare list ``eco/rev1/spares.csv`` names, and scripts/spare_patch.py
+turns the two into the edits (with the revision tie moves). The patched
+netlist is proved equal to the revision 1 RTL before any routing (``make
+metal-eq``), and the sign-off's formal equivalence check decides. Revision 1
+is signed off at both grades, with signoff/sitges_trp_metal_fix.toml and
+signoff/sitges_trp_metal_fix_154.toml.
 
 RTL freeze
 ==========
@@ -1141,3 +1256,12 @@ and every class of path closed by placement, sizing and buffering at 6.5 ns
 from the same synthesized netlist (runs L18 to L21). The RTL therefore stays
 frozen at commit 0ef0c4a, and the match loop stays single-cycle with the
 claim lag unchanged.
+
+Release 1.4 is revision 1, a metal-only fix of release 1.3 (section
+"Revision 1, minimum width for ejection"). The frozen RTL, the reference
+model, the testbench and the scripts stay as released. Revision 1's changes
+are patches in ``eco/rev1`` (RTL, model and bench), which ``make
+metal-source`` applies to a copy, and the copy's bench, coverage and mutant
+draw run in the fix's sign-off configurations and in CI (design review rows
+MF-1 to MF-6). The release 1.3 views are checked against their checksums
+before the fix starts.
