@@ -28,6 +28,15 @@ make --no-print-directory metal-signoff CORES="${CORES:-8}" SIGNOFF_ARGS="${SIGN
 python3 scripts/scan_shift_sim.py build/metal_fix/final/sitges_trp.v \
     build/layout/reports/ihp-sg13g2/sitges_trp/base/scan_chains.json --work build/scan_metal_fix \
     --used-spares eco/rev1/spares.csv | tee build/metal_fix/scan_shift.log || failed=1
+# Layout figures of the fix with its sign-off extraction, the match loop among them
+for grade in 154 143; do
+    out=build/signoff/sitges_trp_metal_fix$([ "$grade" = 154 ] && echo _154)
+    TRP_GRADE=$grade MEASURE_DEF=build/metal_fix/final/sitges_trp.def MEASURE_SYNTH=build/metal_fix/synth/sitges_trp.v \
+        MEASURE_SPEF="$out/parasitics/slow_1p08V_125C.spef" \
+        openroad -no_init -exit scripts/measure_layout.tcl | tee "build/metal_fix/measure_$grade.log" || failed=1
+    grep -q '^FIGURE match_loop_slack_ns' "build/metal_fix/measure_$grade.log" || { echo "measure: no match loop figure"; failed=1; }
+done
+
 make --no-print-directory gls-metal-sdf || failed=1
 make --no-print-directory gls-metal || failed=1
 make --no-print-directory gls-metal-test || failed=1
