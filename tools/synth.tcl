@@ -52,7 +52,9 @@ foreach {quoted name} [regexp -all -inline {"([^"]+)"} $listed] {
     lappend sources [file join $rtl_dir [file tail $name]]
 }
 set defines {}
-if {[regexp {"defines"\s*:\s*\[([^\]]*)\]} $design -> listed_defines]} {
+# The design's own defines are a key of the top object, two spaces in; the
+# bench's defines further in are not the design's.
+if {[regexp {\n  "defines"\s*:\s*\[([^\]]*)\]} $design -> listed_defines]} {
     foreach {quoted name} [regexp -all -inline {"([^"]+)"} $listed_defines] {
         lappend defines -define $name
     }
