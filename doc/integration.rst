@@ -434,6 +434,67 @@ extraction copies are tested on small layouts and extractions of their own
 (``make script-tests``), where a wire moved by 5 nm, a shape moved in a cell
 that is placed twice, a missing or extra layer and a moved label each fail.
 
+Revision 1
+==========
+
+Revision 1 (release 1.4) is a metal-only fix of this layout that adds a
+minimum projected width for ejection. The host sees one new register,
+``MIN_WIDTH`` at byte address 0x06C, field [7:0] in whole pixels, reset 0:
+a pair is ejected only when its width at the bar is at least 16 times the
+field (Q12.4), and a pair that fails only this rule gets outcome 0 and counts
+in no booking counter. With the field at 0 the block behaves as revision 0.
+``PARAM`` [15:12] reads 1, so host software can tell the revisions apart
+and write ``MIN_WIDTH`` only where it exists. Like every configuration
+register it is written with the block empty (``LOWER_COUNT`` equal to
+``MATCHED`` plus ``UNMATCHED``, and ``TRACK_COUNT`` equal to ``MATCHED``).
+The interface description gives the register and the outcome table of both
+revisions.
+
+Outline, pins, pin order, macro positions, cells and the supply straps are
+those of release 1.3 (the sign-off's frozen check of run F2: 0 cells added,
+removed, resized or moved). The masks that change are those of Metal2 to
+Metal5 and of Via1 to Via4 (``make metal-masks``, which fails on any other
+layer); Metal1 and every base layer are equal, so the wafer starts from the
+same base masks and only these eight are redrawn.
+
+``make metal-views`` writes revision 1's hand-off views into
+build/metal_fix/views, by the same recipes and read-back as release 1.3's,
+from the 142.9 MHz sign-off extraction of run F2; their checksums are in the
+run record. The chip must take revision 1's timing models and extraction:
+the fix rerouted some neighbours of its nets, and against release 1.3's
+models the arcs move as follows (largest change over every point of the
+tables, slow corner, ``make metal-ports``):
+
+===========  ==========================================  ===========
+Port group   Arcs                                        Change (ps)
+===========  ==========================================  ===========
+``up_*``     setup, hold, clock to output                -1.9 to +2.3
+``lo_*``     setup, hold, clock to output                -1.9 to +2.5
+``raw_*``    setup, hold, clock to output                -1.9 to +3.7
+``valve_*``  setup, hold, clock to output                -3.0 to +3.5
+``s_axi_*``  clock to output (``s_axi_rdata[1]``,        up to +40.7
+             ``[3]``, ``[6]``, ``[15]``)
+``scan_*``   clock to output of ``scan_out[7]``          +240.6
+``clk``      insertion, minimum pulse width              +5.6, +77.4
+===========  ==========================================  ===========
+
+The ``s_axi_rdata`` figures are at the tables' far corner; at the
+constraints' own load and slew they are about half as large, and the AXI4-Lite
+budget of 6.3 ns outside the block is met at both grades. ``scan_out[7]``
+shifts at 25 MHz. The port registers' mean clock arrival moves by +3.2 ps at
+the slow corner and +1.4 ps at the fast one against release 1.3.
+
+Scan changes with the fix: chain 4 grows to 985 flops (the eight field flops
+between ``u_regs.cfg_bar_lead[13]`` and ``u_regs.track_owned``) and chain 6
+to 979 (the stage 10 and 11 width flops), so the tester's patterns for those
+chains must be regenerated. The other six chains are unchanged.
+
+Of the 1,419 spares, 91 are used and 1,328 remain (119 flops, 111 MUX2).
+Around the register file and the fit's stage 9 the fix took one or two kinds
+from each group, so 6,956 logic cells there now lie more than 150 um from a
+free spare of some kind (worst 344 um, MUX2); a revision 2 that touches that
+logic will route longer wires or take spares from further away.
+
 What was not checked
 ====================
 

@@ -52,12 +52,22 @@ T1    6      GDS, trial sign-off    +0.240 (s)      0               +0.077 (s)  
 L22   6      GDS, partial sign-off  +0.242 (s)      0               +0.077 (s)  \-                 0           \-        916,321          53,635        \-               signoff-s11
 S11   6      GDS, whole sign-off    +0.242 (s)      0               +0.077 (s)  \-                 0           62.3      916,321          53,635        +0.458 (s)       signoff-s11
 M3    6      metal fix, sign-off    +0.242 (s)      0               +0.077 (s)  \-                 0           62.3      \-               53,635        \-               signoff-s11
+W1    6      metal fix, timing      -1.109 (s)      -3.940          +0.066 (s)  \-                 0           62.3      916,321          53,635        \-               metal-fix-f2
+W2    6      metal fix, timing      -1.050 (s)      -3.868          +0.004 (s)  \-                 0           62.3      916,321          53,635        \-               metal-fix-f2
+W3    6      metal fix, timing      -0.242 (s)      -0.437          +0.077 (s)  \-                 0           62.3      916,321          53,635        \-               metal-fix-f2
+W4    6      metal fix, timing      +0.242 (s)      0               +0.077 (s)  \-                 0           62.3      916,321          53,635        \-               metal-fix-f2
+W7    6      metal fix, timing      +0.242 (s)      0               +0.077 (s)  \-                 0           62.3      916,321          53,635        \-               metal-fix-f2
+F2    6      metal fix, sign-off    @F2SETUP@       0               +0.077 (s)  \-                 0           62.3      916,321          53,635        @F2LOOP@         metal-fix-f2
+M4    6      metal fix, sign-off    @M4SETUP@       0               @M4HOLD@    \-                 0           62.3      916,321          53,635        \-               metal-fix-f2
 ====  =====  =====================  ==============  ==============  ==========  =================  ==========  ========  ===============  ============  ===============  ===============
 
 (s) sign-off extraction; (p) at placement; (f) the flow's own final report;
 (e) the ECO stage's own extraction. From T0 on, setup and the match loop are
 at 6.5 ns (``sitges_trp_154``), the grade that binds, and cell area counts
-the spares in.
+the spares in. W1 to W7 are trials of revision 1, the metal fix on spares,
+timed by the sign-off command alone (W5 and W6, equal to W4 in every column,
+are in the record); F2 signs revision 1 off and M4 is the revision 2 dry run
+on it, both from run S11's copied build.
 S1's match loop figure is from the final layout (the project's own script,
 placement wire estimate); from S3 on, that script reads the sign-off
 extraction of the slow corner. L13's match loop figure is at placement

@@ -438,3 +438,16 @@ stage, at both corners, because its timer takes the reference register's
 early arrival where sign-off takes the late one. These paths have 0.9 ns
 or more of slack at 6.5 ns. A few internal endpoints at high slack differ
 by up to 100 ps and were not traced.
+
+Later notes
+===========
+
+The class table above sorts each endpoint by its worst path's start, so the
+match loop row (+4.763 ns) left out loop endpoints whose worst path starts in
+the window. scripts/slack_classes.tcl now takes the loop as the
+specification defines it, every path that starts and ends in the claim loop,
+and on S11's database at 6.5 ns reads +0.458 ns, equal to the loop figure;
+the other rows are unchanged. S11's GDS and SPEF carried their build time,
+so their checksums above cannot repeat; the hand-off copies are now written
+without it, and signoff/release_1.3_views.sha256 holds the header-free
+checksums of S11's layout beside the 16 that repeat.

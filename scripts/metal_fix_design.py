@@ -28,6 +28,11 @@ def main():
     defines.append(f"TRP_METAL_REV={arguments.revision}")
     design["defines"] = defines
 
+    # The bench checks the revision that PARAM reports
+    bench_defines = [d for d in design["bench"].get("defines") or [] if not d.startswith("TRP_EXPECT_METAL_REV")]
+    bench_defines.append(f"TRP_EXPECT_METAL_REV={arguments.revision}")
+    design["bench"]["defines"] = bench_defines
+
     if arguments.root:
         root = arguments.root.rstrip("/")
         if PurePosixPath(root).is_absolute():

@@ -1,6 +1,17 @@
+--- a/design.json
++++ b/design.json
+@@ -68,7 +68,7 @@
+       "+test=axi_reset",
+       "+test=reset_offsets",
+       "+test=track_race",
+-      "+test=collisions"
++      "+test=collisions +then=min_width"
+     ]
+   },
+   "spec": "doc/specification.rst",
 --- a/tb/sitges_trp_tb.sv
 +++ b/tb/sitges_trp_tb.sv
-@@ -28,11 +28,13 @@
+@@ -28,11 +28,19 @@
    localparam logic [11:0] REG_IDLE_LIMIT = 12'h03C;
    localparam logic [11:0] REG_COUNTERS = 12'h040;
    localparam logic [11:0] REG_TRACK_COUNT = 12'h068;
@@ -10,11 +21,17 @@
    localparam logic [11:0] REG_TRACK_HI = 12'h088;
    localparam logic [31:0] ID_VALUE = 32'h5452_5031;
    localparam int CLAIM_LAG = 5;
++  // Metal revision that PARAM reports: 1 for this fix unless the design
++  // description names another
++`ifdef TRP_EXPECT_METAL_REV
++  localparam logic [3:0] METAL_REV = 4'(`TRP_EXPECT_METAL_REV);
++`else
 +  localparam logic [3:0] METAL_REV = 4'd1;
++`endif
  
    // Counter positions in the counter block
    localparam int C_UPPER = 0;
-@@ -257,9 +259,11 @@
+@@ -257,9 +265,11 @@
      end
    endtask
  
@@ -27,7 +44,7 @@
      case_name = name;
      need_file({dir, "params.hex"});
      $readmemh({dir, "params.hex"}, params);
-@@ -834,6 +838,7 @@
+@@ -834,6 +844,7 @@
        REG_RESYNC_LIMIT: return 32'h0000_0FFF;
        REG_IDLE_LIMIT: return 32'hFFFF_FFFF;
        REG_TRACK_INDEX: return 32'h0000_00FF;
@@ -35,7 +52,7 @@
        default: return 32'h0;
      endcase
    endfunction
-@@ -855,9 +860,11 @@
+@@ -855,9 +866,11 @@
  
    // Configuration values that the bench believes are in the block
    logic [31:0] config_shadow [0:15];
@@ -47,7 +64,7 @@
    endtask
  
    task automatic do_check_config(input string when, input bit expect_reset);
-@@ -880,6 +887,12 @@
+@@ -880,6 +893,12 @@
        bad++;
        fail($sformatf("%s: TRACK_INDEX reads %08h after reset", when, value));
      end
@@ -60,7 +77,7 @@
      summary("config", bad, when);
    endtask
  
-@@ -894,6 +907,7 @@
+@@ -894,6 +913,7 @@
        data = cfg_mem[2 * i + 1];
        write_reg(address, data);
        if (address >= REG_FALL && address <= REG_IDLE_LIMIT) config_shadow[(address - REG_FALL) >> 2] = data;
@@ -68,7 +85,7 @@
      end
      for (int i = 0; i < n_cfg; i++) begin
        address = cfg_mem[2 * i][11:0];
-@@ -949,6 +963,10 @@
+@@ -949,6 +969,10 @@
        bad++;
        fail("PARAM shows the drain bound before any traffic");
      end
@@ -79,7 +96,7 @@
      summary("identity", bad, $sformatf("ID %08h, PARAM %08h", ID_VALUE, value));
    endtask
  
-@@ -984,6 +1002,7 @@
+@@ -984,6 +1008,7 @@
    logic [11:0] fit_dt;
    logic [9:0] fit_cost;
    logic [31:0] fit_mask;
@@ -87,7 +104,7 @@
  
    initial begin : common_steps
      step = STEP_NONE;
-@@ -1875,13 +1894,30 @@
+@@ -1875,13 +1900,30 @@
        fail($sformatf("BAR reads %08h after a write without strobes", value));
      end
      write_reg(REG_BAR, 32'h0000_0200);
@@ -122,7 +139,7 @@
    endfunction
  
    task automatic config_fields(inout int bad);
-@@ -1889,11 +1925,11 @@
+@@ -1889,11 +1931,11 @@
      logic [31:0] value;
      logic [31:0] written;
      for (int round = 0; round < 2; round++) begin
@@ -136,7 +153,7 @@
          address = field_address(i);
          written = round == 0 ? ~reset_value(address) : reset_value(address);
          read_reg(address, value);
-@@ -2173,6 +2209,7 @@
+@@ -2173,6 +2215,7 @@
        for (longint v = (vfirst < 0 ? 0 : vfirst); v <= (vlast > 31 ? 31 : vlast); v++) mask[v] = 1'b1;
      xb = 16'(xbv);
      dt_bits = 12'(dt);
@@ -144,7 +161,7 @@
    endtask
  
    function automatic logic [383:0] settings_now();
-@@ -2209,13 +2246,14 @@
+@@ -2209,13 +2252,14 @@
    logic [63:0] pair_lower [0:15];
    int pairs;
    logic [19:0] craft_p;
@@ -162,7 +179,7 @@
      pairs++;
    endtask
  
-@@ -2256,7 +2294,7 @@
+@@ -2256,7 +2300,7 @@
        mask = fit_mask;
        c = pair_lower[i][3:0];
        outcome = 2'd0;
@@ -171,7 +188,7 @@
          d_ref = arr - (pair_lower[i][63:44] + 20'(bar_lead_now));
          d_p = arr - craft_p;
          if (signed20(d_ref) < 2 + resync_limit_now || signed20(d_p) < 2) outcome = 2'd2;
-@@ -2481,6 +2519,181 @@
+@@ -2481,6 +2525,181 @@
      check_tracks("collisions");
    endtask
  
@@ -353,7 +370,7 @@
    task automatic finish_bench();
      valve_mode <= VALVE_OFF;
      if (raw_errors == 0) summary("raw_bus", 0, $sformatf("%0d cycles", raw_checked));
-@@ -2575,6 +2788,7 @@
+@@ -2575,6 +2794,7 @@
      throughput = 0;
      expect_records = 0;
      pause_loose = 1'b0;
@@ -361,7 +378,7 @@
      shadow_reset();
    endtask
  
-@@ -2584,6 +2798,8 @@
+@@ -2584,6 +2804,8 @@
      int seed;
      int depth;
      init_bench();
@@ -370,7 +387,7 @@
      if (!$value$plusargs("test=%s", test)) test = "basic";
      if (!$value$plusargs("case=%s", burst_case)) burst_case = "";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
-@@ -2607,8 +2823,23 @@
+@@ -2607,8 +2829,23 @@
        "reset_offsets": run_reset_offsets();
        "track_race": run_track_race();
        "collisions": run_collisions();
@@ -394,14 +411,3 @@
      finish_bench();
    end
  
---- a/design.json
-+++ b/design.json
-@@ -68,7 +68,7 @@
-       "+test=axi_reset",
-       "+test=reset_offsets",
-       "+test=track_race",
--      "+test=collisions"
-+      "+test=collisions +then=min_width"
-     ]
-   },
-   "spec": "doc/specification.rst",
