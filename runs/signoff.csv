@@ -29,33 +29,33 @@ sitges_trp_154,setup_slack_ns,0.241613
 sitges_trp_154,synth_cells,44962
 sitges_trp_154,timed_endpoints,30353
 sitges_trp_154,wire_length_um,3.21174e+06
-sitges_trp_metal_fix,bench_cycles,13361
+sitges_trp_metal_fix,bench_cycles,13381
 sitges_trp_metal_fix,bench_objects_per_kcycle,1000
 sitges_trp_metal_fix,cell_area_um2,916321
 sitges_trp_metal_fix,core_area_um2,2.55069e+06
 sitges_trp_metal_fix,die_area_um2,2.62242e+06
 sitges_trp_metal_fix,excepted_endpoints,16
 sitges_trp_metal_fix,exceptions,6
-sitges_trp_metal_fix,hold_slack_ns,0.076921
+sitges_trp_metal_fix,hold_slack_ns,0.076849
 sitges_trp_metal_fix,max_delays_ns,47
 sitges_trp_metal_fix,period_ns,7
-sitges_trp_metal_fix,power_mw,41.1058
+sitges_trp_metal_fix,power_mw,41.1665
 sitges_trp_metal_fix,setup_slack_ns,0.741613
-sitges_trp_metal_fix,synth_cells,45141
-sitges_trp_metal_fix,timed_endpoints,30353
-sitges_trp_metal_fix,wire_length_um,3.21182e+06
-sitges_trp_metal_fix_154,bench_cycles,13361
+sitges_trp_metal_fix,synth_cells,45159
+sitges_trp_metal_fix,timed_endpoints,30381
+sitges_trp_metal_fix,wire_length_um,3.23804e+06
+sitges_trp_metal_fix_154,bench_cycles,13381
 sitges_trp_metal_fix_154,bench_objects_per_kcycle,1000
 sitges_trp_metal_fix_154,cell_area_um2,916321
 sitges_trp_metal_fix_154,core_area_um2,2.55069e+06
 sitges_trp_metal_fix_154,die_area_um2,2.62242e+06
 sitges_trp_metal_fix_154,excepted_endpoints,16
 sitges_trp_metal_fix_154,exceptions,6
-sitges_trp_metal_fix_154,hold_slack_ns,0.076921
+sitges_trp_metal_fix_154,hold_slack_ns,0.076849
 sitges_trp_metal_fix_154,max_delays_ns,46.5
 sitges_trp_metal_fix_154,period_ns,6.5
-sitges_trp_metal_fix_154,power_mw,44.2633
-sitges_trp_metal_fix_154,setup_slack_ns,0.241614
-sitges_trp_metal_fix_154,synth_cells,45141
-sitges_trp_metal_fix_154,timed_endpoints,30353
-sitges_trp_metal_fix_154,wire_length_um,3.21182e+06
+sitges_trp_metal_fix_154,power_mw,44.3287
+sitges_trp_metal_fix_154,setup_slack_ns,0.241613
+sitges_trp_metal_fix_154,synth_cells,45159
+sitges_trp_metal_fix_154,timed_endpoints,30381
+sitges_trp_metal_fix_154,wire_length_um,3.23804e+06

@@ -1,0 +1,231 @@
+======================================================
+Revision 1 on spares: trials W1 to W7, sign-off F2, M4
+======================================================
+
+Revision 1 adds the minimum width for ejection (``MIN_WIDTH``) as a metal-only
+fix of release 1.3. Every run here started from run S11's own build, copied
+into a work folder: its final database, its sign-off extractions and its
+hand-off views, which ``make views`` wrote again without the build time and
+``make release-views-check`` held to the committed release 1.3 list (20 of 20
+equal). No run here is a clean checkout; that run is still to do.
+
+Planning on S11 at 6.5 ns
+=========================
+
+The stage 9 width flops were timed first, on S11's database with its 6.5 ns
+extraction, before any wire was drawn. Their worst paths run into the edge
+registers of stage 10, with far more room than the fit class that binds:
+
+=====================  =========================  ======================
+Start                  Worst setup at 6.5 ns      End
+=====================  =========================  ======================
+``s9_wb[4]``           +1.966 ns                  ``s10_left[16]``
+``s9_wb[8]``           +3.145 ns                  ``s10_left[16]``
+``s9_wb[12]``          +3.907 ns                  ``s10_left[16]``
+``s9_wb[15]``          +4.605 ns                  ``s10_left[16]``
+``s11_cl[0]``          +2.838 ns                  ``bk_eject``
+request decode         +1.276 to +1.519 ns        ``ack_rdata[7:0]``
+request decode         +1.830 ns                  configuration clock gate
+=====================  =========================  ======================
+
+So the compare taps the stage 9 flops directly and the width bit joins the
+class's eject-mask select (the two o21ai that pick each half by class bit 3),
+which has 2.8 ns to spare. The decode reuses the netlist's own partial
+decodes near the bridge (address bits 9 to 4 and 1, 0) and near the register
+file (bits 1, 3, the request strobes), found by random signatures of every
+net and then proved with the rest.
+
+Trials
+======
+
+Each trial is the patch of that moment, its proof, the metal ECO and the
+sign-off's timing alone at 6.5 ns (``--only timing``):
+
+=====  ===============  ==========  ==========  =====================================================
+Run    Setup (ns)       Hold (ns)   Endpoints   Change and cause
+=====  ===============  ==========  ==========  =====================================================
+W1     -1.109           +0.066      8 miss      first map by wire length alone: the decode zigzags
+                                                between bridge and register file, 60 to 80 fF on
+                                                each x1 gate, 5.9 ns of logic
+W2     -1.050           +0.004      6 miss      decode split at the bridge with a repeater; read
+                                                select placed south of the register file
+W3     -0.242           +0.077      3 miss      field flops beside the register file; the request
+                                                (serve) entered two gates early
+W4     +0.242           +0.077      0           the request takes the last gate before the buffers
+W5     +0.242           +0.077      0           new flops joined to the chains through spare MUX2s
+W6     +0.242           +0.077      0           stage 11 through a MUX2 of its own; chain order
+W7     +0.242           +0.077      0           field flops moved to register leaves of ``clk``
+=====  ===============  ==========  ==========  =====================================================
+
+W1 to W6 had four field flops on ``clknet_leaf_7``, ``_8`` and ``_11``, which
+drive clock gates and a tree buffer, not registers: those flops saw the clock
+0.5 ns before their neighbours. The sign-off passed them, but the timing
+model's earliest insertion fell by 484 ps and the scan shift simulation lost a
+bit on the link into a deeper leaf. From W7 the map takes a clock net only
+where every load is a flop's clock pin. The worst setup of every trial from
+W4 is the released fit path ``s6_vx[1]`` to ``s7_xb[1]``, unchanged.
+
+The plan of W7 under the placement's wire estimate, start and patched layout
+alike (``make metal-plan-timing``): the released fit edges lose 30 ps (the
+guarded group), the eject decision 0.41 ns of its 2.01, and the new paths
+read down to -0.46 ns, which extraction reads at +0.42 ns or better:
+
+=======================  ========  ========  =======
+Group at 6.5 ns, slow    S11       W7        Change
+=======================  ========  ========  =======
+from ``s9_wb``           +1.240    +0.145    -1.095
+to ``s10_*`` edges       -0.951    -0.981    -0.030
+from ``s11_cl``          +2.011    +1.603    -0.408
+to ``ack_rdata``         +0.709    -0.165    -0.874
+to stage 10 width flop   \-        -0.457    \-
+=======================  ========  ========  =======
+
+The patched netlist of W7, unrouted, was proved equal to the revision 1 RTL
+(``make metal-eq``): equivalent, the checker's certificate accepted, with
+``scan_en`` held at 0 and registers free. The metal ECO applied 323 edits,
+rerouted 218 nets in 0.1 min, with 0 router DRC and 0 antenna violations.
+
+Sign-off F2
+===========
+
+``make metal-signoff`` on W7's layout, --record. F1, the same on W6, was
+stopped, since W7 changed the layout and the workload case still set
+``MIN_WIDTH`` to 24; F2's copy keeps the workload at 0, so that its power is
+release 1.3's workload.
+
+::
+
+  SIGNOFF PASS sitges_trp_metal_fix: 30 passed; not applicable: rebuilt, levels, faults, record
+  figures: power_mw=41.167 period_ns=7 setup_slack_ns=0.74161 hold_slack_ns=0.076849
+  SIGNOFF PASS sitges_trp_metal_fix_154: 30 passed; not applicable: rebuilt, levels, faults, record
+  figures: power_mw=44.329 period_ns=6.5 setup_slack_ns=0.24161 hold_slack_ns=0.076849
+
+===========================================  ===============  ===============  ===================
+Figure                                       S11              F2               F2 at 6.5 ns
+===========================================  ===============  ===============  ===================
+Setup, slow, func                            +0.742 ns        +0.742 ns        +0.242 ns
+Setup, typical and fast                      +1.886, +2.474   +1.886, +2.474   +1.386, +1.975
+Hold, fast, func and scan_shift              +0.077 ns        +0.077 ns        +0.077 ns
+Scan shift setup                             +27.023 ns       +27.023 ns       +27.023 ns
+Workload power, typical                      41.11 mW         41.17 mW         44.33 mW
+IR drop, worst rail                          0.136%           0.137%           0.147%
+Port registers' mean arrival, clk (ns)       1.497, 0.646     1.500, 0.647     1.500, 0.647
+Coverage, lines and branches                 99.7%, 98.5%     99.7%, 98.5%     same
+Mutants caught, all and control              \-               93.3%, 95.0%     same draw
+Cells added, removed, resized, moved         \-               0, 0, 0, 0       0, 0, 0, 0
+DRC markers, LVS                             0, 10 of 10      0, 10 of 10      0, 10 of 10
+===========================================  ===============  ===============  ===================
+
+The match loop by the project's measure (scripts/measure_layout.tcl on F2's
+extraction) is +0.454 ns at 6.5 ns and +0.954 ns at 7.0 ns (S11: +0.458 and
++0.958), from ``u_match.list_time[0]`` to ``u_match.m_fields[1]``, single
+cycle and without exception; the fix's reroutes moved it by 4 ps. Hold of
+the eject decision is +1.293 ns at slow. The port registers' mean arrival
+moves by +3.2 ps (slow) and +1.4 ps (fast) against S11, +3.7 and +0.3 ps
+against release 1.2.
+
+The bench patch gained a define for the revision that ``PARAM`` must report
+after F2 (revision 1 unless the design description names another, for the
+revision 2 dry run); at revision 1 the bench is the same, and
+``--only lock,design,bench`` of ``sitges_trp_metal_fix_154`` passed 16 of 16
+with it.
+
+Slack of the new cones on F2's extraction, at the slow corner:
+
+=============================  ===========  ===========
+End                            7.0 ns       6.5 ns
+=============================  ===========  ===========
+field flops (D)                +1.965       +1.465
+stage 10 width flop (compare)  +0.922       +0.422
+stage 11 width flop            +5.794       +5.294
+``bk_eject`` (decision)        +3.250       +2.750
+``ack_rdata[7:0]``             +0.782       +0.282
+=============================  ===========  ===========
+
+Own checks of the fixed layout
+==============================
+
+* Scan shift simulation (scripts/scan_shift_sim.py with the used-spare list):
+  8 chains, 6,993 flops; chain 4 shifts through in 985 clocks (977 and the
+  eight field flops), chain 6 in 979 (977 and the two width flops). The
+  simulation now gives flop outputs 10 ps, since with zero delays the link
+  from a shallow leaf into a deeper one lost a bit in W5.
+* Gate-level runs with the 6.5 ns extraction (``make gls-metal-sdf gls-metal
+  gls-metal-test``): reset, sweep, the basic case with ``MIN_WIDTH`` at 40
+  (pairs that fail the width rule alone among them) and scan, each at slow,
+  fast and derated slow and fast, 20 of 20 passed with no timing check
+  violated (128,639 to 128,640 checks a run) and every trace equal to zero
+  delay; chains traced from the ports, 10 flops more than the base report;
+  gls-test 7 of 7.
+* Hand-off views (``make metal-views``): every read-back passes; checksums in
+  the integration notes, section "Revision 1".
+* Masks (``make metal-masks``): Via1, Metal2, Via2, Metal3, Via3,
+  Metal4, Via4 and Metal5 change; Metal1, every base layer, TopVia1 to
+  TopMetal2 and all 2,713,243 labels are equal.
+* Port arcs against release 1.3's Liberty (``make metal-ports``): fails at
+  10 ps and is listed in signoff/pending. ``up_*``, ``lo_*``, ``raw_*`` and
+  ``valve_*`` move by 3.7 ps at most; ``s_axi_rdata[1]``, ``[3]``, ``[6]``
+  and ``[15]`` clock to output by up to +40.7 ps at the tables' far corner,
+  ``scan_out[7]`` by +240.6 ps, the ``clk`` minimum pulse width by +77.4 ps.
+* Spares left and their reach (``make size-metal-fix``): fails and is listed
+  in signoff/pending. 1,328 free and 91 used; placed logic cells 53,726 with
+  the used spares (53,635 without). 6,956 logic cells lie beyond 150 um of a
+  free spare of some kind; the list is build/size_metal_fix/spare_beyond.csv.
+
+=======  ====  ====  ========  ==================
+Kind     Free  Used  Worst um  Cells beyond 150 um
+=======  ====  ====  ========  ==================
+NAND2    246   12    128.8     0
+NOR2     119   10    237.9     2,046
+INV      247   11    280.1     777
+AOI21    125   4     274.4     798
+OAI21    117   12    311.5     2,552
+MUX2     111   18    344.0     4,515
+XOR2     121   8     320.6     2,356
+BUF      123   6     236.3     712
+flop     119   10    239.2     785
+=======  ====  ====  ========  ==================
+
+Of the 6,956 cells, 6,110 are unnamed gates and 466 registers of the
+register file; the holes lie around the register file and the fit's stage 9,
+where the fix took one or two kinds from each group.
+
+Hand-off views of revision 1
+============================
+
+``make metal-views`` from F2's layout and its 142.9 MHz extraction (SHA-256)::
+
+  7de951d5c2a288ece4ffb713e2abe730ad52b098cb77a0c4f137c4395eb9353f  sitges_trp.def
+  943a6aab023dc34dff9e4b22d26c61618946e15488630f8cf158a3b5e723d336  sitges_trp.gds
+  d8f9f0c79c0980eac33e0b272e8e4954d277813a38057cd74c71b5152efc02ab  sitges_trp.lef
+  ea3c6e3fde9dd632c35e45c385379215ee3d7064131e3c23d78864537162b7ab  sitges_trp.v
+  9592a67d0b2dc612a807f13c82751a01f39379109c125b5c5234e163252765b4  sitges_trp_fast_1p32V_m40C.checks
+  b6c33654b52677c6d91a399a83f67ed9b48c4e8dbd3d9a980ebafd7fe147f6e9  sitges_trp_fast_1p32V_m40C.lib
+  096675401d4bf7dc430b0a3213e1964e16aa76052b2d9daff591c77eecfdf0b6  sitges_trp_func_143.sdc
+  82bd57e1da01bfa2154a4068c56dbd1882882ff4768082f042482c77d8e89850  sitges_trp_func_154.sdc
+  63a87bde31b15186b22f07b84604e0edc688cca18940faa0ec66a2319e33ef10  sitges_trp_pg.v
+  62dcae213ca6d92c6b0c424d886213bebd07a59f54d1f29e04988f7a143bb1cb  sitges_trp_pins.csv
+  80fa7f6c8197e706719bad8e7aea0721793caeefff4b8c89454017de07a097cb  sitges_trp_pins.txt
+  fb5fda747ea294e75979ea0794dd6045a542ee83026d92add711845fcde78af1  sitges_trp_scan_shift_143.sdc
+  fb5fda747ea294e75979ea0794dd6045a542ee83026d92add711845fcde78af1  sitges_trp_scan_shift_154.sdc
+  0e6d96af05a25b3c1d614c50bf61d539067f4d6ac28516d2d533b0e01a30cd62  sitges_trp_slow_1p08V_125C.checks
+  7f6f38d40ec023bbb1b2c72966d0d41e1d08de7831f5f51e89ff2f41649c9ca4  sitges_trp_slow_1p08V_125C.lib
+  3e087113f68105095166a8ca3ee57fea5c989cbf173d0bfe5ccf9d030cf77d2d  sitges_trp_typ_1p20V_25C.checks
+  a6cf89e77bcfee3d8990ad9a907d68129b6d5f65d33d811c9a2f880df691453d  sitges_trp_typ_1p20V_25C.lib
+  b0d566d2a97b936c87d9578d724ae810c907f6381c3d98ab299e854402b32594  fast_1p32V_m40C.spef
+  d0697aab93fc0a11a36e69f8798cee90c94e4ed3bc438d89523d0bc0c29f561c  slow_1p08V_125C.spef
+  58e4631255e535287b4e67e89b26b74b319da88c0992b540e1d3e414eef2f399  typ_1p20V_25C.spef
+
+Revision 2 dry run M4
+=====================
+
+@M4@
+
+Not run or not met
+==================
+
+* No clean checkout ran ``make signoff`` with the fix; F2 started from S11's
+  copied build.
+* The two listed misses above.
+* Mutant survivors 7, 32 and 97 of the fix's draw, the release's 8, 33 and 96
+  by the same reasons (runs/bench.rst).

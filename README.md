@@ -18,6 +18,70 @@ band.
 
 ## Targets
 
+Revision 1 (release 1.4) adds a minimum projected width for ejection
+(`MIN_WIDTH`) as a metal-only fix of release 1.3's layout, built from spare
+cells. The figures below are from run F2, which signed the fixed layout off
+under both grades as `sitges_trp_metal_fix` (142.9 MHz) and
+`sitges_trp_metal_fix_154` (153.8 MHz), each with `SIGNOFF PASS`, and from
+the dry run M4 of revision 2 on it. F2 and M4 started from run S11's own
+build, copied, not from a clean checkout: the clean-checkout `make signoff`
+of release 1.4 has not been run yet, so release 1.4 is not yet released.
+Two of the project's own checks of the fix fail and are listed in
+signoff/pending. The record is [runs/metal-fix-f2.rst](runs/metal-fix-f2.rst).
+
+| Target | Specification | 142.9 MHz (`sitges_trp_metal_fix`) | 153.8 MHz (`sitges_trp_metal_fix_154`) | Source |
+|---|---|---|---|---|
+| Function | revision 1: `MIN_WIDTH` at 0x06C, eject only when `wb >= 16 * min_width`; `PARAM` [15:12] = 1 | bench bit-exact against the model, 12 runs and the extra bench; released bench unchanged | same | sign-off (F2) |
+| Formal equivalence, fixed netlist against revision 1 | pass | pass (`equiv`, `rtl`); the patched netlist was also proved before routing | pass | sign-off, `make metal-eq` |
+| Frozen | no cell added, removed, moved or resized; base layers, pins, pin order, outline, TopVia1 to TopMetal2 | 0, 0, 0, 0; frozen check passed | same | sign-off |
+| Core clock, slow corner, 5% OCV | setup >= +0.35 ns at 7.0 ns, >= +0.05 ns at 6.5 ns | +0.742 ns | +0.242 ns | sign-off |
+| Hold, every corner, both modes | >= 0 | +0.077 ns (fast) | +0.077 ns | sign-off |
+| Match loop | single cycle, no exception, >= 0 | +0.954 ns | +0.454 ns | own script, sign-off extraction |
+| Width compare and eject decision | slack reported | compare +0.922 ns, decision +3.250 ns | compare +0.422 ns, decision +2.750 ns | F2's extraction |
+| Workload power, typical, `min_width` 0 | <= 43.0 / 46.0 mW | 41.17 mW | 44.33 mW | sign-off |
+| Static IR drop at the feed points | <= 1.5% a rail | 0.137% | 0.147% | sign-off |
+| Masks changed | listed, no base layer | Via1 to Via4, Metal2 to Metal5; Metal1 and every base layer equal | same layout | `make metal-masks` |
+| Spares used | by kind, with the map | 91 (10 flops, 18 MUX2, 12 NAND2, 12 OAI21, 11 INV, 10 NOR2, 8 XOR2, 6 BUF, 4 AOI21), eco/rev1/spares.csv | same | committed list |
+| Spares left | within 150 um of each kind, or listed | 1,328 free; 6,956 logic cells beyond 150 um of some kind, listed (`make size-metal-fix`) | same | own script, listed miss |
+| Scan | every new flop on a chain, shift passes | chain 4 985 flops, chain 6 979, all 10 new flops on chains, shift passes | same | own script |
+| Coverage of the fix's bench | >= 90%, every new line and branch | 99.7% lines, 98.5% branches, none uncovered in the patch | same | sign-off |
+| Mutants of the fix's draw | survivors answered | 28 of 30 and 19 of 20; survivors 7, 32, 97 (release 1.3's 8, 33, 96) | same | sign-off |
+| Gate-level with SDF | 0 violations at 6.5 ns, with a width case | \- | 20 of 20 runs, 0 violations, traces equal to zero delay, `MIN_WIDTH` 40 | own runs |
+| Port arcs against release 1.3's Liberty | reported | functional ports within 3.7 ps; `s_axi_rdata` up to +40.7 ps, `scan_out[7]` +240.6 ps | same layout | own script, listed miss at 10 ps |
+| Revision 2 dry run | SIGNOFF PASS under `[frozen]` | M4_143 | M4_154 | sign-off (M4) |
+| Throughput | 1000 per kcycle | 1000 | 1000 | bench |
+
+## Release 1.4
+
+Release 1.4 is revision 1, made on the metal layers alone. The released
+RTL, model, bench and flow scripts stay as in release 1.3, so that `make`
+rebuilds its database; `make release-views-check` holds the rebuilt views to
+release 1.3's committed checksums (signoff/release_1.3_views.sha256) before
+the fix starts. Revision 1's RTL, model and bench changes are patches in
+eco/rev1, applied by `make metal-source` to a copy, which is synthesized with
+the frozen settings. The fix's gates are written for the nine spare kinds in
+eco/rev1/logic.txt and each is taken by the spare that the committed list
+eco/rev1/spares.csv names; the patch, the proof, `make size`, the reach count
+and the chain checks read that list. `make metal-fix` patches, times the plan
+before routing, proves the patched netlist against the revision 1 RTL and
+routes the changed nets; `make metal-signoff` signs both grades off, and
+`make signoff` now runs all of it after the base. `make eco-dry-run` raises
+the revision from 1 to 2 on the fixed layout, with ties alone.
+
+The work, by commit: repeatable hand-off views and release 1.3's checksums,
+with the class report's loop row as specified (cfc7822, c562488); the fix on
+spares (17e7bc2, 4726cef), the used-spare list in size, reach and chain
+checks (3b22672); the register leaves and chain joins of the final map
+(85f120f); the checks of the fixed layout (70cf875); documents (cee6277). The
+trials W1 to W7 and the sign-off F2 are in
+[runs/metal-fix-f2.rst](runs/metal-fix-f2.rst).
+
+Open: the clean-checkout `make signoff` of the release commit (base, then
+fix, both grades) and `make eco-dry-run` after it; the two listed misses
+(port arcs over 10 ps, spare reach around the register file and stage 9).
+
+## Release 1.3 targets
+
 Measured in run S11, the release run of 1.3 (`make signoff` from a clean
 checkout of the release commit 6fd5102, with the RTL frozen at 0ef0c4a),
 which signs the one layout off under both grades: `sitges_trp` (142.9 MHz)
@@ -324,15 +388,20 @@ then the project's own checks
 simulation, reset X simulation, layout figures with the sign-off
 extraction, clock and reset tree reports, the idle power run, the
 gate-level cases with delays, the release floorplan against release 1.2,
-the IR drop at twice the feed pitch) and writes the hand-off views. `make size` gives cells by unit, the cells that
-the flow added, by kind, and the spares' reach. `make eco-dry-run`, after
-`make signoff`, checks that the hand-off views equal release 1.3's
-(`make release-views-check`, against signoff/release_1.3_views.sha256),
-then runs the metal-only fix of revision 0 to 1 and its
-sign-off under both grades. After it, `make gls-metal-sdf gls-metal
-gls-metal-test` runs the gate-level cases on the fixed netlist with the
-6.5 ns extraction of the fix and the revision 1 workload, which sets
-MIN_WIDTH. Layout stages are redone when the content of their inputs
+the IR drop at twice the feed pitch) and writes the hand-off views. After them it runs revision 1: `make metal-fix` (the
+patched copy, its synthesis, the patch on spares, the plan timed before
+routing, its proof against the copy's RTL, routing of the changed nets) once
+`make release-views-check` has held the views to release 1.3's, then `make
+metal-signoff` under both grades and the fix's own checks
+(scripts/signoff_metal.sh: scan shift, layout figures, `make gls-metal-sdf
+gls-metal gls-metal-test` on the basic case with `MIN_WIDTH` at 40,
+`make metal-views`, `metal-masks`, `metal-ports` and `size-metal-fix`). A
+failing own check that signoff/pending lists is printed and kept. `make
+size` gives cells by unit, the cells that the flow added, by kind, and the
+spares' reach. `make eco-dry-run`, after `make signoff`, raises the metal
+revision from 1 to 2 on the fixed layout with ties alone and signs it off
+under both grades. CI also runs the revision 1 bench, coverage and mutants
+(`make bench-metal-ci`). Layout stages are redone when the content of their inputs
 changes (netlist, constraints, hooks, their settings, the ECO edits), and
 then only that stage and those after it.
 
