@@ -69,9 +69,9 @@ target passes (see Checks of the views below).
 
 The checksums of release 1.3's views are kept in
 signoff/release_1.3_views.sha256, and ``make release-views-check`` compares
-a build's views folder with them. ``make eco-dry-run`` runs that check
-first, because the metal fix patches the released database and must start
-from it.
+a build's views folder with them. The metal fix (``make metal-fix``, and
+``make signoff`` before it applies the fix) runs that check first, because
+the fix patches the released database and must start from it.
 
 S11 wrote its GDS and its extractions with the build time in their headers
 (the date fields of the GDS library and of every structure, and the

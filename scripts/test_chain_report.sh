@@ -5,7 +5,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-cases=tests/cases/chain_report
+cases=tests/cases/scripts/chain_report
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 passed=0

@@ -5,7 +5,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-cases=tests/cases/spare_chains
+cases=tests/cases/scripts/spare_chains
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 passed=0

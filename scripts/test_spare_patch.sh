@@ -4,7 +4,7 @@
 # hand-written case and seen to fail on a bad one.
 set -uo pipefail
 cd "$(dirname "$0")/.."
-cases=tests/cases/spare_patch
+cases=tests/cases/scripts/spare_patch
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 failed=0
