@@ -219,7 +219,22 @@ Hand-off views of revision 1
 Revision 2 dry run M4
 =====================
 
-@M4@
+``make eco-dry-run`` on F2's layout (--record, 53 min 37 s): the revision
+field raised from 1 to 2 by two tie moves (bit 0 back to its tie-low, bit 1
+to its tie-high), 4 nets touched, 0 router DRC and 0 antenna violations; the
+fix's RTL with ``TRP_METAL_REV=2`` synthesized with the frozen settings for
+the equivalence.
+
+::
+
+  SIGNOFF PASS sitges_trp_metal_rev2: 30 passed; not applicable: rebuilt, levels, faults, record
+  SIGNOFF PASS sitges_trp_metal_rev2_154: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Frozen against F2's layout: 0 cells added, removed, resized or moved, 2 nets
+rerouted; setup +0.742 and +0.242 ns, hold +0.077 ns, as F2. The first try
+of M4 stopped in the bench, which checked for revision 1 alone, and its
+synthesis read the bench's define in place of the design's (both mended
+before this run).
 
 Not run or not met
 ==================

@@ -57,8 +57,8 @@ W2    6      metal fix, timing      -1.050 (s)      -3.868          +0.004 (s)  
 W3    6      metal fix, timing      -0.242 (s)      -0.437          +0.077 (s)  \-                 0           62.3      916,321          53,635        \-               metal-fix-f2
 W4    6      metal fix, timing      +0.242 (s)      0               +0.077 (s)  \-                 0           62.3      916,321          53,635        \-               metal-fix-f2
 W7    6      metal fix, timing      +0.242 (s)      0               +0.077 (s)  \-                 0           62.3      916,321          53,635        \-               metal-fix-f2
-F2    6      metal fix, sign-off    +0.242 (s)     0               +0.077 (s)  \-                 0           62.3      916,321          53,635        +0.454 (s)      metal-fix-f2
-M4    6      metal fix, sign-off    @M4SETUP@       0               @M4HOLD@    \-                 0           62.3      916,321          53,635        \-               metal-fix-f2
+F2    6      metal fix, sign-off    +0.242 (s)      0               +0.077 (s)  \-                 0           62.3      916,321          53,635        +0.454 (s)       metal-fix-f2
+M4    6      metal fix, sign-off    +0.242 (s)      0               +0.077 (s)  \-                 0           62.3      916,321          53,635        \-               metal-fix-f2
 ====  =====  =====================  ==============  ==============  ==========  =================  ==========  ========  ===============  ============  ===============  ===============
 
 (s) sign-off extraction; (p) at placement; (f) the flow's own final report;

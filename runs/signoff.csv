@@ -59,3 +59,33 @@ sitges_trp_metal_fix_154,setup_slack_ns,0.241613
 sitges_trp_metal_fix_154,synth_cells,45159
 sitges_trp_metal_fix_154,timed_endpoints,30381
 sitges_trp_metal_fix_154,wire_length_um,3.23804e+06
+sitges_trp_metal_rev2,bench_cycles,13381
+sitges_trp_metal_rev2,bench_objects_per_kcycle,1000
+sitges_trp_metal_rev2,cell_area_um2,916321
+sitges_trp_metal_rev2,core_area_um2,2.55069e+06
+sitges_trp_metal_rev2,die_area_um2,2.62242e+06
+sitges_trp_metal_rev2,excepted_endpoints,16
+sitges_trp_metal_rev2,exceptions,6
+sitges_trp_metal_rev2,hold_slack_ns,0.076849
+sitges_trp_metal_rev2,max_delays_ns,47
+sitges_trp_metal_rev2,period_ns,7
+sitges_trp_metal_rev2,power_mw,41.1665
+sitges_trp_metal_rev2,setup_slack_ns,0.741613
+sitges_trp_metal_rev2,synth_cells,45060
+sitges_trp_metal_rev2,timed_endpoints,30381
+sitges_trp_metal_rev2,wire_length_um,3.23805e+06
+sitges_trp_metal_rev2_154,bench_cycles,13381
+sitges_trp_metal_rev2_154,bench_objects_per_kcycle,1000
+sitges_trp_metal_rev2_154,cell_area_um2,916321
+sitges_trp_metal_rev2_154,core_area_um2,2.55069e+06
+sitges_trp_metal_rev2_154,die_area_um2,2.62242e+06
+sitges_trp_metal_rev2_154,excepted_endpoints,16
+sitges_trp_metal_rev2_154,exceptions,6
+sitges_trp_metal_rev2_154,hold_slack_ns,0.076849
+sitges_trp_metal_rev2_154,max_delays_ns,46.5
+sitges_trp_metal_rev2_154,period_ns,6.5
+sitges_trp_metal_rev2_154,power_mw,44.3287
+sitges_trp_metal_rev2_154,setup_slack_ns,0.241613
+sitges_trp_metal_rev2_154,synth_cells,45060
+sitges_trp_metal_rev2_154,timed_endpoints,30381
+sitges_trp_metal_rev2_154,wire_length_um,3.23805e+06

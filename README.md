@@ -48,7 +48,7 @@ signoff/pending. The record is [runs/metal-fix-f2.rst](runs/metal-fix-f2.rst).
 | Mutants of the fix's draw | survivors answered | 28 of 30 and 19 of 20; survivors 7, 32, 97 (release 1.3's 8, 33, 96) | same | sign-off |
 | Gate-level with SDF | 0 violations at 6.5 ns, with a width case | \- | 20 of 20 runs, 0 violations, traces equal to zero delay, `MIN_WIDTH` 40 | own runs |
 | Port arcs against release 1.3's Liberty | reported | functional ports within 3.7 ps; `s_axi_rdata` up to +40.7 ps, `scan_out[7]` +240.6 ps | same layout | own script, listed miss at 10 ps |
-| Revision 2 dry run | SIGNOFF PASS under `[frozen]` | M4_143 | M4_154 | sign-off (M4) |
+| Revision 2 dry run | SIGNOFF PASS under `[frozen]` | SIGNOFF PASS, 0 cells changed, 2 nets rerouted | SIGNOFF PASS | sign-off (M4) |
 | Throughput | 1000 per kcycle | 1000 | 1000 | bench |
 
 ## Release 1.4
@@ -79,6 +79,10 @@ trials W1 to W7 and the sign-off F2 are in
 Open: the clean-checkout `make signoff` of the release commit (base, then
 fix, both grades) and `make eco-dry-run` after it; the two listed misses
 (port arcs over 10 ps, spare reach around the register file and stage 9).
+
+CI: `.ci/run` with an empty home on a clean checkout of 8cfe42d passed 10 of
+10 steps, the revision 1 bench among them, in 8 min 25 s; the commit after it
+changes only the records.
 
 ## Release 1.3 targets
 
