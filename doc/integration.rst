@@ -460,7 +460,8 @@ same base masks and only these eight are redrawn.
 ``make metal-views`` writes revision 1's hand-off views into
 build/metal_fix/views, by the same recipes and read-back as release 1.3's,
 from the 142.9 MHz sign-off extraction of run F2; their checksums are in the
-run record. The chip must take revision 1's timing models and extraction:
+run record, and the release run S12 wrote them again from a clean checkout
+with the same checksums. The chip must take revision 1's timing models and extraction:
 the fix rerouted some neighbours of its nets, and against release 1.3's
 models the arcs move as follows (largest change over every point of the
 tables, slow corner, ``make metal-ports``):

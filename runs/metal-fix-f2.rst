@@ -7,7 +7,8 @@ fix of release 1.3. Every run here started from run S11's own build, copied
 into a work folder: its final database, its sign-off extractions and its
 hand-off views, which ``make views`` wrote again without the build time and
 ``make release-views-check`` held to the committed release 1.3 list (20 of 20
-equal). No run here is a clean checkout; that run is still to do.
+equal). No run here is a clean checkout; the clean-checkout release run is
+S12 (runs/signoff-s12.rst), which repeated F2's figures and view checksums.
 
 Planning on S11 at 6.5 ns
 =========================
@@ -239,8 +240,8 @@ before this run).
 Not run or not met
 ==================
 
-* No clean checkout ran ``make signoff`` with the fix; F2 started from S11's
-  copied build.
+* F2 started from S11's copied build; the clean checkout's ``make signoff``
+  ran later as S12 (runs/signoff-s12.rst).
 * The two listed misses above.
 * Mutant survivors 7, 32 and 97 of the fix's draw, the release's 8, 33 and 96
   by the same reasons (runs/bench.rst).

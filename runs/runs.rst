@@ -59,6 +59,8 @@ W4    6      metal fix, timing      +0.242 (s)      0               +0.077 (s)  
 W7    6      metal fix, timing      +0.242 (s)      0               +0.077 (s)  \-                 0           62.3      916,321          53,635        \-               metal-fix-f2
 F2    6      metal fix, sign-off    +0.242 (s)      0               +0.077 (s)  \-                 0           62.3      916,321          53,635        +0.454 (s)       metal-fix-f2
 M4    6      metal fix, sign-off    +0.242 (s)      0               +0.077 (s)  \-                 0           62.3      916,321          53,635        \-               metal-fix-f2
+S12   6      release 1.4, sign-off  +0.242 (s)      0               +0.077 (s)  \-                 0           62.3      916,321          53,635        +0.454 (s)       signoff-s12
+M5    6      metal fix, sign-off    +0.242 (s)      0               +0.077 (s)  \-                 0           62.3      916,321          53,635        \-               signoff-s12
 ====  =====  =====================  ==============  ==============  ==========  =================  ==========  ========  ===============  ============  ===============  ===============
 
 (s) sign-off extraction; (p) at placement; (f) the flow's own final report;
@@ -67,7 +69,10 @@ at 6.5 ns (``sitges_trp_154``), the grade that binds, and cell area counts
 the spares in. W1 to W7 are trials of revision 1, the metal fix on spares,
 timed by the sign-off command alone (W5 and W6, equal to W4 in every column,
 are in the record); F2 signs revision 1 off and M4 is the revision 2 dry run
-on it, both from run S11's copied build.
+on it, both from run S11's copied build. S12 is the release run of 1.4
+(``make signoff`` from a clean checkout: base under both grades, then
+revision 1 under both), with figures and view checksums equal to S11's and
+F2's; M5 is the revision 2 dry run after it.
 S1's match loop figure is from the final layout (the project's own script,
 placement wire estimate); from S3 on, that script reads the sign-off
 extraction of the slow corner. L13's match loop figure is at placement

@@ -20,24 +20,28 @@ band.
 
 Revision 1 (release 1.4) adds a minimum projected width for ejection
 (`MIN_WIDTH`) as a metal-only fix of release 1.3's layout, built from spare
-cells. The figures below are from run F2, which signed the fixed layout off
-under both grades as `sitges_trp_metal_fix` (142.9 MHz) and
-`sitges_trp_metal_fix_154` (153.8 MHz), each with `SIGNOFF PASS`, and from
-the dry run M4 of revision 2 on it. F2 and M4 started from run S11's own
-build, copied, not from a clean checkout: the clean-checkout `make signoff`
-of release 1.4 has not been run yet, so release 1.4 is not yet released.
-Two of the project's own checks of the fix fail and are listed in
-signoff/pending. The record is [runs/metal-fix-f2.rst](runs/metal-fix-f2.rst).
+cells. The figures below are from run S12, the release run of 1.4: `make
+signoff` from a clean checkout of c83a3e2 with an empty home folder, which
+rebuilt release 1.3's layout (`SIGNOFF PASS` under `sitges_trp` and
+`sitges_trp_154`, all 20 hand-off views equal to release 1.3's checksums)
+and signed revision 1 off on it as `sitges_trp_metal_fix` (142.9 MHz) and
+`sitges_trp_metal_fix_154` (153.8 MHz), each with `SIGNOFF PASS`; and from
+the dry run M5 of revision 2 after it. S12 repeats run F2, made earlier from
+S11's copied build, to every figure and to every view's checksum, so the
+figures that F2 took from its extraction stand for it. Two of the project's
+own checks of the fix fail and are listed in signoff/pending. The records
+are [runs/signoff-s12.rst](runs/signoff-s12.rst) and
+[runs/metal-fix-f2.rst](runs/metal-fix-f2.rst).
 
 | Target | Specification | 142.9 MHz (`sitges_trp_metal_fix`) | 153.8 MHz (`sitges_trp_metal_fix_154`) | Source |
 |---|---|---|---|---|
-| Function | revision 1: `MIN_WIDTH` at 0x06C, eject only when `wb >= 16 * min_width`; `PARAM` [15:12] = 1 | bench bit-exact against the model, 12 runs and the extra bench; released bench unchanged | same | sign-off (F2) |
+| Function | revision 1: `MIN_WIDTH` at 0x06C, eject only when `wb >= 16 * min_width`; `PARAM` [15:12] = 1 | bench bit-exact against the model, 12 runs and the extra bench; released bench unchanged | same | sign-off (S12) |
 | Formal equivalence, fixed netlist against revision 1 | pass | pass (`equiv`, `rtl`); the patched netlist was also proved before routing | pass | sign-off, `make metal-eq` |
 | Frozen | no cell added, removed, moved or resized; base layers, pins, pin order, outline, TopVia1 to TopMetal2 | 0, 0, 0, 0; frozen check passed | same | sign-off |
 | Core clock, slow corner, 5% OCV | setup >= +0.35 ns at 7.0 ns, >= +0.05 ns at 6.5 ns | +0.742 ns | +0.242 ns | sign-off |
 | Hold, every corner, both modes | >= 0 | +0.077 ns (fast) | +0.077 ns | sign-off |
 | Match loop | single cycle, no exception, >= 0 | +0.954 ns | +0.454 ns | own script, sign-off extraction |
-| Width compare and eject decision | slack reported | compare +0.922 ns, decision +3.250 ns | compare +0.422 ns, decision +2.750 ns | F2's extraction |
+| Width compare and eject decision | slack reported | compare +0.922 ns, decision +3.250 ns | compare +0.422 ns, decision +2.750 ns | F2's extraction, byte-equal to S12's |
 | Workload power, typical, `min_width` 0 | <= 43.0 / 46.0 mW | 41.17 mW | 44.33 mW | sign-off |
 | Static IR drop at the feed points | <= 1.5% a rail | 0.137% | 0.147% | sign-off |
 | Masks changed | listed, no base layer | Via1 to Via4, Metal2 to Metal5; Metal1 and every base layer equal | same layout | `make metal-masks` |
@@ -48,7 +52,8 @@ signoff/pending. The record is [runs/metal-fix-f2.rst](runs/metal-fix-f2.rst).
 | Mutants of the fix's draw | survivors answered | 28 of 30 and 19 of 20; survivors 7, 32, 97 (release 1.3's 8, 33, 96) | same | sign-off |
 | Gate-level with SDF | 0 violations at 6.5 ns, with a width case | \- | 20 of 20 runs, 0 violations, traces equal to zero delay, `MIN_WIDTH` 40 | own runs |
 | Port arcs against release 1.3's Liberty | reported | functional ports within 3.7 ps; `s_axi_rdata` up to +40.7 ps, `scan_out[7]` +240.6 ps | same layout | own script, listed miss at 10 ps |
-| Revision 2 dry run | SIGNOFF PASS under `[frozen]` | SIGNOFF PASS, 0 cells changed, 2 nets rerouted | SIGNOFF PASS | sign-off (M4) |
+| Revision 2 dry run | SIGNOFF PASS under `[frozen]` | SIGNOFF PASS, 0 cells changed, 2 nets rerouted | SIGNOFF PASS | sign-off (M5) |
+| Base layout | rebuilt by `make signoff`, views equal to S11's, SIGNOFF PASS under both grades | SIGNOFF PASS `sitges_trp`; 20 of 20 views equal to release 1.3's list | SIGNOFF PASS `sitges_trp_154` | sign-off, own script (S12) |
 | Throughput | 1000 per kcycle | 1000 | 1000 | bench |
 
 ## Release 1.4
@@ -68,17 +73,23 @@ routes the changed nets; `make metal-signoff` signs both grades off, and
 `make signoff` now runs all of it after the base. `make eco-dry-run` raises
 the revision from 1 to 2 on the fixed layout, with ties alone.
 
+Its release run is S12 (`make signoff` from a clean checkout of c83a3e2,
+159 min 15 s, `SIGNOFF PASS` under all four configurations) and its dry run
+M5 (`make eco-dry-run` after it, 73 min 36 s, `SIGNOFF PASS` under both
+grades), both in [runs/signoff-s12.rst](runs/signoff-s12.rst). The table
+under Targets gives every target of the release against its figure from
+these runs.
+
 The work, by commit: repeatable hand-off views and release 1.3's checksums,
 with the class report's loop row as specified (cfc7822, c562488); the fix on
 spares (17e7bc2, 4726cef), the used-spare list in size, reach and chain
 checks (3b22672); the register leaves and chain joins of the final map
 (85f120f); the checks of the fixed layout (70cf875); documents (cee6277). The
-trials W1 to W7 and the sign-off F2 are in
+trials W1 to W7, the sign-off F2 and the dry run M4 are in
 [runs/metal-fix-f2.rst](runs/metal-fix-f2.rst).
 
-Open: the clean-checkout `make signoff` of the release commit (base, then
-fix, both grades) and `make eco-dry-run` after it; the two listed misses
-(port arcs over 10 ps, spare reach around the register file and stage 9).
+Open: the two listed misses (port arcs over 10 ps, spare reach around the
+register file and stage 9), both in signoff/pending.
 
 CI: `.ci/run` with an empty home on a clean checkout of 8cfe42d passed 10 of
 10 steps, the revision 1 bench among them, in 8 min 25 s; the commit after it
