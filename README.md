@@ -91,9 +91,9 @@ trials W1 to W7, the sign-off F2 and the dry run M4 are in
 Open: the two listed misses (port arcs over 10 ps, spare reach around the
 register file and stage 9), both in signoff/pending.
 
-CI: `.ci/run` with an empty home on a clean checkout of 8cfe42d passed 10 of
-10 steps, the revision 1 bench among them, in 8 min 25 s; the commit after it
-changes only the records.
+CI: `.ci/run` with an empty home on a clean checkout of d657dfb (the release
+run's code, c83a3e2, with its records) passed 10 of 10 steps, the revision 1
+bench among them, in 8 min 32 s; the commit after it changes only this line.
 
 ## Release 1.3 targets
 
