@@ -126,6 +126,9 @@ DRY_CONFIG_154 ?= signoff/sitges_trp_metal_rev2_154.toml
 DRY_RESULTS = $(abspath $(DRY_WORK))/layout/results/ihp-sg13g2/sitges_trp/base
 DRY_LOGS = $(abspath $(DRY_WORK))/layout/logs/ihp-sg13g2/sitges_trp/base
 DRY_FLOW = $(LAYOUT_FLOW) WORK_HOME=$(abspath $(DRY_WORK))/layout
+# The layout that the dry run starts from: revision 1's, or derivative B's
+DRY_START_DEF ?= $(METAL_WORK)/final/sitges_trp.def
+DRY_START_RESULTS ?= $(METAL_RESULTS)
 
 .PHONY: dry-synth dry-layout eco-dry-run
 
@@ -139,13 +142,13 @@ dry-synth:
 	grep -E 'FLOW-040' $(DRY_WORK)/synth.log
 
 dry-layout: dry-synth
-	@test -s $(METAL_WORK)/final/sitges_trp.def || { echo "dry run: no fixed layout, run make metal-fix first"; exit 1; }
-	python3 scripts/spare_patch.py --def $(METAL_WORK)/final/sitges_trp.def --revision $(DRY_REVISION) -o $(DRY_WORK)/edits.txt
+	@test -s $(DRY_START_DEF) || { echo "dry run: no layout in $(DRY_START_DEF), run make metal-fix or make b-layout first"; exit 1; }
+	python3 scripts/spare_patch.py --def $(DRY_START_DEF) --revision $(DRY_REVISION) -o $(DRY_WORK)/edits.txt
 	rm -rf $(DRY_WORK)/layout $(DRY_WORK)/final
 	mkdir -p $(DRY_RESULTS) $(DRY_LOGS)
-	cp $(METAL_RESULTS)/6_final.sdc $(DRY_RESULTS)/5_route.sdc
+	cp $(DRY_START_RESULTS)/6_final.sdc $(DRY_RESULTS)/5_route.sdc
 	$(DRY_FLOW) run RUN_SCRIPT=$(abspath flow/eco_metal.tcl) RUN_LOG_NAME_STEM=5_5_metal_eco \
-	  ECO_METAL_START=$(METAL_RESULTS)/6_final.odb \
+	  ECO_METAL_START=$(DRY_START_RESULTS)/6_final.odb \
 	  ECO_METAL_EDITS=$(abspath $(DRY_WORK))/edits.txt \
 	  ECO_METAL_OUTPUT=$(DRY_RESULTS)/5_route.odb \
 	  ECO_METAL_DEF=$(DRY_RESULTS)/5_route.odb.def \
@@ -158,9 +161,24 @@ dry-layout: dry-synth
 	cp $(DRY_RESULTS)/6_final.gds $(DRY_WORK)/final/sitges_trp.gds
 	cp $(DRY_RESULTS)/6_final.v $(DRY_WORK)/final/sitges_trp.v
 
-# Both speed grades, one after the other; the second runs even when the first fails.
+# Both speed grades, one after the other, then the dry run on derivative B
+# at 6.5 ns; each runs even when one before it fails.
 eco-dry-run: dry-layout
 	status=0; \
 	signoff run $(DRY_CONFIG) --out build/signoff/sitges_trp_metal_rev2 -j $(CORES) $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(DRY_CONFIG_154) --out build/signoff/sitges_trp_metal_rev2_154 -j $(CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory b-eco-dry-run || status=1; \
 	exit $$status
+
+# Revision 2 dry run on derivative B's layout, by the same rules on B's
+# settings. Revisions are numbered across both chips, and 2 is the next
+# number that neither has released.
+B_DRY_WORK ?= $(B_WORK)/metal_rev2
+B_DRY_CONFIG ?= signoff/sitges_trp_b_rev2_154.toml
+
+.PHONY: b-eco-dry-run
+b-eco-dry-run:
+	@test -s $(B_LAYOUT_WORK)/final/sitges_trp.def || { echo "dry run: no layout of derivative B, run make b-layout first"; exit 1; }
+	$(MAKE) --no-print-directory $(B_SETTINGS) dry-layout DRY_WORK=$(B_DRY_WORK) \
+	    DRY_START_DEF=$(B_LAYOUT_WORK)/final/sitges_trp.def DRY_START_RESULTS=$(B_RESULTS)
+	signoff run $(B_DRY_CONFIG) --out build/signoff/sitges_trp_b_rev2_154 -j $(CORES) $(SIGNOFF_ARGS)
