@@ -11,8 +11,8 @@ CORES ?= 8
 SIGNOFF_OUT := build/signoff
 
 .PHONY: help cases cases-check bench bench-ci depths place check-floorplan eq-placed early ci signoff views size script-tests \
-        metal-source bench-metal-ci release-views-check size-metal-fix metal-views metal-masks \
-        metal-ports gls-metal-chains gls-metal-sdf gls-metal gls-metal-test
+        metal-source bench-metal-ci release-views-check size-metal-fix metal-views metal-views-check metal-masks \
+        metal-ports metal-routes gls-metal-chains gls-metal-sdf gls-metal gls-metal-test
 
 help:
 	@echo "make ci             the CI checks (the README's test command)"
@@ -26,8 +26,10 @@ help:
 	@echo "make views          hand-off views again, from the final layout and sign-off"
 	@echo "make release-views-check  hand-off views against release 1.3's checksums"
 	@echo "make metal-views    hand-off views of the metal fix, from its final layout and sign-off"
+	@echo "make metal-views-check  hand-off views of the metal fix against revision 1's checksums"
 	@echo "make metal-masks    GDS layers that the metal fix changed, failing on any base layer"
 	@echo "make metal-ports    port arcs and checks of the metal fix's timing models against the release's"
+	@echo "make metal-routes   nets that the metal fix routed again, and nets whose capacitance its wires moved"
 	@echo "make size           cells by unit, cells added by the flow, recoverable hold cells"
 	@echo "make size-metal-fix the same figures of the metal fix, after make metal-fix"
 	@echo "make gls-sdf        SDF of the final netlist, func and scan_shift, slow and fast"
@@ -126,6 +128,13 @@ metal-views:
 	$(MAKE) --no-print-directory layout-views LAYOUT_FINAL=$(METAL_WORK)/final VIEWS_OUT=$(METAL_VIEWS_OUT) \
 	    VIEWS_PARASITICS=$(METAL_PARASITICS) VIEWS_READ_LAYOUT="revision $(METAL_REVISION), final layout of $(METAL_WORK)/final"
 
+# Hand-off views of the fix against revision 1's released checksums (run
+# S12), so that a change to a shared script cannot alter them unseen
+METAL_RELEASE_VIEWS := signoff/revision_1_views.sha256
+
+metal-views-check:
+	python3 scripts/release_views.py check $(METAL_VIEWS_OUT) --list $(METAL_RELEASE_VIEWS)
+
 # Masks that the metal fix changed, from the release's hand-off GDS to the
 # fix's, layer by layer. A metal fix redraws Metal1 to Metal5 and their vias
 # alone, so a difference on any other layer fails, base layers and top metal alike.
@@ -154,6 +163,21 @@ metal-ports: release-views-check
 	    > $(METAL_PORTS_OUT)/compare.log 2>&1; \
 	status=$$?; grep -E '^(largest|NOTE|ERROR|PASS)|^FAIL [A-Za-z0-9_]+: [0-9]+ tables' $(METAL_PORTS_OUT)/compare.log; \
 	test ! -s $(METAL_PORTS_OUT)/port_timing.rst || cat $(METAL_PORTS_OUT)/port_timing.rst; exit $$status
+
+# Nets of the metal fix against the release: those routed again, with their
+# layers, length and slow-corner capacitance, and those whose wires stayed but
+# whose capacitance moved by more than METAL_ROUTES_COUPLED fF, because the
+# fix's new wires run beside them.
+METAL_ROUTES_OUT ?= $(METAL_WORK)/routes
+METAL_ROUTES_COUPLED ?= 1.0
+
+metal-routes: release-views-check
+	mkdir -p $(METAL_ROUTES_OUT)
+	python3 scripts/route_changes.py $(VIEWS_OUT)/sitges_trp.def $(METAL_VIEWS_OUT)/sitges_trp.def \
+	    --spef-before $(VIEWS_OUT)/slow_1p08V_125C.spef --spef-after $(METAL_VIEWS_OUT)/slow_1p08V_125C.spef \
+	    --coupled $(METAL_ROUTES_COUPLED) --csv $(METAL_ROUTES_OUT)/route_changes.csv \
+	    > $(METAL_ROUTES_OUT)/route_changes.txt
+	tail -2 $(METAL_ROUTES_OUT)/route_changes.txt
 
 # Block size by unit and by kind of added cell, after make signoff
 size:
@@ -217,6 +241,7 @@ script-tests:
 	scripts/test_gds_masks.sh
 	scripts/test_compare_liberty.sh
 	scripts/test_release_views.sh
+	scripts/test_route_changes.sh
 	$(MAKE) --no-print-directory clock-report-test
 
 ci:

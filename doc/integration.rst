@@ -459,31 +459,42 @@ same base masks and only these eight are redrawn.
 
 ``make metal-views`` writes revision 1's hand-off views into
 build/metal_fix/views, by the same recipes and read-back as release 1.3's,
-from the 142.9 MHz sign-off extraction of run F2; their checksums are in the
-run record, and the release run S12 wrote them again from a clean checkout
-with the same checksums. The chip must take revision 1's timing models and extraction:
-the fix rerouted some neighbours of its nets, and against release 1.3's
-models the arcs move as follows (largest change over every point of the
-tables, slow corner, ``make metal-ports``):
+from the 142.9 MHz sign-off extraction of run F2. Their checksums are listed
+in signoff/revision_1_views.sha256, and ``make metal-views-check`` holds a
+rebuild to that list (the release run S12 wrote them again from a clean
+checkout with the same checksums). The chip must take revision 1's timing models and extraction. The fix
+changed no port logic, but its spares load two nets on port paths and its
+new wires run beside others, so against release 1.3's models the arcs move
+as follows (largest change over every point of the tables, slow corner,
+``make metal-ports``; the cause of each is in the run record of F2, section
+"Port timing against release 1.3"):
 
-===========  ==========================================  ===========
-Port group   Arcs                                        Change (ps)
-===========  ==========================================  ===========
-``up_*``     setup, hold, clock to output                -1.9 to +2.3
-``lo_*``     setup, hold, clock to output                -1.9 to +2.5
-``raw_*``    setup, hold, clock to output                -1.9 to +3.7
-``valve_*``  setup, hold, clock to output                -3.0 to +3.5
-``s_axi_*``  clock to output (``s_axi_rdata[1]``,        up to +40.7
-             ``[3]``, ``[6]``, ``[15]``)
-``scan_*``   clock to output of ``scan_out[7]``          +240.6
-``clk``      insertion, minimum pulse width              +5.6, +77.4
-===========  ==========================================  ===========
+===============  =======================================  ============  ===================================
+Port group       Arcs                                     Change        Cause
+===============  =======================================  ============  ===================================
+``up_*``         setup, hold, clock to output             -1.9 to +2.3  later ``clk`` at the port registers
+``lo_*``         setup, hold, clock to output             -1.9 to +2.5  later ``clk`` at the port registers
+``raw_*``        setup, hold, clock to output             -1.9 to +3.7  later ``clk`` at the port registers
+``valve_*``      setup, hold, clock to output             -3.0 to +3.5  later ``clk`` at the port registers
+``s_axi_*``      clock to output (``s_axi_rdata[1]``,     up to +40.7   new wires beside the output
+                 ``[3]``, ``[6]``, ``[15]``)                            flops' nets
+``s_axi_*``      pin load (``s_axi_araddr[11]``)          +1.45 fF      new wires beside the port net
+``scan_*``       clock to output of ``scan_out[7]``       +240.6        a spare gate on the net that
+                                                                        carries chain 7's last flop
+``scan_*``       setup and hold of ``scan_in[4]``         +11.5, -10.4  new wires beside the chain input
+``clk``          insertion, minimum low pulse width       +5.6, +77.4   field flops on ``clk`` leaves, two
+                                                                        of them on a weak one
+``clk``          pin load                                 +1.1 fF       new wires beside the port net
+===============  =======================================  ============  ===================================
 
-The ``s_axi_rdata`` figures are at the tables' far corner; at the
-constraints' own load and slew they are about half as large, and the AXI4-Lite
-budget of 6.3 ns outside the block is met at both grades. ``scan_out[7]``
-shifts at 25 MHz. The port registers' mean clock arrival moves by +3.2 ps at
-the slow corner and +1.4 ps at the fast one against release 1.3.
+Figures are in ps unless given in fF, and without on-chip variation, which
+the chip's own derate adds. The ``s_axi_rdata`` changes are nearly the same
+at every point of the tables (``s_axi_rdata[6]`` +40.0 to +40.7 ps rising),
+and the AXI4-Lite budget of 6.3 ns outside the block is met at both grades.
+``scan_out[7]`` shifts at 25 MHz, far inside its 10 ns shift budget. The
+``clk`` low phase must now be at least 0.506 ns at the slow corner, against
+3.25 ns at 153.8 MHz. The port registers' mean clock arrival moves by +3.2 ps
+at the slow corner and +1.4 ps at the fast one against release 1.3.
 
 Scan changes with the fix: chain 4 grows to 985 flops (the eight field flops
 between ``u_regs.cfg_bar_lead[13]`` and ``u_regs.track_owned``) and chain 6

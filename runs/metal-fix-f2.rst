@@ -168,6 +168,7 @@ Own checks of the fixed layout
   ``valve_*`` move by 3.7 ps at most; ``s_axi_rdata[1]``, ``[3]``, ``[6]``
   and ``[15]`` clock to output by up to +40.7 ps at the tables' far corner,
   ``scan_out[7]`` by +240.6 ps, the ``clk`` minimum pulse width by +77.4 ps.
+  The causes are in section "Port timing against release 1.3".
 * Spares left and their reach (``make size-metal-fix``): fails and is listed
   in signoff/pending. 1,328 free and 91 used; placed logic cells 53,726 with
   the used spares (53,635 without). 6,956 logic cells lie beyond 150 um of a
@@ -190,6 +191,73 @@ flop     119   10    239.2     785
 Of the 6,956 cells, 6,110 are unnamed gates and 466 registers of the
 register file; the holes lie around the register file and the fit's stage 9,
 where the fix took one or two kinds from each group.
+
+Port timing against release 1.3
+===============================
+
+``make metal-ports`` fails at 10 ps, and each figure over the limit is a
+real change of the block that the fix's own loads and wires cause. The
+causes were traced on the build of run S12, whose views equal F2's. The
+timing models of both layouts were written again from their hand-off DEF,
+sign-off extraction and constraints and came out equal to the hand-off
+copies byte for byte, and both extractions ran with the same rules, so
+neither the views nor the parasitics explain the changes.
+
+The metal ECO routed the 218 nets whose pins the edits changed (118 nets, 61
+of them spare ties, and 100 new ones, 26.3 mm of wire). ``make
+metal-routes`` (scripts/route_changes.py) finds 11 more nets with new wires:
+Metal2 and Metal3 jogs of up to 3.8 um, each within 2 um of a new wire of the
+fix, where the router cleared the 15 shorts and spacing faults of its first
+pass. None of them lies on a port arc that moved. 336 nets whose wires stayed
+moved by more than 1 fF, because the fix's wires now run beside them.
+
+=======================  =========  ============================================
+Arc, slow                Change     Cause
+=======================  =========  ============================================
+``scan_out[7]`` clock    +240.6 ps  the write strobe's NOR2 (g074) on
+to output                           ``net8436``, which also carries chain 7's
+                                    last flop to the port: 753 to 962 um,
+                                    112 to 172 fF
+``clk`` minimum low      +77.4 ps   two field flops on ``clknet_leaf_35_clk``
+pulse width                         (a buf_2): clock slew 65 to 141 ps
+``s_axi_rdata[6]``       +40.7 ps   ``eco_read_n_2`` and ``eco_min_width_2``
+                                    beside the flop's output, 18.9 to 24.4 fF
+``s_axi_rdata[1]``,      +11.6 to   the same, 1.1 to 1.9 fF
+``[3]``, ``[15]``        +17.4 ps
+``scan_in[4]`` setup,    +11.5,     ``eco_field_reset`` beside the long net
+hold                     -10.4 ps   into chain 4, 154.1 to 158.6 fF
+``clk``, AXI inputs      +1.1 fF,   coupling to new wires on the port nets
+pin load                 +1.45 fF
+=======================  =========  ============================================
+
+Chain 7 keeps its order, but its last flop ``u_bridge.req_wstrb[0]`` reaches
+``scan_out[7]`` through the inverter ``rebuffer8436``, whose net also feeds
+the register file, and the fix's decode taps that net for the write strobe
+with a spare 475 um away. Stage by stage at the slow corner, without the
+constraints' derate (the models carry none):
+
+===================================  ============  ========  =========
+Stage (falling output)               Release 1.3   F2        Change
+===================================  ============  ========  =========
+``axi_clk`` to the flop's clock      1.5273 ns     1.5330    +5.7 ps
+clock to Q                           0.3392        0.3392    +0.0 ps
+``rebuffer8436``, 139 to 201 fF      0.3260        0.4343    +108.3 ps
+``net8436`` wire                     0.0406        0.0790    +38.4 ps
+``_41839_``, slower input            0.3107        0.3812    +70.5 ps
+last two inverters, port buffer      0.5525        0.5702    +17.7 ps
+Arrival at ``scan_out[7]``           3.0963        3.3369    +240.6 ps
+===================================  ============  ========  =========
+
+The model's minimum pulse width of ``clk`` is the worst clock pin's
+library width at its clock slew plus the difference of its late fall and
+early rise latency. In S11 that is ``u_upper_table.rd_index[5]`` (0.428 ns).
+In F2 it is ``spare_g085_flop_0`` (0.506 ns): the W7 rule put it and
+``spare_g072_flop_0`` on a leaf driven by a buf_2, whose load rose from 14.4
+to 38.9 fF, and the released flops of that leaf need 0.500 ns as well. The
+high pulse (the SRAM's 0.40 ns) is unchanged.
+
+Not checked: the net that the router's antenna repair gave a jumper (the
+log does not name it), and which fault window moved each of the 11 nets.
 
 Hand-off views of revision 1
 ============================

@@ -55,7 +55,7 @@ def write(args):
     lines = [
         f"# Hand-off views of release {args.release} (run {args.run}), one SHA-256 checksum a view.",
         f"# Written by scripts/release_views.py write from the views of run {args.run}'s layout;",
-        "# make release-views-check compares a build's views folder with it.",
+        f"# make {args.target} compares a build's views folder with it.",
     ]
     for name, checksum in recorded.items():
         path = views / name
@@ -109,6 +109,7 @@ def main():
                         help="a view that is now written without the build time (repeated)")
     writer.add_argument("--release", required=True)
     writer.add_argument("--run", required=True, help="the release run")
+    writer.add_argument("--target", default="release-views-check", help="make target that checks a build against it")
     writer.add_argument("-o", "--output", required=True)
     checker = commands.add_parser("check", help="a build's views against the list")
     checker.add_argument("views", help="views folder of the build")

@@ -41,6 +41,7 @@ make --no-print-directory gls-metal-sdf || failed=1
 make --no-print-directory gls-metal || failed=1
 make --no-print-directory gls-metal-test || failed=1
 make --no-print-directory metal-views || failed=1
+make --no-print-directory metal-views-check || failed=1
 make --no-print-directory metal-masks || failed=1
 make --no-print-directory metal-ports || listed_miss metal_ports
 make --no-print-directory size-metal-fix || listed_miss spare_reach_metal_fix
