@@ -3,21 +3,24 @@
 # tools/eco_metal.mk)
 
 B_WORK ?= build/b
+B_SOURCE = $(B_WORK)/src
 B_SYNTH = $(B_WORK)/synth
 B_LAYOUT_WORK ?= $(B_WORK)/layout
 B_SETTINGS = LAYOUT_WORK=$(B_LAYOUT_WORK) LAYOUT_FINAL=$(B_LAYOUT_WORK)/final \
-	SYNTH_NETLIST=$(B_SYNTH)/sitges_trp.v LAYOUT_CONFIG=$(abspath flow/config_b.mk)
+	SYNTH_NETLIST=$(B_SYNTH)/sitges_trp.v LAYOUT_CONFIG=$(abspath flow/config_b.mk) \
+	VIEWS_PIN_ARGS=--sides=derivative-b
 B_RESULTS = $(abspath $(B_LAYOUT_WORK))/results/ihp-sg13g2/sitges_trp/base
 B_REPORTS = $(abspath $(B_LAYOUT_WORK))/reports/ihp-sg13g2/sitges_trp/base
 
 .PHONY: b-synth b-place b-layout b-stage
 
-# The revision 1 copy of the sources, synthesized with the frozen settings
-b-synth: metal-source
+# A revision 1 copy of the sources of B's own, so that B runs beside the
+# metal fix, synthesized with the frozen settings
+b-synth:
+	$(MAKE) --no-print-directory metal-source METAL_SOURCE=$(B_SOURCE)
 	rm -rf $(B_SYNTH)
-	mkdir -p $(B_WORK)
-	SYNTH_DESIGN=$(METAL_SOURCE)/design.json TRP_GRADE=$(SYNTH_GRADE) gatesyn tools/synth.tcl $(B_SYNTH) \
-	    $(METAL_SOURCE)/rtl $(SYNTH_THREADS) > $(B_WORK)/synth.log 2>&1 || { tail -20 $(B_WORK)/synth.log; exit 1; }
+	SYNTH_DESIGN=$(B_SOURCE)/design.json TRP_GRADE=$(SYNTH_GRADE) gatesyn tools/synth.tcl $(B_SYNTH) \
+	    $(B_SOURCE)/rtl $(SYNTH_THREADS) > $(B_WORK)/synth.log 2>&1 || { tail -20 $(B_WORK)/synth.log; exit 1; }
 	grep -E 'FLOW-040' $(B_WORK)/synth.log
 
 b-place:

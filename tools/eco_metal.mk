@@ -161,13 +161,19 @@ dry-layout: dry-synth
 	cp $(DRY_RESULTS)/6_final.gds $(DRY_WORK)/final/sitges_trp.gds
 	cp $(DRY_RESULTS)/6_final.v $(DRY_WORK)/final/sitges_trp.v
 
-# Both speed grades, one after the other, then the dry run on derivative B
-# at 6.5 ns; each runs even when one before it fails.
-eco-dry-run: dry-layout
+# Both speed grades, one after the other, and beside them the dry run on
+# derivative B at 6.5 ns on B_CORES cores; each runs even when another fails.
+B_CORES ?= 6
+
+eco-dry-run:
+	mkdir -p $(B_WORK)
+	$(MAKE) --no-print-directory b-eco-dry-run CORES=$(B_CORES) > $(B_WORK)/eco_dry_run.log 2>&1 & derivative=$$!; \
 	status=0; \
+	$(MAKE) --no-print-directory dry-layout || status=1; \
 	signoff run $(DRY_CONFIG) --out build/signoff/sitges_trp_metal_rev2 -j $(CORES) $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(DRY_CONFIG_154) --out build/signoff/sitges_trp_metal_rev2_154 -j $(CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory b-eco-dry-run || status=1; \
+	wait $$derivative || { status=1; echo "dry run: derivative B failed, log in $(B_WORK)/eco_dry_run.log"; }; \
+	echo "Derivative B:"; grep -E '^(METAL ECO:|SIGNOFF|FAIL)' $(B_WORK)/eco_dry_run.log; \
 	exit $$status
 
 # Revision 2 dry run on derivative B's layout, by the same rules on B's
@@ -179,6 +185,6 @@ B_DRY_CONFIG ?= signoff/sitges_trp_b_rev2_154.toml
 .PHONY: b-eco-dry-run
 b-eco-dry-run:
 	@test -s $(B_LAYOUT_WORK)/final/sitges_trp.def || { echo "dry run: no layout of derivative B, run make b-layout first"; exit 1; }
-	$(MAKE) --no-print-directory $(B_SETTINGS) dry-layout DRY_WORK=$(B_DRY_WORK) \
+	$(MAKE) --no-print-directory $(B_SETTINGS) dry-layout DRY_WORK=$(B_DRY_WORK) METAL_SOURCE=$(B_SOURCE) \
 	    DRY_START_DEF=$(B_LAYOUT_WORK)/final/sitges_trp.def DRY_START_RESULTS=$(B_RESULTS)
 	signoff run $(B_DRY_CONFIG) --out build/signoff/sitges_trp_b_rev2_154 -j $(CORES) $(SIGNOFF_ARGS)

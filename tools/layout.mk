@@ -171,6 +171,8 @@ layout: layout-netlist layout-floorplan layout-place layout-check-placed layout-
 # corner loaded, since with several the fast model gets slow delays. The
 # parasitics are those of the sign-off extraction, so run after sign-off.
 VIEWS_OUT ?= $(LAYOUT_WORK)/views
+# Options of the pin order, such as the outline whose sides it checks
+VIEWS_PIN_ARGS ?=
 VIEWS_PARASITICS ?= build/signoff/sitges_trp/parasitics
 VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_MODES = func scan_shift
@@ -219,6 +221,6 @@ layout-views: $(addprefix layout-views-model-,$(VIEWS_CORNERS)) $(addprefix layo
 	$(foreach corner,$(VIEWS_CORNERS),python3 scripts/handoff_spef.py \
 	  $(VIEWS_PARASITICS)/$(corner).spef $(VIEWS_OUT)/$(corner).spef &&) true
 	python3 scripts/pin_order.py $(LAYOUT_FINAL)/sitges_trp.def $(VIEWS_OUT)/sitges_trp_pins.txt \
-	    $(VIEWS_OUT)/sitges_trp_pins.csv
+	    $(VIEWS_OUT)/sitges_trp_pins.csv $(VIEWS_PIN_ARGS)
 	cd $(VIEWS_OUT) && sha256sum sitges_trp* *.spef > SHA256SUMS
 	$(MAKE) --no-print-directory layout-views-read
