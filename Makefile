@@ -12,7 +12,7 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: help cases cases-check bench bench-ci depths place check-floorplan eq-placed early ci signoff views size script-tests \
         metal-source bench-metal-ci release-views-check size-metal-fix metal-views metal-views-check metal-masks \
-        metal-ports metal-routes gls-metal-chains gls-metal-sdf gls-metal gls-metal-test
+        b-check-floorplan b-early b-signoff metal-ports metal-routes gls-metal-chains gls-metal-sdf gls-metal gls-metal-test
 
 help:
 	@echo "make ci             the CI checks (the README's test command)"
@@ -22,7 +22,8 @@ help:
 	@echo "make depths         burst case at WINDOW_DEPTH 6, 8 and 10"
 	@echo "make place          synthesis and layout through placement"
 	@echo "make signoff        every stage to GDS, the whole sign-off of both grades, own checks and views,"
-	@echo "                    then revision 1 (the metal fix) and its sign-off of both grades"
+	@echo "                    then revision 1 (the metal fix) and its sign-off of both grades,"
+	@echo "                    then derivative B and its sign-off of both grades"
 	@echo "make views          hand-off views again, from the final layout and sign-off"
 	@echo "make release-views-check  hand-off views against release 1.3's checksums"
 	@echo "make metal-views    hand-off views of the metal fix, from its final layout and sign-off"
@@ -37,6 +38,10 @@ help:
 	@echo "make gls-test       the comparison seen to fail on slowed SDF copies and a wrong chain length"
 	@echo "make gls-metal-sdf, gls-metal, gls-metal-test  the same on the metal fix, after make metal-fix and its sign-off"
 	@echo "make eco-dry-run    revision 2 on the fixed layout (ties only), and its sign-off of both grades"
+	@echo "make b-synth, b-place, b-layout  derivative B: revision 1's sources synthesized in full, laid out in B's outline"
+	@echo "make b-check-floorplan  B's placed-design checks, its floorplan check and that check's failure test"
+	@echo "make b-early        the sign-off's early checks of B's placed layout at both grades"
+	@echo "make b-signoff      B's sign-off at both grades, own checks and hand-off views, after make b-layout"
 	@echo "make metal-source   revision 1 sources in $(METAL_SOURCE): the release with eco/rev1/*.patch applied"
 
 # Reference model and its cases
@@ -100,10 +105,38 @@ early:
 	signoff run $(CONFIG) --early $(LAYOUT_RESULTS)/3_place.odb.def --out $(SIGNOFF_OUT)/early -j $(CORES)
 	signoff run $(CONFIG_154) --early $(LAYOUT_RESULTS)/3_place.odb.def --out $(SIGNOFF_OUT)/early_154 -j $(CORES)
 
+# Derivative B through placement, with its checks
+B_CONFIG := signoff/sitges_trp_b.toml
+B_CONFIG_154 := signoff/sitges_trp_b_154.toml
+B_PLACED_DEF = $(B_RESULTS)/3_place.odb.def
+
+b-check-floorplan:
+	$(MAKE) --no-print-directory b-stage B_TARGET=layout-check-placed CHECK_PLACED_LOG=$(B_REPORTS)/3_check_placed.log
+	python3 scripts/check_floorplan.py $(B_PLACED_DEF) flow/config_b.mk $(B_SYNTH)/sitges_trp.v
+	scripts/test_check_floorplan_b.sh $(B_PLACED_DEF) flow/config_b.mk $(B_SYNTH)/sitges_trp.v
+
+b-early:
+	signoff run $(B_CONFIG) --early $(B_PLACED_DEF) --out $(SIGNOFF_OUT)/early_b -j $(CORES)
+	signoff run $(B_CONFIG_154) --early $(B_PLACED_DEF) --out $(SIGNOFF_OUT)/early_b_154 -j $(CORES)
+
 # Every stage to GDS, the whole sign-off, then the project's own checks
+# Derivative B runs beside the base and revision 1 from its own copy of the
+# sources, its sign-off on B_CORES cores; its output goes to build/b/signoff.log.
+B_CORES ?= 6
+
 signoff: synth
 	$(MAKE) layout
-	scripts/signoff.sh
+	mkdir -p build/b
+	{ $(MAKE) --no-print-directory b-synth b-layout && CORES=$(B_CORES) scripts/signoff_b.sh; } \
+	    > build/b/signoff.log 2>&1 & derivative=$$!; \
+	scripts/signoff.sh; status=$$?; \
+	wait $$derivative || { status=1; echo "sign-off: derivative B failed, log in build/b/signoff.log"; }; \
+	echo "Derivative B:"; grep -E '^(SIGNOFF|FAIL|PASSED|FAILED|gls:|derivative B)' build/b/signoff.log; \
+	exit $$status
+
+# Derivative B's sign-off, own checks and views, after make b-layout
+b-signoff:
+	scripts/signoff_b.sh
 
 # Hand-off views, from the final layout and the sign-off extraction
 views:

@@ -14,7 +14,10 @@ lassign [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] core_x0 core_
 # final layout. The lattice aims at 120 um from a group's centre, which
 # leaves room for the half-width of a group and for legalization.
 set spare_reach [expr {round(120.0 * $dbu)}]
-set spare_limit_share 0.03
+# The specification's ceiling of 3% holds for the final layout's logic
+# cells, which the repairs and the clock tree raise by about 7% after this
+# point (50,260 to 53,635 in the released layout), so the guard here is 3.2%.
+set spare_limit_share 0.032
 set half [expr {$spare_reach / 2}]
 
 # Group contents
@@ -445,7 +448,8 @@ foreach entry $uncovered {
 set spare_count [expr {[llength $groups] * $group_cells}]
 set spare_limit [expr {int($spare_limit_share * $logic_count)}]
 if { $spare_count > $spare_limit } {
-  utl::error FLW 63 "Spares: $spare_count spare cells exceed $spare_limit, 3% of $logic_count logic cells."
+  utl::error FLW 63 [format "Spares: %d spare cells exceed %d, %.1f%% of %d logic cells." \
+    $spare_count $spare_limit [expr {100 * $spare_limit_share}] $logic_count]
 }
 
 # Cells

@@ -7,6 +7,7 @@ import math
 import os
 import re
 import sys
+import tomllib
 
 from spare_use import SpareError, SpareUse, TIE_MASTER, is_spare
 
@@ -39,6 +40,36 @@ ORIENT = {
 }
 EDGE = {"south": (0, -1), "north": (0, 1), "west": (-1, 0), "east": (1, 0)}
 EDGE_NAME = {vector: name for name, vector in EDGE.items()}
+
+# Derivative B's slots by arrangement: unit, RAM, edge its pins face and the
+# part of the core it stands in
+B_ARRANGEMENTS = {
+    "stacked": (
+        ("u_upper_table", "u_ram_lo", "north", "south-west"),
+        ("u_upper_table", "u_ram_hi", "south", "south-west"),
+        ("u_lower_table", "u_ram_lo", "north", "south-east"),
+        ("u_lower_table", "u_ram_hi", "south", "south-east"),
+        ("u_track_table", "u_ram_lo", "north", "north-west"),
+        ("u_track_table", "u_ram_hi", "south", "north-west"),
+        ("u_calendar", "u_ram", "south", "north-east"),
+    ),
+    "rows": (
+        ("u_lower_table", "u_ram_lo", "south", "north"),
+        ("u_lower_table", "u_ram_hi", "south", "north"),
+        ("u_upper_table", "u_ram_lo", "north", "south"),
+        ("u_upper_table", "u_ram_hi", "north", "south"),
+        ("u_track_table", "u_ram_lo", "north", "south"),
+        ("u_track_table", "u_ram_hi", "north", "south"),
+        ("u_calendar", "u_ram", "west", "south-east"),
+    ),
+}
+
+# The floorplan takes the first orientation that turns the pins to their
+# edge, in this order (R0, MX, MY, R180, R90, R270).
+ORIENT_PREFERENCE = ("N", "FS", "FN", "S", "W", "E")
+
+RAW_BUS_PITCH_UM = 0.96
+LIMITS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff", "sitges_trp.limits.toml")
 
 
 class Report:
@@ -74,6 +105,10 @@ def read_config(path):
             continue
         name, operator, value = match.groups()
         value = expand(value.strip(), {**values, **settings})
+        # As in make, a conditional setting leaves a value from the
+        # environment (B_ARRANGEMENT=rows, say) in place.
+        if operator == "?=" and name not in settings and name in os.environ:
+            settings[name] = os.environ[name]
         if operator == "?=" and name in settings:
             continue
         if operator == "+=" and name in settings:
@@ -399,23 +434,120 @@ def check_outline(report, config, design, macros, netlist_cells):
     return core
 
 
-def check_macros(report, config, design, macros, core, netlist):
+def die_area_goal(path):
+    try:
+        with open(path, "rb") as stream:
+            limits = tomllib.load(stream)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        return None, str(error)
+    for goal in limits.get("goal", []):
+        if goal.get("figure") == "die_area_um2" and "max" in goal:
+            return float(goal["max"]), ""
+    return None, f"no die_area_um2 goal in {path}"
+
+
+def check_outline_b(report, config, design, core, limits_path):
+    """Derivative B's die-area cap, slots and bus lane, from its config."""
+    die = design["die"]
+    units = design["units"]
+    cap, problem = die_area_goal(limits_path)
+    if report.check(cap is not None, "die-area goal read", problem or f"at most {cap:,.0f} um2"):
+        area = (die[2] - die[0]) * (die[3] - die[1])
+        site = design["rows"][0][4] if design["rows"] else 0
+        columns = round((core[2] - core[0]) * units / site) if site else 0
+        rows = len({row[1] for row in design["rows"]})
+        report.check(area <= cap, "die area within the locked goal",
+                     f"{area:,.0f} um2, at most {cap:,.0f} um2 ({columns} sites by {rows} rows)")
+
+    arrangement = config.get("B_ARRANGEMENT", "")
+    slots = B_ARRANGEMENTS.get(arrangement)
+    report.check(slots is not None, "config: arrangement stacked or rows", arrangement)
+
+    # The lane is the core's east strip, its width rounded up to whole sites.
+    site_um = design["rows"][0][4] / units if design["rows"] else 0.48
+    width = float(config.get("B_LANE_WIDTH", "0"))
+    report.check(width > 0, "config: bus lane width", f"{width:g} um")
+    lane_x0 = core[2] - math.ceil(width / site_um - 1e-6) * site_um
+    return {"slots": slots or (), "lane": (lane_x0, core[1], core[2], core[3])}
+
+
+def b_macro_slots(plan, edge):
+    slots = []
+    for unit, ram, facing, _ in plan["slots"]:
+        orient = next((name for name in ORIENT_PREFERENCE
+                       if edge and EDGE_NAME.get(ORIENT[name](*EDGE[edge])) == facing), None)
+        slots.append((unit, ram, facing, orient))
+    return tuple(slots)
+
+
+def check_slots_b(report, config, plan, placed, boxes, core, halo):
+    middle = ((core[0] + core[2]) / 2, (core[1] + core[3]) / 2)
+    where_of = {(unit, ram): where for unit, ram, _, where in plan["slots"]}
+    by_unit = {}
+    for name, (_, (unit, ram, facing, _)) in sorted(placed.items()):
+        box = boxes[name]
+        centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        where = where_of[(unit, ram)]
+        ok = True
+        if "south" in where:
+            ok &= centre[1] < middle[1]
+        if "north" in where:
+            ok &= centre[1] > middle[1]
+        if "west" in where:
+            ok &= centre[0] < middle[0]
+        if "east" in where:
+            ok &= centre[0] > middle[0]
+        report.check(ok, f"{name} in the {where} of the core", f"centre ({centre[0]:.1f}, {centre[1]:.1f}) um")
+        by_unit.setdefault(unit, []).append((box, facing))
+
+    # A table's two macros either face each other across a channel or stand
+    # side by side with their pins to the same edge.
+    channel_width = max(halo, float(config.get("B_TABLE_CHANNEL") or 0))
+    for unit, members in sorted(by_unit.items()):
+        if len(members) != 2:
+            continue
+        (first, first_facing), (second, second_facing) = sorted(members, key=lambda member: member[0][1])
+        if {first_facing, second_facing} == {"north", "south"}:
+            channel = second[1] - first[3]
+            ok = (first_facing == "north" and channel >= channel_width - 1e-6 and
+                  min(first[2], second[2]) > max(first[0], second[0]))
+            report.check(ok, f"{unit} macros face each other across a channel",
+                         f"{channel:.2f} um (at least {channel_width:g}), lower pins {first_facing}, "
+                         f"upper pins {second_facing}")
+        else:
+            ok = first_facing == second_facing and abs(first[1] - second[1]) < 0.01
+            report.check(ok, f"{unit} macros side by side", f"pins {first_facing} and {second_facing}, "
+                         f"y {first[1]:.2f} and {second[1]:.2f} um")
+
+    lane = plan["lane"]
+    reach = max((box[2] for box in boxes.values()), default=0.0) + halo
+    report.check(reach <= lane[0] + 1e-6, "macros and their halos clear of the bus lane",
+                 f"east to x {reach:.2f} um, lane from x {lane[0]:.2f} um")
+    strip = float(config.get("B_INGRESS_STRIP") or 0)
+    if strip > 0:
+        lowest = min((box[1] for box in boxes.values()), default=0.0)
+        report.check(lowest >= core[1] + strip - 1e-6, f"macros clear of the {strip:g} um ingress strip",
+                     f"lowest at y {lowest:.2f} um")
+
+
+def check_macros(report, config, design, macros, core, netlist, plan=None):
     sram = config["SRAM_NAME"]
     edge = pin_edge(macros[sram])
     report.check(edge is not None, "SRAM signal pins on one edge", f"{edge} in R0")
     halo = float(config["MACRO_PLACE_HALO"].split()[0])
+    slots = MACRO_SLOTS if plan is None else b_macro_slots(plan, edge)
     placed = {}
     for name, component in design["components"].items():
         if component["master"] != sram:
             continue
         slot = None
-        for unit, ram, facing, orient in MACRO_SLOTS:
+        for unit, ram, facing, orient in slots:
             if re.match(rf"^{unit}[./]{ram}[./]", name):
                 slot = (unit, ram, facing, orient)
         if not report.check(slot is not None, f"macro {name} has a floorplan slot"):
             continue
         placed[name] = (component, slot)
-    report.check(len(placed) == len(MACRO_SLOTS), "seven macros", f"{len(placed)} found")
+    report.check(len(placed) == len(slots) == len(MACRO_SLOTS), "seven macros", f"{len(placed)} found")
 
     boxes = {}
     for name, (component, (unit, ram, facing, orient)) in sorted(placed.items()):
@@ -460,10 +592,13 @@ def check_macros(report, config, design, macros, core, netlist):
         covered = any(inside(ring, blockage["rect"], 0.01) and not blockage["soft"]
                       for blockage in design["blockages"])
         report.check(covered, f"{name} has a {halo:g} um halo blockage")
+
+    if plan is not None:
+        check_slots_b(report, config, plan, placed, boxes, core, halo)
     return boxes
 
 
-def check_keepouts(report, config, design, macros, boxes, netlist):
+def check_keepouts(report, config, design, macros, boxes, netlist, plan=None):
     halo = float(config["MACRO_PLACE_HALO"].split()[0])
     intruders = []
     soft_cells = []
@@ -492,20 +627,38 @@ def check_keepouts(report, config, design, macros, boxes, netlist):
     reach = float(config.get("RAW_STAGE_REACH", "150"))
     die = design["die"]
     groups = design["groups"]
-    for stage, port_prefix, pin_side in (("raw_stage1", "raw_in", "west"), ("raw_stage2", "raw_out", "east")):
+    if plan is None:
+        stages = (("raw_stage1", "raw_in", "west"), ("raw_stage2", "raw_out", "east"))
+    else:
+        stages = (("raw_stage1", "raw_in", "south"), ("raw_stage2", "raw_out", "north"))
+    for stage, port_prefix, pin_side in stages:
         group = groups.get(stage)
         if not report.check(group is not None and group["members"], f"{stage} fence holds the stage"):
             continue
         far = 0.0
+        unplaced = 0
         for member in group["members"]:
             component = design["components"].get(member)
             if component is None:
                 continue
+            if component["status"] == "UNPLACED":
+                unplaced += 1
+                continue
             box = box_of(component, macros)
-            distance = box[2] - die[0] if pin_side == "west" else die[2] - box[0]
+            distance = {"west": box[2] - die[0], "east": die[2] - box[0],
+                        "south": box[3] - die[1], "north": die[3] - box[1]}[pin_side]
             far = max(far, distance)
-        report.check(far <= reach, f"{stage} within {reach:g} um of the {pin_side} pins",
-                     f"{len(group['members'])} cells, farthest {far:.1f} um")
+        report.check(far <= reach and not unplaced, f"{stage} within {reach:g} um of the {pin_side} pins",
+                     f"{len(group['members'])} cells, farthest {far:.1f} um" +
+                     (f", {unplaced} unplaced" if unplaced else ""))
+        if plan is not None:
+            fence = design["regions"].get(group["region"], [])
+            report.check(fence and all(inside(box, plan["lane"]) for box in fence), f"{stage} fence in the bus lane",
+                         "; ".join(" ".join(f"{v:.2f}" for v in box) for box in fence))
+
+    if plan is not None:
+        check_lane_b(report, design, macros, plan)
+        return
 
     fences = [design["regions"][name][0] for name in ("raw_stage1", "raw_stage2") if name in design["regions"]]
     if len(fences) == 2:
@@ -523,6 +676,46 @@ def check_keepouts(report, config, design, macros, boxes, netlist):
         report.check(covered, "bus lane under a blockage")
     else:
         report.check(False, "bus lane found", "the raw-line bus fences are missing")
+
+
+def check_lane_b(report, design, macros, plan):
+    fences = [design["regions"][name][0] for name in ("raw_stage1", "raw_stage2") if name in design["regions"]]
+    if not report.check(len(fences) == 2, "bus lane found", "" if len(fences) == 2 else
+                        "the raw-line bus fences are missing"):
+        return
+    south, north = sorted(fences, key=lambda box: box[1])
+    lane = (plan["lane"][0], south[3], plan["lane"][2], north[1])
+    match_in_lane = []
+    for name, component in design["components"].items():
+        if MATCH_CORE.match(name) and component.get("status") != "UNPLACED":
+            if overlap(box_of(component, macros), lane):
+                match_in_lane.append(name)
+    report.check(not match_in_lane, "match core off the bus lane",
+                 f"{len(match_in_lane)} cells in it, such as {match_in_lane[0]}" if match_in_lane else
+                 f"lane x {lane[0]:.1f} to {lane[2]:.1f}, y {lane[1]:.1f} to {lane[3]:.1f} um")
+
+    # The lane has no blockage, so that spares may stand in it, and only the
+    # logic region kept the logic out of it at global placement. A cell that
+    # legalization moved over its edge stays within a cell's width of it.
+    edge = 5.0
+    inner = (lane[0] + edge, lane[1], lane[2] - edge, lane[3])
+    logic_in_lane = []
+    edge_cells = 0
+    for name, component in design["components"].items():
+        master = macros.get(component["master"])
+        if master is None or master["class"] == "BLOCK" or component.get("status") == "UNPLACED":
+            continue
+        if re.match(r"sg13g2_(buf|inv|tie|dlygate|fill_|decap_|antennanp)", component["master"]) \
+                or is_spare(name) or re.match(r"^u_raw_pipe[./]", name):
+            continue
+        box = box_of(component, macros)
+        if overlap(box, inner):
+            logic_in_lane.append(name)
+        elif overlap(box, lane):
+            edge_cells += 1
+    report.check(not logic_in_lane, "bus lane holds only the bus, buffers, ties, fill, decap, antenna cells and spares",
+                 f"{len(logic_in_lane)} other cells more than {edge:g} um inside, such as {logic_in_lane[0]}"
+                 if logic_in_lane else f"{edge_cells} cells over its edge by less than {edge:g} um")
 
 
 def check_pins(report, config, design, boxes):
@@ -585,6 +778,71 @@ def check_pins(report, config, design, boxes):
              and side(pin) == "south"]
     report.check(south and max(south) < die[0] + width / 4, "scan pins at the west corner",
                  f"x up to {max(south):.1f} um" if south else "")
+    layers = {layer for pin in signal_pins.values() for layer in pin["layers"]}
+    report.check(layers <= set(SIGNAL_LAYERS), "pins on Metal2 to Metal5", ", ".join(sorted(layers)))
+
+
+def check_pins_b(report, design, plan):
+    die = design["die"]
+    pins = design["pins"]
+    lane = plan["lane"]
+
+    def side(pin):
+        x, y = pin["x"], pin["y"]
+        distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+        return min(distances, key=distances.get)
+
+    groups = (
+        ("up_*", r"^up_", "south"), ("lo_*", r"^lo_", "south"), ("raw_in", r"^raw_in", "south"),
+        ("raw_out", r"^raw_out", "north"), ("valve_*", r"^valve_", "east"),
+        ("s_axi_*", r"^s_axi_", "west"),
+        ("clocks, resets, scan controls", r"^(clk|axi_clk|rst_n|axi_rst_n|scan_en|scan_mode)$", "west"),
+        ("scan_in, scan_out", r"^scan_(in|out)", "west"))
+    signal_pins = {name: pin for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}
+    unplaced = [name for name, pin in signal_pins.items() if "x" not in pin]
+    report.check(not unplaced, "every port has a pin", ", ".join(unplaced[:5]))
+    grouped = set()
+    for label, pattern, expected in groups:
+        members = [name for name in signal_pins if re.match(pattern, name) and "x" in signal_pins[name]]
+        grouped.update(members)
+        wrong = [name for name in members if side(signal_pins[name]) != expected]
+        report.check(members and not wrong, f"{label} on the {expected} edge",
+                     f"{len(members)} pins" + (f", {len(wrong)} elsewhere such as {wrong[0]}" if wrong else ""))
+    stray = [name for name in signal_pins if name not in grouped]
+    report.check(not stray, "every port belongs to a group", ", ".join(stray[:5]))
+
+    def xs(pattern):
+        return [pin["x"] for name, pin in signal_pins.items() if re.match(pattern, name) and "x" in pin]
+
+    up, lo, raw_in, raw_out = xs(r"^up_"), xs(r"^lo_"), xs(r"^raw_in"), xs(r"^raw_out")
+    if up and lo and raw_in:
+        report.check(max(up) < min(lo), "up_* west of lo_*", f"up_* to x {max(up):.1f}, lo_* from x {min(lo):.1f} um")
+        report.check(max(lo) < min(raw_in), "lo_* west of raw_in",
+                     f"lo_* to x {max(lo):.1f}, raw_in from x {min(raw_in):.1f} um")
+        report.check(max(up + lo) < lane[0], "up_* and lo_* west of the bus lane",
+                     f"to x {max(up + lo):.1f} um, lane from x {lane[0]:.1f} um")
+    for label, found in (("raw_in", raw_in), ("raw_out", raw_out)):
+        if found:
+            report.check(lane[0] <= min(found) and max(found) <= lane[2], f"{label} in the bus lane",
+                         f"x {min(found):.1f} to {max(found):.1f} um, lane x {lane[0]:.1f} to {lane[2]:.1f} um")
+
+    # Bus bits in index order, one pitch apart
+    for prefix in ("raw_in", "raw_out"):
+        bits = {}
+        for name, pin in signal_pins.items():
+            match = re.match(rf"^{prefix}\\?\[(\d+)\\?\]$", name)
+            if match and "x" in pin:
+                bits[int(match.group(1))] = pin["x"]
+        ordered = [bits.get(index) for index in range(96)]
+        steps = [b - a for a, b in zip(ordered, ordered[1:]) if a is not None and b is not None]
+        packed = (len(bits) == 96 and None not in ordered and
+                  all(abs(step - RAW_BUS_PITCH_UM) < 0.005 for step in steps))
+        report.check(packed, f"{prefix}[95:0] packed at {RAW_BUS_PITCH_UM:g} um",
+                     f"{len(bits)} bits" + (f", span {ordered[-1] - ordered[0]:.2f} um" if packed else
+                                            f", steps {min(steps, default=0):.2f} to {max(steps, default=0):.2f} um"))
+    facing = [name for name, pin in signal_pins.items() if name.startswith("raw_in") and "x" in pin and
+              abs(pin["x"] - signal_pins.get(name.replace("raw_in", "raw_out"), {}).get("x", -1e9)) > 0.5]
+    report.check(raw_in and not facing, "raw_out facing raw_in bit for bit", f"{len(facing)} off" if facing else "")
     layers = {layer for pin in signal_pins.values() for layer in pin["layers"]}
     report.check(layers <= set(SIGNAL_LAYERS), "pins on Metal2 to Metal5", ", ".join(sorted(layers)))
 
@@ -782,12 +1040,14 @@ def check_layers(report, config, design):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed DEF")
-    parser.add_argument("config", help="flow/config.mk")
+    parser.add_argument("config", help="layout config (flow/config.mk, or flow/config_b.mk for derivative B)")
     parser.add_argument("netlist", help="synthesized netlist")
     parser.add_argument("--lef", action="append", default=[], help="extra LEF (default: platform and SRAM LEFs)")
     parser.add_argument("--used-spares", metavar="FILE",
                         help="used-spare list (instance,function,register); without it every spare must be free")
     parser.add_argument("--only", choices=("scan",), help="run only this group of checks")
+    parser.add_argument("--limits", default=LIMITS,
+                        help="sign-off limits holding the die-area goal (derivative B's config only)")
     args = parser.parse_args()
 
     report = Report()
@@ -810,9 +1070,15 @@ def main():
 
     if args.only != "scan":
         core = check_outline(report, config, design, macros, read_netlist_cells(args.netlist))
-        boxes = check_macros(report, config, design, macros, core, netlist)
-        check_keepouts(report, config, design, macros, boxes, netlist)
-        check_pins(report, config, design, boxes)
+        if "B_ARRANGEMENT" in config:
+            plan = check_outline_b(report, config, design, core, args.limits)
+            boxes = check_macros(report, config, design, macros, core, netlist, plan)
+            check_keepouts(report, config, design, macros, boxes, netlist, plan)
+            check_pins_b(report, design, plan)
+        else:
+            boxes = check_macros(report, config, design, macros, core, netlist)
+            check_keepouts(report, config, design, macros, boxes, netlist)
+            check_pins(report, config, design, boxes)
     check_scan(report, config, design, netlist, spares)
     if args.only != "scan":
         check_layers(report, config, design)

@@ -29,6 +29,10 @@ step placed-design make layout-check-placed
 step floorplan make check-floorplan
 step equivalence make eq-placed
 step early make early
+step derivative-b-synthesis make b-synth
+step derivative-b-placement make b-place
+step derivative-b-floorplan make b-check-floorplan
+step derivative-b-early make b-early
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

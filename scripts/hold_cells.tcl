@@ -168,8 +168,13 @@ dict for {name row} $cells {
         if {![llength $worst]} {
             fail "$name has a hold slack of $hold ns but no hold path"
         }
+        # A path from an input port starts on a pin of no cell.
         foreach point [get_property [lindex $worst 0] points] {
-            set other [get_full_name [get_cells -of_objects [get_property $point pin]]]
+            set owner [get_cells -quiet -of_objects [get_property $point pin]]
+            if {$owner eq ""} {
+                continue
+            }
+            set other [get_full_name $owner]
             if {[dict exists $cells $other] && $other ni $on_path} {
                 lappend on_path $other
             }

@@ -38,6 +38,19 @@ INTERFACES = (
 )
 SIDE_TEXT = {"south-west": "south, west quarter"}
 
+# Derivative B's sides: descriptors and the bus in from the south, the bus
+# out to the north, the valve port east, the rest west
+INTERFACES_B = (
+    ("up_*", ((r"up_\w+", "south"),)),
+    ("lo_*", ((r"lo_\w+", "south"),)),
+    ("raw_in", ((r"raw_in", "south"),)),
+    ("raw_out", ((r"raw_out", "north"),)),
+    ("valve_*", ((r"valve_\w+", "east"),)),
+    ("s_axi_*", ((r"s_axi_\w+", "west"),)),
+    ("clk, axi_clk, rst_n, axi_rst_n", ((r"clk|axi_clk|rst_n|axi_rst_n", "west"),)),
+    ("scan_*", ((r"scan_in|scan_out|scan_en|scan_mode", "west"),)),
+)
+
 
 class InputError(Exception):
     pass
@@ -491,7 +504,12 @@ def main():
     parser.add_argument("def_file", metavar="DEF", help="final DEF of the layout")
     parser.add_argument("text_file", metavar="OUT.txt", help="pin order for the chip team")
     parser.add_argument("csv_file", metavar="OUT.csv", nargs="?", help="signal pins as CSV")
+    parser.add_argument("--sides", choices=("released", "derivative-b"), default="released",
+                        help="the outline whose pin sides are checked")
     args = parser.parse_args()
+    if args.sides == "derivative-b":
+        global INTERFACES
+        INTERFACES = INTERFACES_B
 
     try:
         design = read_def(args.def_file)

@@ -30,7 +30,10 @@ set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set macro RM_IHPSG13_2P_256x32_c2_bm_bist
 
 set def_file [required [setting CLASS_DEF $root/build/layout/final/sitges_trp.def]]
-set spef_file [required [setting CLASS_SPEF ""]]
+set spef_file [setting CLASS_SPEF ""]
+if {$spef_file ne "placement"} {
+    required $spef_file
+}
 set sdc_file [required [setting CLASS_SDC $root/constraints/sitges_trp.sdc]]
 set corner [setting CLASS_CORNER slow]
 set check [setting CLASS_CHECK setup]
@@ -69,12 +72,21 @@ foreach lib $libs {
 }
 read_def $def_file
 
-# Port budgets count from the built tree's mean arrival
+# Port budgets count from the built tree's mean arrival. A placed layout,
+# named by CLASS_SPEF=placement, has no tree yet: its clocks stay ideal and
+# its wires are estimated from the placement.
 set ::env(SIGNOFF_MODE) func
-set ::clock_tree_built 1
-read_spef $spef_file
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+if {$spef_file eq "placement"} {
+    set ::clock_tree_built 0
+    source [required $platform/setRC.tcl]
+    read_sdc $sdc_file
+    estimate_parasitics -placement
+} else {
+    set ::clock_tree_built 1
+    read_spef $spef_file
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
+}
 puts "CLASS_INPUT grade=[setting TRP_GRADE 154] corner=$corner check=$check spef=[file tail $spef_file]"
 
 # Classes

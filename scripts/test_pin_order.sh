@@ -64,6 +64,14 @@ grep -q '^  scan_out\[0\]  south  south, west quarter$' "$work/scan_east.txt" ||
     fail "scan_out[0] is not listed off its side"
 echo "PASS: a scan pin away from the south-west corner fails the check"
 
+# The released pins held to derivative B's sides
+status=0
+python3 "$here/pin_order.py" "$def" "$work/sides_b.txt" --sides derivative-b > "$work/run.log" 2>&1 || status=$?
+[ "$status" -eq 1 ] || fail "the released pins under B's sides ended with $status, not 1"
+grep -q '^  up_valid        west   south$' "$work/sides_b.txt" || fail "up_valid is not listed off B's south side"
+grep -q '^  raw_out\[0\]      east   north$' "$work/sides_b.txt" || fail "raw_out[0] is not listed off B's north side"
+echo "PASS: the released pins fail derivative B's sides"
+
 # Pin without a placement
 variant unplaced '/- clk /,/;/ s/\+ FIXED \( [0-9]+ [0-9]+ \) N ;/;/'
 run "$work/unplaced/pin_order_small.def" "$work/unplaced.txt"

@@ -1,0 +1,78 @@
+#!/usr/bin/env bash
+# Derivative B: its sign-off at both grades, then the project's own checks and its hand-off views
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+work=build/b
+final=$work/layout/final
+reports=$work/layout/reports/ihp-sg13g2/sitges_trp/base
+netlist=$work/synth/sitges_trp.v
+out=build/signoff/sitges_trp_b
+out_154=build/signoff/sitges_trp_b_154
+cores=${CORES:-8}
+failed=0
+
+test -s "$final/sitges_trp.def" || { echo "derivative B: no final layout in $final"; exit 1; }
+
+# Feed points of the chip's TopMetal2 straps over B's own TopMetal1 straps
+python3 scripts/feed_points.py "$final/sitges_trp.def" --pitch 100 --width 15 --offset VDD=25 --offset VSS=75 \
+    -o signoff/feed_points_b_100.toml --check || failed=1
+python3 scripts/feed_points.py "$final/sitges_trp.def" --pitch 200 --width 15 --offset VDD=25 --offset VSS=125 \
+    -o signoff/feed_points_b_200.toml --check || failed=1
+
+# Both grades side by side, each on half the cores; --checks-only runs the
+# own checks below on the sign-off outputs already there
+if [ "${1:-}" != "--checks-only" ]; then
+    signoff run signoff/sitges_trp_b.toml --out "$out" -j $((cores / 2)) ${SIGNOFF_ARGS:-} > "$work/signoff_143.log" 2>&1 &
+    grade_143=$!
+    signoff run signoff/sitges_trp_b_154.toml --out "$out_154" -j $((cores - cores / 2)) ${SIGNOFF_ARGS:-} \
+        > "$work/signoff_154.log" 2>&1 || failed=1
+    wait "$grade_143" || failed=1
+    cat "$work/signoff_143.log" "$work/signoff_154.log"
+fi
+
+# Own checks on the routed design
+python3 scripts/check_floorplan.py "$final/sitges_trp.def" flow/config_b.mk "$netlist" \
+    | tee "$final/check_floorplan.log" || failed=1
+make --no-print-directory b-stage B_TARGET=layout-check-placed CHECK_PLACED_DEF="$final/sitges_trp.def" \
+    CHECK_PLACED_LOG="$(pwd)/$final/check_routed.log" || failed=1
+python3 scripts/scan_shift_sim.py "$final/sitges_trp.v" "$reports/scan_chains.json" --work "$work/scan" || failed=1
+make --no-print-directory sim-xprop XPROP_NETLIST="$final/sitges_trp.v" SIM_OUT="$work/sim" || failed=1
+
+# Gate-level cases with the 6.5 ns extraction's delays, and their failure test
+gls="GLS_NETLIST=$final/sitges_trp.v GLS_PARASITICS=$out_154/parasitics GLS_CHAINS=$reports/scan_chains.json \
+    GLS_WORKLOAD=$work/src/tests/cases/basic GLS_OUT=$work/gls"
+make --no-print-directory $gls gls-sdf || failed=1
+make --no-print-directory $gls gls || failed=1
+make --no-print-directory $gls gls-test || failed=1
+
+# Layout figures with the sign-off extraction at the slow corner, the match
+# loop's slack among them
+for grade in 154 143; do
+    spef=$out$([ "$grade" = 154 ] && echo _154)/parasitics/slow_1p08V_125C.spef
+    TRP_GRADE=$grade MEASURE_DEF="$final/sitges_trp.def" MEASURE_SYNTH="$netlist" MEASURE_SPEF="$spef" \
+        openroad -no_init -exit scripts/measure_layout.tcl | tee "$final/measure_$grade.log" || failed=1
+    grep -q '^FIGURE match_loop_slack_ns' "$final/measure_$grade.log" || { echo "measure: no match loop figure"; failed=1; }
+done
+
+# Spares by kind and their reach, and the cells the flow added
+SIZE_DEF="$final/sitges_trp.def" SIZE_NETLIST="$netlist" SIZE_SPEF_DIR="$out/parasitics" SIZE_OUT="$work/size" \
+    scripts/size_report.sh || failed=1
+
+# Clock trees at each corner, and the port registers' arrival, which is B's
+# own and is written for its integration notes rather than held to the base's
+make --no-print-directory clock-report-slow_1p08V_125C clock-report-typ_1p20V_25C clock-report-fast_1p32V_m40C \
+    CLOCK_OUT="$work/clock" CLOCK_PARASITICS="$out/parasitics" LAYOUT_FINAL="$final" || failed=1
+python3 scripts/clock_tree_table.py "$work"/clock/clock_tree_{slow_1p08V_125C,typ_1p20V_25C,fast_1p32V_m40C}.log \
+    | tee "$work/clock/clock_tree.rst" || failed=1
+python3 scripts/port_arrival.py "$out/report.json" --reference "$work/clock/port_arrival.json" \
+    --write "derivative B" || failed=1
+
+# Hand-off views from the 142.9 MHz extraction, each read back
+make --no-print-directory b-stage B_TARGET=layout-views VIEWS_OUT="$work/views" VIEWS_PARASITICS="$out/parasitics" \
+    VIEWS_READ_LAYOUT="derivative B, final layout of $final" || failed=1
+
+if [ "$failed" -ne 0 ]; then
+    echo "derivative B sign-off: a check failed or could not run"
+fi
+exit "$failed"

@@ -1,0 +1,41 @@
+# Sign-off of derivative B, 142.9 MHz speed grade (core clock 7.0 ns)
+
+# The supplies are fed where the chip's TopMetal2 straps cross ours, at the
+# pitch of the integration notes (100 um); -D feed_pitch=200 takes twice it.
+include = ["signoff/sitges_trp.limits.toml", "signoff/sitges_trp.common.toml",
+           "signoff/sitges_trp_b.common.toml", "signoff/feed_points_b_$feed_pitch.toml"]
+name = "sitges_trp_b"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sitges_trp.sdc"]
+vars = { TRP_GRADE = "143" }
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/sitges_trp.sdc"]
+vars = { TRP_GRADE = "143" }
+
+# Targets of derivative B at this grade
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.35
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0
+
+[[goal]]
+figure = "power_mw"
+max = 43.0
+
+[[goal]]
+figure = "lines_percent"
+min = 90
+
+[[goal]]
+figure = "branches_percent"
+min = 90
+
+[vars]
+feed_pitch = "100"
