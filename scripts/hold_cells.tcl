@@ -168,13 +168,13 @@ dict for {name row} $cells {
         if {![llength $worst]} {
             fail "$name has a hold slack of $hold ns but no hold path"
         }
-        # A path from an input port starts on a pin of no cell.
+        # A path from an input port starts on the port, which has no cell.
         foreach point [get_property [lindex $worst 0] points] {
-            set owner [get_cells -quiet -of_objects [get_property $point pin]]
-            if {$owner eq ""} {
+            set pin [get_property $point pin]
+            if {[string first / [get_full_name $pin]] < 0} {
                 continue
             }
-            set other [get_full_name $owner]
+            set other [get_full_name [get_cells -of_objects $pin]]
             if {[dict exists $cells $other] && $other ni $on_path} {
                 lappend on_path $other
             }
