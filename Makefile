@@ -12,7 +12,7 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: help cases cases-check bench bench-ci depths place check-floorplan eq-placed early ci signoff views size script-tests \
         metal-source bench-metal-ci release-views-check size-metal-fix metal-views metal-views-check metal-masks \
-        b-check-floorplan b-early b-signoff metal-ports metal-routes gls-metal-chains gls-metal-sdf gls-metal gls-metal-test
+        b-check-floorplan b-early b-signoff b-views-check metal-ports metal-routes gls-metal-chains gls-metal-sdf gls-metal gls-metal-test
 
 help:
 	@echo "make ci             the CI checks (the README's test command)"
@@ -42,6 +42,7 @@ help:
 	@echo "make b-check-floorplan  B's placed-design checks, its floorplan check and that check's failure test"
 	@echo "make b-early        the sign-off's early checks of B's placed layout at both grades"
 	@echo "make b-signoff      B's sign-off at both grades, own checks and hand-off views, after make b-layout"
+	@echo "make b-views-check  B's hand-off views against their committed checksums"
 	@echo "make metal-source   revision 1 sources in $(METAL_SOURCE): the release with eco/rev1/*.patch applied"
 
 # Reference model and its cases
@@ -137,6 +138,12 @@ signoff: synth
 # Derivative B's sign-off, own checks and views, after make b-layout
 b-signoff:
 	scripts/signoff_b.sh
+
+# Derivative B's hand-off views against their committed checksums
+B_RELEASE_VIEWS := signoff/derivative_b_views.sha256
+
+b-views-check:
+	python3 scripts/release_views.py check $(B_WORK)/views --list $(B_RELEASE_VIEWS)
 
 # Hand-off views, from the final layout and the sign-off extraction
 views:

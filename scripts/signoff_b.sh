@@ -71,6 +71,7 @@ python3 scripts/port_arrival.py "$out/report.json" --reference "$work/clock/port
 # Hand-off views from the 142.9 MHz extraction, each read back
 make --no-print-directory b-stage B_TARGET=layout-views VIEWS_OUT="$work/views" VIEWS_PARASITICS="$out/parasitics" \
     VIEWS_READ_LAYOUT="derivative B, final layout of $final" || failed=1
+make --no-print-directory b-views-check || failed=1
 
 if [ "$failed" -ne 0 ]; then
     echo "derivative B sign-off: a check failed or could not run"
