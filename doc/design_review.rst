@@ -514,3 +514,102 @@ closes it. The release 1.4 sign-off is the sign-off of
        last track record written. The directed test waits for that.
      - the ``min_width`` test of the revision 1 bench (``MIN_WIDTH``
        changed from 100 to 101 and back between objects)
+
+Derivative B (release 1.5)
+==========================
+
+Derivative B lays out revision 1's function in the slot of the product
+line's second chip (specification, section "Derivative B"). Its plan was
+reviewed before the layout work against the requirements and the plan
+only, for the new outline, the pins, the raw-line bus and what B may change
+of the released flow. Each finding gives the case, its severity, the fix
+and the test or run that closes it. B's sign-off is that of
+``sitges_trp_b`` and ``sitges_trp_b_154``, and its figures go in the run
+record of derivative B.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Closed by
+   * - DB-1
+     - The bus crosses B from south to north and needs a vertical layer.
+       Only Metal2, Metal4 and TopMetal1 run vertically, the macros block
+       Metal2 and Metal4, and TopMetal1 carries the supply straps every
+       30 um, so the bus cannot pass over a stacked table. With the tables
+       in the corners the only full-height gap is the centre (380 um,
+       340 um between halos), where the match core (about
+       0.63 mm\ :sup:`2` placed) also sits. A 100 um keep-out there would
+       cut the loop's region in two.
+     - serious
+     - The bus takes a lane of 100 um along the east edge, with ``raw_in``
+       and ``raw_out`` at the east ends of the south and north edges. The
+       south-east table and the calendar move in by the lane's width, and
+       each stage's fence lies within 150 um of its pins.
+     - the floorplan check on B (scripts/check_floorplan.py with
+       flow/config_b.mk: lane, pin edges, stage fences) and its failure
+       test; the global-route overflow and the match loop's spread at
+       placement in the run record of derivative B
+   * - DB-2
+     - The released flow/floorplan.tcl and flow/io.tcl hard-code the
+       base's arrangement. A rewrite shared with B must reproduce all 20
+       base views to the bit, and revision 1's spares are named by the
+       released layout's grid, so one site of difference stops ``make
+       signoff`` after two and a half hours.
+     - serious
+     - The released scripts stay as they are. B's floorplan and pins are
+       new scripts (flow/floorplan_b.tcl and flow/io_b.tcl, with the slots
+       in flow/floorplan_b_slots.tcl) that read B's settings
+       (flow/config_b.mk) and find macros, pin edges, pins and channels by
+       query. Only scripts that serve B unchanged are shared.
+     - ``make signoff`` from a clean checkout, with the views of the base
+       and of revision 1 at both grades equal to their committed checksum
+       lists (release 1.3's, and revision 1's from run S12), before B's
+       layout starts
+   * - DB-3
+     - The plan said that two rows of tables leave no band in B's core.
+       They leave 918 um, more than the base's 751 um, so the reason given
+       for leaving the base's arrangement was wrong.
+     - minor
+     - The reason is the entry from the south. In the base's rows turned
+       for it, one table lies along the far edge from its ingress, a write
+       path of 1.1 mm. Both arrangements are compared at global placement
+       before closure, on the match loop's spread, the SRAM read paths,
+       congestion and the lane, and the better one is kept.
+     - the comparison of the two arrangements at global placement in the
+       run record of derivative B
+   * - DB-4
+     - A core rounded up from 54% takes 3,722 sites once the netlist
+       reaches 0.7045 mm\ :sup:`2`, a die of 2,622,490 um\ :sup:`2`, over
+       the locked 2,622,425 um\ :sup:`2`.
+     - minor
+     - B's core is set from the cap, 3,721 sites by 378 rows (die
+       1,806.24 by 1,451.52 um, 2,621,793 um\ :sup:`2`). Revision 1's
+       netlist starts at 53.8% in it.
+     - the sign-off's die-area goal under ``sitges_trp_b`` and
+       ``sitges_trp_b_154``; the floorplan check's starting utilization
+   * - DB-5
+     - ``raw_in`` spread at the south edge's average pitch of 7.8 um spans
+       750 um, and a lane sized to it (757 um) would take 42% of the core.
+     - minor
+     - ``raw_in`` and ``raw_out`` are packed at the base's 0.96 um pitch
+       (91.2 um for 96 pins). The descriptor pins keep the base's 1.44 um
+       and enter in the gap between the two south tables.
+     - the floorplan check on B (pin edges and the lane's width) and its
+       failure test
+   * - DB-6
+     - Host software keys on ``PARAM`` [15:12]. A fix made on B alone and
+       numbered 2 would read as the base's revision 2.
+     - minor
+     - Revisions are numbered by function across the product line. B and
+       the base's revision 1 both read 1, and a later function change on
+       either chip takes the next number used on neither (interface
+       description, section "Registers").
+     - the bench's ``PARAM`` check on B (``+test=revision`` of the second
+       bench, expecting 1); B's revision-only dry run by ties alone under
+       the frozen check at 6.5 ns, whose number is stated in the run
+       record of derivative B

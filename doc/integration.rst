@@ -507,6 +507,112 @@ from each group, so 6,956 logic cells there now lie more than 150 um from a
 free spare of some kind (worst 344 um, MUX2); a revision 2 that touches that
 logic will route longer wires or take spares from further away.
 
+Derivative B
+============
+
+Derivative B is revision 1's function in the second chip's slot: the same
+ports, clocks, modes, registers and behaviour as revision 1 of this block
+(``PARAM`` [15:12] reads 1), laid out again in a 1.25:1 outline with its
+ports on other edges. It is a block of its own for the chip, with its own
+views. Everything in this section is from run BS1 (``make b-layout`` and
+the sign-off of both grades in a working copy); its records are in
+runs/derivative-b.rst. B's views are written by the recipes of this
+block's views (``make b-signoff``) into build/b/views, and their checksums
+are listed in signoff/derivative_b_views.sha256 (``make b-views-check``).
+
+=========================  ================================================================
+Item                       Value
+=========================  ================================================================
+Outline                    1806.24 by 1451.52 um rectangle (2,621,793 um2), origin at the
+                           lower left
+Core                       10.08 um in from each side in x, 11.34 um in y (3,721 sites by
+                           378 rows)
+Signal pins                Metal3 on the west and east edges, Metal2 on the north and south
+                           edges, 1.0 um deep; 134 west, 96 north, 34 east, 228 south
+Pin order                  ``sitges_trp_pins.txt`` of B's views (by edge, then along it)
+Blocked layers             Metal1 to TopMetal1 over the whole block
+Free for the chip          TopMetal2 (nothing is drawn on it)
+Supply pins                TopMetal1 straps, vertical, 4.0 um wide, 60.0 um pitch per net,
+                           30 VDD and 29 VSS; first VDD strap centred at x = 30.08 um,
+                           first VSS at x = 60.08 um
+=========================  ================================================================
+
+==============================  ==========  ===========  ===================================
+Ports                           Edge        Pitch        Place
+==============================  ==========  ===========  ===================================
+``up_*`` then ``lo_*``          south       1.44 um      centre gap between the two object
+                                                         tables, x about 744 to 940 um
+``raw_in[95:0]``                south       0.96 um      east end, in the bus lane
+``raw_out[95:0]``               north       0.96 um      east end, each bit above its
+                                                         ``raw_in`` bit
+``valve_*``                     east        1.44 um      below the calendar, y 1,253 to
+                                                         1,300 um
+scan, resets, test control,     west        2.52 um      from y = 555 um up, in that order,
+clocks (5.04 um), ``s_axi_*``                            between the track table and the
+                                                         upper object table
+==============================  ==========  ===========  ===================================
+
+The seven macros stand upright. Positions are the lower left corners of
+their boxes, in um:
+
+===============================  ================  ====  ================
+Macro                            Position          DEF   Pins face
+===============================  ================  ====  ================
+``u_upper_table.u_ram_lo``       10.08, 11.34      FS    north (channel)
+``u_upper_table.u_ram_hi``       10.08, 219.24     N     south (channel)
+``u_lower_table.u_ram_lo``       972.48, 11.34     FS    north (channel)
+``u_lower_table.u_ram_hi``       972.48, 219.24    N     south (channel)
+``u_track_table.u_ram_lo``       10.08, 1096.20    FS    north (channel)
+``u_track_table.u_ram_hi``       10.08, 1303.21    N     south (channel)
+``u_calendar.u_ram``             972.48, 1303.21   N     south
+===============================  ================  ====  ================
+
+The port budgets outside the block are those of section "Ports". B's own
+insertion delay is in its timing models, and it is not the base's: the
+chip balances B's clock to B's views. The models give these arcs, worst
+over each interface, in ns, read back from the models and checked against
+the routed block (the read-back summaries of B's views):
+
+===============  ======  ======  ========  ========  ======  ======  ========  ========
+Interface        Setup   Hold    Out max   Out min   Setup   Hold    Out max   Out min
+\                slow    slow    slow      slow      fast    fast    fast      fast
+===============  ======  ======  ========  ========  ======  ======  ========  ========
+``up_*``         0.264   0.828   2.400     2.103     -0.006  0.376   1.017     0.897
+``lo_*``         0.208   0.812   2.316     2.043     -0.027  0.388   0.957     0.847
+``raw_in``       -0.368  0.831                       -0.215  0.395
+``raw_out``                      2.371     1.679                     0.978     0.737
+``valve_*``      1.359   0.408   2.366     1.835     0.503   0.208   0.975     0.785
+``s_axi_*``      1.139   0.968   2.223     1.766     0.421   0.400   0.894     0.729
+===============  ======  ======  ========  ========  ======  ======  ========  ========
+
+==================================  ===================  ===================
+Clock insertion at the registers    Slow, late (ns)      Fast, early (ns)
+==================================  ===================  ===================
+``clk``, 6,862 registers            1.249 to 1.454,      0.500 to 0.594,
+                                    mean 1.346           mean 0.540
+``clk``, 14 SRAM clock pins         mean 1.351           mean 0.550
+``axi_clk``, 145 registers          mean 1.421           mean 0.533
+==================================  ===================  ===================
+
+The sign-off's own mean arrival at the port registers is 1.397 ns on
+``clk`` and 1.368 ns on ``axi_clk`` at the slow corner, and 0.600 and
+0.566 ns at the fast one (``sitges_trp_b``, report of BS1). The caveats of
+the models in section "Ports" hold for B's models too.
+
+The chip feeds B from its TopMetal2 straps across B's TopMetal1 straps, as
+for the base: horizontal straps 15 um wide at 100 um a net, the first VDD
+centre at y = 25 um and the first VSS at y = 75 um, which gives 450 VDD and
+406 VSS feed points (signoff/feed_points_b_100.toml, written from B's final
+DEF and checked against it by ``make b-signoff``). With those feed points
+the sign-off's static drop is 0.099% at 142.9 MHz.
+
+B has the same eight chains, stitched by location on B's own placement:
+chains 0 to 6 on ``clk`` with 978 or 979 flops, chain 7 on ``axi_clk`` with
+145, all 6,993 flops. The scan shift simulation on B's final netlist shifted
+a pattern through all eight chains in 1,107 shifts with no macro enable
+high or unknown. The tester's patterns for B come from B's own netlist and
+chain report, not from the base's.
+
 What was not checked
 ====================
 

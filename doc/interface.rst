@@ -112,7 +112,7 @@ Offset  Name               Access  Reset        Fields
 0x008   ``PARAM``          RO      \-           [3:0] ``WINDOW_DEPTH``, [7:4] claim lag K (5),
                                                 [8] reset sweep running, [9] drain bound,
                                                 [15:12] metal revision (0 in releases 1.2 and 1.3,
-                                                1 in release 1.4)
+                                                1 in release 1.4 and on derivative B)
 0x010   ``FALL``           RW      0x0002_0028  [11:0] ``fall_lines``, [23:16] ``fall_tol``
 0x014   ``DRIFT``          RW      0x0000_0000  [15:0] ``drift_x``, signed Q12.4
 0x018   ``WEIGHTS``        RW      0x0008_0808  [5:0] ``w_drift``, [13:8] ``w_time``, [21:16] ``w_area``
@@ -142,11 +142,17 @@ Offset  Name               Access  Reset        Fields
 0x088   ``TRACK_HI``       RO      0            [63:32] of the record that ``TRACK_LO`` fetched
 ======  =================  ======  ===========  ========================================================
 
-The metal revision in ``PARAM`` [15:12] tells the host which metal-only fix
-of the layout a die carries. It reads 0 on the layouts of releases 1.2 and
-1.3 and 1 on release 1.4, and it is raised by one with each metal fix, which
-sets it by moving tie connections alone (specification, section "ECO
-readiness").
+The metal revision in ``PARAM`` [15:12] tells the host which function a die
+carries. Revisions are numbered by function across the product line, so a
+number means the same function on every chip that holds the block. The field
+reads 0 on the layouts of releases 1.2 and 1.3. It reads 1 on release 1.4,
+the base's revision 1, and on derivative B, which carries the same function
+in its base layers (specification, section "Derivative B"). A later function
+change on either chip takes the next number that neither chip has used, so
+one host table serves both chips. For example, a fix made on derivative B
+alone would be revision 2, and the base's next fix would then be revision 3.
+A metal fix sets the field by moving tie connections alone (specification,
+section "ECO readiness").
 
 Configuration registers should be written with the block empty. The host
 sees that as ``LOWER_COUNT`` equal to ``MATCHED`` plus ``UNMATCHED`` and the
@@ -170,7 +176,7 @@ or ``HORIZON``. Any other matched pair gets outcome 0 and counts in none of
 the three. Every matched pair counts in ``MATCHED`` and ``TRACK_COUNT``.
 
 =========================  =====================================  =========================================
-Item                       Revision 0 (releases 1.2 and 1.3)      Revision 1 (release 1.4)
+Item                       Revision 0 (releases 1.2 and 1.3)      Revision 1 (release 1.4, derivative B)
 =========================  =====================================  =========================================
 ``PARAM`` [15:12]          0                                      1
 Address 0x06C              unused, reads zero, ignores writes     ``MIN_WIDTH``, [7:0] written with

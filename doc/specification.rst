@@ -14,7 +14,8 @@ The block is one flat IHP SG13G2 macro, ``sitges_trp``, with seven
 RM_IHPSG13_2P_256x32_c2_bm_bist two-port SRAMs, closed at 6.5 ns at the slow
 corner (1.08 V, 125 C) with 5% OCV, and for hold at the fast corner as well.
 It is signed off at 7.0 ns (142.9 MHz, the mission's grade) and at 6.5 ns
-(153.8 MHz) on the same layout.
+(153.8 MHz) on the same layout. Derivative B carries the same function in a
+second layout for another chip (section "Derivative B").
 Port names, registers and the outcome of every collision are in the interface
 description (the Sitges-TRP interface description). This document gives the function bit-exactly,
 so that the Python reference model and the netlist
@@ -463,6 +464,258 @@ MUX2 on scan enable. The field flops stand between
 bit order 4, 5, 7, 6, 0, 1, 2, 3, which makes that chain 985 flops long. The
 stage 10 flop follows ``u_fit.s8_length[0]`` and the stage 11 flop follows
 ``u_fit.s2_length[8]`` in chain 6, which becomes 979 flops long.
+
+Derivative B
+============
+
+Derivative B is revision 1's function laid out again for the product line's
+second chip, where the block sits in a slot of another shape. In that chip
+the camera front end and the two blob extractors lie south of the block, the
+image-statistics block north of it, the valve driver east and the control
+processor west. B is released as 1.5.
+
+B is a new tape-out, so revision 1's function is in its base layers rather
+than on spares. Its source is the revision 1 copy of the sources (``make
+metal-source``), synthesized in full with the frozen settings (``make
+b-synth``). The RTL has no change beyond revision 1's, and the sections
+"Normal operation" and "Revision 1, minimum width for ejection" hold for B
+as they stand. The top module, ports, modes and clocks are the base's.
+
+B has one layout, closed at 6.5 ns and signed off at both grades, under
+``sitges_trp_b`` (142.9 MHz) and ``sitges_trp_b_154`` (153.8 MHz). Both
+include the base grades' locked limits unchanged, so the clocks, clock
+uncertainty, port budgets, IR share, layers, cell ceiling, throughput and
+die-area goal are those of the base. The insertion delay at B's port
+registers is B's own and is published in B's Liberty views. It is not held
+to the base's. Before any work on B, ``make signoff`` rebuilds the released
+levels (the base and revision 1, each at both grades) and their views must
+match the committed checksum lists, release 1.3's list and revision 1's list
+from run S12.
+
+Outline
+-------
+
+B's slot needs a rectangle of 1.25:1, long east-west, within the locked
+die-area goal of 2,622,425 um\ :sup:`2`. The site grid and the die margins
+(10.08 um in x and 11.34 um in y on each side) are the base's. We derive the
+core from that cap rather than from the 54% target, because a core rounded
+up from 54% can overshoot it. At 1.25:1 the cap allows a core about 1,429 um
+high, so the core has 378 rows (1,428.84 um). The die is then 1,451.52 um
+high and may be at most 1,806.67 um wide, which leaves 3,721 whole sites
+(1,786.08 um).
+
+=====  ===============================  ========================  ======
+Item   Size                             Area                      Aspect
+=====  ===============================  ========================  ======
+Core   3,721 sites by 378 rows,         2.5520 mm\ :sup:`2`       1.250
+       1,786.08 by 1,428.84 um
+Die    1,806.24 by 1,451.52 um          2,621,793 um\ :sup:`2`
+=====  ===============================  ========================  ======
+
+One more site column breaks the cap. A core of 3,722 sites, which the 54%
+target gives once the netlist reaches 0.7045 mm\ :sup:`2`, makes a die of
+2,622,490 um\ :sup:`2`, and one more row makes 2,628,621 um\ :sup:`2`.
+Revision 1's netlist synthesized for B has 0.7002 mm\ :sup:`2` of cells and
+the seven macros take 0.6739 mm\ :sup:`2`, so the starting utilization is
+53.8%, inside 54 +- 3% (counted as in section "Floorplan").
+
+Pins
+----
+
+=====  ====================================================  =====  ==========================================
+Edge   Ports                                                 Pins   Placement
+=====  ====================================================  =====  ==========================================
+south  ``up_valid``, ``up_ready``, ``up_data``               66     1.44 um pitch, west of the lower view's pins
+south  ``lo_valid``, ``lo_ready``, ``lo_data``               66     1.44 um pitch, west of ``raw_in``
+south  ``raw_in``                                            96     packed at 0.96 um in the bus lane, at the
+                                                                    east end
+north  ``raw_out``                                           96     packed at 0.96 um, facing ``raw_in`` bit
+                                                                    for bit
+east   ``valve_valid``, ``valve_ready``, ``valve_data``      34     1.44 um pitch, by the calendar
+west   ``scan_in``, ``scan_out``                             16     2.52 um pitch, southernmost
+west   ``rst_n``, ``axi_rst_n``, ``scan_en``, ``scan_mode``  4      2.52 um pitch
+west   ``clk``, ``axi_clk``                                  2      5.04 um pitch
+west   ``s_axi_*``                                           112    2.52 um pitch, northernmost
+=====  ====================================================  =====  ==========================================
+
+Pins on the south and north edges are on Metal2, those on the east and west
+edges on Metal3. The descriptor pins enter in the widest stretch of the
+south edge that no macro covers west of the lane, which in the stacked
+arrangement is the centre gap between the two object tables, at the base's
+descriptor pitch of 1.44 um (196 um for both views with a gap of four pins
+between them). The script spreads them over the whole edge instead where no
+stretch is wide enough, as in the rows arrangement. The west group stands in the widest gap between the macros
+along the west edge, in the order of the table from south to north. The
+valve pins keep at least 150 um from the south and north edges, clear of
+the bus stages. The floorplan check (scripts/check_floorplan.py with
+flow/config_b.mk) holds B to these edges.
+
+Macro arrangement
+-----------------
+
+In B the descriptors enter from the south. The base's arrangement, turned
+for entry from the south, would put one object table along the far edge
+from its ingress and give its writes a path of about 1.1 mm. The first
+floorplan of B therefore stacks each table's two macros with their pin edges
+facing one shared channel of about 70 um. A table is then about 703 by
+345 um, and its channel opens at both ends. All seven macros are upright.
+
+::
+
+    north  | track table (stacked) |             | calendar (R0, pins S)  | lane | raw_out
+           | AXI bridge, regs     fit pipeline  ->  calendar write, drain | lane |
+    west   |     window + cost + match (centre, at both channel ends)     | lane | valve
+           | upper object table    |             | lower object table     | lane |
+           | (stacked)             |             | (stacked)              | lane |
+    south  |                       | up / lo ingress, pins  |                | lane | raw_in
+
+* The upper object table stands in the south-west corner and the lower one
+  west of the bus lane in the south-east. Their channels open toward the
+  centre, where the match core (window, cost units and match) sits at both
+  openings. Both tables stand on the south edge, and the descriptor pins
+  enter in the centre gap between them, so each ingress unit lies between
+  its pins and its table's channel opening. An ingress strip along the
+  south edge (``B_INGRESS_STRIP``) would raise the tables to make room for
+  pins under them, but it takes a row of spare groups of its own and is set
+  to 0.
+* The track table stands in the north-west corner, its channel opening east,
+  next to the register file and the AXI4-Lite bridge at the west pins.
+* The calendar stands in the north-east, west of the lane, with its pins
+  facing south toward the end of the fit pipeline. The valve drain lies
+  between the calendar and the lane.
+* The fit pipeline runs from the match core toward the north-east, so its
+  end sits by the calendar. The track table's writes then cross the block's
+  width once, through registers.
+
+Macros keep a 20 um halo, the channels carry soft blockages, and each SRAM
+read is registered in a strip of two rows in front of its macro's pins, as
+in the base.
+
+The base's rows are the other arrangement. In B's outline they put the lower
+table along the north edge, the upper and the track table side by side along
+the south edge with the pin channel between them, and the calendar turned
+beside them with its pins facing west. They leave a middle band of 918 um,
+more than the base's 751 um, so the reason to leave them is the write path
+from the south and not a lack of room. The same scripts build either
+arrangement (``B_ARRANGEMENT`` stacked or rows). Before closure the two are
+compared at global placement on the match loop's spread, the SRAM read
+paths, congestion and the bus lane, and the better one is kept.
+
+The stacked arrangement was kept. At placement it routes without
+overflow where the rows overflow on the vertical layers, with less wire and
+more slack in the match loop; the comparison and its figures are in the run
+record of derivative B.
+
+Raw-line bus lane
+-----------------
+
+In B the raw-line bus crosses the short side, from south to north, so it
+needs vertical layers. Only Metal2, Metal4 and TopMetal1 run vertically. The
+macros block Metal1 to Metal4, and TopMetal1 carries the supply straps (one
+every 30 um), so the bus cannot pass over a table. With the tables in the
+corners, the only full-height gap would be the centre (about 380 um, 340 um
+between the halos). The match core sits there (about 0.63 mm\ :sup:`2`
+placed), and a 100 um keep-out would cut the loop's region in two.
+
+The bus therefore takes a lane 100 um wide along the east edge, from
+``raw_in`` at the east end of the south edge to ``raw_out`` at the east end
+of the north edge. The lower table and the calendar stand west of it, moved
+in by its width. Between the two stage fences the lane is left out of the
+logic region, so global placement keeps every synthesized cell off it, and
+the bus's repeaters and the clock and repair buffers may stand in it. Unlike
+the base's lane it carries no soft blockage, because along the core edge it
+has logic on one side only: spare groups must be free to stand in it, or
+the cells at its east side lie beyond their reach and the groups needed to
+cover it from the west take the spare count over its share. Legalization
+may move a cell over the lane's west edge by a few microns. The valve port's
+wires cross the lane on the horizontal layers.
+
+Stage 1 is fenced at the south end of the lane and stage 2 at the north
+end. Each fence starts 20 um in from the core edge, which leaves room for
+the port buffers, spans the lane less 4 um on each side, and is sized for
+65% density. Every stage cell must lie within 150 um of its pins, and the
+floorplan script stops when a fence reaches farther.
+
+The bus pins are packed at the base's pitch of 0.96 um, so 96 pins take
+91.2 um and fit the lane. Spread at the south edge's average pitch of
+7.8 um they would span 750 um, and a lane sized to them would take 42% of
+the core.
+
+Power feed
+----------
+
+B uses the base's power grid script unchanged (section "Power grid").
+TopMetal1 straps cover the core and are B's supply pins, and Metal5 straps
+cross the Metal4 supply stripes of the upright macros. In the stacked
+arrangement all seven macros are upright, so the script adds no stacked
+vias for a turned calendar. In the rows arrangement the calendar is turned,
+and the script gives it its vias as in the base. The chip feeds B's
+supplies from its TopMetal2 straps across ours, at the same pitch of 100 um
+as assumed for the base (integration notes, section "Power"), and B's share
+of the static IR drop is the locked 1.5% on each rail.
+
+Scan chains
+-----------
+
+B has the base's eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``.
+``clk`` flops fill chains 0 to 6 and ``axi_clk`` flops chain 7, and the
+chains are stitched by location after global placement (section "Modes").
+Their order and lengths therefore follow B's placement. In B, revision 1's
+registers are synthesized with the rest of the logic and join the chains
+like any other flop, so the chain positions given for the fix in section
+"Revision 1, minimum width for ejection" do not apply to B. Spares follow
+the base's rule (section "ECO readiness"), with the same kinds, groups and
+reach of 150 um, and stay out of the chains. Unlike the base's, B's spare
+groups may stand in the bus lane (section "Raw-line bus lane"). B has 143
+groups (1,573 spares) against the base's 129, since the stacked tables and
+the lane along the core edge leave more holes in the lattice, and every
+logic cell lies within 132.8 um of a spare of each kind. That is 3.01% of
+B's 52,338 placed logic cells, 3 cells over the 3% of section "ECO
+readiness", and it is listed as a miss.
+
+Revision numbering
+------------------
+
+``PARAM`` [15:12] reads 1 on B. The revision 1 copy's design description
+sets ``TRP_METAL_REV`` to 1, so synthesis connects bit 12 to its tie-high
+cell, and the field keeps its tie pairs (section "Metal revision"). A metal
+fix of B sets it by tie moves, as on the base.
+
+The field numbers the function across the product line, not the fixes of
+one layout. B and revision 1 of the base carry the same function and both
+read 1. A later function change on either chip takes the next number that
+neither chip has used, so one host table serves both. For example, a fix
+made on B alone is revision 2, and the base's next fix is then revision 3,
+even though the base never carries revision 2.
+
+Shared and own scripts
+----------------------
+
+The released floorplan and pin scripts hard-code the base's arrangement and
+stay as they are. ``make signoff`` still rebuilds the released layout, whose
+20 views must match their checksums bit for bit, and revision 1's spares
+are named by that layout's grid, so one site of difference would stop the
+release build. B's floorplan and pins are new scripts that read B's own
+settings and find the macros, the SRAM's pin edge, the pins, the channels
+and the bus stages by query. Every script that serves B unchanged is
+shared.
+
+=========================================  ================================================
+Script                                     Use
+=========================================  ================================================
+flow/config_b.mk                           B's settings: outline, arrangement, table
+                                           channel, ingress strip, lane, B's own scripts
+flow/floorplan_b_slots.tcl                 B's macro slots and lane, for the two below
+flow/floorplan_b.tcl                       B's macros, halos, read registers, channels,
+                                           stage fences and logic region
+flow/io_b.tcl                              B's pins by group and edge
+flow/floorplan.tcl, flow/io.tcl            the base only, unchanged
+Every other flow script, the constraints   shared unchanged (power grid, scan, spares,
+                                           clock gating, repair, ECO stages, revision ties)
+=========================================  ================================================
+
+B's settings are the base's, stage by stage, apart from the outline, the
+aspect, the arrangement's own values and the two scripts that they name.
 
 Clocks, resets and modes
 ========================
@@ -1140,7 +1393,10 @@ Flop, asynchronous reset   sg13g2_dfrbp_1      1
 Every logic cell (a placed standard cell other than a spare, fill, decap,
 tap or tie) must lie within 150 um, Manhattan and centre to centre, of a
 spare of each kind in the final layout, and spares may make up at most 3% of
-the placed logic cells. The groups are placed on a staggered lattice with a
+the placed logic cells. The spare script places them after global
+placement, before the repairs and the clock tree add about 7% more logic
+cells, so it stops the flow when they exceed 3.2% of the logic cells it
+counts then, and the final share is reported by ``make size``. The groups are placed on a staggered lattice with a
 reach of 120 um, which leaves room for the group's own width and for
 legalization. The match core, the fit pipeline, the calendar and the
 register file, where registers are densest, get extra groups in the
@@ -1189,7 +1445,8 @@ tie-low cell that stand side by side next to the bit's load in the register
 file's read multiplexer. A fix sets a bit by moving its net to the other
 tie, which changes only wires and vias. Releases 1.2 and 1.3 are revision
 0, and release 1.4 is revision 1 (section "Revision 1, minimum width for
-ejection").
+ejection"). Derivative B reads 1 as well, and section "Derivative B" gives
+the rule by which later revisions are numbered.
 
 Metal-only ECO
 --------------
@@ -1265,3 +1522,7 @@ metal-source`` applies to a copy, and the copy's bench, coverage and mutant
 draw run in the fix's sign-off configurations and in CI (design review rows
 MF-1 to MF-6). The release 1.3 views are checked against their checksums
 before the fix starts.
+
+Release 1.5 is derivative B (section "Derivative B"). Its RTL is the frozen
+RTL with revision 1's patches applied, synthesized in full, and it has no
+change of its own.

@@ -61,6 +61,11 @@ F2    6      metal fix, sign-off    +0.242 (s)      0               +0.077 (s)  
 M4    6      metal fix, sign-off    +0.242 (s)      0               +0.077 (s)  \-                 0           62.3      916,321          53,635        \-               metal-fix-f2
 S12   6      release 1.4, sign-off  +0.242 (s)      0               +0.077 (s)  \-                 0           62.3      916,321          53,635        +0.454 (s)       signoff-s12
 M5    6      metal fix, sign-off    +0.242 (s)      0               +0.077 (s)  \-                 0           62.3      916,321          53,635        \-               signoff-s12
+BP1   6      B stacked, placement   +0.040 (p)      0               \-          0 (grt)            \-          \-        \-               \-            +0.350 (p)       derivative-b
+BP2   6      B rows, global place   \-              \-              \-          \-                 \-          \-        \-               \-            \-               derivative-b
+BP3   6      B rows, placement      +0.131 (p)      0               \-          1,114 (grt)        \-          \-        \-               \-            +0.206 (p)       derivative-b
+BL1   6      B, GDS                 +0.310 (f)      0               +0.090 (f)  \-                 0           \-        \-               53,918        \-               derivative-b
+BS1   6      B, whole sign-off      +0.310 (s)      0               +0.090 (s)  \-                 0           62.0      909,604          53,911        +0.497 (s)       derivative-b
 ====  =====  =====================  ==============  ==============  ==========  =================  ==========  ========  ===============  ============  ===============  ===============
 
 (s) sign-off extraction; (p) at placement; (f) the flow's own final report;
@@ -73,6 +78,15 @@ on it, both from run S11's copied build. S12 is the release run of 1.4
 (``make signoff`` from a clean checkout: base under both grades, then
 revision 1 under both), with figures and view checksums equal to S11's and
 F2's; M5 is the revision 2 dry run after it.
+
+BP1 to BP3 lay derivative B's netlist out through placement in the stacked
+arrangement and in the released rows turned for entry from the south (BP2
+with an ingress strip, stopped at the spare guard; BP3 without); their
+setup is the worst over the classes but the match loop, and the overflow
+that of a global route of the placed layout (``(grt)``). BL1 is B's layout
+to GDS in the stacked arrangement, BS1 its sign-off under both of B's
+configurations in a working copy; setup is that of 6.5 ns. All five are in
+runs/derivative-b.rst.
 S1's match loop figure is from the final layout (the project's own script,
 placement wire estimate); from S3 on, that script reads the sign-off
 extraction of the slow corner. L13's match loop figure is at placement

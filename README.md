@@ -16,6 +16,70 @@ the north edge, the upper object table and the track table in the south, the
 calendar in the east column, the match core and fit pipeline in the middle
 band.
 
+Derivative B (release 1.5) is revision 1's function laid out again for a
+second chip, in a 1.25:1 outline (die 1,806.24 by 1,451.52 um) with its
+descriptors and raw-line bus entering from the south, the bus leaving to the
+north, the valve port east and AXI4-Lite, clocks and test west.
+
+![Routed layout of derivative B, run BL1](runs/sitges_trp_b_routed.png)
+
+The routed layout of derivative B (run BL1): each table's two macros stacked
+around a shared pin channel, the upper object table in the south-west, the
+lower one in the south-east, the track table in the north-west and the
+calendar in the north-east, the match core between the channels' openings,
+and the raw-line bus in its lane along the east edge.
+
+## Release 1.5
+
+Release 1.5 adds derivative B: revision 1's function, synthesized in full
+from the revision 1 copy of the sources (`make b-synth`, the netlist that
+revision 1's proof uses, 45,166 cells), laid out in the second chip's
+1.25:1 outline and signed off at both grades as `sitges_trp_b` (142.9 MHz)
+and `sitges_trp_b_154` (153.8 MHz), one layout closed at 6.5 ns. The
+released floorplan and pin scripts stay as they are; B has its own
+(flow/floorplan_b.tcl, flow/io_b.tcl, flow/floorplan_b_slots.tcl) on its own
+settings (flow/config_b.mk), and every other flow script is shared. `make
+b-layout` builds B, `make b-signoff` signs it off and runs its own checks
+and views, and `make signoff` now builds B beside the base and revision 1
+(log in build/b/signoff.log). `make eco-dry-run` adds a revision 2 dry run
+on B at 6.5 ns under a `[frozen]` table. Revision 1's hand-off views are now
+held to a committed list too (signoff/revision_1_views.sha256, `make
+metal-views-check`).
+
+The stacked arrangement was kept after a comparison with the released rows
+at placement (runs BP1 to BP3: no global-route overflow against 1,114, the
+match loop +0.350 against +0.206 ns at 6.5 ns). BL1 is B's layout and BS1
+its sign-off in a working copy, both in
+[runs/derivative-b.rst](runs/derivative-b.rst). The release run from a
+clean checkout, which rebuilds all six configurations, and B's dry run have
+not been made yet.
+
+| Target of B | Specification | 142.9 MHz (`sitges_trp_b`, BS1) | 153.8 MHz (`sitges_trp_b_154`, BS1) | Source |
+|---|---|---|---|---|
+| Function | revision 1's RTL unchanged, bench bit-exact, `PARAM` [15:12] = 1 | bench 16 of 16, extra bench with `+test=revision` expecting 1 | same | sign-off |
+| Formal equivalence, B's netlist against revision 1's RTL | pass | pass (`equiv`, `rtl`) | pass | sign-off |
+| Outline | 1.25:1, core 3,721 x 378, die 2,621,793 um2 | 1.250:1, die 2,621,793 um2, under the locked goal | same layout | sign-off, floorplan check |
+| Starting utilization | 54 +- 3% | 53.85% | same | floorplan check |
+| Pins | south, north, east, west as specified; bus pins packed | every port on its edge, `raw_in` and `raw_out` at 0.96 um in the lane, own pin order | same | floorplan check, pin order |
+| Setup, slow, func | >= +0.35 ns at 7.0 ns, >= +0.05 ns at 6.5 ns | +0.810 ns | +0.310 ns | sign-off |
+| Hold, every corner, both modes | >= 0 | +0.090 ns (fast) | +0.090 ns | sign-off |
+| Match loop | single cycle, no exception, >= 0 | +0.997 ns | +0.497 ns | own script, sign-off extraction |
+| Workload power, typical, `MIN_WIDTH` 0 | <= 43.0 / 46.0 mW | 40.00 mW | 43.08 mW | sign-off |
+| Static IR drop at the feed points | <= 1.5% a rail | 0.099% | 0.107% | sign-off |
+| Placed cells | reported against the base, under the locked ceiling | 53,911 placed; 52,338 logic cells with the spares apart (base 53,635) | same layout | sign-off, `make size` |
+| Spares | the base's kinds, about its count, each kind within 150 um | 1,573 (143 groups); worst 132.8 um; 3.01% of the logic cells, listed miss | same layout | own script |
+| Scan | 8 chains, `axi_clk` flops on chain 7, shift passes | chains 0 to 6 978 or 979 flops, chain 7 145, all 6,993; shift passes | same layout | own scripts |
+| Coverage, mutants | >= 90%, survivors answered | 99.7% lines, 98.5% branches; 28 of 30 and 19 of 20, survivors 7, 32, 97 as in revision 1 | same | sign-off |
+| Gate-level with SDF | 0 violations at 6.5 ns, slow, fast, derated, a width case | \- | 20 of 20 runs, 0 violations, traces equal to zero delay, `MIN_WIDTH` 40 | own runs |
+| DRC, LVS, antenna | 0, 10 of 10, 0 | 0, 10 of 10, pass | same | sign-off |
+| Revision-only dry run on B | SIGNOFF PASS under `[frozen]` at 6.5 ns | \- | not run yet | \- |
+| Released levels | rebuilt by `make signoff`, views equal to their lists, SIGNOFF PASS | not run yet in this release | \- | \- |
+| Throughput | 1000 per kcycle | 1000 | 1000 | bench |
+
+Open: the release run from a clean checkout and the dry run after it; the
+spare share of B (3.01%, listed in signoff/pending); the two listed misses
+of revision 1.
+
 ## Targets
 
 Revision 1 (release 1.4) adds a minimum projected width for ejection
@@ -415,8 +479,15 @@ failing own check that signoff/pending lists is printed and kept. `make
 size` gives cells by unit, the cells that the flow added, by kind, and the
 spares' reach. `make eco-dry-run`, after `make signoff`, raises the metal
 revision from 1 to 2 on the fixed layout with ties alone and signs it off
-under both grades. CI also runs the revision 1 bench, coverage and mutants
-(`make bench-metal-ci`). Layout stages are redone when the content of their inputs
+under both grades, and beside it the same dry run on derivative B at
+6.5 ns. Derivative B runs beside the base and revision 1 in `make signoff`,
+from its own copy of the revision 1 sources: `make b-synth b-layout`, then
+scripts/signoff_b.sh (`make b-signoff`: both grades, the floorplan check on
+B, scan shift, X simulation, gate-level cases, layout figures, spares, clock
+tree and port arrival, hand-off views and `make b-views-check`). CI also
+runs the revision 1 bench, coverage and mutants (`make bench-metal-ci`) and
+derivative B through placement with its floorplan check and the early
+sign-off (`make b-synth b-place b-check-floorplan b-early`). Layout stages are redone when the content of their inputs
 changes (netlist, constraints, hooks, their settings, the ECO edits), and
 then only that stage and those after it.
 
@@ -476,7 +547,7 @@ steps in [tools/README.rst](tools/README.rst).
 | model/ | bit-exact reference model and the case generator |
 | tb/, tests/ | testbench, generated cases, own benches |
 | constraints/ | SDC for the `func` and `scan_shift` modes |
-| flow/ | floorplan, pins, power grid, scan and placement hooks |
+| flow/ | floorplan, pins, power grid, scan and placement hooks; derivative B's settings, floorplan and pins (`*_b*`) |
 | scripts/ | CI, sign-off and the project's own checks |
 | signoff/ | sign-off configuration and the locked limits |
 | tools/ | tool rules and scripts |
