@@ -17,7 +17,7 @@ B_REPORTS = $(abspath $(B_LAYOUT_WORK))/reports/ihp-sg13g2/sitges_trp/base
 # A revision 1 copy of the sources of B's own, so that B runs beside the
 # metal fix, synthesized with the frozen settings
 b-synth:
-	$(MAKE) --no-print-directory metal-source METAL_SOURCE=$(B_SOURCE)
+	$(MAKE) --no-print-directory metal-source METAL_SOURCE=$(B_SOURCE) METAL_DESIGN_ARGS=--own-cases
 	rm -rf $(B_SYNTH)
 	SYNTH_DESIGN=$(B_SOURCE)/design.json TRP_GRADE=$(SYNTH_GRADE) gatesyn tools/synth.tcl $(B_SYNTH) \
 	    $(B_SOURCE)/rtl $(SYNTH_THREADS) > $(B_WORK)/synth.log 2>&1 || { tail -20 $(B_WORK)/synth.log; exit 1; }
