@@ -60,6 +60,9 @@ cases-check:
 # own cases from the patched model, and a design description that points
 # into the copy and carries the metal revision.
 METAL_SOURCE := build/metal_fix/src
+# Revision 1's bench reads build/metal_fix/src's cases unless told otherwise,
+# so a copy elsewhere passes --own-cases here.
+METAL_DESIGN_ARGS ?=
 
 metal-source:
 	rm -rf $(METAL_SOURCE)
@@ -73,7 +76,7 @@ metal-source:
 	cd $(METAL_SOURCE) && python3 -m unittest -q model.test_model
 	python3 $(METAL_SOURCE)/model/gen_cases.py
 	python3 $(METAL_SOURCE)/tests/gen_extra_cases.py
-	python3 scripts/metal_fix_design.py $(METAL_SOURCE)/design.json --revision 1 --root $(METAL_SOURCE) \
+	python3 scripts/metal_fix_design.py $(METAL_SOURCE)/design.json --revision 1 --root $(METAL_SOURCE) $(METAL_DESIGN_ARGS) \
 	    -o $(METAL_SOURCE)/design.json
 
 # Bench on the RTL

@@ -17,6 +17,9 @@ def main():
     parser.add_argument("--revision", type=int, required=True, help="metal revision, 1 to 15")
     parser.add_argument("--root", help="folder of a patched copy of the sources, relative to the project root; "
                                        "the RTL, bench, bench data and model are taken from it")
+    parser.add_argument("--own-cases", action="store_true",
+                        help="every bench run reads the cases of the copy named by --root (+cases=), rather "
+                             "than the folder that the revision's bench names by default")
     parser.add_argument("-o", "--output", required=True)
     arguments = parser.parse_args()
     if not 1 <= arguments.revision <= 15:
@@ -45,6 +48,12 @@ def main():
             bench[key] = [moved(path, root) for path in bench.get(key) or []]
         if design.get("model"):
             design["model"] = moved(design["model"], root)
+        if arguments.own_cases:
+            cases = f"+cases={moved('tests/cases', root)}/"
+            bench["plusargs"] = [f"{run} {cases}" for run in bench.get("plusargs") or []]
+    elif arguments.own_cases:
+        print("metal fix: --own-cases needs --root", file=sys.stderr)
+        return 1
 
     with open(arguments.output, "w") as stream:
         json.dump(design, stream, indent=2)
