@@ -37,9 +37,10 @@ min = 90
 figure = "branches_percent"
 min = 90
 
-# The workload's activity at this grade's period (axi_clk follows at twice it)
+# The workload's activity at this grade's period (axi_clk follows at twice it),
+# from B's own copy of the cases
 [power]
-workload = "test=workload +period_ns=6.5"
+workload = "+test=workload +cases=build/b/src/tests/cases/ +period_ns=6.5"
 
 [vars]
 feed_pitch = "100"

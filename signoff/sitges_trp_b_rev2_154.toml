@@ -38,9 +38,10 @@ files = ["tests/sitges_trp_extra_tb.sv"]
 plusargs = ["+test=lap", "+test=jump", "+test=revision"]
 defines = ["TRP_EXPECT_METAL_REV=2"]
 
-# The workload's activity at this grade's period (axi_clk follows at twice it)
+# The workload's activity at this grade's period (axi_clk follows at twice it),
+# from B's own copy of the cases
 [power]
-workload = "test=workload +period_ns=6.5"
+workload = "+test=workload +cases=build/b/src/tests/cases/ +period_ns=6.5"
 
 [[goal]]
 figure = "setup_slack_func_slow_1p08V_125C_ns"
