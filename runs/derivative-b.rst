@@ -167,6 +167,33 @@ each fix: the pin order held B's pins to the released sides (it now takes
 ``--sides derivative-b``), and the hold-cell report stopped on a hold path
 that starts at an input port.
 
-Not run yet: the release run from a clean checkout, which rebuilds the base
-and revision 1 to their lists and B beside them, and the revision 2 dry run
-on B.
+Revision 2 dry run on B
+=======================
+
+BM2 is ``make b-eco-dry-run`` in the working copy on BL1: revision 2 by the
+revision ties alone (2 edits, 4 nets touched, 0 router DRC, 0 antenna), then
+the sign-off under ``sitges_trp_b_rev2_154`` at 6.5 ns with its ``[frozen]``
+table, run with ``--record`` to write its rows::
+
+  SIGNOFF PASS sitges_trp_b_rev2_154: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The frozen check found 0 cells added, removed, resized or moved, 2 nets
+rerouted, and no change to the base layers, pins, pin order, outline or
+TopVia1 to TopMetal2. Setup is +0.310 ns, hold +0.090 ns, power 43.08 mW.
+The revision number is 2, the next one that neither chip has released (the
+base's revision 2 was a dry run too). A first attempt, BM1, was stopped by
+the machine's memory limit while four sign-offs ran at once; its second
+run failed the power check because the workload's run name no longer
+matched B's bench runs once they carried ``+cases=``, and the 6.5 ns
+configurations now name the workload by its plusargs.
+
+Release run
+===========
+
+S13, the first release run from a clean checkout, rebuilt the base and
+revision 1 to their committed lists with SIGNOFF PASS under all four
+configurations, and B's layout and views to BS1's, but B's sign-off failed:
+its bench read the metal fix's copy of the cases, which a clean checkout
+has not yet made when B runs beside the base. The fix and the run are in
+runs/signoff-s13.rst. The release run has to be made again on the fixed
+commit, with ``make eco-dry-run`` after it.

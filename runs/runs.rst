@@ -66,6 +66,8 @@ BP2   6      B rows, global place   \-              \-              \-          
 BP3   6      B rows, placement      +0.131 (p)      0               \-          1,114 (grt)        \-          \-        \-               \-            +0.206 (p)       derivative-b
 BL1   6      B, GDS                 +0.310 (f)      0               +0.090 (f)  \-                 0           \-        \-               53,918        \-               derivative-b
 BS1   6      B, whole sign-off      +0.310 (s)      0               +0.090 (s)  \-                 0           62.0      909,604          53,911        +0.497 (s)       derivative-b
+BM2   6      B rev. 2, sign-off     +0.310 (s)      0               +0.090 (s)  \-                 0           62.0      909,604          53,911        \-               derivative-b
+S13   6      release 1.5, failed    +0.242 (s)      0               +0.077 (s)  \-                 0           62.3      916,321          53,635        +0.454 (s)       signoff-s13
 ====  =====  =====================  ==============  ==============  ==========  =================  ==========  ========  ===============  ============  ===============  ===============
 
 (s) sign-off extraction; (p) at placement; (f) the flow's own final report;
@@ -85,8 +87,10 @@ with an ingress strip, stopped at the spare guard; BP3 without); their
 setup is the worst over the classes but the match loop, and the overflow
 that of a global route of the placed layout (``(grt)``). BL1 is B's layout
 to GDS in the stacked arrangement, BS1 its sign-off under both of B's
-configurations in a working copy; setup is that of 6.5 ns. All five are in
-runs/derivative-b.rst.
+configurations in a working copy; setup is that of 6.5 ns. BM2 is the
+revision 2 dry run on B. All six are in runs/derivative-b.rst. S13 is the
+first release run of 1.5 (base and revision 1 passed, B's sign-off failed
+on its bench's case folder); its row gives the base's figures.
 S1's match loop figure is from the final layout (the project's own script,
 placement wire estimate); from S3 on, that script reads the sign-off
 extraction of the slow corner. L13's match loop figure is at placement

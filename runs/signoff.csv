@@ -59,6 +59,21 @@ sitges_trp_b_154,setup_slack_ns,0.310498
 sitges_trp_b_154,synth_cells,45159
 sitges_trp_b_154,timed_endpoints,30401
 sitges_trp_b_154,wire_length_um,2.90465e+06
+sitges_trp_b_rev2_154,bench_cycles,13381
+sitges_trp_b_rev2_154,bench_objects_per_kcycle,1000
+sitges_trp_b_rev2_154,cell_area_um2,909604
+sitges_trp_b_rev2_154,core_area_um2,2.55202e+06
+sitges_trp_b_rev2_154,die_area_um2,2.62179e+06
+sitges_trp_b_rev2_154,excepted_endpoints,16
+sitges_trp_b_rev2_154,exceptions,6
+sitges_trp_b_rev2_154,hold_slack_ns,0.090479
+sitges_trp_b_rev2_154,max_delays_ns,46.5
+sitges_trp_b_rev2_154,period_ns,6.5
+sitges_trp_b_rev2_154,power_mw,43.0777
+sitges_trp_b_rev2_154,setup_slack_ns,0.310498
+sitges_trp_b_rev2_154,synth_cells,45060
+sitges_trp_b_rev2_154,timed_endpoints,30401
+sitges_trp_b_rev2_154,wire_length_um,2.90467e+06
 sitges_trp_metal_fix,bench_cycles,13381
 sitges_trp_metal_fix,bench_objects_per_kcycle,1000
 sitges_trp_metal_fix,cell_area_um2,916321

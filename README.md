@@ -48,11 +48,26 @@ metal-views-check`).
 
 The stacked arrangement was kept after a comparison with the released rows
 at placement (runs BP1 to BP3: no global-route overflow against 1,114, the
-match loop +0.350 against +0.206 ns at 6.5 ns). BL1 is B's layout and BS1
-its sign-off in a working copy, both in
-[runs/derivative-b.rst](runs/derivative-b.rst). The release run from a
-clean checkout, which rebuilds all six configurations, and B's dry run have
-not been made yet.
+match loop +0.350 against +0.206 ns at 6.5 ns). BL1 is B's layout, BS1
+its sign-off and BM2 its revision 2 dry run, all in a working copy and in
+[runs/derivative-b.rst](runs/derivative-b.rst).
+
+The first release run, S13 (`make signoff` from a clean checkout of
+07c453c, 150 min 18 s, [runs/signoff-s13.rst](runs/signoff-s13.rst)),
+rebuilt the base and revision 1 with `SIGNOFF PASS` under all four of their
+configurations, each with its 20 views equal to its committed list, and
+rebuilt B's layout and views equal to BS1's list; but B's sign-off failed
+under both grades, because revision 1's bench reads the metal fix's copy of
+the cases, which a clean checkout makes only later. B's copy now passes its
+own cases to its bench (526726a, 16700b2, ba51e6f), and B's bench passed
+with the metal fix's copy moved away. The release run has to be repeated
+on the fixed commit, and `make eco-dry-run` after it.
+
+The work, by commit: B's tool rules (e3badc8, d726fac, 16700b2), revision
+1's view list and the traced port arcs (620e0b7), B's scripts, checks,
+configurations and CI steps (078510e), the hold-cell report (d4a5787), B's
+view list (a458b9e), the bench cases of B's copy (526726a, ba51e6f), and
+the records and documents (07c453c and the commit after it).
 
 | Target of B | Specification | 142.9 MHz (`sitges_trp_b`, BS1) | 153.8 MHz (`sitges_trp_b_154`, BS1) | Source |
 |---|---|---|---|---|
@@ -72,13 +87,13 @@ not been made yet.
 | Coverage, mutants | >= 90%, survivors answered | 99.7% lines, 98.5% branches; 28 of 30 and 19 of 20, survivors 7, 32, 97 as in revision 1 | same | sign-off |
 | Gate-level with SDF | 0 violations at 6.5 ns, slow, fast, derated, a width case | \- | 20 of 20 runs, 0 violations, traces equal to zero delay, `MIN_WIDTH` 40 | own runs |
 | DRC, LVS, antenna | 0, 10 of 10, 0 | 0, 10 of 10, pass | same | sign-off |
-| Revision-only dry run on B | SIGNOFF PASS under `[frozen]` at 6.5 ns | \- | not run yet | \- |
-| Released levels | rebuilt by `make signoff`, views equal to their lists, SIGNOFF PASS | not run yet in this release | \- | \- |
+| Revision-only dry run on B | SIGNOFF PASS under `[frozen]` at 6.5 ns, 0 cells changed | \- | SIGNOFF PASS, revision 2, 0 cells changed, 2 nets rerouted (BM2, working copy) | sign-off |
+| Released levels | rebuilt by `make signoff`, views equal to their lists, SIGNOFF PASS | S13: base and revision 1 SIGNOFF PASS, 20 of 20 views equal to each list | same | sign-off, own script (S13) |
 | Throughput | 1000 per kcycle | 1000 | 1000 | bench |
 
-Open: the release run from a clean checkout and the dry run after it; the
-spare share of B (3.01%, listed in signoff/pending); the two listed misses
-of revision 1.
+Open: the release run from a clean checkout with B passing (S13 failed on
+B's bench), and `make eco-dry-run` after it; the spare share of B (3.01%,
+listed in signoff/pending); the two listed misses of revision 1.
 
 ## Targets
 
@@ -115,7 +130,7 @@ are [runs/signoff-s12.rst](runs/signoff-s12.rst) and
 | Coverage of the fix's bench | >= 90%, every new line and branch | 99.7% lines, 98.5% branches, none uncovered in the patch | same | sign-off |
 | Mutants of the fix's draw | survivors answered | 28 of 30 and 19 of 20; survivors 7, 32, 97 (release 1.3's 8, 33, 96) | same | sign-off |
 | Gate-level with SDF | 0 violations at 6.5 ns, with a width case | \- | 20 of 20 runs, 0 violations, traces equal to zero delay, `MIN_WIDTH` 40 | own runs |
-| Port arcs against release 1.3's Liberty | reported | functional ports within 3.7 ps; `s_axi_rdata` up to +40.7 ps, `scan_out[7]` +240.6 ps | same layout | own script, listed miss at 10 ps |
+| Port arcs against release 1.3's Liberty | reported | functional ports within 3.7 ps; `s_axi_rdata` up to +40.7 ps, `scan_out[7]` +240.6 ps | same layout | own script, listed miss at 10 ps; causes traced to the fix's own loads and wires (F2 record) |
 | Revision 2 dry run | SIGNOFF PASS under `[frozen]` | SIGNOFF PASS, 0 cells changed, 2 nets rerouted | SIGNOFF PASS | sign-off (M5) |
 | Base layout | rebuilt by `make signoff`, views equal to S11's, SIGNOFF PASS under both grades | SIGNOFF PASS `sitges_trp`; 20 of 20 views equal to release 1.3's list | SIGNOFF PASS `sitges_trp_154` | sign-off, own script (S12) |
 | Throughput | 1000 per kcycle | 1000 | 1000 | bench |
