@@ -91,6 +91,10 @@ the records and documents (07c453c and the commit after it).
 | Released levels | rebuilt by `make signoff`, views equal to their lists, SIGNOFF PASS | S13: base and revision 1 SIGNOFF PASS, 20 of 20 views equal to each list | same | sign-off, own script (S13) |
 | Throughput | 1000 per kcycle | 1000 | 1000 | bench |
 
+CI: `.ci/run` with an empty home on a clean checkout of 8d0e1b2 passed 14
+of 14 steps, B's synthesis, placement, floorplan check and early sign-off
+among them, in 8 min 15 s; the commit after it changes only this line.
+
 Open: the release run from a clean checkout with B passing (S13 failed on
 B's bench), and `make eco-dry-run` after it; the spare share of B (3.01%,
 listed in signoff/pending); the two listed misses of revision 1.
