@@ -516,7 +516,9 @@ ports, clocks, modes, registers and behaviour as revision 1 of this block
 ports on other edges. It is a block of its own for the chip, with its own
 views. Everything in this section is from run BS1 (``make b-layout`` and
 the sign-off of both grades in a working copy); its records are in
-runs/derivative-b.rst. B's views are written by the recipes of this
+runs/derivative-b.rst. The release run S14 (``make signoff`` from a clean
+checkout) rebuilt B with every sign-off figure and all 20 view checksums
+equal to BS1's (runs/signoff-s14.rst). B's views are written by the recipes of this
 block's views (``make b-signoff``) into build/b/views, and their checksums
 are listed in signoff/derivative_b_views.sha256 (``make b-views-check``).
 

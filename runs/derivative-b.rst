@@ -8,7 +8,7 @@ netlist is the revision 1 copy of the sources synthesized in full with the
 frozen settings (``make b-synth``): 45,166 cells, 6,993 of them registers,
 1,374,080 um\ :sup:`2` with the macros, the same file as revision 1's
 equivalence netlist. Every run here was made in a working copy with eight
-threads.
+threads, but BL2 (four).
 
 Arrangements at global placement
 ================================
@@ -187,6 +187,49 @@ run failed the power check because the workload's run name no longer
 matched B's bench runs once they carried ``+cases=``, and the 6.5 ns
 configurations now name the workload by its plusargs.
 
+Spare share (BL2)
+=================
+
+B's 1,573 spares are 3.01% of its 52,338 placed logic cells, 3 cells over
+the specification's 3% ceiling (listed as ``spare_share_b``). Two earlier
+changes lowered the count: taking the lane out of the logic region instead
+of a soft blockage (1,749 to 1,672 at placement) and the spare guard at
+3.2% of the cells counted at placement (section "Spares in the lane"). The
+count is set by the lattice: the spare script aims its groups at 120 um
+from every logic cell, while B's worst cell lies 132.8 um from a spare of
+its kind, 17.2 um inside the 150 um reach.
+
+BL2 is a trial of a third change: the lattice aimed at 128 um, a one-line
+change of flow/spares.tcl made only in a second working copy of 0678e6f
+(``make b-synth`` and ``make b-layout`` on 4 threads, 3 min 52 s, beside
+the release run S14). It was not committed and is not B's released
+layout::
+
+  Spares: 121 groups (65 lattice, 31 dense, 25 coverage) of 11 cells, 1331 spares, 2.67% of 49786 logic cells
+  ECO: after slow setup 0.282 hold 0.256
+  ECO: after fast setup 1.984 hold 0.082
+  ECO: router DRC violations 0
+
+=========================================  ============  ============
+Figure (final DEF, own scripts)            BL1 (120 um)  BL2 (128 um)
+=========================================  ============  ============
+Spare groups, spares                       143, 1,573    121, 1,331
+Placed logic cells, spares apart           52,338        52,697
+Spare share of the placed logic cells      3.01%         2.53%
+Worst distance to a spare of a kind (um)   132.8 (MUX2)  140.8 (BUF2)
+Setup at 6.5 ns, flow's estimate (ns)      +0.310        +0.282
+Hold, fast, flow's estimate (ns)           +0.090        +0.082
+=========================================  ============  ============
+
+BL2 meets both the 3% ceiling and the 150 um reach, with 9.2 um to spare
+on the reach. It was made after the release run S14 had started on BL1's
+layout. Taking it changes B's placement, routing and every view, so it
+needs B's sign-off under both grades, a new view list, B's revision 2 dry
+run and a new release run, which did not fit this release; the miss stays
+listed for BL1, and BL2's aim is the change for B's next layout. BL2 was
+not signed off, so its figures are the flow's and the project's scripts'
+only.
+
 Release run
 ===========
 
@@ -195,5 +238,10 @@ revision 1 to their committed lists with SIGNOFF PASS under all four
 configurations, and B's layout and views to BS1's, but B's sign-off failed:
 its bench read the metal fix's copy of the cases, which a clean checkout
 has not yet made when B runs beside the base. The fix and the run are in
-runs/signoff-s13.rst. The release run has to be made again on the fixed
-commit, with ``make eco-dry-run`` after it.
+runs/signoff-s13.rst.
+
+S14, the release run of 1.5 from a clean checkout of 0678e6f, gave SIGNOFF
+PASS under all six configurations, B's among them, with every figure of B
+equal to BS1's and B's 20 views equal to their committed list; M6, the
+revision 2 dry runs after it, is in the same record,
+runs/signoff-s14.rst.

@@ -68,6 +68,9 @@ BL1   6      B, GDS                 +0.310 (f)      0               +0.090 (f)  
 BS1   6      B, whole sign-off      +0.310 (s)      0               +0.090 (s)  \-                 0           62.0      909,604          53,911        +0.497 (s)       derivative-b
 BM2   6      B rev. 2, sign-off     +0.310 (s)      0               +0.090 (s)  \-                 0           62.0      909,604          53,911        \-               derivative-b
 S13   6      release 1.5, failed    +0.242 (s)      0               +0.077 (s)  \-                 0           62.3      916,321          53,635        +0.454 (s)       signoff-s13
+S14   6      release 1.5, sign-off  +0.242 (s)      0               +0.077 (s)  \-                 0           62.3      916,321          53,635        +0.454 (s)       signoff-s14
+BL2   6      B spare trial, GDS     +0.282 (f)      \-              +0.082 (f)  \-                 0           \-        \-               54,035        \-               derivative-b
+M6    6      rev. 2, base and B     +0.242 (s)      0               +0.077 (s)  \-                 0           62.3      916,321          53,635        \-               signoff-s14
 ====  =====  =====================  ==============  ==============  ==========  =================  ==========  ========  ===============  ============  ===============  ===============
 
 (s) sign-off extraction; (p) at placement; (f) the flow's own final report;
@@ -90,7 +93,14 @@ to GDS in the stacked arrangement, BS1 its sign-off under both of B's
 configurations in a working copy; setup is that of 6.5 ns. BM2 is the
 revision 2 dry run on B. All six are in runs/derivative-b.rst. S13 is the
 first release run of 1.5 (base and revision 1 passed, B's sign-off failed
-on its bench's case folder); its row gives the base's figures.
+on its bench's case folder); its row gives the base's figures. S14 is the
+release run of 1.5 (``make signoff`` from a clean checkout: base, revision 1
+and B, each under both grades, all six passed) and M6 the revision 2 dry
+runs after it, on revision 1 and on B; their rows give revision 1's
+figures at 6.5 ns (the base's are the same but for its match loop, +0.458
+ns; B's equal BS1's and BM2's). BL2 is a trial of B's
+layout with the spare lattice aimed at 128 um, made in a second working
+copy and not signed off (runs/derivative-b.rst).
 S1's match loop figure is from the final layout (the project's own script,
 placement wire estimate); from S3 on, that script reads the sign-off
 extraction of the slow corner. L13's match loop figure is at placement

@@ -52,24 +52,29 @@ match loop +0.350 against +0.206 ns at 6.5 ns). BL1 is B's layout, BS1
 its sign-off and BM2 its revision 2 dry run, all in a working copy and in
 [runs/derivative-b.rst](runs/derivative-b.rst).
 
-The first release run, S13 (`make signoff` from a clean checkout of
-07c453c, 150 min 18 s, [runs/signoff-s13.rst](runs/signoff-s13.rst)),
-rebuilt the base and revision 1 with `SIGNOFF PASS` under all four of their
-configurations, each with its 20 views equal to its committed list, and
-rebuilt B's layout and views equal to BS1's list; but B's sign-off failed
-under both grades, because revision 1's bench reads the metal fix's copy of
-the cases, which a clean checkout makes only later. B's copy now passes its
-own cases to its bench (526726a, 16700b2, ba51e6f), and B's bench passed
-with the metal fix's copy moved away. The release run has to be repeated
-on the fixed commit, and `make eco-dry-run` after it.
+The release run is S14: `make signoff` from a clean checkout of 0678e6f
+with an empty home folder, 159 min 6 s, exit 0
+([runs/signoff-s14.rst](runs/signoff-s14.rst)). It gave `SIGNOFF PASS`
+under all six configurations, `sitges_trp`, `sitges_trp_154`,
+`sitges_trp_metal_fix`, `sitges_trp_metal_fix_154`, `sitges_trp_b` and
+`sitges_trp_b_154`, each with its record check against the committed rows;
+the base's, revision 1's and B's 20 views each equal their committed list,
+and every figure of B equals BS1's. M6, `make eco-dry-run` in the same
+checkout after it (71 min 52 s, exit 0), gave `SIGNOFF PASS` under
+`sitges_trp_metal_rev2`, `sitges_trp_metal_rev2_154` and
+`sitges_trp_b_rev2_154`, each with 0 cells changed and 2 nets rerouted. The first release run, S13 on 07c453c
+([runs/signoff-s13.rst](runs/signoff-s13.rst)), had failed on B's bench
+alone, which read the metal fix's copy of the cases; B's copy now passes
+its own cases to its bench.
 
 The work, by commit: B's tool rules (e3badc8, d726fac, 16700b2), revision
 1's view list and the traced port arcs (620e0b7), B's scripts, checks,
 configurations and CI steps (078510e), the hold-cell report (d4a5787), B's
 view list (a458b9e), the bench cases of B's copy (526726a, ba51e6f), and
-the records and documents (07c453c and the commit after it).
+the records and documents (07c453c, 8d0e1b2, and the records of S14 and M6
+after 0678e6f).
 
-| Target of B | Specification | 142.9 MHz (`sitges_trp_b`, BS1) | 153.8 MHz (`sitges_trp_b_154`, BS1) | Source |
+| Target of B | Specification | 142.9 MHz (`sitges_trp_b`, S14) | 153.8 MHz (`sitges_trp_b_154`, S14) | Source |
 |---|---|---|---|---|
 | Function | revision 1's RTL unchanged, bench bit-exact, `PARAM` [15:12] = 1 | bench 16 of 16, extra bench with `+test=revision` expecting 1 | same | sign-off |
 | Formal equivalence, B's netlist against revision 1's RTL | pass | pass (`equiv`, `rtl`) | pass | sign-off |
@@ -82,22 +87,26 @@ the records and documents (07c453c and the commit after it).
 | Workload power, typical, `MIN_WIDTH` 0 | <= 43.0 / 46.0 mW | 40.00 mW | 43.08 mW | sign-off |
 | Static IR drop at the feed points | <= 1.5% a rail | 0.099% | 0.107% | sign-off |
 | Placed cells | reported against the base, under the locked ceiling | 53,911 placed; 52,338 logic cells with the spares apart (base 53,635) | same layout | sign-off, `make size` |
-| Spares | the base's kinds, about its count, each kind within 150 um | 1,573 (143 groups); worst 132.8 um; 3.01% of the logic cells, listed miss | same layout | own script |
+| Spares | the base's kinds, about its count, each kind within 150 um | 1,573 (143 groups); worst 132.8 um; 3.01% of the logic cells, over the 3% ceiling by 3 cells, listed miss (trial BL2 at 2.53%, not signed off) | same layout | own script |
 | Scan | 8 chains, `axi_clk` flops on chain 7, shift passes | chains 0 to 6 978 or 979 flops, chain 7 145, all 6,993; shift passes | same layout | own scripts |
 | Coverage, mutants | >= 90%, survivors answered | 99.7% lines, 98.5% branches; 28 of 30 and 19 of 20, survivors 7, 32, 97 as in revision 1 | same | sign-off |
 | Gate-level with SDF | 0 violations at 6.5 ns, slow, fast, derated, a width case | \- | 20 of 20 runs, 0 violations, traces equal to zero delay, `MIN_WIDTH` 40 | own runs |
 | DRC, LVS, antenna | 0, 10 of 10, 0 | 0, 10 of 10, pass | same | sign-off |
-| Revision-only dry run on B | SIGNOFF PASS under `[frozen]` at 6.5 ns, 0 cells changed | \- | SIGNOFF PASS, revision 2, 0 cells changed, 2 nets rerouted (BM2, working copy) | sign-off |
-| Released levels | rebuilt by `make signoff`, views equal to their lists, SIGNOFF PASS | S13: base and revision 1 SIGNOFF PASS, 20 of 20 views equal to each list | same | sign-off, own script (S13) |
+| Revision-only dry run on B | SIGNOFF PASS under `[frozen]` at 6.5 ns, 0 cells changed | \- | SIGNOFF PASS under `sitges_trp_b_rev2_154`, revision 2, 0 cells changed, 2 nets rerouted (M6; BM2 before it) | sign-off |
+| Released levels | rebuilt by `make signoff`, views equal to their lists, SIGNOFF PASS | S14: SIGNOFF PASS under `sitges_trp` and `sitges_trp_metal_fix`; base, revision 1 and B each 20 of 20 views equal to their list | SIGNOFF PASS under `sitges_trp_154` and `sitges_trp_metal_fix_154` | sign-off, own script (S14) |
 | Throughput | 1000 per kcycle | 1000 | 1000 | bench |
 
 CI: `.ci/run` with an empty home on a clean checkout of 8d0e1b2 passed 14
 of 14 steps, B's synthesis, placement, floorplan check and early sign-off
 among them, in 8 min 15 s; the commit after it changes only this line.
 
-Open: the release run from a clean checkout with B passing (S13 failed on
-B's bench), and `make eco-dry-run` after it; the spare share of B (3.01%,
-listed in signoff/pending); the two listed misses of revision 1.
+Open: the spare share of B, 3.01% of its placed logic cells against the
+specification's 3% (listed in signoff/pending as `spare_share_b`); the trial
+BL2 with the spare lattice aimed at 128 um instead of 120 um gave 2.53%
+with every logic cell within 140.8 um of each kind, but it changes B's
+layout and was not signed off (runs/derivative-b.rst, section "Spare share
+(BL2)"). The two listed misses of revision 1 (`metal_ports`,
+`spare_reach_metal_fix`) stay open.
 
 ## Targets
 
