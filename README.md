@@ -96,9 +96,10 @@ after 0678e6f).
 | Released levels | rebuilt by `make signoff`, views equal to their lists, SIGNOFF PASS | S14: SIGNOFF PASS under `sitges_trp` and `sitges_trp_metal_fix`; base, revision 1 and B each 20 of 20 views equal to their list | SIGNOFF PASS under `sitges_trp_154` and `sitges_trp_metal_fix_154` | sign-off, own script (S14) |
 | Throughput | 1000 per kcycle | 1000 | 1000 | bench |
 
-CI: `.ci/run` with an empty home on a clean checkout of 8d0e1b2 passed 14
-of 14 steps, B's synthesis, placement, floorplan check and early sign-off
-among them, in 8 min 15 s; the commit after it changes only this line.
+CI: `.ci/run` with an empty home on a clean checkout of 3ac9ae7 (the
+release run's code, 0678e6f, with the records of S14 and M6) passed 14 of
+14 steps, B's synthesis, placement, floorplan check and early sign-off
+among them, in 10 min 41 s; the commit after it changes only this line.
 
 Open: the spare share of B, 3.01% of its placed logic cells against the
 specification's 3% (listed in signoff/pending as `spare_share_b`); the trial
