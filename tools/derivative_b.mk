@@ -1,9 +1,7 @@
-# Derivative B: revision 1's sources synthesized in full and laid out in B's
-# outline, by the released layout rules on B's settings (include after
-# tools/eco_metal.mk)
+# Derivative B: the sources synthesized in full and laid out in B's outline,
+# by the base's layout rules on B's settings
 
 B_WORK ?= build/b
-B_SOURCE = $(B_WORK)/src
 B_SYNTH = $(B_WORK)/synth
 B_LAYOUT_WORK ?= $(B_WORK)/layout
 B_SETTINGS = LAYOUT_WORK=$(B_LAYOUT_WORK) LAYOUT_FINAL=$(B_LAYOUT_WORK)/final \
@@ -14,13 +12,13 @@ B_REPORTS = $(abspath $(B_LAYOUT_WORK))/reports/ihp-sg13g2/sitges_trp/base
 
 .PHONY: b-synth b-place b-layout b-stage
 
-# A revision 1 copy of the sources of B's own, so that B runs beside the
-# metal fix, synthesized with the frozen settings
+# The sources synthesized with the frozen settings into B's own folder, so
+# that B runs beside the base
 b-synth:
-	$(MAKE) --no-print-directory metal-source METAL_SOURCE=$(B_SOURCE) METAL_DESIGN_ARGS=--own-cases
 	rm -rf $(B_SYNTH)
-	SYNTH_DESIGN=$(B_SOURCE)/design.json TRP_GRADE=$(SYNTH_GRADE) gatesyn tools/synth.tcl $(B_SYNTH) \
-	    $(B_SOURCE)/rtl $(SYNTH_THREADS) > $(B_WORK)/synth.log 2>&1 || { tail -20 $(B_WORK)/synth.log; exit 1; }
+	mkdir -p $(B_WORK)
+	TRP_GRADE=$(SYNTH_GRADE) gatesyn tools/synth.tcl $(B_SYNTH) $(SYNTH_RTL) $(SYNTH_THREADS) > $(B_WORK)/synth.log 2>&1 \
+	    || { tail -20 $(B_WORK)/synth.log; exit 1; }
 	grep -E 'FLOW-040' $(B_WORK)/synth.log
 
 b-place:

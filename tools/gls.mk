@@ -7,7 +7,9 @@ GLS_PARASITICS ?= $(GLS_BUILD)/signoff/sitges_trp/parasitics
 GLS_CHAINS ?= $(GLS_BUILD)/layout/reports/ihp-sg13g2/sitges_trp/base/scan_chains.json
 GLS_SDF_DIR ?= $(GLS_OUT)/sdf
 GLS_BENCH ?= tests/gls_tb.sv
-GLS_WORKLOAD ?= tests/cases/workload
+# The basic case, since it sets MIN_WIDTH to 40 through its register writes
+# while the workload keeps it at 0 for the power figure
+GLS_WORKLOAD ?= tests/cases/basic
 GLS_THREADS ?= 2
 GLS_GRADE ?= 154
 GLS_MODES = func scan_shift

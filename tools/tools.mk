@@ -3,7 +3,6 @@
 include tools/synth.mk
 include tools/layout.mk
 include tools/eco.mk
-include tools/eco_metal.mk
 include tools/derivative_b.mk
 include tools/views.mk
 include tools/gls.mk
