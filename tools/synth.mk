@@ -79,7 +79,7 @@ synth-units: $(SYNTH_SOURCES) $(SYNTH_SDC) tools/synth_units.tcl scripts/size_by
 	@test -n "$(PDK_ROOT)" || { echo "synthesis: PDK_ROOT is not set"; exit 1; }
 	@test -n "$(SYNTH_SOURCES)" || { echo "synthesis: no sources in $(SYNTH_RTL)"; exit 1; }
 	mkdir -p $(SYNTH_UNITS_OUT)
-	gatesyn tools/synth_units.tcl $(SYNTH_UNITS_OUT) $(SYNTH_RTL) $(SYNTH_THREADS) > $(SYNTH_UNITS_OUT)/synth.log 2>&1 \
+	TRP_GRADE=$(SYNTH_GRADE) gatesyn tools/synth_units.tcl $(SYNTH_UNITS_OUT) $(SYNTH_RTL) $(SYNTH_THREADS) > $(SYNTH_UNITS_OUT)/synth.log 2>&1 \
 	    || { tail -20 $(SYNTH_UNITS_OUT)/synth.log; exit 1; }
 	grep -E 'FLOW-040' $(SYNTH_UNITS_OUT)/synth.log
 	python3 scripts/size_by_unit.py --report $(SYNTH_UNITS_OUT)/cells.txt \

@@ -10,3 +10,4 @@ include tools/gls.mk
 include tools/clock.mk
 -include tools/power.mk
 include tools/reset.mk
+include tools/reset_spread.mk
