@@ -49,7 +49,7 @@
     "top": "sitges_trp_tb",
     "files": [
       "tb/trp_port_monitor.sv",
-      "tb/sitges_trp_tb.sv"
+      "build/bench/sitges_trp_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -68,7 +68,7 @@
       "+test=axi_reset",
       "+test=reset_offsets",
       "+test=track_race",
-      "+test=collisions"
+      "+test=collisions +then=min_width"
     ]
   },
   "spec": "doc/specification.rst",

@@ -494,6 +494,14 @@ foreach edit $edits {
 puts "ECO: functional edits $applied"
 set after_edits [timing]
 report_timing_summary "after functional edits" $after_edits
+
+# With no functional edit the routed input is a valid result on its own, so
+# its DEF is kept for the case that the recovery below ends worse.
+set input_def [file rootname $::env(ECO_OUTPUT)]_input.def
+file delete -force $input_def
+if { $applied == 0 } {
+  write_def $input_def
+}
 foreach corner {slow fast} {
   foreach check {setup hold} {
     foreach name {floors targets} {
@@ -1021,7 +1029,9 @@ puts "ECO: router DRC violations $drc_count"
 puts "ECO: antenna repair rounds $antenna_rounds"
 puts "ECO: minutes [format %.1f [expr {([clock seconds] - $started) / 60.0}]]"
 
-# The database is written only when the result holds.
+# The database is written only when the result holds. Without functional
+# edits a result that fails gives way to the routed input, which the stage
+# leaves as it came.
 set failures [misses $after]
 if { $drc_count > 0 } {
   lappend failures "$drc_count DRC violations"
@@ -1029,6 +1039,12 @@ if { $drc_count > 0 } {
 lappend failures {*}$protected_changed
 if { [llength $failures] } {
   write_db [file rootname $::env(ECO_OUTPUT)]_failed.odb
+  if { [file isfile $input_def] } {
+    puts "ECO: recovery refused, fails [join $failures {, }]; the routed input is kept, the refused result is in [file rootname $::env(ECO_OUTPUT)]_failed.odb"
+    file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
+    file copy -force $input_def $::env(ECO_DEF)
+    exit 0
+  }
   fail "not written, fails [join $failures {, }]; the result is in [file rootname $::env(ECO_OUTPUT)]_failed.odb"
 }
 write_db $::env(ECO_OUTPUT)

@@ -54,6 +54,19 @@ MARK_MARGIN = 128
 UPPER_LATENCY = 1
 TABLE_LIMIT = 240
 
+# Bench limits
+#
+# The bench's object, valve-word and record arrays hold 65,536 entries. Its
+# throughput window runs from 300 lower descriptors after the first to 300
+# before the last and must span at least 50,000 cycles, so the workload
+# takes 13,200 lines of four objects, one lower descriptor a cycle, and
+# leaves about 2,000 cycles of margin for the register reads at its ends.
+BENCH_ENTRIES = 65536
+WINDOW_EDGE = 300
+WINDOW_CYCLES = 50_000
+WINDOW_MARGIN = 1000
+WORKLOAD_LINES = 13_200
+
 
 @dataclass
 class Item:
@@ -182,6 +195,7 @@ class Case:
             (REGISTER_ADDRESS["BAR_LEAD"], cfg["bar_lead"]),
             (REGISTER_ADDRESS["RESYNC_LIMIT"], cfg["resync_limit"]),
             (REGISTER_ADDRESS["IDLE_LIMIT"], cfg["idle_limit"]),
+            (REGISTER_ADDRESS["MIN_WIDTH"], cfg["min_width"]),
         ]
 
     def idle_class(self):
@@ -382,6 +396,9 @@ def corners(model):
         "orientation across": sum(p.f == 0 for p in predictions),
         "phase folded": sum(p.ob % 128 > 64 for p in predictions),
         "class not ejected": sum(p.mask != 0 and not p.eject for p in predictions),
+        "narrower than min_width": sum(p.mask != 0 and not model.wide(p.wb) for p in predictions),
+        "wide at min_width": sum(p.mask != 0 and model.min_width and model.wide(p.wb)
+                                 for p in predictions),
         "late": sum(p.outcome == OUTCOME_LATE for p in predictions),
         "past the horizon": sum(p.outcome == OUTCOME_HORIZON for p in predictions),
         "booked": sum(p.outcome == OUTCOME_BOOKED for p in predictions),
@@ -413,7 +430,7 @@ def base_config(**changes):
         fall_lines=40, fall_tol=2, drift_x=0, w_drift=8, w_time=8, w_area=8,
         match_limit=1023, bar_ratio=0x200, grav_k=0, len_k=0x100, thick=0x40,
         valve_x0=0, valve_scale=0x100, eject_mask=0xFFFE, bar_lead=0,
-        resync_limit=48, idle_limit=0x10_0000,
+        resync_limit=48, idle_limit=0x10_0000, min_width=0,
     )
     config.update(changes)
     return config
@@ -460,13 +477,13 @@ def workload():
     # until it is too old, and with a wider tolerance the claimed slots
     # behind it starve the next lines
     config = base_config(fall_tol=1, drift_x=32, w_drift=8, w_time=12, w_area=6,
-                         match_limit=80, bar_lead=8, eject_mask=0xFFFE, **CHUTE)
+                         match_limit=80, bar_lead=8, eject_mask=0xFFFE, min_width=0, **CHUTE)
     case = Case("workload", 101, 4, config, first_line=0x1_0000)
     rng = case.rng
     fall = config["fall_lines"]
     start = lead_object(case, case.first_line)
 
-    lines = range(start, start + 800)
+    lines = range(start, start + WORKLOAD_LINES)
     rows = []
     for line in lines:
         rows.append([random_object(rng, line, fall, x, config["drift_x"])
@@ -498,6 +515,7 @@ def basic():
         fall_lines=24, fall_tol=20, drift_x=-40, w_drift=13, w_time=7, w_area=22,
         match_limit=300, bar_ratio=0x400, grav_k=1500, len_k=0x180, thick=0x50,
         valve_x0=0x400, valve_scale=68, eject_mask=0xF7FE, bar_lead=0, resync_limit=32,
+        min_width=40,
     )
     case = Case("basic", 102, 16, config, first_line=0x2_3450)
     rng = case.rng
@@ -584,7 +602,7 @@ def late_horizon():
     # T = 1.5 dt lines and d_ref = T - 40: dt 20..46 late (d_ref -10..29),
     # dt 52..194 booked (38..251), dt 200..220 past the horizon (260..290)
     config = base_config(fall_lines=120, fall_tol=100, drift_x=16, w_time=2, match_limit=300,
-                         bar_ratio=0x180, bar_lead=40, resync_limit=32, **CHUTE)
+                         bar_ratio=0x180, bar_lead=40, resync_limit=32, min_width=30, **CHUTE)
     case = Case("late_horizon", 103, 8, config, first_line=0x4_0000)
     rng = case.rng
     line = lead_object(case, case.first_line)
@@ -600,8 +618,9 @@ def late_horizon():
     return case
 
 
-def burst(depth, seed):
-    config = base_config(fall_tol=4, w_time=4, match_limit=300, bar_lead=4, **CHUTE)
+def burst(depth, seed, min_width):
+    config = base_config(fall_tol=4, w_time=4, match_limit=300, bar_lead=4, min_width=min_width,
+                         **CHUTE)
     case = Case(f"burst_d{depth}", seed, 16, config, first_line=0x6_0000 + depth,
                 window_depth=depth)
     rng = case.rng
@@ -655,7 +674,7 @@ def wrap():
     # SKIPPED_LINES loosely (flags bit 0). The objects after the pause carry
     # classes that are not ejected, so valve.hex ends before the pause.
     config = base_config(drift_x=-16, match_limit=100, bar_lead=2, idle_limit=1024,
-                         eject_mask=0xDFFE, **CHUTE)
+                         eject_mask=0xDFFE, min_width=12, **CHUTE)
     first = TIME_MOD - 300
     case = Case("wrap", 111, 4, config, first_line=first, flags=FLAG_WRAP)
     rng = case.rng
@@ -683,7 +702,8 @@ def wrap():
 
 
 def gaps():
-    config = base_config(fall_tol=3, match_limit=100, bar_lead=12, eject_mask=0xFDFE, **CHUTE)
+    config = base_config(fall_tol=3, match_limit=100, bar_lead=12, eject_mask=0xFDFE, min_width=60,
+                         **CHUTE)
     case = Case("gaps", 112, 8, config, first_line=0x8_1000)
     rng = case.rng
     fall = config["fall_lines"]
@@ -704,8 +724,8 @@ def gaps():
     return case
 
 
-def plain(name, seed, first_line, count):
-    config = base_config(drift_x=24, match_limit=100, bar_lead=6, **CHUTE)
+def plain(name, seed, first_line, count, min_width):
+    config = base_config(drift_x=24, match_limit=100, bar_lead=6, min_width=min_width, **CHUTE)
     case = Case(name, seed, 8, config, first_line=first_line)
     rng = case.rng
     line = lead_object(case, first_line)
@@ -723,28 +743,45 @@ def stall_cases():
     # margin), so the leftovers of stall_pre are too old for every lower
     # of stall_post and its matches are the same when the two run back to
     # back.
-    before = plain("stall_pre", 113, 0xA_0000, 200)
+    before = plain("stall_pre", 113, 0xA_0000, 200, 32)
     last = max(item.line for item in before.lowers)
-    after = plain("stall_post", 114, last + 700, 200)
+    after = plain("stall_post", 114, last + 700, 200, 32)
     return [before, after]
 
 
 def reset_cases():
     # reset_post starts from an empty block
-    before = plain("reset_pre", 115, 0xC_0000, 200)
+    before = plain("reset_pre", 115, 0xC_0000, 200, 80)
     last = max(item.line for item in before.lowers)
-    after = plain("reset_post", 116, last + 100, 200)
+    after = plain("reset_post", 116, last + 100, 200, 80)
     return [before, after]
 
 
 def all_cases():
-    return [workload(), basic(), late_horizon(), burst(6, 106), burst(8, 108), burst(10, 110),
-            wrap(), gaps(), *stall_cases(), *reset_cases()]
+    # Minimum widths of 12 to 200 px leave a share of each case's pairs too
+    # narrow to eject, from 2% in wrap to most of burst_d10.
+    return [workload(), basic(), late_horizon(), burst(6, 106, 48), burst(8, 108, 100),
+            burst(10, 110, 200), wrap(), gaps(), *stall_cases(), *reset_cases()]
+
+
+def check_bench_limits(case):
+    model = case.result
+    sizes = {"uppers": len(case.uppers), "lowers": len(case.lowers),
+             "valve words": len(model.valve_words()), "records": len(model.track_records())}
+    for name, size in sizes.items():
+        require(size < BENCH_ENTRIES, f"{case.name}: {size} {name} overflow the bench's arrays")
+    if case.name == "workload":
+        require(len(case.lowers) > 2 * WINDOW_EDGE, "workload: too few lowers for a window")
+        window = case.lowers[-WINDOW_EDGE].cycle - case.lowers[WINDOW_EDGE].cycle
+        require(window >= WINDOW_CYCLES + WINDOW_MARGIN,
+                f"workload: throughput window of {window} cycles, "
+                f"{WINDOW_CYCLES + WINDOW_MARGIN} needed")
 
 
 def generate(root, verbose):
     for case in all_cases():
         case.build()
+        check_bench_limits(case)
         case.write(root)
         if verbose:
             print(case.summary())

@@ -174,6 +174,63 @@ class Booking(unittest.TestCase):
         self.assertNotEqual(p.mask, 0)
 
 
+class MinimumWidth(unittest.TestCase):
+    # With orientation 0 and WIDTH at its reset value (len_k 1.0, thick 4 px)
+    # the projected width is the area plus 64, in sixteenths of a pixel.
+    def pair(self, model, wb, c=1):
+        a = wb - 64
+        return model.fit(descriptor(1000, 0x0800, a), descriptor(1040, 0x0800, a, c=c), 0)
+
+    def test_register(self):
+        model = SitgesTrp()
+        self.assertEqual((model.read(0x06C), model.min_width), (0, 0))
+        model.write(0x06C, 0xFFFF_FF34)
+        self.assertEqual((model.read(0x06C), model.min_width), (0x34, 0x34))
+        model.write(0x06C, 0x0000_0056, strobe=0b1110)
+        self.assertEqual(model.read(0x06C), 0x34)
+        model.write(0x06C, 0x0000_0056, strobe=0b0001)
+        self.assertEqual(model.read(0x06C), 0x56)
+        self.assertEqual((model.read(0x008) >> 12) & 0xF, 2)
+
+    def test_width_at_the_bar(self):
+        # 52 px is wb 832: equal ejects, one sixteenth less does not
+        model = configured(MIN_WIDTH=52)
+        for wb, outcome in ((832, OUTCOME_BOOKED), (831, OUTCOME_IDLE), (848, OUTCOME_BOOKED),
+                            (816, OUTCOME_IDLE)):
+            p = self.pair(model, wb)
+            self.assertEqual(p.wb, wb)
+            self.assertNotEqual(p.mask, 0)
+            self.assertEqual((p.eject, p.outcome), (outcome == OUTCOME_BOOKED, outcome), wb)
+
+    def test_min_width_zero(self):
+        model = configured(WIDTH=0x100, MIN_WIDTH=0)
+        p = model.fit(descriptor(1000, 0x0800, 0), descriptor(1040, 0x0800, 0), 0)
+        self.assertEqual((p.wb, p.mask, p.outcome), (0, 0x100, OUTCOME_BOOKED))
+
+    def test_min_width_255(self):
+        # 4080 is 255 px; 4096 and up carry bits above the 8-bit field
+        model = configured(MIN_WIDTH=255)
+        for wb, eject in ((4080, True), (4079, False), (4064, False), (4096, True), (4095, True)):
+            self.assertEqual(self.pair(model, wb).eject, eject, wb)
+        p = model.fit(descriptor(1000, 0x0800, 65535), descriptor(1040, 0x0800, 65535), 0)
+        self.assertEqual((p.wb, p.eject), (65535, True))
+
+    def test_class_rule_still_applies(self):
+        model = configured(MIN_WIDTH=10)
+        self.assertEqual(self.pair(model, 832, c=0).outcome, OUTCOME_IDLE)
+
+    def test_counters_of_narrow_pairs(self):
+        # a narrow pair keeps its track record, with outcome 0, and books nothing
+        model = configured(MIN_WIDTH=52)
+        uppers = [pack_descriptor(200, 0x0800, 768, c=1), pack_descriptor(210, 0x2800, 767, c=1)]
+        lowers = [pack_descriptor(240, 0x0800, 768, c=1), pack_descriptor(250, 0x2800, 767, c=1)]
+        model.run(uppers, lowers)
+        self.assertEqual([p.outcome for p in model.predictions], [OUTCOME_BOOKED, OUTCOME_IDLE])
+        self.assertEqual([(r >> 4) & 3 for r in model.track_records()], [1, 0])
+        self.assertEqual(model.counter_values(), [2, 2, 2, 0, 1, 0, 0, 0, 0, 0, 2])
+        self.assertEqual(model.calendar, {model.predictions[0].arr_line: model.predictions[0].mask})
+
+
 class Window(unittest.TestCase):
     def test_tie_goes_to_oldest(self):
         model = SitgesTrp()
@@ -304,6 +361,21 @@ class ChecksCatchFaults(unittest.TestCase):
         with mock.patch.object(trp_model, "CLAIM_LAG", 4):
             with self.assertRaises(AssertionError):
                 run_check(Window, "test_claim_lag")
+
+    def test_inverted_width_rule_is_caught(self):
+        with mock.patch.object(SitgesTrp, "wide", lambda model, wb: wb < 16 * model.min_width):
+            with self.assertRaises(AssertionError):
+                run_check(MinimumWidth, "test_width_at_the_bar")
+
+    def test_strict_width_compare_is_caught(self):
+        with mock.patch.object(SitgesTrp, "wide", lambda model, wb: wb > 16 * model.min_width):
+            with self.assertRaises(AssertionError):
+                run_check(MinimumWidth, "test_width_at_the_bar")
+
+    def test_integer_part_alone_is_caught(self):
+        with mock.patch.object(SitgesTrp, "wide", lambda model, wb: (wb >> 4) & 0xFF >= model.min_width):
+            with self.assertRaises(AssertionError):
+                run_check(MinimumWidth, "test_min_width_255")
 
     def test_truncating_shift_is_caught(self):
         original = SitgesTrp.fit

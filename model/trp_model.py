@@ -13,6 +13,7 @@ OUTCOME_LATE = 2
 OUTCOME_HORIZON = 3
 
 ID_VALUE = 0x54525031
+METAL_REVISION = 2
 
 # address: (name, reset value, writable bits)
 CONFIG_REGISTERS = {
@@ -28,6 +29,7 @@ CONFIG_REGISTERS = {
     0x034: ("BAR_LEAD", 0x0000_0000, 0x000F_FFFF),
     0x038: ("RESYNC_LIMIT", 0x0000_0010, 0x0000_0FFF),
     0x03C: ("IDLE_LIMIT", 0x0010_0000, 0xFFFF_FFFF),
+    0x06C: ("MIN_WIDTH", 0x0000_0000, 0x0000_00FF),
     0x080: ("TRACK_INDEX", 0x0000_0000, 0x0000_00FF),
 }
 REGISTER_ADDRESS = {name: address for address, (name, _, _) in CONFIG_REGISTERS.items()}
@@ -197,7 +199,7 @@ class SitgesTrp:
             return ID_VALUE
         if address == 0x008:
             bound = self.binding_line is not None
-            return self.window_depth | (CLAIM_LAG << 4) | (bound << 9)
+            return self.window_depth | (CLAIM_LAG << 4) | (bound << 9) | (METAL_REVISION << 12)
         if address in CONFIG_REGISTERS:
             return self.registers[address]
         index = (address - COUNTER_BASE) // 4
@@ -268,6 +270,13 @@ class SitgesTrp:
     @property
     def eject_mask(self):
         return self.field("EJECT_MASK", 0, 16)
+
+    @property
+    def min_width(self):
+        return self.field("MIN_WIDTH", 0, 8)
+
+    def wide(self, wb):
+        return wb >= 16 * self.min_width
 
     @property
     def bar_lead(self):
@@ -379,7 +388,7 @@ class SitgesTrp:
             for valve in range(max(vfirst, 0), min(vlast, VALVES - 1) + 1):
                 mask |= 1 << valve
 
-        eject = bool(self.eject_mask >> lower.c & 1) and mask != 0
+        eject = bool(self.eject_mask >> lower.c & 1) and mask != 0 and self.wide(wb)
         ref = (lower.t + self.bar_lead) % TIME_MOD
         d_ref = signed(arr - ref, TIME_BITS)
         outcome = self.classify(d_ref) if eject else OUTCOME_IDLE

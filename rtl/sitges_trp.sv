@@ -92,6 +92,7 @@ module sitges_trp #(
     logic [15:0] cfg_valve_x0;
     logic [15:0] cfg_valve_scale;
     logic [15:0] cfg_eject_mask;
+    logic [7:0]  cfg_min_width;
     logic [19:0] cfg_bar_lead;
     logic [11:0] cfg_resync_limit;
     logic [31:0] cfg_idle_limit;
@@ -315,6 +316,7 @@ module sitges_trp #(
     logic        bk_valid;
     logic        bk_eject;
     logic [19:0] bk_arr;
+    logic [8:0]  bk_next_arr;
     logic        bk_ref_late;
     logic        bk_ref_horizon;
     logic [31:0] bk_mask;
@@ -328,10 +330,11 @@ module sitges_trp #(
     logic        dr_clear_all;
     logic [19:0] dr_p;
     logic [2:0]  dr_held;
+    logic        dr_clear_range;
+    logic [8:0]  dr_clear_start;
+    logic [8:0]  dr_clear_count;
     logic        dr_sent;
     logic [7:0]  dr_sent_line;
-    logic        dr_walk;
-    logic [8:0]  dr_walk_line;
     logic        cal_rd_hold;
     logic [31:0] cal_rd_word;
     logic        cal_fw_valid;
@@ -363,9 +366,11 @@ module sitges_trp #(
         .cfg_eject_mask   (cfg_eject_mask),
         .cfg_bar_lead     (cfg_bar_lead),
         .cfg_resync_limit (cfg_resync_limit),
+        .cfg_min_width    (cfg_min_width),
         .bk_valid         (bk_valid),
         .bk_eject         (bk_eject),
         .bk_arr           (bk_arr),
+        .bk_next_arr      (bk_next_arr),
         .bk_ref_late      (bk_ref_late),
         .bk_ref_horizon   (bk_ref_horizon),
         .bk_mask          (bk_mask),
@@ -382,6 +387,7 @@ module sitges_trp #(
         .bk_valid         (bk_valid),
         .bk_eject         (bk_eject),
         .bk_arr           (bk_arr),
+        .bk_next_arr      (bk_next_arr),
         .bk_ref_late      (bk_ref_late),
         .bk_ref_horizon   (bk_ref_horizon),
         .bk_mask          (bk_mask),
@@ -394,10 +400,11 @@ module sitges_trp #(
         .dr_clear_all     (dr_clear_all),
         .dr_p             (dr_p),
         .dr_held          (dr_held),
+        .dr_clear_range   (dr_clear_range),
+        .dr_clear_start   (dr_clear_start),
+        .dr_clear_count   (dr_clear_count),
         .dr_sent          (dr_sent),
         .dr_sent_line     (dr_sent_line),
-        .dr_walk          (dr_walk),
-        .dr_walk_line     (dr_walk_line),
         .cal_rd_hold      (cal_rd_hold),
         .cal_rd_word      (cal_rd_word),
         .cal_fw_valid     (cal_fw_valid),
@@ -424,10 +431,11 @@ module sitges_trp #(
         .dr_clear_all     (dr_clear_all),
         .dr_p             (dr_p),
         .dr_held          (dr_held),
+        .dr_clear_range   (dr_clear_range),
+        .dr_clear_start   (dr_clear_start),
+        .dr_clear_count   (dr_clear_count),
         .dr_sent          (dr_sent),
         .dr_sent_line     (dr_sent_line),
-        .dr_walk          (dr_walk),
-        .dr_walk_line     (dr_walk_line),
         .cal_rd_hold      (cal_rd_hold),
         .cal_rd_word      (cal_rd_word),
         .cal_fw_valid     (cal_fw_valid),
@@ -528,6 +536,7 @@ module sitges_trp #(
         .cfg_bar_lead     (cfg_bar_lead),
         .cfg_resync_limit (cfg_resync_limit),
         .cfg_idle_limit   (cfg_idle_limit),
+        .cfg_min_width    (cfg_min_width),
         .ev_upper         (ev_upper),
         .ev_lower         (ev_lower),
         .ev_matched       (ev_matched),

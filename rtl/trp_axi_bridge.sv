@@ -178,7 +178,21 @@ module trp_axi_bridge (
 
     // Request side of the handshake. These flops have no asynchronous reset.
     // They clear together with the register file's side while hs_ok is low,
-    // so neither reset alone can leave the two toggles apart.
+    // so neither reset alone can leave the two toggles apart. The payload
+    // loads in TAKE and the toggle flips at the next edge, from send_armed:
+    // a reset that reaches only some flops before an edge can tear the
+    // payload loaded there, but it clears send_armed before the next edge,
+    // so a torn payload is never announced.
+    logic send_armed;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            send_armed <= 1'b0;
+        end else begin
+            send_armed <= send & hs_ok;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!hs_ok) begin
             req_toggle <= 1'b0;
@@ -189,11 +203,13 @@ module trp_axi_bridge (
             ack_copy   <= 1'b0;
         end else begin
             if (send) begin
+                req_write <= access_write;
+                req_addr  <= access_addr;
+                req_wdata <= access_wdata;
+                req_wstrb <= access_wstrb;
+            end
+            if (send_armed) begin
                 req_toggle <= ~req_toggle;
-                req_write  <= access_write;
-                req_addr   <= access_addr;
-                req_wdata  <= access_wdata;
-                req_wstrb  <= access_wstrb;
             end
             ack_copy <= ack_toggle;
         end

@@ -1,9 +1,9 @@
 // Ejection calendar: 256 lines of 32 valve bits on one macro, with a valid and lap bit per line
 // in registers beside it. Each finished fit is classified against its own drain reference (the
 // fit's flags) and the drain pointer of this cycle, and a booked mask is ORed into its line
-// through port A, or written whole when the line is stale. A booking for a line that the drain
-// has already read ahead is also copied into the drain's line buffer, and the drain holds back
-// a read of the line being booked, so the two ports never meet on one address.
+// through port A, or written whole when the line holds no booking. A booking for a line that
+// the drain has already read ahead is also copied into the drain's line buffer, and the drain
+// holds back a read of the line being booked, so the two ports never meet on one address.
 module trp_calendar (
     input  logic        clk,
     input  logic        rst_n,
@@ -12,6 +12,7 @@ module trp_calendar (
     input  logic        bk_valid,
     input  logic        bk_eject,
     input  logic [19:0] bk_arr,
+    input  logic [8:0]  bk_next_arr,
     input  logic        bk_ref_late,
     input  logic        bk_ref_horizon,
     input  logic [31:0] bk_mask,
@@ -23,10 +24,11 @@ module trp_calendar (
     input  logic        dr_rd_en,
     input  logic [8:0]  dr_rd_line,
     input  logic        dr_clear_all,
+    input  logic        dr_clear_range,
+    input  logic [8:0]  dr_clear_start,
+    input  logic [8:0]  dr_clear_count,
     input  logic        dr_sent,
     input  logic [7:0]  dr_sent_line,
-    input  logic        dr_walk,
-    input  logic [8:0]  dr_walk_line,
     input  logic [19:0] dr_p,
     input  logic [2:0]  dr_held,
     output logic        cal_rd_hold,
@@ -75,17 +77,152 @@ module trp_calendar (
 
     assign sweep_write = sweep_armed & sweep_busy;
 
-    // Classification. The fit has already placed arr against its own reference.
+    // Furthest pending booking
+    // Every valid line must hold a booking for one of the 511 lines after the pointer, which
+    // only a backward jump can break, also together with a booking made in the jump's own
+    // cycle. So whenever the furthest booking lies 512 lines or more ahead, every valid bit
+    // is cleared, in the same cycle. The line is dropped once the pointer reaches it.
+    logic        booked;
+    logic [7:0]  book_line;
+    logic        far_valid;
+    logic [19:0] far_line;
+    logic [19:0] far_ahead;
+    logic        far_clear;
+    logic        clear_all;
+
+    assign far_ahead = far_line - dr_p;
+    assign far_clear = far_valid & ~far_ahead[19] & (far_ahead >= 20'd512);
+    assign clear_all = dr_clear_all | far_clear;
+
+    function automatic logic beyond(input logic [19:0] line, input logic [19:0] mark);
+        logic [19:0] distance;
+        distance = line - mark;
+        beyond = ~distance[19] & (distance != '0);
+    endfunction
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            far_valid <= 1'b0;
+            far_line  <= '0;
+        end else if (booked && (clear_all || !far_valid || beyond(bk_arr, far_line))) begin
+            far_valid <= 1'b1;
+            far_line  <= bk_arr;
+        end else if (clear_all || !beyond(far_line, dr_p)) begin
+            far_valid <= 1'b0;
+        end
+    end
+
+    // Lines passed over by a forward jump, cleared in the cycle after it
+    // Every valid line holds a booking for one of the 511 lines after the pointer, so the
+    // lap bit tells which: the first line at or after the range's start that falls on the
+    // index, or the one a lap later. The range test takes the index against the start and
+    // the end of the range's low eight bits, each split into bank and offset.
+    logic [7:0]   clear_first;
+    logic [7:0]   clear_end;
+    logic         clear_wraps;
+    logic         clear_lap;
+    logic         clear_long;
+    logic [7:0]   first_bank_above;
+    logic [7:0]   first_bank_same;
+    logic [31:0]  first_offset_below;
+    logic [7:0]   end_bank_below;
+    logic [7:0]   end_bank_same;
+    logic [31:0]  end_offset_below;
+    logic [255:0] after_first;
+    logic [255:0] before_end;
+    logic [255:0] passed;
+
+    assign clear_first              = dr_clear_start[7:0];
+    assign clear_lap                = dr_clear_start[8];
+    assign clear_long               = dr_clear_count[8];
+    assign {clear_wraps, clear_end} = {1'b0, clear_first} + {1'b0, dr_clear_count[7:0]};
+
+    always_comb begin
+        for (int bank = 0; bank < 8; bank++) begin
+            first_bank_above[bank] = 3'(bank) > clear_first[7:5];
+            first_bank_same[bank]  = 3'(bank) == clear_first[7:5];
+            end_bank_below[bank]   = 3'(bank) < clear_end[7:5];
+            end_bank_same[bank]    = 3'(bank) == clear_end[7:5];
+        end
+        for (int offset = 0; offset < 32; offset++) begin
+            first_offset_below[offset] = 5'(offset) < clear_first[4:0];
+            end_offset_below[offset]   = 5'(offset) < clear_end[4:0];
+        end
+        for (int line = 0; line < 256; line++) begin
+            logic in_range;
+            logic first_lap;
+            after_first[line] = first_bank_above[line / 32]
+                              | (first_bank_same[line / 32] & ~first_offset_below[line % 32]);
+            before_end[line]  = end_bank_below[line / 32]
+                              | (end_bank_same[line / 32] & end_offset_below[line % 32]);
+            in_range  = clear_wraps ? (after_first[line] | before_end[line])
+                                    : (after_first[line] & before_end[line]);
+            first_lap = line_lap[line] == (clear_lap ^ ~after_first[line]);
+            passed[line] = clear_all
+                         | (dr_clear_range & (first_lap ? (clear_long | in_range) : (clear_long & in_range)));
+        end
+    end
+
+    // The same test for the one line that a lookup reads, taken from the
+    // line's own number rather than through the 256 tests above, which keeps
+    // the lookups short
+    function automatic logic cleared_now(input logic [7:0] line, input logic lap);
+        logic       below;
+        logic [7:0] offset;
+        logic       in_span;
+        {below, offset} = {1'b0, line} - {1'b0, clear_first};
+        in_span = offset < dr_clear_count[7:0];
+        cleared_now = clear_all
+                    | (dr_clear_range & ((lap == (clear_lap ^ below)) ? (clear_long | in_span)
+                                                                      : (clear_long & in_span)));
+    endfunction
+
+    // Lookups of the booked line and of the drain's read, with this cycle's clear applied.
+    // The booked line is looked up a cycle early, from the fit's stage 11, so that the
+    // classification does not wait for the array. A line sent or passed over in that cycle
+    // is left out, a booking of the same line in it is taken as made, and the clear of the
+    // booking's own cycle is applied to the registered result.
+    logic next_live;
+    logic ahead_live;
+    logic ahead_lap;
+    logic last_booked;
+    logic [7:0] last_line;
+    logic same_line;
+    logic book_live;
+    logic book_lap;
+    logic read_live;
+
+    assign next_live = line_valid[bk_next_arr[7:0]]
+                     & ~cleared_now(bk_next_arr[7:0], line_lap[bk_next_arr[7:0]])
+                     & ~(dr_sent && dr_sent_line == bk_next_arr[7:0]);
+
+    always_ff @(posedge clk) begin
+        ahead_live  <= next_live;
+        ahead_lap   <= line_lap[bk_next_arr[7:0]];
+        last_booked <= booked;
+        last_line   <= book_line;
+    end
+
+    assign same_line = last_booked & (last_line == bk_arr[7:0]);
+    assign book_live = same_line | (ahead_live & ~cleared_now(bk_arr[7:0], ahead_lap));
+    assign book_lap  = same_line ? bk_arr[8] : ahead_lap;
+    assign read_live = line_valid[dr_rd_line[7:0]] & ~cleared_now(dr_rd_line[7:0], line_lap[dr_rd_line[7:0]]);
+
+    // Classification. The fit has already placed arr against its own reference. A line
+    // that still holds a booking one lap later, which only a backward jump leaves, takes
+    // no booking, and the prediction counts as past the horizon.
     logic signed [19:0] pointer_distance;
+    logic               held_later;
     logic               late;
     logic               horizon;
-    logic               booked;
     logic [1:0]         outcome;
 
+    assign book_line        = bk_arr[7:0];
     assign pointer_distance = signed'(bk_arr - dr_p);
+    assign held_later       = book_live & (book_lap != bk_arr[8]);
 
     assign late    = bk_ref_late | (pointer_distance < 20'sd2);
-    assign horizon = ~late & (bk_ref_horizon | (pointer_distance > 20'sd255));
+    assign horizon = ~late & (bk_ref_horizon | (pointer_distance > 20'sd255) | held_later);
     assign booked  = bk_valid & bk_eject & ~late & ~horizon;
 
     always_comb begin
@@ -101,12 +238,10 @@ module trp_calendar (
     end
 
     // Booking write, and copy to the drain's line buffer
-    logic       forward;
-    logic [7:0] book_line;
-    logic       book_stale;
+    logic forward;
+    logic book_new;
 
-    assign book_line   = bk_arr[7:0];
-    assign book_stale  = dr_clear_all | ~line_valid[book_line] | (line_lap[book_line] != bk_arr[8]);
+    assign book_new    = ~book_live;
     assign forward     = booked & (pointer_distance[7:0] <= {5'd0, dr_held});
     assign cal_rd_hold = bk_valid & (bk_arr[7:0] == dr_rd_line[7:0]);
 
@@ -114,20 +249,11 @@ module trp_calendar (
     assign cal_fw_slot  = bk_arr[1:0];
     assign cal_fw_mask  = bk_mask;
 
-    // Valid and lap array. The drain's clear request arrives a cycle after its jump, so it
-    // also hides the old bits from both lookups in that cycle, and a booking made in it stays.
-    // A walked line is cleared only while its lap is that of the line passed over, which keeps
-    // a booking made for the same address one lap later.
-    logic [255:0] walk_clear;
-
-    always_comb begin
-        for (int line = 0; line < 256; line++) begin
-            walk_clear[line] = dr_walk && dr_walk_line[7:0] == 8'(line) && line_lap[line] == dr_walk_line[8];
-        end
-    end
-
+    // Valid and lap array
+    // The drain clears a sent line only if its word held a booking, which keeps a booking
+    // made for the same index one lap later. A booking made in the cycle of a clear stays.
     // The array is clocked in banks of 32 lines. A bank's gate opens for a
-    // booking, a walk or a sent line that falls in it, or a clear, each taken
+    // booking or a sent line that falls in it, or a clear, each taken
     // from registers ahead of the classification so that the enable is short.
     localparam int BANKS = 8;
     localparam int BANK_LINES = 256 / BANKS;
@@ -138,9 +264,8 @@ module trp_calendar (
         logic [BANK_LINES-1:0] bank_valid;
         logic [BANK_LINES-1:0] bank_lap;
 
-        assign bank_en = dr_clear_all
+        assign bank_en = clear_all | dr_clear_range
                        | (bk_valid && bk_eject && bk_arr[7:5] == 3'(bank))
-                       | (dr_walk && dr_walk_line[7:5] == 3'(bank))
                        | (dr_sent && dr_sent_line[7:5] == 3'(bank));
 
         trp_clock_gate u_bank_gate (
@@ -159,7 +284,7 @@ module trp_calendar (
                     if (booked && book_line == 8'(bank * BANK_LINES + offset)) begin
                         bank_valid[offset] <= 1'b1;
                         bank_lap[offset]   <= bk_arr[8];
-                    end else if (dr_clear_all || walk_clear[bank*BANK_LINES + offset]
+                    end else if (passed[bank*BANK_LINES + offset]
                                  || (dr_sent && dr_sent_line == 8'(bank * BANK_LINES + offset))) begin
                         bank_valid[offset] <= 1'b0;
                     end
@@ -188,8 +313,8 @@ module trp_calendar (
         end else begin
             a_en    = booked;
             a_addr  = book_line;
-            a_wdata = book_stale ? bk_mask : '1;
-            a_wmask = book_stale ? '1 : bk_mask;
+            a_wdata = book_new ? bk_mask : '1;
+            a_wmask = book_new ? '1 : bk_mask;
         end
     end
 
@@ -217,8 +342,7 @@ module trp_calendar (
     logic        read_fresh_2;
     logic [31:0] read_data;
 
-    assign read_fresh = ~dr_clear_all & line_valid[dr_rd_line[7:0]]
-                      & (line_lap[dr_rd_line[7:0]] == dr_rd_line[8]);
+    assign read_fresh = read_live & (line_lap[dr_rd_line[7:0]] == dr_rd_line[8]);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

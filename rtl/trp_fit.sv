@@ -24,10 +24,12 @@ module trp_fit (
     input  logic [15:0] cfg_eject_mask,
     input  logic [19:0] cfg_bar_lead,
     input  logic [11:0] cfg_resync_limit,
+    input  logic [7:0]  cfg_min_width,
 
     output logic        bk_valid,
     output logic        bk_eject,
     output logic [19:0] bk_arr,
+    output logic [8:0]  bk_next_arr,
     output logic        bk_ref_late,
     output logic        bk_ref_horizon,
     output logic [31:0] bk_mask,
@@ -441,6 +443,7 @@ module trp_fit (
     logic [11:0]        s10_dt;
     logic [3:0]         s10_cl;
     logic [9:0]         s10_cost;
+    logic               s10_wide;
 
     assign edge_center = signed'({2'b00, s9_xb}) - signed'({2'b00, cfg_valve_x0});
     assign edge_half   = signed'({3'b000, s9_wb[15:1]});
@@ -455,6 +458,7 @@ module trp_fit (
         s10_dt          <= s9_dt;
         s10_cl          <= s9_cl;
         s10_cost        <= s9_cost;
+        s10_wide        <= (|s9_wb[15:12]) | (s9_wb[11:4] >= cfg_min_width);
     end
 
     // Stage 11: first and last valve, rounded half up
@@ -470,6 +474,7 @@ module trp_fit (
     logic [11:0]        s11_dt;
     logic [3:0]         s11_cl;
     logic [9:0]         s11_cost;
+    logic               s11_wide;
 
     assign first_product = s10_left * signed'({1'b0, cfg_valve_scale}) + 35'sd32768;
     assign last_product  = s10_right * signed'({1'b0, cfg_valve_scale}) + 35'sd32768;
@@ -484,6 +489,7 @@ module trp_fit (
         s11_dt          <= s10_dt;
         s11_cl          <= s10_cl;
         s11_cost        <= s10_cost;
+        s11_wide        <= s10_wide;
     end
 
     // Stage 12: valve mask and eject decision
@@ -499,7 +505,7 @@ module trp_fit (
                       : ((32'hFFFF_FFFF << mask_low) & (32'hFFFF_FFFF >> (5'd31 - mask_high)));
 
     always_ff @(posedge gclk) begin
-        bk_eject       <= cfg_eject_mask[s11_cl] & ~mask_empty;
+        bk_eject       <= cfg_eject_mask[s11_cl] & s11_wide & ~mask_empty;
         bk_mask        <= mask;
         bk_arr         <= s11_arr;
         bk_ref_late    <= s11_ref_late;
@@ -510,7 +516,8 @@ module trp_fit (
         bk_class       <= s11_cl;
     end
 
-    assign bk_valid = valid[STAGES];
+    assign bk_valid    = valid[STAGES];
+    assign bk_next_arr = s11_arr[8:0];
 
     // Descriptor fields and product bits that no formula reads
     logic unused_bits;

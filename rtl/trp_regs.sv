@@ -36,6 +36,7 @@ module trp_regs #(
     output logic [19:0] cfg_bar_lead,
     output logic [11:0] cfg_resync_limit,
     output logic [31:0] cfg_idle_limit,
+    output logic [7:0]  cfg_min_width,
 
     input  logic        ev_upper,
     input  logic        ev_lower,
@@ -79,6 +80,7 @@ module trp_regs #(
     localparam logic [9:0] ADDR_TRACK_INDEX  = 10'h020;
     localparam logic [9:0] ADDR_TRACK_LO     = 10'h021;
     localparam logic [9:0] ADDR_TRACK_HI     = 10'h022;
+    localparam logic [9:0] ADDR_MIN_WIDTH    = 10'h01B;
 
     localparam int COUNTERS = 11;
 
@@ -87,11 +89,11 @@ module trp_regs #(
 
     localparam logic [3:0] DEPTH_FIELD = WINDOW_DEPTH[3:0];
 
-    // Metal revision, set by TRP_METAL_REV for a build after a metal-only fix
+    // Function revision in PARAM, set by TRP_METAL_REV for a later metal-only fix
 `ifdef TRP_METAL_REV
     localparam logic [3:0] METAL_REV = 4'(`TRP_METAL_REV);
 `else
-    localparam logic [3:0] METAL_REV = 4'd0;
+    localparam logic [3:0] METAL_REV = 4'd2;
 `endif
     logic [3:0] metal_rev;
 
@@ -111,6 +113,7 @@ module trp_regs #(
     logic        fetch_end;
     logic        serve;
     logic        config_write;
+    logic        min_width_write;
     logic        config_clk;
     logic [31:0] read_word;
     logic [31:0] merged_word;
@@ -166,20 +169,38 @@ module trp_regs #(
 
     assign trk_rd_index = track_index;
 
-    // Acknowledge side of the handshake, cleared while our view is low
+    // Acknowledge side of the handshake, cleared while our view is low. The
+    // read word loads as the access is served and the toggle flips at the
+    // next edge, from ack_armed: a core reset that reaches only some flops
+    // before an edge can tear the word loaded there, but it clears ack_armed
+    // before the next edge, so the bridge never takes a torn word and ends
+    // the access with SLVERR.
+    logic answer;
+    logic ack_armed;
+
+    assign answer = serve | (fetch_end & track_owned & pending);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ack_armed <= 1'b0;
+        end else begin
+            ack_armed <= answer & hs_ok_core;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!hs_ok_core) begin
             req_copy   <= 1'b0;
             ack_toggle <= 1'b0;
             ack_rdata  <= 32'h0;
-        end else if (serve) begin
-            req_copy   <= req_toggle;
-            ack_toggle <= ~ack_toggle;
-            ack_rdata  <= read_word;
-        end else if (fetch_end && track_owned && pending) begin
-            req_copy   <= req_toggle;
-            ack_toggle <= ~ack_toggle;
-            ack_rdata  <= trk_rd_data[31:0];
+        end else begin
+            if (answer) begin
+                req_copy  <= req_toggle;
+                ack_rdata <= serve ? read_word : trk_rd_data[31:0];
+            end
+            if (ack_armed) begin
+                ack_toggle <= ~ack_toggle;
+            end
         end
     end
 
@@ -243,6 +264,9 @@ module trp_regs #(
             end
             ADDR_TRACK_HI: begin
                 read_word = track_hi;
+            end
+            ADDR_MIN_WIDTH: begin
+                read_word[7:0] = cfg_min_width;
             end
             default: begin
                 if ((req_addr >= ADDR_COUNTERS) && (req_addr < ADDR_COUNTERS + 10'(COUNTERS))) begin
@@ -342,6 +366,17 @@ module trp_regs #(
                 default: begin
                 end
             endcase
+        end
+    end
+
+    // Minimum width for ejection, on the free clock beside the configuration bank
+    assign min_width_write = serve && req_write && (req_addr == ADDR_MIN_WIDTH) && req_wstrb[0];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_min_width <= 8'h00;
+        end else if (min_width_write) begin
+            cfg_min_width <= req_wdata[7:0];
         end
     end
 

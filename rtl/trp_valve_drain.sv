@@ -2,8 +2,8 @@
 // line per accepted transfer, or to the newest reference when the pointer has fallen behind
 // or run too far ahead. A calendar read takes three cycles to reach the port, so the drain
 // reads up to four lines ahead into a small line buffer indexed by the low two line bits, and
-// the calendar copies later bookings for those lines into it. After a short forward jump the
-// drain walks the lines passed over, one per cycle, so that the calendar can clear their bits.
+// the calendar copies later bookings for those lines into it. After a forward jump the
+// calendar clears the bookings of the lines passed over, all in the next cycle.
 module trp_valve_drain (
     input  logic        clk,
     input  logic        rst_n,
@@ -18,10 +18,11 @@ module trp_valve_drain (
     output logic        dr_rd_en,
     output logic [8:0]  dr_rd_line,
     output logic        dr_clear_all,
+    output logic        dr_clear_range,
+    output logic [8:0]  dr_clear_start,
+    output logic [8:0]  dr_clear_count,
     output logic        dr_sent,
     output logic [7:0]  dr_sent_line,
-    output logic        dr_walk,
-    output logic [8:0]  dr_walk_line,
     output logic [19:0] dr_p,
     output logic [2:0]  dr_held,
     input  logic        cal_rd_hold,
@@ -49,6 +50,7 @@ module trp_valve_drain (
     logic [2:0]  count;
     logic [3:0]  arrived;
     logic [31:0] line_word [4];
+    logic [3:0]  line_booked;
     logic        read1_valid;
     logic [1:0]  read1_slot;
     logic        read2_valid;
@@ -72,7 +74,6 @@ module trp_valve_drain (
     logic        accept;
     logic        jump;
     logic        flush;
-    logic        wide_jump;
 
     assign next_line  = pointer + 20'd1;
     assign behind     = reference - next_line;
@@ -80,23 +81,11 @@ module trp_valve_drain (
     assign go_forward = reference_new & (behind != '0) & ~behind[19];
     assign go_back    = reference_new & ~go_forward & (ahead > {8'd0, cfg_resync_limit});
 
-    // Walk position. A short jump made while a walk is still running continues that walk up
-    // to the new pointer, so walk_span counts the lines left to walk after this cycle.
-    logic [8:0] walk_line;
-    logic [7:0] walk_left;
-    logic       walking;
-    logic [8:0] walk_start;
-    logic [8:0] walk_span;
+    // A forward jump past 512 lines or more leaves every booking behind the new pointer,
+    // which the lap bit could no longer tell from one ahead of it.
+    logic wide_jump;
 
-    assign walking    = walk_left != '0;
-    assign walk_start = walking ? walk_line + 9'd1 : next_line[8:0];
-    assign walk_span  = reference[8:0] - walk_start;
-
-    // A forward jump of 256 lines or more leaves every booked line behind the new pointer. We
-    // also clear everything when a continued walk would have 255 lines or more left, because
-    // a line walked that far behind the pointer can already hold a booking two laps on, with
-    // the same lap bit. The span is exact in nine bits whenever behind is below 255.
-    assign wide_jump = go_back | (go_forward & ((behind >= 20'd255) | (walk_span >= 9'd255)));
+    assign wide_jump = go_forward & (behind >= 20'd512);
 
     assign accept = valve_valid & valve_ready;
     assign jump   = accept & (go_forward | go_back);
@@ -218,39 +207,39 @@ module trp_valve_drain (
 
     always_ff @(posedge line_clk) begin
         for (int slot = 0; slot < 4; slot++) begin
-            line_word[slot] <= ((read_en && read_line[1:0] == 2'(slot)) ? '0 : line_word[slot])
-                             | ((arrival && read2_slot == 2'(slot)) ? cal_rd_word : '0)
-                             | ((cal_fw_valid && cal_fw_slot == 2'(slot)) ? cal_fw_mask : '0);
+            logic [31:0] word;
+            word = ((read_en && read_line[1:0] == 2'(slot)) ? '0 : line_word[slot])
+                 | ((arrival && read2_slot == 2'(slot)) ? cal_rd_word : '0)
+                 | ((cal_fw_valid && cal_fw_slot == 2'(slot)) ? cal_fw_mask : '0);
+            line_word[slot]   <= word;
+            line_booked[slot] <= ((read_en && read_line[1:0] == 2'(slot)) ? 1'b0 : line_booked[slot])
+                               | ((arrival && read2_slot == 2'(slot)) ? (cal_rd_word != '0) : 1'b0)
+                               | (cal_fw_valid && cal_fw_slot == 2'(slot));
         end
     end
 
     // Valid bits to clear, one cycle after the load or the jump. No booking can reach the sent
-    // line's index in that cycle, because it is now at or behind the pointer.
+    // line's index in that cycle, because it is now at or behind the pointer. Only a line
+    // that held a booking is cleared, which a word other than zero shows, since the fit books
+    // no empty mask: the index may hold a booking for the line a lap later. A forward into
+    // the line sent is not yet in its flag.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            dr_clear_all <= 1'b0;
-            dr_sent      <= 1'b0;
-            dr_sent_line <= '0;
+            dr_clear_all   <= 1'b0;
+            dr_clear_range <= 1'b0;
+            dr_clear_start <= '0;
+            dr_clear_count <= '0;
+            dr_sent        <= 1'b0;
+            dr_sent_line   <= '0;
         end else begin
-            dr_clear_all <= jump & wide_jump;
-            dr_sent      <= load;
-            dr_sent_line <= pointer_after[7:0];
-        end
-    end
-
-    // Walk over the lines a short jump passed over
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            walk_line <= '0;
-            walk_left <= '0;
-        end else if (jump && !wide_jump) begin
-            walk_line <= walk_start;
-            walk_left <= walk_span[7:0];
-        end else if (jump) begin
-            walk_left <= '0;
-        end else if (walking) begin
-            walk_line <= walk_line + 9'd1;
-            walk_left <= walk_left - 8'd1;
+            dr_clear_all   <= jump & wide_jump;
+            dr_clear_range <= jump & go_forward & ~wide_jump;
+            if (jump) begin
+                dr_clear_start <= next_line[8:0];
+                dr_clear_count <= behind[8:0];
+            end
+            dr_sent        <= load & (line_booked[load_slot] | (cal_fw_valid && cal_fw_slot == load_slot));
+            dr_sent_line   <= pointer_after[7:0];
         end
     end
 
@@ -272,8 +261,6 @@ module trp_valve_drain (
     assign dr_rd_line     = read_line;
     assign dr_p           = pointer;
     assign dr_held        = (total == '0 && !valve_valid) ? 3'd0 : total - {2'b00, ~valve_valid};
-    assign dr_walk        = walking;
-    assign dr_walk_line   = walk_line;
     assign st_drain_bound = bound;
 
 endmodule

@@ -70,12 +70,16 @@ module trp_window #(
     output logic [8:0]                           ev_flushed_count
 );
 
+    // A table read takes three cycles to reach a slot, and the read enable
+    // sees this cycle's valid bits only, so three of the eight queue entries
+    // are kept for the read and the two in flight. The other five refill the
+    // slots that a head retires at once.
     localparam int D = WINDOW_DEPTH;
-    localparam int QUEUE_DEPTH = 4;
+    localparam int QUEUE_DEPTH = 8;
     localparam int N = WINDOW_DEPTH + QUEUE_DEPTH;
     localparam int HEAD_DEPTH = 4;
     localparam int CLAIM_LAG = 5;
-    localparam int MAX_DROP = QUEUE_DEPTH;
+    localparam int MAX_DROP = 4;
 
     function automatic int pair(input int i, input int j);
         pair = i * D - (i * (i + 1)) / 2 + (j - i - 1);

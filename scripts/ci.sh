@@ -22,7 +22,6 @@ step() {
 step cases make cases-check
 step scripts make script-tests
 step bench make bench-ci
-step metal-fix-bench make bench-metal-ci
 step synthesis make synth
 step placement make layout-netlist layout-floorplan layout-place
 step placed-design make layout-check-placed

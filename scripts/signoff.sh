@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Sign-off of the final layout: the sign-off command, then the project's own checks and the hand-off views, then the metal fix.
+# Sign-off of the final layout: the sign-off command, then the project's own checks and the hand-off views.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -33,6 +33,11 @@ make --no-print-directory layout-check-placed CHECK_PLACED_DEF="$final/sitges_tr
 python3 scripts/scan_shift_sim.py "$final/sitges_trp.v" "$reports/scan_chains.json" --work build/scan || failed=1
 make --no-print-directory sim-xprop XPROP_NETLIST="$final/sitges_trp.v" || failed=1
 
+# Asynchronous resets that reach the flops of their domain at different
+# times, around the edges of an access, and the check seen to fail
+make --no-print-directory reset-spread RESET_SPREAD_NETLIST="$final/sitges_trp.v" RESET_SPREAD_OUT=build/reset_spread || failed=1
+make --no-print-directory reset-spread-test RESET_SPREAD_NETLIST="$final/sitges_trp.v" RESET_SPREAD_OUT=build/reset_spread || failed=1
+
 # Gate-level cases with the sign-off extraction's delays, and their failure test
 make --no-print-directory gls-sdf || failed=1
 make --no-print-directory gls || failed=1
@@ -62,13 +67,11 @@ make --no-print-directory power-idle || failed=1
 # read-back seen to fail on bad views
 make --no-print-directory layout-views || failed=1
 make --no-print-directory layout-views-read-test || failed=1
+make --no-print-directory views-check || failed=1
 
 wait "$ir_pitch200" || failed=1
 echo "IR drop at twice the pitch:"
 tail -3 build/signoff/ir_pitch200.log
-
-# Revision 1, the metal fix of this layout, and its sign-off
-scripts/signoff_metal.sh || failed=1
 
 if [ "$failed" -ne 0 ]; then
     echo "sign-off: a check failed or could not run"

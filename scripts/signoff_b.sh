@@ -38,10 +38,11 @@ make --no-print-directory b-stage B_TARGET=layout-check-placed CHECK_PLACED_DEF=
     CHECK_PLACED_LOG="$(pwd)/$final/check_routed.log" || failed=1
 python3 scripts/scan_shift_sim.py "$final/sitges_trp.v" "$reports/scan_chains.json" --work "$work/scan" || failed=1
 make --no-print-directory sim-xprop XPROP_NETLIST="$final/sitges_trp.v" SIM_OUT="$work/sim" || failed=1
+make --no-print-directory reset-spread RESET_SPREAD_NETLIST="$final/sitges_trp.v" RESET_SPREAD_OUT="$work/reset_spread" || failed=1
 
 # Gate-level cases with the 6.5 ns extraction's delays, and their failure test
 gls="GLS_NETLIST=$final/sitges_trp.v GLS_PARASITICS=$out_154/parasitics GLS_CHAINS=$reports/scan_chains.json \
-    GLS_WORKLOAD=$work/src/tests/cases/basic GLS_OUT=$work/gls"
+    GLS_WORKLOAD=tests/cases/basic GLS_OUT=$work/gls"
 make --no-print-directory $gls gls-sdf || failed=1
 make --no-print-directory $gls gls || failed=1
 make --no-print-directory $gls gls-test || failed=1

@@ -1,4 +1,4 @@
-# Sign-off inputs of the released layout, the same for both speed grades
+# Sign-off inputs of the base layout, the same for both speed grades
 design = "design.json"
 
 [files]
@@ -9,10 +9,11 @@ gds = "build/layout/final/sitges_trp.gds"
 # A second bench of the same top, for cases that the locked bench does not
 # reach: a calendar line whose bank is clocked for another lap before the
 # drain reads it, the word offered in the cycle after a short forward
-# resync, and the metal revision in PARAM, which must be the one the build
-# was made for
+# resync, bookings kept across drain jumps, the sustained rate in dense
+# traffic, and the function revision in PARAM, which must be the one the
+# build was made for
 [[extra_bench]]
 top = "sitges_trp_extra_tb"
 files = ["tests/sitges_trp_extra_tb.sv"]
 plusargs = ["+test=lap", "+test=jump", "+test=revision"]
-defines = ["TRP_EXPECT_METAL_REV=0"]
+defines = ["TRP_EXPECT_METAL_REV=2"]

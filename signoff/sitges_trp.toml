@@ -15,5 +15,27 @@ name = "scan_shift"
 sdc = ["constraints/sitges_trp.sdc"]
 vars = { TRP_GRADE = "143" }
 
+
+# Targets of the base at this grade
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.35
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0
+
+[[goal]]
+figure = "power_mw"
+max = 43.0
+
+[[goal]]
+figure = "lines_percent"
+min = 90
+
+[[goal]]
+figure = "branches_percent"
+min = 90
+
 [vars]
 feed_pitch = "100"

@@ -15,6 +15,28 @@ name = "scan_shift"
 sdc = ["constraints/sitges_trp.sdc"]
 vars = { TRP_GRADE = "154" }
 
+
+# Targets of the base at this grade
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.05
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0
+
+[[goal]]
+figure = "power_mw"
+max = 46.0
+
+[[goal]]
+figure = "lines_percent"
+min = 90
+
+[[goal]]
+figure = "branches_percent"
+min = 90
+
 # The workload's activity at this grade's period (axi_clk follows at twice it)
 [power]
 workload = "test=workload +period_ns=6.5"

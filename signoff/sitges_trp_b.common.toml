@@ -1,6 +1,6 @@
-# Sign-off inputs of derivative B: revision 1's sources synthesized in full
-# and laid out in B's outline (make b-signoff), the same for both speed grades
-design = "build/b/src/design.json"
+# Sign-off inputs of derivative B: the sources synthesized in full and laid
+# out in B's outline (make b-signoff), the same for both speed grades
+design = "design.json"
 
 [files]
 synth = "build/b/synth/sitges_trp.v"
@@ -11,4 +11,4 @@ gds = "build/b/layout/final/sitges_trp.gds"
 top = "sitges_trp_extra_tb"
 files = ["tests/sitges_trp_extra_tb.sv"]
 plusargs = ["+test=lap", "+test=jump", "+test=revision"]
-defines = ["TRP_EXPECT_METAL_REV=1"]
+defines = ["TRP_EXPECT_METAL_REV=2"]

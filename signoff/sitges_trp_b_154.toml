@@ -37,10 +37,9 @@ min = 90
 figure = "branches_percent"
 min = 90
 
-# The workload's activity at this grade's period (axi_clk follows at twice it),
-# from B's own copy of the cases
+# The workload's activity at this grade's period (axi_clk follows at twice it)
 [power]
-workload = "+test=workload +cases=build/b/src/tests/cases/ +period_ns=6.5"
+workload = "test=workload +period_ns=6.5"
 
 [vars]
 feed_pitch = "100"

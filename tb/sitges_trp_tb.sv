@@ -5,9 +5,9 @@ module sitges_trp_tb;
 
   // Array sizes
   localparam int MAX_CFG = 64;
-  localparam int MAX_OBJECTS = 8192;
-  localparam int MAX_WORDS = 8192;
-  localparam int MAX_RECORDS = 8192;
+  localparam int MAX_OBJECTS = 65536;
+  localparam int MAX_WORDS = 65536;
+  localparam int MAX_RECORDS = 65536;
   localparam int MAX_LINES = 256;
 
   // Register map
@@ -1209,6 +1209,7 @@ module sitges_trp_tb;
     expect_p0 = case_p0;
     expect_words = n_valve;
     start_traffic();
+    if (measure) measure_issued();
     wait_traffic_sent();
     tick(drain_cycles);
     check_valve_complete(case_p0 + 20'(n_valve) - 20'd1, name);
@@ -1228,22 +1229,54 @@ module sitges_trp_tb;
   bit throughput_ok;
   int throughput;
 
+  // Issued objects (MATCHED plus UNMATCHED), read while the workload runs
+  int issued_first;
+  int issued_last;
+  int sample_first_end;
+  int sample_last_start;
+
+  task automatic sample_issued(output int issued, output int started, output int ended);
+    logic [31:0] matched;
+    logic [31:0] unmatched;
+    started = cyc;
+    read_reg(REG_COUNTERS + 12'(4 * C_MATCHED), matched);
+    read_reg(REG_COUNTERS + 12'(4 * C_UNMATCHED), unmatched);
+    ended = cyc;
+    issued = int'(matched + unmatched);
+  endtask
+
+  // The lower table can absorb a backlog of 254 objects, so the rate is taken
+  // from the objects issued and not from the descriptors accepted. The window
+  // runs from 300 lower descriptors after the first to 300 before the last.
+  task automatic measure_issued();
+    int ignored;
+    while (lo_next < 300) tick();
+    sample_issued(issued_first, ignored, sample_first_end);
+    while (lo_next < n_lower - 300) tick();
+    sample_issued(issued_last, sample_last_start, ignored);
+  endtask
+
+  // Each count is taken somewhere inside its pair of reads, so the objects
+  // counted were issued in a window at least as long as the gap between the
+  // pairs. Dividing by that gap lets no stall hide that is longer than the
+  // reads, and 50,000 cycles keep that below one object per 1000 cycles.
   task automatic report_throughput();
-    int from;
-    int to;
+    int span;
+    int issued;
     int taken;
-    from = lo_first_cycle + 300;
-    to = lo_last_cycle - 300;
+    span = sample_last_start - sample_first_end;
+    issued = issued_last - issued_first;
     taken = 0;
-    if (to - from < 1000) begin
-      fail("workload too short for a steady-state window");
+    for (int i = 0; i < n_lower && i < MAX_OBJECTS; i++)
+      if (lo_take_cycle[i] >= sample_first_end && lo_take_cycle[i] < sample_last_start) taken++;
+    if (span < 50000) begin
+      fail($sformatf("workload too short for a steady-state window: %0d cycles, at least 50000 needed", span));
       return;
     end
-    for (int i = 0; i < n_lower; i++)
-      if (lo_take_cycle[i] >= from && lo_take_cycle[i] < to) taken++;
-    throughput = (taken * 1000) / (to - from);
+    throughput = (issued * 1000) / span;
     throughput_ok = 1'b1;
-    summary("throughput", 0, $sformatf("%0d lower descriptors in cycles %0d to %0d", taken, from, to));
+    summary("throughput", 0, $sformatf("%0d lower objects issued and %0d descriptors taken in cycles %0d to %0d",
+            issued, taken, sample_first_end, sample_last_start));
   endtask
 
   // Drain pointer bookkeeping
