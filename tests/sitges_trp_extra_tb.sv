@@ -1,25 +1,32 @@
-// Directed testbench of sitges_trp for calendar laps, short drain resyncs and the metal revision
+// Directed testbench of sitges_trp for calendar laps, drain resyncs, the sustained rate and the metal revision
 `timescale 1ns/1ps
 
 module sitges_trp_extra_tb;
 
   localparam int MAX_CFG = 16;
   localparam int MAX_OBJECTS = 64;
-  localparam int MAX_ROUNDS = 16;
+  localparam int MAX_ROUNDS = 64;
   localparam int MAX_WORDS = 1024;
   localparam int MAX_RECORDS = 64;
+  localparam int MAX_WRITES = 8;
   localparam int AXI_TIMEOUT = 200;
   localparam int WATCHDOG_CYCLES = 20000;
 
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_PARAM = 12'h008;
+  localparam logic [11:0] REG_FALL = 12'h010;
+  localparam logic [11:0] REG_MATCH_LIMIT = 12'h01C;
+  localparam logic [11:0] REG_BAR_LEAD = 12'h034;
   localparam logic [11:0] REG_COUNTERS = 12'h040;
   localparam logic [11:0] REG_TRACK_INDEX = 12'h080;
   localparam logic [11:0] REG_TRACK_LO = 12'h084;
   localparam logic [11:0] REG_TRACK_HI = 12'h088;
   localparam logic [31:0] ID_VALUE = 32'h5452_5031;
+  localparam int C_LOWER_COUNT = 1;
   localparam int C_MATCHED = 2;
   localparam int C_UNMATCHED = 3;
+  localparam int C_UPPER_COUNT = 0;
+  localparam int C_TRACK_COUNT = 10;
   localparam logic [3:0] CLAIM_LAG = 4'd5;
 
   // Metal revision that the build was made for
@@ -120,11 +127,13 @@ module sitges_trp_extra_tb;
   end
 
   int cyc = 0;
+  int watchdog_from = 0;
+  int watchdog_limit = WATCHDOG_CYCLES;
 
   always @(posedge clk) begin
     cyc <= cyc + 1;
-    if (cyc > WATCHDOG_CYCLES) begin
-      $display("ERROR watchdog: no verdict after %0d cycles", cyc);
+    if (cyc - watchdog_from > watchdog_limit) begin
+      $display("ERROR watchdog: no verdict after %0d cycles", cyc - watchdog_from);
       $display("BENCH FAIL");
       $finish;
     end
@@ -145,10 +154,12 @@ module sitges_trp_extra_tb;
   endtask
 
   int errors = 0;
+  int shown = 0;
 
   task automatic fail(input string what);
     errors++;
-    if (errors <= 40) $display("ERROR cycle %0d: %s", cyc, what);
+    shown++;
+    if (shown <= 40) $display("ERROR cycle %0d: %s", cyc, what);
   endtask
 
   task automatic finish_bench();
@@ -245,11 +256,12 @@ module sitges_trp_extra_tb;
   endtask
 
   // Case data from tests/gen_extra_cases.py
-  logic [31:0] params [0:5];
+  logic [31:0] params [0:6];
   logic [31:0] cfg_mem [0:2*MAX_CFG-1];
   logic [63:0] upper_mem [0:MAX_OBJECTS-1];
   logic [95:0] lower_mem [0:MAX_OBJECTS-1];
-  logic [31:0] round_mem [0:MAX_ROUNDS-1];
+  logic [63:0] round_mem [0:MAX_ROUNDS-1];
+  logic [31:0] write_mem [0:3*MAX_WRITES-1];
   logic [31:0] valve_mem [0:2*MAX_WORDS-1];
   logic [63:0] track_mem [0:MAX_RECORDS-1];
   logic [31:0] counter_mem [0:10];
@@ -259,6 +271,7 @@ module sitges_trp_extra_tb;
   int n_rounds;
   int n_words;
   int n_records;
+  int n_writes;
 
   task automatic need_file(input string path);
     int fd;
@@ -282,8 +295,10 @@ module sitges_trp_extra_tb;
     n_rounds = int'(params[3]);
     n_words = int'(params[4]);
     n_records = int'(params[5]);
+    n_writes = int'(params[6]);
     if (n_cfg > MAX_CFG || n_upper > MAX_OBJECTS || n_lower > MAX_OBJECTS || n_rounds > MAX_ROUNDS
-        || n_words > MAX_WORDS || n_records > MAX_RECORDS || n_lower < 1 || n_rounds < 1 || n_words < 1) begin
+        || n_words > MAX_WORDS || n_records > MAX_RECORDS || n_writes > MAX_WRITES || n_lower < 1
+        || n_rounds < 1 || n_words < 1 || n_writes < 0) begin
       fail($sformatf("case %s: parameters out of range", name));
       finish_bench();
     end
@@ -291,6 +306,7 @@ module sitges_trp_extra_tb;
     need_file({dir, "upper.hex"});
     need_file({dir, "lower.hex"});
     need_file({dir, "round.hex"});
+    need_file({dir, "write.hex"});
     need_file({dir, "valve.hex"});
     need_file({dir, "track.hex"});
     need_file({dir, "counters.hex"});
@@ -298,6 +314,7 @@ module sitges_trp_extra_tb;
     if (n_upper > 0) $readmemh({dir, "upper.hex"}, upper_mem);
     $readmemh({dir, "lower.hex"}, lower_mem);
     $readmemh({dir, "round.hex"}, round_mem);
+    if (n_writes > 0) $readmemh({dir, "write.hex"}, write_mem);
     $readmemh({dir, "valve.hex"}, valve_mem);
     if (n_records > 0) $readmemh({dir, "track.hex"}, track_mem);
     $readmemh({dir, "counters.hex"}, counter_mem);
@@ -327,16 +344,46 @@ module sitges_trp_extra_tb;
     end
   endtask
 
+  task automatic write_checked(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] value;
+    axi_write(address, data);
+    axi_read(address, value);
+    if (value !== data) fail($sformatf("register %03h reads %08h after writing %08h", address, value, data));
+  endtask
+
   task automatic configure();
     logic [31:0] value;
     axi_read(REG_ID, value);
     if (value !== ID_VALUE) fail($sformatf("ID reads %08h", value));
-    for (int i = 0; i < n_cfg; i++) begin
-      axi_write(cfg_mem[2 * i][11:0], cfg_mem[2 * i + 1]);
-      axi_read(cfg_mem[2 * i][11:0], value);
-      if (value !== cfg_mem[2 * i + 1])
-        fail($sformatf("register %03h reads %08h after writing %08h", cfg_mem[2 * i][11:0], value,
-                       cfg_mem[2 * i + 1]));
+    for (int i = 0; i < n_cfg; i++) write_checked(cfg_mem[2 * i][11:0], cfg_mem[2 * i + 1]);
+  endtask
+
+  task automatic read_counter(input int index, output logic [31:0] value);
+    axi_read(REG_COUNTERS + 12'(4 * index), value);
+  endtask
+
+  // Registers are written with the block empty: every lower issued and its
+  // track record written
+  task automatic round_writes(input int round);
+    logic [31:0] lowers;
+    logic [31:0] matched;
+    logic [31:0] unmatched;
+    logic [31:0] records;
+    bit checked;
+    checked = 1'b0;
+    for (int i = 0; i < n_writes; i++) begin
+      if (int'(write_mem[3 * i]) != round) continue;
+      if (!checked) begin
+        read_counter(C_LOWER_COUNT, lowers);
+        read_counter(C_MATCHED, matched);
+        read_counter(C_UNMATCHED, unmatched);
+        read_counter(C_TRACK_COUNT, records);
+        if (lowers !== matched + unmatched || records !== matched)
+          fail($sformatf("block not empty before the writes of round %0d: %0d lowers, %0d + %0d issued, %0d records",
+                         round, lowers, matched, unmatched, records));
+        checked = 1'b1;
+      end
+      write_checked(write_mem[3 * i + 1][11:0], write_mem[3 * i + 2]);
     end
   endtask
 
@@ -376,8 +423,8 @@ module sitges_trp_extra_tb;
     int polls;
     polls = 0;
     do begin
-      axi_read(REG_COUNTERS + 12'(4 * C_MATCHED), matched);
-      axi_read(REG_COUNTERS + 12'(4 * C_UNMATCHED), unmatched);
+      read_counter(C_MATCHED, matched);
+      read_counter(C_UNMATCHED, unmatched);
       polls++;
     end while (int'(matched + unmatched) < sent && polls < 40);
     if (int'(matched + unmatched) != sent)
@@ -385,18 +432,49 @@ module sitges_trp_extra_tb;
     tick(64);
   endtask
 
+  // Issue and fit are done: every lower sent has issued, and every match has
+  // written its track record and so its booking
+  int poll_cycles;
+
+  task automatic poll_settled(input int sent, output bit settled, output string state);
+    logic [31:0] matched;
+    logic [31:0] unmatched;
+    logic [31:0] records;
+    int started;
+    started = cyc;
+    read_counter(C_MATCHED, matched);
+    read_counter(C_UNMATCHED, unmatched);
+    read_counter(C_TRACK_COUNT, records);
+    poll_cycles = cyc - started;
+    settled = int'(matched + unmatched) == sent && records === matched;
+    state = $sformatf("%0d + %0d of %0d issued, %0d records", matched, unmatched, sent, records);
+  endtask
+
+  // A timed round polls once, as late as the poll's own length allows, so
+  // that the transfer can still come on time
+  task automatic wait_settled(input int sent, input int due);
+    bit settled;
+    string state;
+    while (cyc < due - poll_cycles - 2) tick();
+    poll_settled(sent, settled, state);
+    if (!settled || cyc > due) fail($sformatf("round not settled by cycle %0d (now %0d): %s", due, cyc, state));
+    while (cyc < due) tick();
+    if (valve_valid !== 1'b1) fail($sformatf("no valve word on offer at the timed transfer, cycle %0d", due));
+  endtask
+
   // Valve driver
   //
   // Behind a held word the drain has lines p+1 to p+4 read ahead, so that it
   // can offer a word in every cycle. The word taken next, whether of line p+1
   // or of a line that a forward resync jumps to within those four, is
-  // therefore on offer in the cycle after the held word is taken. Later
-  // cycles without a word, while the buffer refills after a jump, are only
-  // counted.
+  // therefore on offer in the cycle after the held word is taken. After a
+  // jump out of those four lines the buffer refills, and cycles without a
+  // word are only counted.
   int taken;
   int gaps;
+  int last_transfer;
 
-  task automatic take_words(input int count);
+  task automatic take_words(input int count, input bit refill);
     int waited;
     int round_gaps;
     int round_taken;
@@ -413,9 +491,10 @@ module sitges_trp_extra_tb;
                          valve_mem[2 * taken + 1]));
         taken++;
         round_taken++;
+        last_transfer = cyc;
       end else begin
         round_gaps++;
-        if (round_taken == 1 && round_gaps == 1) begin
+        if (round_taken == 1 && round_gaps == 1 && !refill) begin
           line = valve_mem[2 * taken];
           fail($sformatf("no word on offer in the cycle after the held one was taken (next line %05h)",
                          line[19:0]));
@@ -448,7 +527,7 @@ module sitges_trp_extra_tb;
     names = '{"UPPER_COUNT", "LOWER_COUNT", "MATCHED", "UNMATCHED", "BOOKED", "LATE", "HORIZON",
               "RESYNCS", "SKIPPED_LINES", "FLUSHED", "TRACK_COUNT"};
     for (int i = 0; i < 11; i++) begin
-      axi_read(REG_COUNTERS + 12'(4 * i), value);
+      read_counter(i, value);
       if (value !== counter_mem[i]) fail($sformatf("%s is %0d, expected %0d", names[i], value, counter_mem[i]));
     end
   endtask
@@ -467,27 +546,261 @@ module sitges_trp_extra_tb;
 
   task automatic run_case(input string name);
     int next;
+    int delay;
+    bit settled;
+    string state;
+    int errors_at_start;
+    errors_at_start = errors;
+    shown = 0;
+    watchdog_from = cyc;
     load_case(name);
     power_up();
     configure();
+    poll_settled(0, settled, state);
+    if (!settled) fail({"counters not clear after the reset: ", state});
     for (int i = 0; i < n_upper; i++) send_upper(upper_mem[i]);
     tick(20);
     taken = 0;
     gaps = 0;
     next = 0;
     for (int r = 0; r < n_rounds; r++) begin
+      delay = int'(round_mem[r][47:32]);
+      round_writes(r);
       while (next < n_lower && int'(lower_mem[next][95:64]) == r) begin
         send_lower(lower_mem[next][63:0]);
         next++;
       end
-      wait_issued(next);
-      wait_offer();
-      take_words(int'(round_mem[r]));
+      if (delay > 0) begin
+        wait_settled(next, last_transfer + delay);
+      end else begin
+        wait_issued(next);
+        wait_offer();
+      end
+      take_words(int'(round_mem[r][31:0]), round_mem[r][48]);
     end
     if (taken != n_words) fail($sformatf("%0d valve words taken, the case has %0d", taken, n_words));
     $display("NOTE %0d valve words taken in %0d rounds, %0d cycles without a word", taken, n_rounds, gaps);
     check_counters();
     check_tracks();
+    if (errors == errors_at_start) $display("CHECK case %s: PASS", name);
+    else $display("CHECK case %s: FAIL (%0d errors)", name, errors - errors_at_start);
+  endtask
+
+  // Sustained rate
+  //
+  // Both links offer a descriptor in every cycle, uppers 40 lines ahead of
+  // their partners, four objects to a camera line of four cycles, and the
+  // valve driver takes every word. MATCHED and UNMATCHED are read twice,
+  // RATE_SPAN cycles apart, once RATE_SETTLE lower objects have been taken.
+  //
+  // The lower row misses one object in about 32 and sees a ghost in its
+  // place, and the match limit is 80, so that some lower objects stay
+  // unmatched and their uppers retire as too old, together with claimed
+  // slots. With every register at reset each lower object takes some upper
+  // in range, nothing retires as too old, and the window never runs short.
+  localparam int RATE_SETTLE = 3000;
+  localparam int RATE_SPAN = 50000;
+  localparam int RATE_LEAD = 160;
+  localparam int RATE_FALL = 40;
+  localparam int RATE_MATCH_LIMIT = 80;
+  localparam int RATE_GHOSTS = 32;
+  localparam int RATE_BACKLOG_GROWTH = 4;
+  localparam int RATE_WATCHDOG = 70000;
+  localparam logic [19:0] RATE_FIRST_LINE = 20'h0_8000;
+
+  // Lanes 0x700 apart (112 pixels) with a jitter of up to 16 pixels, inside
+  // the 32 valves at reset
+  function automatic logic [63:0] rate_object(input int line, input int lane, input int seen);
+    logic [15:0] x;
+    logic [15:0] area;
+    logic [3:0] class_code;
+    x = 16'h0200 + 16'(lane * 'h700) + 16'((line * 37 + lane * 11) % 256);
+    area = 16'(200 + (line * 13 + lane * 7) % 64);
+    class_code = 4'(1 + (line * 4 + lane) % 15);
+    return {RATE_FIRST_LINE + 20'(seen), x, area, 8'h00, class_code};
+  endfunction
+
+  // Pseudo-random value of a line and lane
+  function automatic int scramble(input int line, input int lane);
+    int value;
+    value = line * 1103515245 + lane * 12345 + 7;
+    value = value ^ (value >>> 13);
+    value = value * 1103515245 + 12345;
+    return (value >>> 8) & 'hFFFF;
+  endfunction
+
+  function automatic logic [63:0] rate_upper(input int number);
+    return rate_object(number / 4, number % 4, number / 4);
+  endfunction
+
+  // Every 50th line, one object falls 41 lines and one of the next line 39,
+  // so that the two trade places in the lower row
+  function automatic logic [63:0] rate_lower(input int number);
+    int line;
+    int lane;
+    line = number / 4;
+    lane = number % 4;
+    // a ghost lies outside every lane and beyond the last valve
+    if (scramble(line, lane) % RATE_GHOSTS == 0)
+      return {RATE_FIRST_LINE + 20'(line + RATE_FALL), 16'h7000 + 16'(lane * 64), 16'd230, 8'h00, 4'd1};
+    if (line % 50 == 7 && lane == (line / 50) % 4)
+      return rate_object(line + 1, (line / 50 + 1) % 4, line + RATE_FALL);
+    if (line % 50 == 8 && lane == (line / 50 + 1) % 4)
+      return rate_object(line - 1, (line / 50) % 4, line + RATE_FALL);
+    return rate_object(line, lane, line + RATE_FALL);
+  endfunction
+
+  int up_sent;
+  int lo_sent;
+  int up_stalls;
+  int lo_stalls;
+  bit streams_stop;
+  bit up_done;
+  bit lo_done;
+
+  task automatic stream_uppers();
+    bit ready;
+    up_data <= rate_upper(0);
+    up_valid <= 1'b1;
+    forever begin
+      ready = up_ready === 1'b1;
+      tick();
+      if (ready) begin
+        up_sent++;
+        if (streams_stop) break;
+        up_data <= rate_upper(up_sent);
+      end else begin
+        up_stalls++;
+      end
+    end
+    up_valid <= 1'b0;
+    up_done = 1'b1;
+  endtask
+
+  task automatic stream_lowers();
+    bit ready;
+    lo_data <= rate_lower(0);
+    lo_valid <= 1'b1;
+    forever begin
+      ready = lo_ready === 1'b1;
+      tick();
+      if (ready) begin
+        lo_sent++;
+        if (streams_stop) break;
+        lo_data <= rate_lower(lo_sent);
+      end else begin
+        lo_stalls++;
+      end
+    end
+    lo_valid <= 1'b0;
+    lo_done = 1'b1;
+  endtask
+
+  // One reading: LOWER_COUNT, MATCHED and UNMATCHED, from an axi_clk edge.
+  // The cycle at which each answer arrives is kept, relative to the start.
+  int reading_start [2];
+  int reading_answered [2][3];
+  logic [31:0] reading_value [2][3];
+  int reading_up_stalls [2];
+  int reading_lo_stalls [2];
+
+  task automatic rate_reading(input int number);
+    axi_tick();
+    reading_start[number] = cyc;
+    reading_up_stalls[number] = up_stalls;
+    reading_lo_stalls[number] = lo_stalls;
+    read_counter(C_LOWER_COUNT, reading_value[number][0]);
+    reading_answered[number][0] = cyc - reading_start[number];
+    read_counter(C_MATCHED, reading_value[number][1]);
+    reading_answered[number][1] = cyc - reading_start[number];
+    read_counter(C_UNMATCHED, reading_value[number][2]);
+    reading_answered[number][2] = cyc - reading_start[number];
+  endtask
+
+  // Both readings start on an axi_clk edge and each read is answered at the
+  // same offset from its reading's start, so each counter's difference holds
+  // exactly the events of span consecutive cycles. The windows of MATCHED
+  // and UNMATCHED are a read apart, which moves the sum by the unmatched
+  // objects of that shift at the two ends only.
+  task automatic check_rate();
+    logic [31:0] value;
+    logic [31:0] matched;
+    logic [31:0] unmatched;
+    int depth;
+    int expect_depth;
+    int span;
+    int issued;
+    int backlog [2];
+    int waited;
+    int errors_at_start;
+    errors_at_start = errors;
+    shown = 0;
+    watchdog_from = cyc;
+    watchdog_limit = RATE_WATCHDOG;
+    power_up();
+    axi_read(REG_PARAM, value);
+    depth = int'(value[3:0]);
+    $display("NOTE rate: WINDOW_DEPTH %0d", depth);
+    if ($value$plusargs("depth=%d", expect_depth) && depth != expect_depth)
+      fail($sformatf("WINDOW_DEPTH is %0d, the run expects %0d", depth, expect_depth));
+    write_checked(REG_FALL, 32'h0001_0028);
+    write_checked(REG_BAR_LEAD, 32'd20);
+    write_checked(REG_MATCH_LIMIT, 32'(RATE_MATCH_LIMIT));
+
+    valve_ready <= 1'b1;
+    fork
+      stream_uppers();
+    join_none
+    while (up_sent < RATE_LEAD) tick();
+    fork
+      stream_lowers();
+    join_none
+    while (lo_sent < RATE_SETTLE) tick();
+    rate_reading(0);
+    while (cyc < reading_start[0] + RATE_SPAN - 2) tick();
+    rate_reading(1);
+
+    span = reading_start[1] - reading_start[0];
+    issued = int'(reading_value[1][1] - reading_value[0][1]) + int'(reading_value[1][2] - reading_value[0][2]);
+    for (int i = 0; i < 2; i++)
+      backlog[i] = int'(reading_value[i][0] - reading_value[i][1] - reading_value[i][2]);
+    $display("NOTE rate: %0d lower objects issued in %0d cycles (%.1f per 1000), backlog %0d then %0d",
+             issued, span, 1000.0 * issued / span, backlog[0], backlog[1]);
+    $display("NOTE rate: %0d upper and %0d lower link cycles without a transfer between the readings",
+             reading_up_stalls[1] - reading_up_stalls[0], reading_lo_stalls[1] - reading_lo_stalls[0]);
+    for (int i = 0; i < 3; i++)
+      if (reading_answered[0][i] != reading_answered[1][i])
+        fail($sformatf("read %0d of the readings is answered %0d and then %0d cycles after the start", i,
+                       reading_answered[0][i], reading_answered[1][i]));
+    if (span < RATE_SPAN) fail($sformatf("readings only %0d cycles apart", span));
+    if (issued * 1000 < span * 999)
+      fail($sformatf("%0d lower objects issued in %0d cycles, at least %0d expected", issued, span,
+                     (span * 999 + 999) / 1000));
+    if (backlog[1] - backlog[0] > RATE_BACKLOG_GROWTH)
+      fail($sformatf("backlog grows from %0d to %0d", backlog[0], backlog[1]));
+
+    // every lower taken issues, matched or not, and every match writes its record
+    streams_stop = 1'b1;
+    while (!(up_done && lo_done)) tick();
+    waited = 0;
+    do begin
+      tick(64);
+      read_counter(C_MATCHED, matched);
+      read_counter(C_UNMATCHED, unmatched);
+      waited++;
+    end while (int'(matched + unmatched) < lo_sent && waited < 40);
+    tick(64);
+    read_counter(C_UPPER_COUNT, value);
+    if (int'(value) != up_sent) fail($sformatf("UPPER_COUNT is %0d, %0d were taken", value, up_sent));
+    read_counter(C_LOWER_COUNT, value);
+    if (int'(value) != lo_sent) fail($sformatf("LOWER_COUNT is %0d, %0d were taken", value, lo_sent));
+    if (int'(matched + unmatched) != lo_sent)
+      fail($sformatf("%0d + %0d lower objects issued, %0d were taken", matched, unmatched, lo_sent));
+    read_counter(C_TRACK_COUNT, value);
+    if (value !== matched) fail($sformatf("TRACK_COUNT is %0d, MATCHED %0d", value, matched));
+    $display("NOTE rate: %0d uppers and %0d lowers taken, %0d matched", up_sent, lo_sent, matched);
+    if (errors == errors_at_start) $display("CHECK rate at WINDOW_DEPTH %0d: PASS", depth);
+    else $display("CHECK rate at WINDOW_DEPTH %0d: FAIL (%0d errors)", depth, errors - errors_at_start);
   endtask
 
   // Metal revision
@@ -518,6 +831,20 @@ module sitges_trp_extra_tb;
     case (test)
       "lap": run_case("extra_lap");
       "jump": run_case("extra_jump");
+      "backward": begin
+        run_case("extra_backward");
+        run_case("extra_backward_far");
+      end
+      "forward": begin
+        run_case("extra_forward_j165");
+        run_case("extra_forward_j178");
+        run_case("extra_forward_j190");
+        run_case("extra_forward_drop");
+        run_case("extra_forward_wide");
+        run_case("extra_forward_far");
+      end
+      "alias": run_case("extra_alias");
+      "rate": check_rate();
       "revision": check_revision();
       default: fail({"unknown test ", test});
     endcase
