@@ -18,7 +18,7 @@ help:
 	@echo "make cases          regenerate tests/cases from the reference model"
 	@echo "make bench-source   the bench of this function, the locked bench with tests/bench.patch"
 	@echo "make bench          bench on the RTL through the sign-off command"
-	@echo "make depths         burst case at WINDOW_DEPTH 6, 8 and 10"
+	@echo "make depths         burst case and the second bench's rate test at WINDOW_DEPTH 6, 8 and 10"
 	@echo "make place          synthesis and layout through placement"
 	@echo "make signoff        every stage to GDS, the whole sign-off of both grades, own checks and views,"
 	@echo "                    with derivative B and its sign-off of both grades beside it"
@@ -65,7 +65,7 @@ bench: bench-source
 bench-ci: bench-source
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci -j $(CORES)
 
-depths:
+depths: bench-source
 	tests/run_depths.sh
 
 # Layout through placement, with its checks

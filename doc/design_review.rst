@@ -613,3 +613,121 @@ record of derivative B.
        bench, expecting 1); B's revision-only dry run by ties alone under
        the frozen check at 6.5 ns, whose number is stated in the run
        record of derivative B
+
+Revision 2 (release 1.6)
+========================
+
+Revision 2 changes three parts of the plan: the window's prefetch queue, the
+calendar's rules for bookings across drain jumps, and the order in which the
+toggle handshake loads its payload and flips its toggle (specification,
+sections "The window", "Calendar and valve drain" and "Resets"). The changed
+sections were reviewed against the requirements and the plan only, with
+cycle models of the window and the calendar and a model of the handshake
+written from the plan's words. Each finding gives the case, its severity,
+the fix and the test or run that closes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Closed by
+   * - R6-1
+     - With six queue entries only three stand ready, because a read starts
+       on the cycle's valid bits with the read itself and two in flight
+       counted. A cycle in which four slots leave starts no read, and the
+       lost read costs an issue later: with four objects a line and falls
+       of 39 to 41 lines the model issues 0.997 objects a cycle at depth 6
+       and 0.991 at depth 10, and with two to six objects a line 0.990 and
+       0.977.
+     - moderate
+     - Eight queue entries, five of them ready. The same models give 1.000
+       with four objects a line at both depths, and 0.9995 at depth 10
+       with two to six objects a line.
+     - the main bench's throughput on the 13,200-line workload (1000 per
+       1000 cycles); the second bench's ``+test=rate``, under sign-off at
+       depth 6 and in ``make depths`` at 6, 8 and 10
+   * - R6-2
+     - The plan said that at most four too-old slots leave in one cycle, but
+       nothing in it stopped a fifth.
+     - minor
+     - The sentence now states the rule of the design: four too-old slots
+       at most, and a head with more waits a cycle.
+     - the specification, section "The window"
+   * - R6-3
+     - A furthest-booking register that the pointer also raises stays high
+       after a backward jump, and a later backward jump then clears
+       bookings that were counted as booked (a forward jump to 1301, back
+       to 1001, a booking for 1250, back to 780: 1301 - 780 is over 511,
+       so 1250 is cleared).
+     - moderate
+     - The register follows bookings alone, with a valid flag that the
+       pointer's reaching it or a full clear drops.
+     - the second bench's ``+test=backward`` (extra_backward,
+       extra_backward_far)
+   * - R6-4
+     - In the cycle after a forward jump the passed lines are not yet
+       cleared, so a booking there for the line 256 later is refused, one
+       for the line 512 later is ORed into a stale word, and the drain's
+       first read after a jump over 512 lines or more sends a stale mask.
+     - moderate
+     - The lookups of the booked line and of the drain's read treat the
+       lines being cleared in that cycle as clear, and a booking made in it
+       stays.
+     - the second bench's ``+test=forward`` (extra_forward_drop,
+       extra_forward_far, extra_forward_wide)
+   * - R6-5
+     - A booking made in the same cycle as a backward jump of 257 lines or
+       more is classified against the old pointer and can end up 512 lines
+       ahead of the new one, where the lap bit sends it at once.
+     - moderate
+     - The test of the furthest booking runs in every cycle, with that
+       cycle's booking counted, and clears every valid bit in the cycle
+       that finds it 512 lines or more ahead.
+     - the second bench's ``+test=backward`` (extra_backward_far) and
+       ``+test=alias``
+   * - R6-6
+     - The interface's table still said that a booking into a line with
+       another lap overwrites it, and the configuration paragraph that
+       bookings stay across every backward jump.
+     - minor
+     - Both say what revision 2 does, the 512-line limit included.
+     - the interface description, sections "Where requests meet" and
+       "Registers"
+   * - R6-7
+     - With the armed flop between the payload's edge and the toggle's, a
+       request toggle still differs from the register file's copy in the
+       armed cycle, so a plan that does not say when the copy follows would
+       serve the request twice.
+     - minor
+     - The copy follows the request toggle in the cycle that loads the read
+       word, as the specification now says.
+     - the main bench's AXI runs; the reset spread check
+   * - R6-8
+     - "Within one clock period" leaves out the armed flop's clear-to-output
+       delay and the toggle flop's setup time, and nothing times the
+       assertion path of the reset.
+     - minor
+     - The bound is stated with both terms. The reset trees' insertion
+       delays at each corner are reported by the project's reset tree
+       report, well under a clock period.
+     - the reset tree report of each sign-off run; the reset spread check
+   * - R6-9
+     - The workload's caps of SG-2 (43.0 mW at 7.0 ns, 46.0 mW at 6.5 ns)
+       were set on the 800-line workload, in which the block was busy for
+       about a quarter of the run. On the 13,200-line workload it is busy
+       for about four fifths, and release 1.5's derivative B, unchanged,
+       draws 103.95 and 111.95 mW there against 40.00 and 43.08 mW on the
+       short one, so the caps no longer measure the design.
+     - moderate
+     - The caps keep SG-2's margin over release 1.5's figure on the new
+       workload: 43.0 x 103.95 / 40.00 = 111.7 mW at 7.0 ns and
+       46.0 x 111.95 / 43.08 = 119.5 mW at 6.5 ns. Release 1.5's B was
+       rebuilt at 0678e6f and measured by the sign-off's power check on
+       both workloads.
+     - the power goal of each sign-off configuration; the measurements in
+       the run record of release 1.6
+

@@ -15,5 +15,6 @@ gds = "build/layout/final/sitges_trp.gds"
 [[extra_bench]]
 top = "sitges_trp_extra_tb"
 files = ["tests/sitges_trp_extra_tb.sv"]
-plusargs = ["+test=lap", "+test=jump", "+test=revision"]
+plusargs = ["+test=lap", "+test=jump", "+test=backward", "+test=forward", "+test=alias", "+test=rate",
+            "+test=revision"]
 defines = ["TRP_EXPECT_METAL_REV=2"]

@@ -25,9 +25,11 @@ min = 0.35
 figure = "hold_slack_ns"
 min = 0
 
+# The cap of 43.0 mW on the 800-line workload, scaled by release 1.5's
+# derivative B on the 13,200-line one (103.95 mW against 40.00); design review row R6-9
 [[goal]]
 figure = "power_mw"
-max = 43.0
+max = 111.7
 
 [[goal]]
 figure = "lines_percent"

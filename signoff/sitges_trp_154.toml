@@ -25,9 +25,11 @@ min = 0.05
 figure = "hold_slack_ns"
 min = 0
 
+# The cap of 46.0 mW on the 800-line workload, scaled by release 1.5's
+# derivative B on the 13,200-line one (111.95 mW against 43.08); design review row R6-9
 [[goal]]
 figure = "power_mw"
-max = 46.0
+max = 119.5
 
 [[goal]]
 figure = "lines_percent"
