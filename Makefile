@@ -79,7 +79,7 @@ check-floorplan:
 eq-placed:
 	$(MAKE) synth-eq-placed PLACED_NETLIST=$(LAYOUT_RESULTS)/3_place.v
 
-early:
+early: bench-source
 	signoff run $(CONFIG) --early $(LAYOUT_RESULTS)/3_place.odb.def --out $(SIGNOFF_OUT)/early -j $(CORES)
 	signoff run $(CONFIG_154) --early $(LAYOUT_RESULTS)/3_place.odb.def --out $(SIGNOFF_OUT)/early_154 -j $(CORES)
 
@@ -93,7 +93,7 @@ b-check-floorplan:
 	python3 scripts/check_floorplan.py $(B_PLACED_DEF) flow/config_b.mk $(B_SYNTH)/sitges_trp.v
 	scripts/test_check_floorplan_b.sh $(B_PLACED_DEF) flow/config_b.mk $(B_SYNTH)/sitges_trp.v
 
-b-early:
+b-early: bench-source
 	signoff run $(B_CONFIG) --early $(B_PLACED_DEF) --out $(SIGNOFF_OUT)/early_b -j $(CORES)
 	signoff run $(B_CONFIG_154) --early $(B_PLACED_DEF) --out $(SIGNOFF_OUT)/early_b_154 -j $(CORES)
 
@@ -102,7 +102,7 @@ b-early:
 # B_CORES cores; its output goes to build/b/signoff.log.
 B_CORES ?= 6
 
-signoff: synth
+signoff: synth bench-source
 	$(MAKE) layout
 	mkdir -p build/b
 	{ $(MAKE) --no-print-directory b-synth b-layout && CORES=$(B_CORES) scripts/signoff_b.sh; } \
@@ -113,7 +113,7 @@ signoff: synth
 	exit $$status
 
 # Derivative B's sign-off, own checks and views, after make b-layout
-b-signoff:
+b-signoff: bench-source
 	scripts/signoff_b.sh
 
 # Derivative B's hand-off views against their committed checksums
