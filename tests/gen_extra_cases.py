@@ -2,6 +2,8 @@
 """Writes the cases of tests/sitges_trp_extra_tb.sv from the reference model."""
 
 import argparse
+import functools
+import operator
 import sys
 import tempfile
 from dataclasses import replace
@@ -60,12 +62,18 @@ MATCH_REGISTERS = ("FALL", "DRIFT", "WEIGHTS", "MATCH_LIMIT", "IDLE_LIMIT")
 # round.hex: [31:0] words to take, [47:32] cycles from the previous round's
 # last transfer to this round's first (0 waits for the issue as usual), [48]
 # the first transfer jumps out of the drain's line buffer, so the next word
-# may come some cycles later
+# may come some cycles later, [49] the delay counts from the round's last
+# lower descriptor taken instead, without waiting for its issue
 ROUND_DELAY_SHIFT = 32
 ROUND_REFILL = 1 << 48
+ROUND_FROM_LOWER = 1 << 49
 
 # Cycles from the transfer of a 200-line forward jump to the next transfer
 WALK_DELAY = 83
+
+# Cycles from a lower descriptor taken to its booking, for a lower that
+# issues at once and matches
+BOOK_DELAY = 21
 
 
 class CaseError(Exception):
@@ -99,12 +107,14 @@ class Case:
         self.uppers = []
         self.rounds = []
 
-    def round(self, cycles, delay=0, **writes):
+    def round(self, cycles, delay=0, from_lower=False, **writes):
         require(0 <= delay < 1 << 16, f"{self.name}: delay {delay} out of range")
-        require(not delay or any(item["cycles"] for item in self.rounds),
+        require(not delay or from_lower or any(item["cycles"] for item in self.rounds),
                 f"{self.name}: a timed round needs an earlier transfer")
+        require(not from_lower or (delay and cycles), f"{self.name}: a round timed from its lower needs a delay")
         require(not writes or self.rounds, f"{self.name}: the first round cannot write registers")
-        self.rounds.append({"lowers": [], "partners": [], "cycles": cycles, "delay": delay, "writes": writes})
+        self.rounds.append({"lowers": [], "partners": [], "cycles": cycles, "delay": delay,
+                            "from_lower": from_lower, "writes": writes})
 
     def lower(self, t, x, c=CLASS):
         self.rounds[-1]["lowers"].append(pack_descriptor(t, x, self.area, 0, c))
@@ -136,6 +146,8 @@ class Case:
         lowers = [word for item in self.rounds for word in item["lowers"]]
         partners = [word for item in self.rounds for word in item["partners"]]
         self.round_of = [number for number, item in enumerate(self.rounds) for _ in item["lowers"]]
+        require(all(item["lowers"] for item in self.rounds if item["from_lower"]),
+                f"{self.name}: a round timed from its lower has none")
         uppers = sorted(self.uppers, key=lambda word: word >> 44)
         require(len(set(uppers)) == len(uppers), f"{self.name}: two equal upper descriptors")
 
@@ -192,6 +204,7 @@ class Case:
         self.taken = []
         self.resyncs = 0
         self.skipped = 0
+        self.far_clears = 0
         self.refills = []
         first = 0
         for number, item in enumerate(self.rounds):
@@ -206,6 +219,11 @@ class Case:
                 prediction = by_lower.get(index)
                 if prediction is not None and prediction.eject:
                     self.outcomes[index] = self.book(bookings, pointer, prediction)
+                    # the booking may come before or after the round's first transfer
+                    if item["from_lower"]:
+                        require(pending is not None and all(
+                            2 <= prediction.arr_line - line <= 255 for line in (pointer, pending, pending + 1)),
+                            f"{self.name}: booking {prediction.arr_line:05x} depends on the transfer's time")
             first += count
 
             refill = False
@@ -227,8 +245,10 @@ class Case:
                         self.resyncs += 1
                         refill = True
                         following = pending
-                        require(all(booked - following < 512 for booked, _ in bookings.values()),
-                                f"{self.name}: a backward jump leaves a booking 512 lines ahead")
+                        # the lap bit cannot tell a booking 512 lines ahead, so all are cleared
+                        if any(booked - following >= 512 for booked, _ in bookings.values()):
+                            bookings.clear()
+                            self.far_clears += 1
                     pending = None
                 pointer = following
             self.refills.append(refill)
@@ -288,6 +308,7 @@ class Case:
         params = [len(self.config), len(self.uppers), len(lowers), len(self.rounds), len(self.taken),
                   len(records), len(writes)]
         rounds = [item["cycles"] | item["delay"] << ROUND_DELAY_SHIFT | (ROUND_REFILL if refill else 0)
+                  | (ROUND_FROM_LOWER if item["from_lower"] else 0)
                   for item, refill in zip(self.rounds, self.refills)]
         write_hex(folder / "params.hex", [f"{value:08x}" for value in params])
         write_hex(folder / "cfg.hex",
@@ -369,6 +390,36 @@ def jump_case():
     return case
 
 
+def jump_timed_case():
+    """One line, base + 164, is booked first alone and then by nine more
+    pairs, each of whose own reference sends the drain a few lines forward.
+    The transfer that jumps is timed from the lower descriptor taken, from
+    four cycles before to four cycles after the one that puts the booking
+    two cycles after the jump, where the calendar has just cleared the lines
+    passed over. Every booking must be ORed into the line."""
+    case = Case("extra_jump_timed", DRAIN_CONFIG, DRAIN_AREA)
+    base = 0x2_8000
+    line = base + 164
+    case.round(0)
+    case.lower(base, LONE_X)
+    case.round(0)
+    case.pair(base + 4, 20, pair_x(0), 1)
+    for number, shift in enumerate(range(-4, 5)):
+        start = base + 20 + 8 * number
+        case.round(5 if shift < 4 else 90, delay=BOOK_DELAY - 2 + shift, from_lower=True)
+        case.pair(start, (line - start) // 8, pair_x(1 + number % 7), 2 + number)
+    case.build()
+
+    require(all(p.arr_line == line for p in case.predictions), "extra_jump_timed: a pair arrives elsewhere")
+    require(case.resyncs == 9, "extra_jump_timed: not nine forward jumps")
+    masks = booked_mask(case, line)
+    require(len(masks) == 10 and case.sent(line) == [functools.reduce(operator.or_, masks)],
+            "extra_jump_timed: the line does not carry every booking")
+    require(all(functools.reduce(operator.or_, masks[:number]) & ~functools.reduce(operator.or_, masks[number:])
+                for number in range(1, len(masks))), "extra_jump_timed: a booking would hide the ones before it")
+    return case
+
+
 def booked_mask(case, line):
     return [p.mask for p in case.predictions
             if p.arr_line == line and case.outcomes.get(p.lower) == OUTCOME_BOOKED]
@@ -428,6 +479,57 @@ def backward_far_case():
     require(case.sent(base + 224) == [0], "extra_backward_far: the early lap is not read")
     require(case.sent(base + 480) == booked_mask(case, base + 480) != [],
             "extra_backward_far: the booking is not sent")
+    return case
+
+
+def backward_slots_case():
+    """As extra_backward_far with four bookings, base + 480 to base + 483,
+    one for each slot of the drain's line buffer. No word is taken until the
+    bar lead is cut, so that the pairs' own references move nothing. The
+    calendar lines come up one lap early at base + 224 to base + 227, where
+    each sends zero and keeps its booking."""
+    base = 0x4_8000
+    case = Case("extra_backward_slots", FAR_CONFIG, DRAIN_AREA)
+    case.round(0)
+    case.lower(base - 1, LONE_X)
+    case.round(0)
+    for number in range(4):
+        case.pair(base + number, 30, pair_x(number + 1), number + 1)
+    case.round(500, BAR_LEAD=0)
+    case.lower(base + 4, LONE_X)
+    case.build()
+
+    require(case.resyncs == 1 and case.skipped == 0, "extra_backward_slots: not one backward jump")
+    for line in range(base + 480, base + 484):
+        require(case.sent(line - 256) == [0], f"extra_backward_slots: line {line - 256:05x} not read as zero")
+        require(case.sent(line) == booked_mask(case, line) != [], f"extra_backward_slots: {line:05x} lost")
+    return case
+
+
+def backward_far_clear_case():
+    """The drain is bound at base + 399 with a bar lead of 400, and pairs
+    book base + 432 and then base + 640. The bar lead is then cut to 0, and
+    the drain jumps back to base + 1, which leaves base + 640 639 lines ahead.
+    Every booking is cleared, the nearer one too, so base + 128 (the calendar
+    line of base + 640 at the same lap) and base + 432 read zero."""
+    base = 0x4_C000
+    case = Case("extra_backward_far_clear", dict(FAR_CONFIG, FALL=24 | 16 << 16, BAR_LEAD=400), DRAIN_AREA)
+    case.round(0)
+    case.lower(base - 1, LONE_X)
+    case.round(1)
+    case.pair(base, 27, pair_x(1), 1)
+    case.pair(base, 40, pair_x(2), 2)
+    case.round(440, BAR_LEAD=0)
+    case.lower(base + 1, LONE_X)
+    case.build()
+
+    require([p.arr_line for p in case.predictions] == [base + 432, base + 640], "extra_backward_far_clear: arrivals")
+    require(all(case.outcomes[p.lower] == OUTCOME_BOOKED for p in case.predictions),
+            "extra_backward_far_clear: a pair is not booked")
+    require(case.resyncs == 1 and case.far_clears == 1, "extra_backward_far_clear: no clear after the jump")
+    require(case.sent(base + 128) == [0] and case.sent(base + 432) == [0],
+            "extra_backward_far_clear: a booking outlives the clear")
+    require(not any(word for _, word in case.taken), "extra_backward_far_clear: a word outside the bookings")
     return case
 
 
@@ -544,6 +646,78 @@ def forward_wide_case():
     return case
 
 
+def place_pairs(case, lines, first_t, last_t, numbers):
+    """Pairs at a bar ratio of 8.0 that arrive at the given lines, each lower
+    no earlier than the one before and each upper no older than the one
+    before, so that every pair finds its partner at the window's head."""
+    t = first_t
+    upper = None
+    for line, number in zip(sorted(lines), numbers):
+        for start in range(t, last_t + 1):
+            fall = (line - start) // 8
+            if (line - start) % 8 == 0 and 10 <= fall <= 30 and (upper is None or start - fall >= upper):
+                break
+        else:
+            raise CaseError(f"{case.name}: no pair arrives at {line:05x}")
+        case.pair(start, fall, pair_x(number), 1 + number % 15)
+        t = start
+        upper = start - fall
+
+
+def forward_edge_case():
+    """Bookings for the eight lines around base + 186, which lies at offset 26
+    of its bank, and a forward jump from base to base + 186. The four before
+    it are passed over and cleared, the four from it on are sent. Pairs then
+    book the passed lines' calendar lines one lap later, which must be booked
+    and sent, and the drain reads them once more two laps on, as zero."""
+    case = Case("extra_forward_edge", DRAIN_CONFIG, DRAIN_AREA)
+    base = 0x8_0000
+    target = base + 186
+    case.round(0)
+    case.lower(base, LONE_X)
+    case.round(100)
+    for number in range(8):
+        case.pair(target - 164 + number, 20, pair_x(number), 1 + number)
+    case.lower(target, LONE_X)
+    case.round(420)
+    for number in range(4):
+        case.pair(target + 92 + number, 20, pair_x(number + 1), 9 + number)
+    case.build()
+
+    require(target % 32 == 26, "extra_forward_edge: the jump ends elsewhere in its bank")
+    require(case.resyncs == 1 and case.skipped == 185, "extra_forward_edge: not one jump of 185 lines")
+    for line in range(target - 4, target):
+        require(not case.sent(line), f"extra_forward_edge: the drain reaches {line:05x}")
+        require(case.sent(line + 256) == booked_mask(case, line + 256) != [],
+                f"extra_forward_edge: {line + 256:05x} is not booked")
+        require(case.sent(line + 512) == [0], f"extra_forward_edge: {line + 512:05x} not read as zero")
+    for line in range(target, target + 4):
+        require(case.sent(line) == booked_mask(case, line) != [], f"extra_forward_edge: {line:05x} lost")
+    return case
+
+
+def forward_wrap_case():
+    """The drain is bound at base + 0C0 and jumps to base + 120, so that the
+    lines passed over run through the end of the calendar and on from its
+    line 0. Nine bookings from base + 120 to base + 1BF, whose calendar lines
+    lie between the two ends of that range, are kept and sent."""
+    case = Case("extra_forward_wrap", DRAIN_CONFIG, DRAIN_AREA)
+    base = 0x8_4000
+    lines = [base + offset for offset in (0x120, 0x121, 0x13F, 0x140, 0x15D, 0x17F, 0x180, 0x1A0, 0x1BF)]
+    case.round(0)
+    case.lower(base + 0x0C0, LONE_X)
+    case.round(0xA8)
+    place_pairs(case, lines, base + 0x0C0, base + 0x120, range(1, 10))
+    case.lower(base + 0x120, LONE_X)
+    case.build()
+
+    require(case.resyncs == 1 and case.skipped == 0x5F, "extra_forward_wrap: not one jump of 95 lines")
+    for line in lines:
+        require(case.sent(line) == booked_mask(case, line) != [], f"extra_forward_wrap: {line:05x} lost")
+    require(sum(word != 0 for _, word in case.taken) == len(lines), "extra_forward_wrap: a word outside the bookings")
+    return case
+
+
 def forward_far_case():
     """As extra_backward_far, with a pair booked at base + 171 after the
     backward jump. A jump of 288 lines from base + 12 to base + 300 then
@@ -567,9 +741,9 @@ def forward_far_case():
 
 
 def all_cases():
-    return [lap_case(), jump_case(), backward_case(), backward_far_case(), alias_case(),
-            *(forward_case(skip) for skip in (165, 178, 190)),
-            forward_drop_case(), forward_wide_case(), forward_far_case()]
+    return [lap_case(), jump_case(), jump_timed_case(), backward_case(), backward_far_case(), backward_slots_case(),
+            backward_far_clear_case(), alias_case(), *(forward_case(skip) for skip in (165, 178, 190)),
+            forward_drop_case(), forward_wide_case(), forward_far_case(), forward_edge_case(), forward_wrap_case()]
 
 
 output_root = CASES_DIR

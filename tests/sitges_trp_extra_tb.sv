@@ -547,6 +547,7 @@ module sitges_trp_extra_tb;
   task automatic run_case(input string name);
     int next;
     int delay;
+    int lower_taken;
     bit settled;
     string state;
     int errors_at_start;
@@ -568,9 +569,14 @@ module sitges_trp_extra_tb;
       round_writes(r);
       while (next < n_lower && int'(lower_mem[next][95:64]) == r) begin
         send_lower(lower_mem[next][63:0]);
+        lower_taken = cyc;
         next++;
       end
-      if (delay > 0) begin
+      if (delay > 0 && round_mem[r][49]) begin
+        // the transfer is timed against the lower's pipeline, not its issue
+        while (cyc < lower_taken + delay) tick();
+        if (valve_valid !== 1'b1) fail($sformatf("no valve word on offer at the timed transfer, cycle %0d", cyc));
+      end else if (delay > 0) begin
         wait_settled(next, last_transfer + delay);
       end else begin
         wait_issued(next);
@@ -830,10 +836,15 @@ module sitges_trp_extra_tb;
     $display("NOTE test %s", test);
     case (test)
       "lap": run_case("extra_lap");
-      "jump": run_case("extra_jump");
+      "jump": begin
+        run_case("extra_jump");
+        run_case("extra_jump_timed");
+      end
       "backward": begin
         run_case("extra_backward");
         run_case("extra_backward_far");
+        run_case("extra_backward_slots");
+        run_case("extra_backward_far_clear");
       end
       "forward": begin
         run_case("extra_forward_j165");
@@ -842,6 +853,8 @@ module sitges_trp_extra_tb;
         run_case("extra_forward_drop");
         run_case("extra_forward_wide");
         run_case("extra_forward_far");
+        run_case("extra_forward_edge");
+        run_case("extra_forward_wrap");
       end
       "alias": run_case("extra_alias");
       "rate": check_rate();
