@@ -126,15 +126,17 @@ else
     result 1 "hold: the derated copy could not be written"
 fi
 
-# A setup uncertainty far over the slack shortens the period and fails the reset case
+# A setup uncertainty far over the slack shortens the period and fails the
+# functional case, whose paths come within a few tenths of a nanosecond of
+# the period; the reset case's paths can keep more than this margin
 mkdir -p "$work/setup"
 ln -s "$sdf_dir/func_slow_ocv.sdf" "$work/setup/"
 sed "s/^setup_uncertainty .*/setup_uncertainty $setup_uncertainty/" "$sdf_dir/func_slow.timing" > "$work/setup/func_slow.timing"
 status=0
-compare "$work/setup" "$work/setup.log" reset slow_ocv || status=$?
+compare "$work/setup" "$work/setup.log" workload slow_ocv || status=$?
 grep -E '^(PASS|FAIL)' "$work/setup.log" | sed 's/^/    /' | cut -c1-300
 grep -q "^setup_uncertainty $setup_uncertainty\$" "$work/setup/func_slow.timing" \
-    && failed_on "$status" "$work/setup.log" "reset slow_ocv" " (setup|recovery) at "
+    && failed_on "$status" "$work/setup.log" "workload slow_ocv" " (setup|recovery) at "
 result $? "setup: a period shorter by $setup_uncertainty ns fails on setup checks"
 
 # A cell path with a single delay value, which the derating cannot split, stops it
