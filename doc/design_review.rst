@@ -711,9 +711,11 @@ the fix and the test or run that closes it.
        delay and the toggle flop's setup time, and nothing times the
        assertion path of the reset.
      - minor
-     - The bound is stated with both terms. The reset trees' insertion
-       delays at each corner are reported by the project's reset tree
-       report, well under a clock period.
+     - The bound is stated with both terms. The project's reset tree
+       report gives the trees' depth and their recovery slack at each
+       corner: in run S15 the core tree is five buffers deep with at least
+       4.25 ns of recovery slack at the slow corner, which bounds its delay
+       well inside a clock period.
      - the reset tree report of each sign-off run; the reset spread check
    * - R6-9
      - The workload's caps of SG-2 (43.0 mW at 7.0 ns, 46.0 mW at 6.5 ns)

@@ -84,7 +84,9 @@ while ``valve_valid`` is high.
 AXI4-Lite follows the protocol with one access in flight. The bridge waits
 for both AW and W before it takes a write (``awready`` and ``wready`` rise
 together for one cycle). When a write and a read are both waiting in one cycle,
-the write is taken first. A response waits for its ready, and the next access is
+the write is taken first. The choice is made at the edge at which the bridge
+is idle, so a write whose AW and W were not both valid there waits for a read
+taken there. A response waits for its ready, and the next access is
 taken only after it. While ``s_axi_bvalid`` is low, ``s_axi_bresp`` reads OKAY, and while
 ``s_axi_rvalid`` is low, ``s_axi_rdata`` reads zero and ``s_axi_rresp`` OKAY.
 
@@ -96,13 +98,13 @@ first ``clk`` edge that sees ``rst_n`` high.
 Registers
 =========
 
-Addresses are byte addresses of 32-bit registers. ``STATUS`` is answered by
-the bridge and is always available. Every other address, listed or not, is
-decoded in the core and completes with SLVERR, read data zero and writes
-dropped, while the bridge sees the core in reset. Writes honour ``wstrb`` byte by byte. Writes to
-read-only registers and accesses to unlisted addresses complete with OKAY,
-have no effect and read zero. Bits outside the listed fields read zero and
-ignore writes.
+Addresses are byte addresses of 32-bit registers, and bits [1:0] are ignored.
+``STATUS`` is answered by the bridge and is always available. Every other
+address, listed or not, is decoded in the core and completes with SLVERR, read
+data zero and writes dropped, while the bridge sees the core in reset. Writes
+honour ``wstrb`` byte by byte. Writes to read-only registers and accesses to
+unlisted addresses complete with OKAY, have no effect and read zero. Bits
+outside the listed fields read zero and ignore writes.
 
 ======  =================  ======  ===========  ========================================================
 Offset  Name               Access  Reset        Fields
@@ -111,8 +113,8 @@ Offset  Name               Access  Reset        Fields
 0x004   ``STATUS``         RO      \-           [0] core in reset (as the bridge sees it)
 0x008   ``PARAM``          RO      \-           [3:0] ``WINDOW_DEPTH``, [7:4] claim lag K (5),
                                                 [8] reset sweep running, [9] drain bound,
-                                                [15:12] metal revision (0 in releases 1.2 and 1.3,
-                                                1 in release 1.4 and on derivative B)
+                                                [15:12] function revision (0 in releases 1.2 and
+                                                1.3, 1 in releases 1.4 and 1.5, 2 in release 1.6)
 0x010   ``FALL``           RW      0x0002_0028  [11:0] ``fall_lines``, [23:16] ``fall_tol``
 0x014   ``DRIFT``          RW      0x0000_0000  [15:0] ``drift_x``, signed Q12.4
 0x018   ``WEIGHTS``        RW      0x0008_0808  [5:0] ``w_drift``, [13:8] ``w_time``, [21:16] ``w_area``
@@ -136,21 +138,22 @@ Offset  Name               Access  Reset        Fields
 0x060   ``SKIPPED_LINES``  RO      0            lines passed over by forward jumps
 0x064   ``FLUSHED``        RO      0            upper objects discarded by the idle flush
 0x068   ``TRACK_COUNT``    RO      0            track records written; the next index is [7:0]
-0x06C   ``MIN_WIDTH``      RW      0x0000_0000  [7:0] ``min_width``, whole pixels (revision 1 only)
+0x06C   ``MIN_WIDTH``      RW      0x0000_0000  [7:0] ``min_width``, whole pixels (revision 1 on)
 0x080   ``TRACK_INDEX``    RW      0            [7:0] record to read
 0x084   ``TRACK_LO``       RO      \-           fetches record ``TRACK_INDEX``, returns [31:0]
 0x088   ``TRACK_HI``       RO      0            [63:32] of the record that ``TRACK_LO`` fetched
 ======  =================  ======  ===========  ========================================================
 
-The metal revision in ``PARAM`` [15:12] tells the host which function a die
-carries. Revisions are numbered by function across the product line, so a
-number means the same function on every chip that holds the block. The field
-reads 0 on the layouts of releases 1.2 and 1.3. It reads 1 on release 1.4,
-the base's revision 1, and on derivative B, which carries the same function
-in its base layers (specification, section "Derivative B"). A later function
+The function revision in ``PARAM`` [15:12] tells the host which function a
+die carries. Revisions are numbered by function across the product line, so
+a number means the same function on every chip that holds the block. The
+field reads 0 on the layouts of releases 1.2 and 1.3. It reads 1 on release
+1.4, the base's metal fix, and on release 1.5's derivative B. It reads 2 on
+both layouts of release 1.6, the base and derivative B, which carry
+revision 2 in full (specification, section "Derivative B"). A later function
 change on either chip takes the next number that neither chip has used, so
 one host table serves both chips. For example, a fix made on derivative B
-alone would be revision 2, and the base's next fix would then be revision 3.
+alone would be revision 3, and the base's next fix would then be revision 4.
 A metal fix sets the field by moving tie connections alone (specification,
 section "ECO readiness").
 
@@ -161,6 +164,17 @@ are not enough, because a lower object that was taken shortly before can
 still be in the match or fit pipeline. Each pipeline stage reads the current
 value, so a change in mid-traffic applies to the objects that reach each
 stage after it.
+
+That view leaves out the calendar and the drain, which keep running. A new
+``bar_lead`` applies to the reference of each lower object issued after the
+write, and the drain's pending reference stays until the next issue renews
+it. A new ``resync_limit`` applies at the next accepted transfer. Bookings
+already made stay in the calendar. When a lower ``bar_lead`` or
+``resync_limit`` makes the drain jump back, they stay and are sent at their
+lines, unless the jump would leave one of them 512 lines or more ahead, and
+when a higher ``bar_lead`` makes it jump forward, only those for the lines it
+passes over are dropped (specification, section "Calendar and valve
+drain").
 
 Ejection and outcome
 --------------------
@@ -194,6 +208,30 @@ as the minimum is ejected. With ``MIN_WIDTH`` at 52, a pair of ``wb`` 832
 revisions reads ``PARAM`` first. On a revision 0 die 0x06C is an unlisted
 address, so a write there completes with OKAY and has no effect.
 
+Revision 2 keeps revision 1's registers and width rule and changes the
+drain, the window's refill and the handshake:
+
+==================================  ==================================  ==================================
+Item                                Revision 1 (releases 1.4, 1.5)      Revision 2 (release 1.6)
+==================================  ==================================  ==================================
+``PARAM`` [15:12]                   1                                   2
+Backward drain jump                 clears every booking                keeps every booking
+Forward drain jump                  drops the lines passed over, or     drops the lines passed over
+                                    every booking once 255 lines or
+                                    more are left to clear
+Booking of a line held a lap later  \-                                  outcome 3, counts in ``HORIZON``
+Issue rate, dense traffic           below one object a cycle            one object a cycle
+Access cut by a reset               can be applied with a torn          applied whole or not at all
+                                    payload or answered with a torn
+                                    word
+==================================  ==================================  ==================================
+
+A line is held a lap later when its calendar line still holds the booking of
+the line 256 after it, which only a backward jump leaves. A backward jump
+that would leave the furthest booking 512 lines or more ahead, and a forward
+jump over 512 lines or more, clear every booking in both revisions
+(specification, section "Calendar and valve drain").
+
 Where requests meet
 ===================
 
@@ -205,11 +243,13 @@ one entry in one cycle                      write.
 Calendar, booking and drain read of one     The drain's read waits one cycle; a booking for a line already read
 line                                        ahead is also ORed into the drain's line buffer.
 Calendar, two bookings for one line         Both masks are ORed in, in pipeline order.
-Calendar, booking into a stale line         The word is overwritten whole (valid or lap bit differs).
+Calendar, booking into a free line          The word is written whole (no valid booking in the line).
+Calendar, line held for a later lap         No booking is made; outcome 3, counted in ``HORIZON``.
 Track table, host read meets a record       The read is retried one cycle later, so it returns the new record.
 write to its entry
-Track table, host read during the reset     As above; after the sweep every record reads zero.
-sweep
+Track table, host read in the reset sweep   A record that the sweep has not yet cleared (it clears one index a
+                                            cycle, from 0) reads its content from before the reset. After the
+                                            sweep every record reads zero.
 AXI, write and read waiting together        The write is taken first.
 AXI, access outstanding at a core reset     Completes with SLVERR, read data zero.
 AXI, access to a core register while the    SLVERR, read data zero, write dropped.

@@ -70,26 +70,42 @@ address in one cycle.
 
 The lower table is a plain FIFO. An upper entry stays reserved from its write
 until its object retires from the window, because the idle flush (below) may
-read it again. ``up_ready`` and ``lo_ready`` fall when a table cannot take two
-more descriptors, so a descriptor accepted in the cycle that ready falls still
-has room.
+read it again. An entry is freed once its object and every older one have
+retired, so the traffic must keep fewer than 255 upper objects between
+acceptance and that point. ``up_ready`` and ``lo_ready`` fall when a table
+cannot take two more descriptors, so a descriptor accepted in the cycle that
+ready falls still has room.
 
 Timestamps within a view must not decrease. The configuration must satisfy
 ``fall_tol < fall_lines``, ``fall_lines - fall_tol >= 2`` and
 ``fall_lines + fall_tol <= 4095``, and every upper descriptor must reach the
 block more than ``fall_lines - fall_tol`` lines before any lower descriptor
 that can be its partner. (The upper row sees an object ``fall_lines`` lines
-before the lower row, so this only bounds the extractors' latency.)
+before the lower row, so this only bounds the extractors' latency.) In cycles
+the block needs only that each such upper descriptor is accepted in an earlier
+cycle than the lower descriptor.
 
 The window
 ----------
 
 The window is a register set of ``WINDOW_DEPTH`` (D) upper objects, slot 0
-the oldest. Behind it a prefetch queue of four entries is filled from the
+the oldest. Behind it a prefetch queue of eight entries is filled from the
 upper table in the background. Window and queue form one shift structure: in
 one cycle any set of slots can leave the window, the remaining slots close up
 in order toward slot 0, and the freed tail slots are filled in order from the
 queue.
+
+The table takes one read a cycle, and a read reaches the structure three
+cycles after it starts (the macro, the table's registered read data, then the
+slot). A read starts only while the structure has room for it and for the
+two reads that may still be on their way, counted on the valid bits of the
+cycle, before its departures. Three of the eight queue entries are therefore
+kept for the read and the two in flight, and up to five stand ready behind
+the window. At most four too-old slots leave in one cycle, besides a claimed
+one; a head with more too-old slots waits a cycle while the rest leave. A
+head that retires several slots at once therefore still finds the window
+refilled from the ready entries. The rate this gives is in section
+"Throughput".
 
 Lower objects are numbered in issue order, L\ :sub:`0`, L\ :sub:`1`, ...
 Only the object at the head of the lower table can issue. In every cycle in
@@ -126,9 +142,10 @@ The window holds the oldest candidates. When the traffic puts more candidates
 in range than there are usable slots (objects per line times ``2 fall_tol + 1``
 above D-K+1), a lower object whose partner stands beyond the window misses it,
 and the partner then occupies a slot until it is too old. Dense traffic must
-therefore run with a narrow tolerance. The bench's workload (four objects per
-line, ``fall_tol`` 1) matches 3092 of 3201 lower objects in the model; with
-``fall_tol`` 3 it matches 1106. This is a limit of the planned window depth,
+therefore run with a narrow tolerance. At ``WINDOW_DEPTH`` 6 the bench's
+workload (four objects per line, ``fall_tol`` 1) matches 50,846 of 52,801
+lower objects in the model, 50,610 of them to their true partner; with
+``fall_tol`` 3 it matches 11,064, and 324 to their true partner. This is a limit of the planned window depth,
 not a fault of the rule, and the depth is set by the size target.
 
 Scoring
@@ -193,7 +210,7 @@ head no earlier than that cycle, so K = 5 is the least lag that works at one
 object per cycle. A result must not be applied earlier even when the traffic
 leaves time for it, because the window, and so the match, would then depend on
 cycle spacing. Each result carries the claimed object's upper-table index;
-indices are unique among the at most D + 4 objects in window and queue.
+indices are unique among the at most D + 8 objects in window and queue.
 
 Fit and extrapolation
 ---------------------
@@ -243,10 +260,14 @@ in the cycle of the write::
     d_p   = (arr - p)   mod 2^20, signed
     late    : d_ref < 2 + resync_limit   or  d_p < 2
     horizon : otherwise, d_ref > 255     or  d_p > 255
+              or calendar line arr mod 256 holds line arr + 256
     booked  : otherwise
 
 A booked prediction ORs its mask into calendar line ``arr mod 256``. Late and
-past-horizon predictions are counted and not written. In normal operation the
+past-horizon predictions are counted and not written. A calendar line holds
+line arr + 256 only after a backward jump of the drain (section "Calendar and
+valve drain"), and the booking that finds it so is not written, because the
+calendar has one word for the two lines. In normal operation the
 drain pointer stays within ``[ref, ref + resync_limit]`` of every recent lower
 object, so the d_p terms never decide, and the outcome depends only on the
 descriptors. (The model classifies by d_ref alone, and the bench keeps its
@@ -280,29 +301,50 @@ Calendar and valve drain
 The calendar holds 256 lines of 32 valve bits on one macro. Port A belongs to
 the fit pipeline, which writes with the valve mask as bit mask. Port B belongs
 to the drain, which only reads. Beside the macro a register array keeps, for
-each line, a valid bit and the lap bit (bit 8) of the line it was written for.
-A booking into a line whose valid bit is clear, or whose lap differs, writes
-the whole word (stale bits are overwritten); otherwise it ORs its bits in. The
-drain sends line p's word when the line is valid with lap ``p[8]``, and zero
-otherwise, and then clears the valid bit. So no clearing write is needed.
-A line that a forward jump passes over keeps its valid bit with the old lap,
-which the drain reads as stale one lap later. Because the next jump could pass
-over the same address again, after every forward jump of fewer than 256 lines
-the drain walks the lines passed over, one per cycle, and clears each valid
-bit whose lap is still that of the skipped line. A booking for the same
-address one lap later carries the other lap bit and is kept. A forward jump
-made while an earlier walk still runs continues that walk up to the new
-pointer; when 255 lines or more would then be left, it clears every valid bit
-like a jump of 256 lines.
+each calendar line, a valid bit and the lap bit (bit 8) of the line whose
+booking it holds. A booking for line L is held in calendar line
+``L mod 256`` from its write until the drain sends line L or a forward jump
+passes over L. A booking into a calendar line whose valid bit is clear writes
+the whole word, and one into a calendar line that already holds line L ORs
+its bits in. The drain sends line p's word when the calendar line is valid
+with lap ``p[8]``, and zero otherwise. Sending line p clears the valid bit
+only while its lap is ``p[8]``, so a booking for line p + 256 stays. No
+clearing write to the macro is needed.
+
+Every valid calendar line holds a booking for one of the 511 lines after the
+pointer, so the lap bit tells which. A forward jump from p to ref passes over
+lines p + 1 to ref - 1. In the cycle after the jump the calendar clears the
+valid bit of every calendar line that holds one of them, and every booking
+for a line at or after ref stays. In that cycle a booking and the drain's
+read already see those lines as clear, and a booking made in it is kept. A backward jump passes over no line and
+keeps every booking. After a backward jump of j lines a booking can lie up to
+255 + j lines ahead of the pointer. When the drain reaches its calendar line
+one lap earlier, it reads the other lap bit, sends zero and keeps the
+booking. The lap bit tells only two laps apart, so whenever the furthest
+booking lies 512 lines or more ahead of the pointer, which only a backward
+jump can bring about (with a booking made in the jump's own cycle counted),
+every valid bit is cleared in that cycle. A forward jump that passes over
+512 lines or more, which leaves every booking behind the new pointer, also
+clears every valid bit. The calendar keeps the furthest booked line for the
+first test, and forgets it once the pointer reaches it or every valid bit is
+cleared.
+
+For example, with the drain at line 1000 and bookings for lines 1100 and
+1250, the host lowers ``bar_lead`` by 20 and the next reference lies 20
+lines behind the drain, beyond a ``resync_limit`` of 16. The drain jumps back
+to line 980, and the two bookings, now 120 and 270 lines ahead, stay. For
+line 994 the drain reads calendar line 226, which holds line 1250 with the
+other lap bit, so it sends zero and keeps the booking. Both masks are sent at
+their lines.
 
 The drain pointer p is 20 bits. After each core reset the drain is unbound and
 ``valve_valid`` stays low. The first issued lower object binds it:
 ``p = t_L + bar_lead``. From then on the drain offers line p's word on
-``valve_data`` with ``valve_valid`` high. The valve driver accepts one transfer
-per ejector line, and each accepted transfer moves p to p + 1.
+``valve_data`` with ``valve_valid`` high. The valve driver takes at most one
+transfer per ejector line, and each accepted transfer moves p to p + 1.
 
 Every issued lower object after the one that bound the drain renews the
-reference ``ref = t_L + bar_lead``. When
+reference ``ref = t_L + bar_lead``, from the second cycle after its issue. When
 a transfer is accepted and a reference arrived since the previous accepted
 transfer, the next pointer p + 1 is compared with the newest reference:
 
@@ -313,13 +355,14 @@ transfer, the next pointer p + 1 is compared with the newest reference:
   jumps to ref.
 
 A jump is counted in ``RESYNCS`` and the lines passed over in
-``SKIPPED_LINES`` (a backward jump counts zero). A forward jump that passes over
-255 lines or more (ref - p of 256 or more), and any backward jump, also clears
-every valid bit. The held word is
+``SKIPPED_LINES`` (a backward jump counts zero). The held word is
 never changed while ``valve_valid`` is high, so a jump takes effect only once
 the held transfer is accepted. The fit writes only lines from two to 255 ahead
 of p (the d_p rule). To offer a word in every cycle the drain reads up to four
-lines ahead (p+1 to p+4) into a small line buffer. A booking for a line that
+lines ahead (p+1 to p+4) into a small line buffer. After a jump
+``valve_valid`` can stay low for up to four cycles while the buffer refills,
+and a cycle longer for each matched pair whose arrival line meets the drain's
+read. A booking for a line that
 is already in the buffer is written to the macro as usual and also ORed into
 the buffer, and a drain read that would meet a booking on one address waits a
 cycle, so the two ports never meet on one address and the words sent are those
@@ -331,11 +374,13 @@ Idle flush and timestamp wrap
 Ages are signed 20-bit differences, which are correct while the window holds
 nothing older than 2\ :sup:`19` lines. A long pause of the lower link breaks
 that. An idle counter counts cycles in which no lower object is in the lower
-table, at the head or in the pipeline, and restarts at every lower object.
-Each time it reaches ``idle_limit`` it takes a mark of the upper table's write
-position. At the second and every later mark of one idle period, the upper
-objects written before the previous mark are discarded from window, queue and
-table and counted in ``FLUSHED``; window and queue are then reloaded from the
+table, at the head or in the pipeline up to the match (the fit does not
+count), and restarts at every lower object. Each time it reaches
+``idle_limit`` it takes a mark of the upper table's write position. An upper
+object written in the cycle of a mark counts as written after it. At the
+second and every later mark of one idle period, the upper objects written
+before the previous mark are discarded from window, queue and table and
+counted in ``FLUSHED``; window and queue are then reloaded from the
 oldest remaining entry, and the claim results still waiting to be applied are
 dropped.
 
@@ -344,7 +389,8 @@ extractors' latency, and twice it must stay below 2\ :sup:`19` lines. A
 discarded object has then waited longer than any fall, so it could only have
 retired as too old, and discarding it changes no match. An object that arrives
 during the pause is discarded only after it has waited a whole limit, so the
-first objects after a pause are kept.
+first objects after a pause are kept. A new ``idle_limit`` applies at once, so
+a count already at or past it takes a mark in the next cycle.
 
 Counters
 --------
@@ -361,23 +407,33 @@ The lower table issues one object per cycle when the window allows it, scoring
 and match accept one per cycle, and the fit pipeline never stalls: its two
 writes go to ports that nobody else writes. The sustained rate is one lower
 object matched and extrapolated per cycle, 1000 per 1000 cycles, whatever
-``WINDOW_DEPTH`` is. The bench's workload run measures it in steady state.
+``WINDOW_DEPTH`` is. The main bench reads ``MATCHED`` and ``UNMATCHED`` at
+both ends of a window of at least 50,000 cycles while the 13,200-line
+workload runs, and divides the objects issued by the cycles between the
+reads. The second bench's rate test (``+test=rate``) reads them the same
+way over 50,000 cycles of dense traffic at ``WINDOW_DEPTH`` 6 and 10 and
+needs at least 999 objects per 1000 cycles. Both read 1000. A head still
+waits a cycle when more slots leave at once than stand ready, which traffic
+with bursts of up to six objects a line can bring about: the review's cycle model of the
+window (design review, row R6-1) gives 999.5 objects per 1000 cycles at
+depth 10 for two to six objects a line, and 1000 at depth 6.
 
 Revision 1, minimum width for ejection
 ======================================
 
-Revision 1 is a function change made on the metal layers alone, on the layout
-of release 1.3, and it is released as 1.4. It lets the host keep pairs that
-are narrower than a set width at the bar off the valves. Everything in the
-section "Normal operation" holds for revision 1 as well, apart from the
-eject rule below.
+Revision 1 lets the host keep pairs that are narrower than a set width at
+the bar off the valves. It was first released as 1.4, a metal fix on the
+layout of release 1.3, and as 1.5 in derivative B. From release 1.6 the
+width rule is in the base layers of both layouts. The sections of "Normal
+operation" hold with the eject rule below in place of the one in section
+"Booking".
 
 Function
 --------
 
-The new register ``MIN_WIDTH`` holds one field, ``min_width``, in whole
-pixels (interface description, section "Registers"). At revision 1 the pair
-is to be ejected when all three of these hold:
+The register ``MIN_WIDTH`` holds one field, ``min_width``, in whole
+pixels (interface description, section "Registers"). From revision 1 on the
+pair is to be ejected when all three of these hold:
 
 * ``eject_mask[c_L]`` is set,
 * the valve mask is not zero,
@@ -389,7 +445,7 @@ as the minimum is ejected. With ``min_width`` 52, for example, a pair of
 ``wb`` 832 (52.0 pixels) is ejected and one of 831 is not. A width of 256
 pixels or more (``wb`` of 4096 and up) passes every setting, and
 ``min_width`` 0 passes every pair, so at its reset value the register gives
-revision 0's function.
+revision 0's eject rule.
 
 A pair that fails only the width rule is handled like a pair of a class that
 is not ejected. Its track record is written with outcome 0, nothing is
@@ -406,7 +462,7 @@ zero in the others, which ignore writes. Like every register it honours the
 byte strobes, so the field changes only on a write with ``wstrb[0]`` set.
 
 The register has an address of its own rather than the free bits of
-``EJECT_MASK``. A host may write those bits today, and on a revision 1 die
+``EJECT_MASK``. A host may write those bits today, and from revision 1 on
 that would then change the function. At revision 0 the address 0x06C is
 unused, so it reads zero and ignores writes, and a host that writes
 ``MIN_WIDTH`` on a die of release 1.2 or 1.3 gets revision 0's function.
@@ -414,8 +470,8 @@ unused, so it reads zero and ignores writes, and a host that writes
 Pipeline placement
 ------------------
 
-The fit pipeline registers ``wb`` at stage 9. At revision 1 a comparator reads
-that register and ``min_width``, and its one-bit result is carried through
+The fit pipeline registers ``wb`` at stage 9. A comparator reads that
+register and ``min_width``, and its one-bit result is carried through
 stages 10 and 11 (``s10_wide``, ``s11_wide``) to stage 12, where it gates the
 class's eject-mask bit ahead of the mask-empty term::
 
@@ -438,48 +494,55 @@ that reach the width compare at stage 9 after it.
 Revision field
 --------------
 
-``PARAM`` [15:12] reads 1 at revision 1. The layout sets it by moving the net
-of bit 12 from its tie-low to its tie-high cell (section "Metal revision").
-Releases 1.2 and 1.3 read 0. A host that serves both revisions reads the
-field first and writes ``MIN_WIDTH`` only at revision 1.
+``PARAM`` [15:12] reads 1 at revision 1 and 2 at revision 2. Releases 1.2
+and 1.3 read 0. On release 1.4 the field was set to 1 by moving the net of
+bit 12 from its tie-low to its tie-high cell (section "Metal revision"),
+and the layouts synthesized from the sources take the value from synthesis.
+A host that serves every revision reads the field first and writes
+``MIN_WIDTH`` only from revision 1 on.
 
-Implementation on spares
-------------------------
+Revision 2
+==========
 
-The fix takes 91 spare cells, 10 of them flops, and adds, removes, moves or
-resizes no cell (section "ECO readiness"). The eight field flops run on
-register leaves of ``clk``, where every load is a flop's clock pin, so they
-see the clock as their neighbours do; their reset is the core reset through
-a spare buffer. Each holds its value through a NAND2 and an OAI21 on its
-inverted output, so its hold path takes no MUX2. The read data is ORed into
-the inputs of the register file's acknowledge registers, which hold zero at
-this address in revision 0. The compare is a chain from the least
-significant bit up, one XOR2 and one MUX2 a bit. The carry out of a bit is
-the ``wb`` bit where the two bits differ and the carry in where they agree,
-and the carry into bit 0 is tied high, so equal values compare as wide. The
-stage 10 and 11 flops sit on the fit's gated clock without reset, like the
-fit's other data registers. Each new flop joins a scan chain through a spare
-MUX2 on scan enable. The field flops stand between
-``u_regs.cfg_bar_lead[13]`` and ``u_regs.track_owned`` in chain 4, in the
-bit order 4, 5, 7, 6, 0, 1, 2, 3, which makes that chain 985 flops long. The
-stage 10 flop follows ``u_fit.s8_length[0]`` and the stage 11 flop follows
-``u_fit.s2_length[8]`` in chain 6, which becomes 979 flops long.
+Revision 2 keeps revision 1's registers and width rule and changes three
+parts of its function. It is released as 1.6, in the base layers of both
+layouts, and ``PARAM`` [15:12] reads 2. Everything else of revision 1
+holds. The interface description, section "Ejection and outcome", lists
+what a host sees of the change.
+
+The window's prefetch queue has eight entries, three of them kept for the
+read and the two in flight. A head that retires several slots at once
+therefore still finds the window refilled, and the block issues one lower
+object a cycle at every depth (sections "The window" and "Throughput").
+
+A jump of the drain keeps every booking except those for the lines that a
+forward jump passes over, and the calendar clears those lines all in the
+cycle after the jump. After a backward jump a
+calendar line can hold the line 256 later, and a booking for the earlier
+line is then refused as past the horizon (sections "Booking" and "Calendar
+and valve drain").
+
+The toggle handshake flips no toggle in the edge at which its payload loads.
+A reset that reaches only some flops before an edge can then tear a payload
+but never announce it, so an access is applied whole or not at all (section
+"Resets").
 
 Derivative B
 ============
 
-Derivative B is revision 1's function laid out again for the product line's
+Derivative B is the block's function laid out again for the product line's
 second chip, where the block sits in a slot of another shape. In that chip
 the camera front end and the two blob extractors lie south of the block, the
 image-statistics block north of it, the valve driver east and the control
-processor west. B is released as 1.5.
+processor west. B was first released as 1.5 with revision 1, and it is
+released as 1.6 with revision 2.
 
-B is a new tape-out, so revision 1's function is in its base layers rather
-than on spares. Its source is the revision 1 copy of the sources (``make
-metal-source``), synthesized in full with the frozen settings (``make
-b-synth``). The RTL has no change beyond revision 1's, and the sections
-"Normal operation" and "Revision 1, minimum width for ejection" hold for B
-as they stand. The top module, ports, modes and clocks are the base's.
+B carries its function in its base layers. It is synthesized from the
+sources in full with the frozen settings (``make b-synth``), as the base
+is, and the sections "Normal operation", "Revision 1, minimum width for
+ejection" and "Revision 2" hold for B as they stand. The top module, ports,
+modes and clocks are the base's. B's outline, pins, macro arrangement and
+bus lane are those of release 1.5.
 
 B has one layout, closed at 6.5 ns and signed off at both grades, under
 ``sitges_trp_b`` (142.9 MHz) and ``sitges_trp_b_154`` (153.8 MHz). Both
@@ -487,10 +550,7 @@ include the base grades' locked limits unchanged, so the clocks, clock
 uncertainty, port budgets, IR share, layers, cell ceiling, throughput and
 die-area goal are those of the base. The insertion delay at B's port
 registers is B's own and is published in B's Liberty views. It is not held
-to the base's. Before any work on B, ``make signoff`` rebuilds the released
-levels (the base and revision 1, each at both grades) and their views must
-match the committed checksum lists, release 1.3's list and revision 1's list
-from run S12.
+to the base's.
 
 Outline
 -------
@@ -515,9 +575,10 @@ Die    1,806.24 by 1,451.52 um          2,621,793 um\ :sup:`2`
 One more site column breaks the cap. A core of 3,722 sites, which the 54%
 target gives once the netlist reaches 0.7045 mm\ :sup:`2`, makes a die of
 2,622,490 um\ :sup:`2`, and one more row makes 2,628,621 um\ :sup:`2`.
-Revision 1's netlist synthesized for B has 0.7002 mm\ :sup:`2` of cells and
-the seven macros take 0.6739 mm\ :sup:`2`, so the starting utilization is
-53.8%, inside 54 +- 3% (counted as in section "Floorplan").
+The netlist synthesized for B and the seven macros (0.6739 mm\ :sup:`2`)
+give 0.7592 mm\ :sup:`2` of cells and a starting utilization of 56.15% in
+run S15, which must lie
+inside 54 +- 3% (counted as in section "Floorplan").
 
 Pins
 ----
@@ -660,42 +721,38 @@ Scan chains
 B has the base's eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``.
 ``clk`` flops fill chains 0 to 6 and ``axi_clk`` flops chain 7, and the
 chains are stitched by location after global placement (section "Modes").
-Their order and lengths therefore follow B's placement. In B, revision 1's
-registers are synthesized with the rest of the logic and join the chains
-like any other flop, so the chain positions given for the fix in section
-"Revision 1, minimum width for ejection" do not apply to B. Spares follow
-the base's rule (section "ECO readiness"), with the same kinds, groups and
+Their order and lengths therefore follow B's placement. Spares follow the
+base's rule (section "ECO readiness"), with the same kinds, groups and
 reach of 150 um, and stay out of the chains. Unlike the base's, B's spare
-groups may stand in the bus lane (section "Raw-line bus lane"). B has 143
-groups (1,573 spares) against the base's 129, since the stacked tables and
-the lane along the core edge leave more holes in the lattice, and every
-logic cell lies within 132.8 um of a spare of each kind. That is 3.01% of
-B's 52,338 placed logic cells, 3 cells over the 3% of section "ECO
-readiness", and it is listed as a miss.
+groups may stand in the bus lane (section "Raw-line bus lane"). The stacked
+tables and the lane along the core edge leave more holes in the lattice
+than the base's rows, so B needs more groups than the base. B's groups,
+their share of the logic cells and the worst reach in run S15 are 138
+groups, 1,518 spares, 2.53% of the 59,892 placed logic cells, and 135.5 um
+(the buffer).
 
 Revision numbering
 ------------------
 
-``PARAM`` [15:12] reads 1 on B. The revision 1 copy's design description
-sets ``TRP_METAL_REV`` to 1, so synthesis connects bit 12 to its tie-high
-cell, and the field keeps its tie pairs (section "Metal revision"). A metal
-fix of B sets it by tie moves, as on the base.
+``PARAM`` [15:12] reads 2 on B, as on the base of release 1.6.
+``TRP_METAL_REV`` defaults to 2 in the sources, so synthesis connects each
+bit of the field to its tie-high or tie-low cell, and the field keeps its
+tie pairs (section "Metal revision"). A metal fix of B sets it by tie
+moves, as on the base.
 
 The field numbers the function across the product line, not the fixes of
-one layout. B and revision 1 of the base carry the same function and both
-read 1. A later function change on either chip takes the next number that
+one layout. B and the base carry the same function in release 1.6 and both
+read 2. A later function change on either chip takes the next number that
 neither chip has used, so one host table serves both. For example, a fix
-made on B alone is revision 2, and the base's next fix is then revision 3,
-even though the base never carries revision 2.
+made on B alone is revision 3, and the base's next fix is then revision 4,
+even though the base never carries revision 3.
 
 Shared and own scripts
 ----------------------
 
-The released floorplan and pin scripts hard-code the base's arrangement and
-stay as they are. ``make signoff`` still rebuilds the released layout, whose
-20 views must match their checksums bit for bit, and revision 1's spares
-are named by that layout's grid, so one site of difference would stop the
-release build. B's floorplan and pins are new scripts that read B's own
+The base's floorplan and pin scripts hard-code the base's arrangement and
+are kept unchanged, and the base's floorplan is held to that of release 1.2
+by its own check. B has its own floorplan and pin scripts, which read B's
 settings and find the macros, the SRAM's pin edge, the pins, the channels
 and the bus stages by query. Every script that serves B unchanged is
 shared.
@@ -758,6 +815,9 @@ Resets
 
 ``rst_n`` resets the core and ``axi_rst_n`` the bridge. Each is asserted
 asynchronously and released through ``trp_reset_sync`` in its own domain.
+A reset can be asserted at any time, and its buffer tree reaches the flops of
+its domain at different times, so at the edge where it arrives some flops
+can be cleared while others still load.
 
 The toggle handshake has a reset of its own. The AND of both reset inputs is
 sampled by ``trp_sync`` on ``axi_clk``; the result, ``hs_ok``, is registered
@@ -768,6 +828,21 @@ aligned edges and a toggle can only be compared once both sides are clear,
 neither reset can replay, lose or invent an access. The bridge's view of the
 core is ``hs_ok`` delayed by one ``axi_clk`` cycle, so it never sends a request
 that the handshake reset still holds.
+
+No toggle flips in the edge at which its payload loads. The bridge loads
+address, data and strobes as it sends and flips its request toggle at the
+next ``axi_clk`` edge, from a flop (``send_armed``) that ``axi_rst_n`` clears.
+The register file loads the read data as it serves and flips its acknowledge
+toggle at the next ``clk`` edge, from ``ack_armed``, which ``rst_n`` clears. A
+reset that tears a payload or a read word at one edge has cleared the armed
+flop by the next, as long as its tree reaches every flop of the domain within
+one clock period less the armed flop's clear-to-output delay and the
+toggle flop's setup time, so the torn value is never announced. The access
+is then not applied, and a core access completes with SLVERR. The payload
+and read-data flops take no asynchronous reset. The register file takes a
+request as served (its copy follows the request toggle) in the cycle that
+loads the read word, so a request is not served twice while its
+acknowledge waits for the next edge.
 
 Either reset alone:
 
@@ -834,8 +909,8 @@ Window                 ``trp_window``          D slots, prefetch queue, retireme
 Cost unit (x D)        ``trp_cost``            Three scoring stages of one slot
 Match                  ``trp_match``           Claim bits from the last four winners, pairwise winner
 Fit and extrapolation  ``trp_fit``             Reciprocal, velocities, arrival, position, width, valve mask
-Calendar               ``trp_calendar``        Macro, valid and lap array, booking classification
-Valve drain            ``trp_valve_drain``     Drain pointer, binding, resync and walk, valve port
+Calendar               ``trp_calendar``        Macro, valid and lap array, booking classification, clears
+Valve drain            ``trp_valve_drain``     Drain pointer, binding, resync, line buffer, valve port
 Track table            ``trp_track_table``     Records on two macros, host read, reset sweep
 Register file          ``trp_regs``            Configuration and counters, handshake responder
 AXI4-Lite bridge       ``trp_axi_bridge``      AXI4-Lite slave, toggle handshake, ``STATUS``
@@ -854,17 +929,15 @@ replica of the window to keep in step.
 Block size
 ==========
 
-The requirements estimated about 31,000 placed cells. The frozen RTL
-(commit cdcf11d, depth 6, the smallest allowed) gives 45,595 synthesized
-cells, and run S4 places 55,675 standard cells beside the seven SRAM macros
-(fill excluded): the synthesized cells plus 10,080 net from the layout
-flow, which adds 14,040 cells and removes 3,960. These figures are the
-planned size from the freeze on, and they replace the estimate. Placed cells
-are 1.221 times the synthesized ones, against the ratio of 1.165 that the
-depth trial (the run record "Window depth and block size") took from the
-first placement at depth 8. The
-function sets the size, as the table by unit shows, and no logic is padded or
-cut to meet a number.
+The requirements estimated about 31,000 placed cells. The RTL of release
+1.6 (depth 6, the smallest allowed) gives 49,932 synthesized cells (49,939
+with the seven macros, as synthesis reports them), and the base's layout in
+run S15 places 60,947 logic cells, 1.22 times as many, and 1,452 spares
+beside the seven SRAM macros (fill excluded). The function sets the size,
+as the table by unit shows, and no logic is padded or cut to meet a number.
+The cells added by the layout flow and the recoverable hold area below were
+measured on run S4 (release 1.0), which placed 55,675 cells from the 45,595
+of the first frozen RTL.
 
 Cells by unit
 -------------
@@ -872,47 +945,49 @@ Cells by unit
 The frozen synthesis is flat, so a second build keeps each unit of the
 section "Units" as a module. It uses the settings of the frozen build and
 is only read for this report, never laid out. No logic is merged across
-the kept borders, so it comes out 491 cells (1.1%) and 7,749 um\ :sup:`2`
-above the flat netlist. Counts are standard cells with the macros apart,
+the kept borders, so it comes out 439 cells (0.9%) and 7,375 um\ :sup:`2`
+above the flat netlist (``make size`` in the build of run S15). Counts are standard cells with the macros apart,
 and areas are the Liberty areas of the slow corner. Shares are of the
 kept build's total.
 
 ==============================  =======  =====  =====  ===========  =====
 Unit                            Cells    Share  Flops  Area (um2)   Share
 ==============================  =======  =====  =====  ===========  =====
-Ingress, upper                  72       0.2%   66     3,289.5      0.5%
-Ingress, lower                  72       0.2%   66     3,287.7      0.5%
-Object table, upper             288      0.6%   105    6,908.4      1.0%
-Object table, lower             182      0.4%   93     5,477.6      0.8%
-Window, without cost units      9,578    20.8%  1,537  150,190.5    21.1%
-Cost units (6)                  8,178    17.7%  1,362  132,038.6    18.6%
-Match                           1,923    4.2%   246    27,829.9     3.9%
-Fit and extrapolation           14,941   32.4%  1,516  202,663.5    28.5%
-Calendar                        4,489    9.7%   624    66,579.1     9.4%
-Valve drain                     1,710    3.7%   265    26,293.2     3.7%
-Track table                     258      0.6%   94     6,195.6      0.9%
-Register file                   3,089    6.7%   670    56,482.0     7.9%
-AXI4-Lite bridge                507      1.1%   141    10,032.5     1.4%
-Raw-line bus                    192      0.4%   192    9,405.9      1.3%
-SRAM wrappers (7)               275      0.6%   0      2,021.2      0.3%
-Clock gates (4)                 4        0.0%   0      123.4        0.0%
+Ingress, upper                  72       0.1%   66     3,287.7      0.4%
+Ingress, lower                  72       0.1%   66     3,287.7      0.4%
+Object table, upper             289      0.6%   105    6,901.1      0.9%
+Object table, lower             183      0.4%   93     5,475.8      0.7%
+Window, without cost units      11,739   23.3%  1,813  182,234.4    23.8%
+Cost units (6)                  8,134    16.1%  1,362  131,878.9    17.2%
+Match                           1,382    2.7%   246    23,195.3     3.0%
+Fit and extrapolation           15,006   29.8%  1,518  203,153.4    26.5%
+Calendar                        7,175    14.2%  656    93,349.7     12.2%
+Valve drain                     1,601    3.2%   271    25,413.5     3.3%
+Track table                     256      0.5%   94     6,121.4      0.8%
+Register file                   3,086    6.1%   679    56,736.1     7.4%
+AXI4-Lite bridge                511      1.0%   142    10,150.9     1.3%
+Raw-line bus                    192      0.4%   192    9,405.9      1.2%
+SRAM wrappers (7)               275      0.5%   0      2,021.2      0.3%
+Clock gates (34)                34       0.1%   0      1,048.7      0.1%
 Synchronizers (3)               10       0.0%   6      332.0        0.0%
-Top level                       318      0.7%   0      2,030.3      0.3%
-Total, units kept               46,086   100%   6,983  711,181.1    100%
-Flat frozen netlist             45,595          6,983  703,431.8
+Top level                       354      0.7%   0      2,313.4      0.3%
+Total, units kept               50,371   100%   7,309  766,307.0    100%
+Flat frozen netlist             49,932          7,309  758,931.7
 ==============================  =======  =====  =====  ===========  =====
 
-The object tables exclude their SRAM wrappers, and the fit, window and
-register file exclude their clock gates. The two reset synchronizers and
-the handshake synchronizer form one row. Each cost unit holds 1,354 to
-1,371 cells. The seven macros add 673,866.4 um\ :sup:`2`.
+The object tables exclude their SRAM wrappers, and every unit excludes its
+clock gates, one for each bank of section "Power". The two reset
+synchronizers and the handshake synchronizer form one row. Each cost unit
+holds 1,347 to 1,361 cells. The seven macros add 673,866.4 um\ :sup:`2`.
 
 Two parts make up most of the block. The match core (window, cost units and
-match) holds 19,679 cells and 43.6% of the cell area, and the fit pipeline
-14,941 cells and 28.5%. The window alone is larger than the six cost units
-together. It holds the D slots and the prefetch queue of 64-bit descriptors
-with their indexes (1,537 flops) and the shift structure that closes them
-up.
+match) holds 21,255 cells and 44.0% of the cell area, and the fit pipeline
+15,006 cells and 26.5%. The window alone is larger than the six cost units
+together. It holds the D slots and the eight-entry prefetch queue of 64-bit
+descriptors with their indexes (1,813 flops) and the shift structure that
+closes them up. The calendar comes third (12.3%), with its valid and lap
+array of 512 flops and the 256-line masks that select the lines a forward
+jump passes over.
 
 Cells added by the layout flow
 ------------------------------
@@ -1088,6 +1163,13 @@ ones (1.221 in S6).
 Power
 =====
 
+The figures below were measured on the bench's workload of the earlier
+releases, which was 800 camera lines long. From release 1.6 the workload
+takes 13,200 lines, so the block is busy for most of the power run, and its
+power in run S15 is 104.80 mW at 142.9 MHz and 112.86 mW at 153.8 MHz in
+the base (103.23 and 111.17 mW in derivative B). Release 1.5's derivative B
+draws 103.95 and 111.95 mW on the same workload (design review, row R6-9).
+
 The block's power is mostly clock. In run S6 (release 1.0), the sign-off's
 power check on the workload test, func mode, typical corner, gave 60.70 mW,
 and its instance table splits it as follows.
@@ -1188,7 +1270,7 @@ clk cycles.
      - 0
    * - Calendar valid and lap bits, 8 banks of 32 lines (``u_calendar.g_bank[k].u_bank_gate``)
      - 8 x 64
-     - a booking, walk or sent line in the bank, or a clear
+     - a booking or sent line in the bank, or a clear
      - 0.054 to 0.063
      - 0
    * - Calendar read word (``u_calendar.u_read_gate``)
@@ -1309,7 +1391,8 @@ repair, the clock tree and ties are added later and count only in the placed
 utilization. The floorplan check and the layout figures both compute it this
 way from the synthesized netlist, and it must lie within 54 +- 3%. On the
 netlist of release 1.1 (clock gates per bank, 44,966 cells, 0.699 mm\ :sup:`2`)
-the same outline gives 53.83%.
+the same outline gave 53.83%, and on that of release 1.6 (49,932 cells,
+0.7592 mm\ :sup:`2`) it gives 56.18% (run S15).
 
 ::
 
@@ -1417,18 +1500,17 @@ no clock power, and a fix that uses one connects its clock pin to a nearby
 clock leaf net in metal. Spares are named ``spare_gNNN_KIND_N``, stay out of
 the scan chains, the repairs and the ECO stage's removals, and are counted
 apart from the logic cells by ``make size``. Their leakage at the typical
-corner is about 0.2 uW. In run S11 (release 1.3) the layout has 129 groups,
-1,419 spares with 387 ties of their own, 2.65% of the 53,635 placed logic
-cells (2.73% of the 51,966 that the reach script counts, ties apart), and
-the worst distance from a logic cell to a spare of one kind is 134.9 um (the
-NOR2). Run S10 (release 1.2) had 130 groups and 131.9 um.
+corner is about 0.2 uW. The base layout of run S15 (release 1.6) has 132
+groups, 1,452 spares, 2.38% of the 60,947 placed logic cells (2.45% of the
+59,216 that the reach script counts, ties apart), and the worst distance
+from a logic cell to a spare of one kind is 135.8 um (the NOR2).
 
 A spare that a metal fix uses becomes a logic cell and keeps its name. The
-fix's list of used spares (``eco/rev1/spares.csv`` for revision 1, one row for
-each instance with the gate it builds and its RTL register) is the only record
-of which spares are used. ``make size``, the reach script and the chain checks
-(the floorplan check and the scan shift simulation) read it with
-``--used-spares``. Each of them fails when a spare is wired into the logic but
+fix's list of used spares (one row for each instance with the gate it builds
+and its RTL register, as in ``eco/rev1/spares.csv`` for revision 1) is the
+only record of which spares are used. ``make size``, the reach script and
+the chain checks (the floorplan check and the scan shift simulation) read it
+with ``--used-spares``. Each of them fails when a spare is wired into the logic but
 is not listed, or is listed but still tied, and without a list every spare
 must be free. The reach is then measured from every logic cell, the used
 spares included, to the nearest free spare of each kind. A used spare flop
@@ -1439,14 +1521,15 @@ a warning, because its register is lost to the scan test.
 Metal revision
 --------------
 
-``PARAM`` [15:12] reads the metal revision (interface
-document, section "Registers"). Each bit is a net of its own, driven by one of a tie-high and a
-tie-low cell that stand side by side next to the bit's load in the register
-file's read multiplexer. A fix sets a bit by moving its net to the other
+``PARAM`` [15:12] reads the function revision (interface description,
+section "Registers"). Each bit is a net of its own, driven by one of a
+tie-high and a tie-low cell that stand side by side next to the bit's load
+in the register file's read multiplexer. A fix sets a bit by moving its net to the other
 tie, which changes only wires and vias. Releases 1.2 and 1.3 are revision
-0, and release 1.4 is revision 1 (section "Revision 1, minimum width for
-ejection"). Derivative B reads 1 as well, and section "Derivative B" gives
-the rule by which later revisions are numbered.
+0, releases 1.4 and 1.5 revision 1 (section "Revision 1, minimum width for
+ejection") and release 1.6 revision 2 (section "Revision 2"), derivative B
+included. Section "Derivative B" gives the rule by which later revisions are
+numbered.
 
 Metal-only ECO
 --------------
@@ -1465,19 +1548,27 @@ fix. flow/eco_metal.tcl applies the edits to the released final database,
 changing connections only, removes the wires of the touched nets and
 routes them again, and refuses a result in which any cell was added,
 removed, moved or resized, or the router or the antenna check finds a
-fault. Fill and decap stay as released. The fix is signed off with
-signoff/sitges_trp_metal_fix.toml, whose frozen check keeps the base
-layers, the pins, their order, the outline and the supply straps' layers.
+fault. Fill and decap stay as released. The fix is signed off under a
+configuration whose frozen check keeps the base layers, the pins, their
+order, the outline and the supply straps' layers.
 
-Revision 1 needs new registers and logic built from the nine spare kinds,
-which the signature match cannot map. Its gates are therefore written for
-the spare kinds in ``eco/rev1/logic.txt``, each taken by the spare that the
+The path was run for revision 1 on the layout of release 1.3. Revision 1
+needed new registers and logic built from the nine spare kinds, which the
+signature match cannot map. Its gates were therefore written for the spare
+kinds in ``eco/rev1/logic.txt``, each taken by the spare that the
 used-spare list ``eco/rev1/spares.csv`` names, and scripts/spare_patch.py
-turns the two into the edits (with the revision tie moves). The patched
-netlist is proved equal to the revision 1 RTL before any routing (``make
-metal-eq``), and the sign-off's formal equivalence check decides. Revision 1
-is signed off at both grades, with signoff/sitges_trp_metal_fix.toml and
+turned the two into the edits (with the revision tie moves). The patched
+netlist was proved equal to the revision 1 RTL before any routing, and the
+sign-off's formal equivalence check decided. Revision 1 was signed off at
+both grades, with signoff/sitges_trp_metal_fix.toml and
 signoff/sitges_trp_metal_fix_154.toml.
+
+The path's scripts and configurations stay in the tree as they ran at
+commit 3ac9ae7 (the records of release 1.5), outside the build and CI of
+release 1.6, whose layouts are synthesized from the sources. The spares
+and the revision field's tie pairs are placed in both layouts of release
+1.6, so a later metal-only fix can follow the same path. It has not been
+run on those layouts.
 
 RTL freeze
 ==========
@@ -1516,13 +1607,27 @@ claim lag unchanged.
 
 Release 1.4 is revision 1, a metal-only fix of release 1.3 (section
 "Revision 1, minimum width for ejection"). The frozen RTL, the reference
-model, the testbench and the scripts stay as released. Revision 1's changes
-are patches in ``eco/rev1`` (RTL, model and bench), which ``make
-metal-source`` applies to a copy, and the copy's bench, coverage and mutant
-draw run in the fix's sign-off configurations and in CI (design review rows
-MF-1 to MF-6). The release 1.3 views are checked against their checksums
-before the fix starts.
+model, the testbench and the scripts stayed as released. Revision 1's
+changes were patches in ``eco/rev1`` (RTL, model and bench), which were
+applied to a copy, and the copy's bench, coverage and mutant draw ran in
+the fix's sign-off configurations and in CI (design review rows MF-1 to
+MF-6). The release 1.3 views were checked against their checksums before
+the fix started.
 
-Release 1.5 is derivative B (section "Derivative B"). Its RTL is the frozen
-RTL with revision 1's patches applied, synthesized in full, and it has no
+Release 1.5 is derivative B (section "Derivative B"). Its RTL was the frozen
+RTL with revision 1's patches applied, synthesized in full, and it had no
 change of its own.
+
+Release 1.6 changes the RTL after the freeze once more, for three faults of
+revision 1's function (section "Revision 2"). The reasons are a
+sustained-rate run of the workload and directed cases of the drain's jumps
+and of a reset near a clock edge. With the change, revision 1's width rule
+moves from its patches into the sources, which both layouts now synthesize
+in full. The locked part of the testbench is unchanged apart from its
+throughput window, which is lengthened to at least 50,000 cycles and counts
+issued objects, and the arrays that the longer workload needs. The main
+bench is the locked one with a patch (``make bench-source``) that adds
+``MIN_WIDTH``, the revision in ``PARAM`` and the drain's rules for bookings
+across a jump. The reference model changes by revision 1's patch and the
+revision number that it reads in ``PARAM``.
+The RTL is frozen again at commit 67403f8.
