@@ -71,6 +71,16 @@ S13   6      release 1.5, failed    +0.242 (s)      0               +0.077 (s)  
 S14   6      release 1.5, sign-off  +0.242 (s)      0               +0.077 (s)  \-                 0           62.3      916,321          53,635        +0.454 (s)       signoff-s14
 BL2   6      B spare trial, GDS     +0.282 (f)      \-              +0.082 (f)  \-                 0           \-        \-               54,035        \-               derivative-b
 M6    6      rev. 2, base and B     +0.242 (s)      0               +0.077 (s)  \-                 0           62.3      916,321          53,635        \-               signoff-s14
+L23   6      ECO stage, refused     +0.182 (e)      \-              \-          \-                 0           \-        \-               \-            \-               release-1.6
+L24   6      GDS, partial sign-off  +0.053 (s)      0               +0.081 (s)  \-                 0           \-        \-               \-            +0.439 (s)       release-1.6
+L25   6      ECO stage, refused     -0.090 (e)      \-              +0.080 (e)  \-                 0           \-        \-               \-            \-               release-1.6
+L26   6      GDS, partial sign-off  +0.244 (s)      0               +0.047 (s)  \-                 0           \-        \-               59,301 (e)    \-               release-1.6
+BL3   6      B, GDS, routed input   +0.245 (e)      \-              +0.089 (e)  \-                 0           \-        \-               60,671 (e)    \-               release-1.6
+L27   6      GDS                    +0.223 (e)      \-              +0.070 (e)  \-                 0           \-        \-               62,406 (e)    \-               release-1.6
+BL4   6      B, GDS                 +0.182 (e)      \-              +0.068 (e)  \-                 0           \-        \-               61,417 (e)    \-               release-1.6
+S15   6      release 1.6, sign-off  +0.223 (s)      0               +0.069 (s)  \-                 0           65.7      1,002,915        60,947        +0.502 (s)       signoff-s15
+S15B  6      release 1.6, B         +0.181 (s)      0               +0.068 (s)  \-                 0           65.4      994,957          59,892        +0.490 (s)       signoff-s15
+M7    6      mutants, 3f28f21       \-              \-              \-          \-                 \-          \-        \-               \-            \-               signoff-s15
 ====  =====  =====================  ==============  ==============  ==========  =================  ==========  ========  ===============  ============  ===============  ===============
 
 (s) sign-off extraction; (p) at placement; (f) the flow's own final report;
@@ -101,6 +111,17 @@ figures at 6.5 ns (the base's are the same but for its match loop, +0.458
 ns; B's equal BS1's and BM2's). BL2 is a trial of B's
 layout with the spare lattice aimed at 128 um, made in a second working
 copy and not signed off (runs/derivative-b.rst).
+L23 to L27 lay out the base from successive states of revision 2's RTL, and
+BL3 and BL4 derivative B, in the working folder (runs/release-1.6.rst);
+their cell counts marked (e) are the ECO stage's own count of the cells
+other than fill, spares and ties included. L24 and L26 were timed by the
+sign-off's slack check (L26 also by its power check, 111.69 mW at 6.5 ns on
+the 13,200-line workload).
+S15 is the release run of 1.6 (``make signoff`` from a clean checkout, the
+base and B each under both grades, all four passed; four own checks failed,
+two of them listed and two mended after it), with the base's figures at
+6.5 ns in its row and B's in S15B; M7 is the mutant draw with the cases
+added after it.
 S1's match loop figure is from the final layout (the project's own script,
 placement wire estimate); from S3 on, that script reads the sign-off
 extraction of the slow corner. L13's match loop figure is at placement
