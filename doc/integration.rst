@@ -10,20 +10,27 @@ grades from one layout: 142.9 MHz (7.0 ns on ``clk``, 14.0 ns on
 hold at the fast corner as well. These notes give what the chip needs to
 place, power, clock, reset and test it. Port functions and registers are in
 the Sitges-TRP interface description, the function in the Sitges-TRP
-specification.
+specification. The layout carries function revision 2 (section "Revision
+2"), as does derivative B (section "Derivative B").
 
-Every figure here is from run S11, the release run of 1.3 (``make signoff``
-from a clean checkout of the release commit). S11 signs the one layout off
-twice, as configuration ``sitges_trp`` at 142.9 MHz and as ``sitges_trp_154``
-at 153.8 MHz, with ``SIGNOFF PASS`` for both. The worst setup slack at the
-slow corner is +0.742 ns at 142.9 MHz and +0.242 ns at 153.8 MHz, and the
-worst hold slack is +0.077 ns at the fast corner for both. Where a figure
-depends on the grade (the margins between the clocks, the reset recovery and
-the power and IR figures), both are given. Clock insertion, the reset trees,
-the port arcs, scan and the physical figures are the same for both. A few
-figures were derived from S11's build after the run, with the project's own
-scripts and nothing rebuilt, and each says so where it appears. The chip
-should take the port arcs from the models of S11's hand-off views, whose
+Every figure here is from run S15, the release run of 1.6 (``make signoff``
+from a clean checkout of 4fa535e). S15 signs the base layout off twice, as
+configuration ``sitges_trp`` at 142.9 MHz and as ``sitges_trp_154`` at
+153.8 MHz, and derivative B as ``sitges_trp_b`` and ``sitges_trp_b_154``,
+with ``SIGNOFF PASS`` for all four. The worst setup slack of the base at the
+slow corner is +0.723 ns at 142.9 MHz and +0.223 ns at 153.8 MHz, and the
+worst hold slack is +0.069 ns at the fast corner for both. Beside the
+sign-off, three of the project's own checks failed, so ``make signoff``
+ended with exit status 2: the base's port-register clock arrival against
+release 1.2 (section "Clocks"), B's bus lane check on its routed layout
+(section "Derivative B") and one item of the gate-level failure test on both
+layouts (section "What was not checked"). Where a figure depends on the
+grade (the margins between the clocks, the reset recovery and the power and
+IR figures), both are given. Clock insertion, the reset trees, the port
+arcs, scan and the physical figures are the same for both. A few figures
+were derived from S15's build after the run, with the project's own scripts
+and nothing rebuilt, and each says so where it appears. The chip
+should take the port arcs from the models of S15's hand-off views, whose
 read-back (``make views``, files ``readback/summary_*`` in the views folder)
 times them in a chip-level session beside the routed block with the
 sign-off extraction. Runs are listed in the project's run table.
@@ -67,22 +74,18 @@ files. Their port arcs do not depend on the period (see Ports below).
 Each view is read back once in the tool that would consume it before the
 target passes (see Checks of the views below).
 
-The checksums of release 1.3's views are kept in
-signoff/release_1.3_views.sha256, and ``make release-views-check`` compares
-a build's views folder with them. The metal fix (``make metal-fix``, and
-``make signoff`` before it applies the fix) runs that check first, because
-the fix patches the released database and must start from it.
+The checksums of release 1.6's views are kept in signoff/base_views.sha256
+and, for derivative B, in signoff/derivative_b_views.sha256. S15 wrote both
+lists (``make signoff`` with ``SIGNOFF_ARGS=--record``), 20 views each.
+``make views-check`` and ``make b-views-check`` hold a rebuild's views to
+them, and ``make signoff`` runs both at its end.
 
-S11 wrote its GDS and its extractions with the build time in their headers
-(the date fields of the GDS library and of every structure, and the
-``*DATE`` line), so a rebuild of the same layout could not repeat those four
-checksums. ``make views`` now writes the hand-off GDS again through
-KLayout's writer with its timestamps off, which leaves zeros in every date
-field, and copies each extraction with ``*DATE ""``. The list holds the
-values of S11's layout written this way, each beside the checksum that S11
-recorded, and S11's own checksums for the other 16 views. Sign-off still
-reads the GDS that the layout flow wrote. The hand-off copy must equal it
-layer by layer, which the read-back checks (see Checks of the views below).
+``make views`` writes the hand-off GDS through KLayout's writer with its
+timestamps off, which leaves zeros in every date field, and copies each
+extraction with ``*DATE ""``, so a rebuild of the same layout repeats every
+checksum. Sign-off still reads the GDS that the layout flow wrote. The
+hand-off copy must equal it layer by layer, which the read-back checks (see
+Checks of the views below).
 
 Clocks
 ======
@@ -96,29 +99,30 @@ pins.
 The skew that the block tolerates between the two pins follows from the
 worst paths between them (func mode, sign-off extraction, no input drivers
 as in the models, 50 ps hold and 210 ps setup uncertainty already included).
-The read-back summaries of S11 give them at 153.8 MHz. The 142.9 MHz column
-comes from the same read-back of S11's views and extraction under the
-142.9 MHz constraints (``TRP_GRADE=143``), run after S11, which gives the same
-paths with 0.500 ns more setup slack and the same hold slack:
+The read-back summaries of S15 give them at 153.8 MHz. The 142.9 MHz column
+comes from the same read-back of S15's views and extraction under the
+142.9 MHz constraints (``TRP_GRADE=143``), derived from S15's build after the
+run, which gives the same paths with 0.500 ns more setup slack and the same
+hold slack:
 
 ===============  ==========================  ==========  ==========  ===========================================
 Check, corner    Path                        142.9 MHz   153.8 MHz   Allows
 ===============  ==========================  ==========  ==========  ===========================================
-hold, fast       ``axi_clk`` to ``clk``      +0.250 ns   +0.250 ns   ``clk`` up to 0.250 ns later than ``axi_clk``
-hold, fast       ``clk`` to ``axi_clk``      +0.191 ns   +0.191 ns   ``clk`` up to 0.191 ns earlier than ``axi_clk``
-setup, slow      ``axi_clk`` to ``clk``      +0.917 ns   +0.417 ns   ``clk`` up to that much earlier
-setup, slow      ``clk`` to ``axi_clk``      +3.640 ns   +3.140 ns   ``clk`` up to that much later
+hold, fast       ``axi_clk`` to ``clk``      +0.187 ns   +0.187 ns   ``clk`` up to 0.187 ns later than ``axi_clk``
+hold, fast       ``clk`` to ``axi_clk``      +0.153 ns   +0.153 ns   ``clk`` up to 0.153 ns earlier than ``axi_clk``
+setup, slow      ``axi_clk`` to ``clk``      +0.865 ns   +0.365 ns   ``clk`` up to that much earlier
+setup, slow      ``clk`` to ``axi_clk``      +3.679 ns   +3.179 ns   ``clk`` up to that much later
 ===============  ==========================  ==========  ==========  ===========================================
 
 Hold at the fast corner binds at both grades, so ``clk`` must arrive at its
-pin between 0.191 ns before and 0.250 ns after ``axi_clk``, at every corner
+pin between 0.153 ns before and 0.187 ns after ``axi_clk``, at every corner
 and including the chip tree's own variation. The worst hold paths are the
 read data of the register file (``u_regs.ack_rdata`` to
-``u_bridge.s_axi_rdata``) and the request toggle (``u_bridge.req_toggle`` to
-``u_regs.req_copy``). At 153.8 MHz setup from ``axi_clk`` to ``clk`` leaves
-0.417 ns (``u_bridge.req_addr`` to ``u_regs.cfg_match_limit``), so an early
-``clk`` has little more room there than hold gives. At 142.9 MHz it leaves
-0.917 ns.
+``u_bridge.s_axi_rdata``) and the handshake's synchronizer
+(``u_handshake_sync.q`` to ``u_regs.hs_ok_core``). At 153.8 MHz setup from
+``axi_clk`` to ``clk`` leaves 0.365 ns (``u_bridge.req_addr`` to
+``u_regs.cfg_bar_ratio``), more than twice the room that hold gives an
+early ``clk``. At 142.9 MHz it leaves 0.865 ns.
 
 Each clock pin drives the block's own tree. ``clk`` has its root buffer
 far from the pin, so its pin load is large. Below the root, 34 clock gates
@@ -128,23 +132,28 @@ does not depend on the grade:
 =============  ===========  ====================================  ====================================
 Clock          Pin load     Insertion to registers, slow          Insertion to registers, fast
 =============  ===========  ====================================  ====================================
-``clk``        111.0 fF     1.394 to 1.594 ns, mean 1.470 ns      0.618 to 0.688 ns, mean 0.652 ns
-``clk`` SRAMs               1.418 to 1.511 ns, mean 1.469 ns      0.620 to 0.682 ns, mean 0.651 ns
-``axi_clk``    4.0 fF       1.569 to 1.606 ns, mean 1.594 ns      0.642 to 0.658 ns, mean 0.652 ns
+``clk``        106.8 fF     1.442 to 1.666 ns, mean 1.528 ns      0.630 to 0.721 ns, mean 0.677 ns
+``clk`` SRAMs               1.474 to 1.562 ns, mean 1.512 ns      0.664 to 0.701 ns, mean 0.681 ns
+``axi_clk``    4.1 fF       1.651 to 1.658 ns, mean 1.655 ns      0.694 to 0.703 ns, mean 0.699 ns
 =============  ===========  ====================================  ====================================
 
 Insertion is the late arrival of the rising edge at the register clock pins
-from the block's pin, over 6,852 ``clk`` registers, the 14 SRAM clock pins and
-145 ``axi_clk`` registers (S11's read-back summaries). The pin load at the
-fast corner is 93.1 fF on ``clk`` and 3.9 fF on ``axi_clk``. The gated
-registers count with the rest, since each gate's subtree is balanced into the
-tree. The port budgets below count from the mean arrival at the port
-registers, so the chip's tree should deliver the clocks of the registers that
-talk to the block about one insertion delay after the block's clock pins.
+from the block's pin, over 7,177 ``clk`` registers (the 14 SRAM clock pins
+among them, which the second row gives apart) and 146 ``axi_clk`` registers
+(S15's read-back summaries). The pin load at the fast corner is 89.8 fF on
+``clk`` and 4.0 fF on ``axi_clk``. The gated registers count with the rest,
+since each gate's subtree is balanced into the tree. The port budgets below
+count from the mean arrival at the port registers, so the chip's tree should
+deliver the clocks of the registers that talk to the block about one
+insertion delay after the block's clock pins.
 With the constraints' clock drivers, the sign-off reads that mean arrival as
-1.497 ns on ``clk`` and 1.532 ns on ``axi_clk`` at the slow corner and 0.646
-and 0.625 ns at the fast corner. That is within 24 ps of release 1.2's
-(``port_arrival.rst`` in S11's clock tree report).
+1.548 ns on ``clk`` and 1.592 ns on ``axi_clk`` at the slow corner and 0.669
+and 0.670 ns at the fast corner (``port_arrival.rst`` in S15's clock tree
+report). Against release 1.2's that is 50.8 ps later on ``clk`` at the slow
+corner, over the 50 ps that the project's check allows, so the check failed
+in S15 and the miss stands in this release. The other figures at the slow
+and fast corners are 20.9 to 38.2 ps later. A chip that kept release 1.2's
+clock budget must balance its tree to this release's views instead.
 
 Resets
 ======
@@ -174,11 +183,11 @@ either                        The raw-line bus keeps its two-cycle latency.
 
 The reset inputs are timed as recovery and removal against their clocks,
 and each synchronizer's release reaches its registers through a buffer tree
-of its own (the core's 224 buffers in 5 levels, the bridge's 16 in 4, from
-S11's reset report). The worst slack is removal at the fast corner, +0.460 ns
+of its own (the core's 228 buffers in 5 levels, the bridge's 16 in 4, from
+S15's reset report). The worst slack is removal at the fast corner, +0.439 ns
 on the bridge's tree at both grades, since removal does not depend on the
-period. Recovery at the slow corner leaves at least +4.808 ns at 142.9 MHz
-and +4.308 ns at 153.8 MHz (slack checks of the two sign-offs). The timing
+period. Recovery at the slow corner leaves at least +4.754 ns at 142.9 MHz
+and +4.254 ns at 153.8 MHz (slack checks of the two sign-offs). The timing
 models give the resets recovery arcs only.
 
 Ports
@@ -213,12 +222,12 @@ inside them), with no input driver and the constraints' output loads (10 fF,
 Interface        Setup   Hold    Out max   Out min   Setup   Hold    Out max   Out min
 \                slow    slow    slow      slow      fast    fast    fast      fast
 ===============  ======  ======  ========  ========  ======  ======  ========  ========
-``up_*``         0.333   0.943   3.591     3.062     0.011   0.434   1.388     1.192
-``lo_*``         0.169   0.955   2.725     2.398     -0.045  0.441   1.115     0.986
-``raw_in``       -0.455  0.924                       -0.245  0.429
-``raw_out``                      2.337     1.846                     0.971     0.797
-``valve_*``      1.245   0.571   2.940     2.197     0.447   0.284   1.181     0.922
-``s_axi_*``      0.449   1.159   2.330     1.953     0.154   0.469   0.936     0.795
+``up_*``         0.191   1.078   3.686     3.135     -0.072  0.503   1.433     1.228
+``lo_*``         0.355   1.052   2.584     2.286     0.019   0.472   1.090     0.968
+``raw_in``       -0.114  1.005                       -0.130  0.485
+``raw_out``                      2.486     1.890                     1.035     0.823
+``valve_*``      1.243   0.794   3.091     2.401     0.452   0.386   1.231     0.979
+``s_axi_*``      0.460   1.211   2.398     1.984     0.135   0.513   0.984     0.829
 ===============  ======  ======  ========  ========  ======  ======  ========  ========
 
 A negative setup means that data may arrive after the clock edge at the
@@ -230,8 +239,9 @@ budget's minimum delay of zero. Each model arc lies within 5% (at least
 10 ps) of the routed block's own timing at its corner, over all 1,315 arcs
 and 492 port loads, at each of the three corners. ``make views`` reads the
 models back under the 153.8 MHz constraints. Read back under the 142.9 MHz
-constraints after S11, the same models and block give the same arcs and
-pin loads, within 1 ps, so the table holds for both grades.
+constraints, derived from S15's build after the run, the same models and
+block give the same arcs and pin loads, within 1 ps, so the table holds for
+both grades.
 
 Caveats of the models:
 
@@ -243,8 +253,8 @@ Caveats of the models:
   any cell; without it, clock-to-output reads about 5% short (max) and 5%
   long (min).
 * Their clock-tree figures (``min_clock_tree_path`` and
-  ``max_clock_tree_path``) read 1.327 and 1.518 ns for ``clk`` and 1.494 and
-  1.529 ns for ``axi_clk`` at the slow corner and zero input slew (rising
+  ``max_clock_tree_path``) read 1.373 and 1.586 ns for ``clk`` and 1.572 and
+  1.579 ns for ``axi_clk`` at the slow corner and zero input slew (rising
   edge). They do not follow the block's early and late insertion in the
   clock table above, which the read-back measured on the routed block; the
   chip's tree should be balanced to that table.
@@ -282,16 +292,16 @@ quarter of the south edge. That is 228 pins west, 118 north, 130 east and
 The chip connects to the block's supply from TopMetal2 with vias onto the
 TopMetal1 straps.
 
-Antennas pass the sign-off command's check in S11, which reads the
+Antennas pass the sign-off command's check in S15, which reads the
 technology LEF's rules. The stricter probe with a form of the kit's antenna
 deck, run outside ``make signoff`` on run S5's GDS, was not repeated on
-S11's GDS, so S11 has no figure from it. Nets that the chip routes to the
+S15's GDS, so S15 has no figure from it. Nets that the chip routes to the
 pins are the chip's to protect.
 
-The fill puts decap cells in every gap of four sites or more: 53,224
-sg13g2_decap_8 and 7,964 sg13g2_decap_4, 2.031 nF between VDD and VSS at the
+The fill puts decap cells in every gap of four sites or more: 46,130
+sg13g2_decap_8 and 8,166 sg13g2_decap_4, 1.783 nF between VDD and VSS at the
 typical corner (SPICE AC analysis of the kit's cell netlists at 1.2 V,
-``decap.log`` of S11's final layout).
+``decap.log`` of S15's final layout).
 
 Power
 =====
@@ -299,30 +309,36 @@ Power
 Power at the bench's workload (four objects per camera line, one lower object
 matched per cycle) is given at the typical corner, from the activity of an
 RTL simulation without cell delays, so glitch power is left out. Each
-sign-off runs the workload at its own period. At rest (clocks running, both
-resets released, no descriptor or AXI traffic) the block draws the idle
-figures below, once by the router's timing session and once by OpenROAD's
-report_power, which the sign-off's power check uses:
+sign-off runs the workload at its own period. From this release the
+workload is 13,200 camera lines long instead of 800 and keeps the block busy
+for most of the run, so the workload figures below, all on the longer
+workload, are about 2.6 times those of earlier releases. Release 1.5's
+derivative B, measured on both, drew 40.00 and 43.08 mW on the old workload
+and 103.95 and 111.95 mW on the new one, at 7.0 and 6.5 ns. At rest
+(clocks running, both resets released, no descriptor or AXI traffic) the
+block draws the idle figures below, once by the router's timing session and
+once by OpenROAD's report_power, which the sign-off's power check uses:
 
 ==================================  ==========  ==========
 Figure (typical corner)             142.9 MHz   153.8 MHz
 ==================================  ==========  ==========
-Workload, total                     41.11 mW    44.26 mW
-Workload, clock network             6.72 mW     7.24 mW
-Workload, SRAMs                     13.57 mW    14.62 mW
-Workload, leakage                   0.06 mW     0.06 mW
-Idle, router's timing session       6.26 mW     6.74 mW
-Idle, OpenROAD's report_power       8.55 mW     9.20 mW
+Workload, total                     104.80 mW   112.86 mW
+Workload, clock network             14.88 mW    16.02 mW
+Workload, SRAMs                     39.99 mW    43.07 mW
+Workload, leakage                   0.05 mW     0.05 mW
+Idle, router's timing session       6.71 mW     7.22 mW
+Idle, OpenROAD's report_power       9.15 mW     9.85 mW
 ==================================  ==========  ==========
 
 The workload figures come from the power checks of the two sign-offs. The
-workload takes the same energy at both grades (3.845 uJ), so its power
+workload takes the same energy at both grades (48.58 uJ), so its power
 follows the clock. The idle run in ``make signoff`` is at 153.8 MHz only.
-The 142.9 MHz idle figures come from the same idle run on S11's final layout
-and typical extraction with ``POWER_GRADE=143``, made after S11. At rest most
-of the power is the clock tree down to the gates and the flops that are never
-gated, the raw-line bus among them. The 1,419 spare cells (129 groups of
-eleven) only leak (about 0.2 uW).
+The 142.9 MHz idle figures come from the same idle run on S15's final layout
+and typical extraction with ``POWER_GRADE=143``, derived from S15's build
+after the run. At rest most of the power is the clock tree down to the gates
+and the flops that are never gated, the raw-line bus among them. The 1,452
+spare cells (132 groups of eleven) only leak (about 0.2 uW, summed from the
+idle run's table of instances after the run).
 
 The block's supply pins are its TopMetal1 straps (vertical, 4 um wide, 60 um
 apart on each net). Static IR drop is computed with the chip's supply
@@ -358,51 +374,53 @@ chip keeps the rest for its own grid down to the crossings. Both sign-offs
 check that share.
 
 ==========================================  =================  =================
-Feed (run S11)                              VDD                VSS
+Feed (run S15)                              VDD                VSS
 ==========================================  =================  =================
-Crossings at 100 um pitch, 142.9 MHz        0.101% (1.21 mV)   0.136% (1.64 mV)
-Crossings at 100 um pitch, 153.8 MHz        0.109% (1.30 mV)   0.147% (1.76 mV)
-Crossings at 200 um pitch, 153.8 MHz        0.110% (1.32 mV)   0.149% (1.79 mV)
+Crossings at 100 um pitch, 142.9 MHz        0.121% (1.46 mV)   0.127% (1.52 mV)
+Crossings at 100 um pitch, 153.8 MHz        0.131% (1.57 mV)   0.136% (1.64 mV)
+Crossings at 200 um pitch, 153.8 MHz        0.136% (1.63 mV)   0.145% (1.73 mV)
 ==========================================  =================  =================
 
 The drop at 200 um pitch was computed at the faster grade only, which draws
 the larger current. It was not derived at 142.9 MHz.
 
-The worst VDD point lies among the raw-line bus repeaters
-(``rebuffer8596_kept31812`` at 675.9, 975.0 um), which toggle nearly every
-cycle. Most of its drop is in the stacked vias from the Metal1 rail up to
-TopMetal1 (about 9 ohm a stack). At 153.8 MHz the stack west of it carries
-132 uA (1.19 mV) and the next one east only 61 uA, because the repeaters
-crowd that stretch of the rail. The worst VSS point is an input buffer at the
-west edge (``input8122`` at 12.9, 963.7 um). It lies west of the first VSS
-strap (x = 86.95 um), so its rail is fed from one side only. Doubling the
-chip's pitch adds at most 0.03 mV. The figures leave out the TopVia2 arrays
-(0.16 ohm each) and the chip's own grid, and they follow where the placer
-puts the bus repeaters. The stack currents come from scripts/ir_stacks.py on
-the outputs of S11's ir checks, run after S11.
+The worst VDD point is the output buffer of ``raw_out[62]`` at the east
+edge (``output8794`` at 2027.0, 937.3 um), east of the last VDD strap
+(x = 1976.95 um). The worst VSS point is the input buffer of
+``lo_data[13]`` at the west edge (``input8449`` at 13.9, 1024.2 um). It lies
+west of the first VSS strap (x = 86.95 um), so its rail is fed from one side
+only. At 153.8 MHz the stacked vias east of it, from the Metal1 rail up to
+TopMetal1 (about 9 ohm a stack), carry 57.4 uA (0.52 mV). The nearest stack
+on the worst VDD point's rail lies 290 um to the west and carries only
+7.9 uA, so it does not explain that drop, whose path was not traced further.
+Doubling the chip's pitch adds at most 0.10 mV. The figures leave out the
+TopVia2 arrays (0.16 ohm each) and the chip's own grid, and they follow
+where the placer puts the port buffers. The stack currents come from
+scripts/ir_stacks.py on the outputs of S15's ir check at 153.8 MHz, derived
+from S15's build after the run.
 
 Test
 ====
 
-==============  ===========  ===========  ============================  ===========================
-Chain           Clock        Flops        In                            Out
-==============  ===========  ===========  ============================  ===========================
-0 to 6          ``clk``      976 or 977   ``scan_in[0]`` to ``[6]``     ``scan_out[0]`` to ``[6]``
-7               ``axi_clk``  145          ``scan_in[7]``                ``scan_out[7]``
-==============  ===========  ===========  ============================  ===========================
+==============  ===========  ==============  ============================  ===========================
+Chain           Clock        Flops           In                            Out
+==============  ===========  ==============  ============================  ===========================
+0 to 6          ``clk``      1,023 or 1,024  ``scan_in[0]`` to ``[6]``     ``scan_out[0]`` to ``[6]``
+7               ``axi_clk``  146             ``scan_in[7]``                ``scan_out[7]``
+==============  ===========  ==============  ============================  ===========================
 
-The chains hold all 6,983 flops, mux-D scan flops stitched by location. No
+The chains hold all 7,309 flops, mux-D scan flops stitched by location. No
 chain mixes clocks. ``scan_en`` high selects the scan inputs; ``scan_mode``
 high holds every reset synchronizer's output released, so the flops shift
 while ``rst_n`` and ``axi_rst_n`` are in any state. Shift is timed at 25 MHz
-at either grade (40 ns on both clocks; worst slack +27.023 ns setup at the
-slow corner and +0.077 ns hold at the fast corner). The 34 clock gates
+at either grade (40 ns on both clocks; worst slack +26.965 ns setup at the
+slow corner and +0.069 ns hold at the fast corner). The 34 clock gates
 (sg13g2_slgcp_1) pass the clock while ``scan_en`` is high, and ``scan_en``
 reaches the flops and gates through a buffer tree of its own. The SRAMs are
 not in the chains. Their BIST ports are tied off inside the SRAM wrapper, and
 every macro enable is held low while ``scan_en`` is high, so shifting never
-writes a macro. The scan shift simulation of S11 shifted a pattern through
-all eight chains with no macro enable high or unknown in 1,105 shifts.
+writes a macro. The scan shift simulation of S15 shifted a pattern through
+all eight chains with no macro enable high or unknown in 1,152 shifts.
 
 In functional operation the chip must tie ``scan_en`` and ``scan_mode`` low.
 
@@ -415,112 +433,61 @@ Checks of the views
   wrapper that instantiates the block), against the routed block with the
   sign-off extraction at the same corner, over every port arc;
 * each mode's constraints at each grade with the hand-off netlist and slow
-  extraction, which must give the final layout's worst paths (in S11 the
-  read-back's own session found func setup +0.741 ns at 142.9 MHz and
-  +0.241 ns at 153.8 MHz with hold +0.243 ns, and scan_shift setup
-  +27.023 ns with hold +0.243 ns, all at the slow corner);
+  extraction, which must give the final layout's worst paths (in S15 the
+  read-back's own session found func setup +0.723 ns at 142.9 MHz and
+  +0.223 ns at 153.8 MHz with hold +0.248 ns, and scan_shift setup
+  +26.965 ns with hold +0.248 ns, all at the slow corner);
 * the GDS in KLayout: one top cell, the die outline, every expected layer,
   nothing on TopMetal2;
 * the GDS against the one that sign-off read, by an XOR of every layer in
-  KLayout, each of which must be empty, and a comparison of every label (33
-  layers and 2,713,243 labels on S11's layout);
+  KLayout, each of which must be empty, and a comparison of every label (34
+  layers and 2,739,055 labels on S15's layout);
 * each extraction against the sign-off's own, line by line, the date line
   apart.
 
 A test script sees each comparison fail once on a bad view (18 cases in
-S11), among them the slow model compared at the fast corner and the
+S15), among them the slow model compared at the fast corner and the
 153.8 MHz functional constraints with a 7.0 ns ``clk``. The XOR and the
 extraction copies are tested on small layouts and extractions of their own
 (``make script-tests``), where a wire moved by 5 nm, a shape moved in a cell
 that is placed twice, a missing or extra layer and a moved label each fail.
 
-Revision 1
+Revision 2
 ==========
 
-Revision 1 (release 1.4) is a metal-only fix of this layout that adds a
-minimum projected width for ejection. The host sees one new register,
-``MIN_WIDTH`` at byte address 0x06C, field [7:0] in whole pixels, reset 0:
-a pair is ejected only when its width at the bar is at least 16 times the
-field (Q12.4), and a pair that fails only this rule gets outcome 0 and counts
-in no booking counter. With the field at 0 the block behaves as revision 0.
-``PARAM`` [15:12] reads 1, so host software can tell the revisions apart
-and write ``MIN_WIDTH`` only where it exists. Like every configuration
-register it is written with the block empty (``LOWER_COUNT`` equal to
-``MATCHED`` plus ``UNMATCHED``, and ``TRACK_COUNT`` equal to ``MATCHED``).
-The interface description gives the register and the outcome table of both
-revisions.
+Both layouts of release 1.6 carry function revision 2, and ``PARAM``
+[15:12] reads 2. Revision 1 added the register ``MIN_WIDTH`` (byte address
+0x06C), a minimum width for ejection that gives revision 0's function at its
+reset value. Revision 2 keeps that register and rule and changes what the
+drain does to its bookings when it jumps, how fast the window issues in
+dense traffic and what a reset does to an access that it cuts. The interface
+description gives what host software sees of each revision (sections
+"Registers" and "Ejection and outcome").
 
-Outline, pins, pin order, macro positions, cells and the supply straps are
-those of release 1.3 (the sign-off's frozen check of run F2: 0 cells added,
-removed, resized or moved). The masks that change are those of Metal2 to
-Metal5 and of Via1 to Via4 (``make metal-masks``, which fails on any other
-layer); Metal1 and every base layer are equal, so the wafer starts from the
-same base masks and only these eight are redrawn.
-
-``make metal-views`` writes revision 1's hand-off views into
-build/metal_fix/views, by the same recipes and read-back as release 1.3's,
-from the 142.9 MHz sign-off extraction of run F2. Their checksums are listed
-in signoff/revision_1_views.sha256, and ``make metal-views-check`` holds a
-rebuild to that list (the release run S12 wrote them again from a clean
-checkout with the same checksums). The chip must take revision 1's timing models and extraction. The fix
-changed no port logic, but its spares load two nets on port paths and its
-new wires run beside others, so against release 1.3's models the arcs move
-as follows (largest change over every point of the tables, slow corner,
-``make metal-ports``; the cause of each is in the run record of F2, section
-"Port timing against release 1.3"):
-
-===============  =======================================  ============  ===================================
-Port group       Arcs                                     Change        Cause
-===============  =======================================  ============  ===================================
-``up_*``         setup, hold, clock to output             -1.9 to +2.3  later ``clk`` at the port registers
-``lo_*``         setup, hold, clock to output             -1.9 to +2.5  later ``clk`` at the port registers
-``raw_*``        setup, hold, clock to output             -1.9 to +3.7  later ``clk`` at the port registers
-``valve_*``      setup, hold, clock to output             -3.0 to +3.5  later ``clk`` at the port registers
-``s_axi_*``      clock to output (``s_axi_rdata[1]``,     up to +40.7   new wires beside the output
-                 ``[3]``, ``[6]``, ``[15]``)                            flops' nets
-``s_axi_*``      pin load (``s_axi_araddr[11]``)          +1.45 fF      new wires beside the port net
-``scan_*``       clock to output of ``scan_out[7]``       +240.6        a spare gate on the net that
-                                                                        carries chain 7's last flop
-``scan_*``       setup and hold of ``scan_in[4]``         +11.5, -10.4  new wires beside the chain input
-``clk``          insertion, minimum low pulse width       +5.6, +77.4   field flops on ``clk`` leaves, two
-                                                                        of them on a weak one
-``clk``          pin load                                 +1.1 fF       new wires beside the port net
-===============  =======================================  ============  ===================================
-
-Figures are in ps unless given in fF, and without on-chip variation, which
-the chip's own derate adds. The ``s_axi_rdata`` changes are nearly the same
-at every point of the tables (``s_axi_rdata[6]`` +40.0 to +40.7 ps rising),
-and the AXI4-Lite budget of 6.3 ns outside the block is met at both grades.
-``scan_out[7]`` shifts at 25 MHz, far inside its 10 ns shift budget. The
-``clk`` low phase must now be at least 0.506 ns at the slow corner, against
-3.25 ns at 153.8 MHz. The port registers' mean clock arrival moves by +3.2 ps
-at the slow corner and +1.4 ps at the fast one against release 1.3.
-
-Scan changes with the fix: chain 4 grows to 985 flops (the eight field flops
-between ``u_regs.cfg_bar_lead[13]`` and ``u_regs.track_owned``) and chain 6
-to 979 (the stage 10 and 11 width flops), so the tester's patterns for those
-chains must be regenerated. The other six chains are unchanged.
-
-Of the 1,419 spares, 91 are used and 1,328 remain (119 flops, 111 MUX2).
-Around the register file and the fit's stage 9 the fix took one or two kinds
-from each group, so 6,956 logic cells there now lie more than 150 um from a
-free spare of some kind (worst 344 um, MUX2); a revision 2 that touches that
-logic will route longer wires or take spares from further away.
+Both layouts were laid out again from the sources, so each is a new
+tape-out with new masks and new views. The chip takes every view of this
+release anew, and no mask or port arc comparison with an earlier layout
+applies. The metal fix of release 1.4 is no longer built. The base keeps
+release 1.3's outline, pins, pin order, macro positions and supply straps,
+and B those of release 1.5. The scan chains were stitched anew on each
+layout (section "Test"), so the tester's patterns must come from this
+release's netlists and chain reports.
 
 Derivative B
 ============
 
-Derivative B is revision 1's function in the second chip's slot: the same
-ports, clocks, modes, registers and behaviour as revision 1 of this block
-(``PARAM`` [15:12] reads 1), laid out again in a 1.25:1 outline with its
-ports on other edges. It is a block of its own for the chip, with its own
-views. Everything in this section is from run BS1 (``make b-layout`` and
-the sign-off of both grades in a working copy); its records are in
-runs/derivative-b.rst. The release run S14 (``make signoff`` from a clean
-checkout) rebuilt B with every sign-off figure and all 20 view checksums
-equal to BS1's (runs/signoff-s14.rst). B's views are written by the recipes of this
-block's views (``make b-signoff``) into build/b/views, and their checksums
-are listed in signoff/derivative_b_views.sha256 (``make b-views-check``).
+Derivative B is this block's function in the second chip's slot: the same
+ports, clocks, modes, registers and behaviour, revision 2 included
+(``PARAM`` [15:12] reads 2), laid out in a 1.25:1 outline with its ports on
+other edges. It is a block of its own for the chip, with its own views.
+Everything in this section is from the release run S15, which synthesized
+B from the sources in full, laid it out beside the base and signed it off
+as ``sitges_trp_b`` (142.9 MHz) and ``sitges_trp_b_154`` (153.8 MHz). The
+worst setup slack at the slow corner is +0.681 ns at 142.9 MHz and
++0.181 ns at 153.8 MHz, and the worst hold slack is +0.068 ns at the fast
+corner for both. B's views are written by the recipes of this block's views
+(``make b-signoff``) into build/b/views, and their checksums are listed in
+signoff/derivative_b_views.sha256 (``make b-views-check``).
 
 =========================  ================================================================
 Item                       Value
@@ -554,6 +521,14 @@ clocks (5.04 um), ``s_axi_*``                            between the track table
                                                          upper object table
 ==============================  ==========  ===========  ===================================
 
+The bus lane runs along the east edge, x 1695.8 to 1796.2 um. Between the
+two stage fences (y 139.9 to 1311.7 um) it should hold only the bus's own
+cells, buffers, ties, fill, decap, antenna cells and spares. S15's check of
+B's routed layout found one other cell more than 5 um inside it, the
+calendar flop ``u_calendar.g_bank[5].bank_lap[23]``, so the check failed
+and the miss stands in this release. B's sign-offs at both grades passed
+with the flop where it is.
+
 The seven macros stand upright. Positions are the lower left corners of
 their boxes, in um:
 
@@ -579,26 +554,26 @@ the routed block (the read-back summaries of B's views):
 Interface        Setup   Hold    Out max   Out min   Setup   Hold    Out max   Out min
 \                slow    slow    slow      slow      fast    fast    fast      fast
 ===============  ======  ======  ========  ========  ======  ======  ========  ========
-``up_*``         0.264   0.828   2.400     2.103     -0.006  0.376   1.017     0.897
-``lo_*``         0.208   0.812   2.316     2.043     -0.027  0.388   0.957     0.847
-``raw_in``       -0.368  0.831                       -0.215  0.395
-``raw_out``                      2.371     1.679                     0.978     0.737
-``valve_*``      1.359   0.408   2.366     1.835     0.503   0.208   0.975     0.785
-``s_axi_*``      1.139   0.968   2.223     1.766     0.421   0.400   0.894     0.729
+``up_*``         0.257   1.039   3.307     2.835     -0.034  0.476   1.296     1.120
+``lo_*``         0.580   1.160   2.778     2.425     0.097   0.517   1.112     0.975
+``raw_in``       -0.318  1.063                       -0.182  0.491
+``raw_out``                      2.644     1.942                     1.081     0.834
+``valve_*``      1.203   0.934   3.053     2.022     0.505   0.404   1.224     0.855
+``s_axi_*``      1.004   1.153   2.443     1.956     0.379   0.469   0.972     0.798
 ===============  ======  ======  ========  ========  ======  ======  ========  ========
 
 ==================================  ===================  ===================
 Clock insertion at the registers    Slow, late (ns)      Fast, early (ns)
 ==================================  ===================  ===================
-``clk``, 6,862 registers            1.249 to 1.454,      0.500 to 0.594,
-                                    mean 1.346           mean 0.540
-``clk``, 14 SRAM clock pins         mean 1.351           mean 0.550
-``axi_clk``, 145 registers          mean 1.421           mean 0.533
+``clk``, 7,177 registers            1.507 to 1.700,      0.583 to 0.701,
+                                    mean 1.599           mean 0.636
+``clk``, 14 SRAM clock pins         mean 1.575           mean 0.613
+``axi_clk``, 146 registers          mean 1.598           mean 0.593
 ==================================  ===================  ===================
 
-The sign-off's own mean arrival at the port registers is 1.397 ns on
-``clk`` and 1.368 ns on ``axi_clk`` at the slow corner, and 0.600 and
-0.566 ns at the fast one (``sitges_trp_b``, report of BS1). The caveats of
+The sign-off's own mean arrival at the port registers is 1.623 ns on
+``clk`` and 1.536 ns on ``axi_clk`` at the slow corner, and 0.696 and
+0.628 ns at the fast one (``sitges_trp_b``, report of S15). The caveats of
 the models in section "Ports" hold for B's models too.
 
 The chip feeds B from its TopMetal2 straps across B's TopMetal1 straps, as
@@ -606,24 +581,37 @@ for the base: horizontal straps 15 um wide at 100 um a net, the first VDD
 centre at y = 25 um and the first VSS at y = 75 um, which gives 450 VDD and
 406 VSS feed points (signoff/feed_points_b_100.toml, written from B's final
 DEF and checked against it by ``make b-signoff``). With those feed points
-the sign-off's static drop is 0.099% at 142.9 MHz.
+the sign-off's worst static drop is 0.122% at 142.9 MHz and 0.131% at
+153.8 MHz, both on VSS (0.084% and 0.090% on VDD).
 
 B has the same eight chains, stitched by location on B's own placement:
-chains 0 to 6 on ``clk`` with 978 or 979 flops, chain 7 on ``axi_clk`` with
-145, all 6,993 flops. The scan shift simulation on B's final netlist shifted
-a pattern through all eight chains in 1,107 shifts with no macro enable
-high or unknown. The tester's patterns for B come from B's own netlist and
-chain report, not from the base's.
+chains 0 to 6 on ``clk`` with 1,023 or 1,024 flops, chain 7 on ``axi_clk``
+with 146, all 7,309 flops. The scan shift simulation on B's final netlist
+shifted a pattern through all eight chains in 1,152 shifts with no macro
+enable high or unknown. The tester's patterns for B come from B's own
+netlist and chain report, not from the base's.
 
 What was not checked
 ====================
 
-* Gate-level simulation with back-annotated delays (``make gls`` in S11:
-  reset, sweep, workload and scan, at the slow and fast corners and on the
-  derated copies, 20 of 20 passed) ran the functional cases at the
-  153.8 MHz period only (6.5 ns, and 6.29 ns on the derated copies). The
-  142.9 MHz grade was checked by static timing alone, since its longer
-  period only adds setup margin.
+* Gate-level simulation with back-annotated delays (``make gls`` in S15 on
+  both layouts: reset, sweep, workload and scan, at the slow and fast
+  corners and on the derated copies, 20 of 20 passed on each) ran the
+  functional cases at the 153.8 MHz period only (6.5 ns, and 6.29 ns on the
+  derated copies). The 142.9 MHz grade was checked by static timing alone,
+  since its longer period only adds setup margin. The workload case runs the
+  bench's basic case, which sets ``MIN_WIDTH`` through its register writes,
+  and not the 13,200-line workload of the power figures. In S15 the
+  comparison's failure test (``make gls-test``) failed one item on both
+  layouts, a period 2.0 ns short that had to fail on setup checks. The test
+  was mended after the run (db718ec) and then passed 7 of 7 on S15's builds
+  of both layouts.
+* The reset spread check (``make reset-spread``) runs on both final
+  netlists without delays. It spreads each reset's arrival over the flops
+  of its domain, a drawn subset just before a clock edge and the rest just
+  after it, at the edges around an AXI4-Lite access. In S15 it found no
+  access torn, replayed, lost or invented in 400 trials for each reset on
+  either layout. It models the reset's arrival only, not data-path skew.
 * The SRAM is the kit's black box in LVS, and its inside is not checked.
 * Power and, with it, the static IR drop are estimates: the activity comes
   from an RTL simulation of one workload without cell delays, so glitch
