@@ -55,7 +55,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 5,
     "plusargs": [
       "+test=workload",
       "+test=basic",

@@ -235,31 +235,30 @@ jump over 512 lines or more, clear every booking in both revisions
 Where requests meet
 ===================
 
-==========================================  =================================================================
-Case                                        Outcome
-==========================================  =================================================================
-Object table, ingress write and read of     Cannot happen: an entry becomes readable in the cycle after its
-one entry in one cycle                      write.
-Calendar, booking and drain read of one     The drain's read waits one cycle; a booking for a line already read
-line                                        ahead is also ORed into the drain's line buffer.
-Calendar, two bookings for one line         Both masks are ORed in, in pipeline order.
-Calendar, booking into a free line          The word is written whole (no valid booking in the line).
-Calendar, line held for a later lap         No booking is made; outcome 3, counted in ``HORIZON``.
-Track table, host read meets a record       The read is retried one cycle later, so it returns the new record.
-write to its entry
-Track table, host read in the reset sweep   A record that the sweep has not yet cleared (it clears one index a
-                                            cycle, from 0) reads its content from before the reset. After the
-                                            sweep every record reads zero.
-AXI, write and read waiting together        The write is taken first.
-AXI, access outstanding at a core reset     Completes with SLVERR, read data zero.
-AXI, access to a core register while the    SLVERR, read data zero, write dropped.
-core is in reset
-AXI, ``STATUS`` read at any time            OKAY with the current state.
-``valve_ready`` low for many lines          The word is held; after acceptance the pointer resyncs to the
-                                            newest reference as the specification says.
-Ingress while its table is full             Ready is low; nothing is dropped.
-Lower object while the window waits for     The object waits at the head; ``lo_ready`` falls only when the
-its candidates                              lower table fills.
-Core reset in mid-traffic                   Everything in the tables and pipeline is lost; the drain binds
-                                            again on the first lower object after the sweep.
-==========================================  =================================================================
+==============================================================  ==================================================================
+Case                                                            Outcome
+==============================================================  ==================================================================
+Object table, ingress write and read of one entry in one cycle  Cannot happen: an entry becomes readable in the cycle after its
+                                                                write.
+Calendar, booking and drain read of one line                    The drain's read waits one cycle; a booking for a line already
+                                                                read ahead is also ORed into the drain's line buffer.
+Calendar, two bookings for one line                             Both masks are ORed in, in pipeline order.
+Calendar, booking into a free line                              The word is written whole (no valid booking in the line).
+Calendar, line held for a later lap                             No booking is made; outcome 3, counted in ``HORIZON``.
+Track table, host read meets a record write to its entry        The read is retried one cycle later, so it returns the new record.
+Track table, host read in the reset sweep                       A record that the sweep has not yet cleared (it clears one index a
+                                                                cycle, from 0) reads its content from before the reset, and a read
+                                                                that meets the sweep's write of its entry is retried as above.
+                                                                After the sweep every record reads zero.
+AXI, write and read waiting together                            The write is taken first.
+AXI, access outstanding at a core reset                         Completes with SLVERR, read data zero.
+AXI, access to a core register while the core is in reset       SLVERR, read data zero, write dropped.
+AXI, ``STATUS`` read at any time                                OKAY with the current state.
+``valve_ready`` low for many lines                              The word is held; after acceptance the pointer resyncs to the
+                                                                newest reference as the specification says.
+Ingress while its table is full                                 Ready is low; nothing is dropped.
+Lower object while the window waits for its candidates          The object waits at the head; ``lo_ready`` falls only when the
+                                                                lower table fills.
+Core reset in mid-traffic                                       Everything in the tables and pipeline is lost; the drain binds
+                                                                again on the first lower object after the sweep.
+==============================================================  ==================================================================
