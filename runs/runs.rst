@@ -81,6 +81,7 @@ BL4   6      B, GDS                 +0.182 (e)      \-              +0.068 (e)  
 S15   6      release 1.6, sign-off  +0.223 (s)      0               +0.069 (s)  \-                 0           65.7      1,002,915        60,947        +0.502 (s)       signoff-s15
 S15B  6      release 1.6, B         +0.181 (s)      0               +0.068 (s)  \-                 0           65.4      994,957          59,892        +0.490 (s)       signoff-s15
 M7    6      mutants, 3f28f21       \-              \-              \-          \-                 \-          \-        \-               \-            \-               signoff-s15
+S16   6      release 1.6, check     +0.223 (s)      0               +0.069 (s)  \-                 0           65.7      1,002,915        60,947        +0.502 (s)       signoff-s15
 ====  =====  =====================  ==============  ==============  ==========  =================  ==========  ========  ===============  ============  ===============  ===============
 
 (s) sign-off extraction; (p) at placement; (f) the flow's own final report;
@@ -121,7 +122,9 @@ S15 is the release run of 1.6 (``make signoff`` from a clean checkout, the
 base and B each under both grades, all four passed; four own checks failed,
 two of them listed and two mended after it), with the base's figures at
 6.5 ns in its row and B's in S15B; M7 is the mutant draw with the cases
-added after it.
+added after it; S16 is ``make signoff`` from a clean checkout of 6c9d280
+without ``--record``, which repeated every recorded figure and both view
+lists of S15.
 S1's match loop figure is from the final layout (the project's own script,
 placement wire estimate); from S3 on, that script reads the sign-off
 extraction of the slow corner. L13's match loop figure is at placement

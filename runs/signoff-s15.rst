@@ -1,6 +1,6 @@
-=========================================
-S15: release 1.6 from a clean checkout
-=========================================
+================================================
+S15 and S16: release 1.6 from a clean checkout
+================================================
 
 S15 is the release run of 1.6: ``make signoff SIGNOFF_ARGS=--record`` from a
 clean checkout of 4fa535e, with an empty home folder, ``CORES=8`` (B on its
@@ -105,3 +105,31 @@ the same draw. Lock, design, bench and coverage passed; the mutant check
 read 96.7% (29 of 30) and 95.0% (19 of 20), with survivors 27 and 97. By
 the main bench alone the draw reads 86.7% and 75.0%, above the release
 bars of 85% and 70%.
+
+S16: the same build held to S15's records
+=========================================
+
+S16 is ``make signoff`` without ``--record`` from a clean checkout of
+6c9d280 (S15's code with the mended gate-level failure test, the second
+bench's added cases and the scripts that keep listed misses), with an empty
+home folder and ``CORES=8``. It holds each configuration to the rows that
+S15 wrote and each layout's views to S15's lists. It ran on 2026-12-26 in
+89 min 43 s and ended with make's status 0::
+
+  SIGNOFF PASS sitges_trp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  SIGNOFF PASS sitges_trp_154: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  SIGNOFF PASS sitges_trp_b: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  SIGNOFF PASS sitges_trp_b_154: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  PASS release views: 20 of 20 views of build/layout/views equal signoff/base_views.sha256
+  PASS release views: 20 of 20 views of build/b/views equal signoff/derivative_b_views.sha256
+  sign-off: port_arrival fails and is listed in signoff/pending
+  derivative B: lane_b fails and is listed in signoff/pending
+
+The record check passed 17 of 17 under each configuration, so every figure
+of S15 came back. Its mutant draw, with the second bench's added cases,
+read 96.7% (29 of 30) and 95.0% (19 of 20) under each configuration, with
+survivors 27 and 97, as M7 did. The gate-level comparison passed 20 of 20 and its failure
+test 7 of 7 on both layouts, and the reset spread check and its failure test
+passed. The two listed misses failed as listed. The design description's
+bench time (5 s, 8fc2d80) is the only later change to a file that the
+build reads.
