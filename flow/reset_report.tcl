@@ -57,6 +57,23 @@ proc reset_trace_net { root label { through_inverters 1 } { allow_inverted 0 } }
   return [dict create root $root nets $nets buffers $buffers sinks $sinks inverted_sinks $inverted_sinks depth $depth]
 }
 
+# The one inverter that a net drives, or nothing
+proc reset_single_inverter { net } {
+  if { $net eq "NULL" || [llength [$net getBTerms]] > 0 } {
+    return ""
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] eq "INPUT" } {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if { [llength $loads] != 1 || ![string match sg13g2_inv_* [[[lindex $loads 0] getMaster] getName]] } {
+    return ""
+  }
+  return [lindex $loads 0]
+}
+
 # Release net behind a synchronizer's OR gate, traced through its buffers
 # and inverters. The repairs may leave inverter pairs on it. A sink behind
 # an odd number of inverters, or a port on the way, stops the script,
@@ -68,8 +85,11 @@ proc reset_tree_of { synchronizer } {
   if { $stage eq "NULL" } {
     utl::error FLW 60 "Reset synchronizer $synchronizer has no net stages\[1\]."
   }
-  # The repairs may put a buffer between the flop and the gate.
+  # The repairs may put a buffer between the flop and the gate. Synthesis
+  # may map the OR as a NOR2 and an inverter, and the inverter then drives
+  # the release net.
   set gate ""
+  set gate_output X
   set search [list $stage]
   for { set step 0 } { $step < 4 && $gate eq "" && [llength $search] > 0 } { incr step } {
     set further {}
@@ -79,8 +99,15 @@ proc reset_tree_of { synchronizer } {
           continue
         }
         set inst [$iterm getInst]
-        if { [string match sg13g2_or2_* [[$inst getMaster] getName]] } {
+        set master_name [[$inst getMaster] getName]
+        if { [string match sg13g2_or2_* $master_name] } {
           set gate $inst
+        } elseif { [string match sg13g2_nor2_* $master_name] } {
+          set inverter [reset_single_inverter [[$inst findITerm Y] getNet]]
+          if { $inverter ne "" } {
+            set gate $inverter
+            set gate_output Y
+          }
         } elseif { [reset_is_buffer [$inst getMaster]] && [[$inst findITerm X] getNet] ne "NULL" } {
           lappend further [[$inst findITerm X] getNet]
         }
@@ -91,7 +118,7 @@ proc reset_tree_of { synchronizer } {
   if { $gate eq "" } {
     utl::error FLW 61 "Reset synchronizer $synchronizer: stages\[1\] drives no OR gate."
   }
-  set root [[$gate findITerm X] getNet]
+  set root [[$gate findITerm $gate_output] getNet]
   if { $root eq "NULL" } {
     utl::error FLW 62 "Reset synchronizer $synchronizer: the OR gate [$gate getName] drives no net."
   }

@@ -1,7 +1,8 @@
 #!/bin/sh
 # The reset tree report must pass a placed database and fail on constraints
-# without clocks, on an inverter in a release tree, on parasitics for only
-# some corners and on a missing database.
+# without clocks, on an inverter in a release tree, on a release gate of the
+# wrong polarity, on parasitics for only some corners and on a missing
+# database.
 set -eu
 
 if [ $# -lt 1 ]; then
@@ -58,13 +59,9 @@ expect_failure 'FLW-0068' "constraints without clocks"
 # First buffer of the core tree turned into an inverter
 cat > "$work/invert.tcl" <<TCL
 read_db $placed
-set gate ""
-foreach iterm [[[ord::get_db_block] findNet {u_core_reset.stages\\[1\\]}] getITerms] {
-  if { [string match sg13g2_or2_* [[[\$iterm getInst] getMaster] getName]] } {
-    set gate [\$iterm getInst]
-  }
-}
-foreach iterm [[[\$gate findITerm X] getNet] getITerms] {
+set ::reset_report_procs_only 1
+source flow/reset_report.tcl
+foreach iterm [[dict get [reset_tree_of u_core_reset] root] getITerms] {
   set inst [\$iterm getInst]
   if { [string match sg13g2_buf_* [[\$inst getMaster] getName]] } {
     set inverter [[ord::get_db] findMaster sg13g2_inv_4]
@@ -85,6 +82,34 @@ TCL
 "$OPENROAD" -exit -no_init "$work/invert.tcl" > "$work/invert.log" 2>&1 || { tail -20 "$work/invert.log"; echo "FAIL: could not write the inverted copy"; exit 1; }
 run_report "$work/inverted.odb" "$sdc"
 expect_failure 'FLW-0065' "an inverter in the release tree"
+
+# Release gate of the core synchronizer replaced by one of the other
+# polarity (an AND2 for an OR2, a buffer for the inverter behind a NOR2)
+cat > "$work/gate.tcl" <<TCL
+read_db $placed
+set ::reset_report_procs_only 1
+source flow/reset_report.tcl
+set gate [dict get [reset_tree_of u_core_reset] gate]
+set inverter [string match sg13g2_inv_* [[\$gate getMaster] getName]]
+set master [[ord::get_db] findMaster [expr {\$inverter ? "sg13g2_buf_1" : "sg13g2_and2_1"}]]
+set pins [expr {\$inverter ? {A} : {A B}}]
+set nets {}
+foreach pin [concat \$pins [expr {\$inverter ? "Y" : "X"}]] {
+  lappend nets [[\$gate findITerm \$pin] getNet]
+}
+foreach object [concat [list \$gate] \$nets] {
+  \$object setDoNotTouch 0
+}
+odb::dbInst_destroy \$gate
+set gate [odb::dbInst_create [ord::get_db_block] \$master wrong_release_gate]
+foreach pin [concat \$pins X] net \$nets {
+  [\$gate findITerm \$pin] connect \$net
+}
+write_db $work/wrong_gate.odb
+TCL
+"$OPENROAD" -exit -no_init "$work/gate.tcl" > "$work/gate.log" 2>&1 || { tail -20 "$work/gate.log"; echo "FAIL: could not write the copy with the wrong gate"; exit 1; }
+run_report "$work/wrong_gate.odb" "$sdc"
+expect_failure 'FLW-0061' "a release gate of the wrong polarity"
 
 # Parasitics for one corner of two
 RESET_REPORT_SPEF_slow="$work/none.spef"
