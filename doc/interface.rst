@@ -114,7 +114,8 @@ Offset  Name               Access  Reset        Fields
 0x008   ``PARAM``          RO      \-           [3:0] ``WINDOW_DEPTH``, [7:4] claim lag K (5),
                                                 [8] reset sweep running, [9] drain bound,
                                                 [15:12] function revision (0 in releases 1.2 and
-                                                1.3, 1 in releases 1.4 and 1.5, 2 in release 1.6)
+                                                1.3, 1 in releases 1.4 and 1.5, 2 in release 1.6,
+                                                3 in release 1.7)
 0x010   ``FALL``           RW      0x0002_0028  [11:0] ``fall_lines``, [23:16] ``fall_tol``
 0x014   ``DRIFT``          RW      0x0000_0000  [15:0] ``drift_x``, signed Q12.4
 0x018   ``WEIGHTS``        RW      0x0008_0808  [5:0] ``w_drift``, [13:8] ``w_time``, [21:16] ``w_area``
@@ -150,10 +151,11 @@ a number means the same function on every chip that holds the block. The
 field reads 0 on the layouts of releases 1.2 and 1.3. It reads 1 on release
 1.4, the base's metal fix, and on release 1.5's derivative B. It reads 2 on
 both layouts of release 1.6, the base and derivative B, which carry
-revision 2 in full (specification, section "Derivative B"). A later function
+revision 2 in full, and 3 on both layouts of release 1.7, which carry
+revision 3 in full (specification, section "Derivative B"). A later function
 change on either chip takes the next number that neither chip has used, so
 one host table serves both chips. For example, a fix made on derivative B
-alone would be revision 3, and the base's next fix would then be revision 4.
+alone would be revision 4, and the base's next fix would then be revision 5.
 A metal fix sets the field by moving tie connections alone (specification,
 section "ECO readiness").
 
@@ -231,6 +233,23 @@ the line 256 after it, which only a backward jump leaves. A backward jump
 that would leave the furthest booking 512 lines or more ahead, and a forward
 jump over 512 lines or more, clear every booking in both revisions
 (specification, section "Calendar and valve drain").
+
+Revision 3 keeps revision 2 and changes one case of the drain, a backward
+jump that wraps. It follows a stop of the whole line that puts the next
+reference 2^19 lines or more after p + 1, so that the signed difference
+(p + 1) - ref has wrapped:
+
+==================================  ==================================  ==================================
+Item                                Revision 2 (release 1.6)            Revision 3 (release 1.7)
+==================================  ==================================  ==================================
+``PARAM`` [15:12]                   2                                   3
+Booking that a wrapped backward     kept, and its mask is sent 2^19     cleared with every other booking
+jump leaves 2^19 lines or more      lines after its own line
+ahead of the pointer
+==================================  ==================================  ==================================
+
+The specification, section "Calendar and valve drain", gives the rule and
+an example.
 
 Where requests meet
 ===================

@@ -323,9 +323,17 @@ one lap earlier, it reads the other lap bit, sends zero and keeps the
 booking. The lap bit tells only two laps apart, so whenever the furthest
 booking lies 512 lines or more ahead of the pointer, which only a backward
 jump can bring about (with a booking made in the jump's own cycle counted),
-every valid bit is cleared in that cycle. A forward jump that passes over
-512 lines or more, which leaves every booking behind the new pointer, also
-clears every valid bit. The calendar keeps the furthest booked line for the
+every valid bit is cleared in that cycle. That distance is the furthest
+line minus p taken modulo 2^20, never as a signed number, so a booking that
+a wrapped backward jump leaves 2^19 lines or more ahead counts as well. A
+stop of the whole line that puts the next reference 2^19 + 35 lines after
+p + 1 makes the drain jump back by 2^19 - 35 lines, and a booking that lay
+100 lines ahead of the old pointer then lies 2^19 + 64 lines ahead of the
+new one. Once a forward jump has carried the pointer past the furthest
+booking, the line minus p also reads 512 or more, and the test clears what
+the clear of the lines passed over drops in the same cycle. A forward jump
+that passes over 512 lines or more, which leaves every booking behind the
+new pointer, also clears every valid bit. The calendar keeps the furthest booked line for the
 first test, and forgets it once the pointer reaches it or every valid bit is
 cleared.
 
@@ -494,8 +502,8 @@ that reach the width compare at stage 9 after it.
 Revision field
 --------------
 
-``PARAM`` [15:12] reads 1 at revision 1 and 2 at revision 2. Releases 1.2
-and 1.3 read 0. On release 1.4 the field was set to 1 by moving the net of
+``PARAM`` [15:12] reads 1 at revision 1, 2 at revision 2 and 3 at revision
+3. Releases 1.2 and 1.3 read 0. On release 1.4 the field was set to 1 by moving the net of
 bit 12 from its tie-low to its tie-high cell (section "Metal revision"),
 and the layouts synthesized from the sources take the value from synthesis.
 A host that serves every revision reads the field first and writes
@@ -527,6 +535,18 @@ A reset that reaches only some flops before an edge can then tear a payload
 but never announce it, so an access is applied whole or not at all (section
 "Resets").
 
+Revision 3
+==========
+
+Revision 3 keeps revision 2 and mends one test of the calendar. The
+distance of the furthest booking from the drain pointer is taken modulo
+2^20, so a backward jump that wraps, after a stop of the whole line of
+2^19 lines or more, clears every booking that it leaves 2^19 lines or more
+ahead (section "Calendar and valve drain"). Revision 2 read such a booking
+as one behind the pointer, kept it, and sent its mask 2^19 lines after its
+own line. Revision 3 is released as 1.7, in the base layers of both
+layouts, and ``PARAM`` [15:12] reads 3. Nothing else changes.
+
 Derivative B
 ============
 
@@ -535,12 +555,12 @@ second chip, where the block sits in a slot of another shape. In that chip
 the camera front end and the two blob extractors lie south of the block, the
 image-statistics block north of it, the valve driver east and the control
 processor west. B was first released as 1.5 with revision 1, and it is
-released as 1.6 with revision 2.
+released as 1.6 with revision 2 and as 1.7 with revision 3.
 
 B carries its function in its base layers. It is synthesized from the
 sources in full with the frozen settings (``make b-synth``), as the base
 is, and the sections "Normal operation", "Revision 1, minimum width for
-ejection" and "Revision 2" hold for B as they stand. The top module, ports,
+ejection", "Revision 2" and "Revision 3" hold for B as they stand. The top module, ports,
 modes and clocks are the base's. B's outline, pins, macro arrangement and
 bus lane are those of release 1.5.
 
@@ -734,18 +754,18 @@ groups, 1,518 spares, 2.53% of the 59,892 placed logic cells, and 135.5 um
 Revision numbering
 ------------------
 
-``PARAM`` [15:12] reads 2 on B, as on the base of release 1.6.
-``TRP_METAL_REV`` defaults to 2 in the sources, so synthesis connects each
+``PARAM`` [15:12] reads 3 on B, as on the base of release 1.7.
+``TRP_METAL_REV`` defaults to 3 in the sources, so synthesis connects each
 bit of the field to its tie-high or tie-low cell, and the field keeps its
 tie pairs (section "Metal revision"). A metal fix of B sets it by tie
 moves, as on the base.
 
 The field numbers the function across the product line, not the fixes of
-one layout. B and the base carry the same function in release 1.6 and both
-read 2. A later function change on either chip takes the next number that
+one layout. B and the base carry the same function in release 1.7 and both
+read 3. A later function change on either chip takes the next number that
 neither chip has used, so one host table serves both. For example, a fix
-made on B alone is revision 3, and the base's next fix is then revision 4,
-even though the base never carries revision 3.
+made on B alone is revision 4, and the base's next fix is then revision 5,
+even though the base never carries revision 4.
 
 Shared and own scripts
 ----------------------

@@ -190,7 +190,7 @@ class MinimumWidth(unittest.TestCase):
         self.assertEqual(model.read(0x06C), 0x34)
         model.write(0x06C, 0x0000_0056, strobe=0b0001)
         self.assertEqual(model.read(0x06C), 0x56)
-        self.assertEqual((model.read(0x008) >> 12) & 0xF, 2)
+        self.assertEqual((model.read(0x008) >> 12) & 0xF, 3)
 
     def test_width_at_the_bar(self):
         # 52 px is wb 832: equal ejects, one sixteenth less does not

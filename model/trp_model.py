@@ -13,7 +13,7 @@ OUTCOME_LATE = 2
 OUTCOME_HORIZON = 3
 
 ID_VALUE = 0x54525031
-METAL_REVISION = 2
+METAL_REVISION = 3
 
 # address: (name, reset value, writable bits)
 CONFIG_REGISTERS = {

@@ -81,7 +81,11 @@ module trp_calendar (
     // Every valid line must hold a booking for one of the 511 lines after the pointer, which
     // only a backward jump can break, also together with a booking made in the jump's own
     // cycle. So whenever the furthest booking lies 512 lines or more ahead, every valid bit
-    // is cleared, in the same cycle. The line is dropped once the pointer reaches it.
+    // is cleared, in the same cycle. The distance is taken modulo 2^20 and never read as
+    // signed: a jump back by more than 2^19 lines, which wraps, can leave a booking 2^19
+    // lines or more ahead. A forward jump past the furthest booking also meets the test, in
+    // the cycle after the jump, where the clear of the lines passed over would drop every
+    // booking as well. The line is dropped once the pointer reaches it.
     logic        booked;
     logic [7:0]  book_line;
     logic        far_valid;
@@ -91,7 +95,7 @@ module trp_calendar (
     logic        clear_all;
 
     assign far_ahead = far_line - dr_p;
-    assign far_clear = far_valid & ~far_ahead[19] & (far_ahead >= 20'd512);
+    assign far_clear = far_valid & (far_ahead >= 20'd512);
     assign clear_all = dr_clear_all | far_clear;
 
     function automatic logic beyond(input logic [19:0] line, input logic [19:0] mark);
@@ -107,7 +111,7 @@ module trp_calendar (
         end else if (booked && (clear_all || !far_valid || beyond(bk_arr, far_line))) begin
             far_valid <= 1'b1;
             far_line  <= bk_arr;
-        end else if (clear_all || !beyond(far_line, dr_p)) begin
+        end else if (clear_all || far_ahead == '0) begin
             far_valid <= 1'b0;
         end
     end

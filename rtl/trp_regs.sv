@@ -93,7 +93,7 @@ module trp_regs #(
 `ifdef TRP_METAL_REV
     localparam logic [3:0] METAL_REV = 4'(`TRP_METAL_REV);
 `else
-    localparam logic [3:0] METAL_REV = 4'd2;
+    localparam logic [3:0] METAL_REV = 4'd3;
 `endif
     logic [3:0] metal_rev;
 

@@ -12,4 +12,4 @@ top = "sitges_trp_extra_tb"
 files = ["tests/sitges_trp_extra_tb.sv"]
 plusargs = ["+test=lap", "+test=jump", "+test=backward", "+test=forward", "+test=alias", "+test=rate",
             "+test=revision"]
-defines = ["TRP_EXPECT_METAL_REV=2"]
+defines = ["TRP_EXPECT_METAL_REV=3"]

@@ -105,14 +105,20 @@ class Case:
         self.config = dict(config)
         self.area = area
         self.uppers = []
+        self.upper_round = 0
         self.rounds = []
 
-    def round(self, cycles, delay=0, from_lower=False, **writes):
+    def round(self, cycles, delay=0, from_lower=False, upper_batch=False, **writes):
+        """upper_batch sends the uppers of this round's pairs and of every
+        later round's at the start of this round, after its writes, instead
+        of at the start of the case."""
         require(0 <= delay < 1 << 16, f"{self.name}: delay {delay} out of range")
         require(not delay or from_lower or any(item["cycles"] for item in self.rounds),
                 f"{self.name}: a timed round needs an earlier transfer")
         require(not from_lower or (delay and cycles), f"{self.name}: a round timed from its lower needs a delay")
         require(not writes or self.rounds, f"{self.name}: the first round cannot write registers")
+        if upper_batch:
+            self.upper_round = len(self.rounds)
         self.rounds.append({"lowers": [], "partners": [], "cycles": cycles, "delay": delay,
                             "from_lower": from_lower, "writes": writes})
 
@@ -122,7 +128,7 @@ class Case:
 
     def pair(self, t, fall, x, c=CLASS):
         upper = pack_descriptor(t - fall, x, self.area, 0, CLASS)
-        self.uppers.append(upper)
+        self.uppers.append((self.upper_round, upper))
         self.lower(t, x, c)
         self.rounds[-1]["partners"][-1] = upper
 
@@ -134,12 +140,19 @@ class Case:
             result.append(current)
         return result
 
-    def run_model(self, setting, uppers, lowers):
-        model = SitgesTrp()
+    def sent_uppers(self):
+        """Upper descriptors in the order the bench sends them, round by round."""
+        return [word for _, word in sorted(self.uppers, key=lambda item: (item[0], item[1] >> 44))]
+
+    def run_model(self, setting, uppers, lowers, window_depth=6):
+        # The model takes every upper at the start, with the timestamps as
+        # line counts, so that an upper sent after a long stop has a negative
+        # age at the lowers before the stop rather than a wrapped one.
+        model = SitgesTrp(window_depth)
         for name, value in setting.items():
             model.write(REGISTER_ADDRESS[name], value)
         require(not model.config_errors(), f"{self.name}: {model.config_errors()}")
-        model.run(uppers, [(word, word >> 44) for word in lowers])
+        model.run([(word, word >> 44) for word in uppers], [(word, word >> 44) for word in lowers])
         return model
 
     def build(self):
@@ -148,7 +161,7 @@ class Case:
         self.round_of = [number for number, item in enumerate(self.rounds) for _ in item["lowers"]]
         require(all(item["lowers"] for item in self.rounds if item["from_lower"]),
                 f"{self.name}: a round timed from its lower has none")
-        uppers = sorted(self.uppers, key=lambda word: word >> 44)
+        uppers = self.sent_uppers()
         require(len(set(uppers)) == len(uppers), f"{self.name}: two equal upper descriptors")
 
         # one model run for each register setting in force at some round
@@ -235,7 +248,7 @@ class Case:
                     behind = signed(pending - following, TIME_BITS)
                     if behind > 0:
                         for line, (booked, _) in list(bookings.items()):
-                            if following <= booked < pending:
+                            if (booked - following) % TIME_MOD < behind:
                                 del bookings[line]
                         self.resyncs += 1
                         self.skipped += behind
@@ -245,8 +258,10 @@ class Case:
                         self.resyncs += 1
                         refill = True
                         following = pending
-                        # the lap bit cannot tell a booking 512 lines ahead, so all are cleared
-                        if any(booked - following >= 512 for booked, _ in bookings.values()):
+                        # The lap bit cannot tell a booking 512 lines ahead, so all are cleared.
+                        # Distances are modulo 2^20, because a jump back by more than 2^19
+                        # lines wraps and leaves the older bookings 2^19 lines or more ahead.
+                        if any((booked - following) % TIME_MOD >= 512 for booked, _ in bookings.values()):
                             bookings.clear()
                             self.far_clears += 1
                     pending = None
@@ -313,7 +328,9 @@ class Case:
         write_hex(folder / "params.hex", [f"{value:08x}" for value in params])
         write_hex(folder / "cfg.hex",
                   [f"{REGISTER_ADDRESS[name]:08x} {value:08x}" for name, value in self.config.items()])
-        write_hex(folder / "upper.hex", [f"{word:016x}" for word in sorted(self.uppers, key=lambda w: w >> 44)])
+        # each upper after the round at whose start it is sent, as in lower.hex
+        upper_rounds = dict((word, number) for number, word in self.uppers)
+        write_hex(folder / "upper.hex", [f"{upper_rounds[word]:08x}{word:016x}" for word in self.sent_uppers()])
         write_hex(folder / "lower.hex", [f"{number:08x}{word:016x}" for number, word in lowers])
         write_hex(folder / "round.hex", [f"{value:08x}" for value in rounds])
         write_hex(folder / "write.hex", [f"{number:08x} {address:08x} {value:08x}"
@@ -533,6 +550,95 @@ def backward_far_clear_case():
     return case
 
 
+def backward_wrap_case():
+    """A long stop of the whole line, after which the drain jumps back by more
+    than 2^19 lines. The drain is bound at 0x013A6, 20 pairs book lines
+    0x013E5 to 0x01479 while it walks to 0x013BA, and five lone lowers then
+    apply the claims of the last pairs, so that no upper of this part stays
+    in the window. The stop lasts 2^19 + 35 lines. Nothing crosses the block
+    while the line stands, and the drain moves only on accepted transfers,
+    so we model the stop by the timestamps alone: the next lower comes at
+    0x813C0 a few hundred cycles later, far short of the idle limit. Its
+    reference 0x813DE lies 2^19 + 35 lines after p + 1 = 0x013BB, the signed
+    difference wraps to 2^19 - 35 lines behind, and the drain jumps back to
+    0x813DE. Every old booking now lies 2^19 lines or more ahead, so every
+    valid bit must be cleared. Line 0x813E6 shares calendar line and lap with
+    the old booking of 0x013E6 and must read zero, as must the 14 other lines
+    of the same kind that the drain walks through.
+
+    Twenty more pairs then book as usual. Their uppers are sent only after
+    the stop, since their ages from the lowers before it would wrap and
+    retire them as too old. The first five book the very lines that old
+    bookings alias. They have the old pair's position there and therefore
+    its mask, which would hide an OR. A kept booking shows only on the 15
+    alias lines without a new booking."""
+    case = Case("extra_backward_wrap", dict(DRAIN_CONFIG, BAR_LEAD=30), DRAIN_AREA)
+    start = 0x0_1388
+
+    # No upper is older than the one before, so each stands in the window's
+    # first five slots when its lower issues, and falls of 18 lines or more
+    # come only in the first eight pairs, so no upper of the same position
+    # eight pairs on is in range. The first five falls after the stop are 7
+    # lines shorter than before, which books the old lines 2^19 lines on.
+    before = (30, 25, 20, 19, 18, 11, 12, 13, 14, 15, 16, 17, 10, 11, 12, 13, 14, 15, 10, 11)
+    after = (23, 18, 13, 12, 11, 12, 13, 14, 15, 10, 11, 12, 13, 10, 11, 12, 13, 14, 15, 16)
+    case.round(0)
+    case.lower(start, LONE_X)
+    for number, fall in enumerate(before, 1):
+        case.round(1)
+        case.pair(start + number, fall, pair_x(number), 1 + (number - 1) % 15)
+    case.round(0)
+    for _ in range(5):
+        case.lower(start + 20, LONE_X)
+
+    # stop of the whole line
+    held = start + 30 + 20
+    target = held + 1 + (1 << 19) + 35
+    resume = target - 30
+    case.round(1, upper_batch=True)
+    case.lower(resume, LONE_X)
+    for number, fall in enumerate(after, 1):
+        case.round(1)
+        case.pair(resume + number, fall, pair_x(number), 1 + (number - 1) % 15)
+    case.round(600)
+    case.build()
+
+    old = [p for p in case.predictions if p.lower <= len(before)]
+    new = [p for p in case.predictions if p.lower > len(before)]
+    require((held, resume, target) == (0x013BA, 0x813C0, 0x813DE), "extra_backward_wrap: lines of the stop")
+    require(len(old) == len(new) == 20 and all(case.outcomes[p.lower] == OUTCOME_BOOKED for p in old + new),
+            "extra_backward_wrap: a pair is not booked")
+    require(min(p.arr_line for p in old) == 0x013E5 and max(p.arr_line for p in old) == 0x01479,
+            "extra_backward_wrap: old bookings outside 0x013E5 to 0x01479")
+    require(case.model.heads[len(before) + 5] == len(before),
+            "extra_backward_wrap: an upper of the first part outlives the stop")
+    lowers = [word for item in case.rounds for word in item["lowers"]]
+    for depth in (8, 10):
+        deeper = case.run_model(case.config, case.sent_uppers(), lowers, depth)
+        require([r.upper for r in deeper.results] == [r.upper for r in case.model.results],
+                f"extra_backward_wrap: pairs change at a window depth of {depth}")
+    require(case.taken[20] == (held, 0) and case.taken[21][0] == target,
+            "extra_backward_wrap: the drain does not jump from 0x013BA back to 0x813DE")
+    require(case.resyncs == 1 and case.skipped == 0 and case.far_clears == 1,
+            "extra_backward_wrap: not one backward jump with a clear")
+    require(all((p.arr_line - target) % TIME_MOD >= 1 << 19 for p in old),
+            "extra_backward_wrap: an old booking lies less than 2^19 lines ahead")
+    require(booked_mask(case, 0x013E6) == [0x0600_0000] and case.sent(0x813E6) == [0],
+            "extra_backward_wrap: line 0x813E6 is not the alias of the booking for 0x013E6")
+
+    # lines that an old booking would reach, with or without a new booking there
+    aliases = {p.arr_line + (1 << 19) for p in old}
+    shared = [p for p in new if p.arr_line in aliases]
+    stale = [line for line in aliases if line >= target and not booked_mask(case, line)]
+    require(len(shared) == 5 and len(stale) == 15, "extra_backward_wrap: too few lines shared with old bookings")
+    require(all(case.sent(line) == [0] for line in stale), "extra_backward_wrap: an old booking is sent")
+    for prediction in new:
+        require(case.sent(prediction.arr_line) == [prediction.mask],
+                f"extra_backward_wrap: line {prediction.arr_line:05x} does not carry its own mask")
+    require(sum(word != 0 for _, word in case.taken) == 20, "extra_backward_wrap: a word outside the new bookings")
+    return case
+
+
 def alias_case():
     """As extra_backward_far, and a pair then asks for base + 224, whose
     calendar line still holds the booking for base + 480. It is not booked
@@ -742,8 +848,9 @@ def forward_far_case():
 
 def all_cases():
     return [lap_case(), jump_case(), jump_timed_case(), backward_case(), backward_far_case(), backward_slots_case(),
-            backward_far_clear_case(), alias_case(), *(forward_case(skip) for skip in (165, 178, 190)),
-            forward_drop_case(), forward_wide_case(), forward_far_case(), forward_edge_case(), forward_wrap_case()]
+            backward_far_clear_case(), backward_wrap_case(), alias_case(),
+            *(forward_case(skip) for skip in (165, 178, 190)), forward_drop_case(), forward_wide_case(),
+            forward_far_case(), forward_edge_case(), forward_wrap_case()]
 
 
 output_root = CASES_DIR

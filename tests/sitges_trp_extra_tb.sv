@@ -258,7 +258,7 @@ module sitges_trp_extra_tb;
   // Case data from tests/gen_extra_cases.py
   logic [31:0] params [0:6];
   logic [31:0] cfg_mem [0:2*MAX_CFG-1];
-  logic [63:0] upper_mem [0:MAX_OBJECTS-1];
+  logic [95:0] upper_mem [0:MAX_OBJECTS-1];
   logic [95:0] lower_mem [0:MAX_OBJECTS-1];
   logic [63:0] round_mem [0:MAX_ROUNDS-1];
   logic [31:0] write_mem [0:3*MAX_WRITES-1];
@@ -272,6 +272,7 @@ module sitges_trp_extra_tb;
   int n_words;
   int n_records;
   int n_writes;
+  int next_upper;
 
   task automatic need_file(input string path);
     int fd;
@@ -414,6 +415,15 @@ module sitges_trp_extra_tb;
     if (lo_ready !== 1'b1) fail("lower descriptor not taken");
     tick();
     lo_valid <= 1'b0;
+  endtask
+
+  // Uppers of a later round wait for its start, because their ages from the
+  // lowers of the rounds before could wrap and retire them as too old
+  task automatic send_uppers(input int round);
+    while (next_upper < n_upper && int'(upper_mem[next_upper][95:64]) == round) begin
+      send_upper(upper_mem[next_upper][63:0]);
+      next_upper++;
+    end
   endtask
 
   // Waits until every lower sent so far has issued, and its booking is written
@@ -559,7 +569,8 @@ module sitges_trp_extra_tb;
     configure();
     poll_settled(0, settled, state);
     if (!settled) fail({"counters not clear after the reset: ", state});
-    for (int i = 0; i < n_upper; i++) send_upper(upper_mem[i]);
+    next_upper = 0;
+    send_uppers(0);
     tick(20);
     taken = 0;
     gaps = 0;
@@ -567,6 +578,10 @@ module sitges_trp_extra_tb;
     for (int r = 0; r < n_rounds; r++) begin
       delay = int'(round_mem[r][47:32]);
       round_writes(r);
+      if (r > 0 && next_upper < n_upper && int'(upper_mem[next_upper][95:64]) == r) begin
+        send_uppers(r);
+        tick(20);
+      end
       while (next < n_lower && int'(lower_mem[next][95:64]) == r) begin
         send_lower(lower_mem[next][63:0]);
         lower_taken = cyc;
@@ -584,6 +599,7 @@ module sitges_trp_extra_tb;
       end
       take_words(int'(round_mem[r][31:0]), round_mem[r][48]);
     end
+    if (next_upper != n_upper) fail($sformatf("%0d of %0d upper descriptors sent", next_upper, n_upper));
     if (taken != n_words) fail($sformatf("%0d valve words taken, the case has %0d", taken, n_words));
     $display("NOTE %0d valve words taken in %0d rounds, %0d cycles without a word", taken, n_rounds, gaps);
     check_counters();
@@ -845,6 +861,7 @@ module sitges_trp_extra_tb;
         run_case("extra_backward_far");
         run_case("extra_backward_slots");
         run_case("extra_backward_far_clear");
+        run_case("extra_backward_wrap");
       end
       "forward": begin
         run_case("extra_forward_j165");
