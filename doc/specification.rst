@@ -1651,3 +1651,11 @@ bench is the locked one with a patch (``make bench-source``) that adds
 across a jump. The reference model changes by revision 1's patch and the
 revision number that it reads in ``PARAM``.
 The RTL is frozen again at commit 67403f8.
+
+Release 1.7 changes the RTL for one fault of revision 2 (section "Revision
+3"). The reason is a directed case of a stop of the whole line, after which
+a mask booked before the stop was sent 2^19 lines after its own line. The
+change is the calendar's test of the furthest booking and the revision
+number. The main bench's patch and the reference model change only by that
+number, and the second bench gains the case. The RTL is frozen again at
+commit bb590a4.
