@@ -74,8 +74,26 @@ for grade in 154 143; do
 done
 
 # Spares by kind and their reach, and the cells the flow added
+# A reach over the limit, and nothing else, is the listed miss
+mkdir -p "$work/size"
+rm -f "$work/size/spare_reach.txt"
+size_status=0
 SIZE_DEF="$final/sitges_trp.def" SIZE_NETLIST="$netlist" SIZE_SPEF_DIR="$out/parasitics" SIZE_OUT="$work/size" \
-    scripts/size_report.sh || failed=1
+    scripts/size_report.sh 2> "$work/size/size_report.err" || size_status=$?
+cat "$work/size/size_report.err" >&2
+if [ "$size_status" -ne 0 ]; then
+    reach_only=0
+    if [ "$(tail -n 1 "$work/size/spare_reach.txt" 2>/dev/null)" = FAIL ] \
+        && grep -q '^spare_reach: ' "$work/size/size_report.err" \
+        && ! grep '^spare_reach: ' "$work/size/size_report.err" | grep -qv ' um from the nearest free spare$'; then
+        reach_only=1
+    fi
+    if [ "$reach_only" = 1 ]; then
+        listed_miss spare_reach_b
+    else
+        failed=1
+    fi
+fi
 
 # Clock trees at each corner, and the port registers' arrival, which is B's
 # own and is written for its integration notes rather than held to the base's
