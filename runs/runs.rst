@@ -82,6 +82,12 @@ S15   6      release 1.6, sign-off  +0.223 (s)      0               +0.069 (s)  
 S15B  6      release 1.6, B         +0.181 (s)      0               +0.068 (s)  \-                 0           65.4      994,957          59,892        +0.490 (s)       signoff-s15
 M7    6      mutants, 3f28f21       \-              \-              \-          \-                 \-          \-        \-               \-            \-               signoff-s15
 S16   6      release 1.6, check     +0.223 (s)      0               +0.069 (s)  \-                 0           65.7      1,002,915        60,947        +0.502 (s)       signoff-s15
+L29   6      stopped, placement     \-              \-              \-          \-                 \-          \-        \-               \-            \-               release-1.7
+BL5   6      B, stopped, placement  \-              \-              \-          \-                 \-          \-        \-               \-            \-               release-1.7
+L30   6      GDS, partial sign-off  +0.285 (s)      \-              +0.075 (s)  \-                 0           \-        \-               61,245 (e)    \-               release-1.7
+BL6   6      B, GDS, routed input   +0.234 (s)      \-              +0.067 (s)  \-                 0           \-        \-               63,383 (e)    \-               release-1.7
+S17   6      release 1.7, sign-off  +0.285 (s)      0               +0.075 (s)  \-                 0           65.4      993,843          59,753        +0.336 (s)       signoff-s17
+S17B  6      release 1.7, B         +0.234 (s)      0               +0.067 (s)  \-                 0           66.2      1,014,397        61,858        +0.600 (s)       signoff-s17
 ====  =====  =====================  ==============  ==============  ==========  =================  ==========  ========  ===============  ============  ===============  ===============
 
 (s) sign-off extraction; (p) at placement; (f) the flow's own final report;
@@ -125,6 +131,13 @@ two of them listed and two mended after it), with the base's figures at
 added after it; S16 is ``make signoff`` from a clean checkout of 6c9d280
 without ``--record``, which repeated every recorded figure and both view
 lists of S15.
+L29 and BL5 are the first layouts of revision 3 in the working folder,
+stopped at global placement by the reset tree's search, and L30 and BL6
+the same after its mend, timed by the sign-off's slack check
+(runs/release-1.7.rst). S17 is the release run of 1.7 (``make signoff``
+with ``--record`` from a clean checkout of 78e5aa3, all four
+configurations passed, two own checks failed and are listed), with the
+base's figures at 6.5 ns in its row and B's in S17B.
 S1's match loop figure is from the final layout (the project's own script,
 placement wire estimate); from S3 on, that script reads the sign-off
 extraction of the slow corner. L13's match loop figure is at placement
