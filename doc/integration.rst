@@ -10,30 +10,29 @@ grades from one layout: 142.9 MHz (7.0 ns on ``clk``, 14.0 ns on
 hold at the fast corner as well. These notes give what the chip needs to
 place, power, clock, reset and test it. Port functions and registers are in
 the Sitges-TRP interface description, the function in the Sitges-TRP
-specification. The layout carries function revision 2 (section "Revision
-2"), as does derivative B (section "Derivative B").
+specification. The layout carries function revision 3 (section "Revision
+3"), as does derivative B (section "Derivative B").
 
-Every figure here is from run S15, the release run of 1.6 (``make signoff``
-from a clean checkout of 4fa535e). S15 signs the base layout off twice, as
+Every figure here is from run S17, the release run of 1.7 (``make signoff``
+from a clean checkout of 78e5aa3). S17 signs the base layout off twice, as
 configuration ``sitges_trp`` at 142.9 MHz and as ``sitges_trp_154`` at
 153.8 MHz, and derivative B as ``sitges_trp_b`` and ``sitges_trp_b_154``,
 with ``SIGNOFF PASS`` for all four. The worst setup slack of the base at the
-slow corner is +0.723 ns at 142.9 MHz and +0.223 ns at 153.8 MHz, and the
-worst hold slack is +0.069 ns at the fast corner for both. Beside the
-sign-off, three of the project's own checks failed, so ``make signoff``
+slow corner is +0.785 ns at 142.9 MHz and +0.285 ns at 153.8 MHz, and the
+worst hold slack is +0.075 ns at the fast corner for both. Beside the
+sign-off, two of the project's own checks failed, so ``make signoff``
 ended with exit status 2: the base's port-register clock arrival against
-release 1.2 (section "Clocks"), B's bus lane check on its routed layout
-(section "Derivative B") and one item of the gate-level failure test on both
-layouts (section "What was not checked"). Where a figure depends on the
-grade (the margins between the clocks, the reset recovery and the power and
-IR figures), both are given. Clock insertion, the reset trees, the port
-arcs, scan and the physical figures are the same for both. A few figures
-were derived from S15's build after the run, with the project's own scripts
-and nothing rebuilt, and each says so where it appears. The chip
-should take the port arcs from the models of S15's hand-off views, whose
-read-back (``make views``, files ``readback/summary_*`` in the views folder)
-times them in a chip-level session beside the routed block with the
-sign-off extraction. Runs are listed in the project's run table.
+release 1.2 (section "Clocks") and B's spare reach (section "Derivative
+B"). Where a figure depends on the grade (the margins between the clocks,
+the reset recovery and the power and IR figures), both are given. Clock
+insertion, the reset trees, the port arcs, scan and the physical figures
+are the same for both. A few figures were derived from S17's build after
+the run, with the project's own scripts and nothing rebuilt, and each says
+so where it appears. The chip should take the port arcs from the models of
+S17's hand-off views, whose read-back (``make views``, files
+``readback/summary_*`` in the views folder) times them in a chip-level
+session beside the routed block with the sign-off extraction. Runs are
+listed in the project's run table.
 
 Views
 =====
@@ -74,8 +73,8 @@ files. Their port arcs do not depend on the period (see Ports below).
 Each view is read back once in the tool that would consume it before the
 target passes (see Checks of the views below).
 
-The checksums of release 1.6's views are kept in signoff/base_views.sha256
-and, for derivative B, in signoff/derivative_b_views.sha256. S15 wrote both
+The checksums of release 1.7's views are kept in signoff/base_views.sha256
+and, for derivative B, in signoff/derivative_b_views.sha256. S17 wrote both
 lists (``make signoff`` with ``SIGNOFF_ARGS=--record``), 20 views each.
 ``make views-check`` and ``make b-views-check`` hold a rebuild's views to
 them, and ``make signoff`` runs both at its end.
@@ -99,30 +98,30 @@ pins.
 The skew that the block tolerates between the two pins follows from the
 worst paths between them (func mode, sign-off extraction, no input drivers
 as in the models, 50 ps hold and 210 ps setup uncertainty already included).
-The read-back summaries of S15 give them at 153.8 MHz. The 142.9 MHz column
-comes from the same read-back of S15's views and extraction under the
-142.9 MHz constraints (``TRP_GRADE=143``), derived from S15's build after the
+The read-back summaries of S17 give them at 153.8 MHz. The 142.9 MHz column
+comes from the same read-back of S17's views and extraction under the
+142.9 MHz constraints (``TRP_GRADE=143``), derived from S17's build after the
 run, which gives the same paths with 0.500 ns more setup slack and the same
 hold slack:
 
 ===============  ==========================  ==========  ==========  ===========================================
 Check, corner    Path                        142.9 MHz   153.8 MHz   Allows
 ===============  ==========================  ==========  ==========  ===========================================
-hold, fast       ``axi_clk`` to ``clk``      +0.187 ns   +0.187 ns   ``clk`` up to 0.187 ns later than ``axi_clk``
-hold, fast       ``clk`` to ``axi_clk``      +0.153 ns   +0.153 ns   ``clk`` up to 0.153 ns earlier than ``axi_clk``
-setup, slow      ``axi_clk`` to ``clk``      +0.865 ns   +0.365 ns   ``clk`` up to that much earlier
-setup, slow      ``clk`` to ``axi_clk``      +3.679 ns   +3.179 ns   ``clk`` up to that much later
+hold, fast       ``axi_clk`` to ``clk``      +0.136 ns   +0.136 ns   ``clk`` up to 0.136 ns later than ``axi_clk``
+hold, fast       ``clk`` to ``axi_clk``      +0.186 ns   +0.186 ns   ``clk`` up to 0.186 ns earlier than ``axi_clk``
+setup, slow      ``axi_clk`` to ``clk``      +0.905 ns   +0.405 ns   ``clk`` up to that much earlier
+setup, slow      ``clk`` to ``axi_clk``      +3.713 ns   +3.213 ns   ``clk`` up to that much later
 ===============  ==========================  ==========  ==========  ===========================================
 
 Hold at the fast corner binds at both grades, so ``clk`` must arrive at its
-pin between 0.153 ns before and 0.187 ns after ``axi_clk``, at every corner
+pin between 0.186 ns before and 0.136 ns after ``axi_clk``, at every corner
 and including the chip tree's own variation. The worst hold paths are the
 read data of the register file (``u_regs.ack_rdata`` to
 ``u_bridge.s_axi_rdata``) and the handshake's synchronizer
 (``u_handshake_sync.q`` to ``u_regs.hs_ok_core``). At 153.8 MHz setup from
-``axi_clk`` to ``clk`` leaves 0.365 ns (``u_bridge.req_addr`` to
-``u_regs.cfg_bar_ratio``), more than twice the room that hold gives an
-early ``clk``. At 142.9 MHz it leaves 0.865 ns.
+``axi_clk`` to ``clk`` leaves 0.405 ns (``u_bridge.req_addr`` to
+``u_regs.cfg_fall_tol``), more than twice the room that hold gives an
+early ``clk``. At 142.9 MHz it leaves 0.905 ns.
 
 Each clock pin drives the block's own tree. ``clk`` has its root buffer
 far from the pin, so its pin load is large. Below the root, 34 clock gates
@@ -132,28 +131,30 @@ does not depend on the grade:
 =============  ===========  ====================================  ====================================
 Clock          Pin load     Insertion to registers, slow          Insertion to registers, fast
 =============  ===========  ====================================  ====================================
-``clk``        106.8 fF     1.442 to 1.666 ns, mean 1.528 ns      0.630 to 0.721 ns, mean 0.677 ns
-``clk`` SRAMs               1.474 to 1.562 ns, mean 1.512 ns      0.664 to 0.701 ns, mean 0.681 ns
-``axi_clk``    4.1 fF       1.651 to 1.658 ns, mean 1.655 ns      0.694 to 0.703 ns, mean 0.699 ns
+``clk``        65.3 fF      1.551 to 1.745 ns, mean 1.650 ns      0.664 to 0.777 ns, mean 0.716 ns
+``clk`` SRAMs               1.559 to 1.649 ns, mean 1.603 ns      0.686 to 0.714 ns, mean 0.704 ns
+``axi_clk``    4.1 fF       1.694 to 1.700 ns, mean 1.697 ns      0.709 to 0.713 ns, mean 0.711 ns
 =============  ===========  ====================================  ====================================
 
 Insertion is the late arrival of the rising edge at the register clock pins
 from the block's pin, over 7,177 ``clk`` registers (the 14 SRAM clock pins
 among them, which the second row gives apart) and 146 ``axi_clk`` registers
-(S15's read-back summaries). The pin load at the fast corner is 89.8 fF on
+(S17's read-back summaries). The pin load at the fast corner is 54.3 fF on
 ``clk`` and 4.0 fF on ``axi_clk``. The gated registers count with the rest,
 since each gate's subtree is balanced into the tree. The port budgets below
 count from the mean arrival at the port registers, so the chip's tree should
 deliver the clocks of the registers that talk to the block about one
 insertion delay after the block's clock pins.
 With the constraints' clock drivers, the sign-off reads that mean arrival as
-1.548 ns on ``clk`` and 1.592 ns on ``axi_clk`` at the slow corner and 0.669
-and 0.670 ns at the fast corner (``port_arrival.rst`` in S15's clock tree
-report). Against release 1.2's that is 50.8 ps later on ``clk`` at the slow
-corner, over the 50 ps that the project's check allows, so the check failed
-in S15 and the miss stands in this release. The other figures at the slow
-and fast corners are 20.9 to 38.2 ps later. A chip that kept release 1.2's
-clock budget must balance its tree to this release's views instead.
+1.638 ns on ``clk`` and 1.631 ns on ``axi_clk`` at the slow corner and 0.699
+and 0.682 ns at the fast corner (``port_arrival.rst`` in S17's clock tree
+report). Against release 1.2's that is 141.7 ps later on ``clk`` at the slow
+corner and 52.2 ps later at the fast corner, and 77.8 ps later on
+``axi_clk`` at the slow corner. Each is over the 50 ps that the project's
+check allows, so the check failed in S17 and the miss stands in this
+release. Only ``axi_clk`` at the fast corner stays within it, 32.9 ps
+later. A chip that kept release 1.2's clock budget must balance its tree to
+this release's views instead.
 
 Resets
 ======
@@ -184,10 +185,10 @@ either                        The raw-line bus keeps its two-cycle latency.
 The reset inputs are timed as recovery and removal against their clocks,
 and each synchronizer's release reaches its registers through a buffer tree
 of its own (the core's 228 buffers in 5 levels, the bridge's 16 in 4, from
-S15's reset report). The worst slack is removal at the fast corner, +0.439 ns
+S17's reset report). The worst slack is removal at the fast corner, +0.446 ns
 on the bridge's tree at both grades, since removal does not depend on the
-period. Recovery at the slow corner leaves at least +4.754 ns at 142.9 MHz
-and +4.254 ns at 153.8 MHz (slack checks of the two sign-offs). The timing
+period. Recovery at the slow corner leaves at least +4.781 ns at 142.9 MHz
+and +4.281 ns at 153.8 MHz (slack checks of the two sign-offs). The timing
 models give the resets recovery arcs only.
 
 Ports
@@ -222,24 +223,24 @@ inside them), with no input driver and the constraints' output loads (10 fF,
 Interface        Setup   Hold    Out max   Out min   Setup   Hold    Out max   Out min
 \                slow    slow    slow      slow      fast    fast    fast      fast
 ===============  ======  ======  ========  ========  ======  ======  ========  ========
-``up_*``         0.191   1.078   3.686     3.135     -0.072  0.503   1.433     1.228
-``lo_*``         0.355   1.052   2.584     2.286     0.019   0.472   1.090     0.968
-``raw_in``       -0.114  1.005                       -0.130  0.485
-``raw_out``                      2.486     1.890                     1.035     0.823
-``valve_*``      1.243   0.794   3.091     2.401     0.452   0.386   1.231     0.979
-``s_axi_*``      0.460   1.211   2.398     1.984     0.135   0.513   0.984     0.829
+``up_*``         0.017   1.018   3.808     3.240     -0.110  0.466   1.473     1.263
+``lo_*``         -0.066  1.113   2.950     2.576     -0.135  0.504   1.173     1.027
+``raw_in``       -0.299  1.123                       -0.177  0.516
+``raw_out``                      2.612     1.983                     1.070     0.852
+``valve_*``      1.071   0.870   3.194     2.467     0.398   0.397   1.275     1.011
+``s_axi_*``      0.569   1.247   2.398     2.024     0.190   0.524   0.983     0.842
 ===============  ======  ======  ========  ========  ======  ======  ========  ========
 
 A negative setup means that data may arrive after the clock edge at the
 pin. Hold reaches about 1 ns at the slow corner because the block's clock
-insertion (about 1.5 ns) is longer than the short path from an input pin to
+insertion (about 1.65 ns) is longer than the short path from an input pin to
 its register. Timed against a chip clock that arrives with the block's
 insertion, as the budgets assume, the inputs need no hold beyond the
 budget's minimum delay of zero. Each model arc lies within 5% (at least
 10 ps) of the routed block's own timing at its corner, over all 1,315 arcs
 and 492 port loads, at each of the three corners. ``make views`` reads the
 models back under the 153.8 MHz constraints. Read back under the 142.9 MHz
-constraints, derived from S15's build after the run, the same models and
+constraints, derived from S17's build after the run, the same models and
 block give the same arcs and pin loads, within 1 ps, so the table holds for
 both grades.
 
@@ -253,8 +254,8 @@ Caveats of the models:
   any cell; without it, clock-to-output reads about 5% short (max) and 5%
   long (min).
 * Their clock-tree figures (``min_clock_tree_path`` and
-  ``max_clock_tree_path``) read 1.373 and 1.586 ns for ``clk`` and 1.572 and
-  1.579 ns for ``axi_clk`` at the slow corner and zero input slew (rising
+  ``max_clock_tree_path``) read 1.477 and 1.662 ns for ``clk`` and 1.614 and
+  1.619 ns for ``axi_clk`` at the slow corner and zero input slew (rising
   edge). They do not follow the block's early and late insertion in the
   clock table above, which the read-back measured on the routed block; the
   chip's tree should be balanced to that table.
@@ -292,16 +293,16 @@ quarter of the south edge. That is 228 pins west, 118 north, 130 east and
 The chip connects to the block's supply from TopMetal2 with vias onto the
 TopMetal1 straps.
 
-Antennas pass the sign-off command's check in S15, which reads the
+Antennas pass the sign-off command's check in S17, which reads the
 technology LEF's rules. The stricter probe with a form of the kit's antenna
 deck, run outside ``make signoff`` on run S5's GDS, was not repeated on
-S15's GDS, so S15 has no figure from it. Nets that the chip routes to the
+S17's GDS, so S17 has no figure from it. Nets that the chip routes to the
 pins are the chip's to protect.
 
-The fill puts decap cells in every gap of four sites or more: 46,130
-sg13g2_decap_8 and 8,166 sg13g2_decap_4, 1.783 nF between VDD and VSS at the
+The fill puts decap cells in every gap of four sites or more: 46,636
+sg13g2_decap_8 and 8,312 sg13g2_decap_4, 1.803 nF between VDD and VSS at the
 typical corner (SPICE AC analysis of the kit's cell netlists at 1.2 V,
-``decap.log`` of S15's final layout).
+``decap.log`` of S17's final layout).
 
 Power
 =====
@@ -309,10 +310,10 @@ Power
 Power at the bench's workload (four objects per camera line, one lower object
 matched per cycle) is given at the typical corner, from the activity of an
 RTL simulation without cell delays, so glitch power is left out. Each
-sign-off runs the workload at its own period. From this release the
+sign-off runs the workload at its own period. Since release 1.6 the
 workload is 13,200 camera lines long instead of 800 and keeps the block busy
 for most of the run, so the workload figures below, all on the longer
-workload, are about 2.6 times those of earlier releases. Release 1.5's
+workload, are about 2.6 times those of releases before 1.6. Release 1.5's
 derivative B, measured on both, drew 40.00 and 43.08 mW on the old workload
 and 103.95 and 111.95 mW on the new one, at 7.0 and 6.5 ns. At rest
 (clocks running, both resets released, no descriptor or AXI traffic) the
@@ -322,22 +323,23 @@ once by OpenROAD's report_power, which the sign-off's power check uses:
 ==================================  ==========  ==========
 Figure (typical corner)             142.9 MHz   153.8 MHz
 ==================================  ==========  ==========
-Workload, total                     104.80 mW   112.86 mW
-Workload, clock network             14.88 mW    16.02 mW
+Workload, total                     104.68 mW   112.73 mW
+Workload, clock network             14.80 mW    15.94 mW
 Workload, SRAMs                     39.99 mW    43.07 mW
 Workload, leakage                   0.05 mW     0.05 mW
-Idle, router's timing session       6.71 mW     7.22 mW
-Idle, OpenROAD's report_power       9.15 mW     9.85 mW
+Idle, router's timing session       6.52 mW     7.01 mW
+Idle, OpenROAD's report_power       8.95 mW     9.63 mW
 ==================================  ==========  ==========
 
 The workload figures come from the power checks of the two sign-offs. The
-workload takes the same energy at both grades (48.58 uJ), so its power
-follows the clock. The idle run in ``make signoff`` is at 153.8 MHz only.
-The 142.9 MHz idle figures come from the same idle run on S15's final layout
-and typical extraction with ``POWER_GRADE=143``, derived from S15's build
+workload takes nearly the same energy at both grades (48.53 and 48.52 uJ),
+so its power follows the clock. The idle run in ``make signoff`` is at
+153.8 MHz only.
+The 142.9 MHz idle figures come from the same idle run on S17's final layout
+and typical extraction with ``POWER_GRADE=143``, derived from S17's build
 after the run. At rest most of the power is the clock tree down to the gates
-and the flops that are never gated, the raw-line bus among them. The 1,452
-spare cells (132 groups of eleven) only leak (about 0.2 uW, summed from the
+and the flops that are never gated, the raw-line bus among them. The 1,485
+spare cells (135 groups of eleven) only leak (about 0.2 uW, summed from the
 idle run's table of instances after the run).
 
 The block's supply pins are its TopMetal1 straps (vertical, 4 um wide, 60 um
@@ -374,30 +376,33 @@ chip keeps the rest for its own grid down to the crossings. Both sign-offs
 check that share.
 
 ==========================================  =================  =================
-Feed (run S15)                              VDD                VSS
+Feed (run S17)                              VDD                VSS
 ==========================================  =================  =================
-Crossings at 100 um pitch, 142.9 MHz        0.121% (1.46 mV)   0.127% (1.52 mV)
-Crossings at 100 um pitch, 153.8 MHz        0.131% (1.57 mV)   0.136% (1.64 mV)
-Crossings at 200 um pitch, 153.8 MHz        0.136% (1.63 mV)   0.145% (1.73 mV)
+Crossings at 100 um pitch, 142.9 MHz        0.178% (2.13 mV)   0.147% (1.76 mV)
+Crossings at 100 um pitch, 153.8 MHz        0.192% (2.30 mV)   0.158% (1.90 mV)
+Crossings at 200 um pitch, 153.8 MHz        0.199% (2.38 mV)   0.163% (1.96 mV)
 ==========================================  =================  =================
 
 The drop at 200 um pitch was computed at the faster grade only, which draws
 the larger current. It was not derived at 142.9 MHz.
 
-The worst VDD point is the output buffer of ``raw_out[62]`` at the east
-edge (``output8794`` at 2027.0, 937.3 um), east of the last VDD strap
-(x = 1976.95 um). The worst VSS point is the input buffer of
-``lo_data[13]`` at the west edge (``input8449`` at 13.9, 1024.2 um). It lies
-west of the first VSS strap (x = 86.95 um), so its rail is fed from one side
-only. At 153.8 MHz the stacked vias east of it, from the Metal1 rail up to
-TopMetal1 (about 9 ohm a stack), carry 57.4 uA (0.52 mV). The nearest stack
-on the worst VDD point's rail lies 290 um to the west and carries only
-7.9 uA, so it does not explain that drop, whose path was not traced further.
-Doubling the chip's pitch adds at most 0.10 mV. The figures leave out the
-TopVia2 arrays (0.16 ohm each) and the chip's own grid, and they follow
-where the placer puts the port buffers. The stack currents come from
-scripts/ir_stacks.py on the outputs of S15's ir check at 153.8 MHz, derived
-from S15's build after the run.
+The worst VDD point is the input buffer of ``raw_in[71]`` at the west edge
+(``input8622`` at 12.0, 944.8 um). It lies west of the first VDD strap
+(x = 56.95 um), so its rail is fed from one side only. At 153.8 MHz the
+stacked vias that join that rail to the strap, from Metal1 up to TopMetal1
+(about 9 ohm a stack), carry 39.1 uA (0.35 mV), so they explain only a
+small part of the 2.30 mV, whose path was not traced further. The worst VSS
+point lies among the raw-line bus repeaters (``rebuffer9177_kept41751`` at
+655.4, 971.8 um). Most of its drop is in the stacks at either end of its
+stretch of rail. At 153.8 MHz the west one carries 154.1 uA (1.39 mV) and
+the east one 108.6 uA (0.98 mV), because the repeaters crowd that stretch
+(253 uW between the two stacks). Doubling the chip's pitch adds at most
+0.08 mV. The figures leave out the TopVia2 arrays (0.16 ohm each) and the
+chip's own grid, and they follow where the placer puts the port buffers and
+the bus repeaters. The stack currents come from scripts/ir_stacks.py on the
+outputs of S17's ir check at 153.8 MHz and, for the stack on the worst VDD
+point's rail, from that check's via currents, derived from S17's build
+after the run.
 
 Test
 ====
@@ -413,13 +418,13 @@ The chains hold all 7,309 flops, mux-D scan flops stitched by location. No
 chain mixes clocks. ``scan_en`` high selects the scan inputs; ``scan_mode``
 high holds every reset synchronizer's output released, so the flops shift
 while ``rst_n`` and ``axi_rst_n`` are in any state. Shift is timed at 25 MHz
-at either grade (40 ns on both clocks; worst slack +26.965 ns setup at the
-slow corner and +0.069 ns hold at the fast corner). The 34 clock gates
+at either grade (40 ns on both clocks; worst slack +27.010 ns setup at the
+slow corner and +0.075 ns hold at the fast corner). The 34 clock gates
 (sg13g2_slgcp_1) pass the clock while ``scan_en`` is high, and ``scan_en``
 reaches the flops and gates through a buffer tree of its own. The SRAMs are
 not in the chains. Their BIST ports are tied off inside the SRAM wrapper, and
 every macro enable is held low while ``scan_en`` is high, so shifting never
-writes a macro. The scan shift simulation of S15 shifted a pattern through
+writes a macro. The scan shift simulation of S17 shifted a pattern through
 all eight chains with no macro enable high or unknown in 1,152 shifts.
 
 In functional operation the chip must tie ``scan_en`` and ``scan_mode`` low.
@@ -433,36 +438,38 @@ Checks of the views
   wrapper that instantiates the block), against the routed block with the
   sign-off extraction at the same corner, over every port arc;
 * each mode's constraints at each grade with the hand-off netlist and slow
-  extraction, which must give the final layout's worst paths (in S15 the
-  read-back's own session found func setup +0.723 ns at 142.9 MHz and
-  +0.223 ns at 153.8 MHz with hold +0.248 ns, and scan_shift setup
-  +26.965 ns with hold +0.248 ns, all at the slow corner);
+  extraction, which must give the final layout's worst paths (in S17 the
+  read-back's own session found func setup +0.784 ns at 142.9 MHz and
+  +0.284 ns at 153.8 MHz with hold +0.255 ns, and scan_shift setup
+  +27.010 ns with hold +0.255 ns, all at the slow corner);
 * the GDS in KLayout: one top cell, the die outline, every expected layer,
   nothing on TopMetal2;
 * the GDS against the one that sign-off read, by an XOR of every layer in
-  KLayout, each of which must be empty, and a comparison of every label (34
-  layers and 2,739,055 labels on S15's layout);
+  KLayout, each of which must be empty, and a comparison of every label (33
+  layers and 2,737,343 labels on S17's layout);
 * each extraction against the sign-off's own, line by line, the date line
   apart.
 
 A test script sees each comparison fail once on a bad view (18 cases in
-S15), among them the slow model compared at the fast corner and the
+S17), among them the slow model compared at the fast corner and the
 153.8 MHz functional constraints with a 7.0 ns ``clk``. The XOR and the
 extraction copies are tested on small layouts and extractions of their own
 (``make script-tests``), where a wire moved by 5 nm, a shape moved in a cell
 that is placed twice, a missing or extra layer and a moved label each fail.
 
-Revision 2
+Revision 3
 ==========
 
-Both layouts of release 1.6 carry function revision 2, and ``PARAM``
-[15:12] reads 2. Revision 1 added the register ``MIN_WIDTH`` (byte address
-0x06C), a minimum width for ejection that gives revision 0's function at its
-reset value. Revision 2 keeps that register and rule and changes what the
-drain does to its bookings when it jumps, how fast the window issues in
-dense traffic and what a reset does to an access that it cuts. The interface
-description gives what host software sees of each revision (sections
-"Registers" and "Ejection and outcome").
+Both layouts of release 1.7 carry function revision 3, and ``PARAM``
+[15:12] reads 3. Revision 2 keeps revision 1's register ``MIN_WIDTH`` (byte
+address 0x06C) and its width rule, and changes what the drain does to its
+bookings when it jumps, how fast the window issues in dense traffic and what
+a reset does to an access that it cuts. Revision 3 keeps revision 2 and
+mends one case of the drain. A backward jump that wraps after a stop of the
+whole line of 2^19 lines or more now clears every booking, where revision 2
+kept a booking left 2^19 lines or more ahead and sent its mask 2^19 lines
+after its own line. The interface description gives what host software
+sees of each revision (sections "Registers" and "Ejection and outcome").
 
 Both layouts were laid out again from the sources, so each is a new
 tape-out with new masks and new views. The chip takes every view of this
@@ -477,14 +484,14 @@ Derivative B
 ============
 
 Derivative B is this block's function in the second chip's slot: the same
-ports, clocks, modes, registers and behaviour, revision 2 included
-(``PARAM`` [15:12] reads 2), laid out in a 1.25:1 outline with its ports on
+ports, clocks, modes, registers and behaviour, revision 3 included
+(``PARAM`` [15:12] reads 3), laid out in a 1.25:1 outline with its ports on
 other edges. It is a block of its own for the chip, with its own views.
-Everything in this section is from the release run S15, which synthesized
+Everything in this section is from the release run S17, which synthesized
 B from the sources in full, laid it out beside the base and signed it off
 as ``sitges_trp_b`` (142.9 MHz) and ``sitges_trp_b_154`` (153.8 MHz). The
-worst setup slack at the slow corner is +0.681 ns at 142.9 MHz and
-+0.181 ns at 153.8 MHz, and the worst hold slack is +0.068 ns at the fast
+worst setup slack at the slow corner is +0.734 ns at 142.9 MHz and
++0.234 ns at 153.8 MHz, and the worst hold slack is +0.067 ns at the fast
 corner for both. B's views are written by the recipes of this block's views
 (``make b-signoff``) into build/b/views, and their checksums are listed in
 signoff/derivative_b_views.sha256 (``make b-views-check``).
@@ -523,11 +530,15 @@ clocks (5.04 um), ``s_axi_*``                            between the track table
 
 The bus lane runs along the east edge, x 1695.8 to 1796.2 um. Between the
 two stage fences (y 139.9 to 1311.7 um) it should hold only the bus's own
-cells, buffers, ties, fill, decap, antenna cells and spares. S15's check of
-B's routed layout found one other cell more than 5 um inside it, the
-calendar flop ``u_calendar.g_bank[5].bank_lap[23]``, so the check failed
-and the miss stands in this release. B's sign-offs at both grades passed
-with the flop where it is.
+cells, buffers, ties, fill, decap, antenna cells and spares. S17's check of
+B's routed layout passed, with 21 other cells reaching over the lane's
+edge by less than 5 um and none deeper inside.
+
+B carries 1,518 spare cells (138 groups of eleven). S17's spare reach check
+on B's routed layout found one repair buffer (``rebuffer17470``) 150.4 um
+from the nearest free sg13g2_buf_2 spare, over the 150 um limit, so the
+check failed and the miss stands in this release. Every other cell lies
+within reach of a free spare of each kind.
 
 The seven macros stand upright. Positions are the lower left corners of
 their boxes, in um:
@@ -554,26 +565,26 @@ the routed block (the read-back summaries of B's views):
 Interface        Setup   Hold    Out max   Out min   Setup   Hold    Out max   Out min
 \                slow    slow    slow      slow      fast    fast    fast      fast
 ===============  ======  ======  ========  ========  ======  ======  ========  ========
-``up_*``         0.257   1.039   3.307     2.835     -0.034  0.476   1.296     1.120
-``lo_*``         0.580   1.160   2.778     2.425     0.097   0.517   1.112     0.975
-``raw_in``       -0.318  1.063                       -0.182  0.491
-``raw_out``                      2.644     1.942                     1.081     0.834
-``valve_*``      1.203   0.934   3.053     2.022     0.505   0.404   1.224     0.855
-``s_axi_*``      1.004   1.153   2.443     1.956     0.379   0.469   0.972     0.798
+``up_*``         0.083   1.202   3.091     2.685     -0.057  0.526   1.232     1.074
+``lo_*``         0.296   1.376   2.785     2.449     0.011   0.597   1.148     1.014
+``raw_in``       -0.746  1.211                       -0.351  0.530
+``raw_out``                      2.807     2.068                     1.144     0.884
+``valve_*``      1.061   1.105   3.172     2.314     0.357   0.493   1.291     0.964
+``s_axi_*``      0.392   1.222   2.494     2.111     0.110   0.519   1.022     0.869
 ===============  ======  ======  ========  ========  ======  ======  ========  ========
 
 ==================================  ===================  ===================
 Clock insertion at the registers    Slow, late (ns)      Fast, early (ns)
 ==================================  ===================  ===================
-``clk``, 7,177 registers            1.507 to 1.700,      0.583 to 0.701,
-                                    mean 1.599           mean 0.636
-``clk``, 14 SRAM clock pins         mean 1.575           mean 0.613
-``axi_clk``, 146 registers          mean 1.598           mean 0.593
+``clk``, 7,177 registers            1.664 to 1.818,      0.648 to 0.705,
+                                    mean 1.735           mean 0.676
+``clk``, 14 SRAM clock pins         mean 1.745           mean 0.681
+``axi_clk``, 146 registers          mean 1.749           mean 0.658
 ==================================  ===================  ===================
 
-The sign-off's own mean arrival at the port registers is 1.623 ns on
-``clk`` and 1.536 ns on ``axi_clk`` at the slow corner, and 0.696 and
-0.628 ns at the fast one (``sitges_trp_b``, report of S15). The caveats of
+The sign-off's own mean arrival at the port registers is 1.723 ns on
+``clk`` and 1.680 ns on ``axi_clk`` at the slow corner, and 0.730 and
+0.697 ns at the fast one (``sitges_trp_b``, report of S17). The caveats of
 the models in section "Ports" hold for B's models too.
 
 The chip feeds B from its TopMetal2 straps across B's TopMetal1 straps, as
@@ -581,8 +592,8 @@ for the base: horizontal straps 15 um wide at 100 um a net, the first VDD
 centre at y = 25 um and the first VSS at y = 75 um, which gives 450 VDD and
 406 VSS feed points (signoff/feed_points_b_100.toml, written from B's final
 DEF and checked against it by ``make b-signoff``). With those feed points
-the sign-off's worst static drop is 0.122% at 142.9 MHz and 0.131% at
-153.8 MHz, both on VSS (0.084% and 0.090% on VDD).
+the sign-off's worst static drop is 0.110% at 142.9 MHz and 0.119% at
+153.8 MHz, both on VSS (0.066% and 0.071% on VDD).
 
 B has the same eight chains, stitched by location on B's own placement:
 chains 0 to 6 on ``clk`` with 1,023 or 1,024 flops, chain 7 on ``axi_clk``
@@ -594,22 +605,21 @@ netlist and chain report, not from the base's.
 What was not checked
 ====================
 
-* Gate-level simulation with back-annotated delays (``make gls`` in S15 on
+* Gate-level simulation with back-annotated delays (``make gls`` in S17 on
   both layouts: reset, sweep, workload and scan, at the slow and fast
   corners and on the derated copies, 20 of 20 passed on each) ran the
   functional cases at the 153.8 MHz period only (6.5 ns, and 6.29 ns on the
   derated copies). The 142.9 MHz grade was checked by static timing alone,
   since its longer period only adds setup margin. The workload case runs the
   bench's basic case, which sets ``MIN_WIDTH`` through its register writes,
-  and not the 13,200-line workload of the power figures. In S15 the
-  comparison's failure test (``make gls-test``) failed one item on both
-  layouts, a period 2.0 ns short that had to fail on setup checks. The test
-  was mended after the run (db718ec) and then passed 7 of 7 on S15's builds
-  of both layouts.
+  and not the 13,200-line workload of the power figures. In S17 the
+  comparison's failure test (``make gls-test``) passed 7 of 7 on both
+  layouts. One of its items shortens the functional case's period by
+  2.0 ns, which must fail on setup checks.
 * The reset spread check (``make reset-spread``) runs on both final
   netlists without delays. It spreads each reset's arrival over the flops
   of its domain, a drawn subset just before a clock edge and the rest just
-  after it, at the edges around an AXI4-Lite access. In S15 it found no
+  after it, at the edges around an AXI4-Lite access. In S17 it found no
   access torn, replayed, lost or invented in 400 trials for each reset on
   either layout. It models the reset's arrival only, not data-path skew.
 * The SRAM is the kit's black box in LVS, and its inside is not checked.
