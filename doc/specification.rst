@@ -596,8 +596,8 @@ One more site column breaks the cap. A core of 3,722 sites, which the 54%
 target gives once the netlist reaches 0.7045 mm\ :sup:`2`, makes a die of
 2,622,490 um\ :sup:`2`, and one more row makes 2,628,621 um\ :sup:`2`.
 The netlist synthesized for B and the seven macros (0.6739 mm\ :sup:`2`)
-give 0.7592 mm\ :sup:`2` of cells and a starting utilization of 56.15% in
-run S15, which must lie
+give 0.7640 mm\ :sup:`2` of cells and a starting utilization of 56.34% in
+run S17, which must lie
 inside 54 +- 3% (counted as in section "Floorplan").
 
 Pins
@@ -747,9 +747,13 @@ reach of 150 um, and stay out of the chains. Unlike the base's, B's spare
 groups may stand in the bus lane (section "Raw-line bus lane"). The stacked
 tables and the lane along the core edge leave more holes in the lattice
 than the base's rows, so B needs more groups than the base. B's groups,
-their share of the logic cells and the worst reach in run S15 are 138
-groups, 1,518 spares, 2.53% of the 59,892 placed logic cells, and 135.5 um
-(the buffer).
+their share of the logic cells and the worst reach in run S17 are 138
+groups, 1,518 spares, 2.45% of the 61,858 placed logic cells (2.52% of the
+60,328 that the reach script counts), and 150.4 um (the buffer). That reach
+is 0.4 um over the limit at one repair buffer (``rebuffer17470``), which B's
+ECO stage kept with its routed input, and signoff/pending lists it as the
+miss ``spare_reach_b``. Every other logic cell lies within 150 um of a free
+spare of each kind.
 
 Revision numbering
 ------------------
@@ -950,9 +954,9 @@ Block size
 ==========
 
 The requirements estimated about 31,000 placed cells. The RTL of release
-1.6 (depth 6, the smallest allowed) gives 49,932 synthesized cells (49,939
+1.7 (depth 6, the smallest allowed) gives 50,218 synthesized cells (50,225
 with the seven macros, as synthesis reports them), and the base's layout in
-run S15 places 60,947 logic cells, 1.22 times as many, and 1,452 spares
+run S17 places 59,753 logic cells, 1.19 times as many, and 1,485 spares
 beside the seven SRAM macros (fill excluded). The function sets the size,
 as the table by unit shows, and no logic is padded or cut to meet a number.
 The cells added by the layout flow and the recoverable hold area below were
@@ -965,8 +969,8 @@ Cells by unit
 The frozen synthesis is flat, so a second build keeps each unit of the
 section "Units" as a module. It uses the settings of the frozen build and
 is only read for this report, never laid out. No logic is merged across
-the kept borders, so it comes out 439 cells (0.9%) and 7,375 um\ :sup:`2`
-above the flat netlist (``make size`` in the build of run S15). Counts are standard cells with the macros apart,
+the kept borders, so it comes out 289 cells (0.6%) and 3,626 um\ :sup:`2`
+above the flat netlist (``make size`` in the build of run S17). Counts are standard cells with the macros apart,
 and areas are the Liberty areas of the slow corner. Shares are of the
 kept build's total.
 
@@ -975,37 +979,37 @@ Unit                            Cells    Share  Flops  Area (um2)   Share
 ==============================  =======  =====  =====  ===========  =====
 Ingress, upper                  72       0.1%   66     3,287.7      0.4%
 Ingress, lower                  72       0.1%   66     3,287.7      0.4%
-Object table, upper             289      0.6%   105    6,901.1      0.9%
-Object table, lower             183      0.4%   93     5,475.8      0.7%
-Window, without cost units      11,739   23.3%  1,813  182,234.4    23.8%
-Cost units (6)                  8,134    16.1%  1,362  131,878.9    17.2%
-Match                           1,382    2.7%   246    23,195.3     3.0%
-Fit and extrapolation           15,006   29.8%  1,518  203,153.4    26.5%
-Calendar                        7,175    14.2%  656    93,349.7     12.2%
-Valve drain                     1,601    3.2%   271    25,413.5     3.3%
-Track table                     256      0.5%   94     6,121.4      0.8%
-Register file                   3,086    6.1%   679    56,736.1     7.4%
-AXI4-Lite bridge                511      1.0%   142    10,150.9     1.3%
+Object table, upper             287      0.6%   105    6,892.0      0.9%
+Object table, lower             185      0.4%   93     5,495.8      0.7%
+Window, without cost units      11,825   23.4%  1,813  183,017.3    23.8%
+Cost units (6)                  8,151    16.1%  1,362  131,902.5    17.2%
+Match                           1,393    2.8%   246    23,259.9     3.0%
+Fit and extrapolation           15,046   29.8%  1,518  203,733.1    26.5%
+Calendar                        7,139    14.1%  656    92,886.4     12.1%
+Valve drain                     1,611    3.2%   271    25,660.2     3.3%
+Track table                     260      0.5%   94     6,179.3      0.8%
+Register file                   3,094    6.1%   679    56,600.0     7.4%
+AXI4-Lite bridge                510      1.0%   142    10,092.6     1.3%
 Raw-line bus                    192      0.4%   192    9,405.9      1.2%
 SRAM wrappers (7)               275      0.5%   0      2,021.2      0.3%
 Clock gates (34)                34       0.1%   0      1,048.7      0.1%
 Synchronizers (3)               10       0.0%   6      332.0        0.0%
-Top level                       354      0.7%   0      2,313.4      0.3%
-Total, units kept               50,371   100%   7,309  766,307.0    100%
-Flat frozen netlist             49,932          7,309  758,931.7
+Top level                       351      0.7%   0      2,318.8      0.3%
+Total, units kept               50,507   100%   7,309  767,421.0    100%
+Flat frozen netlist             50,218          7,309  763,795.3
 ==============================  =======  =====  =====  ===========  =====
 
 The object tables exclude their SRAM wrappers, and every unit excludes its
 clock gates, one for each bank of section "Power". The two reset
 synchronizers and the handshake synchronizer form one row. Each cost unit
-holds 1,347 to 1,361 cells. The seven macros add 673,866.4 um\ :sup:`2`.
+holds 1,352 to 1,366 cells. The seven macros add 673,866.4 um\ :sup:`2`.
 
 Two parts make up most of the block. The match core (window, cost units and
-match) holds 21,255 cells and 44.0% of the cell area, and the fit pipeline
-15,006 cells and 26.5%. The window alone is larger than the six cost units
+match) holds 21,369 cells and 44.1% of the cell area, and the fit pipeline
+15,046 cells and 26.5%. The window alone is larger than the six cost units
 together. It holds the D slots and the eight-entry prefetch queue of 64-bit
 descriptors with their indexes (1,813 flops) and the shift structure that
-closes them up. The calendar comes third (12.3%), with its valid and lap
+closes them up. The calendar comes third (12.1%), with its valid and lap
 array of 512 flops and the 256-line masks that select the lines a forward
 jump passes over.
 
@@ -1186,8 +1190,8 @@ Power
 The figures below were measured on the bench's workload of the earlier
 releases, which was 800 camera lines long. From release 1.6 the workload
 takes 13,200 lines, so the block is busy for most of the power run, and its
-power in run S15 is 104.80 mW at 142.9 MHz and 112.86 mW at 153.8 MHz in
-the base (103.23 and 111.17 mW in derivative B). Release 1.5's derivative B
+power in run S17 is 104.68 mW at 142.9 MHz and 112.73 mW at 153.8 MHz in
+the base (104.21 and 112.22 mW in derivative B). Release 1.5's derivative B
 draws 103.95 and 111.95 mW on the same workload (design review, row R6-9).
 
 The block's power is mostly clock. In run S6 (release 1.0), the sign-off's
@@ -1411,8 +1415,8 @@ repair, the clock tree and ties are added later and count only in the placed
 utilization. The floorplan check and the layout figures both compute it this
 way from the synthesized netlist, and it must lie within 54 +- 3%. On the
 netlist of release 1.1 (clock gates per bank, 44,966 cells, 0.699 mm\ :sup:`2`)
-the same outline gave 53.83%, and on that of release 1.6 (49,932 cells,
-0.7592 mm\ :sup:`2`) it gives 56.18% (run S15).
+the same outline gave 53.83%, and on that of release 1.7 (50,218 cells,
+0.7640 mm\ :sup:`2`) it gives 56.37% (run S17).
 
 ::
 
@@ -1520,10 +1524,10 @@ no clock power, and a fix that uses one connects its clock pin to a nearby
 clock leaf net in metal. Spares are named ``spare_gNNN_KIND_N``, stay out of
 the scan chains, the repairs and the ECO stage's removals, and are counted
 apart from the logic cells by ``make size``. Their leakage at the typical
-corner is about 0.2 uW. The base layout of run S15 (release 1.6) has 132
-groups, 1,452 spares, 2.38% of the 60,947 placed logic cells (2.45% of the
-59,216 that the reach script counts, ties apart), and the worst distance
-from a logic cell to a spare of one kind is 135.8 um (the NOR2).
+corner is about 0.2 uW. The base layout of run S17 (release 1.7) has 135
+groups, 1,485 spares, 2.49% of the 59,753 placed logic cells (2.56% of the
+58,037 that the reach script counts, ties apart), and the worst distance
+from a logic cell to a spare of one kind is 130.6 um (the AOI21).
 
 A spare that a metal fix uses becomes a logic cell and keeps its name. The
 fix's list of used spares (one row for each instance with the gate it builds
@@ -1547,9 +1551,9 @@ tie-high and a tie-low cell that stand side by side next to the bit's load
 in the register file's read multiplexer. A fix sets a bit by moving its net to the other
 tie, which changes only wires and vias. Releases 1.2 and 1.3 are revision
 0, releases 1.4 and 1.5 revision 1 (section "Revision 1, minimum width for
-ejection") and release 1.6 revision 2 (section "Revision 2"), derivative B
-included. Section "Derivative B" gives the rule by which later revisions are
-numbered.
+ejection"), release 1.6 revision 2 (section "Revision 2") and release 1.7
+revision 3 (section "Revision 3"), derivative B included. Section
+"Derivative B" gives the rule by which later revisions are numbered.
 
 Metal-only ECO
 --------------
@@ -1585,9 +1589,9 @@ signoff/sitges_trp_metal_fix_154.toml.
 
 The path's scripts and configurations stay in the tree as they ran at
 commit 3ac9ae7 (the records of release 1.5), outside the build and CI of
-release 1.6, whose layouts are synthesized from the sources. The spares
+release 1.7, whose layouts are synthesized from the sources. The spares
 and the revision field's tie pairs are placed in both layouts of release
-1.6, so a later metal-only fix can follow the same path. It has not been
+1.7, so a later metal-only fix can follow the same path. It has not been
 run on those layouts.
 
 RTL freeze
