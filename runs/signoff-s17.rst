@@ -79,8 +79,14 @@ corner (1.638 against 1.497 ns; typical +84.5 ps, fast +52.2 ps; ``axi_clk``
 late. Against S15, the ``clk`` tree is a level deeper under 11 of its 34
 gates, and the mean insertion of its ungated sinks rose from 1.617 to
 1.688 ns; ``axi_clk``'s five-level tree rose 42 ps with no change of depth
-(``scripts/clock_tree_table.py`` on both builds). Why the tree builder went
-deeper on this netlist was not traced. The row ``port_arrival`` of
+(``scripts/clock_tree_table.py`` on both builds). The tree builder's own
+report gives the same picture::
+
+  S15  [INFO CTS-0901]  Latency 1511.2 - 1623.5 ps, skew 112.3 ps, largest slew at a register 84.9 ps, wire 179552 um
+  S17  [INFO CTS-0901]  Latency 1571.1 - 1671.3 ps, skew 100.2 ps, largest slew at a register 84.7 ps, wire 177086 um
+
+with a path depth of 8 to 10 levels against 7 to 10, so it balanced this
+netlist's tree at a later arrival. Why it chose that tree was not traced. The row ``port_arrival`` of
 signoff/pending lists the miss. In B one repair buffer, which the ECO stage kept with its
 routed input, lies 150.4 um from the nearest free sg13g2_buf_2 spare. It is
 listed as ``spare_reach_b``, and B's sign-off script keeps that failure as
