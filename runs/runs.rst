@@ -88,6 +88,7 @@ L30   6      GDS, partial sign-off  +0.285 (s)      \-              +0.075 (s)  
 BL6   6      B, GDS, routed input   +0.234 (s)      \-              +0.067 (s)  \-                 0           \-        \-               63,383 (e)    \-               release-1.7
 S17   6      release 1.7, sign-off  +0.285 (s)      0               +0.075 (s)  \-                 0           65.4      993,843          59,753        +0.336 (s)       signoff-s17
 S17B  6      release 1.7, B         +0.234 (s)      0               +0.067 (s)  \-                 0           66.2      1,014,397        61,858        +0.600 (s)       signoff-s17
+S18   6      release 1.7, check     +0.285 (s)      0               +0.075 (s)  \-                 0           65.4      993,843          59,753        +0.336 (s)       signoff-s17
 ====  =====  =====================  ==============  ==============  ==========  =================  ==========  ========  ===============  ============  ===============  ===============
 
 (s) sign-off extraction; (p) at placement; (f) the flow's own final report;
@@ -137,7 +138,9 @@ the same after its mend, timed by the sign-off's slack check
 (runs/release-1.7.rst). S17 is the release run of 1.7 (``make signoff``
 with ``--record`` from a clean checkout of 78e5aa3, all four
 configurations passed, two own checks failed and are listed), with the
-base's figures at 6.5 ns in its row and B's in S17B.
+base's figures at 6.5 ns in its row and B's in S17B; S18 is ``make
+signoff`` from a clean checkout of 549f358 without ``--record``, which
+repeated every recorded figure and both view lists of S17.
 S1's match loop figure is from the final layout (the project's own script,
 placement wire estimate); from S3 on, that script reads the sign-off
 extraction of the slow corner. L13's match loop figure is at placement

@@ -101,3 +101,29 @@ the base (50,218 synthesized, 14,958 added by the flow, 5,423 removed),
 cells (17,748 added, 6,108 removed), 994,366 um2, 1,518 spares (2.52% of
 the logic cells that the reach counts). Both are over the design review's
 54,000 cells and 935,000 um2 (row SG-2), listed as ``placed_cells``.
+
+S18: the same build held to S17's records
+=========================================
+
+S18 is ``make signoff`` without ``--record`` from a clean checkout of
+549f358 (S17's code with B's listed spare reach, the pending rows and S17's
+records), with an empty home folder and ``CORES=8``. It holds each
+configuration to the rows that S17 wrote and each layout's views to S17's
+lists. It ran on 2026-12-26 in 100 min 39 s and ended with make's status
+0::
+
+  SIGNOFF PASS sitges_trp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  SIGNOFF PASS sitges_trp_154: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  SIGNOFF PASS sitges_trp_b: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  SIGNOFF PASS sitges_trp_b_154: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  PASS release views: 20 of 20 views of build/layout/views equal signoff/base_views.sha256
+  PASS release views: 20 of 20 views of build/b/views equal signoff/derivative_b_views.sha256
+  sign-off: port_arrival fails and is listed in signoff/pending
+  derivative B: spare_reach_b fails and is listed in signoff/pending
+
+The record check passed 17 of 17 under each configuration, so every figure
+of S17 came back. The mutant draw's survivors were 27 and 97 under each
+configuration, the gate-level comparison passed 20 of 20 and its failure
+test 7 of 7 on both layouts, and the views' read-back failure tests passed
+18 of 18. The two listed misses failed as listed. The commits after 549f358
+change only records and documents.

@@ -9,9 +9,9 @@ SG13G2 block, `sitges_trp`, with seven RM_IHPSG13_2P_256x32_c2_bm_bist
 two-port SRAMs, in two speed grades from one layout: 142.9 MHz (`clk` 7.0
 ns) and 153.8 MHz (`clk` 6.5 ns).
 
-![Routed layout of the base, run S15](runs/sitges_trp_routed.png)
+![Routed layout of the base, run S17](runs/sitges_trp_routed.png)
 
-The routed layout of the base in run S15, the release run of 1.6: the lower
+The routed layout of the base in run S17, the release run of 1.7: the lower
 object table along the north edge, the upper object table and the track
 table in the south, the calendar in the east column, the match core and fit
 pipeline in the middle band.
@@ -21,101 +21,98 @@ Derivative B is the same function laid out again for a second chip, in a
 raw-line bus entering from the south, the bus leaving to the north, the
 valve port east and AXI4-Lite, clocks and test west.
 
-![Routed layout of derivative B, run S15](runs/sitges_trp_b_routed.png)
+![Routed layout of derivative B, run S17](runs/sitges_trp_b_routed.png)
 
-The routed layout of derivative B in run S15: each table's two macros
+The routed layout of derivative B in run S17: each table's two macros
 stacked around a shared pin channel, the upper object table in the
 south-west, the lower one in the south-east, the track table in the
 north-west and the calendar in the north-east, the match core between the
 channels' openings, and the raw-line bus in its lane along the east edge.
 
-## Release 1.6
+## Release 1.7
 
-Release 1.6 carries function revision 2 on both layouts (`PARAM` [15:12]
-reads 2). Revision 2 mends three faults of revision 1:
+Release 1.7 carries function revision 3 on both layouts (`PARAM` [15:12]
+reads 3). Revision 3 keeps revision 2 and mends one fault of it: the
+calendar takes the distance of the furthest booking from the drain pointer
+modulo 2^20, so a backward jump that wraps, after a stop of the whole line
+of 2^19 lines or more, clears every booking it leaves 2^19 lines or more
+ahead. Revision 2 read such a booking as one behind the pointer, kept it
+and sent its mask 2^19 lines after its own line. The specification's
+sections "Calendar and valve drain" and "Revision 3" give the rule, the
+interface description the host's view. The second bench's case
+`extra_backward_wrap` (`+test=backward`) fails on revision 2 with 15 stale
+words, line 0x813E6 among them, and passes on revision 3. The run record is
+[runs/release-1.7.rst](runs/release-1.7.rst) with the release runs in
+[runs/signoff-s17.rst](runs/signoff-s17.rst).
 
-* the window's prefetch queue has eight entries, so that the block issues
-  one lower object a cycle at every depth (revision 1 issued 997.7 per 1000
-  cycles at depth 6 and 994.4 at depth 10 in dense traffic, with a backlog
-  that grew without bound);
-* a drain jump keeps every booking except those for the lines that a
-  forward jump passes over, and the calendar clears those in the cycle
-  after the jump (revision 1 cleared every booking at a backward jump, and
-  at a forward jump that left 255 lines or more to walk);
-* the toggle handshake flips no toggle in the edge at which its payload
-  loads, so that an asynchronous reset that reaches some flops before an
-  edge cannot apply a torn access (revision 1 applied torn writes and
-  answered OKAY with torn words, 29 in 800 trials of the reset spread
-  check).
+Both layouts are synthesized from rtl/ in full and laid out again: the base
+in the outline, pins and macro positions that every release since 1.2 has
+kept (`sitges_trp`, `sitges_trp_154`) and derivative B in its own
+(`sitges_trp_b`, `sitges_trp_b_154`). Synthesis mapped the core reset
+synchronizer's OR as a NOR2 and an inverter on this netlist, which the
+reset tree's search now accepts.
 
-Revision 1's width rule (`MIN_WIDTH`) is now in the sources, so both layouts
-are synthesized from rtl/ in full: the base in the outline, pins and macro
-positions that every release since 1.2 has kept (`sitges_trp`,
-`sitges_trp_154`) and derivative B in its own (`sitges_trp_b`,
-`sitges_trp_b_154`). The bench is the locked bench with
-tests/bench.patch (`make bench-source`), whose workload is now 13,200 camera
-lines long, so that the throughput window reaches 50,000 cycles. The
-specification's sections "The window", "Booking", "Calendar and valve
-drain", "Resets" and "Revision 2" give the rules, the interface description
-the host's view, and the design review's section "Revision 2" the review
-of the change. The run record is [runs/release-1.6.rst](runs/release-1.6.rst)
-with the release runs in [runs/signoff-s15.rst](runs/signoff-s15.rst).
-
-The release run is S15: `make signoff SIGNOFF_ARGS=--record` from a clean
-checkout of 4fa535e with an empty home folder, 84 min 1 s. It gave `SIGNOFF
-PASS` under all four configurations, `sitges_trp`, `sitges_trp_154`,
-`sitges_trp_b` and `sitges_trp_b_154`, and wrote their rows of
+The release run is S17: `make signoff SIGNOFF_ARGS=--record` from a clean
+checkout of 78e5aa3 with an empty home folder, 102 min 36 s. It gave
+`SIGNOFF PASS` under all four configurations and wrote their rows of
 runs/signoff.csv and the checksum lists of both layouts' 20 views
-(signoff/base_views.sha256, signoff/derivative_b_views.sha256). Four of
-the project's own checks failed in it: two are listed misses (below), and
-the gate-level failure test's setup item, on both layouts, was mended after
-the run (db718ec). S16, `make signoff` without `--record` from a clean
-checkout of 6c9d280 (89 min 43 s, exit 0), held the rebuild to those
+(signoff/base_views.sha256, signoff/derivative_b_views.sha256). Two of the
+project's own checks failed in it, both now listed misses (below), so make
+ended with status 2. S18, `make signoff` without `--record` from a clean
+checkout of 549f358 (100 min 39 s, exit 0), held the rebuild to those
 records: `SIGNOFF PASS` under all four configurations with the record check
 17 of 17 each, both layouts' 20 views equal to their lists, the gate-level
-failure test 7 of 7, the mutant draw 29 of 30 and 19 of 20 with the second
-bench's added cases, and the two listed misses failing as listed. Both runs
-are in [runs/signoff-s15.rst](runs/signoff-s15.rst).
+failure test 7 of 7 on both, the mutant draw with survivors 27 and 97
+only, and the listed misses failing as listed. Both runs are in
+[runs/signoff-s17.rst](runs/signoff-s17.rst).
 
 | Target | Specification | Base, 142.9 MHz (`sitges_trp`) | Base, 153.8 MHz (`sitges_trp_154`) | B, 142.9 MHz (`sitges_trp_b`) | B, 153.8 MHz (`sitges_trp_b_154`) | Source |
 |---|---|---|---|---|---|---|
-| Function | revision 2, bench bit-exact against the model, `PARAM` [15:12] = 2 | bench 16 of 16; second bench lap, jump, backward, forward, alias, rate, revision | same | same | same | sign-off |
-| Throughput | 1000 lower objects per 1000 cycles, any depth | 1000 (52,202 issued in a 52,174-cycle window); rate test 1000.0 at depths 6 and 10 | 1000 | 1000 | 1000 | bench, `make depths` |
-| Drain jumps | bookings kept but for lines passed over | backward, forward and alias cases pass (revision 1 failed each) | same | same | same | second bench |
-| Reset near an edge | access whole or not at all | reset spread: 0 of 800 trials torn on the final netlist (revision 1: 29) | same netlist | 0 of 800 | same netlist | own check |
-| Setup, slow, 5% OCV | >= +0.35 ns at 7.0 ns, >= +0.05 ns at 6.5 ns | +0.723 ns | +0.223 ns | +0.681 ns | +0.181 ns | sign-off |
-| Hold, every corner, both modes | >= 0 | +0.069 ns (fast) | +0.069 ns | +0.068 ns | +0.068 ns | sign-off |
-| Match loop | single cycle, no exception, >= 0 | +1.002 ns | +0.502 ns | +0.990 ns | +0.490 ns | own script, sign-off extraction |
-| Workload power, typical, 13,200 lines | <= 111.7 / 119.5 mW (design review R6-9) | 104.80 mW | 112.86 mW; idle 7.22 mW (own run) | 103.23 mW | 111.17 mW | sign-off |
-| Static IR drop at the feed points | <= 1.5% a rail (locked) | 0.127% | 0.136%; 0.145% at twice the pitch | 0.122% | 0.131% | sign-off |
+| Function | revision 3, bench bit-exact against the model, `PARAM` [15:12] = 3 | bench 16 of 16; second bench lap, jump, backward, forward, alias, rate, revision | same | same | same | sign-off |
+| Throughput | 1000 lower objects per 1000 cycles, any depth | 1000 (52,202 issued in a 52,174-cycle window) | 1000 | 1000 | 1000 | bench |
+| Drain jumps | bookings kept but for lines passed over, all cleared when one would lie 512 or more ahead (modulo 2^20) | backward (with the wrapped jump), forward and alias cases pass | same | same | same | second bench |
+| Reset near an edge | access whole or not at all | reset spread: no access torn on the final netlist | same netlist | same | same netlist | own check |
+| Setup, slow, 5% OCV | >= +0.35 ns at 7.0 ns, >= +0.05 ns at 6.5 ns | +0.785 ns | +0.285 ns | +0.734 ns | +0.234 ns | sign-off |
+| Hold, every corner, both modes | >= 0 | +0.075 ns (fast) | +0.075 ns | +0.067 ns | +0.067 ns | sign-off |
+| Match loop | single cycle, no exception, >= 0 | +0.836 ns | +0.336 ns | +1.100 ns | +0.600 ns | own script, sign-off extraction |
+| Workload power, typical, 13,200 lines | <= 111.7 / 119.5 mW (design review R6-9) | 104.68 mW | 112.73 mW; idle 7.01 mW (own run) | 104.21 mW | 112.22 mW | sign-off |
+| Static IR drop at the feed points | <= 1.5% a rail (locked) | 0.178% | 0.192%; 0.199% at twice the pitch | 0.110% | 0.119% | sign-off |
 | Outline, pins, macros | base: release 1.2's; B: 1.25:1, die 2,621,793 um2 | equal to release 1.2 (own check) | same layout | B's outline and pins (floorplan check) | same layout | own scripts, sign-off goal |
-| Starting utilization | 54 +- 3% | 56.18% | same | 56.15% | same | floorplan check |
-| Placed logic cells, cell area | <= 54,000 and <= 935,000 um2 (design review SG-2) | 60,947 and 1,002,915 um2, listed miss | same layout | 59,892 and 994,957 um2, listed miss | same layout | `make size`, sign-off |
-| Spares | <= 3% of the logic cells, each kind within 150 um | 1,452, 2.38%, worst 135.8 um | same layout | 1,518, 2.53%, worst 135.5 um | same layout | own script |
-| Port registers' clock arrival | within 50 ps of release 1.2 (base) | `clk` +50.8 ps slow, +22.0 ps fast; listed miss | same layout | B's own, in its views | same layout | own script |
-| Bus lane of B | only the bus and its cells | \- | \- | one calendar flop inside, listed miss | same layout | floorplan check on the routed DEF |
+| Placed logic cells, cell area | <= 54,000 and <= 935,000 um2 (design review SG-2) | 59,753 and 993,843 um2, listed miss | same layout | 61,858 and 1,014,397 um2, listed miss | same layout | `make size`, sign-off |
+| Spares | <= 3% of the logic cells, each kind within 150 um | 1,485, 2.56%, worst 130.6 um | same layout | 1,518, 2.52%; one buffer at 150.4 um, listed miss | same layout | own script |
+| Port registers' clock arrival | within 50 ps of release 1.2 (base) | `clk` +141.7 ps slow, +52.2 ps fast; listed miss | same layout | B's own, in its views | same layout | own script |
+| Bus lane of B | only the bus and its cells | \- | \- | passes (21 cells over its edge by less than 5 um) | same layout | floorplan check on the routed DEF |
 | Scan | 8 chains, shift passes | 7,309 flops, chains of 1,023 or 1,024, chain 7 on `axi_clk` with 146 | same layout | shift passes, 8 chains | same layout | own script |
-| Coverage, mutants | >= 90%, survivors answered | 99.7% lines, 98.6% branches; 29 of 30 and 19 of 20 with the added cases (M7), survivors 27 and 97 answered | same | same | same | sign-off |
-| Gate-level with SDF | 0 violations at 6.5 ns, with a width case | 20 of 20 runs | same | 20 of 20 runs | same | own runs |
+| Coverage, mutants | >= 90%, survivors answered | 99.7% lines, 98.6% branches; 29 of 30 and 19 of 20, survivors 27 and 97 answered | same | same | same | sign-off |
+| Gate-level with SDF | 0 violations at 6.5 ns, with a width case | 20 of 20 runs; failure test 7 of 7 | same | 20 of 20 runs; 7 of 7 | same | own runs |
 | DRC, LVS, antenna | 0, clean | 0, 10 of 10, pass | same | same | same | sign-off |
 | Formal equivalence | pass | pass (`equiv`, `rtl`) | pass | pass | pass | sign-off |
 
-Open: three listed misses in signoff/pending. The base's port registers
-see `clk` 50.8 ps later than release 1.2's at the slow corner, over the
-50 ps limit (`port_arrival`); one calendar flop of B stands inside the bus
-lane (`lane_b`); and both layouts have more cells and cell area than the
-design review's 54,000 and 935,000 um2, since revision 2 adds about 4,800
-synthesized cells (`placed_cells`). The release 1.5 miss of B's spare share
-is gone with B's new layout (2.53%). The spares have no metal-only dry run
-on the new layouts, and the earlier notes stay open: the gate-level runs
-give both clock paths one derate, the ECO stage's output-port pessimism,
-the gap between the placement estimate and extraction, and power without
-glitches.
+Open: three listed misses in signoff/pending. The base's port registers see
+`clk` 141.7 ps later than release 1.2's at the slow corner, over the 50 ps
+limit and later than release 1.6's 50.8 ps. On this netlist the tree builder
+balanced the `clk` tree at a later arrival (latency 1,571 to 1,671 ps at 8
+to 10 levels, against 1,511 to 1,623 ps at 7 to 10 in S15); why it chose
+that tree was not traced (`port_arrival`). In B one repair buffer, which B's
+ECO stage kept with its routed input when area recovery ended with hold at
++0.001 ns, lies 150.4 um from the nearest free buffer spare, against 150 um
+(`spare_reach_b`). Both layouts have more cells and cell area than the
+design review's 54,000 and 935,000 um2 (`placed_cells`). B's bus lane check
+passes on the new layout, so release 1.6's miss `lane_b` is gone. The spares
+have no metal-only dry run on the new layouts, and the earlier notes stay
+open: the gate-level runs give both clock paths one derate, the ECO stage's
+output-port pessimism, the gap between the placement estimate and
+extraction, and power without glitches. The second bench's wrap case shows
+the fault on stale words alone, since no booking after its stop can be ORed
+into an old one or refused by it with a mask that differs.
+scripts/ir_stacks.py misses a via stack whose Metal1 node lies more than 1
+um from its rail's first height, as on S17's worst VDD rail, so the
+integration notes take that stack's current from the IR check's via
+currents; the rest of that point's 2.30 mV was not traced.
 
-CI: `.ci/run` with an empty home on a clean checkout of 8fc2d80 (the code of
-S16 with the design description's bench time) passed 13 of 13 steps in
-15 min 35 s, beside S16; the commits after it change only records and
-documents.
+CI: `.ci/run` with an empty home on a clean checkout of 549f358 (the code of
+S18) passed 13 of 13 steps in 15 min 13 s, beside S18; the commits after it
+change only records and documents.
 
 ## Earlier releases
 
@@ -124,7 +121,7 @@ the git history at its commit. The metal fix of release 1.4 (revision 1 on
 spare cells of release 1.3's layout, eco/rev1), its checks (`make
 metal-fix`, `metal-views`, `metal-masks`, `metal-ports`, `size-metal-fix`,
 `gls-metal`) and the revision 2 dry runs by ties alone (`make
-eco-dry-run`) are not part of the build of 1.6: their scripts, patches and
+eco-dry-run`) are not part of the build since 1.6: their scripts, patches and
 configurations (tools/eco_metal.mk, flow/eco_metal.tcl,
 scripts/signoff_metal.sh, signoff/sitges_trp_metal_*.toml,
 signoff/sitges_trp_b_rev2_154.toml) stay in the tree and run at commit
@@ -132,6 +129,7 @@ signoff/sitges_trp_b_rev2_154.toml) stay in the tree and run at commit
 
 | Release | Commit | Function | Layouts | Release run |
 |---|---|---|---|---|
+| 1.6 | 6c9d280 (records fd41c2a) | revision 2 | base, derivative B | [S15, S16](runs/signoff-s15.rst) |
 | 1.5 | 0678e6f (records 3ac9ae7) | revision 1 | base (metal fix of 1.3), derivative B | [S14](runs/signoff-s14.rst), M6 |
 | 1.4 | c83a3e2 | revision 1, on spares | base (metal fix of 1.3) | [S12](runs/signoff-s12.rst), M5 |
 | 1.3 | 6fd5102 | revision 0 | base, 142.9 and 153.8 MHz | [S11](runs/signoff-s11.rst), M3 |
@@ -168,7 +166,7 @@ b-layout`, then scripts/signoff_b.sh, which `make b-signoff` also runs:
 both grades, the floorplan check on B, scan shift, X simulation, reset
 spread, gate-level cases, layout figures, spares, clock tree and port
 arrival, hand-off views held to signoff/derivative_b_views.sha256). A
-failing own check that signoff/pending lists (`port_arrival`, `lane_b`) is
+failing own check that signoff/pending lists (`port_arrival`, `spare_reach_b`) is
 printed and kept, not passed. With
 `SIGNOFF_ARGS=--record` the run writes its figures into runs/signoff.csv
 and its views' checksums into both lists, instead of holding them to what
