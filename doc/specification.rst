@@ -327,7 +327,7 @@ every valid bit is cleared in that cycle. That distance is the furthest
 line minus p taken modulo 2^20, never as a signed number, so a booking that
 a wrapped backward jump leaves 2^19 lines or more ahead counts as well. A
 stop of the whole line that puts the next reference 2^19 + 35 lines after
-p + 1 makes the drain jump back by 2^19 - 35 lines, and a booking that lay
+p + 1 makes the drain jump back by 2^19 - 36 lines, and a booking that lay
 100 lines ahead of the old pointer then lies 2^19 + 64 lines ahead of the
 new one. Once a forward jump has carried the pointer past the furthest
 booking, the line minus p also reads 512 or more, and the test clears what
