@@ -17,7 +17,18 @@ LAYOUT_FINAL = $(LAYOUT_WORK)/final
 # spends skew on purpose. -max_sink_slew keeps the leaves sharp (its slow
 # corner value, for 150 ps at the typical one). CTS_ARGS replaces the flow's
 # own tree options, so they are repeated here.
-LAYOUT_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0 -max_sink_slew 0.25
+#
+# -root_buf names the root's cell. Left to pick it, the tree builder took
+# sg13g2_buf_16 for one netlist and sg13g2_buf_8 for the next; the weaker
+# root cannot drive the first branches from the sinks' centre, so it stood
+# alone on the clock port's trunk with a sg13g2_buf_16 below it, one level
+# more on every path from the port. -buf_list adds the inverters to the
+# buffers that the tree builder keeps to unasked, which it reports cost 13%
+# of the latency. The tree then comes out earlier than release 1.2's, and
+# the flow's hook after it brings the base's roots to that arrival.
+LAYOUT_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0 -max_sink_slew 0.25 \
+	-root_buf sg13g2_buf_16 \
+	-buf_list {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 
 # Command-line settings of the flow, which the stage stamps read too
 LAYOUT_FLOW_SETTINGS = SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) \
