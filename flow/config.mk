@@ -84,12 +84,15 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_netlist.tcl
 #
 # The kit's fanout limit of 8 binds the leaves of the tree too. Port budgets
 # count from the built tree, so the constraints are read again after it and
-# the repair runs there (cts_repair.tcl). Hold into the SRAM inputs is
+# the repair runs there (cts_repair.tcl), after each clock's root has been
+# brought to release 1.2's mean arrival. Hold into the SRAM inputs is
 # repaired with 0.1 ns to spare.
 export CTS_CLUSTER_SIZE = 8
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+# Release 1.2's mean clock arrivals, which the trees are brought to
+export CLOCK_ARRIVAL_REFERENCE = $(PROJECT_DIR)/signoff/release_1.2_clock_arrival.json
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.05
 

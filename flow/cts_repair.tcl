@@ -39,35 +39,82 @@ foreach clock_port {clk axi_clk} {
 }
 estimate_parasitics -placement
 
-# Tree balance
+# Tree arrival
 #
-# axi_clk is timed with clk as one system, but its tree holds 145 registers
-# against 7,500 and comes out about 1 ns earlier. Its root gets delay cells,
-# the longest first, until the mean arrivals at the slow corner meet. A cell
-# that makes axi_clk later than clk is taken out and the next shorter one is
-# tried, so the gap ends within the shortest step. Every axi_clk register
-# moves by the same amount, so the reference pins chosen above still hold.
-proc clock_gap {} {
-  expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axi_clk slow]}
-}
-set axi_root [get_nets -of_objects [get_ports axi_clk]]
-set gap [clock_gap]
-set inserted 0
-foreach balance_cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1} {
-  while { $inserted < 12 && $gap > 0.02 } {
-    set balance [insert_buffer -net $axi_root -buffer_cell $balance_cell -buffer_name clock_balance]
-    estimate_parasitics -placement
-    set new_gap [clock_gap]
-    if { $new_gap < -0.02 } {
-      remove_buffers $balance
-      estimate_parasitics -placement
-      break
-    }
-    set gap $new_gap
-    incr inserted
+# The chip times its neighbours against the block's mean clock insertion,
+# which the design review (row SG-4) holds within 50 ps of release 1.2's at
+# the slow and fast corners. Where CLOCK_ARRIVAL_REFERENCE names release
+# 1.2's figures (the base), a clock whose mean arrival at the slow corner
+# comes out earlier than release 1.2's gets delay cells at its root, ahead
+# of its tree, until it meets it; one that comes out later gets none, so the
+# tree settings aim at an early tree. A cell at the root moves every
+# register of its clock alike, so the skew and the port reference pins
+# chosen above hold. The arrival is the placement estimate's, which read clk
+# 45 ps later and axi_clk 26 ps earlier than the sign-off extraction of the
+# same layout.
+#
+# Without the reference (derivative B), axi_clk alone is brought to clk's
+# mean arrival: it is timed with clk as one system, but its tree holds 145
+# registers against 7,500 and comes out about 1 ns earlier.
+proc root_delay { clock target } {
+  # The cells stand at the middle of the port net's loads, so that the port
+  # still drives the wire to the tree and each cell a short one.
+  set root [get_nets -of_objects [get_ports $clock]]
+  set loads [get_pins -quiet -of_objects $root -filter "direction == input"]
+  if { ![llength $loads] } {
+    utl::error FLW 66 "Tree arrival: the net of $clock drives no pin."
   }
+  set sum_x 0
+  set sum_y 0
+  foreach pin $loads {
+    lassign [[[ord::get_db_block] findInst [get_full_name [$pin instance]]] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set location [list [expr {$sum_x / double([llength $loads] * $dbu)}] [expr {$sum_y / double([llength $loads] * $dbu)}]]
+  # Cells from the longest delay to the shortest: each is added while the
+  # mean stays at or below the aim, and the shortest also where it passes
+  # the aim by less than the mean was short of it, so the mean ends within
+  # half the shortest cell's delay of the aim.
+  set cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+  set now [mean_clock_arrival $clock slow]
+  set inserted 0
+  foreach cell $cells {
+    while { $inserted < 24 && $now < [uplevel #0 $target] } {
+      set aim [uplevel #0 $target]
+      set trial [insert_buffer -net [get_nets -of_objects [get_ports $clock]] -buffer_cell $cell \
+        -location $location -buffer_name clock_balance -net_name clock_balance]
+      estimate_parasitics -placement
+      set reached [mean_clock_arrival $clock slow]
+      if { $reached > $aim && ($cell ne [lindex $cells end] || $reached - $aim >= $aim - $now) } {
+        remove_buffers $trial
+        estimate_parasitics -placement
+        break
+      }
+      set now $reached
+      incr inserted
+    }
+  }
+  puts [format "Tree arrival: %d delay cells on %s, mean arrival %.3f ns at the slow corner, aim %.3f ns" \
+    $inserted $clock $now [uplevel #0 $target]]
 }
-puts [format "Tree balance: %d delay cells on axi_clk, clk - axi_clk mean arrival %.3f ns" $inserted $gap]
+
+set reference [expr {[info exists ::env(CLOCK_ARRIVAL_REFERENCE)] ? $::env(CLOCK_ARRIVAL_REFERENCE) : ""}]
+if { $reference ne "" } {
+  set stream [open $reference]
+  set text [read $stream]
+  close $stream
+  foreach clock {clk axi_clk} {
+    if { ![regexp "\"$clock slow_1p08V_125C\": (\[0-9.\]+)" $text -> ::arrival_aim($clock)] } {
+      utl::error FLW 67 "Tree arrival: $reference has no slow-corner figure for $clock."
+    }
+    root_delay $clock "set ::arrival_aim($clock)"
+  }
+} else {
+  root_delay axi_clk {mean_clock_arrival clk slow}
+}
+estimate_parasitics -placement
 
 # Setup and hold at both corners
 repair_timing_helper
