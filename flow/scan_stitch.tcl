@@ -422,4 +422,14 @@ foreach inst $::spare_gates {
 }
 puts "Spares: [llength $::spare_gates] gates kept from the repairs"
 
+# Every spare, the flops too, stays where its group was drawn. Left movable,
+# the legalizations of the placement and the tree push the cells of a group
+# along a crowded row: a one-row group beside the track table's read
+# registers spread from 39 to 76 um, its buffer spare 37 um from where it
+# was drawn and 150.4 um from a repair buffer.
+foreach inst $::spare_cells {
+  $inst setPlacementStatus FIRM
+}
+puts "Spares: [llength $::spare_cells] cells held in place"
+
 source [file join [file dirname [info script]] reset_tree.tcl]

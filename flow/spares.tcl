@@ -2,7 +2,7 @@
 
 # The flow sources its hooks inside a procedure, so the state that the
 # procedures below share is declared global.
-global layouts layout_w layout_h row_h site_w grid_x0 row_ys free groups keepouts
+global layouts layout_w layout_h layout_extra row_h site_w grid_x0 row_ys free groups keepouts
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -132,6 +132,36 @@ foreach row [$block getRows] {
   dict set row_orient [$box yMin] [$row getOrient]
 }
 set layout_h [lmap layout $layouts {expr {[llength $layout] * $row_h}}]
+
+# Spread of a group's kinds
+#
+# The reach counts from a logic cell to the nearest free spare of each kind,
+# not to a group's centre. For each layout, the spread is the Manhattan
+# distance from the group's centre to the farthest of its kinds (each kind
+# at its nearest cell). The steps below aim at the reach from a centre, with
+# room for the spread of the two-row group; a one-row group, whose kinds lie
+# up to about 40 um from its centre against about 13 um, counts the
+# difference as distance, so that its farthest kind stays as near as a
+# two-row group's.
+set layout_spread {}
+foreach layout $layouts width $layout_w height $layout_h {
+  set nearest [dict create]
+  for { set line 0 } { $line < [llength $layout] } { incr line } {
+    set cell_x 0
+    foreach name [lindex $layout $line] {
+      set cell_w [[$db findMaster $name] getWidth]
+      set offset [expr {abs($cell_x + $cell_w / 2 - $width / 2) + abs($line * $row_h + $row_h / 2 - $height / 2)}]
+      if { ![dict exists $nearest $name] || $offset < [dict get $nearest $name] } {
+        dict set nearest $name $offset
+      }
+      incr cell_x $cell_w
+    }
+  }
+  lappend layout_spread [tcl::mathfunc::max {*}[dict values $nearest]]
+}
+set layout_extra [lmap spread $layout_spread {expr {$spread - [lindex $layout_spread 0]}}]
+puts [format "Spares: spread of the kinds from a group's centre %s um" \
+  [join [lmap spread $layout_spread {format %.1f [expr {$spread / double($dbu)}]}] " and "]]
 foreach y [dict keys $free] {
   set intervals [lsort -integer -index 0 [dict get $free $y]]
   foreach keepout $keepouts {
@@ -217,6 +247,12 @@ proc add_group { cx cy radius origin } {
 proc group_centre { group } {
   lassign $group x y origin layout
   return [list [expr {$x + [lindex $::layout_w $layout] / 2}] [expr {$y + [lindex $::layout_h $layout] / 2}]]
+}
+
+# Distance from a point to a group's centre, with the group's extra spread
+proc group_distance { group x y } {
+  lassign [group_centre $group] gx gy
+  return [expr {abs($gx - $x) + abs($gy - $y) + [lindex $::layout_extra [lindex $group 3]]}]
 }
 
 # Staggered lattice
@@ -365,8 +401,7 @@ puts "Spares: $logic_count logic cells, $left_out of them left on a keep-out by 
 proc nearest_group { x y } {
   set best -1
   foreach group $::groups {
-    lassign [group_centre $group] gx gy
-    set distance [expr {abs($gx - $x) + abs($gy - $y)}]
+    set distance [group_distance $group $x $y]
     if { $best < 0 || $distance < $best } {
       set best $distance
     }
@@ -395,13 +430,13 @@ while { [llength $far] > 0 } {
         if { $spot eq "" } {
           continue
         }
-        lassign [group_centre [list {*}$spot coverage $layout]] gx gy
-        if { abs($gx - $x) + abs($gy - $y) > $spare_reach } {
+        set candidate [list {*}$spot coverage $layout]
+        if { [group_distance $candidate $x $y] > $spare_reach } {
           continue
         }
         set score 0
         foreach cell $far {
-          if { abs($gx - [lindex $cell 0]) + abs($gy - [lindex $cell 1]) <= $spare_reach } {
+          if { [group_distance $candidate {*}[lrange $cell 0 1]] <= $spare_reach } {
             incr score
           }
         }
@@ -422,9 +457,8 @@ while { [llength $far] > 0 } {
   }
   place_group {*}$best
   incr coverage_groups
-  lassign [group_centre $best] gx gy
   set far [lmap cell $far {
-    if { abs($gx - [lindex $cell 0]) + abs($gy - [lindex $cell 1]) <= $spare_reach } {
+    if { [group_distance $best {*}[lrange $cell 0 1]] <= $spare_reach } {
       continue
     }
     set cell
@@ -434,7 +468,7 @@ set farthest 0
 foreach cell $logic {
   set farthest [expr {max($farthest, [nearest_group {*}[lrange $cell 0 1]])}]
 }
-puts [format "Spares: %d groups for coverage, farthest logic cell %.1f um from a group centre" \
+puts [format "Spares: %d groups for coverage, farthest logic cell %.1f um from a group centre, spread counted" \
   $coverage_groups [expr {$farthest / double($dbu)}]]
 foreach entry $uncovered {
   lassign $entry name x y
@@ -462,6 +496,7 @@ if { $spare_count > $spare_limit } {
 # at a flop under dont_touch. Its clock pin is tied like the rest.
 set tie_master [$db findMaster sg13g2_tielo]
 set ::spare_gates {}
+set ::spare_cells {}
 set index 0
 foreach group [lsort -integer -index 1 [lsort -integer -index 0 $groups]] {
   lassign $group x y origin layout
@@ -496,6 +531,7 @@ foreach group [lsort -integer -index 1 [lsort -integer -index 0 $groups]] {
       if { $kind ne "flop" } {
         lappend ::spare_gates $inst
       }
+      lappend ::spare_cells $inst
       incr cell_x [$master getWidth]
     }
   }
