@@ -133,8 +133,8 @@ views:
 # SIGNOFF_ARGS=--record writes the lists of its own views instead, as it
 # renews its rows of runs/signoff.csv; RELEASE_RUN names that run.
 BASE_VIEWS := signoff/base_views.sha256
-RELEASE_NAME ?= 1.7
-RELEASE_RUN ?= S17
+RELEASE_NAME ?= 1.8
+RELEASE_RUN ?= S19
 VIEWS_RECORD = $(filter --record,$(SIGNOFF_ARGS))
 comma := ,
 
