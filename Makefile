@@ -155,6 +155,7 @@ script-tests:
 	scripts/test_flow_cells.sh
 	scripts/test_power_groups.sh
 	scripts/test_clock_tree_table.sh
+	scripts/test_clock_tree_top.sh
 	scripts/test_eco_edits.sh
 	scripts/test_eco_patch.sh
 	scripts/test_feed_points.sh
