@@ -3,7 +3,7 @@
 CLOCK_OUT ?= build/clock
 CLOCK_PARASITICS ?= build/signoff/sitges_trp/parasitics
 
-.PHONY: clock-report clock-report-test $(addprefix clock-report-,$(VIEWS_CORNERS))
+.PHONY: clock-report clock-report-test clock-tree-trial $(addprefix clock-report-,$(VIEWS_CORNERS))
 
 $(addprefix clock-report-,$(VIEWS_CORNERS)): clock-report-%:
 	mkdir -p $(CLOCK_OUT)
@@ -24,3 +24,21 @@ clock-report: $(addprefix clock-report-,$(VIEWS_CORNERS))
 
 clock-report-test:
 	OPENROAD=$(LAYPNR) scripts/test_clock_report.sh
+
+# A trial of the tree stage alone on a placed database (flow/cts_trial.tcl),
+# with the layout's tree settings unless TRIAL_CTS_ARGS names others: the
+# mean arrivals on the placement estimate and the tree's top.
+TRIAL_ODB ?= $(LAYOUT_RESULTS)/3_place.odb
+TRIAL_SDC ?= $(TRIAL_ODB:.odb=.sdc)
+TRIAL_CTS_ARGS ?= $(LAYOUT_CTS_ARGS)
+TRIAL_OUT ?= $(CLOCK_OUT)/trial
+
+clock-tree-trial:
+	mkdir -p $(TRIAL_OUT)
+	TRIAL_ODB=$(abspath $(TRIAL_ODB)) TRIAL_SDC=$(abspath $(TRIAL_SDC)) TRIAL_CTS_ARGS="$(TRIAL_CTS_ARGS)" \
+	TRIAL_DEF=$(abspath $(TRIAL_OUT))/4_cts_trial.def PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	SRAM_LIB_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib \
+	$(LAYPNR) -exit -no_init -threads $(LAYOUT_CORES) flow/cts_trial.tcl > $(TRIAL_OUT)/trial.log 2>&1 \
+	    || { tail -20 $(TRIAL_OUT)/trial.log; exit 1; }
+	grep -E 'CTS-0102|CTS-0901|^Trial:' $(TRIAL_OUT)/trial.log
+	python3 scripts/clock_tree_top.py $(TRIAL_OUT)/4_cts_trial.def
