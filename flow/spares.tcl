@@ -140,9 +140,8 @@ set layout_h [lmap layout $layouts {expr {[llength $layout] * $row_h}}]
 # distance from the group's centre to the farthest of its kinds (each kind
 # at its nearest cell). The steps below aim at the reach from a centre, with
 # room for the spread of the two-row group; a one-row group, whose kinds lie
-# up to about 40 um from its centre against about 13 um, counts the
-# difference as distance, so that its farthest kind stays as near as a
-# two-row group's.
+# up to 18.0 um from its centre against 10.5 um, counts the difference as
+# distance, so that its farthest kind stays as near as a two-row group's.
 set layout_spread {}
 foreach layout $layouts width $layout_w height $layout_h {
   set nearest [dict create]
