@@ -544,8 +544,8 @@ distance of the furthest booking from the drain pointer is taken modulo
 2^19 lines or more, clears every booking that it leaves 2^19 lines or more
 ahead (section "Calendar and valve drain"). Revision 2 read such a booking
 as one behind the pointer, kept it, and sent its mask 2^19 lines after its
-own line. Revision 3 is released as 1.7, in the base layers of both
-layouts, and ``PARAM`` [15:12] reads 3. Nothing else changes.
+own line. Revision 3 is released as 1.7 and 1.8, in the base layers of
+both layouts, and ``PARAM`` [15:12] reads 3. Nothing else changes.
 
 Derivative B
 ============
@@ -555,7 +555,7 @@ second chip, where the block sits in a slot of another shape. In that chip
 the camera front end and the two blob extractors lie south of the block, the
 image-statistics block north of it, the valve driver east and the control
 processor west. B was first released as 1.5 with revision 1, and it is
-released as 1.6 with revision 2 and as 1.7 with revision 3.
+released as 1.6 with revision 2 and as 1.7 and 1.8 with revision 3.
 
 B carries its function in its base layers. It is synthesized from the
 sources in full with the frozen settings (``make b-synth``), as the base
@@ -597,7 +597,7 @@ target gives once the netlist reaches 0.7045 mm\ :sup:`2`, makes a die of
 2,622,490 um\ :sup:`2`, and one more row makes 2,628,621 um\ :sup:`2`.
 The netlist synthesized for B and the seven macros (0.6739 mm\ :sup:`2`)
 give 0.7640 mm\ :sup:`2` of cells and a starting utilization of 56.34% in
-run S17, which must lie
+run S19, which must lie
 inside 54 +- 3% (counted as in section "Floorplan").
 
 Pins
@@ -747,25 +747,22 @@ reach of 150 um, and stay out of the chains. Unlike the base's, B's spare
 groups may stand in the bus lane (section "Raw-line bus lane"). The stacked
 tables and the lane along the core edge leave more holes in the lattice
 than the base's rows, so B needs more groups than the base. B's groups,
-their share of the logic cells and the worst reach in run S17 are 138
-groups, 1,518 spares, 2.45% of the 61,858 placed logic cells (2.52% of the
-60,328 that the reach script counts), and 150.4 um (the buffer). That reach
-is 0.4 um over the limit at one repair buffer (``rebuffer17470``), which B's
-ECO stage kept with its routed input, and signoff/pending lists it as the
-miss ``spare_reach_b``. Every other logic cell lies within 150 um of a free
-spare of each kind.
+their share of the logic cells and the worst reach in run S19 (the release
+run of 1.8) are 138 groups, 1,518 spares, 2.51% of the 60,536 placed logic
+cells (2.57% of the 59,006 that the reach script counts), and 122.8 um (the
+XOR2). Every logic cell lies within 150 um of a free spare of each kind.
 
 Revision numbering
 ------------------
 
-``PARAM`` [15:12] reads 3 on B, as on the base of release 1.7.
+``PARAM`` [15:12] reads 3 on B, as on the base of release 1.8.
 ``TRP_METAL_REV`` defaults to 3 in the sources, so synthesis connects each
 bit of the field to its tie-high or tie-low cell, and the field keeps its
 tie pairs (section "Metal revision"). A metal fix of B sets it by tie
 moves, as on the base.
 
 The field numbers the function across the product line, not the fixes of
-one layout. B and the base carry the same function in release 1.7 and both
+one layout. B and the base carry the same function in release 1.8 and both
 read 3. A later function change on either chip takes the next number that
 neither chip has used, so one host table serves both. For example, a fix
 made on B alone is revision 4, and the base's next fix is then revision 5,
@@ -954,9 +951,9 @@ Block size
 ==========
 
 The requirements estimated about 31,000 placed cells. The RTL of release
-1.7 (depth 6, the smallest allowed) gives 50,218 synthesized cells (50,225
+1.8 (depth 6, the smallest allowed) gives 50,218 synthesized cells (50,225
 with the seven macros, as synthesis reports them), and the base's layout in
-run S17 places 59,753 logic cells, 1.19 times as many, and 1,485 spares
+run S19 places 59,577 logic cells, 1.19 times as many, and 1,496 spares
 beside the seven SRAM macros (fill excluded). The function sets the size,
 as the table by unit shows, and no logic is padded or cut to meet a number.
 The cells added by the layout flow and the recoverable hold area below were
@@ -970,7 +967,7 @@ The frozen synthesis is flat, so a second build keeps each unit of the
 section "Units" as a module. It uses the settings of the frozen build and
 is only read for this report, never laid out. No logic is merged across
 the kept borders, so it comes out 289 cells (0.6%) and 3,626 um\ :sup:`2`
-above the flat netlist (``make size`` in the build of run S17). Counts are standard cells with the macros apart,
+above the flat netlist (``make size`` in the build of run S19). Counts are standard cells with the macros apart,
 and areas are the Liberty areas of the slow corner. Shares are of the
 kept build's total.
 
@@ -1190,8 +1187,8 @@ Power
 The figures below were measured on the bench's workload of the earlier
 releases, which was 800 camera lines long. From release 1.6 the workload
 takes 13,200 lines, so the block is busy for most of the power run, and its
-power in run S17 is 104.68 mW at 142.9 MHz and 112.73 mW at 153.8 MHz in
-the base (104.21 and 112.22 mW in derivative B). Release 1.5's derivative B
+power in run S19 is 103.49 mW at 142.9 MHz and 111.44 mW at 153.8 MHz in
+the base (102.43 and 110.31 mW in derivative B). Release 1.5's derivative B
 draws 103.95 and 111.95 mW on the same workload (design review, row R6-9).
 
 The block's power is mostly clock. In run S6 (release 1.0), the sign-off's
@@ -1415,8 +1412,8 @@ repair, the clock tree and ties are added later and count only in the placed
 utilization. The floorplan check and the layout figures both compute it this
 way from the synthesized netlist, and it must lie within 54 +- 3%. On the
 netlist of release 1.1 (clock gates per bank, 44,966 cells, 0.699 mm\ :sup:`2`)
-the same outline gave 53.83%, and on that of release 1.7 (50,218 cells,
-0.7640 mm\ :sup:`2`) it gives 56.37% (run S17).
+the same outline gave 53.83%, and on that of release 1.8 (50,218 cells,
+0.7640 mm\ :sup:`2`) it gives 56.37% (run S19).
 
 ::
 
@@ -1508,26 +1505,29 @@ reach of 120 um, which leaves room for the group's own width and for
 legalization. The match core, the fit pipeline, the calendar and the
 register file, where registers are densest, get extra groups in the
 lattice's holes, and further groups go wherever a cell is still out of
-reach. No group stands over a macro or its halo, in the channels between
-the macros, in the raw-line bus lane or in the raw stages' fences. The
-regions come from the database (rows, macros, blockages and the placed
-cells of each unit), so the script (flow/spares.tcl) holds no coordinates.
+reach. That last step counts a one-row group's wider spread as distance,
+since its kinds lie up to 18.0 um from the group's centre against 10.5 um
+in a two-row group. No group stands over a macro or its halo, in the
+channels between the macros, in the raw-line bus lane or in the raw stages'
+fences. The regions come from the database (rows, macros, blockages and the
+placed cells of each unit), so the script (flow/spares.tcl) holds no
+coordinates.
 
 Spares are created after the first global placement, once the scan chains
-are stitched and before the ties are shared, and the legalizer places them
-with the rest. Every input, the flop's data, clock and reset included, is
-tied low through the group's own shared ties, and every output is left
-open, so nothing in a group toggles and the flop holds 0. The gates are
-dont_touch. The flops are not, because the tree builder stops at a
-dont_touch flop; their clock is tied rather than on the tree, which costs
-no clock power, and a fix that uses one connects its clock pin to a nearby
+are stitched and before the ties are shared. They are held in place (FIRM)
+from then on, so the legalizer places the other cells round them. Every
+input, the flop's data, clock and reset included, is tied low through the
+group's own shared ties, and every output is left open, so nothing in a
+group toggles and the flop holds 0. The gates are dont_touch. The flops
+are not, because the tree builder stops at a dont_touch flop; their clock
+is tied rather than on the tree, which costs no clock power, and a fix that uses one connects its clock pin to a nearby
 clock leaf net in metal. Spares are named ``spare_gNNN_KIND_N``, stay out of
 the scan chains, the repairs and the ECO stage's removals, and are counted
 apart from the logic cells by ``make size``. Their leakage at the typical
-corner is about 0.2 uW. The base layout of run S17 (release 1.7) has 135
-groups, 1,485 spares, 2.49% of the 59,753 placed logic cells (2.56% of the
-58,037 that the reach script counts, ties apart), and the worst distance
-from a logic cell to a spare of one kind is 130.6 um (the AOI21).
+corner is about 0.2 uW. The base layout of run S19 (release 1.8) has 136
+groups, 1,496 spares, 2.51% of the 59,577 placed logic cells (2.59% of the
+57,858 that the reach script counts, ties apart), and the worst distance
+from a logic cell to a spare of one kind is 130.0 um (the buffer).
 
 A spare that a metal fix uses becomes a logic cell and keeps its name. The
 fix's list of used spares (one row for each instance with the gate it builds
@@ -1552,7 +1552,8 @@ in the register file's read multiplexer. A fix sets a bit by moving its net to t
 tie, which changes only wires and vias. Releases 1.2 and 1.3 are revision
 0, releases 1.4 and 1.5 revision 1 (section "Revision 1, minimum width for
 ejection"), release 1.6 revision 2 (section "Revision 2") and release 1.7
-revision 3 (section "Revision 3"), derivative B included. Section
+revision 3 (section "Revision 3"), derivative B included. Release 1.8 is
+revision 3 as well, on new layouts of both. Section
 "Derivative B" gives the rule by which later revisions are numbered.
 
 Metal-only ECO
@@ -1589,9 +1590,9 @@ signoff/sitges_trp_metal_fix_154.toml.
 
 The path's scripts and configurations stay in the tree as they ran at
 commit 3ac9ae7 (the records of release 1.5), outside the build and CI of
-release 1.7, whose layouts are synthesized from the sources. The spares
+release 1.8, whose layouts are synthesized from the sources. The spares
 and the revision field's tie pairs are placed in both layouts of release
-1.7, so a later metal-only fix can follow the same path. It has not been
+1.8, so a later metal-only fix can follow the same path. It has not been
 run on those layouts.
 
 RTL freeze
