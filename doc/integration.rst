@@ -13,23 +13,22 @@ the Sitges-TRP interface description, the function in the Sitges-TRP
 specification. The layout carries function revision 3 (section "Revision
 3"), as does derivative B (section "Derivative B").
 
-Every figure here is from run S17, the release run of 1.7 (``make signoff``
-from a clean checkout of 78e5aa3). S17 signs the base layout off twice, as
-configuration ``sitges_trp`` at 142.9 MHz and as ``sitges_trp_154`` at
-153.8 MHz, and derivative B as ``sitges_trp_b`` and ``sitges_trp_b_154``,
-with ``SIGNOFF PASS`` for all four. The worst setup slack of the base at the
-slow corner is +0.785 ns at 142.9 MHz and +0.285 ns at 153.8 MHz, and the
-worst hold slack is +0.075 ns at the fast corner for both. Beside the
-sign-off, two of the project's own checks failed, so ``make signoff``
-ended with exit status 2: the base's port-register clock arrival against
-release 1.2 (section "Clocks") and B's spare reach (section "Derivative
-B"). Where a figure depends on the grade (the margins between the clocks,
-the reset recovery and the power and IR figures), both are given. Clock
+Every figure here is from run S19, the release run of 1.8 (``make signoff
+SIGNOFF_ARGS=--record`` from a clean checkout of 5e8c97d). S19 signs the
+base layout off twice, as configuration ``sitges_trp`` at 142.9 MHz and as
+``sitges_trp_154`` at 153.8 MHz, and derivative B as ``sitges_trp_b`` and
+``sitges_trp_b_154``, with ``SIGNOFF PASS`` for all four. The worst setup
+slack of the base at the slow corner is +0.684 ns at 142.9 MHz and
++0.184 ns at 153.8 MHz, and the worst hold slack is +0.071 ns at the fast
+corner for both. The project's own checks beside the sign-off passed as
+well, so ``make signoff`` ended with exit status 0. Where a figure depends
+on the grade (the margins between the clocks, the reset recovery and the
+power and IR figures), both are given. Clock
 insertion, the reset trees, the port arcs, scan and the physical figures
-are the same for both. A few figures were derived from S17's build after
+are the same for both. A few figures were derived from S19's build after
 the run, with the project's own scripts and nothing rebuilt, and each says
 so where it appears. The chip should take the port arcs from the models of
-S17's hand-off views, whose read-back (``make views``, files
+S19's hand-off views, whose read-back (``make views``, files
 ``readback/summary_*`` in the views folder) times them in a chip-level
 session beside the routed block with the sign-off extraction. Runs are
 listed in the project's run table.
@@ -73,8 +72,8 @@ files. Their port arcs do not depend on the period (see Ports below).
 Each view is read back once in the tool that would consume it before the
 target passes (see Checks of the views below).
 
-The checksums of release 1.7's views are kept in signoff/base_views.sha256
-and, for derivative B, in signoff/derivative_b_views.sha256. S17 wrote both
+The checksums of release 1.8's views are kept in signoff/base_views.sha256
+and, for derivative B, in signoff/derivative_b_views.sha256. S19 wrote both
 lists (``make signoff`` with ``SIGNOFF_ARGS=--record``), 20 views each.
 ``make views-check`` and ``make b-views-check`` hold a rebuild's views to
 them, and ``make signoff`` runs both at its end.
@@ -98,63 +97,63 @@ pins.
 The skew that the block tolerates between the two pins follows from the
 worst paths between them (func mode, sign-off extraction, no input drivers
 as in the models, 50 ps hold and 210 ps setup uncertainty already included).
-The read-back summaries of S17 give them at 153.8 MHz. The 142.9 MHz column
-comes from the same read-back of S17's views and extraction under the
-142.9 MHz constraints (``TRP_GRADE=143``), derived from S17's build after the
+The read-back summaries of S19 give them at 153.8 MHz. The 142.9 MHz column
+comes from the same read-back of S19's views and extraction under the
+142.9 MHz constraints (``TRP_GRADE=143``), derived from S19's build after the
 run, which gives the same paths with 0.500 ns more setup slack and the same
 hold slack:
 
 ===============  ==========================  ==========  ==========  ===========================================
 Check, corner    Path                        142.9 MHz   153.8 MHz   Allows
 ===============  ==========================  ==========  ==========  ===========================================
-hold, fast       ``axi_clk`` to ``clk``      +0.136 ns   +0.136 ns   ``clk`` up to 0.136 ns later than ``axi_clk``
-hold, fast       ``clk`` to ``axi_clk``      +0.186 ns   +0.186 ns   ``clk`` up to 0.186 ns earlier than ``axi_clk``
-setup, slow      ``axi_clk`` to ``clk``      +0.905 ns   +0.405 ns   ``clk`` up to that much earlier
-setup, slow      ``clk`` to ``axi_clk``      +3.713 ns   +3.213 ns   ``clk`` up to that much later
+hold, fast       ``axi_clk`` to ``clk``      +0.262 ns   +0.262 ns   ``clk`` up to 0.262 ns later than ``axi_clk``
+hold, fast       ``clk`` to ``axi_clk``      +0.109 ns   +0.109 ns   ``clk`` up to 0.109 ns earlier than ``axi_clk``
+setup, slow      ``axi_clk`` to ``clk``      +0.650 ns   +0.150 ns   ``clk`` up to that much earlier
+setup, slow      ``clk`` to ``axi_clk``      +3.807 ns   +3.307 ns   ``clk`` up to that much later
 ===============  ==========================  ==========  ==========  ===========================================
 
 Hold at the fast corner binds at both grades, so ``clk`` must arrive at its
-pin between 0.186 ns before and 0.136 ns after ``axi_clk``, at every corner
+pin between 0.109 ns before and 0.262 ns after ``axi_clk``, at every corner
 and including the chip tree's own variation. The worst hold paths are the
 read data of the register file (``u_regs.ack_rdata`` to
 ``u_bridge.s_axi_rdata``) and the handshake's synchronizer
 (``u_handshake_sync.q`` to ``u_regs.hs_ok_core``). At 153.8 MHz setup from
-``axi_clk`` to ``clk`` leaves 0.405 ns (``u_bridge.req_addr`` to
-``u_regs.cfg_fall_tol``), more than twice the room that hold gives an
-early ``clk``. At 142.9 MHz it leaves 0.905 ns.
+``axi_clk`` to ``clk`` leaves 0.150 ns (``u_bridge.req_addr`` to
+``u_regs.cfg_len_k``), only 0.041 ns more than the room that hold gives an
+early ``clk``. At 142.9 MHz it leaves 0.650 ns.
 
 Each clock pin drives the block's own tree. ``clk`` has its root buffer
 far from the pin, so its pin load is large. Below the root, 34 clock gates
-(sg13g2_slgcp_1) each feed a subtree of their own register bank. The tree
-does not depend on the grade:
+(sg13g2_slgcp_1) each feed a subtree of their own register bank.
+``axi_clk`` passes five delay cells (``clock_balance*``) ahead of its root
+buffer, which bring its mean arrival close to release 1.2's (see below). The
+tree does not depend on the grade:
 
 =============  ===========  ====================================  ====================================
 Clock          Pin load     Insertion to registers, slow          Insertion to registers, fast
 =============  ===========  ====================================  ====================================
-``clk``        65.3 fF      1.551 to 1.745 ns, mean 1.650 ns      0.664 to 0.777 ns, mean 0.716 ns
-``clk`` SRAMs               1.559 to 1.649 ns, mean 1.603 ns      0.686 to 0.714 ns, mean 0.704 ns
-``axi_clk``    4.1 fF       1.694 to 1.700 ns, mean 1.697 ns      0.709 to 0.713 ns, mean 0.711 ns
+``clk``        97.2 fF      1.397 to 1.582 ns, mean 1.483 ns      0.596 to 0.714 ns, mean 0.662 ns
+``clk`` SRAMs               1.397 to 1.471 ns, mean 1.437 ns      0.599 to 0.661 ns, mean 0.625 ns
+``axi_clk``    17.2 fF      1.626 to 1.634 ns, mean 1.629 ns      0.701 to 0.709 ns, mean 0.705 ns
 =============  ===========  ====================================  ====================================
 
 Insertion is the late arrival of the rising edge at the register clock pins
 from the block's pin, over 7,177 ``clk`` registers (the 14 SRAM clock pins
 among them, which the second row gives apart) and 146 ``axi_clk`` registers
-(S17's read-back summaries). The pin load at the fast corner is 54.3 fF on
-``clk`` and 4.0 fF on ``axi_clk``. The gated registers count with the rest,
+(S19's read-back summaries). The pin load at the fast corner is 82.2 fF on
+``clk`` and 14.3 fF on ``axi_clk``. The gated registers count with the rest,
 since each gate's subtree is balanced into the tree. The port budgets below
 count from the mean arrival at the port registers, so the chip's tree should
 deliver the clocks of the registers that talk to the block about one
 insertion delay after the block's clock pins.
 With the constraints' clock drivers, the sign-off reads that mean arrival as
-1.638 ns on ``clk`` and 1.631 ns on ``axi_clk`` at the slow corner and 0.699
-and 0.682 ns at the fast corner (``port_arrival.rst`` in S17's clock tree
-report). Against release 1.2's that is 141.7 ps later on ``clk`` at the slow
-corner and 52.2 ps later at the fast corner, and 77.8 ps later on
-``axi_clk`` at the slow corner. Each is over the 50 ps that the project's
-check allows, so the check failed in S17 and the miss stands in this
-release. Only ``axi_clk`` at the fast corner stays within it, 32.9 ps
-later. A chip that kept release 1.2's clock budget must balance its tree to
-this release's views instead.
+1.509 ns on ``clk`` and 1.579 ns on ``axi_clk`` at the slow corner and 0.656
+and 0.679 ns at the fast corner (``port_arrival.rst`` in S19's clock tree
+report). Against release 1.2's that is 11.9 ps later on ``clk`` at the slow
+corner and 8.6 ps later at the fast corner, and 25.5 and 30.3 ps later on
+``axi_clk``. The project's check allows 50 ps at both corners, so a chip
+that kept release 1.2's clock budget is within 50 ps of it with this
+release's views.
 
 Resets
 ======
@@ -185,10 +184,10 @@ either                        The raw-line bus keeps its two-cycle latency.
 The reset inputs are timed as recovery and removal against their clocks,
 and each synchronizer's release reaches its registers through a buffer tree
 of its own (the core's 228 buffers in 5 levels, the bridge's 16 in 4, from
-S17's reset report). The worst slack is removal at the fast corner, +0.446 ns
+S19's reset report). The worst slack is removal at the fast corner, +0.456 ns
 on the bridge's tree at both grades, since removal does not depend on the
-period. Recovery at the slow corner leaves at least +4.781 ns at 142.9 MHz
-and +4.281 ns at 153.8 MHz (slack checks of the two sign-offs). The timing
+period. Recovery at the slow corner leaves at least +4.858 ns at 142.9 MHz
+and +4.358 ns at 153.8 MHz (slack checks of the two sign-offs). The timing
 models give the resets recovery arcs only.
 
 Ports
@@ -223,24 +222,24 @@ inside them), with no input driver and the constraints' output loads (10 fF,
 Interface        Setup   Hold    Out max   Out min   Setup   Hold    Out max   Out min
 \                slow    slow    slow      slow      fast    fast    fast      fast
 ===============  ======  ======  ========  ========  ======  ======  ========  ========
-``up_*``         0.017   1.018   3.808     3.240     -0.110  0.466   1.473     1.263
-``lo_*``         -0.066  1.113   2.950     2.576     -0.135  0.504   1.173     1.027
-``raw_in``       -0.299  1.123                       -0.177  0.516
-``raw_out``                      2.612     1.983                     1.070     0.852
-``valve_*``      1.071   0.870   3.194     2.467     0.398   0.397   1.275     1.011
-``s_axi_*``      0.569   1.247   2.398     2.024     0.190   0.524   0.983     0.842
+``up_*``         -0.073  0.885   2.739     2.392     -0.133  0.422   1.107     0.973
+``lo_*``         -0.005  0.935   2.680     2.336     -0.108  0.452   1.072     0.938
+``raw_in``       -0.399  1.028                       -0.232  0.482
+``raw_out``                      2.424     1.910                     0.982     0.787
+``valve_*``      1.348   0.730   2.907     2.205     0.545   0.306   1.142     0.889
+``s_axi_*``      0.585   1.177   2.331     1.960     0.182   0.518   0.980     0.836
 ===============  ======  ======  ========  ========  ======  ======  ========  ========
 
 A negative setup means that data may arrive after the clock edge at the
 pin. Hold reaches about 1 ns at the slow corner because the block's clock
-insertion (about 1.65 ns) is longer than the short path from an input pin to
+insertion (about 1.5 ns) is longer than the short path from an input pin to
 its register. Timed against a chip clock that arrives with the block's
 insertion, as the budgets assume, the inputs need no hold beyond the
 budget's minimum delay of zero. Each model arc lies within 5% (at least
 10 ps) of the routed block's own timing at its corner, over all 1,315 arcs
 and 492 port loads, at each of the three corners. ``make views`` reads the
 models back under the 153.8 MHz constraints. Read back under the 142.9 MHz
-constraints, derived from S17's build after the run, the same models and
+constraints, derived from S19's build after the run, the same models and
 block give the same arcs and pin loads, within 1 ps, so the table holds for
 both grades.
 
@@ -254,8 +253,8 @@ Caveats of the models:
   any cell; without it, clock-to-output reads about 5% short (max) and 5%
   long (min).
 * Their clock-tree figures (``min_clock_tree_path`` and
-  ``max_clock_tree_path``) read 1.477 and 1.662 ns for ``clk`` and 1.614 and
-  1.619 ns for ``axi_clk`` at the slow corner and zero input slew (rising
+  ``max_clock_tree_path``) read 1.330 and 1.507 ns for ``clk`` and 1.549 and
+  1.556 ns for ``axi_clk`` at the slow corner and zero input slew (rising
   edge). They do not follow the block's early and late insertion in the
   clock table above, which the read-back measured on the routed block; the
   chip's tree should be balanced to that table.
@@ -293,16 +292,16 @@ quarter of the south edge. That is 228 pins west, 118 north, 130 east and
 The chip connects to the block's supply from TopMetal2 with vias onto the
 TopMetal1 straps.
 
-Antennas pass the sign-off command's check in S17, which reads the
+Antennas pass the sign-off command's check in S19, which reads the
 technology LEF's rules. The stricter probe with a form of the kit's antenna
 deck, run outside ``make signoff`` on run S5's GDS, was not repeated on
-S17's GDS, so S17 has no figure from it. Nets that the chip routes to the
+S19's GDS, so S19 has no figure from it. Nets that the chip routes to the
 pins are the chip's to protect.
 
-The fill puts decap cells in every gap of four sites or more: 46,636
-sg13g2_decap_8 and 8,312 sg13g2_decap_4, 1.803 nF between VDD and VSS at the
+The fill puts decap cells in every gap of four sites or more: 47,226
+sg13g2_decap_8 and 8,348 sg13g2_decap_4, 1.825 nF between VDD and VSS at the
 typical corner (SPICE AC analysis of the kit's cell netlists at 1.2 V,
-``decap.log`` of S17's final layout).
+``decap.log`` of S19's final layout).
 
 Power
 =====
@@ -323,23 +322,23 @@ once by OpenROAD's report_power, which the sign-off's power check uses:
 ==================================  ==========  ==========
 Figure (typical corner)             142.9 MHz   153.8 MHz
 ==================================  ==========  ==========
-Workload, total                     104.68 mW   112.73 mW
-Workload, clock network             14.80 mW    15.94 mW
+Workload, total                     103.49 mW   111.44 mW
+Workload, clock network             13.57 mW    14.61 mW
 Workload, SRAMs                     39.99 mW    43.07 mW
 Workload, leakage                   0.05 mW     0.05 mW
-Idle, router's timing session       6.52 mW     7.01 mW
-Idle, OpenROAD's report_power       8.95 mW     9.63 mW
+Idle, router's timing session       6.86 mW     7.38 mW
+Idle, OpenROAD's report_power       9.29 mW     10.00 mW
 ==================================  ==========  ==========
 
 The workload figures come from the power checks of the two sign-offs. The
-workload takes nearly the same energy at both grades (48.53 and 48.52 uJ),
+workload takes nearly the same energy at both grades (47.97 uJ at each),
 so its power follows the clock. The idle run in ``make signoff`` is at
 153.8 MHz only.
-The 142.9 MHz idle figures come from the same idle run on S17's final layout
-and typical extraction with ``POWER_GRADE=143``, derived from S17's build
+The 142.9 MHz idle figures come from the same idle run on S19's final layout
+and typical extraction with ``POWER_GRADE=143``, derived from S19's build
 after the run. At rest most of the power is the clock tree down to the gates
-and the flops that are never gated, the raw-line bus among them. The 1,485
-spare cells (135 groups of eleven) only leak (about 0.2 uW, summed from the
+and the flops that are never gated, the raw-line bus among them. The 1,496
+spare cells (136 groups of eleven) only leak (about 0.2 uW, summed from the
 idle run's table of instances after the run).
 
 The block's supply pins are its TopMetal1 straps (vertical, 4 um wide, 60 um
@@ -376,33 +375,33 @@ chip keeps the rest for its own grid down to the crossings. Both sign-offs
 check that share.
 
 ==========================================  =================  =================
-Feed (run S17)                              VDD                VSS
+Feed (run S19)                              VDD                VSS
 ==========================================  =================  =================
-Crossings at 100 um pitch, 142.9 MHz        0.178% (2.13 mV)   0.147% (1.76 mV)
-Crossings at 100 um pitch, 153.8 MHz        0.192% (2.30 mV)   0.158% (1.90 mV)
-Crossings at 200 um pitch, 153.8 MHz        0.199% (2.38 mV)   0.163% (1.96 mV)
+Crossings at 100 um pitch, 142.9 MHz        0.108% (1.29 mV)   0.139% (1.66 mV)
+Crossings at 100 um pitch, 153.8 MHz        0.116% (1.39 mV)   0.149% (1.79 mV)
+Crossings at 200 um pitch, 153.8 MHz        0.120% (1.44 mV)   0.154% (1.85 mV)
 ==========================================  =================  =================
 
 The drop at 200 um pitch was computed at the faster grade only, which draws
 the larger current. It was not derived at 142.9 MHz.
 
-The worst VDD point is the input buffer of ``raw_in[71]`` at the west edge
-(``input8622`` at 12.0, 944.8 um). It lies west of the first VDD strap
-(x = 56.95 um), so its rail is fed from one side only. At 153.8 MHz the
+The worst VDD point is the output buffer of ``raw_out[82]`` at the east edge
+(``output8860`` at 2028.9, 952.4 um, and its neighbour ``output8862`` of
+``raw_out[84]`` at 142.9 MHz). It lies east of the last VDD strap
+(x = 1976.95 um), so its rail is fed from one side only. At 153.8 MHz the
 stacked vias that join that rail to the strap, from Metal1 up to TopMetal1
-(about 9 ohm a stack), carry 39.1 uA (0.35 mV), so they explain only a
-small part of the 2.30 mV, whose path was not traced further. The worst VSS
-point lies among the raw-line bus repeaters (``rebuffer9177_kept41751`` at
-655.4, 971.8 um). Most of its drop is in the stacks at either end of its
-stretch of rail. At 153.8 MHz the west one carries 154.1 uA (1.39 mV) and
-the east one 108.6 uA (0.98 mV), because the repeaters crowd that stretch
-(253 uW between the two stacks). Doubling the chip's pitch adds at most
-0.08 mV. The figures leave out the TopVia2 arrays (0.16 ohm each) and the
+(about 9 ohm a stack), carry 30.1 uA (0.27 mV), so they explain only a
+small part of the 1.39 mV, whose path was not traced further. The worst VSS
+point lies among the raw-line bus repeaters (``rebuffer9154_kept70884`` at
+656.3, 865.3 um). Most of its drop is in the stacks at either end of its
+stretch of rail. At 153.8 MHz the west one carries 118.9 uA (1.07 mV) and
+the east one 94.5 uA (0.85 mV), because the repeaters crowd that stretch
+(275 uW between the two stacks). Doubling the chip's pitch adds at most
+0.06 mV. The figures leave out the TopVia2 arrays (0.16 ohm each) and the
 chip's own grid, and they follow where the placer puts the port buffers and
 the bus repeaters. The stack currents come from scripts/ir_stacks.py on the
-outputs of S17's ir check at 153.8 MHz and, for the stack on the worst VDD
-point's rail, from that check's via currents, derived from S17's build
-after the run.
+outputs of S19's ir check at 153.8 MHz, derived from S19's build after the
+run.
 
 Test
 ====
@@ -418,13 +417,13 @@ The chains hold all 7,309 flops, mux-D scan flops stitched by location. No
 chain mixes clocks. ``scan_en`` high selects the scan inputs; ``scan_mode``
 high holds every reset synchronizer's output released, so the flops shift
 while ``rst_n`` and ``axi_rst_n`` are in any state. Shift is timed at 25 MHz
-at either grade (40 ns on both clocks; worst slack +27.010 ns setup at the
-slow corner and +0.075 ns hold at the fast corner). The 34 clock gates
+at either grade (40 ns on both clocks; worst slack +26.900 ns setup at the
+slow corner and +0.071 ns hold at the fast corner). The 34 clock gates
 (sg13g2_slgcp_1) pass the clock while ``scan_en`` is high, and ``scan_en``
 reaches the flops and gates through a buffer tree of its own. The SRAMs are
 not in the chains. Their BIST ports are tied off inside the SRAM wrapper, and
 every macro enable is held low while ``scan_en`` is high, so shifting never
-writes a macro. The scan shift simulation of S17 shifted a pattern through
+writes a macro. The scan shift simulation of S19 shifted a pattern through
 all eight chains with no macro enable high or unknown in 1,152 shifts.
 
 In functional operation the chip must tie ``scan_en`` and ``scan_mode`` low.
@@ -438,20 +437,20 @@ Checks of the views
   wrapper that instantiates the block), against the routed block with the
   sign-off extraction at the same corner, over every port arc;
 * each mode's constraints at each grade with the hand-off netlist and slow
-  extraction, which must give the final layout's worst paths (in S17 the
-  read-back's own session found func setup +0.784 ns at 142.9 MHz and
-  +0.284 ns at 153.8 MHz with hold +0.255 ns, and scan_shift setup
-  +27.010 ns with hold +0.255 ns, all at the slow corner);
+  extraction, which must give the final layout's worst paths (in S19 the
+  read-back's own session found func setup +0.684 ns at 142.9 MHz and
+  +0.184 ns at 153.8 MHz with hold +0.206 ns, and scan_shift setup
+  +26.900 ns with hold +0.264 ns, all at the slow corner);
 * the GDS in KLayout: one top cell, the die outline, every expected layer,
   nothing on TopMetal2;
 * the GDS against the one that sign-off read, by an XOR of every layer in
   KLayout, each of which must be empty, and a comparison of every label (33
-  layers and 2,737,343 labels on S17's layout);
+  layers and 2,734,570 labels on S19's layout);
 * each extraction against the sign-off's own, line by line, the date line
   apart.
 
 A test script sees each comparison fail once on a bad view (18 cases in
-S17), among them the slow model compared at the fast corner and the
+S19), among them the slow model compared at the fast corner and the
 153.8 MHz functional constraints with a 7.0 ns ``clk``. The XOR and the
 extraction copies are tested on small layouts and extractions of their own
 (``make script-tests``), where a wire moved by 5 nm, a shape moved in a cell
@@ -460,7 +459,7 @@ that is placed twice, a missing or extra layer and a moved label each fail.
 Revision 3
 ==========
 
-Both layouts of release 1.7 carry function revision 3, and ``PARAM``
+Both layouts of release 1.8 carry function revision 3, and ``PARAM``
 [15:12] reads 3. Revision 2 keeps revision 1's register ``MIN_WIDTH`` (byte
 address 0x06C) and its width rule, and changes what the drain does to its
 bookings when it jumps, how fast the window issues in dense traffic and what
@@ -487,11 +486,11 @@ Derivative B is this block's function in the second chip's slot: the same
 ports, clocks, modes, registers and behaviour, revision 3 included
 (``PARAM`` [15:12] reads 3), laid out in a 1.25:1 outline with its ports on
 other edges. It is a block of its own for the chip, with its own views.
-Everything in this section is from the release run S17, which synthesized
+Everything in this section is from the release run S19, which synthesized
 B from the sources in full, laid it out beside the base and signed it off
 as ``sitges_trp_b`` (142.9 MHz) and ``sitges_trp_b_154`` (153.8 MHz). The
-worst setup slack at the slow corner is +0.734 ns at 142.9 MHz and
-+0.234 ns at 153.8 MHz, and the worst hold slack is +0.067 ns at the fast
+worst setup slack at the slow corner is +0.769 ns at 142.9 MHz and
++0.269 ns at 153.8 MHz, and the worst hold slack is +0.080 ns at the fast
 corner for both. B's views are written by the recipes of this block's views
 (``make b-signoff``) into build/b/views, and their checksums are listed in
 signoff/derivative_b_views.sha256 (``make b-views-check``).
@@ -530,15 +529,13 @@ clocks (5.04 um), ``s_axi_*``                            between the track table
 
 The bus lane runs along the east edge, x 1695.8 to 1796.2 um. Between the
 two stage fences (y 139.9 to 1311.7 um) it should hold only the bus's own
-cells, buffers, ties, fill, decap, antenna cells and spares. S17's check of
-B's routed layout passed, with 21 other cells reaching over the lane's
+cells, buffers, ties, fill, decap, antenna cells and spares. S19's check of
+B's routed layout passed, with 22 other cells reaching over the lane's
 edge by less than 5 um and none deeper inside.
 
-B carries 1,518 spare cells (138 groups of eleven). S17's spare reach check
-on B's routed layout found one repair buffer (``rebuffer17470``) 150.4 um
-from the nearest free sg13g2_buf_2 spare, over the 150 um limit, so the
-check failed and the miss stands in this release. Every other cell lies
-within reach of a free spare of each kind.
+B carries 1,518 spare cells (138 groups of eleven). S19's spare reach check
+on B's routed layout passed. No cell lies more than 122.8 um from the
+nearest free spare of each kind, within the 150 um limit.
 
 The seven macros stand upright. Positions are the lower left corners of
 their boxes, in um:
@@ -565,26 +562,26 @@ the routed block (the read-back summaries of B's views):
 Interface        Setup   Hold    Out max   Out min   Setup   Hold    Out max   Out min
 \                slow    slow    slow      slow      fast    fast    fast      fast
 ===============  ======  ======  ========  ========  ======  ======  ========  ========
-``up_*``         0.083   1.202   3.091     2.685     -0.057  0.526   1.232     1.074
-``lo_*``         0.296   1.376   2.785     2.449     0.011   0.597   1.148     1.014
-``raw_in``       -0.746  1.211                       -0.351  0.530
-``raw_out``                      2.807     2.068                     1.144     0.884
-``valve_*``      1.061   1.105   3.172     2.314     0.357   0.493   1.291     0.964
-``s_axi_*``      0.392   1.222   2.494     2.111     0.110   0.519   1.022     0.869
+``up_*``         0.553   0.903   2.870     2.483     0.081   0.432   1.188     1.034
+``lo_*``         0.545   1.040   2.458     2.161     0.100   0.465   1.032     0.912
+``raw_in``       -0.431  0.983                       -0.224  0.452
+``raw_out``                      2.545     1.816                     1.024     0.777
+``valve_*``      1.270   0.768   2.573     2.009     0.473   0.345   1.029     0.831
+``s_axi_*``      0.745   1.000   2.232     1.836     0.243   0.448   0.934     0.782
 ===============  ======  ======  ========  ========  ======  ======  ========  ========
 
 ==================================  ===================  ===================
 Clock insertion at the registers    Slow, late (ns)      Fast, early (ns)
 ==================================  ===================  ===================
-``clk``, 7,177 registers            1.664 to 1.818,      0.648 to 0.705,
-                                    mean 1.735           mean 0.676
-``clk``, 14 SRAM clock pins         mean 1.745           mean 0.681
-``axi_clk``, 146 registers          mean 1.749           mean 0.658
+``clk``, 7,177 registers            1.333 to 1.513,      0.535 to 0.649,
+                                    mean 1.415           mean 0.578
+``clk``, 14 SRAM clock pins         mean 1.408           mean 0.577
+``axi_clk``, 146 registers          mean 1.449           mean 0.574
 ==================================  ===================  ===================
 
-The sign-off's own mean arrival at the port registers is 1.723 ns on
-``clk`` and 1.680 ns on ``axi_clk`` at the slow corner, and 0.730 and
-0.697 ns at the fast one (``sitges_trp_b``, report of S17). The caveats of
+The sign-off's own mean arrival at the port registers is 1.456 ns on
+``clk`` and 1.423 ns on ``axi_clk`` at the slow corner, and 0.638 and
+0.616 ns at the fast one (``sitges_trp_b``, report of S19). The caveats of
 the models in section "Ports" hold for B's models too.
 
 The chip feeds B from its TopMetal2 straps across B's TopMetal1 straps, as
@@ -592,8 +589,8 @@ for the base: horizontal straps 15 um wide at 100 um a net, the first VDD
 centre at y = 25 um and the first VSS at y = 75 um, which gives 450 VDD and
 406 VSS feed points (signoff/feed_points_b_100.toml, written from B's final
 DEF and checked against it by ``make b-signoff``). With those feed points
-the sign-off's worst static drop is 0.110% at 142.9 MHz and 0.119% at
-153.8 MHz, both on VSS (0.066% and 0.071% on VDD).
+the sign-off's worst static drop is 0.089% at 142.9 MHz and 0.095% at
+153.8 MHz, both on VSS (0.086% and 0.092% on VDD).
 
 B has the same eight chains, stitched by location on B's own placement:
 chains 0 to 6 on ``clk`` with 1,023 or 1,024 flops, chain 7 on ``axi_clk``
@@ -605,21 +602,21 @@ netlist and chain report, not from the base's.
 What was not checked
 ====================
 
-* Gate-level simulation with back-annotated delays (``make gls`` in S17 on
+* Gate-level simulation with back-annotated delays (``make gls`` in S19 on
   both layouts: reset, sweep, workload and scan, at the slow and fast
   corners and on the derated copies, 20 of 20 passed on each) ran the
   functional cases at the 153.8 MHz period only (6.5 ns, and 6.29 ns on the
   derated copies). The 142.9 MHz grade was checked by static timing alone,
   since its longer period only adds setup margin. The workload case runs the
   bench's basic case, which sets ``MIN_WIDTH`` through its register writes,
-  and not the 13,200-line workload of the power figures. In S17 the
+  and not the 13,200-line workload of the power figures. In S19 the
   comparison's failure test (``make gls-test``) passed 7 of 7 on both
   layouts. One of its items shortens the functional case's period by
   2.0 ns, which must fail on setup checks.
 * The reset spread check (``make reset-spread``) runs on both final
   netlists without delays. It spreads each reset's arrival over the flops
   of its domain, a drawn subset just before a clock edge and the rest just
-  after it, at the edges around an AXI4-Lite access. In S17 it found no
+  after it, at the edges around an AXI4-Lite access. In S19 it found no
   access torn, replayed, lost or invented in 400 trials for each reset on
   either layout. It models the reset's arrival only, not data-path skew.
 * The SRAM is the kit's black box in LVS, and its inside is not checked.
