@@ -420,10 +420,13 @@ the release run of 1.3 and M3 its metal-only dry run.
      - moderate
      - No useful skew at the port registers: the tree is built with no
        skew on purpose (``-max_skew 0``), as in release 1.2, and the
-       closure used none. Their mean insertion stays within 50 ps of
-       release 1.2's at the slow and fast corners.
-     - scripts/port_arrival.py in the clock tree report of run S11,
-       against run S10's figures; scripts/test_port_arrival.sh in CI
+       closure used none. After the tree, a root of the base that comes
+       out earlier than release 1.2's mean arrival gets delay cells up to
+       it. Their mean insertion stays within 50 ps of release 1.2's at the
+       slow and fast corners.
+     - scripts/port_arrival.py in the clock tree report of ``make
+       signoff`` (runs S11 and S19), against run S10's figures;
+       scripts/test_port_arrival.sh in CI
 
 Metal fix, revision 1 (release 1.4)
 ===================================
