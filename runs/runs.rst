@@ -89,6 +89,16 @@ BL6   6      B, GDS, routed input   +0.234 (s)      \-              +0.067 (s)  
 S17   6      release 1.7, sign-off  +0.285 (s)      0               +0.075 (s)  \-                 0           65.4      993,843          59,753        +0.336 (s)       signoff-s17
 S17B  6      release 1.7, B         +0.234 (s)      0               +0.067 (s)  \-                 0           66.2      1,014,397        61,858        +0.600 (s)       signoff-s17
 S18   6      release 1.7, check     +0.285 (s)      0               +0.075 (s)  \-                 0           65.4      993,843          59,753        +0.336 (s)       signoff-s17
+L31   6      GDS, partial sign-off  +0.159 (s)      \-              +0.069 (s)  \-                 0           \-        \-               62,808 (e)    \-               release-1.8
+BL7   6      B, GDS                 +0.133 (s)      \-              +0.086 (s)  \-                 0           \-        \-               60,439 (e)    \-               release-1.8
+L32   6      GDS, partial sign-off  +0.275 (s)      \-              +0.059 (s)  \-                 0           \-        \-               63,297 (e)    \-               release-1.8
+BL8   6      B, GDS                 +0.192 (s)      \-              +0.072 (s)  \-                 0           \-        \-               60,632 (e)    \-               release-1.8
+L33   6      stopped, ECO stage     \-              \-              \-          \-                 \-          \-        \-               \-            \-               release-1.8
+BL9   6      B, stopped, final      \-              \-              \-          \-                 \-          \-        \-               \-            \-               release-1.8
+L34   6      GDS, partial sign-off  +0.184 (s)      \-              +0.071 (s)  \-                 0           \-        \-               61,080 (e)    \-               release-1.8
+BL10  6      B, GDS                 +0.269 (s)      \-              +0.080 (s)  \-                 0           \-        \-               62,061 (e)    \-               release-1.8
+S19   6      release 1.8, sign-off  +0.184 (s)      0               +0.071 (s)  \-                 0           65.2      989,545          59,577        +0.560 (s)       signoff-s19
+S19B  6      release 1.8, B         +0.269 (s)      0               +0.080 (s)  \-                 0           65.7      1,002,920        60,536        +0.463 (s)       signoff-s19
 ====  =====  =====================  ==============  ==============  ==========  =================  ==========  ========  ===============  ============  ===============  ===============
 
 (s) sign-off extraction; (p) at placement; (f) the flow's own final report;
@@ -141,6 +151,15 @@ configurations passed, two own checks failed and are listed), with the
 base's figures at 6.5 ns in its row and B's in S17B; S18 is ``make
 signoff`` from a clean checkout of 549f358 without ``--record``, which
 repeated every recorded figure and both view lists of S17.
+L31 to L34 and BL7 to BL10 lay out revision 3 again in the working folder
+with the tree settings, the tree arrival step and the held spares of
+release 1.8, in the order of runs/release-1.8.rst, each timed by the
+sign-off's slack, electrical and clocks checks at 6.5 ns but L33 and BL9,
+which did not end; cells marked (e) are the ECO stage's count of the
+layout it kept (the routed input in L31 and L32). S19 is the release run
+of 1.8 (``make signoff`` with ``--record`` from a clean checkout of
+5e8c97d, all four configurations and every own check passed), with the
+base's figures at 6.5 ns in its row and B's in S19B.
 S1's match loop figure is from the final layout (the project's own script,
 placement wire estimate); from S3 on, that script reads the sign-off
 extraction of the slow corner. L13's match loop figure is at placement
