@@ -4,9 +4,9 @@
 # and its constraints, the platform's wire values, the dont-use list, the
 # tree hook, the inverter copies and the tree builder with TRIAL_CTS_ARGS),
 # then the mean clock arrival of each clock at each corner on the placement
-# estimate, by the same helper as the constraints. The tree's top is written
-# to TRIAL_DEF for scripts/clock_tree_top.py. Nothing is repaired, so the
-# figures are those of the tree alone, before the hook after it.
+# estimate, by the constraints' own mean_clock_arrival. The tree's top is
+# written to TRIAL_DEF for scripts/clock_tree_top.py. Nothing is repaired,
+# so the figures are those of the tree alone, before the hook after it.
 foreach name {TRIAL_ODB TRIAL_SDC TRIAL_CTS_ARGS TRIAL_DEF PLATFORM_DIR SRAM_LIB_DIR} {
   if { ![info exists ::env($name)] } {
     error "cts_trial.tcl: $name is not set"
