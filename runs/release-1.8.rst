@@ -166,4 +166,4 @@ the shortest cell pass the aim: ``axi_clk`` of the base took 5 delay cells
 (1.553 ns on the flow's measure) and B's 3 (1.445 against 1.490 ns). The
 flow's measure read ``clk`` 45 ps later and ``axi_clk`` 26 ps earlier than
 the sign-off did on L34. S19's clean checkout rebuilt both layouts of L34
-and BL10.
+and BL10, their final DEFs byte for byte.

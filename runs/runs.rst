@@ -99,6 +99,7 @@ L34   6      GDS, partial sign-off  +0.184 (s)      \-              +0.071 (s)  
 BL10  6      B, GDS                 +0.269 (s)      \-              +0.080 (s)  \-                 0           \-        \-               62,061 (e)    \-               release-1.8
 S19   6      release 1.8, sign-off  +0.184 (s)      0               +0.071 (s)  \-                 0           65.2      989,545          59,577        +0.560 (s)       signoff-s19
 S19B  6      release 1.8, B         +0.269 (s)      0               +0.080 (s)  \-                 0           65.7      1,002,920        60,536        +0.463 (s)       signoff-s19
+S20   6      release 1.8, check     +0.184 (s)      0               +0.071 (s)  \-                 0           65.2      989,545          59,577        +0.560 (s)       signoff-s19
 ====  =====  =====================  ==============  ==============  ==========  =================  ==========  ========  ===============  ============  ===============  ===============
 
 (s) sign-off extraction; (p) at placement; (f) the flow's own final report;
@@ -159,7 +160,9 @@ which did not end; cells marked (e) are the ECO stage's count of the
 layout it kept (the routed input in L31 and L32). S19 is the release run
 of 1.8 (``make signoff`` with ``--record`` from a clean checkout of
 5e8c97d, all four configurations and every own check passed), with the
-base's figures at 6.5 ns in its row and B's in S19B.
+base's figures at 6.5 ns in its row and B's in S19B; S20 is ``make
+signoff`` from a clean checkout of a475ac8 without ``--record``, which
+repeated every recorded figure and both view lists of S19.
 S1's match loop figure is from the final layout (the project's own script,
 placement wire estimate); from S3 on, that script reads the sign-off
 extraction of the slow corner. L13's match loop figure is at placement

@@ -88,4 +88,32 @@ The tree stage of the base gave a latency of 1,453.5 to 1,546.7 ps at 9 to
 flow's measure, above the aim of 1.497 ns) and 5 on ``axi_clk`` (1.553
 ns). B's worst spare reach is 122.8 um (sg13g2_xor2_1, at
 ``u_lower_table.rd_data[0]``), the base's 130.0 um (sg13g2_buf_2). Both
-layouts equal L34 and BL10 of the working folder (runs/release-1.8.rst).
+layouts equal L34 and BL10 of the working folder, their final DEFs byte for
+byte (runs/release-1.8.rst).
+
+S20: the same build held to S19's records
+=========================================
+
+S20 is ``make signoff`` without ``--record`` from a clean checkout of
+a475ac8 (S19's code with S19's records), with an empty home folder and
+``CORES=8``. It holds each configuration to the rows that S19 wrote and
+each layout's views to S19's lists. It ran on 2026-12-26 in 95 min 24 s
+and ended with make's status 0::
+
+  SIGNOFF PASS sitges_trp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  SIGNOFF PASS sitges_trp_154: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  SIGNOFF PASS sitges_trp_b: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  SIGNOFF PASS sitges_trp_b_154: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  PASS release views: 20 of 20 views of build/layout/views equal signoff/base_views.sha256
+  PASS release views: 20 of 20 views of build/b/views equal signoff/derivative_b_views.sha256
+  port arrival: PASS, slow and fast within 50 ps of release 1.2 (run S10, layout rebuilt at 0efebd5)
+  Cells beyond 150 um of a free spare: 0 cells, 0 cell and kind pairs
+
+The record check passed 17 of 17 under each configuration, so every figure
+of S19 came back. The mutant draw's survivors were 27 and 97 under each
+configuration, the gate-level comparison passed 20 of 20 and its failure
+test 7 of 7 on both layouts, and the views' read-back failure tests passed
+18 of 18. The commits after a475ac8 change only documents, records and two
+comments (flow/spares.tcl, flow/cts_trial.tcl). The spare step's comment
+is an input of the placement stages, and the CI run on 040e3cd placed both
+layouts with the DEFs of S19 byte for byte.

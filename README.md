@@ -9,9 +9,9 @@ SG13G2 block, `sitges_trp`, with seven RM_IHPSG13_2P_256x32_c2_bm_bist
 two-port SRAMs, in two speed grades from one layout: 142.9 MHz (`clk` 7.0
 ns) and 153.8 MHz (`clk` 6.5 ns).
 
-![Routed layout of the base, run S17](runs/sitges_trp_routed.png)
+![Routed layout of the base, run S19](runs/sitges_trp_routed.png)
 
-The routed layout of the base in run S17, the release run of 1.7: the lower
+The routed layout of the base in run S19, the release run of 1.8: the lower
 object table along the north edge, the upper object table and the track
 table in the south, the calendar in the east column, the match core and fit
 pipeline in the middle band.
@@ -21,50 +21,52 @@ Derivative B is the same function laid out again for a second chip, in a
 raw-line bus entering from the south, the bus leaving to the north, the
 valve port east and AXI4-Lite, clocks and test west.
 
-![Routed layout of derivative B, run S17](runs/sitges_trp_b_routed.png)
+![Routed layout of derivative B, run S19](runs/sitges_trp_b_routed.png)
 
-The routed layout of derivative B in run S17: each table's two macros
+The routed layout of derivative B in run S19: each table's two macros
 stacked around a shared pin channel, the upper object table in the
 south-west, the lower one in the south-east, the track table in the
 north-west and the calendar in the north-east, the match core between the
 channels' openings, and the raw-line bus in its lane along the east edge.
 
-## Release 1.7
+## Release 1.8
 
-Release 1.7 carries function revision 3 on both layouts (`PARAM` [15:12]
-reads 3). Revision 3 keeps revision 2 and mends one fault of it: the
-calendar takes the distance of the furthest booking from the drain pointer
-modulo 2^20, so a backward jump that wraps, after a stop of the whole line
-of 2^19 lines or more, clears every booking it leaves 2^19 lines or more
-ahead. Revision 2 read such a booking as one behind the pointer, kept it
-and sent its mask 2^19 lines after its own line. The specification's
-sections "Calendar and valve drain" and "Revision 3" give the rule, the
-interface description the host's view. The second bench's case
-`extra_backward_wrap` (`+test=backward`) fails on revision 2 with 15 stale
-words, line 0x813E6 among them, and passes on revision 3. The run record is
-[runs/release-1.7.rst](runs/release-1.7.rst) with the release runs in
-[runs/signoff-s17.rst](runs/signoff-s17.rst).
+Release 1.8 carries function revision 3 on both layouts, as release 1.7 did
+(`PARAM` [15:12] reads 3; the specification's sections "Calendar and valve
+drain" and "Revision 3" give the rule, the interface description the host's
+view). It lays both out again to bring back two of the project's own
+figures that 1.7 missed:
 
-Both layouts are synthesized from rtl/ in full and laid out again: the base
-in the outline, pins and macro positions that every release since 1.2 has
-kept (`sitges_trp`, `sitges_trp_154`) and derivative B in its own
-(`sitges_trp_b`, `sitges_trp_b_154`). Synthesis mapped the core reset
-synchronizer's OR as a NOR2 and an inverter on this netlist, which the
-reset tree's search now accepts.
+- The base's mean clock arrival is within 50 ps of release 1.2's again
+  (design review, row SG-4): `clk` 11.9 ps later at the slow corner and
+  8.6 ps at the fast one, `axi_clk` 25.5 and 30.3 ps. Release 1.7's tree
+  builder had picked a sg13g2_buf_8 for `clk`'s root, which stood alone on
+  the port's trunk above the branch point, one stage more on every path
+  (+141.7 ps). The tree settings now name the root's cell and add the
+  inverters to the buffers, and the hook after the tree gives each of the
+  base's roots delay cells up to release 1.2's arrival where it comes out
+  earlier (flow/cts_repair.tcl; `clk` needed none, `axi_clk` 5).
+- Every logic cell of B is within 150 um of a free spare of each kind
+  (worst 122.8 um, against 150.4 um in 1.7). The legalizations had moved a
+  one-row spare group's cells apart; spares now stay where the spare step
+  drew them (flow/spares.tcl, flow/scan_stitch.tcl).
 
-The release run is S17: `make signoff SIGNOFF_ARGS=--record` from a clean
-checkout of 78e5aa3 with an empty home folder, 102 min 36 s. It gave
-`SIGNOFF PASS` under all four configurations and wrote their rows of
-runs/signoff.csv and the checksum lists of both layouts' 20 views
-(signoff/base_views.sha256, signoff/derivative_b_views.sha256). Two of the
-project's own checks failed in it, both now listed misses (below), so make
-ended with status 2. S18, `make signoff` without `--record` from a clean
-checkout of 549f358 (100 min 39 s, exit 0), held the rebuild to those
-records: `SIGNOFF PASS` under all four configurations with the record check
-17 of 17 each, both layouts' 20 views equal to their lists, the gate-level
-failure test 7 of 7 on both, the mutant draw with survivors 27 and 97
-only, and the listed misses failing as listed. Both runs are in
-[runs/signoff-s17.rst](runs/signoff-s17.rst).
+The trace, the trials of the tree stage alone (`make clock-tree-trial`,
+scripts/clock_tree_top.py) and the layout trials are in
+[runs/release-1.8.rst](runs/release-1.8.rst), the release runs in
+[runs/signoff-s19.rst](runs/signoff-s19.rst).
+
+The release run is S19: `make signoff SIGNOFF_ARGS=--record` from a clean
+checkout of 5e8c97d with an empty home folder, 82 min 52 s, exit 0. It gave
+`SIGNOFF PASS` under all four configurations, every own check passed, and
+it wrote their rows of runs/signoff.csv and the checksum lists of both
+layouts' 20 views (signoff/base_views.sha256,
+signoff/derivative_b_views.sha256). S20, `make signoff` without `--record`
+from a clean checkout of a475ac8 (95 min 24 s, exit 0), held the rebuild to
+those records: `SIGNOFF PASS` under all four configurations with the record
+check 17 of 17 each, both layouts' 20 views equal to their lists, the
+gate-level failure test 7 of 7 on both, and the mutant draw with survivors
+27 and 97 only. Both runs are in [runs/signoff-s19.rst](runs/signoff-s19.rst).
 
 | Target | Specification | Base, 142.9 MHz (`sitges_trp`) | Base, 153.8 MHz (`sitges_trp_154`) | B, 142.9 MHz (`sitges_trp_b`) | B, 153.8 MHz (`sitges_trp_b_154`) | Source |
 |---|---|---|---|---|---|---|
@@ -72,33 +74,31 @@ only, and the listed misses failing as listed. Both runs are in
 | Throughput | 1000 lower objects per 1000 cycles, any depth | 1000 (52,202 issued in a 52,174-cycle window) | 1000 | 1000 | 1000 | bench |
 | Drain jumps | bookings kept but for lines passed over, all cleared when one would lie 512 or more ahead (modulo 2^20) | backward (with the wrapped jump), forward and alias cases pass | same | same | same | second bench |
 | Reset near an edge | access whole or not at all | reset spread: no access torn on the final netlist | same netlist | same | same netlist | own check |
-| Setup, slow, 5% OCV | >= +0.35 ns at 7.0 ns, >= +0.05 ns at 6.5 ns | +0.785 ns | +0.285 ns | +0.734 ns | +0.234 ns | sign-off |
-| Hold, every corner, both modes | >= 0 | +0.075 ns (fast) | +0.075 ns | +0.067 ns | +0.067 ns | sign-off |
-| Match loop | single cycle, no exception, >= 0 | +0.836 ns | +0.336 ns | +1.100 ns | +0.600 ns | own script, sign-off extraction |
-| Workload power, typical, 13,200 lines | <= 111.7 / 119.5 mW (design review R6-9) | 104.68 mW | 112.73 mW; idle 7.01 mW (own run) | 104.21 mW | 112.22 mW | sign-off |
-| Static IR drop at the feed points | <= 1.5% a rail (locked) | 0.178% | 0.192%; 0.199% at twice the pitch | 0.110% | 0.119% | sign-off |
+| Setup, slow, 5% OCV | >= +0.35 ns at 7.0 ns, >= +0.05 ns at 6.5 ns | +0.684 ns | +0.184 ns | +0.769 ns | +0.269 ns | sign-off |
+| Hold, every corner, both modes | >= 0 | +0.071 ns (fast) | +0.071 ns | +0.080 ns | +0.080 ns | sign-off |
+| Match loop | single cycle, no exception, >= 0 | +1.060 ns | +0.560 ns | +0.963 ns | +0.463 ns | own script, sign-off extraction |
+| Workload power, typical, 13,200 lines | <= 111.7 / 119.5 mW (design review R6-9) | 103.49 mW | 111.44 mW; idle 7.38 mW (own run) | 102.43 mW | 110.31 mW | sign-off |
+| Static IR drop at the feed points | <= 1.5% a rail (locked) | 0.139% | 0.149%; 0.154% at twice the pitch | 0.089% | 0.095% | sign-off |
 | Outline, pins, macros | base: release 1.2's; B: 1.25:1, die 2,621,793 um2 | equal to release 1.2 (own check) | same layout | B's outline and pins (floorplan check) | same layout | own scripts, sign-off goal |
-| Placed logic cells, cell area | <= 54,000 and <= 935,000 um2 (design review SG-2) | 59,753 and 993,843 um2, listed miss | same layout | 61,858 and 1,014,397 um2, listed miss | same layout | `make size`, sign-off |
-| Spares | <= 3% of the logic cells, each kind within 150 um | 1,485, 2.56%, worst 130.6 um | same layout | 1,518, 2.52%; one buffer at 150.4 um, listed miss | same layout | own script |
-| Port registers' clock arrival | within 50 ps of release 1.2 (base) | `clk` +141.7 ps slow, +52.2 ps fast; listed miss | same layout | B's own, in its views | same layout | own script |
-| Bus lane of B | only the bus and its cells | \- | \- | passes (21 cells over its edge by less than 5 um) | same layout | floorplan check on the routed DEF |
+| Placed logic cells, cell area | <= 54,000 and <= 935,000 um2 (design review SG-2) | 59,577 and 989,545 um2, listed miss | same layout | 60,536 and 1,002,920 um2, listed miss | same layout | `make size`, sign-off |
+| Spares | <= 3% of the logic cells, each kind within 150 um | 1,496, 2.59%, worst 130.0 um | same layout | 1,518, 2.57%, worst 122.8 um | same layout | own script |
+| Port registers' clock arrival | within 50 ps of release 1.2 (base) | `clk` +11.9 ps slow, +8.6 ps fast; `axi_clk` +25.5 and +30.3 ps | same layout | B's own, in its views | same layout | own script |
+| Bus lane of B | only the bus and its cells | \- | \- | passes (22 cells over its edge by less than 5 um) | same layout | floorplan check on the routed DEF |
 | Scan | 8 chains, shift passes | 7,309 flops, chains of 1,023 or 1,024, chain 7 on `axi_clk` with 146 | same layout | shift passes, 8 chains | same layout | own script |
 | Coverage, mutants | >= 90%, survivors answered | 99.7% lines, 98.6% branches; 29 of 30 and 19 of 20, survivors 27 and 97 answered | same | same | same | sign-off |
 | Gate-level with SDF | 0 violations at 6.5 ns, with a width case | 20 of 20 runs; failure test 7 of 7 | same | 20 of 20 runs; 7 of 7 | same | own runs |
 | DRC, LVS, antenna | 0, clean | 0, 10 of 10, pass | same | same | same | sign-off |
 | Formal equivalence | pass | pass (`equiv`, `rtl`) | pass | pass | pass | sign-off |
 
-Open: three listed misses in signoff/pending. The base's port registers see
-`clk` 141.7 ps later than release 1.2's at the slow corner, over the 50 ps
-limit and later than release 1.6's 50.8 ps. On this netlist the tree builder
-balanced the `clk` tree at a later arrival (latency 1,571 to 1,671 ps at 8
-to 10 levels, against 1,511 to 1,623 ps at 7 to 10 in S15); why it chose
-that tree was not traced (`port_arrival`). In B one repair buffer, which B's
-ECO stage kept with its routed input when area recovery ended with hold at
-+0.001 ns, lies 150.4 um from the nearest free buffer spare, against 150 um
-(`spare_reach_b`). Both layouts have more cells and cell area than the
-design review's 54,000 and 935,000 um2 (`placed_cells`). B's bus lane check
-passes on the new layout, so release 1.6's miss `lane_b` is gone. The spares
+Open: one listed miss in signoff/pending. Both layouts have more cells and
+cell area than the design review's 54,000 and 935,000 um2 (`placed_cells`).
+The tree builder's arrival moves by up to about 100 ps either way with small
+changes of the placement or of the cell list (runs/release-1.8.rst), and the
+step after the tree only delays: a tree that comes out later than release
+1.2's gets no cell, as `clk`'s did here (1.554 ns on the flow's measure
+against 1.497 ns), so a later netlist can miss the 50 ps again. The step
+aims at the placement estimate, which read `clk` 45 ps later and `axi_clk`
+26 ps earlier than the sign-off's extraction of the same layout. The spares
 have no metal-only dry run on the new layouts, and the earlier notes stay
 open: the gate-level runs give both clock paths one derate, the ECO stage's
 output-port pessimism, the gap between the placement estimate and
@@ -106,13 +106,12 @@ extraction, and power without glitches. The second bench's wrap case shows
 the fault on stale words alone, since no booking after its stop can be ORed
 into an old one or refused by it with a mask that differs.
 scripts/ir_stacks.py misses a via stack whose Metal1 node lies more than 1
-um from its rail's first height, as on S17's worst VDD rail, so the
-integration notes take that stack's current from the IR check's via
-currents; the rest of that point's 2.30 mV was not traced.
+um from its rail's first height, as on S17's worst VDD rail; the rest of
+that point's drop was not traced.
 
-CI: `.ci/run` with an empty home on a clean checkout of 549f358 (the code of
-S18) passed 13 of 13 steps in 15 min 13 s, beside S18; the commits after it
-change only records and documents.
+CI: `.ci/run` with an empty home on a clean checkout of 040e3cd passed 13
+of 13 steps in 15 min 30 s; the commits after it change only records,
+documents and a comment in flow/cts_trial.tcl, which no build step reads.
 
 ## Earlier releases
 
@@ -129,6 +128,7 @@ signoff/sitges_trp_b_rev2_154.toml) stay in the tree and run at commit
 
 | Release | Commit | Function | Layouts | Release run |
 |---|---|---|---|---|
+| 1.7 | 78e5aa3 (records 549f358) | revision 3 | base, derivative B | [S17, S18](runs/signoff-s17.rst) |
 | 1.6 | 6c9d280 (records fd41c2a) | revision 2 | base, derivative B | [S15, S16](runs/signoff-s15.rst) |
 | 1.5 | 0678e6f (records 3ac9ae7) | revision 1 | base (metal fix of 1.3), derivative B | [S14](runs/signoff-s14.rst), M6 |
 | 1.4 | c83a3e2 | revision 1, on spares | base (metal fix of 1.3) | [S12](runs/signoff-s12.rst), M5 |
@@ -166,8 +166,8 @@ b-layout`, then scripts/signoff_b.sh, which `make b-signoff` also runs:
 both grades, the floorplan check on B, scan shift, X simulation, reset
 spread, gate-level cases, layout figures, spares, clock tree and port
 arrival, hand-off views held to signoff/derivative_b_views.sha256). A
-failing own check that signoff/pending lists (`port_arrival`, `spare_reach_b`) is
-printed and kept, not passed. With
+failing own check that signoff/pending lists is printed and kept, not
+passed; none is listed in this release. With
 `SIGNOFF_ARGS=--record` the run writes its figures into runs/signoff.csv
 and its views' checksums into both lists, instead of holding them to what
 is committed. `make size` gives cells by unit, the cells that the flow
